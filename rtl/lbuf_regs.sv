@@ -1,0 +1,188 @@
+// Register port and configuration registers
+module lbuf_regs (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        rst_link_n,
+  input  logic        reg_req,
+  output logic        reg_ack,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic [8:0]  line_words,
+  output logic [15:0] frame_rows,
+  output logic [1:0]  border,
+  output logic [2:0]  cg_enable,
+  input  logic [3:0]  complete_rows,
+  input  logic [3:0]  fifo_level,
+  input  logic [3:0]  filling_bank,
+  input  logic        long_row,
+  input  logic        short_row,
+  input  logic        held_off
+);
+
+  localparam logic [7:0] ADDR_LINE_WIDTH = 8'h00;
+  localparam logic [7:0] ADDR_FRAME_ROWS = 8'h04;
+  localparam logic [7:0] ADDR_BORDER = 8'h08;
+  localparam logic [7:0] ADDR_CG_ENABLE = 8'h0C;
+  localparam logic [7:0] ADDR_FILL_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_OVERFLOW = 8'h14;
+
+  logic        request;
+  logic        held_write;
+  logic [5:0]  held_select;
+  logic [15:0] held_data;
+  logic        held_width_legal;
+  logic [5:0]  select;
+  logic        done;
+  logic        done_sync;
+  logic        request_sync;
+  logic        access;
+  logic        write_access;
+  logic [31:0] read_value;
+  logic [31:0] read_hold;
+  logic [2:0]  overflow;
+  logic [2:0]  overflow_clear;
+  logic [8:0]  width_value;
+  logic        width_legal;
+  logic [8:0]  held_width;
+
+  // Decode the request on the register clock
+  assign select[0] = reg_addr == ADDR_LINE_WIDTH;
+  assign select[1] = reg_addr == ADDR_FRAME_ROWS;
+  assign select[2] = reg_addr == ADDR_BORDER;
+  assign select[3] = reg_addr == ADDR_CG_ENABLE;
+  assign select[4] = reg_addr == ADDR_FILL_STATUS;
+  assign select[5] = reg_addr == ADDR_OVERFLOW;
+  assign width_value = reg_wdata[11:3];
+  assign width_legal = reg_wdata[31:12] == 20'd0 && width_value != 9'd0 && width_value <= 9'd256;
+
+  // Run the four-phase protocol on the register clock
+  // The request is held in flops for the core side, which reads it only while the
+  // synchronized request is high.
+  lbuf_sync u_done_sync (
+    .clk  (clk_reg),
+    .rst_n(rst_reg_n),
+    .d    (done),
+    .q    (done_sync)
+  );
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request <= 1'b0;
+      held_write <= 1'b0;
+      held_select <= '0;
+      held_data <= '0;
+      held_width_legal <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      if (!request && !reg_ack && !done_sync && reg_req) begin
+        request <= 1'b1;
+        held_write <= reg_write;
+        held_select <= select;
+        held_data <= reg_wdata[15:0];
+        held_width_legal <= width_legal;
+      end
+      if (request && done_sync) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+        reg_rdata <= held_write ? 32'd0 : read_hold;
+      end
+      if (reg_ack && !reg_req) begin
+        reg_ack <= 1'b0;
+        reg_rdata <= '0;
+      end
+    end
+  end
+
+  // Answer the request on the core clock
+  // The handshake flops also reset with the register port, so that a request raised right after
+  // a register reset is never answered by a stale acknowledge of the previous one.
+  lbuf_sync u_request_sync (
+    .clk  (clk_core),
+    .rst_n(rst_link_n),
+    .d    (request),
+    .q    (request_sync)
+  );
+
+  assign access = request_sync && !done;
+  assign write_access = access && held_write;
+
+  always_ff @(posedge clk_core or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= request_sync;
+    end
+  end
+
+  // Write the configuration
+  assign held_width = held_data[11:3];
+  assign overflow_clear = write_access && held_select[5] ? held_data[2:0] : 3'b000;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      line_words <= 9'd256;
+      frame_rows <= 16'd0;
+      border <= 2'b11;
+      cg_enable <= 3'b111;
+    end else if (write_access) begin
+      if (held_select[0] && held_width_legal) begin
+        line_words <= held_width;
+      end
+      if (held_select[1]) begin
+        frame_rows <= held_data;
+      end
+      if (held_select[2]) begin
+        border <= held_data[1:0];
+      end
+      if (held_select[3]) begin
+        cg_enable <= held_data[2:0];
+      end
+    end
+  end
+
+  // Collect overflow events, a new event winning over its clear
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overflow <= 3'b000;
+    end else begin
+      overflow <= (overflow & ~overflow_clear) | {held_off, short_row, long_row};
+    end
+  end
+
+  // Hold read data for the register clock
+  always_comb begin
+    read_value = 32'd0;
+    if (held_select[0]) begin
+      read_value[11:0] = {line_words, 3'b000};
+    end
+    if (held_select[1]) begin
+      read_value[15:0] = frame_rows;
+    end
+    if (held_select[2]) begin
+      read_value[1:0] = border;
+    end
+    if (held_select[3]) begin
+      read_value[2:0] = cg_enable;
+    end
+    if (held_select[4]) begin
+      read_value = {12'd0, filling_bank, 4'd0, fifo_level, 4'd0, complete_rows};
+    end
+    if (held_select[5]) begin
+      read_value[2:0] = overflow;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_hold <= '0;
+    end else if (access && !held_write) begin
+      read_hold <= read_value;
+    end
+  end
+
+endmodule
