@@ -1,0 +1,61 @@
+# lbuf synthesis
+
+# Arguments: the output folder, then the RTL files in order
+set out [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+source flow/settings.tcl
+set_thread_count $threads
+file mkdir $out
+
+# Read the slow corner, cells first since they set the units, then the SRAM
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_lef -tech $tech_lef
+read_lef -library [list $cell_lef $sram_lef]
+set_dont_use $synth_dont_use
+
+# Keep every register of the source under its own name and polarity, so that the
+# register-by-register checks can follow the netlist
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+read_rtl -top lbuf {*}$rtl_files
+link_design
+
+# Keep the instantiated clock gates, some of which are always enabled in a given mode
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+puts "synth: [llength $clock_gates] clock gates kept"
+set_dont_touch $clock_gates
+
+# Read the functional constraints with the layout's north port targets
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/flow_targets.sdc
+
+# Synthesize
+synthesize -effort $synth_effort -stages $out/stages
+report_results
+report_checks -path_delay max -group_path_count 5 > $out/checks.rpt
+report_cell_usage -flat > $out/cells.rpt
+write_netlist $out/lbuf.v
+
+# Count cells as sign-off does: all of them, and those that are neither buffers nor ties
+set cells 0
+set logic 0
+set channel [open $out/cells.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(\d+)\s+[\d.]+\s+(sg13g2_\S+|RM_\S+)$} $line -> count name]} {
+    incr cells $count
+    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_tie* $name]} {
+      incr logic $count
+    }
+  }
+}
+close $channel
+set channel [open $out/cell_count.txt w]
+puts $channel "synth_cells $cells"
+puts $channel "logic_cells $logic"
+close $channel
+puts "synth: $cells cells, $logic without buffers and ties"
