@@ -1,0 +1,132 @@
+# lbuf build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+-include model/model.mk
+-include tools/equiv.mk
+-include checks/checks.mk
+.DEFAULT_GOAL := all
+
+BUILD_DIR ?= build
+export BUILD_DIR
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SETTINGS := flow/settings.tcl flow/common.tcl
+CONSTRAINTS := constraints/func.sdc constraints/flow_targets.sdc
+CHECKS := checks/clock_tree.tcl checks/sram_hold.tcl
+
+.PHONY: all synth floorplan scan place picture cts route final gds layout clean-place clean-layout clean
+
+all: place
+
+# A stage runs again only when the content of one of its inputs changed. Its stamp holds
+# the hashes of the inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run the clock tree and SRAM hold checks on a stage; the log is kept only when both pass
+define run_checks
+	CHECK_STAGE=$(1) $(PNR) checks/clock_tree.tcl 2>&1 | tee $@.new
+	CHECK_STAGE=$(1) $(PNR) checks/sram_hold.tcl 2>&1 | tee -a $@.new
+	mv $@.new $@
+endef
+
+# Synthesis
+$(BUILD_DIR)/synth/inputs.sha: design.json $(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/synth/lbuf.v: $(BUILD_DIR)/synth/inputs.sha
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(RTL) 2>&1 | tee $(BUILD_DIR)/synth/synth.log
+	@test -s $@
+synth: $(BUILD_DIR)/synth/lbuf.v
+
+# Floorplan: outline, SRAMs, pins, power grid
+$(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/lbuf.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/floorplan/lbuf.odb: $(BUILD_DIR)/floorplan/inputs.sha
+	$(PNR) -log $(BUILD_DIR)/floorplan/floorplan.log flow/floorplan.tcl
+floorplan: $(BUILD_DIR)/floorplan/lbuf.odb
+
+# Scan flip-flops, then chains stitched after a first placement
+$(BUILD_DIR)/scan/swap.sha: $(BUILD_DIR)/floorplan/lbuf.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(BUILD_DIR)/scan/swap.odb: $(BUILD_DIR)/scan/swap.sha
+	$(PNR) -log $(BUILD_DIR)/scan/swap.log flow/scan_swap.tcl
+$(BUILD_DIR)/scan/stitch.sha: $(BUILD_DIR)/scan/swap.odb flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/scan/stitch.odb: $(BUILD_DIR)/scan/stitch.sha
+	$(PNR) -log $(BUILD_DIR)/scan/stitch.log flow/scan_stitch.tcl
+scan: $(BUILD_DIR)/scan/stitch.odb
+
+# Placement through detailed placement
+$(BUILD_DIR)/place/global.sha: $(BUILD_DIR)/scan/stitch.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/place/global.odb: $(BUILD_DIR)/place/global.sha
+	$(PNR) -log $(BUILD_DIR)/place/global.log flow/global_place.tcl
+$(BUILD_DIR)/place/detail.sha: $(BUILD_DIR)/place/global.odb flow/detail_place.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/place/lbuf.odb: $(BUILD_DIR)/place/detail.sha
+	$(PNR) -log $(BUILD_DIR)/place/detail.log flow/detail_place.tcl
+place: $(BUILD_DIR)/place/lbuf.odb
+
+# Picture of the placed layout
+$(BUILD_DIR)/place/lbuf.png: $(BUILD_DIR)/place/lbuf.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+picture: $(BUILD_DIR)/place/lbuf.png
+
+# Clock tree and the repairs after it, then the clock and SRAM hold checks
+$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/lbuf.odb flow/cts.tcl $(PNR_OPTIONS) $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/cts/lbuf.odb: $(BUILD_DIR)/cts/inputs.sha
+	$(PNR) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl
+$(BUILD_DIR)/cts/checks.log: $(BUILD_DIR)/cts/lbuf.odb $(CHECKS) $(SETTINGS)
+	$(call run_checks,cts)
+cts: $(BUILD_DIR)/cts/checks.log
+
+# Global route with timing and antenna repair, then detailed route
+$(BUILD_DIR)/route/global.sha: $(BUILD_DIR)/cts/lbuf.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/route/global.odb: $(BUILD_DIR)/route/global.sha
+	$(PNR) -log $(BUILD_DIR)/route/global.log flow/global_route.tcl
+	awk '/Final congestion report/ { table = "" } /Final congestion report/, /^Total/ { table = table $$0 "\n" } END { printf "%s", table }' \
+	  $(BUILD_DIR)/route/global.log > $(BUILD_DIR)/route/reports/overflow.rpt
+$(BUILD_DIR)/route/detail.sha: $(BUILD_DIR)/route/global.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/route/lbuf.odb: $(BUILD_DIR)/route/detail.sha
+	$(PNR) -log $(BUILD_DIR)/route/detail.log flow/detail_route.tcl
+route: $(BUILD_DIR)/route/lbuf.odb
+
+# Fill, final database, DEF and netlist, then the checks again on the routed layout
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/route/lbuf.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/final/lbuf.odb: $(BUILD_DIR)/final/inputs.sha
+	$(PNR) -log $(BUILD_DIR)/final/final.log flow/finish.tcl
+$(BUILD_DIR)/final/checks.log: $(BUILD_DIR)/final/lbuf.odb $(CHECKS) $(SETTINGS)
+	$(call run_checks,final)
+final: $(BUILD_DIR)/final/checks.log
+
+# GDS with the kit's cell and SRAM layouts, and a picture of the routed layout
+$(BUILD_DIR)/final/lbuf.gds: $(BUILD_DIR)/final/lbuf.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(BUILD_DIR)/final/lbuf.def -rd gds_file=$@ \
+	  2>&1 | tee $(BUILD_DIR)/final/gds.log
+$(BUILD_DIR)/final/lbuf.png: $(BUILD_DIR)/final/lbuf.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/final/lbuf.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+gds: $(BUILD_DIR)/final/lbuf.gds $(BUILD_DIR)/final/lbuf.png
+
+layout: cts route final gds
+
+clean-layout:
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
+
+clean-place:
+	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/place
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/place \
+	  $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
+
+FORCE:

@@ -1,0 +1,56 @@
+# lbuf final layout
+
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+# Read the routed layout at both corners, against the sign-off budgets
+read_corner_views
+read_db $build/route/lbuf.odb
+set ::clock_tree_built 1
+read_constraints 0
+set_propagated_clock [all_clocks]
+set reports $build/final/reports
+file mkdir $reports
+
+# Fill the rows with plain fill cells, since decap cells break the kit's Metal1 spacing,
+# and join every supply pin
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# Check antennas and the router's count of violations
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set channel [open $build/route/reports/route.rpt]
+set violations [lindex [regexp -inline {violations (\d+)} [read $channel]] 1]
+close $channel
+puts "finish: $violations router violations, $antennas antenna violations"
+
+# Take a first look at timing without extraction, from the global routes, at each corner
+proc corner_slack {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]]
+}
+estimate_parasitics -global_routing
+report_stage $reports final
+set channel [open $reports/final.corners.rpt w]
+foreach corner {slow fast} {
+  report_checks -path_delay max -group_path_count 5 -scenes $corner > $reports/final.setup_$corner.rpt
+  report_checks -path_delay min -group_path_count 5 -scenes $corner > $reports/final.hold_$corner.rpt
+  set setup [corner_slack max $corner]
+  set hold [corner_slack min $corner]
+  puts $channel "$corner setup $setup hold $hold"
+  puts "finish: $corner corner, worst setup slack $setup ns, hold $hold ns"
+}
+close $channel
+report_north $reports final base
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
+
+# Save the database, the DEF and the netlist without the fill cells
+save_stage $build/final lbuf
+write_verilog -remove_cells $fill_cells $build/final/lbuf.v
+puts "saved: $build/final/lbuf.v"
