@@ -31,7 +31,7 @@
     "files": ["tb/lbuf_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=stalls",

@@ -1,0 +1,2559 @@
+// lbuf top-level testbench
+
+`timescale 1ns/1ps
+
+module lbuf_tb;
+
+  // sizes
+  localparam int STRIP_BITS = 1152;
+  localparam int STRIP_BYTES = 144;
+  localparam int ROW_LIMIT = 1024;
+  localparam int FRAME_LIMIT = 512;
+  localparam int PLAN_LIMIT = 64;
+  localparam int NO_BARRIER = 32'h7fff_ffff;
+  localparam int STALL_LIMIT = 20000;
+
+  // register offsets
+  localparam bit [7:0] LINE_WIDTH = 8'h00;
+  localparam bit [7:0] FRAME_ROWS = 8'h04;
+  localparam bit [7:0] BORDER = 8'h08;
+  localparam bit [7:0] CG_ENABLE = 8'h0C;
+  localparam bit [7:0] FILL_STATUS = 8'h10;
+  localparam bit [7:0] OVERFLOW = 8'h14;
+
+  // line plans
+  localparam int PLAN_FULL = 0;
+  localparam int PLAN_PHASE = 1;
+  localparam int PLAN_RUNS = 2;
+  localparam int PLAN_RANDOM = 3;
+  localparam int PLAN_NEAR_END = 4;
+  localparam int PLAN_PAST_END = 5;
+  localparam int PLAN_PHASES_THEN_NEAR = 6;
+  localparam int PLAN_PHASES_THEN_MIXED = 7;
+  localparam int PLAN_MIXED = 8;
+  localparam int PLAN_FIXED = 9;
+  localparam int PLAN_SPLIT = 10;
+
+  // lane patterns
+  localparam int LANES_READY = 0;
+  localparam int LANES_RANDOM = 1;
+  localparam int LANES_AFTER_COMMAND = 2;
+  localparam int LANES_SEVEN = 3;
+  localparam int LANES_SHORT = 4;
+
+  // random streams
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_FILL = 1;
+  localparam int STREAM_COMMAND = 2;
+  localparam int STREAM_LANE = 3;
+
+  // ports
+  logic clk_core;
+  logic clk_fill;
+  logic clk_reg;
+  logic rst_core_n;
+  logic rst_fill_n;
+  logic rst_reg_n;
+  logic ld_cmd_valid;
+  logic ld_cmd_ready;
+  logic [10:0] ld_cmd_start_px;
+  logic ld_cmd_run_start;
+  logic win_valid;
+  logic win_ready;
+  logic [STRIP_BITS-1:0] win_data;
+  logic fill_valid;
+  logic fill_ready;
+  logic [63:0] fill_data;
+  logic fill_eol;
+  logic reg_req;
+  logic reg_ack;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic [7:0] scan_out;
+
+  lbuf dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .clk_fill         (clk_fill),
+    .rst_fill_n       (rst_fill_n),
+    .clk_reg          (clk_reg),
+    .rst_reg_n        (rst_reg_n),
+    .ld_cmd_valid     (ld_cmd_valid),
+    .ld_cmd_ready     (ld_cmd_ready),
+    .ld_cmd_start_px  (ld_cmd_start_px),
+    .ld_cmd_run_start (ld_cmd_run_start),
+    .win_valid        (win_valid),
+    .win_ready        (win_ready),
+    .win_data         (win_data),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_data        (fill_data),
+    .fill_eol         (fill_eol),
+    .reg_req          (reg_req),
+    .reg_ack          (reg_ack),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out)
+  );
+
+  // run options
+  string test_name;
+  int seed;
+  real core_period;
+  real fill_period;
+  real reg_period;
+  real core_drive;
+  real fill_drive;
+  real reg_drive;
+  real watchdog_ns;
+
+  // run state
+  int errors;
+  bit checking;
+  bit finished;
+  bit stop_requested;
+  bit bench_ready = 1'b0;
+  int cycle;
+  int last_progress_cycle;
+  bit [31:0] random_state [4];
+
+  // outputs, sampled at the falling edge so that a zero-delay netlist reads as the RTL does
+  logic sampled_ld_cmd_ready;
+  logic sampled_win_valid;
+  logic [STRIP_BITS-1:0] sampled_win_data;
+  logic sampled_fill_ready;
+  logic sampled_reg_ack;
+  logic [31:0] sampled_reg_rdata;
+  bit sampled_core_reset;
+  bit sampled_fill_reset;
+  bit sampled_reg_reset;
+
+  // fill port
+  bit [64:0] fill_queue [$];
+  int fill_accepted;
+  int fill_barrier;
+  int fill_gap_percent;
+  bit fill_flush;
+  bit fill_taken;
+  int fill_core_reset_edges;
+  int fill_hold_offs;
+  int fill_ignored;
+  bit overflow_bit2_possible;
+
+  // command port
+  bit [11:0] command_queue [$];
+  int command_gap_percent;
+  bit command_flush;
+  bit command_taken;
+  int core_reset_edges;
+  int ready_low_edges;
+  int last_command_idle_cycle;
+
+  // window bus
+  int lane_mode;
+  int lane_pattern;
+  int lane_pattern_left;
+  int lane_script_start;
+  bit profile_by_frame;
+  int lane_of_frame [PLAN_LIMIT];
+  int gap_of_frame [PLAN_LIMIT];
+  int last_stall_cycle;
+  bit hold_pending;
+  logic [STRIP_BITS-1:0] held_data;
+
+  // register port
+  int reg_core_reset_edges;
+  logic previous_ack;
+  logic previous_req;
+  bit host_write;
+  bit [7:0] host_address;
+  bit [31:0] host_data;
+  bit [31:0] host_expected;
+  bit [31:0] host_mask;
+  string host_what;
+  bit [31:0] host_result;
+  int host_posted;
+  int host_served;
+
+  // model rows, numbered without reuse
+  bit [63:0] row_data [ROW_LIMIT][256];
+  int row_y [ROW_LIMIT];
+  int row_frame [ROW_LIMIT];
+  int row_index [ROW_LIMIT];
+  int row_words [ROW_LIMIT];
+  int row_border [ROW_LIMIT];
+  int row_filled [ROW_LIMIT];
+  bit row_complete [ROW_LIMIT];
+  bit row_last [ROW_LIMIT];
+  bit row_dropped [ROW_LIMIT];
+  int row_count;
+  int epoch_first_row;
+
+  // model frames
+  int frame_first [FRAME_LIMIT];
+  int frame_rows [FRAME_LIMIT];
+  int frame_last [FRAME_LIMIT];
+  int frame_count;
+  int epoch_first_frame;
+
+  // model fill side
+  int open_row;
+  bit dropping;
+  int next_y;
+  int next_frame_row;
+  int current_frame;
+  int latched_words;
+  int latched_rows;
+  int latched_border;
+  int short_rows;
+  int long_rows;
+
+  // model registers
+  int model_line_width;
+  int model_frame_rows;
+  int model_border;
+  int model_cg_enable;
+  bit [1:0] model_overflow;
+
+  // model load side
+  int load_frame;
+  int load_line;
+  bit load_in_line;
+  int load_next_px;
+  int load_width;
+  bit load_rows_missing;
+
+  // line timing
+  bit line_timed;
+  bit line_measurable;
+  int line_start_cycle;
+  int line_strips;
+  int line_runs;
+  int line_width_px;
+  int line_time_count;
+  int line_time_figure;
+
+  // expected strips
+  logic [STRIP_BITS-1:0] expected_data [$];
+  logic [STRIP_BYTES-1:0] expected_care [$];
+  int expected_cycle [$];
+  bit expected_run_start [$];
+  bit expected_line_end [$];
+  int expected_frame [$];
+  int expected_line [$];
+  int expected_px [$];
+  int strips_checked;
+  int strips_failed;
+  int lines_completed;
+  int first_strip_max;
+  int first_strip_count;
+
+  // command generator
+  int generator_frame;
+  int generator_line;
+  int line_budget;
+  int plan_of_frame [PLAN_LIMIT];
+  int fixed_start [PLAN_LIMIT];
+  bit fixed_flag [PLAN_LIMIT];
+
+  // draw from one random stream per process
+  function automatic bit [31:0] random_word(int stream);
+    bit [31:0] x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    bit [31:0] span;
+    span = 32'(high - low + 1);
+    return low + int'(random_word(stream) % span);
+  endfunction
+
+  // messages
+  function automatic void note(string message);
+    $display("[%10.3f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("[%10.3f us] %s: ERROR %s", $realtime / 1000.0, test_name, message);
+    if (errors == 25)
+      $display("[%10.3f us] %s: further errors are counted only", $realtime / 1000.0, test_name);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    note($sformatf("%0d strips checked, %0d lines, %0d rows, %0d errors", strips_checked,
+                   lines_completed, row_count, errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("lbuf_tb %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // stop the run from any process
+  function automatic void abort(string message);
+    fail(message);
+    stop_requested = 1;
+  endfunction
+
+  task automatic stopper();
+    forever begin
+      @(posedge clk_reg);
+      if (stop_requested)
+        finish_run();
+    end
+  endtask
+
+  // apply a register write to the model
+  function automatic void model_register_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] width;
+    width = data & 32'hffff_fff8;
+    case (address)
+      LINE_WIDTH: if (width != 0 && width <= 2048) model_line_width = int'(width);
+      FRAME_ROWS: model_frame_rows = int'(data[15:0]);
+      BORDER: model_border = int'(data[1:0]);
+      CG_ENABLE: model_cg_enable = int'(data[2:0]);
+      OVERFLOW: model_overflow &= ~data[1:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] model_register_value(bit [7:0] address);
+    case (address)
+      LINE_WIDTH: return 32'(model_line_width);
+      FRAME_ROWS: return 32'(model_frame_rows);
+      BORDER: return 32'(model_border);
+      CG_ENABLE: return 32'(model_cg_enable);
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // build rows from the words taken at the fill port
+  function automatic void start_row();
+    int number;
+    if (next_frame_row == 0 || latched_rows == 0) begin
+      latched_words = model_line_width / 8;
+      latched_rows = model_frame_rows;
+      latched_border = model_border;
+    end
+    if (next_frame_row == 0) begin
+      if (frame_count >= FRAME_LIMIT)
+        $fatal(1, "lbuf_tb: frame table full");
+      current_frame = frame_count;
+      frame_first[current_frame] = row_count;
+      frame_rows[current_frame] = 0;
+      frame_last[current_frame] = -1;
+      frame_count++;
+    end
+    if (row_count >= ROW_LIMIT)
+      $fatal(1, "lbuf_tb: row table full");
+    number = row_count;
+    row_count++;
+    row_y[number] = next_y;
+    row_frame[number] = current_frame;
+    row_index[number] = next_frame_row;
+    row_words[number] = latched_words;
+    row_border[number] = latched_border;
+    row_filled[number] = 0;
+    row_complete[number] = 0;
+    row_dropped[number] = 0;
+    row_last[number] = latched_rows != 0 && next_frame_row >= latched_rows - 1;
+    frame_rows[current_frame]++;
+    open_row = number;
+  endfunction
+
+  function automatic void finish_row(int number);
+    row_complete[number] = 1;
+    open_row = -1;
+    next_y++;
+    if (row_last[number]) begin
+      frame_last[row_frame[number]] = row_index[number];
+      next_frame_row = 0;
+    end else begin
+      next_frame_row++;
+    end
+  endfunction
+
+  function automatic void model_fill_word(bit [63:0] data, bit eol);
+    int number;
+    if (dropping) begin
+      if (eol)
+        dropping = 0;
+      return;
+    end
+    if (open_row < 0)
+      start_row();
+    number = open_row;
+    row_data[number][row_filled[number]] = data;
+    row_filled[number]++;
+    if (eol && row_filled[number] < row_words[number]) begin
+      for (int w = row_filled[number]; w < row_words[number]; w++)
+        row_data[number][w] = {8{data[63:56]}};
+      short_rows++;
+      model_overflow[1] = 1;
+      finish_row(number);
+    end else if (row_filled[number] == row_words[number]) begin
+      finish_row(number);
+      if (!eol) begin
+        dropping = 1;
+        long_rows++;
+        model_overflow[0] = 1;
+      end
+    end
+  endfunction
+
+  // drop an unfinished row
+  function automatic void drop_row(int number);
+    int frame;
+    frame = row_frame[number];
+    row_dropped[number] = 1;
+    frame_rows[frame]--;
+    if (row_complete[number]) begin
+      row_complete[number] = 0;
+      next_y--;
+      if (row_last[number])
+        frame_last[frame] = -1;
+    end
+    if (frame_rows[frame] == 0 && frame == frame_count - 1)
+      frame_count--;
+  endfunction
+
+  // apply a fill reset, with the rows still in the FIFO given as flushed
+  function automatic void model_fill_reset(int flushed_rows);
+    int number;
+    if (open_row >= 0) begin
+      drop_row(open_row);
+      open_row = -1;
+    end
+    number = row_count - 1;
+    while (flushed_rows > 0 && number >= epoch_first_row) begin
+      if (!row_dropped[number]) begin
+        drop_row(number);
+        flushed_rows--;
+      end
+      number--;
+    end
+    number = row_count - 1;
+    while (number >= epoch_first_row && row_dropped[number])
+      number--;
+    if (number >= epoch_first_row && !row_last[number]) begin
+      row_last[number] = 1;
+      frame_last[row_frame[number]] = row_index[number];
+    end
+    dropping = 0;
+    next_frame_row = 0;
+    current_frame = -1;
+  endfunction
+
+  // apply a core reset
+  function automatic void model_core_reset();
+    epoch_first_frame = frame_count;
+    epoch_first_row = row_count;
+    open_row = -1;
+    dropping = 0;
+    next_y = 0;
+    next_frame_row = 0;
+    current_frame = -1;
+    latched_words = 256;
+    latched_rows = 0;
+    latched_border = 3;
+    model_line_width = 2048;
+    model_frame_rows = 0;
+    model_border = 3;
+    model_cg_enable = 7;
+    model_overflow = 0;
+    overflow_bit2_possible = 0;
+    expected_data.delete();
+    expected_care.delete();
+    expected_cycle.delete();
+    expected_run_start.delete();
+    expected_line_end.delete();
+    expected_frame.delete();
+    expected_line.delete();
+    expected_px.delete();
+    load_frame = frame_count;
+    load_line = 0;
+    load_in_line = 0;
+    load_next_px = 0;
+    load_width = 8;
+    line_timed = 0;
+    generator_frame = frame_count;
+    generator_line = 0;
+    command_queue.delete();
+    command_flush = 1;
+    ready_low_edges = 0;
+    hold_pending = 0;
+  endfunction
+
+  // check the rows of a line are complete
+  function automatic bit rows_ready(int frame, int line);
+    int need;
+    if (frame >= frame_count)
+      return 0;
+    if (frame_last[frame] >= 0) begin
+      if (line > frame_last[frame])
+        return 0;
+      need = (line + 4 < frame_last[frame]) ? line + 4 : frame_last[frame];
+    end else begin
+      need = line + 4;
+    end
+    if (need >= frame_rows[frame])
+      return 0;
+    return row_complete[frame_first[frame] + need];
+  endfunction
+
+  // predict one strip
+  function automatic void compute_strip(input int frame, input int line, input int start_px,
+                                        output logic [STRIP_BITS-1:0] data,
+                                        output logic [STRIP_BYTES-1:0] care);
+    int first;
+    int last_row;
+    int width;
+    int border;
+    data = '0;
+    care = '1;
+    first = frame_first[frame];
+    last_row = frame_last[frame];
+    width = row_words[first + line] * 8;
+    border = row_border[first + line];
+    if (start_px >= width) begin
+      care = '0;
+      return;
+    end
+    for (int k = 0; k < 9; k++) begin
+      int source;
+      int number;
+      bit zero_row;
+      source = line + k - 4;
+      zero_row = 0;
+      if (source < 0) begin
+        if (border[0])
+          source = 0;
+        else
+          zero_row = 1;
+      end
+      if (last_row >= 0 && source > last_row) begin
+        if (border[0])
+          source = last_row;
+        else
+          zero_row = 1;
+      end
+      number = first + source;
+      for (int c = 0; c < 16; c++) begin
+        int x;
+        int index;
+        index = k * 16 + c;
+        x = start_px - 4 + c;
+        if (zero_row)
+          continue;
+        if (source >= frame_rows[frame] || !row_complete[number]) begin
+          care[index] = 0;
+          continue;
+        end
+        if (x < 0) begin
+          if (!border[1])
+            continue;
+          x = 0;
+        end else if (x >= width) begin
+          if (!border[1])
+            continue;
+          x = width - 1;
+        end
+        if (x >= row_words[number] * 8) begin
+          care[index] = 0;
+          continue;
+        end
+        data[8 * index +: 8] = row_data[number][x / 8][8 * (x % 8) +: 8];
+      end
+    end
+  endfunction
+
+  // time the line that has just ended
+  function automatic void start_line_timing();
+    int cycles;
+    if (line_timed && line_measurable && line_runs == 1 && last_stall_cycle < line_start_cycle - 16
+        && last_command_idle_cycle < line_start_cycle) begin
+      cycles = cycle - line_start_cycle;
+      line_time_count++;
+      if (cycles > line_strips + 2)
+        fail($sformatf("line of %0d pixels in one run of %0d strips took %0d cycles, limit %0d",
+                       line_width_px, line_strips, cycles, line_strips + 2));
+      if (line_width_px == 2048 && line_strips == 256 && cycles > line_time_figure)
+        line_time_figure = cycles;
+    end
+    line_timed = 1;
+    line_start_cycle = cycle;
+    line_strips = 0;
+    line_runs = 0;
+    line_width_px = load_width;
+    line_measurable = frame_last[load_frame] >= 0 && load_line + 1 <= frame_last[load_frame]
+                      && load_line + 4 >= frame_last[load_frame];
+  endfunction
+
+  // predict the strip of a command
+  function automatic void command_accepted(bit run_start, int field_px);
+    int start;
+    bit begins_run;
+    bit ends_line;
+    logic [STRIP_BITS-1:0] data;
+    logic [STRIP_BYTES-1:0] care;
+    last_progress_cycle = cycle;
+    if (!load_in_line) begin
+      while (load_frame < frame_count && frame_last[load_frame] >= 0
+             && load_line > frame_last[load_frame]) begin
+        load_frame++;
+        load_line = 0;
+      end
+      load_rows_missing = !rows_ready(load_frame, load_line);
+      if (load_rows_missing) begin
+        fail($sformatf("command for frame %0d line %0d accepted before its rows were complete",
+                       load_frame - epoch_first_frame, load_line));
+        load_width = 8;
+      end else begin
+        load_width = row_words[frame_first[load_frame] + load_line] * 8;
+      end
+      if (load_line == 0 && !load_rows_missing)
+        note($sformatf("frame %0d: first line starts (width %0d, border %0d)",
+                       load_frame - epoch_first_frame, load_width,
+                       row_border[frame_first[load_frame]]));
+      start_line_timing();
+      start = field_px;
+      begins_run = 1;
+      load_in_line = 1;
+    end else if (run_start) begin
+      start = field_px;
+      begins_run = 1;
+    end else begin
+      start = load_next_px;
+      begins_run = 0;
+    end
+    if (load_rows_missing) begin
+      data = '0;
+      care = '0;
+    end else begin
+      compute_strip(load_frame, load_line, start, data, care);
+    end
+    ends_line = start + 7 >= load_width - 1;
+    expected_data.push_back(data);
+    expected_care.push_back(care);
+    expected_cycle.push_back(cycle);
+    expected_run_start.push_back(begins_run);
+    expected_line_end.push_back(ends_line);
+    expected_frame.push_back(load_frame - epoch_first_frame);
+    expected_line.push_back(load_line);
+    expected_px.push_back(start);
+    load_next_px = start + 8;
+    line_strips++;
+    if (begins_run) begin
+      line_runs++;
+      ready_low_edges = 2;
+    end
+    if (ends_line) begin
+      load_in_line = 0;
+      load_line++;
+    end
+  endfunction
+
+  // check a strip
+  function automatic void strip_accepted(logic [STRIP_BITS-1:0] data);
+    logic [STRIP_BITS-1:0] expected;
+    logic [STRIP_BYTES-1:0] care;
+    int shown;
+    int latency;
+    last_progress_cycle = cycle;
+    if (expected_data.size() == 0) begin
+      fail("strip transferred with no command outstanding");
+      return;
+    end
+    expected = expected_data.pop_front();
+    care = expected_care.pop_front();
+    shown = 0;
+    for (int b = 0; b < STRIP_BYTES; b++) begin
+      if (care[b] && data[8 * b +: 8] !== expected[8 * b +: 8]) begin
+        if (shown == 0)
+          strips_failed++;
+        if (shown < 6 && strips_failed <= 4)
+          fail($sformatf("frame %0d line %0d start %0d: row %0d column %0d expected %02h actual %02h",
+                         expected_frame[0], expected_line[0], expected_px[0], b / 16, b % 16,
+                         expected[8 * b +: 8], data[8 * b +: 8]));
+        else if (shown == 0)
+          errors++;
+        shown++;
+      end
+    end
+    if (expected_run_start[0] && last_stall_cycle < expected_cycle[0] - 16) begin
+      latency = cycle - expected_cycle[0];
+      first_strip_count++;
+      if (latency > first_strip_max)
+        first_strip_max = latency;
+      if (latency > 8)
+        fail($sformatf("frame %0d line %0d start %0d: first strip %0d cycles after its command, limit 8",
+                       expected_frame[0], expected_line[0], expected_px[0], latency));
+    end
+    if (expected_line_end[0])
+      lines_completed++;
+    strips_checked++;
+    void'(expected_cycle.pop_front());
+    void'(expected_run_start.pop_front());
+    void'(expected_line_end.pop_front());
+    void'(expected_frame.pop_front());
+    void'(expected_line.pop_front());
+    void'(expected_px.pop_front());
+  endfunction
+
+  // command plans
+  function automatic void push_command(bit run_start, int start_px);
+    command_queue.push_back({run_start, 11'(start_px)});
+  endfunction
+
+  function automatic int unused_start();
+    return random_range(STREAM_COMMAND, 0, 2047);
+  endfunction
+
+  function automatic void plan_to_end(int start, bit flag, int width);
+    int position;
+    position = start;
+    push_command(flag, start);
+    while (position + 7 < width - 1) begin
+      position += 8;
+      push_command(1'b0, unused_start());
+    end
+  endfunction
+
+  // plan one run, which may end the line
+  function automatic bit plan_run(input int start, input bit flag, input int length, input int width,
+                                  output int last);
+    int position;
+    position = start;
+    push_command(flag, start);
+    for (int i = 1; i < length && position + 7 < width - 1; i++) begin
+      position += 8;
+      push_command(1'b0, unused_start());
+    end
+    last = position;
+    return position + 7 >= width - 1;
+  endfunction
+
+  function automatic void plan_runs(int line, int width);
+    int lengths [12];
+    int position;
+    int last;
+    int index;
+    bit flag;
+    lengths = '{1, 2, 3, 1, 4, 2, 5, 7, 1, 9, 3, 16};
+    position = line % 2 == 0 ? 0 : line % 8;
+    index = line * 5;
+    flag = line % 2 == 0;
+
+    // every third run moves to another phase
+    while (!plan_run(position, flag, lengths[index % 12], width, last)) begin
+      position = last + 8;
+      if (index % 3 == 2)
+        position += random_range(STREAM_COMMAND, 1, 7);
+      if (position > width - 1)
+        position = width - 1;
+      flag = 1;
+      index++;
+    end
+  endfunction
+
+  function automatic void plan_random(int width);
+    int position;
+    int length;
+    int last;
+    bit flag;
+    flag = random_range(STREAM_COMMAND, 0, 3) != 0;
+    position = random_range(STREAM_COMMAND, 0, 1) == 0 ? 0 : random_range(STREAM_COMMAND, 0, width - 1);
+    for (int runs = 0; runs < 3; runs++) begin
+      length = random_range(STREAM_COMMAND, 1, 12);
+      if (plan_run(position, flag, length, width, last))
+        return;
+      flag = 1;
+      if (random_range(STREAM_COMMAND, 0, 1) == 0)
+        position = last + 8;
+      else
+        position = random_range(STREAM_COMMAND, 0, width - 1);
+    end
+    plan_to_end(position, flag, width);
+  endfunction
+
+  function automatic void plan_near_end(int line, int width);
+    int offsets [8];
+    int near;
+    int last;
+    offsets = '{1, 8, 9, 2, 5, 12, 16, 3};
+    near = random_range(STREAM_COMMAND, 0, 7) % width;
+    if (plan_run(near, line % 3 != 1, 2, width, last))
+      return;
+    near = width - offsets[line % 8];
+    if (near < 0)
+      near = 0;
+    plan_to_end(near, 1'b1, width);
+  endfunction
+
+  function automatic void plan_past_end(int line, int width);
+    int last;
+    if (width >= 2048) begin
+      plan_runs(line, width);
+      return;
+    end
+    if (width >= 24 && random_range(STREAM_COMMAND, 0, 1) == 0) begin
+      void'(plan_run(0, 1'b1, 1, width, last));
+      push_command(1'b1, random_range(STREAM_COMMAND, width, 2047));
+    end else begin
+      push_command(random_range(STREAM_COMMAND, 0, 1) == 0, random_range(STREAM_COMMAND, width, 2047));
+    end
+  endfunction
+
+  function automatic void plan_mixed(int line, int width);
+    case (random_range(STREAM_COMMAND, 0, 4))
+      0: plan_to_end(random_range(STREAM_COMMAND, 0, 7) % width, line % 2 == 0, width);
+      1: plan_random(width);
+      2: plan_near_end(line, width);
+      3: plan_past_end(line, width);
+      default: plan_runs(line, width);
+    endcase
+  endfunction
+
+  // plan a run to the line end whose last strip is a run start of its own
+  function automatic void plan_split(int line, int width);
+    int first;
+    int position;
+    first = line < 12 ? 0 : 4;
+    position = first;
+    push_command(1'b1, first);
+    while (position + 8 < width - 8 + first) begin
+      position += 8;
+      push_command(1'b0, unused_start());
+    end
+    push_command(1'b1, width - 8 + first);
+  endfunction
+
+  function automatic void plan_line(int frame, int line, int width);
+    int policy;
+    policy = plan_of_frame[frame];
+    case (policy)
+      PLAN_FIXED:
+        if (fixed_start[frame] >= width)
+          push_command(fixed_flag[frame], fixed_start[frame]);
+        else
+          plan_to_end(fixed_start[frame], fixed_flag[frame], width);
+      PLAN_SPLIT: plan_split(line, width);
+      PLAN_PHASE: plan_to_end((line % 8) % width, line % 2 == 0, width);
+      PLAN_RUNS: plan_runs(line, width);
+      PLAN_RANDOM: plan_random(width);
+      PLAN_NEAR_END: plan_near_end(line, width);
+      PLAN_PAST_END: plan_past_end(line, width);
+      PLAN_PHASES_THEN_NEAR:
+        if (line < 8)
+          plan_to_end((line % 8) % width, line % 2 == 0, width);
+        else
+          plan_near_end(line, width);
+      PLAN_PHASES_THEN_MIXED:
+        if (line < 8)
+          plan_to_end((line % 8) % width, line % 2 == 0, width);
+        else
+          plan_mixed(line, width);
+      PLAN_MIXED: plan_mixed(line, width);
+      default: plan_to_end(0, 1'b1, width);
+    endcase
+  endfunction
+
+  // plan each line once its rows are known
+  function automatic bit next_line_known();
+    while (generator_frame < frame_count && frame_last[generator_frame] >= 0
+           && generator_line > frame_last[generator_frame]) begin
+      generator_frame++;
+      generator_line = 0;
+    end
+    return rows_ready(generator_frame, generator_line);
+  endfunction
+
+  task automatic generator();
+    int relative;
+    int centre;
+    forever begin
+      @(posedge clk_core);
+      #(core_drive / 2);
+      if (line_budget > 0 && command_queue.size() < 64 && next_line_known()) begin
+        relative = generator_frame - epoch_first_frame;
+        centre = frame_first[generator_frame] + generator_line;
+        plan_line(relative < PLAN_LIMIT ? relative : PLAN_LIMIT - 1, generator_line,
+                  row_words[centre] * 8);
+        generator_line++;
+        line_budget--;
+      end
+    end
+  endtask
+
+  // clocks
+  task automatic clock_core();
+    real high;
+    high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_period - high) clk_core = 1;
+      #(high) clk_core = 0;
+    end
+  endtask
+
+  task automatic clock_fill();
+    #(1.3 + (seed % 5) * 0.7);
+    forever begin
+      #(fill_period / 2) clk_fill = 1;
+      #(fill_period / 2) clk_fill = 0;
+    end
+  endtask
+
+  task automatic clock_reg();
+    #(2.9 + (seed % 3) * 1.9);
+    forever begin
+      #(reg_period / 2) clk_reg = 1;
+      #(reg_period / 2) clk_reg = 0;
+    end
+  endtask
+
+  // sample each reset with the outputs, so that a reset asserted between a sample and the
+  // next edge is judged from the following sample
+  always @(negedge clk_core) begin
+    sampled_ld_cmd_ready = ld_cmd_ready;
+    sampled_win_valid = win_valid;
+    sampled_win_data = win_data;
+    sampled_core_reset = rst_core_n !== 1'b1;
+  end
+
+  always @(negedge clk_fill) begin
+    sampled_fill_ready = fill_ready;
+    sampled_fill_reset = rst_fill_n !== 1'b1;
+  end
+
+  always @(negedge clk_reg) begin
+    sampled_reg_ack = reg_ack;
+    sampled_reg_rdata = reg_rdata;
+    sampled_reg_reset = rst_reg_n !== 1'b1;
+  end
+
+  // check the core ports at an edge
+  function automatic void core_edge();
+    cycle++;
+    if (rst_core_n !== 1'b1)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    command_taken = 0;
+    if (!checking)
+      return;
+    if (core_reset_edges >= 1) begin
+      if (sampled_core_reset && sampled_ld_cmd_ready !== 1'b0)
+        fail("ld_cmd_ready not low during core reset");
+      if (sampled_core_reset && sampled_win_valid !== 1'b0)
+        fail("win_valid not low during core reset");
+      hold_pending = 0;
+      ready_low_edges = 0;
+      return;
+    end
+    if ($isunknown(sampled_ld_cmd_ready) || $isunknown(sampled_win_valid))
+      fail("ld_cmd_ready or win_valid unknown");
+    if (win_ready !== 1'b1)
+      last_stall_cycle = cycle;
+    if (ld_cmd_valid !== 1'b1)
+      last_command_idle_cycle = cycle;
+
+    // check a stalled strip holds
+    if (hold_pending && (sampled_win_valid !== 1'b1 || sampled_win_data !== held_data))
+      fail("win_valid or win_data changed while the strip waited for win_ready");
+    hold_pending = sampled_win_valid === 1'b1 && win_ready !== 1'b1;
+    held_data = sampled_win_data;
+
+    // take a strip
+    if (sampled_win_valid === 1'b1 && win_ready === 1'b1)
+      strip_accepted(sampled_win_data);
+
+    // check the two cycles after a run start
+    if (ready_low_edges > 0) begin
+      if (sampled_ld_cmd_ready === 1'b1)
+        fail("ld_cmd_ready high within two cycles after a run start");
+      ready_low_edges--;
+    end
+
+    // take a command
+    if (ld_cmd_valid === 1'b1 && sampled_ld_cmd_ready === 1'b1) begin
+      command_taken = 1;
+      if (!command_flush && command_queue.size() > 0)
+        void'(command_queue.pop_front());
+      command_accepted(ld_cmd_run_start, int'(ld_cmd_start_px));
+    end
+  endfunction
+
+  function automatic void drive_commands();
+    if (command_flush) begin
+      ld_cmd_valid = 0;
+      command_flush = 0;
+    end
+    if (ld_cmd_valid !== 1'b1 || command_taken) begin
+      if (command_queue.size() > 0 && random_range(STREAM_COMMAND, 0, 99) >= command_gap_percent) begin
+        ld_cmd_valid = 1;
+        {ld_cmd_run_start, ld_cmd_start_px} = command_queue[0];
+      end else begin
+        ld_cmd_valid = 0;
+        ld_cmd_run_start = random_word(STREAM_COMMAND) % 2 == 1;
+        ld_cmd_start_px = 11'(random_word(STREAM_COMMAND));
+      end
+    end
+  endfunction
+
+  function automatic void drive_lanes();
+    int choice;
+    int step;
+    if (lane_mode == LANES_READY) begin
+      win_ready = 1;
+      return;
+    end
+
+    // low for ten edges after an accepted command, one high, four low, then wait for the next
+    if (lane_mode == LANES_AFTER_COMMAND) begin
+      if (lane_script_start < 0 && command_taken)
+        lane_script_start = cycle;
+      step = cycle + 1 - lane_script_start;
+      if (lane_script_start < 0 || step > 15) begin
+        lane_script_start = -1;
+        win_ready = 1;
+      end else begin
+        win_ready = step == 11;
+      end
+      return;
+    end
+
+    // three edges high, four low
+    if (lane_mode == LANES_SEVEN) begin
+      win_ready = (cycle + 1) % 7 < 3;
+      return;
+    end
+
+    // stalls of one to eight edges
+    if (lane_mode == LANES_SHORT) begin
+      if (lane_pattern_left > 0) begin
+        lane_pattern_left--;
+        win_ready = 0;
+      end else if (random_range(STREAM_LANE, 0, 3) == 0) begin
+        lane_pattern_left = random_range(STREAM_LANE, 0, 7);
+        win_ready = 0;
+      end else begin
+        win_ready = 1;
+      end
+      return;
+    end
+    if (lane_pattern_left <= 0) begin
+      choice = random_range(STREAM_LANE, 0, 99);
+      if (choice < 25)
+        lane_pattern = 0;
+      else if (choice < 50)
+        lane_pattern = 1;
+      else if (choice < 65)
+        lane_pattern = 2;
+      else if (choice < 85)
+        lane_pattern = 3;
+      else
+        lane_pattern = 4;
+      lane_pattern_left = lane_pattern == 4 ? random_range(STREAM_LANE, 20, 150)
+                                            : random_range(STREAM_LANE, 10, 60);
+    end
+    lane_pattern_left--;
+    case (lane_pattern)
+      0: win_ready = 1;
+      1: win_ready = random_range(STREAM_LANE, 0, 99) >= 30;
+      2: win_ready = random_range(STREAM_LANE, 0, 99) >= 70;
+      3: win_ready = !win_ready;
+      default: win_ready = 0;
+    endcase
+  endfunction
+
+  task automatic core_port();
+    int relative;
+    forever begin
+      @(posedge clk_core);
+      core_edge();
+
+      // follow the stimulus of the frame being loaded
+      if (profile_by_frame) begin
+        relative = load_frame - epoch_first_frame;
+        if (relative > PLAN_LIMIT - 1)
+          relative = PLAN_LIMIT - 1;
+        lane_mode = lane_of_frame[relative];
+        command_gap_percent = gap_of_frame[relative];
+        fill_gap_percent = gap_of_frame[relative];
+      end
+      #(core_drive);
+      drive_commands();
+      drive_lanes();
+    end
+  endtask
+
+  // check the fill port at an edge
+  function automatic void fill_edge();
+    bit in_reset;
+    if (rst_core_n !== 1'b1)
+      fill_core_reset_edges++;
+    else
+      fill_core_reset_edges = 0;
+    fill_taken = 0;
+    if (!checking)
+      return;
+    in_reset = rst_fill_n !== 1'b1 || rst_core_n !== 1'b1;
+    if ((sampled_fill_reset || fill_core_reset_edges >= 3) && sampled_fill_ready !== 1'b0)
+      fail("fill_ready not low during reset");
+    if (!in_reset && $isunknown(sampled_fill_ready))
+      fail("fill_ready unknown");
+    if (fill_valid === 1'b1 && sampled_fill_ready === 1'b1) begin
+      fill_taken = 1;
+      last_progress_cycle = cycle;
+      if (fill_flush || in_reset) begin
+        fill_ignored++;
+      end else begin
+        void'(fill_queue.pop_front());
+        fill_accepted++;
+        model_fill_word(fill_data, fill_eol);
+      end
+    end else if (fill_valid === 1'b1 && !in_reset) begin
+      fill_hold_offs++;
+      overflow_bit2_possible = 1;
+    end
+  endfunction
+
+  function automatic void drive_fill();
+    if (fill_flush) begin
+      fill_valid = 0;
+      fill_flush = 0;
+    end
+    if (fill_valid !== 1'b1 || fill_taken) begin
+      if (fill_queue.size() > 0 && fill_accepted < fill_barrier
+          && random_range(STREAM_FILL, 0, 99) >= fill_gap_percent) begin
+        fill_valid = 1;
+        {fill_eol, fill_data} = fill_queue[0];
+      end else begin
+        fill_valid = 0;
+        fill_data = {random_word(STREAM_FILL), random_word(STREAM_FILL)};
+        fill_eol = random_word(STREAM_FILL) % 2 == 1;
+      end
+    end
+  endfunction
+
+  task automatic fill_port();
+    forever begin
+      @(posedge clk_fill);
+      fill_edge();
+      #(fill_drive);
+      drive_fill();
+    end
+  endtask
+
+  // check the register port at an edge
+  function automatic void register_edge();
+    if (rst_core_n !== 1'b1)
+      reg_core_reset_edges++;
+    else
+      reg_core_reset_edges = 0;
+    if (checking) begin
+      if (sampled_reg_reset && sampled_reg_ack !== 1'b0)
+        fail("reg_ack not low during register reset");
+      if (!sampled_reg_reset && ($isunknown(sampled_reg_ack) || $isunknown(sampled_reg_rdata)))
+        fail("reg_ack or reg_rdata unknown");
+      if (sampled_reg_ack === 1'b0 && sampled_reg_rdata !== 32'd0)
+        fail($sformatf("reg_rdata %08h without an acknowledge", sampled_reg_rdata));
+      if (sampled_reg_ack === 1'b1 && previous_ack === 1'b0) begin
+        if (previous_req !== 1'b1)
+          fail("reg_ack raised without a request");
+        if (reg_core_reset_edges >= 4)
+          fail("reg_ack raised during core reset");
+      end
+    end
+    previous_ack = sampled_reg_ack;
+    previous_req = reg_req;
+  endfunction
+
+  task automatic register_monitor();
+    forever begin
+      @(posedge clk_reg);
+      register_edge();
+    end
+  endtask
+
+  // watchdog
+  task automatic watchdog();
+    #(watchdog_ns);
+    fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+    finish_run();
+  endtask
+
+  // register host
+  task automatic reg_raise(bit write, bit [7:0] address, bit [31:0] data);
+    @(posedge clk_reg);
+    #(reg_drive);
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+  endtask
+
+  task automatic reg_await_ack(output bit seen, output bit [31:0] data, input int limit);
+    seen = 0;
+    data = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk_reg);
+      if (sampled_reg_ack === 1'b1) begin
+        seen = 1;
+        data = sampled_reg_rdata;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_drop(bit wait_low);
+    #(reg_drive);
+    reg_req = 0;
+    reg_write = random_word(STREAM_TEST) % 2 == 1;
+    reg_addr = 8'(random_word(STREAM_TEST));
+    reg_wdata = random_word(STREAM_TEST);
+    if (!wait_low)
+      return;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk_reg);
+      if (sampled_reg_ack === 1'b0)
+        return;
+    end
+    abort("reg_ack did not fall after reg_req fell");
+  endtask
+
+  // One process performs every posted access, which keeps each call site small.
+  task automatic register_host();
+    bit seen;
+    bit [31:0] data;
+    forever begin
+      @(posedge clk_reg);
+      if (host_served == host_posted)
+        continue;
+      #(reg_drive);
+      reg_req = 1;
+      reg_write = host_write;
+      reg_addr = host_address;
+      reg_wdata = host_data;
+      reg_await_ack(seen, data, 800);
+      if (!seen) begin
+        abort($sformatf("no acknowledge for %s of offset %02h", host_write ? "write" : "read",
+                        host_address));
+        host_served = host_posted;
+        continue;
+      end
+      if (host_write) begin
+        model_register_write(host_address, host_data);
+        if (data !== 32'd0)
+          fail($sformatf("reg_rdata %08h during a write acknowledge", data));
+      end else if ((data & host_mask) !== (host_expected & host_mask)) begin
+        fail($sformatf("%s: offset %02h read %08h, expected %08h (mask %08h)", host_what,
+                       host_address, data, host_expected, host_mask));
+      end
+      host_result = data;
+      reg_drop(1);
+      host_served++;
+    end
+  endtask
+
+  task automatic reg_post(bit write, bit [7:0] address, bit [31:0] data, bit [31:0] expected,
+                          bit [31:0] mask, string what);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_expected = expected;
+    host_mask = mask;
+    host_what = what;
+    host_posted++;
+    while (host_served != host_posted && !stop_requested)
+      @(posedge clk_reg);
+  endtask
+
+  task automatic reg_write_value(bit [7:0] address, bit [31:0] data);
+    reg_post(1, address, data, 0, 0, "");
+  endtask
+
+  task automatic reg_read_value(input bit [7:0] address, output bit [31:0] data);
+    reg_post(0, address, 0, 0, 0, "");
+    data = host_result;
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    reg_post(0, address, 0, expected, mask, what);
+  endtask
+
+  task automatic expect_configuration(string what);
+    reg_expect(LINE_WIDTH, model_register_value(LINE_WIDTH), 32'hffff_ffff, what);
+    reg_expect(FRAME_ROWS, model_register_value(FRAME_ROWS), 32'hffff_ffff, what);
+    reg_expect(BORDER, model_register_value(BORDER), 32'hffff_ffff, what);
+    reg_expect(CG_ENABLE, model_register_value(CG_ENABLE), 32'hffff_ffff, what);
+  endtask
+
+  task automatic configure(int width, int rows, int border);
+    reg_write_value(LINE_WIDTH, 32'(width));
+    reg_write_value(FRAME_ROWS, 32'(rows));
+    reg_write_value(BORDER, 32'(border));
+  endtask
+
+  // check the FILL_STATUS fields
+  task automatic check_fill_status_range(string what);
+    bit [31:0] data;
+    reg_read_value(FILL_STATUS, data);
+    if (data[3:0] > 10 || data[11:8] > 8 || data[19:16] > 9 || (data & 32'hfff0_f0f0) != 0)
+      fail($sformatf("%s: FILL_STATUS %08h out of range", what, data));
+  endtask
+
+  // fill stream
+  function automatic int stream_position();
+    return fill_accepted + fill_queue.size();
+  endfunction
+
+  // Loops run on the queue size, which keeps the compiled bench small.
+  function automatic void queue_words(int count, int eol_at);
+    bit [63:0] data;
+    int first;
+    first = fill_queue.size();
+    while (fill_queue.size() < first + count) begin
+      data = {random_word(STREAM_FILL), random_word(STREAM_FILL)};
+      fill_queue.push_back({fill_queue.size() - first == eol_at, data});
+    end
+  endfunction
+
+  function automatic void queue_rows(int rows, int words);
+    int first;
+    first = fill_queue.size();
+    while (fill_queue.size() < first + rows * words)
+      queue_words(words, words - 1);
+  endfunction
+
+  function automatic void flush_fill();
+    fill_queue.delete();
+    fill_flush = 1;
+  endfunction
+
+  // waits
+  function automatic string state_summary();
+    string load;
+    string ports;
+    string fill;
+    load = $sformatf("load frame %0d line %0d%s, %0d commands queued, %0d strips due",
+                     load_frame - epoch_first_frame, load_line, load_in_line ? " started" : "",
+                     command_queue.size(), expected_data.size());
+    ports = $sformatf("ld_cmd_valid %b ld_cmd_ready %b win_valid %b fill_valid %b fill_ready %b",
+                      ld_cmd_valid, sampled_ld_cmd_ready, sampled_win_valid, fill_valid, sampled_fill_ready);
+    fill = $sformatf("fill word %0d of %0d, barrier %0d, %0d frames, %0d rows", fill_accepted,
+                     stream_position(), fill_barrier == NO_BARRIER ? -1 : fill_barrier,
+                     frame_count - epoch_first_frame, row_count - epoch_first_row);
+    return {load, ", ", ports, ", ", fill};
+  endfunction
+
+  task automatic check_progress(string what);
+    if (cycle - last_progress_cycle > STALL_LIMIT)
+      abort($sformatf("no progress while waiting for %s: %s", what, state_summary()));
+  endtask
+
+  task automatic wait_words(int count, string what);
+    last_progress_cycle = cycle;
+    while (fill_accepted < count && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress(what);
+    end
+  endtask
+
+  function automatic bit line_reached(int frame, int line);
+    int relative;
+    relative = load_frame - epoch_first_frame;
+    if (relative != frame)
+      return relative > frame;
+    return load_line > line || (load_line == line && load_in_line);
+  endfunction
+
+  task automatic wait_line(int frame, int line);
+    last_progress_cycle = cycle;
+    while (!line_reached(frame, line) && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress($sformatf("frame %0d line %0d", frame, line));
+    end
+  endtask
+
+  task automatic wait_lines_completed(int count);
+    last_progress_cycle = cycle;
+    while (lines_completed < count && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress($sformatf("%0d completed lines", count));
+    end
+  endtask
+
+  // wait for the last strip
+  task automatic wait_drained(string what);
+    int quiet;
+    quiet = 0;
+    last_progress_cycle = cycle;
+    while (quiet < 40 && !stop_requested) begin
+      @(posedge clk_core);
+      if (line_budget == 0 && command_queue.size() == 0 && ld_cmd_valid !== 1'b1 && expected_data.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      check_progress(what);
+    end
+  endtask
+
+  task automatic wait_fill_idle(string what);
+    last_progress_cycle = cycle;
+    while ((fill_queue.size() > 0 || fill_valid === 1'b1) && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress(what);
+    end
+  endtask
+
+  // Hold the fill nine words into a frame while the next one is configured, so that the
+  // write lands between two latch points whatever the FIFO holds.
+  task automatic configure_in_window(int frame_start, int width, int rows, int border);
+    fill_barrier = frame_start + 9;
+    wait_words(frame_start + 9, "the start of a frame");
+    configure(width, rows, border);
+    fill_barrier = NO_BARRIER;
+  endtask
+
+  // Hold the fill before the next frame until every earlier word has left the FIFO, then
+  // configure. The rows before have latched by then and the next has not, however far ahead
+  // the fill runs.
+  task automatic configure_at_frame_start(int width, int rows, int border);
+    fill_barrier = stream_position();
+    wait_words(fill_barrier, "the end of a frame");
+    wait_fifo_empty();
+    configure(width, rows, border);
+    fill_barrier = NO_BARRIER;
+  endtask
+
+  // poll the FIFO level until every word taken at the port has been popped
+  task automatic wait_fifo_empty();
+    bit [31:0] status;
+    int polls;
+    status = 32'hffff_ffff;
+    polls = 0;
+    while (status[11:8] != 0 && !stop_requested) begin
+      repeat (10) @(posedge clk_reg);
+      reg_read_value(FILL_STATUS, status);
+      polls++;
+      if (polls > 400)
+        abort("the FIFO did not drain");
+    end
+  endtask
+
+  // release the resets
+  task automatic release_resets();
+    repeat (8) @(posedge clk_reg);
+    checking = 1;
+    repeat (2) @(posedge clk_reg);
+    @(posedge clk_reg);
+    #(reg_drive / 2);
+    rst_reg_n = 1;
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    @(posedge clk_core);
+    #(core_drive / 2);
+    rst_core_n = 1;
+    repeat (4) @(posedge clk_reg);
+    note("resets released");
+  endtask
+
+  // assert the core reset alone
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #(core_drive / 2);
+    rst_core_n = 0;
+    model_core_reset();
+    line_budget = 0;
+    flush_fill();
+    for (int f = 0; f < PLAN_LIMIT; f++)
+      plan_of_frame[f] = PLAN_FULL;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #(core_drive / 2);
+    rst_core_n = 1;
+  endtask
+
+  task automatic print_first_strip_figure();
+    if (first_strip_count == 0) begin
+      fail("no first strip measured without backpressure");
+      return;
+    end
+    note($sformatf("first strip latency measured on %0d run starts", first_strip_count));
+    $display("FIGURE first_strip_cycles %0d", first_strip_max);
+  endtask
+
+  // tell whether a row has been released
+  function automatic bit row_released(int number);
+    int frame;
+    int needed;
+    frame = row_frame[number];
+    if (frame < load_frame)
+      return 1;
+    if (frame > load_frame)
+      return 0;
+    needed = row_index[number] + 4;
+    if (frame_last[frame] >= 0 && needed > frame_last[frame])
+      needed = frame_last[frame];
+    return load_line > needed;
+  endfunction
+
+  // predict FILL_STATUS at rest
+  function automatic void expected_fill_status(output bit known, output bit [31:0] value);
+    int held;
+    known = !load_in_line && open_row < 0 && !dropping && fill_queue.size() == 0;
+    held = 0;
+    for (int number = epoch_first_row; number < row_count; number++) begin
+      if (row_dropped[number])
+        continue;
+      if (!row_complete[number])
+        known = 0;
+      if (!row_released(number))
+        held++;
+
+      // A row whose bank still holds an unreleased row waits in the FIFO.
+      for (int previous = number - 1; previous >= epoch_first_row; previous--) begin
+        if (!row_dropped[previous] && row_y[previous] == row_y[number] - 10) begin
+          if (!row_released(previous))
+            known = 0;
+          break;
+        end
+      end
+    end
+    value = 32'(held) | (32'(next_y % 10) << 16);
+  endfunction
+
+  task automatic final_checks();
+    bit known;
+    bit [31:0] status;
+    if (command_queue.size() != 0 || expected_data.size() != 0 || line_budget != 0)
+      fail($sformatf("run ended with %0d commands, %0d strips and %0d lines outstanding",
+                     command_queue.size(), expected_data.size(), line_budget));
+
+    // check status and flags at rest
+    repeat (40) @(posedge clk_core);
+    expected_fill_status(known, status);
+    if (known)
+      reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS at the end");
+    else
+      note("FILL_STATUS not predicted at the end, rows still wait for a bank");
+    reg_expect(OVERFLOW, 32'(model_overflow), overflow_bit2_possible ? 32'hffff_fffb : 32'hffff_ffff,
+               "OVERFLOW at the end");
+    note($sformatf("front end held off in %0d fill cycles, %0d words taken in reset", fill_hold_offs,
+                   fill_ignored));
+  endtask
+
+  // runs
+
+  // run sustained load, back-to-back runs and idle
+  task automatic run_workload();
+    int start;
+    real full_start;
+    real full_end;
+    real idle_start;
+    real idle_end;
+    release_resets();
+    configure(2048, 8, 3);
+    reg_write_value(CG_ENABLE, 7);
+    expect_configuration("configuration");
+    plan_of_frame[0] = PLAN_FULL;
+    plan_of_frame[1] = PLAN_RUNS;
+    start = stream_position();
+    queue_rows(8, 256);
+    queue_rows(3, 256);
+    line_budget = 8 + 3;
+    configure_in_window(start, 2048, 3, 3);
+    note("frame 0 of eight 2,048-pixel rows, frame 1 of three rows in back-to-back runs");
+
+    wait_line(0, 0);
+    full_start = $realtime;
+    note("full load starts");
+    wait_lines_completed(8);
+    full_end = $realtime;
+    note("full load ends");
+
+    wait_drained("the last lines");
+    wait_fill_idle("the fill");
+    repeat (40) @(posedge clk_core);
+    idle_start = $realtime;
+    note("idle window starts");
+    while ($realtime < idle_start + 6000.0 && !stop_requested) begin
+      @(posedge clk_core);
+      if (sampled_win_valid === 1'b1)
+        fail("win_valid high in the idle window");
+    end
+    idle_end = $realtime;
+    note("idle window ends");
+    final_checks();
+
+    if (line_time_figure == 0)
+      fail("no 2,048-pixel line time measured");
+    note($sformatf("line time measured on %0d lines", line_time_count));
+    $display("FIGURE line_cycles %0d", line_time_figure);
+    print_first_strip_figure();
+    $display("FIGURE full_start_ns %0d", $rtoi(full_start));
+    $display("FIGURE full_end_ns %0d", $rtoi(full_end));
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
+    $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
+  endtask
+
+  // run lane stalls
+  task automatic run_stalls();
+    int frame0;
+    int frame1;
+    int frame3;
+    int timed_before;
+    release_resets();
+    configure(8, 16, 3);
+    plan_of_frame[0] = PLAN_FULL;
+    plan_of_frame[1] = PLAN_RANDOM;
+    plan_of_frame[2] = PLAN_FIXED;
+    plan_of_frame[3] = PLAN_FIXED;
+    plan_of_frame[4] = PLAN_FULL;
+    fixed_start[2] = 4;
+    fixed_start[3] = 4;
+    lane_of_frame[0] = LANES_AFTER_COMMAND;
+    lane_of_frame[1] = LANES_RANDOM;
+    lane_of_frame[2] = LANES_SEVEN;
+    lane_of_frame[3] = LANES_SHORT;
+    lane_of_frame[4] = LANES_READY;
+    gap_of_frame[1] = 10;
+    frame0 = stream_position();
+    queue_rows(16, 1);
+    frame1 = stream_position();
+    queue_rows(16, 64);
+    queue_rows(20, 1);
+    frame3 = stream_position();
+    queue_rows(20, 1);
+    queue_rows(6, 64);
+
+    // send sixteen 8-pixel rows before the first command
+    configure_in_window(frame0, 512, 16, 3);
+    fill_barrier = frame1 + 9;
+    wait_words(frame0 + 16, "sixteen rows");
+    repeat (60) @(posedge clk_fill);
+    note("stalls right after each command, random stalls, stalls after the last read");
+    profile_by_frame = 1;
+    line_budget = 16 + 16 + 20 + 20 + 6;
+
+    // configure the 8-pixel frames, then the frame timed without stalls
+    wait_words(frame1 + 9, "frame 1");
+    configure(8, 20, 3);
+    fill_barrier = frame3 + 9;
+    wait_words(frame3 + 9, "frame 3");
+    configure(512, 6, 3);
+    fill_barrier = NO_BARRIER;
+
+    wait_line(4, 0);
+    timed_before = line_time_count;
+    note("stalls end, frame 4 runs without stalls");
+    wait_drained("the last lines");
+    final_checks();
+    if (line_time_count - timed_before < 2)
+      fail($sformatf("only %0d lines timed without stalls", line_time_count - timed_before));
+    else
+      note($sformatf("%0d lines timed without stalls", line_time_count - timed_before));
+  endtask
+
+  // run start phases and line ends
+  task automatic run_phases();
+    int frame0;
+    int frame1;
+    int frame2;
+    release_resets();
+    configure(2048, 10, 3);
+    plan_of_frame[0] = PLAN_PHASES_THEN_NEAR;
+    plan_of_frame[1] = PLAN_PHASES_THEN_MIXED;
+    plan_of_frame[2] = PLAN_PHASE;
+    plan_of_frame[3] = PLAN_SPLIT;
+    frame0 = stream_position();
+    queue_rows(10, 256);
+    frame1 = stream_position();
+    queue_rows(16, 1);
+    frame2 = stream_position();
+    queue_rows(30, 1);
+    queue_rows(28, 8);
+    line_budget = 10 + 16 + 30 + 24;
+    note("phases 0 to 7 at widths 2,048 and 8, then 8- and 64-pixel lines with the fill waiting");
+    configure_in_window(frame0, 8, 16, 1);
+    configure_in_window(frame1, 8, 30, 3);
+    configure_in_window(frame2, 64, 0, 3);
+    wait_drained("the last lines");
+    final_checks();
+    print_first_strip_figure();
+  endtask
+
+  // run frame changes
+  task automatic run_frames();
+    int start;
+    plan_of_frame[0] = PLAN_FULL;
+    plan_of_frame[1] = PLAN_RANDOM;
+    plan_of_frame[2] = PLAN_MIXED;
+    plan_of_frame[3] = PLAN_RANDOM;
+    plan_of_frame[4] = PLAN_MIXED;
+    plan_of_frame[5] = PLAN_RANDOM;
+    plan_of_frame[6] = PLAN_MIXED;
+    plan_of_frame[7] = PLAN_MIXED;
+    command_gap_percent = 5;
+    start = stream_position();
+    queue_rows(6, 256);
+    line_budget = 6;
+    release_resets();
+    note("front end streams 2,048-pixel rows from reset");
+
+    // program while streaming
+    fill_barrier = start + 256 + 9;
+    wait_words(start + 256 + 9, "row 1");
+    reg_write_value(FRAME_ROWS, 6);
+    reg_write_value(BORDER, 2);
+    expect_configuration("programmed while streaming");
+    fill_barrier = start + 512 + 9;
+    wait_words(start + 512 + 9, "row 2");
+    configure(256, 1, 1);
+    fill_barrier = NO_BARRIER;
+
+    // configure each frame inside its predecessor
+    start = stream_position();
+    queue_rows(1, 32);
+    line_budget += 1;
+    configure_in_window(start, 64, 2, 0);
+    start = stream_position();
+    queue_rows(2, 8);
+    line_budget += 2;
+    configure_in_window(start, 128, 5, 3);
+    start = stream_position();
+    queue_rows(5, 16);
+    line_budget += 5;
+    configure_in_window(start, 40, 9, 2);
+    start = stream_position();
+    queue_rows(9, 5);
+    line_budget += 9;
+    configure_in_window(start, 200, 10, 1);
+    start = stream_position();
+    queue_rows(10, 25);
+    line_budget += 10;
+    configure_in_window(start, 8, 11, 3);
+    start = stream_position();
+    queue_rows(11, 1);
+    line_budget += 11;
+    configure_in_window(start, 96, 0, 0);
+
+    // end the endless frame after its row count has passed the new height
+    start = stream_position();
+    queue_rows(7, 12);
+    queue_rows(3, 12);
+    line_budget += 7 + 3;
+    note("frames of 6, 1, 2, 5, 9, 10, 11 rows queued, then one without end");
+    fill_barrier = start + 5 * 12 + 9;
+    wait_words(start + 5 * 12 + 9, "row 5 of the endless frame");
+    reg_write_value(FRAME_ROWS, 3);
+    fill_barrier = NO_BARRIER;
+
+    // one-row frames, the fill up to nine frames ahead between the changes
+    for (int f = 9; f < 33; f++) begin
+      plan_of_frame[f] = PLAN_FIXED;
+      fixed_start[f] = f < 14 ? 0 : (f == 14 ? 16 : (f < 21 ? 3 : 4));
+      fixed_flag[f] = f < 21;
+    end
+    configure_at_frame_start(16, 1, 3);
+    queue_rows(6, 2);
+    line_budget += 6;
+    configure_at_frame_start(16, 1, 0);
+    queue_rows(6, 2);
+    line_budget += 6;
+    configure_at_frame_start(8, 1, 2);
+    queue_rows(12, 1);
+    line_budget += 12;
+    note("24 one-row frames queued");
+    wait_drained("the last lines");
+    final_checks();
+    print_first_strip_figure();
+  endtask
+
+  // run short and long rows
+  task automatic run_rows();
+    int first;
+    int start;
+    int row10;
+    int row11;
+    bit [31:0] mask;
+    bit [31:0] data;
+    bit seen;
+    release_resets();
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW after reset");
+    configure(2048, 12, 3);
+    plan_of_frame[0] = PLAN_FULL;
+    plan_of_frame[1] = PLAN_MIXED;
+    plan_of_frame[2] = PLAN_MIXED;
+
+    // frame 0 of 256-word rows, row 4 short and row 5 long
+    first = stream_position();
+    queue_rows(4, 256);
+    queue_words(100, 99);
+    queue_words(260, 259);
+    queue_rows(6, 256);
+
+    // frame 1 of 128-word rows
+    start = stream_position();
+    queue_rows(5, 128);
+    queue_words(131, 130);
+    queue_rows(2, 128);
+    queue_words(21, 20);
+    queue_rows(1, 128);
+    row10 = stream_position();
+    queue_words(168, 167);
+    row11 = stream_position();
+    queue_words(1, 0);
+    queue_rows(1, 128);
+    queue_words(61, 60);
+
+    // frame 1 of 8-word rows
+    queue_words(8, 7);
+    queue_words(4, 3);
+    queue_words(9, 8);
+    queue_words(7, 6);
+    queue_words(20, 19);
+    queue_words(1, 0);
+    queue_words(8, 7);
+    queue_words(10, 9);
+    configure_in_window(first, 1024, 14, 3);
+    fill_barrier = start + 9;
+    line_budget = 12;
+    wait_drained("the frame of 2,048 pixels");
+    wait_words(start + 9, "frame 1");
+    mask = overflow_bit2_possible ? 32'hffff_fffb : 32'hffff_ffff;
+    reg_expect(OVERFLOW, 3, mask, "OVERFLOW after the frame of 2,048 pixels");
+    reg_write_value(OVERFLOW, 3);
+    reg_expect(OVERFLOW, 0, 32'hffff_fffb, "OVERFLOW after clearing both row flags");
+    configure(64, 8, 2);
+
+    // hold the fill at row 10, after a long row (5) and a short row (8)
+    fill_barrier = row10;
+    line_budget = 6;
+    wait_drained("line 5");
+    mask = overflow_bit2_possible ? 32'hffff_fffb : 32'hffff_ffff;
+    reg_expect(OVERFLOW, 3, mask, "OVERFLOW after a long and a short row");
+    reg_write_value(OVERFLOW, 1);
+    reg_expect(OVERFLOW, 2, mask, "OVERFLOW after clearing bit 0");
+    reg_write_value(OVERFLOW, 0);
+    reg_expect(OVERFLOW, 2, mask, "OVERFLOW after writing 0");
+    reg_write_value(OVERFLOW, 2);
+    reg_expect(OVERFLOW, 0, mask, "OVERFLOW after clearing bit 1");
+
+    // send a long row of 40 extra words
+    fill_barrier = row11;
+    line_budget = 1;
+    wait_drained("line 6");
+    seen = 0;
+    for (int i = 0; i < 40 && !seen; i++) begin
+      reg_read_value(OVERFLOW, data);
+      seen = data[0];
+    end
+    if (!seen)
+      fail("OVERFLOW[0] not set after a long row");
+    if (data[1])
+      fail("OVERFLOW[1] set without a short row");
+    reg_write_value(OVERFLOW, 1);
+    reg_expect(OVERFLOW, 0, mask, "OVERFLOW after clearing the long row");
+
+    // send the rest of both frames
+    fill_barrier = NO_BARRIER;
+    line_budget = 7 + 8;
+    note("rest of frame 0 and frame 1 with short and long rows");
+    wait_drained("the last lines");
+    wait_fill_idle("the fill");
+    repeat (40) @(posedge clk_core);
+    mask = overflow_bit2_possible ? 32'hffff_fffb : 32'hffff_ffff;
+    reg_expect(OVERFLOW, 3, mask, "OVERFLOW after both frames");
+    reg_write_value(OVERFLOW, 32'hffff_ffff);
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW after clearing every bit");
+    note($sformatf("%0d short and %0d long rows checked", short_rows, long_rows));
+    final_checks();
+    print_first_strip_figure();
+  endtask
+
+  // run core resets
+  task automatic run_reset_core();
+    int start;
+    bit seen;
+    bit [31:0] data;
+    real release_time;
+    release_resets();
+    configure(256, 0, 3);
+    plan_of_frame[0] = PLAN_RANDOM;
+    queue_rows(30, 32);
+    line_budget = 20;
+    wait_line(0, 10 + random_range(STREAM_TEST, 0, 3));
+    repeat (random_range(STREAM_TEST, 0, 40)) @(posedge clk_core);
+    note($sformatf("core reset with %0d strips outstanding", expected_data.size()));
+    assert_core_reset();
+    plan_of_frame[1] = PLAN_RANDOM;
+
+    // offer the first line from inside the reset
+    plan_to_end(0, 1'b1, 2048);
+    generator_line = 1;
+
+    // hold a register write over the reset
+    repeat (3) @(posedge clk_reg);
+    reg_raise(1, CG_ENABLE, 5);
+    repeat (4) @(posedge clk_fill);
+    start = stream_position();
+    queue_rows(2, 256);
+    queue_rows(6, 32);
+    fill_barrier = start + 9;
+    repeat (40) @(posedge clk_core);
+    release_core_reset();
+    release_time = $realtime;
+    note("core reset released");
+    line_budget = 1 + 6;
+
+    reg_await_ack(seen, data, 800);
+    if (!seen)
+      abort("register write held over the core reset was not acknowledged");
+    if ($realtime < release_time)
+      fail("register write acknowledged during core reset");
+    model_register_write(CG_ENABLE, 5);
+    reg_drop(1);
+    expect_configuration("after core reset");
+    reg_expect(OVERFLOW, 0, 32'hffff_fffb, "OVERFLOW after core reset");
+
+    // check that row 0 fills bank 0
+    wait_words(start + 9, "row 0");
+    repeat (20) @(posedge clk_core);
+    reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS in row 0 after core reset");
+
+    // send two rows of 2,048 pixels, then a frame of 256 pixels
+    reg_write_value(FRAME_ROWS, 2);
+    fill_barrier = start + 256 + 9;
+    wait_words(start + 256 + 9, "row 1");
+    configure(256, 6, 1);
+    fill_barrier = NO_BARRIER;
+    wait_drained("the frames after the reset");
+    final_checks();
+
+    // reset again in the middle of back-to-back strips
+    for (int f = 2; f < 4; f++)
+      plan_of_frame[f] = PLAN_FULL;
+    queue_rows(12, 32);
+    line_budget = 12;
+    wait_line(3, 2);
+    repeat (random_range(STREAM_TEST, 3, 25)) @(posedge clk_core);
+    note($sformatf("core reset with %0d strips outstanding", expected_data.size()));
+    assert_core_reset();
+    repeat (30) @(posedge clk_core);
+    release_core_reset();
+    start = stream_position();
+    queue_rows(2, 256);
+    fill_barrier = start + 9;
+    line_budget = 2;
+    wait_words(start + 9, "row 0");
+    reg_write_value(FRAME_ROWS, 2);
+    fill_barrier = NO_BARRIER;
+    wait_drained("the rows after the second reset");
+    final_checks();
+
+    // reset the core and the fill together, released in either order
+    for (int order = 0; order < 2; order++) begin
+      plan_of_frame[1] = PLAN_RANDOM;
+      fill_barrier = stream_position();
+      configure(128, 6, 3);
+      queue_rows(6, 16);
+      line_budget = 6;
+      fill_barrier = NO_BARRIER;
+      wait_line(1, 3);
+      repeat (random_range(STREAM_TEST, 0, 10)) @(posedge clk_core);
+      note($sformatf("core and fill reset with %0d strips outstanding", expected_data.size()));
+      assert_core_reset();
+      rst_fill_n = 0;
+      model_fill_reset(0);
+      repeat (30) @(posedge clk_core);
+      if (order == 0) begin
+        @(posedge clk_fill);
+        #(fill_drive / 2);
+        rst_fill_n = 1;
+        repeat (5) @(posedge clk_fill);
+        release_core_reset();
+      end else begin
+        release_core_reset();
+        repeat (5) @(posedge clk_fill);
+        @(posedge clk_fill);
+        #(fill_drive / 2);
+        rst_fill_n = 1;
+      end
+      fill_barrier = stream_position();
+      configure(128, 6, 3);
+      queue_rows(6, 16);
+      line_budget = 6;
+      fill_barrier = NO_BARRIER;
+      wait_drained("the frame after both resets");
+      final_checks();
+    end
+    print_first_strip_figure();
+  endtask
+
+  // run fill resets
+  task automatic run_reset_fill();
+    int start;
+    int target;
+    int stable;
+    int expected_bank;
+    release_resets();
+    configure(1024, 12, 3);
+    plan_of_frame[0] = PLAN_FULL;
+    plan_of_frame[1] = PLAN_RANDOM;
+    plan_of_frame[2] = PLAN_MIXED;
+    plan_of_frame[3] = PLAN_MIXED;
+    start = stream_position();
+    queue_rows(12, 128);
+    line_budget = 8;
+    configure_in_window(start, 256, 6, 1);
+
+    // reset in row 8, so the frame ends at row 7
+    target = start + 8 * 128 + random_range(STREAM_TEST, 10, 60);
+    wait_words(target, "row 8");
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 0;
+    model_fill_reset(0);
+    flush_fill();
+    note($sformatf("fill reset in row 8 with %0d strips outstanding", expected_data.size()));
+    start = stream_position();
+    queue_rows(6, 32);
+    line_budget += 6;
+    repeat (6) @(posedge clk_fill);
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    note("fill reset released, next frame offered at once");
+
+    // hold off an endless frame of 64 pixels after its row 10
+    configure_in_window(start, 64, 0, 3);
+    start = stream_position();
+    queue_rows(20, 8);
+    line_budget += 4;
+    wait_words(start + 88, "row 10 of the endless frame");
+    stable = 0;
+    while (stable < 60 && !stop_requested) begin
+      @(posedge clk_fill);
+      stable = fill_accepted == start + 88 && fill_valid === 1'b1 ? stable + 1 : 0;
+      check_progress("the fill to be held off");
+    end
+    wait_drained("line 3 of the endless frame");
+    expected_bank = row_y[row_count - 1] % 10;
+    reg_expect(FILL_STATUS, 32'h0000_080a | (expected_bank << 16), 32'hffff_ffff,
+               "FILL_STATUS with the FIFO full");
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 0;
+    model_fill_reset(1);
+    flush_fill();
+    note("fill reset with the FIFO full");
+
+    // send 16-pixel rows 0 to 5 and one word of row 6
+    reg_write_value(LINE_WIDTH, 16);
+    start = stream_position();
+    queue_rows(6, 2);
+    queue_words(1, -1);
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    repeat (30) @(posedge clk_fill);
+    reg_expect(FILL_STATUS, 32'h0000_080a | (expected_bank << 16), 32'hffff_ffff,
+               "FILL_STATUS after the fill reset");
+    line_budget += 6 + 2;
+
+    // offer line 2, which waits for row 6
+    last_progress_cycle = cycle;
+    while (!(generator_frame - epoch_first_frame == 3 && generator_line == 2) && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress("lines 0 and 1 of the 16-pixel frame");
+    end
+    plan_to_end(0, 1'b1, 16);
+    generator_line = 3;
+    wait_words(start + 13, "row 6");
+    wait_fifo_empty();
+    if (line_reached(3, 2))
+      fail("line 2 started before row 6 was complete");
+
+    // drop row 6, so that row 5 ends the frame, and offer the next frame at once
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 0;
+    model_fill_reset(0);
+    note("fill reset while line 2 waits for row 6");
+    reg_write_value(FRAME_ROWS, 3);
+    queue_rows(3, 2);
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    line_budget += 3 + 3;
+    wait_drained("the last lines");
+    final_checks();
+    print_first_strip_figure();
+  endtask
+
+  // run register resets
+  task automatic run_reset_reg();
+    bit seen;
+    bit [31:0] data;
+    release_resets();
+    configure(128, 0, 3);
+    plan_of_frame[0] = PLAN_RANDOM;
+    queue_rows(60, 16);
+    line_budget = 56;
+    wait_line(0, 3);
+    for (int round = 0; round < 3; round++) begin
+      // drop a request in the reset, raise one in the first cycle after
+      reg_raise(1, CG_ENABLE, 2);
+      repeat (random_range(STREAM_TEST, 0, 2)) @(posedge clk_reg);
+      @(posedge clk_reg);
+      #(reg_drive / 2);
+      rst_reg_n = 0;
+      @(posedge clk_reg);
+      reg_drop(0);
+      repeat (3) @(posedge clk_reg);
+      @(posedge clk_reg);
+      #(reg_drive / 2);
+      rst_reg_n = 1;
+      #(reg_drive / 2);
+      reg_req = 1;
+      reg_write = 0;
+      reg_addr = LINE_WIDTH;
+      reg_wdata = 0;
+      reg_await_ack(seen, data, 800);
+      if (!seen)
+        abort("read raised in the first cycle after register reset not acknowledged");
+      if (data !== 32'd128)
+        fail($sformatf("LINE_WIDTH read %08h after register reset, expected 00000080", data));
+      reg_drop(1);
+      reg_read_value(CG_ENABLE, data);
+      if (data !== 32'd2 && data !== 32'(model_cg_enable))
+        fail($sformatf("CG_ENABLE read %08h after an interrupted write of 2", data));
+      model_cg_enable = int'(data);
+
+      // hold a request over the reset
+      reg_raise(1, CG_ENABLE, 3);
+      repeat (random_range(STREAM_TEST, 0, 2)) @(posedge clk_reg);
+      @(posedge clk_reg);
+      #(reg_drive / 2);
+      rst_reg_n = 0;
+      repeat (4) @(posedge clk_reg);
+      #(reg_drive / 2);
+      rst_reg_n = 1;
+      reg_await_ack(seen, data, 800);
+      if (!seen)
+        abort("request held over register reset not acknowledged");
+      model_register_write(CG_ENABLE, 3);
+      reg_drop(1);
+      reg_expect(CG_ENABLE, 3, 32'hffff_ffff, "CG_ENABLE after a held write");
+
+      // reset while the acknowledge is high
+      reg_raise(0, BORDER, 0);
+      reg_await_ack(seen, data, 800);
+      if (!seen || data !== 32'd3)
+        fail($sformatf("BORDER read %08h before register reset", data));
+      #(reg_drive / 2);
+      rst_reg_n = 0;
+      repeat (2) @(posedge clk_reg);
+      reg_drop(0);
+      repeat (2) @(posedge clk_reg);
+      #(reg_drive / 2);
+      rst_reg_n = 1;
+      #(reg_drive / 2);
+      reg_req = 1;
+      reg_write = 1;
+      reg_addr = CG_ENABLE;
+      reg_wdata = 6;
+      reg_await_ack(seen, data, 800);
+      if (!seen)
+        abort("write raised in the first cycle after register reset not acknowledged");
+      model_register_write(CG_ENABLE, 6);
+      reg_drop(1);
+      expect_configuration($sformatf("register reset round %0d", round));
+      reg_write_value(CG_ENABLE, 7);
+      repeat (random_range(STREAM_TEST, 5, 40)) @(posedge clk_reg);
+    end
+    note("register resets done, traffic continues");
+    wait_drained("the last lines");
+    final_checks();
+    print_first_strip_figure();
+  endtask
+
+  // run register checks
+  task automatic run_regs();
+    int addresses [$];
+    int address;
+    bit known;
+    bit [7:0] registers [6];
+    int gate_values [11];
+    bit seen;
+    bit [31:0] data;
+    registers = '{LINE_WIDTH, FRAME_ROWS, BORDER, CG_ENABLE, FILL_STATUS, OVERFLOW};
+    gate_values = '{0, 1, 2, 3, 4, 5, 6, 0, 5, 2, 7};
+    release_resets();
+
+    // read the reset values
+    reg_expect(LINE_WIDTH, 32'h800, 32'hffff_ffff, "LINE_WIDTH reset value");
+    reg_expect(FRAME_ROWS, 0, 32'hffff_ffff, "FRAME_ROWS reset value");
+    reg_expect(BORDER, 3, 32'hffff_ffff, "BORDER reset value");
+    reg_expect(CG_ENABLE, 7, 32'hffff_ffff, "CG_ENABLE reset value");
+    reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS reset value");
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW reset value");
+
+    // read offsets one bit away from a register, and a few others
+    foreach (registers[r])
+      for (int b = 0; b < 8; b++) begin
+        address = registers[r] ^ (1 << b);
+        known = 0;
+        foreach (registers[s])
+          if (registers[s] == address)
+            known = 1;
+        foreach (addresses[i])
+          if (addresses[i] == address)
+            known = 1;
+        if (!known)
+          addresses.push_back(address);
+      end
+    addresses.push_back(8'h18);
+    addresses.push_back(8'h1c);
+    addresses.push_back(8'hff);
+    note($sformatf("reading %0d undefined offsets", addresses.size()));
+    foreach (addresses[i])
+      reg_expect(8'(addresses[i]), 0, 32'hffff_ffff, "undefined offset");
+    foreach (addresses[i])
+      if (i % 3 == 0)
+        reg_write_value(8'(addresses[i]), 32'hffff_ffff);
+    expect_configuration("after writes to undefined offsets");
+    reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS after writes to undefined offsets");
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW after writes to undefined offsets");
+
+    // write legal and illegal widths
+    reg_write_value(LINE_WIDTH, 8);
+    reg_expect(LINE_WIDTH, 8, 32'hffff_ffff, "LINE_WIDTH write 8");
+    reg_write_value(LINE_WIDTH, 15);
+    reg_expect(LINE_WIDTH, 8, 32'hffff_ffff, "LINE_WIDTH write 15");
+    reg_write_value(LINE_WIDTH, 32'h805);
+    reg_expect(LINE_WIDTH, 2048, 32'hffff_ffff, "LINE_WIDTH write 0x805");
+    reg_write_value(LINE_WIDTH, 1000);
+    reg_expect(LINE_WIDTH, 1000, 32'hffff_ffff, "LINE_WIDTH write 1000");
+    reg_write_value(LINE_WIDTH, 0);
+    reg_write_value(LINE_WIDTH, 7);
+    reg_write_value(LINE_WIDTH, 2056);
+    reg_write_value(LINE_WIDTH, 4095);
+    reg_write_value(LINE_WIDTH, 32'h1008);
+    reg_write_value(LINE_WIDTH, 32'h8000_0010);
+    reg_write_value(LINE_WIDTH, 32'hffff_ffff);
+    reg_expect(LINE_WIDTH, 1000, 32'hffff_ffff, "LINE_WIDTH after invalid writes");
+
+    // check the field layouts
+    reg_write_value(FRAME_ROWS, 32'hffff_ffff);
+    reg_expect(FRAME_ROWS, 32'hffff, 32'hffff_ffff, "FRAME_ROWS all ones");
+    reg_write_value(FRAME_ROWS, 32'h0001_a5a5);
+    reg_expect(FRAME_ROWS, 32'ha5a5, 32'hffff_ffff, "FRAME_ROWS pattern");
+    for (int v = 0; v < 4; v++) begin
+      reg_write_value(BORDER, 32'hffff_fffc | v);
+      reg_expect(BORDER, v, 32'hffff_ffff, "BORDER value");
+    end
+    for (int v = 0; v < 8; v++) begin
+      reg_write_value(CG_ENABLE, 32'hffff_fff8 | v);
+      reg_expect(CG_ENABLE, v, 32'hffff_ffff, "CG_ENABLE value");
+    end
+    reg_write_value(CG_ENABLE, 1);
+    reg_write_value(CG_ENABLE, 2);
+    reg_write_value(CG_ENABLE, 4);
+    reg_expect(CG_ENABLE, 4, 32'hffff_ffff, "CG_ENABLE after three writes");
+    reg_write_value(BORDER, 1);
+    reg_write_value(FRAME_ROWS, 9);
+    reg_write_value(BORDER, 2);
+    reg_expect(BORDER, 2, 32'hffff_ffff, "BORDER after two writes");
+    reg_expect(FRAME_ROWS, 9, 32'hffff_ffff, "FRAME_ROWS between BORDER writes");
+    reg_write_value(FILL_STATUS, 32'hffff_ffff);
+    reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS after a write");
+    reg_write_value(OVERFLOW, 32'hffff_ffff);
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW after a write of ones");
+
+    // follow FILL_STATUS while the regulator holds the fill off
+    configure(8, 0, 3);
+    reg_write_value(CG_ENABLE, 7);
+    expect_configuration("8-pixel rows");
+    plan_of_frame[0] = PLAN_PHASE;
+    queue_rows(3, 1);
+    wait_words(3, "three rows");
+    repeat (30) @(posedge clk_core);
+    reg_expect(FILL_STATUS, 32'h0003_0003, 32'hffff_ffff, "FILL_STATUS with three rows");
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW with three rows");
+    queue_rows(16, 1);
+    wait_words(18, "rows 3 to 17");
+    repeat (60) @(posedge clk_fill);
+    if (fill_accepted != 18)
+      fail($sformatf("%0d words taken with every bank full, expected 18", fill_accepted));
+    reg_expect(FILL_STATUS, 32'h0000_080a, 32'hffff_ffff, "FILL_STATUS with every bank full");
+    reg_expect(OVERFLOW, 4, 32'hffff_ffff, "OVERFLOW with the front end held off");
+    reg_write_value(OVERFLOW, 4);
+    reg_expect(OVERFLOW, 4, 32'hffff_ffff, "OVERFLOW cleared while still held off");
+
+    // clear again and hold the request until the hold-off has ended
+    reg_raise(1, OVERFLOW, 4);
+    reg_await_ack(seen, data, 800);
+    if (!seen)
+      abort("no acknowledge for a clear of OVERFLOW");
+    line_budget = 5;
+    wait_drained("lines 0 to 4");
+    repeat (40) @(posedge clk_reg);
+    reg_drop(1);
+    reg_expect(OVERFLOW, 4, 32'hffff_ffff, "OVERFLOW after a long-held clear during a hold-off");
+    repeat (60) @(posedge clk_core);
+    reg_expect(FILL_STATUS, 32'h0001_080a, 32'hffff_ffff, "FILL_STATUS after line 4");
+    line_budget = 3;
+    wait_drained("lines 5 to 7");
+    repeat (60) @(posedge clk_core);
+    reg_expect(FILL_STATUS, 32'h0004_050a, 32'hffff_ffff, "FILL_STATUS after line 7");
+    reg_write_value(OVERFLOW, 4);
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW cleared after the hold-off");
+    line_budget = 7;
+    wait_drained("lines 8 to 14");
+    repeat (60) @(posedge clk_core);
+    reg_expect(FILL_STATUS, 32'h0009_0008, 32'hffff_ffff, "FILL_STATUS after line 14");
+    final_checks();
+
+    // reset the core while an acknowledge is high, with a read held over it
+    reg_raise(0, LINE_WIDTH, 0);
+    reg_await_ack(seen, data, 800);
+    if (!seen || data !== 32'd8)
+      fail($sformatf("LINE_WIDTH read %08h before core reset", data));
+    assert_core_reset();
+    reg_drop(1);
+    reg_raise(0, LINE_WIDTH, 0);
+    repeat (40) @(posedge clk_core);
+    release_core_reset();
+    reg_await_ack(seen, data, 800);
+    if (!seen || data !== 32'h800)
+      fail($sformatf("LINE_WIDTH read %08h over core reset, expected the reset value 00000800", data));
+    reg_drop(1);
+
+    // force the clock gates open and release them under traffic
+    note("core reset, then traffic with CG_ENABLE changes");
+    repeat (10) @(posedge clk_reg);
+    configure(64, 8, 3);
+    plan_of_frame[0] = PLAN_FULL;
+    plan_of_frame[1] = PLAN_MIXED;
+    plan_of_frame[2] = PLAN_PHASE;
+    queue_rows(24, 8);
+    line_budget = 24;
+    foreach (gate_values[step]) begin
+      repeat (random_range(STREAM_TEST, 5, 30)) @(posedge clk_reg);
+      reg_write_value(CG_ENABLE, 32'(gate_values[step]));
+      reg_expect(CG_ENABLE, 32'(gate_values[step]), 32'hffff_ffff, "CG_ENABLE under traffic");
+      check_fill_status_range("FILL_STATUS under traffic");
+    end
+    wait_drained("the last lines");
+    final_checks();
+    print_first_strip_figure();
+  endtask
+
+  // Start each process in its own initial block once the options are read. Forked from the
+  // main block, they broke builds with tracing.
+  initial begin
+    wait (bench_ready);
+    clock_core();
+  end
+
+  initial begin
+    wait (bench_ready);
+    clock_fill();
+  end
+
+  initial begin
+    wait (bench_ready);
+    clock_reg();
+  end
+
+  initial begin
+    wait (bench_ready);
+    core_port();
+  end
+
+  initial begin
+    wait (bench_ready);
+    fill_port();
+  end
+
+  initial begin
+    wait (bench_ready);
+    register_monitor();
+  end
+
+  initial begin
+    wait (bench_ready);
+    generator();
+  end
+
+  initial begin
+    wait (bench_ready);
+    watchdog();
+  end
+
+  initial begin
+    wait (bench_ready);
+    stopper();
+  end
+
+  initial begin
+    wait (bench_ready);
+    register_host();
+  end
+
+  // main
+
+  initial begin : main
+    // drive inputs and resets at time zero
+    clk_core = 0;
+    clk_fill = 0;
+    clk_reg = 0;
+    rst_core_n = 0;
+    rst_fill_n = 0;
+    rst_reg_n = 0;
+    ld_cmd_valid = 0;
+    ld_cmd_start_px = 0;
+    ld_cmd_run_start = 0;
+    win_ready = 1;
+    fill_valid = 0;
+    fill_data = 0;
+    fill_eol = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+
+    // options
+    test_name = "workload";
+    seed = 1;
+    core_period = 7.299;
+    fill_period = 10.0;
+    reg_period = 20.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_drive = core_period * 0.25;
+    fill_drive = fill_period * 0.25;
+    reg_drive = reg_period * 0.25;
+    watchdog_ns = 400.0e3;
+
+    // bench state
+    errors = 0;
+    checking = 0;
+    finished = 0;
+    stop_requested = 0;
+    cycle = 0;
+    last_progress_cycle = 0;
+    for (int s = 0; s < 4; s++)
+      random_state[s] = 32'h9e37_79b9 * (seed + 1) + 32'h7f4a_7c15 * (s + 1) + 1;
+    sampled_ld_cmd_ready = 0;
+    sampled_win_valid = 0;
+    sampled_win_data = '0;
+    sampled_fill_ready = 0;
+    sampled_reg_ack = 0;
+    sampled_reg_rdata = 0;
+    sampled_core_reset = 1;
+    sampled_fill_reset = 1;
+    sampled_reg_reset = 1;
+    fill_accepted = 0;
+    fill_barrier = NO_BARRIER;
+    fill_gap_percent = 0;
+    fill_flush = 0;
+    fill_taken = 0;
+    fill_core_reset_edges = 0;
+    fill_hold_offs = 0;
+    fill_ignored = 0;
+    overflow_bit2_possible = 0;
+    command_gap_percent = 0;
+    command_flush = 0;
+    command_taken = 0;
+    core_reset_edges = 0;
+    ready_low_edges = 0;
+    last_command_idle_cycle = 0;
+    lane_mode = LANES_READY;
+    lane_pattern = 0;
+    lane_pattern_left = 0;
+    lane_script_start = -1;
+    last_stall_cycle = 0;
+    hold_pending = 0;
+    held_data = '0;
+    reg_core_reset_edges = 0;
+    previous_ack = 0;
+    previous_req = 0;
+    host_posted = 0;
+    host_served = 0;
+    host_result = 0;
+    row_count = 0;
+    frame_count = 0;
+    short_rows = 0;
+    long_rows = 0;
+    load_rows_missing = 0;
+    line_timed = 0;
+    line_measurable = 0;
+    line_start_cycle = 0;
+    line_strips = 0;
+    line_runs = 0;
+    line_width_px = 0;
+    line_time_count = 0;
+    line_time_figure = 0;
+    strips_checked = 0;
+    strips_failed = 0;
+    lines_completed = 0;
+    first_strip_max = 0;
+    first_strip_count = 0;
+    line_budget = 0;
+    for (int f = 0; f < PLAN_LIMIT; f++) begin
+      plan_of_frame[f] = PLAN_FULL;
+      fixed_start[f] = 0;
+      fixed_flag[f] = 1;
+      lane_of_frame[f] = LANES_READY;
+      gap_of_frame[f] = 0;
+    end
+    profile_by_frame = 0;
+    model_core_reset();
+    command_flush = 0;
+
+    note($sformatf("seed %0d, clk_core period %0.3f ns", seed, core_period));
+    bench_ready = 1;
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "phases": run_phases();
+      "frames": run_frames();
+      "rows": run_rows();
+      "reset_core": run_reset_core();
+      "reset_fill": run_reset_fill();
+      "reset_reg": run_reset_reg();
+      "regs": run_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
