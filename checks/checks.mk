@@ -1,0 +1,39 @@
+# Project checks and continuous integration
+
+BUILD_DIR ?= build
+SIGNOFF_CONFIG = signoff/lbuf.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early check-floorplan check-floorplan-fault
+
+# Sign-off's function checks on the sources
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/ci/function
+
+# Constraints and floorplan of the placed design, by sign-off's early run
+ci-early: $(BUILD_DIR)/place/lbuf.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/lbuf.def --out $(BUILD_DIR)/ci/early
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD_DIR)/place/lbuf.def
+	python3 checks/check_floorplan.py --def $(BUILD_DIR)/place/lbuf.def \
+	  --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl --scan
+
+# The same check on damaged copies, each of which must fail
+check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
+	@mkdir -p $(BUILD_DIR)/ci/fault
+	@for damage in pin orientation chain; do \
+	  python3 checks/damage_def.py --in $(BUILD_DIR)/place/lbuf.def \
+	    --out $(BUILD_DIR)/ci/fault/$$damage.def --damage $$damage || exit 1; \
+	  if python3 checks/check_floorplan.py --def $(BUILD_DIR)/ci/fault/$$damage.def \
+	      --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl --scan \
+	      > $(BUILD_DIR)/ci/fault/$$damage.log; then \
+	    echo "check-floorplan-fault: the check passed a damaged $$damage"; exit 1; \
+	  else \
+	    echo "check-floorplan-fault: the check failed the damaged $$damage, as it must"; \
+	  fi; \
+	done
+
+# Everything that runs on each landing
+ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan-fault
+	@echo "ci: every step passed"
