@@ -7,6 +7,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tools/equiv.mk
 -include checks/checks.mk
+-include checks/own.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build

@@ -37,3 +37,23 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 # Everything that runs on each landing
 ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan-fault
 	@echo "ci: every step passed"
+
+# Small picture of the routed layout for the run records, reduced to 64 colours
+.PHONY: runs-picture
+runs-picture: $(BUILD_DIR)/final/lbuf.def
+	PICTURE_DEF=$(BUILD_DIR)/final/lbuf.def PICTURE_PNG=$(BUILD_DIR)/final/lbuf_small.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD_DIR)/final/lbuf_small.png -colors 64 PNG8:runs/lbuf_layout.png
+
+# Whole sign-off from a clean build folder: the command, then the project's own checks.
+# Every check runs even after one fails, and the target fails if any did.
+OWN_CHECKS = check-floorplan check-scan check-xprop check-idle-power check-north-ports
+.PHONY: signoff
+signoff:
+	$(MAKE) clean
+	$(MAKE) layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/lbuf || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	echo "signoff: the command and the own checks ended with status $$status"; \
+	exit $$status

@@ -24,5 +24,9 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -width 1600 {*}$options $png
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $png
 puts "picture: $png"
