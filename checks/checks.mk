@@ -2,7 +2,7 @@
 
 BUILD_DIR ?= build
 SIGNOFF_CONFIG = signoff/lbuf.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early check-floorplan check-floorplan-fault
 
