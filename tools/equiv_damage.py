@@ -6,8 +6,12 @@ import re
 import sys
 
 
+# Gates that keep their pins when their function is swapped
+SWAPS = [("and2", "or2"), ("or2", "and2"), ("nand2", "nor2"), ("nor2", "nand2"), ("xor2", "xnor2")]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Copy a flat netlist with one AND gate beside a unit turned into an OR.")
+    parser = argparse.ArgumentParser(description="Copy a flat netlist with one two-input gate beside a unit given another function.")
     parser.add_argument("source")
     parser.add_argument("destination")
     parser.add_argument("--unit", default="u_fill_ctrl", help="instance whose nets the gate must touch")
@@ -16,20 +20,25 @@ def main():
     with open(arguments.source) as channel:
         text = channel.read()
 
-    # Find the first two-input AND with a pin on a net of the unit
-    gate = re.compile(r"^(\s*)sg13g2_and2_(\d+)(\s+(\S+)\s*\(([^;]*)\)\s*;)", re.M)
-    for found in gate.finditer(text):
-        if "\\" + arguments.unit + "." in found.group(5):
+    # Find the first two-input gate of a swappable kind with a pin on a net of the unit
+    found = None
+    for kind, other in SWAPS:
+        gate = re.compile(r"^(\s*)sg13g2_" + kind + r"_(\d+)(\s+(\S+)\s*\(([^;]*)\)\s*;)", re.M)
+        for candidate in gate.finditer(text):
+            if "\\" + arguments.unit + "." in candidate.group(5):
+                found = candidate
+                break
+        if found:
             break
-    else:
-        sys.exit(f"equiv: no sg13g2_and2 gate on a net of {arguments.unit} in {arguments.source}")
+    if not found:
+        sys.exit(f"equiv: no two-input gate to swap on a net of {arguments.unit} in {arguments.source}")
 
-    # Swap it for the OR of the same drive, which has the same pins
-    replacement = f"{found.group(1)}sg13g2_or2_{found.group(2)}{found.group(3)}"
+    # Swap it for the other function of the same drive
+    replacement = f"{found.group(1)}sg13g2_{other}_{found.group(2)}{found.group(3)}"
     text = text[:found.start()] + replacement + text[found.end():]
     with open(arguments.destination, "w") as channel:
         channel.write(text)
-    print(f"equiv: {arguments.destination} has {found.group(4)} changed from sg13g2_and2_{found.group(2)} to sg13g2_or2_{found.group(2)}")
+    print(f"equiv: {arguments.destination} has {found.group(4)} changed from sg13g2_{kind}_{found.group(2)} to sg13g2_{other}_{found.group(2)}")
 
 
 if __name__ == "__main__":
