@@ -120,6 +120,35 @@ gds: $(BUILD_DIR)/final/lbuf.gds $(BUILD_DIR)/final/lbuf.png
 
 layout: cts route final gds
 
+# Hand-off views for chip integration: abstract, GDS, netlist, constraints, parasitics and
+# a timing model at each corner, and the pin order
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lbuf_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lbuf_$(corner).lib)
+HANDOFF_SCRIPTS := flow/handoff_lef.tcl flow/handoff_spef.tcl flow/handoff_timing.tcl flow/handoff_gds.py \
+  flow/pin_order.py
+$(HANDOFF_DIR)/inputs.sha: $(BUILD_DIR)/final/lbuf.odb $(BUILD_DIR)/final/lbuf.gds $(HANDOFF_SCRIPTS) \
+  constraints/handoff.sdc $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(HANDOFF_DIR)/lbuf.lef: $(HANDOFF_DIR)/inputs.sha
+	$(PNR) -log $(HANDOFF_DIR)/lef.log flow/handoff_lef.tcl
+$(HANDOFF_SPEFS) $(HANDOFF_DIR)/lbuf.sdc &: $(HANDOFF_DIR)/inputs.sha
+	$(PNR) -log $(HANDOFF_DIR)/spef.log flow/handoff_spef.tcl
+# One session a corner
+$(HANDOFF_DIR)/lbuf_%.lib: $(HANDOFF_DIR)/lbuf_%.spef
+	HANDOFF_CORNER=$* $(PNR) -log $(HANDOFF_DIR)/timing_$*.log flow/handoff_timing.tcl
+$(HANDOFF_DIR)/lbuf_pins.txt: $(HANDOFF_DIR)/inputs.sha
+	python3 flow/pin_order.py $(BUILD_DIR)/final/lbuf.def $@
+# The GDS, the abstract and the pin order share the die's lower-left corner as origin
+$(HANDOFF_DIR)/lbuf.gds: $(HANDOFF_DIR)/inputs.sha
+	klayout -zz -r flow/handoff_gds.py -rd def_file=$(BUILD_DIR)/final/lbuf.def \
+	  -rd gds_in=$(BUILD_DIR)/final/lbuf.gds -rd gds_out=$@ 2>&1 | tee $(HANDOFF_DIR)/gds.log
+$(HANDOFF_DIR)/lbuf.v: $(HANDOFF_DIR)/inputs.sha
+	cp $(BUILD_DIR)/final/lbuf.v $@
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/,lbuf.gds lbuf.lef lbuf.v lbuf.sdc lbuf_pins.txt) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+
 clean-layout:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
 

@@ -1,0 +1,46 @@
+# lbuf hand-off parasitics
+
+source flow/settings.tcl
+source flow/common.tcl
+set handoff $build/handoff
+file mkdir $handoff
+
+# Read the final layout
+read_views
+read_db $build/final/lbuf.odb
+
+# Extract the nominal parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $handoff/lbuf_typ.spef
+puts "handoff: wrote $handoff/lbuf_typ.spef"
+
+# Derive the slow and fast parasitics from the nominal ones. The kit's rules hold only a
+# nominal model, so max and min RC take 1.12 and 0.88 of its capacitance, which a
+# scaled capacitance unit in the header gives without touching the values.
+set channel [open $handoff/lbuf_typ.spef]
+set nominal [read $channel]
+close $channel
+set header_end [string first *NAME_MAP $nominal]
+set header [string range $nominal 0 $header_end-1]
+if {![regexp -line {^\*C_UNIT 1 PF$} $header]} {
+  error "handoff: the nominal SPEF has no capacitance unit of 1 PF"
+}
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $factor PF" scaled
+  set channel [open $handoff/lbuf_$corner.spef w]
+  puts -nonewline $channel $scaled
+  puts -nonewline $channel [string range $nominal $header_end end]
+  close $channel
+  puts "handoff: wrote $handoff/lbuf_$corner.spef, capacitance times $factor"
+}
+unset nominal
+
+# Write the functional constraints with each port delay's reference register resolved,
+# so that the file needs no helper procedures
+read_spef $handoff/lbuf_slow.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+write_sdc -digits 4 $handoff/lbuf.sdc
+puts "handoff: wrote $handoff/lbuf.sdc"
