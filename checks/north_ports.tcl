@@ -4,6 +4,9 @@ source flow/settings.tcl
 set def_file $build/final/lbuf.def
 set spef_file $build/final/reports/lbuf.spef
 set reports $build/checks/north
+if {[info exists ::env(NORTH_PORTS_REPORTS)]} {
+  set reports $::env(NORTH_PORTS_REPORTS)
+}
 foreach file [list $def_file $spef_file] {
   if {![file exists $file]} {
     puts "FAIL north ports: $file is missing"
@@ -53,6 +56,12 @@ proc group_slacks {label} {
 
 set base [group_slacks base]
 read_sdc constraints/flow_targets.sdc
+
+# Read further budgets on top of the ECO ones when a run names them
+if {[info exists ::env(NORTH_PORTS_SDC)]} {
+  puts "north ports: budgets of $::env(NORTH_PORTS_SDC) added to the ECO budgets"
+  read_sdc $::env(NORTH_PORTS_SDC)
+}
 set targets [group_slacks eco]
 
 # Judge the ECO budgets, and show the base budgets beside them

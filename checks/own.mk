@@ -6,11 +6,14 @@
 BUILD_DIR ?= build
 OWN_CHECKS_DIR = $(BUILD_DIR)/checks
 OWN_FINAL_DIR = $(BUILD_DIR)/final
+OWN_FAULTS_STAGE = checks/faults
+OWN_FAULTS_DIR = $(BUILD_DIR)/$(OWN_FAULTS_STAGE)
 NETLIST_SIM = tools/netlist_sim.sh
 OPENROAD ?= openroad
 IDLE_POWER_LIMIT = 15
 
 .PHONY: check-scan check-scan-fault check-xprop check-idle-power check-north-ports
+.PHONY: check-xprop-fault check-idle-power-fault check-north-ports-fault check-clock-tree-fault check-sram-hold-fault
 
 # Shift a pattern through every scan chain of the final netlist
 check-scan:
@@ -39,11 +42,54 @@ check-xprop:
 	python3 checks/xprop_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --out $(OWN_CHECKS_DIR)/xprop \
 	  --simulator $(NETLIST_SIM)
 
+# Run the same check on a copy whose reg_ack flop has its reset tied off. It passes only
+# when the check fails reg_ack and no other control output. The flops of win_valid and
+# ld_cmd_ready would not serve: they load known data from reset flops on the first clock
+# edge within reset, so they leave X before the check window opens.
+check-xprop-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/xprop
+	@start=$$(date +%s); \
+	python3 checks/netlist_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_FAULTS_DIR)/xprop/lbuf.v --free-reset reg_ack \
+	  || { echo "check-xprop-fault: FAIL, the netlist could not be damaged"; exit 1; }; \
+	python3 checks/xprop_check.py --netlist $(OWN_FAULTS_DIR)/xprop/lbuf.v --out $(OWN_FAULTS_DIR)/xprop \
+	  --simulator $(NETLIST_SIM) | tee $(OWN_FAULTS_DIR)/xprop/check.log; \
+	code=$${PIPESTATUS[0]}; \
+	log=$(OWN_FAULTS_DIR)/xprop/check.log; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL reg_ack:' $$log && ! grep -q -e '^FAIL ld_cmd_ready' -e '^FAIL win_valid' -e '^FAIL fill_ready' $$log; then \
+	  echo "check-xprop-fault: the check failed reg_ack of the netlist with that reset tied off, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-xprop-fault: FAIL, the check of the damaged netlist ended with exit $$code"; \
+	  exit 1; \
+	fi
+
 # Standard-cell power of the workload's idle window against its full-load window
 check-idle-power:
 	python3 checks/idle_power.py --netlist $(OWN_FINAL_DIR)/lbuf.v --def $(OWN_FINAL_DIR)/lbuf.def \
 	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench tb/lbuf_tb.sv --out $(OWN_CHECKS_DIR)/power \
 	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT)
+
+# Run the same check on a copy whose load datapath clock gates are held open: the root
+# gate and the four gates below it. The root gate alone, or all three root gates, leave
+# idle power under the limit, since the gates below them stay closed in idle. It passes
+# only when the check fails on the idle share and on nothing else.
+LOAD_GATES = u_gate_load.* u_out_buffer.* u_rotate_merge.* u_window_shifter.*
+check-idle-power-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/power
+	@start=$$(date +%s); \
+	python3 checks/netlist_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_FAULTS_DIR)/power/lbuf.v \
+	  $(foreach gate,$(LOAD_GATES),--open-gate '$(gate)') \
+	  || { echo "check-idle-power-fault: FAIL, the netlist could not be damaged"; exit 1; }; \
+	python3 checks/idle_power.py --netlist $(OWN_FAULTS_DIR)/power/lbuf.v --def $(OWN_FINAL_DIR)/lbuf.def \
+	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench tb/lbuf_tb.sv --out $(OWN_FAULTS_DIR)/power \
+	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT) | tee $(OWN_FAULTS_DIR)/power/check.log; \
+	code=$${PIPESTATUS[0]}; \
+	log=$(OWN_FAULTS_DIR)/power/check.log; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL idle share:' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ]; then \
+	  echo "check-idle-power-fault: the check failed the idle share with the load clock gates held open, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-idle-power-fault: FAIL, the check of the damaged netlist ended with exit $$code"; \
+	  exit 1; \
+	fi
 
 # Slack of the north ports at the ECO budgets, slow corner, extracted wires
 check-north-ports:
@@ -55,5 +101,78 @@ check-north-ports:
 	log=$(OWN_CHECKS_DIR)/north/check.log; \
 	if ! grep -q '^check-north-ports: PASS' $$log; then \
 	  grep -q '^check-north-ports: FAIL' $$log || echo "check-north-ports: FAIL, OpenROAD ended without a verdict"; \
+	  exit 1; \
+	fi
+
+# Time the same layout with the window data budget raised to 90% of the core period. It
+# passes only when the check fails the window outputs and no other port group.
+check-north-ports-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/north
+	@start=$$(date +%s); \
+	echo "check-north-ports-fault: window data output delay raised to 90% of the core period by checks/window_budget_fault.sdc"; \
+	NORTH_PORTS_SDC=checks/window_budget_fault.sdc NORTH_PORTS_REPORTS=$(OWN_FAULTS_DIR)/north \
+	  $(OPENROAD) -no_init -no_splash -exit checks/north_ports.tcl 2>&1 | tee $(OWN_FAULTS_DIR)/north/check.log \
+	  | grep -v -e '^\[INFO' -e 'STA-1010'; \
+	code=$${PIPESTATUS[0]}; \
+	log=$(OWN_FAULTS_DIR)/north/check.log; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL win outputs: worst slack -' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ]; then \
+	  echo "check-north-ports-fault: the check failed the window outputs at the raised budget, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-north-ports-fault: FAIL, the check at the raised budget ended with exit $$code"; \
+	  exit 1; \
+	fi
+
+# The clock tree and SRAM hold checks of 'make layout', each on a damaged copy of the
+# final database in its own stage folder, which the checks find through CHECK_STAGE
+# below the build folder
+
+# Swap the clk_core leaf buffer with the most loads for a hold delay cell and route its
+# nets again. It passes only when the check fails clk_core's insertion or skew and
+# nothing else.
+check-clock-tree-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/clock_tree
+	@start=$$(date +%s); \
+	log=$(OWN_FAULTS_DIR)/clock_tree/check.log; \
+	LAYOUT_DAMAGE=clock_leaf LAYOUT_DAMAGE_DB=$(OWN_FAULTS_DIR)/clock_tree/lbuf.odb \
+	  $(PNR) checks/layout_damage.tcl > $(OWN_FAULTS_DIR)/clock_tree/damage.log 2>&1; \
+	code=$$?; \
+	grep '^layout damage' $(OWN_FAULTS_DIR)/clock_tree/damage.log; \
+	if [ $$code -ne 0 ]; then \
+	  tail -n 5 $(OWN_FAULTS_DIR)/clock_tree/damage.log; \
+	  echo "check-clock-tree-fault: FAIL, the database could not be damaged"; \
+	  exit 1; \
+	fi; \
+	CHECK_STAGE=$(OWN_FAULTS_STAGE)/clock_tree $(PNR) checks/clock_tree.tcl 2>&1 | tee $$log | grep -e '^PASS' -e '^FAIL' -e '^clock_tree'; \
+	code=$${PIPESTATUS[0]}; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	if [ $$code -eq 1 ] && [ $$failed -gt 0 ] && [ $$(grep -c -E '^FAIL  clk_core (insertion|skew):' $$log) -eq $$failed ]; then \
+	  echo "check-clock-tree-fault: the check failed clk_core with the delay cell in its tree, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-clock-tree-fault: FAIL, the check of the damaged database ended with exit $$code"; \
+	  exit 1; \
+	fi
+
+# Take the hold delay cells off the write data trunk with the most of them and route the
+# net again. It passes only when the check fails the hold of write data and nothing else.
+check-sram-hold-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/sram_hold
+	@start=$$(date +%s); \
+	log=$(OWN_FAULTS_DIR)/sram_hold/check.log; \
+	LAYOUT_DAMAGE=sram_hold LAYOUT_DAMAGE_DB=$(OWN_FAULTS_DIR)/sram_hold/lbuf.odb \
+	  $(PNR) checks/layout_damage.tcl > $(OWN_FAULTS_DIR)/sram_hold/damage.log 2>&1; \
+	code=$$?; \
+	grep '^layout damage' $(OWN_FAULTS_DIR)/sram_hold/damage.log; \
+	if [ $$code -ne 0 ]; then \
+	  tail -n 5 $(OWN_FAULTS_DIR)/sram_hold/damage.log; \
+	  echo "check-sram-hold-fault: FAIL, the database could not be damaged"; \
+	  exit 1; \
+	fi; \
+	CHECK_STAGE=$(OWN_FAULTS_STAGE)/sram_hold $(PNR) checks/sram_hold.tcl 2>&1 | tee $$log | grep -e '^PASS' -e '^FAIL' -e '^sram_hold'; \
+	code=$${PIPESTATUS[0]}; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	if [ $$code -eq 1 ] && grep -q '^FAIL  A_DIN fast:' $$log && [ $$(grep -c '^FAIL  A_DIN' $$log) -eq $$failed ]; then \
+	  echo "check-sram-hold-fault: the check failed the write data hold without the trunk delay cells, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-sram-hold-fault: FAIL, the check of the damaged database ended with exit $$code"; \
 	  exit 1; \
 	fi

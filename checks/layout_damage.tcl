@@ -1,0 +1,113 @@
+# Damaged layout copies
+
+source flow/settings.tcl
+source flow/common.tcl
+set damage $::env(LAYOUT_DAMAGE)
+set output $::env(LAYOUT_DAMAGE_DB)
+read_views
+read_db $build/final/lbuf.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+global_route -start_incremental
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+switch $damage {
+  clock_leaf {
+    # Give the clk_core leaf buffer with the most loads the trunk's hold delay cell
+    set picked ""
+    set most 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_leaf_*_clk_core [$inst getName]]} continue
+      set loads [llength [[[$inst findITerm X] getNet] getITerms]]
+      if {$loads > $most} {
+        set picked $inst
+        set most $loads
+      }
+    }
+    if {$picked eq ""} {
+      puts "layout damage: no clk_core leaf buffer found"
+      exit 1
+    }
+    set old [[$picked getMaster] getName]
+    if {![$picked swapMaster [[ord::get_db] findMaster $trunk_delay_cell]]} {
+      puts "layout damage: [$picked getName] could not take $trunk_delay_cell"
+      exit 1
+    }
+    set touched [list [[$picked findITerm A] getNet] [[$picked findITerm X] getNet]]
+    puts "layout damage: clock leaf [$picked getName] ($old, [expr {$most - 1}] sinks) swapped for $trunk_delay_cell"
+  }
+  sram_hold {
+    # Find the SRAM input with the most trunk delay cells on its way, through buffers
+    set picked ""
+    set chain {}
+    foreach inst [sram_instances] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set cells {}
+        set net [$iterm getNet]
+        while {[set driver [driver_of $net]] ne ""
+               && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+          set cell [$driver getInst]
+          if {[[$cell getMaster] getName] eq $trunk_delay_cell} {
+            lappend cells $cell
+          }
+          set net [[$cell findITerm A] getNet]
+        }
+        if {[llength $cells] > [llength $chain]} {
+          set picked $iterm
+          set chain $cells
+        }
+      }
+    }
+    if {$picked eq ""} {
+      puts "layout damage: no SRAM input has a trunk delay cell"
+      exit 1
+    }
+
+    # Take the cells out, nearest to the SRAM first, and drive their loads from their inputs
+    set pin "[[$picked getInst] getName]/[[$picked getMTerm] getName]"
+    set names [lmap cell $chain { $cell getName }]
+    set touched {}
+    foreach cell $chain {
+      set input [[$cell findITerm A] getNet]
+      set driven [[$cell findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$driven getITerms] [$cell findITerm X]]
+      odb::dbInst_destroy $cell
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+      }
+      set touched [lsearch -all -inline -not -exact $touched $driven]
+      odb::dbNet_destroy $driven
+      lappend touched $input
+    }
+    puts "layout damage: hold delay cells $names taken off the write data trunk in front of $pin"
+  }
+  default {
+    puts "layout damage: unknown damage $damage"
+    exit 1
+  }
+}
+
+# Route the touched nets again
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -droute_end_iter $route_iterations
+puts "layout damage: [llength $touched] nets routed again, [detailed_route_num_drvs] violations"
+
+file mkdir [file dirname $output]
+write_db $output
+puts "layout damage: written to $output"
