@@ -135,6 +135,11 @@ module lbuf_tb;
   bit sampled_fill_reset;
   bit sampled_reg_reset;
 
+  // time of each clock's last rising edge
+  realtime core_rise_time;
+  realtime fill_rise_time;
+  realtime reg_rise_time;
+
   // fill port
   bit [64:0] fill_queue [$];
   int fill_accepted;
@@ -143,6 +148,7 @@ module lbuf_tb;
   bit fill_flush;
   bit fill_taken;
   int fill_core_reset_edges;
+  int fill_release_edges;
   int fill_hold_offs;
   int fill_ignored;
   bit overflow_bit2_possible;
@@ -153,6 +159,7 @@ module lbuf_tb;
   bit command_flush;
   bit command_taken;
   int core_reset_edges;
+  int core_release_edges;
   int ready_low_edges;
   int last_command_idle_cycle;
 
@@ -170,6 +177,7 @@ module lbuf_tb;
 
   // register port
   int reg_core_reset_edges;
+  int reg_release_edges;
   logic previous_ack;
   logic previous_req;
   bit host_write;
@@ -909,7 +917,9 @@ module lbuf_tb;
     real high;
     high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(core_period - high) clk_core = 1;
+      #(core_period - high);
+      core_rise_time = $realtime;
+      clk_core = 1;
       #(high) clk_core = 0;
     end
   endtask
@@ -917,7 +927,9 @@ module lbuf_tb;
   task automatic clock_fill();
     #(1.3 + (seed % 5) * 0.7);
     forever begin
-      #(fill_period / 2) clk_fill = 1;
+      #(fill_period / 2);
+      fill_rise_time = $realtime;
+      clk_fill = 1;
       #(fill_period / 2) clk_fill = 0;
     end
   endtask
@@ -925,10 +937,26 @@ module lbuf_tb;
   task automatic clock_reg();
     #(2.9 + (seed % 3) * 1.9);
     forever begin
-      #(reg_period / 2) clk_reg = 1;
+      #(reg_period / 2);
+      reg_rise_time = $realtime;
+      clk_reg = 1;
       #(reg_period / 2) clk_reg = 0;
     end
   endtask
+
+  // Fail an output that moves away from a rising edge of its clock, outside the asynchronous
+  // assertion of its reset. A sample at the falling edge alone would miss such a change.
+  always @(ld_cmd_ready or win_valid or win_data)
+    if (checking && rst_core_n === 1'b1 && $realtime != core_rise_time)
+      fail("ld_cmd_ready, win_valid or win_data changed away from a rising edge of clk_core");
+
+  always @(fill_ready)
+    if (checking && rst_fill_n === 1'b1 && rst_core_n === 1'b1 && $realtime != fill_rise_time)
+      fail("fill_ready changed away from a rising edge of clk_fill");
+
+  always @(reg_ack or reg_rdata)
+    if (checking && rst_reg_n === 1'b1 && $realtime != reg_rise_time)
+      fail("reg_ack or reg_rdata changed away from a rising edge of clk_reg");
 
   // sample each reset with the outputs, so that a reset asserted between a sample and the
   // next edge is judged from the following sample
@@ -953,13 +981,21 @@ module lbuf_tb;
   // check the core ports at an edge
   function automatic void core_edge();
     cycle++;
-    if (rst_core_n !== 1'b1)
+    if (rst_core_n !== 1'b1) begin
       core_reset_edges++;
-    else
+      core_release_edges = 0;
+    end else begin
       core_reset_edges = 0;
+      if (core_release_edges < 8)
+        core_release_edges++;
+    end
     command_taken = 0;
     if (!checking)
       return;
+
+    // check the two synchronizer edges after the reset pin rises
+    if (core_release_edges inside {[1:2]} && sampled_ld_cmd_ready !== 1'b0)
+      fail($sformatf("ld_cmd_ready high at edge %0d after rst_core_n rose", core_release_edges));
     if (core_reset_edges >= 1) begin
       if (sampled_core_reset && sampled_ld_cmd_ready !== 1'b0)
         fail("ld_cmd_ready not low during core reset");
@@ -1113,10 +1149,18 @@ module lbuf_tb;
       fill_core_reset_edges++;
     else
       fill_core_reset_edges = 0;
+    in_reset = rst_fill_n !== 1'b1 || rst_core_n !== 1'b1;
+    if (in_reset)
+      fill_release_edges = 0;
+    else if (fill_release_edges < 8)
+      fill_release_edges++;
     fill_taken = 0;
     if (!checking)
       return;
-    in_reset = rst_fill_n !== 1'b1 || rst_core_n !== 1'b1;
+
+    // Count from the later of the two pins, since either one resets the FIFO.
+    if (fill_release_edges inside {[1:2]} && sampled_fill_ready !== 1'b0)
+      fail($sformatf("fill_ready high at edge %0d after the fill and core resets ended", fill_release_edges));
     if ((sampled_fill_reset || fill_core_reset_edges >= 3) && sampled_fill_ready !== 1'b0)
       fail("fill_ready not low during reset");
     if (!in_reset && $isunknown(sampled_fill_ready))
@@ -1170,9 +1214,15 @@ module lbuf_tb;
       reg_core_reset_edges++;
     else
       reg_core_reset_edges = 0;
+    if (rst_reg_n !== 1'b1)
+      reg_release_edges = 0;
+    else if (reg_release_edges < 8)
+      reg_release_edges++;
     if (checking) begin
       if (sampled_reg_reset && sampled_reg_ack !== 1'b0)
         fail("reg_ack not low during register reset");
+      if (reg_release_edges inside {[1:2]} && sampled_reg_ack !== 1'b0)
+        fail($sformatf("reg_ack high at edge %0d after rst_reg_n rose", reg_release_edges));
       if (!sampled_reg_reset && ($isunknown(sampled_reg_ack) || $isunknown(sampled_reg_rdata)))
         fail("reg_ack or reg_rdata unknown");
       if (sampled_reg_ack === 1'b0 && sampled_reg_rdata !== 32'd0)
@@ -2111,6 +2161,29 @@ module lbuf_tb;
     rst_fill_n = 1;
     line_budget += 3 + 3;
     wait_drained("the last lines");
+
+    // end endless frames by fill resets, three rows and one word each
+    // Each frame moves the last complete row on by three banks, so ten frames put it in
+    // every bank once.
+    note("fill resets after the last complete row in each bank");
+    reg_write_value(FRAME_ROWS, 0);
+    for (int round = 0; round < 10; round++) begin
+      start = stream_position();
+      queue_rows(3, 2);
+      queue_words(1, -1);
+      line_budget += 3;
+      wait_words(start + 7, "three rows and one word");
+      wait_fifo_empty();
+      @(posedge clk_fill);
+      #(fill_drive / 2);
+      rst_fill_n = 0;
+      model_fill_reset(0);
+      repeat (3) @(posedge clk_fill);
+      @(posedge clk_fill);
+      #(fill_drive / 2);
+      rst_fill_n = 1;
+      wait_drained($sformatf("the lines of the frame ended in bank %0d", row_y[row_count - 2] % 10));
+    end
     final_checks();
     print_first_strip_figure();
   endtask
@@ -2486,6 +2559,7 @@ module lbuf_tb;
     fill_flush = 0;
     fill_taken = 0;
     fill_core_reset_edges = 0;
+    fill_release_edges = 0;
     fill_hold_offs = 0;
     fill_ignored = 0;
     overflow_bit2_possible = 0;
@@ -2493,6 +2567,7 @@ module lbuf_tb;
     command_flush = 0;
     command_taken = 0;
     core_reset_edges = 0;
+    core_release_edges = 0;
     ready_low_edges = 0;
     last_command_idle_cycle = 0;
     lane_mode = LANES_READY;
@@ -2503,6 +2578,7 @@ module lbuf_tb;
     hold_pending = 0;
     held_data = '0;
     reg_core_reset_edges = 0;
+    reg_release_edges = 0;
     previous_ack = 0;
     previous_req = 0;
     host_posted = 0;
