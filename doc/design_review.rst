@@ -1,14 +1,17 @@
 lbuf design review
 ==================
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it. Each finding below was worked through with a
-concrete case, and the plan carries every fix. The tests and runs that cover
-the findings have not run yet, so every finding is open.
+The plan was reviewed against the requirements before design work. Each
+finding below was worked through with a concrete case, and the specification
+carries every fix. DR-12 to DR-14 were found during the build, by the
+regulator models and by the first global route. The status names the test or
+run that closed a finding and its result, or the reason the finding stays
+open. The testbench runs are those of the sign-off run ``full1``, in which all
+ten pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 8 26 20 8
+   :widths: 5 24 7 22 18 24
 
    * - Id
      - Failing case
@@ -22,10 +25,15 @@ the findings have not run yet, so every finding is open.
        fill write row 16 word 0 into bank 6 at edge 2 while line 10 still
        reads row 6 there, so window row 0 is wrong on every line.
      - high
-     - A row is released when the read-address stage has issued the last read
-       of the last line that needs it.
+     - A row is released only after the last read of the last line that
+       needs it. As built, the release comes at the edge after that read's
+       capture.
      - Murphi pipeline model (``make model``), run phases
-     - open
+     - Closed. The pipeline model passes with the release at the final read
+       slot and at its capture, and fails as expected with the release at
+       command acceptance (``pipe_release_at_accept``). Run phases, which
+       covers the cases ``dr1_release_race`` and ``dr1_last_run_near_end``,
+       passes.
    * - DR-2
      - The fill runs up to five rows ahead (nine one-row frames), so a width
        or height written "at the next frame start" gives lines 95 to 99 of a
@@ -38,7 +46,8 @@ the findings have not run yet, so every finding is open.
        the load side reads only the tags. ``CG_ENABLE`` and ``OVERFLOW`` act at
        once.
      - run frames
-     - open
+     - Closed. Run frames, which covers the case ``one_row_frames``, passes.
+       The message model passes with the width changing at every row.
    * - DR-3
      - A 256-word row with end-of-line on word 99, counted complete there,
        lets line 10 read bank 4 while words 100 to 255 are padded. A long
@@ -48,7 +57,8 @@ the findings have not run yet, so every finding is open.
      - A row is complete when its last word is written, by the front end or
        by padding. Words past it are dropped up to the end-of-line.
      - Murphi models with short and long rows, run rows
-     - open
+     - Closed. The message model passes with short and long rows. Run rows,
+       which covers the case ``short_long_rows``, passes.
    * - DR-4
      - Row 37 is filled to word 249 when ``rst_fill_n`` pulses. Restarting that
        row stores sensor row 38 as row 37, and every later frame is one row
@@ -58,16 +68,19 @@ the findings have not run yet, so every finding is open.
        word starts row 0 of a new frame. The front end restarts at a frame
        start after a fill or core reset.
      - run reset_fill
-     - open
+     - Closed. Run reset_fill, which covers the case
+       ``fill_reset_waiting_line``, passes. The message model passes with
+       fill resets at any time.
    * - DR-5
      - With a command accepted in every cycle, run B's first strip after a
        three-strip run A arrives 9 edges after its command, and each further
        run adds two.
      - medium
-     - ``ld_cmd_ready`` is a register, low for the two cycles after a run start
-       is accepted.
+     - ``ld_cmd_ready`` is a register, low after a run start is accepted until
+       its three reads are issued (two cycles without a stall, see DR-12).
      - run workload, first-strip latency over back-to-back runs (at most 8)
-     - open
+     - Closed. Run workload passes and measures 7 cycles to the first strip
+       and 258 cycles for a 2,048-pixel line.
    * - DR-6
      - With ``OUT_DEPTH`` 1 and ``win_ready`` low at edge 10 while the registered
        stall still reads 0, strip 1 has nowhere to go. Pushing only into an
@@ -76,7 +89,8 @@ the findings have not run yet, so every finding is open.
      - ``OUT_DEPTH`` is one more than the register stages from ``win_ready`` to
        the pipeline enables (2 or 3). One entry is not offered.
      - run stalls
-     - open
+     - Closed. ``OUT_DEPTH`` is 2 with one register stage. Run stalls passes
+       with both seeds.
    * - DR-7
      - A run from pixel 4, with the line end read as window extent, ends the
        line at strip 2036, so the DSP's strip at 2044 falls into the next line
@@ -85,7 +99,7 @@ the findings have not run yet, so every finding is open.
      - The strip with start_px + 7 >= width - 1 ends the line, and a first
        command of a line without run start is taken as one.
      - run phases
-     - open
+     - Closed. Run phases passes.
    * - DR-8
      - The ECO tightens 1,153 outputs from 3.80 to 3.07 ns. Left between the
        two in the base, they cost at least one cell each to mend, over the 960
@@ -95,9 +109,13 @@ the findings have not run yet, so every finding is open.
      - The base takes the ECO budgets as internal targets on north port
        paths, ``win_data`` comes straight from flip-flops by the pins, and
        clock leaves in the north band and west strip drive at most six sinks.
-     - base timing report on the north ports at the ECO budgets in runs/, ECO
+     - base timing report on the north ports at the ECO budgets, ECO
        sign-off
-     - open
+     - Closed for the base. ``make check-north-ports`` gives worst slacks at
+       the ECO budgets of +0.900 ns (``ld`` inputs), +2.346 ns (``ld``
+       outputs), +0.916 ns (``win`` inputs) and +1.603 ns (``win`` outputs).
+       Every clock leaf drives at most six sinks (run record Clock tree). The
+       ECO part stays open until the ECO revision is signed off.
    * - DR-9
      - With the FIFO in the west strip and fill control in the spine, the
        word goes east and the write data comes back west through channel 1,
@@ -106,8 +124,11 @@ the findings have not run yet, so every finding is open.
      - Fill control and the write data register sit in the west strip beside
        the FIFO, so the write data crosses once.
      - congestion report of the first full pass's global route, channel
-       overflow in runs/
-     - open
+       overflow in the run records
+     - Closed. The write data register sits beside the FIFO. The first global
+       route still overflowed in a pin channel, for another cause (DR-14).
+       The global route of the run of record has no overflow counted on all
+       tracks, and the detailed route has no violation.
    * - DR-10
      - Columns of 784 um hold 784.48 um SRAMs, so the east column leaves the
        core. The platform's default halo of 40 um fills an 80 um channel and
@@ -117,8 +138,12 @@ the findings have not run yet, so every finding is open.
      - A core of about 2,576 by 1,288 um, columns of 784.48 um, and small
        explicit halos.
      - CI floorplan check (legal macros, keep-outs), distance of the placed
-       capture flip-flops to their SRAM pins in runs/
-     - open
+       capture flip-flops to their SRAM pins in the run records
+     - Closed. The core is 2,575.2 by 1,277.64 um with a halo of 4 um, and
+       ``make check-floorplan`` passes (macros inside the core, columns,
+       orientations, no cell within 4 um of an SRAM). Each capture flip-flop
+       is placed in the two rows beside its read data pin, and the worst
+       ``A_DOUT`` load at sign-off is 6.8 fF.
    * - DR-11
      - The slow Liberty gives SRAM setup up to 0.97 ns (``A_MEN``, ``A_WEN``)
        and hold up to 1.38 ns (``A_ADDR``), against 0.85 and 1 ns planned.
@@ -127,8 +152,49 @@ the findings have not run yet, so every finding is open.
      - Budgets from the Liberty at the planned slews, and the write data hold
        delay on the shared trunk (about 350 cells in all).
      - hold report of the first full pass at the slow and fast corners on the
-       SRAM pins, in runs/
-     - open
+       SRAM pins, in the run records
+     - Closed. The routed layout has 86 delay cells on the write data trunk
+       and 81 at the SRAM address and enable pins. The worst SRAM input hold
+       is +0.111 ns at the fast corner in the flow's check and +0.065 ns at
+       sign-off (run record SRAM input hold).
+   * - DR-12
+     - A stall that freezes the read-address stage inside a run start lets a
+       ready hold of two cycles run out while the run start still has reads
+       to issue. The next command then overwrites the command register
+       (Murphi counterexample ``pipe_hold_counts_cycles``).
+     - high
+     - ``ld_cmd_ready`` stays low after a run start until its three reads
+       have been issued, counted in reads, not cycles.
+     - Murphi pipeline model, case ``stall_inside_run_start`` in run stalls
+     - Closed. The pipeline model passes with the hold counted in reads. Run
+       stalls passes with both seeds.
+   * - DR-13
+     - Released at the line's last real SRAM read, a row's bank can be
+       written while a stall holds the capture of that read. With a
+       write-through SRAM the capture then takes the new row (Murphi
+       counterexample ``pipe_write_through``). With the stalled read
+       repeated, the repeat reads a free bank
+       (``pipe_replay_release_at_last_read``).
+     - high
+     - A row is released at the edge after the capture of the last read of
+       the last line that needs it, and ``A_REN`` is held low during writes.
+     - Murphi pipeline model, case ``stall_after_last_read`` in run stalls
+     - Closed. The pipeline model passes with the release at the capture and
+       stalled reads repeated. Run stalls passes with both seeds.
+   * - DR-14
+     - The placer put 1,297 cells of the fill side's bank-tag logic into the
+       west column's second pin channel, and the first global route overflowed
+       there by 1,292 tracks. Fencing the fill logic into the west strip
+       raised the estimate to 8,422 tracks over.
+     - medium
+     - Soft placement blockages over the middle of each pin channel, which
+       keep three rows beside each SRAM open for the capture flip-flops, tie
+       cells and multiplexers. The tag logic moves to the spine.
+     - run record Pin channel overflow, global and detailed route of the run
+       of record
+     - Closed. The global route of the run of record has no overflow counted
+       on all tracks, and 575 tracks over the pin-access reserves only. The detailed
+       route and sign-off's routing check report no violation.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -79,12 +79,16 @@ line is always taken as a run start, with its ``ld_cmd_start_px``, even when
 ``ld_cmd_ready`` comes from a flip-flop and is low:
 
 * during a core reset, and after it until the rows of line 0 are complete,
-* in the two cycles after a run start is accepted: after acceptance at edge t,
-  the next command can be accepted at edge t+3 at the earliest,
+* after a run start is accepted, until its three reads have been issued,
 * while a row that the next line needs is not complete (row min(n+4, L) of its
   frame for line n, where L is the frame's last row, or row n+4 while L is not
   yet known),
 * during a stall of the window bus.
+
+The hold after a run start counts issued reads, not cycles. Without a stall it
+covers the two cycles after the command, so after acceptance at edge t the
+next command can be accepted at edge t+3 at the earliest. A stall that freezes
+the run start's reads lengthens the hold.
 
 The delay from the completion of a row to the rise of ``ld_cmd_ready`` is a
 few cycles and is not specified. With ``win_ready`` high in every cycle from
@@ -114,8 +118,8 @@ of window row ``row`` (0 to 8, 0 is the top) and strip column ``column`` (0 to
 15). Window row ``row`` occupies bits 128 x row + 127 to 128 x row. Column c
 is pixel start_px - 4 + c, and lane i takes columns i to i+8 of every row, so
 its window is centred on pixel start_px + i. Which frame row each window row
-holds, and the pixels past the line ends, follow doc/plan.rst (sections Lines
-and Edge pixels).
+holds, and the pixels past the line ends, follow the lbuf specification
+(sections Lines and Edge pixels).
 
 Fill port
 ---------
@@ -215,6 +219,23 @@ pin rises. No port accepts a transfer while the logic behind it is in reset. A
 sender may raise its valid or request in the first cycle after a reset ends,
 and the transfer then waits for ready or is served normally.
 
+In functional operation (``test_mode`` 0), after a reset pin rises, each port
+that the reset controls stays as it is in reset for at least the next two
+rising edges of its own clock, which are the two edges of the reset
+synchronizer:
+
+=================  ==========================================================
+Port               Low at the first two rising edges of its clock after
+=================  ==========================================================
+``ld_cmd_ready``   ``rst_core_n`` rises
+``fill_ready``     the later of ``rst_fill_n`` and ``rst_core_n`` rises,
+                   because either reset empties the FIFO
+``reg_ack``        ``rst_reg_n`` rises
+=================  ==========================================================
+
+The first transfer after a reset can therefore take place at the third edge
+at the earliest.
+
 Core reset (``rst_core_n``) empties every bank, returns the row and line
 counters and the registers to their reset values, empties the output buffer
 and flushes the FIFO from both sides.
@@ -229,8 +250,14 @@ Port                  During the reset                After it
 ``fill_ready``        low                             high once both FIFO sides are
                                                       out of reset and the FIFO has
                                                       room
-``reg_ack``           does not rise, and an           a pending request is served
-                      acknowledge already given       on the reset values
+``reg_ack``           does not rise from the third    a pending request is served
+                      rising edge of ``clk_reg``      on the reset values
+                      after ``rst_core_n`` falls.
+                      An access already complete in
+                      the core domain may still be
+                      acknowledged at the first or
+                      second edge, and an
+                      acknowledge already given
                       completes when ``reg_req``
                       falls
 ``reg_rdata``         0 while ``reg_ack`` is low      as in normal operation
@@ -268,8 +295,8 @@ Port                  During the reset                After it
 ====================  ==============================  ==============================
 ``reg_ack``           low, and a request in flight    a request held or raised in
                       gets no acknowledge (a write    the first cycle after the
-                      may or may not have been        reset ends is served
-                      performed)                      normally
+                      may have been performed in      reset ends is served
+                      full, in part or not at all)    normally
 ``reg_rdata``         0                               as in normal operation
 all other ports       unchanged                       unchanged
 ====================  ==============================  ==============================
@@ -317,22 +344,29 @@ resource. Each gives the outcome, or says that the order is free.
    * - Command during a window bus stall
      - ``ld_cmd_ready`` is low. The command waits and is not lost.
    * - Fill of a bank that is being released
-     - The bank is released at the edge at which the read-address stage issues
-       the last read of the last line that needs its row. The fill may write
-       the bank from the next cycle, so the last read is always issued first,
-       and its data is unchanged by the write.
+     - The bank is released at the rising edge after the capture of the last
+       read of the last line that needs its row. A read that a stall holds is
+       repeated until it is captured. The fill pops the new row's first word
+       at the next edge at the earliest and writes it one edge later, so every
+       read of the old row is captured first. ``A_REN`` of the SRAM is held
+       low during writes, so a write leaves ``A_DOUT`` unchanged. The exact
+       cycle at which ``FILL_STATUS`` and ``fill_ready`` show the release is
+       not specified.
    * - Fill reset while a line is being read
      - The load side is untouched, and the line is delivered from the rows it
        holds. A line that waits for a row that was dropped uses the last
        complete row as the frame's last row.
    * - Core reset during a register access
-     - ``reg_ack`` is withheld, and the request is served after the core
-       leaves reset, on the reset values. A write performed just before the
-       reset and not yet acknowledged is performed again, with the same result.
+     - ``reg_ack`` is withheld from the third rising edge of ``clk_reg`` after
+       the reset asserts (see Resets), and the request is served after the
+       core leaves reset, on the reset values. A write performed just before
+       the reset and not yet acknowledged is performed again, with the same
+       result.
    * - Register reset during a register access
-     - No acknowledge. A write may or may not have been performed. Every
-       register is idempotent (a repeated write or clear gives the same
-       result, and a read has no side effect), so the host repeats the access.
+     - No acknowledge. A write may have been performed in full, in part or
+       not at all. Every register is idempotent (a repeated write or clear
+       gives the same result, and a read has no side effect), so the host
+       repeats the access.
        A request still held after the reset ends is served normally.
    * - ``fill_eol`` on word W-1
      - Normal row.

@@ -3,10 +3,11 @@ lbuf line buffer
 
 lbuf keeps the last ten rows of a line-scan image and gives the vision DSP one
 strip of eight overlapping 9x9 windows in each core cycle. It is one flat
-block in IHP SG13G2 that runs at 137 MHz, with about 32,000 standard cells and
-ten single-port SRAMs of 256 words by 64 bits. Row y of the image is written
-into SRAM y mod 10 (its bank), one row per bank, so the row being filled never
-shares a bank with the nine complete rows that are being read.
+block in IHP SG13G2 that runs at 137 MHz, with ten single-port SRAMs of 256
+words by 64 bits and 37,209 standard cells after routing (29,503 from
+synthesis). Row y of the image is written into SRAM y mod 10 (its bank), one
+row per bank, so the row being filled never shares a bank with the nine
+complete rows that are being read.
 
 In normal operation the sensor front end sends each row as 64-bit words of
 eight pixels on the fill port, on the front end's 100 MHz clock. The words
@@ -17,7 +18,7 @@ by 16 columns of 8-bit pixels, of which lane i takes columns i to i+8. A line
 of 2,048 pixels sent as one run is 256 strips and takes 258 core cycles. The
 register port, on a 50 MHz clock, sets the line width, the frame height and
 the border rules, and it reads the fill status and the overflow flags. Ports,
-protocols, registers and resets are specified in doc/interface.rst.
+protocols, registers and resets are specified in the lbuf interface document.
 
 The overlap of the windows and the regulation of the fill follow the input
 module and its regulator in *Flexible ASIC Design using the Block Data Flow
@@ -97,32 +98,43 @@ Regulator and bank ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank is FREE, FILLING or COMPLETE. The fill takes a FREE bank to FILLING
-with the first word of a row, and the row is COMPLETE when its word W-1 has
-been written, by the front end or by padding. The load unit returns the bank
-to FREE when it releases the row.
+with the first word of a row, and the row is COMPLETE at the edge at which its
+word W-1, from the front end or from padding, enters the write register, one
+edge before the SRAM write. The first read of a row comes at least three edges
+later (the ``ld_cmd_ready`` register, the acceptance and the read), so the
+early flag is safe. The load unit returns the bank to FREE when it releases
+the row.
 
 The fill may start row y only when row y-10 has been released. Until then the
 core side stops popping the FIFO, the FIFO fills and ``fill_ready`` falls, so
 the front end is held off (``OVERFLOW[2]`` records this).
 
-A row is released when the read-address stage has issued the last read of the
-last line that needs it. Row r of a frame whose last row is L is needed by
-lines max(0, r-4) to min(L, r+4), so it is released once line min(r+4, L) has
-issued its last read. Release at the acceptance of that line's last command
-would be too early, because a run start's reads follow its command by up to
-three edges (see Load pipeline). The fill writes the released bank at the next
-cycle at the earliest. The SRAM wrapper drives ``A_REN`` as the inverse of
-write, so a fill write leaves ``A_DOUT`` unchanged, and a read whose capture a
-stall delays keeps its data even after the fill has started the next row in
-that bank.
+A row is released at the rising edge after the capture of the last read of
+the last line that needs it. Row r of a frame whose last row is L is needed by
+lines max(0, r-4) to min(L, r+4), so it is released after line min(r+4, L) has
+captured its last read. A read that a stall holds is repeated until it is
+captured (see Stalls). The fill pops the new row's first word at the edge after
+the release at the earliest and writes it into the SRAM one edge later, so no
+write reaches a bank between a read of it and the capture of that read. The
+SRAM wrapper also holds ``A_REN`` low during writes, so a fill write leaves
+``A_DOUT`` unchanged. The exact cycle at which ``FILL_STATUS`` and
+``fill_ready`` show a release is not specified.
 
-When the fill starts row y, row y-10 has been released, so line y-6 has issued
-its last reads. The line being read is then line y-5 or a later one, whose
-window rows y-9 to y-1 lie in the nine other banks. The fill therefore runs at
-most five rows ahead of the centre row of the line being read, and with
-one-row frames up to nine frames ahead. The regulator releases no row that the
-load side could still use, and it does not start a row in a bank that is being
-read.
+The regulator models show this rule and a release at the issue of the line's
+final read slot both safe, because that slot never reads the SRAM (see
+Regulator model results). A release at the acceptance of the line's last
+command is unsafe, because a run start's reads follow its command by up to
+three edges (finding DR-1 of the design review). A release at the line's last
+real SRAM read is unsafe when a stall delays its capture and the SRAM passes a
+write through to ``A_DOUT``, or when the stalled read is repeated (DR-13).
+
+When the fill starts row y, row y-10 has been released, so line y-6 has
+captured its last reads. The line being read is then line y-5 or a later one,
+whose window rows y-9 to y-1 lie in the nine other banks. The fill therefore
+runs at most five rows ahead of the centre row of the line being read, and
+with one-row frames up to nine frames ahead. The regulator releases no row
+that the load side could still use, and it does not start a row in a bank that
+is being read.
 
 The fill delivers one word per fill cycle, so a 2,048-pixel row takes 256 x 10
 ns = 2.56 us, about 351 core cycles, against 258 core cycles to read a line.
@@ -136,7 +148,7 @@ Short and long rows
 A normal row carries ``fill_eol`` on word W-1. A short row carries it on word
 k < W-1. The core side then writes words k+1 to W-1 as eight copies of the
 last pixel of word k (its byte 7), one word per core cycle, and the row is
-complete when word W-1 is written. ``OVERFLOW[1]`` is set, and the words
+complete with word W-1. ``OVERFLOW[1]`` is set, and the words
 behind the end-of-line wait in the FIFO during the padding.
 
 A long row has no ``fill_eol`` on word W-1. It is complete at word W-1, and
@@ -217,11 +229,11 @@ Edge 0 is the rising edge of ``clk_core`` at which a command is accepted.
 ====  ========================================  ==================================
 Edge  Stage                                     Place
 ====  ========================================  ==================================
-0     Command register                          north band, at the ``ld_cmd`` pins
+0     Command register                          load unit, upper spine
 1     SRAMs sample the word address             load unit, through each bank's
                                                 multiplexer
 2     Capture flip-flops load ``A_DOUT``        pin channels
-3     Rotate-merge register                     spine
+3     Rotate-merge register                     top of the spine
 4     Shifter output enters the output buffer,  north band, buffer along the north
       ``win_valid`` high after this edge        edge
 5     The lanes can accept the strip            north edge
@@ -233,24 +245,37 @@ read by four edges, so it is accepted at edge 7. The DSP allows at most 8
 edges from command to first strip without backpressure, which leaves one spare
 stage.
 
-``ld_cmd_ready`` is a register. It is low for the two cycles after a run-start
-command is accepted, while the rows of the next line are not complete, and
-during a stall. After a run start at edge 0 the next command is accepted at
-edge 3 at the earliest, and its strip at edge 8, right behind the first. A run
-of N strips therefore takes N + 2 cycles, and a 2,048-pixel line in one run
-takes 256 + 2 = 258 cycles. Each further run start in a line adds two cycles.
+``ld_cmd_ready`` is a register. It is low after a run start is accepted until
+the run start's three reads have been issued, while the rows of the next line
+are not complete, and during a stall. The run-start hold counts issued reads,
+not cycles. Without a stall it covers the two cycles after the command, so
+after a run start at edge 0 the next command is accepted at edge 3 at the
+earliest, and its strip at edge 8, right behind the first. A hold counted in
+cycles would end during a stall that freezes the run start's reads, and the
+next command would overwrite the command register before those reads
+(finding DR-12 of the design review).
+A run of N strips takes N + 2 cycles, and a 2,048-pixel line in one run takes
+256 + 2 = 258 cycles. Each further run start in a line adds two cycles.
 
 Stalls
 ------
 
-``win_ready`` drives only a few pointer and count flip-flops near the pins,
-and no wide enable comes straight from a port. The output buffer computes a
-registered stall, which freezes all pipeline stages at once, command register
-and SRAM reads included. A strip that is in flight when ``win_ready`` falls
-still reaches the buffer, because the stall takes effect only after its
-register stages. The buffer must hold those strips, so ``OUT_DEPTH`` is one
+``win_ready`` reaches only the output buffer's entry count, its registered
+stall, ``ld_cmd_ready`` and the clock-gate enables of the buffer entries. The
+data selects of the entries come from flip-flops, so no wide enable comes
+straight from a port. The registered stall freezes all pipeline stages at
+once, command register included. A strip that is in flight when ``win_ready``
+falls still reaches the buffer, because the stall takes effect only after its
+register stage. The buffer must hold those strips, so ``OUT_DEPTH`` is one
 more than the register stages between ``win_ready`` and the pipeline enables:
 2 with one stage, 3 with two.
+
+The SRAMs sample at each edge the address issued one edge earlier, before the
+registered stall is known. When a stall starts, the read-address stage
+therefore steps back one slot and reads it again, and when the stall ends, the
+pipeline stays frozen for one more cycle while that read is sampled. A read
+that a stall holds is repeated until it is captured, and each stall costs one
+cycle more than its length.
 
 With one entry, a strip pushed in the cycle in which ``win_ready`` falls would
 have nowhere to go. Pushing only into an entry known to be empty a cycle ahead
@@ -262,20 +287,71 @@ in command order.
 Output buffer depth
 ~~~~~~~~~~~~~~~~~~~
 
-``OUT_DEPTH`` is a parameter of ``lbuf`` and is 2 by default, with one
-register stage from ``win_ready``. The count of cells at the first synthesis
-decides the final depth: the depth that comes nearest the planned 32,000 cells
-is kept, and the stall distribution is built to match. A third entry costs
-1,152 flip-flops and its leaf gate. In the table below, stages are the
-register stages from ``win_ready`` to the pipeline enables, and cells and
-flip-flops are counted in the synthesized netlist.
+``OUT_DEPTH`` is a parameter of ``lbuf`` and is 2, with one register stage
+from ``win_ready`` to the pipeline enables. The depth whose cell count comes
+nearest the planned 32,000 was to be kept. Those 32,000 include the repair,
+hold, clock and port buffers of the layout, so the comparison uses the routed
+count. ``make layout`` at commit ``c8eda38`` gives the figures below. A third
+entry would add 1,152 flip-flops and their selection, about 2,300 cells, and
+move the count further from 32,000, so 2 is kept.
 
-=============  ======  ==============  ==============  ==============
-``OUT_DEPTH``  Stages  Cells           Flip-flops      Chosen
-=============  ======  ==============  ==============  ==============
-2              1       to be measured  to be measured  to be measured
-3              2       to be measured  to be measured  to be measured
-=============  ======  ==============  ==============  ==============
+=============  ======  ==========  ============  ===========  ======
+``OUT_DEPTH``  Stages  Cells,      Cells,        Flip-flops   Chosen
+                       synthesis   routed
+=============  ======  ==========  ============  ===========  ======
+2              1       29,503      37,209        5,939        yes
+3              2       31,800      39,500        7,091        no
+=============  ======  ==========  ============  ===========  ======
+
+The figures for three entries are estimates.
+
+Of the 29,503 synthesized cells, 26,972 are neither buffers nor ties.
+Sign-off's own synthesis in ``full1`` counts 29,493 cells, 26,962 without
+buffers and ties, and the same 5,939 flip-flops. The table below sets the
+units of the synthesized block against the plan's estimates. Each figure gives
+cells, with the flip-flops among them in parentheses. The plan counted no
+buffers, while synthesis adds about 2,500 to the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Unit
+     - Plan estimate
+     - Synthesis
+   * - Fill FIFO, fill control, bank tags
+     - 1,740 (790)
+     - 2,370 (842): FIFO 1,058 (557), fill control with the tags 1,312 (285)
+   * - Ten bank slices
+     - 1,110 (760)
+     - 1,190 (640), 119 (64) each
+   * - Load unit and registers
+     - 1,950 (450)
+     - 2,466 (409): load unit 2,009 (281), registers 457 (128)
+   * - Rotate-merge
+     - 4,170 (670)
+     - 5,596 (576)
+   * - Window shifter
+     - 5,750 (1,150)
+     - 11,615 (1,152)
+   * - Output buffer
+     - 4,600 (2,300)
+     - 4,979 (2,307)
+   * - Top level, synchronizers, clock gates
+     -
+     - 1,287 (13)
+   * - Total
+     - 19,320 (6,120)
+     - 29,503 (5,939)
+
+The window shifter and the rotate-merge exceed their estimates because
+synthesis maps each multiplexer into and-or-invert cells and inverters. These
+take less area than the multiplexer cells that the plan assumed, but about
+three cells stand for each multiplexer (a four-input multiplexer becomes two
+``a22oi`` cells and a ``nand2``, 29 um2 against 38 um2). The count therefore
+grows more than the area. The whole block's standard-cell area after scan
+insertion, about 568,700 um2, stays below the plan's 595,000 um2 (see
+Floorplan).
 
 Clocking and clock gating
 -------------------------
@@ -294,7 +370,7 @@ The three clocks are asynchronous to each other. Each crossing goes through
 ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns, under one core
 period, with ``set_false_path -hold``.
 
-Three root clock gates sit right under the ``clk_core`` port. Each is an
+Three root clock gates divide the ``clk_core`` tree. Each is an
 ``lbuf_clock_gate`` around ``sg13g2_slgcp_1`` (GATE = enable, SCE =
 ``test_mode``), so an enable change cannot cut a clock pulse short. Bit is the
 bit of ``CG_ENABLE`` that forces the gate open.
@@ -318,15 +394,51 @@ An SRAM that is not accessed has ``A_MEN`` low. ``test_mode`` forces all gates
 open, and a ``CG_ENABLE`` bit of 0 forces its root gate open without any
 effect on data.
 
+Clock tree
+~~~~~~~~~~
+
+The flow moves the three root gates beside the ``clk_core`` pin before the
+tree is built. There they sit behind 4 (write), 2 (load) and 2 (bank) tree
+cells, and the cells in front of the write gate balance its shorter branch.
+Every leaf of every clock drives at most six sinks. The north band and the
+west strip hold about 80% of the sinks, so one leaf size serves the whole tree
+at a cost of about 50 buffers. The tree builder does not pad the SRAM clock
+pins, which sit in the bank root gate's branch one level above the capture
+gates and otherwise arrive up to 0.35 ns early. The flow therefore pads each
+SRAM clock pin with 0 to 3 ``sg13g2_buf_4`` cells until it meets the
+registers' mean arrival.
+
+``make layout`` at commit ``c8eda38`` measures the tree on the routed layout
+with extracted wires at the slow corner (run record Clock tree):
+
+============  =========  ===============  ========  ==========
+Domain        Insertion  Insertion limit  Skew      Skew limit
+============  =========  ===============  ========  ==========
+``clk_core``  1.880 ns   3.0 ns           0.204 ns  0.6 ns
+``clk_fill``  0.847 ns                    0.048 ns  0.6 ns
+``clk_reg``   0.402 ns                    0.009 ns  0.6 ns
+============  =========  ===============  ========  ==========
+
+The SRAM clock pins arrive at 1.587 to 1.760 ns against a register mean of
+1.713 ns. The tree has 1,253 buffers and 11 more at the SRAM clock pins.
+
+Idle power
+~~~~~~~~~~
+
 Idle standard-cell power (no fills and no loads, clocks running) must be at
 most 15% of sustained full load, because the camera housing is sealed and the
-camera idles between triggered bursts. Leaf gates alone leave the large clock
-trees under them switching, so the root gates stop whole branches. At idle
-only the tree above the root gates, the free-running flip-flops and the FIFO
-write side switch. About 500 of the 6,120 planned flip-flops (load unit
-control, registers, synchronizers and FIFO pointers), about 8%, are
-free-running, so the ratio is expected well under 15% (an estimate). The ratio
-is measured on standard cells from the testbench's idle and full-load windows.
+camera idles between triggered bursts. Leaf gates alone would leave the large
+clock trees under them switching, so the root gates stop whole branches. At
+idle only the tree above the root gates, the free-running flip-flops and the
+FIFO write side switch.
+
+``make check-idle-power`` times the routed netlist with extracted wires on the
+activity of the workload run's idle and full-load windows. The standard cells
+take 5.303 mW at idle against 67.980 mW at full load, a ratio of 7.8%. With
+the load root gate and the four gates below it held open, ``make
+check-idle-power-fault`` reads 48.7% of full load, which that check requires
+to fail. The share with only the root gates forced open, as ``CG_ENABLE`` = 0
+does, has not been measured by a committed check.
 
 Resets
 ------
@@ -340,8 +452,8 @@ filled row and ends the frame at the last complete row, and it leaves the
 complete rows and the load side untouched. A register reset resets only the
 register port protocol. No port accepts a transfer while the logic behind it
 is in reset. After a reset of the fill or core domain the front end restarts
-at the first row of a frame. The full rules, port by port, are in
-doc/interface.rst.
+at the first row of a frame. The full rules, port by port, are in the lbuf
+interface document, section Resets.
 
 Floorplan
 ---------
@@ -349,70 +461,87 @@ Floorplan
 Size
 ~~~~
 
-The outline is twice as wide as tall, at 46% starting utilization. The
-standard-cell area is estimated from the unit counts below, with scan
-flip-flops, and is replaced by the figure of the first scan-inserted
+The outline is twice as wide as tall, at 46% starting utilization. The plan
+estimated about 595,000 um2 of standard cells with scan flip-flops, which gave
+a core of about 2,576 by 1,288 um. The outline was then derived again from
+the first scan-inserted netlist (run record First placement of the full RTL):
+
+* standard cells: about 568,700 um2,
+* SRAMs: 10 x 784.48 x 118.78 um = 931,805 um2,
+* core at 46%: (568,700 + 931,805) / 0.46 = about 3,262,000 um2,
+* height at 2 to 1: sqrt(3,262,000 / 2) = about 1,277 um, which is 338 rows
+  of 3.78 um (1,277.64 um).
+
+The die adds a margin of about 10 um on each side and is exactly twice as wide
+as tall, and the core width follows from it in whole sites of 0.48 um.
+
+======  ============  ============  ============
+Box     Width (um)    Height (um)   Area (um2)
+======  ============  ============  ============
+Die     2,595.6       1,297.8       3,368,570
+Core    2,575.2       1,277.64      3,290,179
+======  ============  ============  ============
+
+The margins are 10.08 um at the south and north edges and 10.2 um at the west
+and east edges. ``make check-floorplan`` reads a starting utilization of 45.6%
+on the scan-stitched design. Placement adds port buffers and fanout trees, and
+the routed layout reads 48.4% at sign-off (``full1``). The standard cells
+cover about 24% of the area beside the SRAMs at the start and 28% after
+routing, so the pin channels and the north band, not cell density, limit the
 placement.
-
-==================================  ==========  ===========
-Unit                                Flip-flops  Other cells
-==================================  ==========  ===========
-Fill FIFO, fill control, bank tags  790         950
-Ten bank slices                     760         350
-Load unit and registers             450         1,500
-Rotate-merge                        670         3,500
-Window shifter                      1,150       4,600
-Output buffer, two entries          2,300       2,300
-Total before repair buffers         6,120       13,200
-==================================  ==========  ===========
-
-The 32,000 cells include about 12,700 repair, hold, clock and port buffers, of
-which the SRAM input hold needs about 350 delay cells. The estimate is:
-
-* flip-flops: 6,120 x 63.5 um2 (``sg13g2_sdfrbpq_1``, 16.80 x 3.78 um) =
-  about 389,000 um2,
-* other cells: 25,880 at about 8 um2 = about 207,000 um2,
-* standard cells with scan: about 595,000 um2 (an estimate),
-* SRAMs: 10 x 784.48 x 118.78 um = 931,800 um2.
-
-At 46% utilization the core is (595,000 + 931,800) / 0.46 = about 3,319,000
-um2, and at a ratio of 2 to 1 its height is sqrt(3,319,000 / 2) = about 1,288
-um. The core is therefore about 2,576 by 1,288 um. The standard cells then
-cover about 25% of the area left beside the SRAMs, so the pin channels and the
-north band, not cell density, limit the placement.
 
 Regions
 ~~~~~~~
 
-================  ==================  ============  ============================
-Region            x (um)              y (um)        Contents
-================  ==================  ============  ============================
-West strip        0 to 250            0 to 754      FIFO write side in the
-                                                    south-west corner, FIFO read
-                                                    side, fill control and write
-                                                    data register low, register
-                                                    block high
-West SRAM column  250 to 1,034.5      0 to 754      banks 0 to 4, from the south
-Spine             1,034.5 to 1,791.5  0 to 754      rotate-merge, read address
-                                                    distribution
-East SRAM column  1,791.5 to 2,576    0 to 754      banks 5 to 9, from the south
-North band        0 to 2,576          754 to 1,288  pin channel of the top SRAMs,
-                                                    load unit in the middle,
-                                                    shifter, output buffer along
-                                                    the north edge
-================  ==================  ============  ============================
+The table gives x and y from the core's lower-left corner, which lies 10.2 um
+east and 10.08 um north of the die's. ``make check-floorplan`` reads the layout
+database, which places the die's corner at (0.36, 1.26) um, and finds the SRAM
+columns there at x 260.6 and 1,781.3 um. The contents are those of the routed
+layout of ``make layout``.
 
-The widths add up as 250 + 784.48 + 757 + 784.48 = 2,576 um. Fill control and
-the write data register sit beside the FIFO, so the write data bus leaves the
-west strip once and runs through the channels to both columns.
+================  ==================  ==============  ============================
+Region            x (um)              y (um)          Contents
+================  ==================  ==============  ============================
+West strip        0 to 250            0 to 753.9      FIFO in the south-west
+                                                      corner (y up to about 360),
+                                                      write data register and row
+                                                      counters beside it, register
+                                                      block above it (y about 430
+                                                      to 550)
+West SRAM column  250 to 1,034.48     0 to 753.9      banks 0 to 4, from the south
+Spine             1,034.48 to         0 to 753.9      fill control's bank tags and
+                  1,770.72                            write selects at its west
+                                                      side, load unit in the upper
+                                                      half (y about 430 to 700),
+                                                      rotate-merge at the top
+East SRAM column  1,770.72 to         0 to 753.9      banks 5 to 9, from the south
+                  2,555.2
+East corridor     2,555.2 to 2,575.2  0 to 753.9      wires that join the east
+                                                      channels
+North band        0 to 2,575.2        753.9 to        pin channel of the top SRAMs,
+                                      1,277.64        rotate-merge continued,
+                                                      shifter in the middle,
+                                                      output buffer along the
+                                                      north edge
+================  ==================  ==============  ============================
+
+The widths add up as 250 + 784.48 + 736.24 + 784.48 + 20 = 2,575.2 um. The
+regions are not fenced. Fencing the fill logic into the west strip raised the
+congestion estimate from 1.5% to 6.9% of the die over capacity, so it is
+placed freely. The write data register sits beside the FIFO, so the write data
+bus leaves the west strip once and runs through the channels to both columns.
+The fill control's bank-tag logic sits in the spine, where the soft blockages
+of the pin channels put it (see SRAM columns). The load unit sits in the upper
+spine, between the north pins and the SRAM address multiplexers, rather than
+in the north band as planned.
 
 SRAM columns
 ~~~~~~~~~~~~
 
-Each column stacks five SRAMs of 784.48 by 118.78 um from the south edge. The
-SRAM has its signal pins on one long edge and its supply pins on Metal4, and
-it blocks Metal1 to Metal4. The orientations alternate so that pairs of SRAMs
-share a pin channel of about 80 um:
+Each column stacks five SRAMs of 784.48 by 118.78 um from the south edge of
+the core. The SRAM has its signal pins on one long edge and its supply pins on
+Metal4, and it blocks Metal1 to Metal4. The orientations alternate so that
+pairs of SRAMs share a pin channel of 80 um:
 
 ===================  ===========  ===============  ================
 SRAM from the south  Orientation  Pins face        y (um)
@@ -427,18 +556,36 @@ SRAM from the south  Orientation  Pins face        y (um)
 ===================  ===========  ===============  ================
 
 The field is 5 x 118.78 + 2 x 80 = 753.9 um tall, which sets the north band at
-y 754 and leaves it 1,288 - 754 = 534 um. Each channel opens onto the spine
-and the west strip and holds its two banks' capture flip-flops, address
-multiplexers and tie cells. The capture flip-flops must lie within about 350
-um of wire of their SRAM pins, because ``A_DOUT`` allows only 64 fF. A channel
-carries about 2 x 64 read data nets, 64 write data nets and about 20 address
-and enable nets, about 212 in all, on about 361 horizontal tracks (80 um at
-the 0.42 um pitch of Metal3 and Metal5, less the straps).
+y 753.9 and leaves it 1,277.64 - 753.9 = 523.74 um. Each channel opens onto the
+spine and the west strip. A channel carries about 2 x 64 read data nets, 64
+write data nets and about 20 address and enable nets, about 212 in all. The
+router counts 380 horizontal tracks across a channel, 256 of them outside the
+pin-access reserves of Metal2 and Metal3.
 
-The floorplan script sets small explicit halos around the SRAMs, because the
-platform's default of 40 um on each side would fill an 80 um channel and push
-the capture flip-flops out of reach. The south edge of the columns is SRAM
-body, so the south edge is open only below the west strip and the spine.
+The floorplan prepares the channels in four ways:
+
+* A halo of 4 um keeps rows off the SRAM edges. The platform's default of 40 um
+  on each side would fill an 80 um channel and push the capture flip-flops out
+  of reach.
+* Each of the 640 capture flip-flops is placed in the first two rows beside
+  the read data pin that drives it, because ``A_DOUT`` allows only 64 fF. The
+  worst ``A_DOUT`` load that sign-off reports is 6.8 fF, at the typical corner
+  (``full1``).
+* Each constant SRAM pin gets a tie cell, and up to eight pins within 24 um
+  share one, about 520 tie cells in all. One tie net across the die would take
+  a track in every channel.
+* A soft placement blockage covers the middle of each channel and leaves the
+  halo and three rows beside each SRAM open for the capture flip-flops, tie
+  cells and address multiplexers. It stops the global placer but takes the
+  buffers of later repairs. Without it the placer put 1,297 cells of the fill
+  side's bank-tag logic into the west column's second channel, and the first
+  global route overflowed there by 1,292 tracks (run record Pin channel
+  overflow, DR-14).
+
+In the routed layout the channels' mouths on the spine carry 84% to 109% of the
+256 tracks outside the reserves, which is 61% to 73% of the 380 tracks. The
+south edge of the columns is SRAM body, so the south edge is open only below
+the west strip and the spine.
 
 Pins
 ~~~~
@@ -459,22 +606,38 @@ South  ``scan_en``, ``test_mode``,     18     below the spine
        ``scan_out[7:0]``
 =====  ==============================  =====  ================================
 
-The north edge carries 1,170 pins in 2,576 um, a pitch of about 2.2 um, which
-is more than four routing tracks of the vertical layers (0.48 um). The west
-edge carries 146 pins in 1,288 um. The 1,152 output buffer head flip-flops at
+The north edge carries 1,170 pins on Metal4 at a pitch of 2.186 um, which the
+tracks round to 1.92 to 2.40 um, more than four routing tracks of the vertical
+layers (0.48 um). The west pins stand on Metal3 at a pitch of 4.2 um, and the
+south pins on Metal4 at 10.08 um. The 1,152 output buffer head flip-flops at
 16.8 um each need about 19,400 um of row, about eight rows (30 um) along the
 north edge (an estimate).
 
 Power grid
 ----------
 
-The grid uses Metal5 horizontal and TopMetal1 vertical straps over the Metal1
-rails of the standard-cell rows. Metal5 straps cross the Metal4 supply pins of
-each SRAM (``VDD``, ``VDDARRAY`` and ``VSS``), and ``VDDARRAY`` joins ``VDD``.
-Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip, which feeds
-the block through its TopMetal1 straps. The static IR drop must stay within 3%
-of the supply on each rail. The strap pitch is set from the first IR analysis
-on the workload's power.
+The core grid has Metal1 rails along the cell rows and vertical TopMetal1
+straps, 4 um wide at a pitch of 100.8 um for each net, which are the block's
+supply pins. The rails join TopMetal1 through stacked vias. Metal5 straps run
+across each SRAM and join its Metal4 supply pins (``VDD``, ``VDDARRAY`` and
+``VSS``) to TopMetal1, with ``VDDARRAY`` on ``VDD``. No Metal5 strap crosses
+the standard-cell area, because it would block the stacked vias from the rails
+beneath it to TopMetal1. Signals route on Metal2 to Metal5. TopMetal2 belongs
+to the chip, which feeds the block through its TopMetal1 straps.
+
+The static IR drop must stay within 3% of the supply on each rail. Sign-off
+(``full1``, check ``ir``) computed it for the workload's 57 mW at the typical
+corner, with ideal supplies at every TopMetal1 pin of the block:
+
+====  ===========  ========
+Net   Static drop  Drop
+====  ===========  ========
+VDD   0.053%       0.638 mV
+VSS   0.052%       0.625 mV
+====  ===========  ========
+
+The drop of the chip's own grid down to the TopMetal1 straps adds to these
+figures.
 
 Budgets
 -------
@@ -554,11 +717,16 @@ SRAM input hold  The slow Liberty gives up to 1.38 ns (``A_ADDR`` at its slowest
                  view (1.32 V, -55 C) gives under 0.48 ns at the planned slews.
                  The delay cells for the write data go on the shared trunk
                  before it splits to the ten banks, and those for address and
-                 enables after each bank's multiplexer, about 350 cells in all.
+                 enables after each bank's multiplexer. About 350 cells were
+                 planned, and the routed layout has 86 on the trunk and 81 at
+                 the SRAM pins.
 ===============  ==============================================================
 
-The figures from the SRAM views rest on the vendor's Liberty tables and are
-estimates until the routed design is timed.
+The routed design meets all of these paths at sign-off (``full1``). The worst
+setup slack is +0.212 ns at the slow corner, on the enable of the write-path
+root clock gate, and the worst hold slack is +0.065 ns at the fast corner, on
+an SRAM data input (run records SRAM input hold and Repair after the clock
+tree).
 
 ECO provisions
 --------------
@@ -575,32 +743,44 @@ and scan chain. The base prepares for it in three ways:
   than 960 cells can mend, so the base is placed and optimized with the ECO
   budgets (3.07 ns and 3.43 ns) as internal targets on all north port paths,
   and it is signed off at the base budgets.
-* Clock leaves in the north band and the west strip drive at most six sinks,
-  so that a new flip-flop can join one within the fanout limit of 8.
+* Every clock leaf drives at most six sinks, so that a new flip-flop can join
+  one within the fanout limit of 8.
 * The FIFO write side sits in the south-west corner of the west strip, within
   reach of the west edge pins and of the ECO's fill pins below the strip
-  (x 0 to 250, inside the west third of 859 um). The 67 pins there have a
+  (x 0 to 250, inside the west third of 865 um). The 67 pins there have a
   pitch of about 3.7 um.
+
+``make check-north-ports`` times the routed base with extracted wires at the
+slow corner against the ECO budgets:
+
+===============  ==============  ===========================
+Ports            ECO budget      Worst slack
+===============  ==============  ===========================
+``ld`` inputs    3.43 ns         +0.900 ns
+``ld`` outputs   3.43 ns         +2.346 ns
+``win`` inputs   3.07 ns         +0.916 ns
+``win`` outputs  3.07 ns         +1.603 ns
+===============  ==============  ===========================
 
 Scan
 ----
 
 All flip-flops are scan flip-flops. The flow stitches 8 chains from
 ``scan_in[7:0]`` to ``scan_out[7:0]``, orders each chain by location, and does
-not mix clock domains in a chain, so no chain needs a lockup latch. With about
-5,500 core, 540 fill and 80 register flip-flops (an estimate), six chains
-serve the core domain (about 920 each) and one each the fill and register
-domains. In shift, ``test_mode`` opens all clock gates and hands the resets to
-their pins, and all clock ports carry the 40 ns shift clock. The SRAMs are not
-scanned, and their capture flip-flops are.
+not mix clock domains in a chain, so no chain needs a lockup latch. Six chains
+of 889 or 890 flip-flops serve the core domain, one of 541 the fill domain and
+one of 62 the register domain, 5,939 in all. In shift, ``test_mode`` opens all
+clock gates and hands the resets to their pins, and all clock ports carry the
+40 ns shift clock. The SRAMs are not scanned, and their capture flip-flops
+are.
 
 Verification
 ------------
 
 A Python reference model written from this specification predicts the strips,
 flags and status reads. The self-checking top-level testbench is written from
-the specification by an engineer other than the RTL's author, compares the
-block with the model, and runs on the RTL and on the netlists. Its runs are:
+the specification independently of the RTL, compares the block with the model,
+and runs on the RTL and on the netlists. Its runs are:
 
 ==========  ==================================================================
 Run         Checks
@@ -608,8 +788,9 @@ Run         Checks
 workload    sustained fill and loads, line time and first-strip latency over
             back-to-back runs of several lengths, idle and full-load windows
             for power
-stalls      random lane stalls, single-cycle and long, every strip once and in
-            order, line time without stalls
+stalls      random lane stalls, single-cycle and long, stalls inside a run
+            start and after a line's last read, every strip once and in
+            order, line time without stalls, run with two seeds
 phases      every start phase 0 to 7 at widths 8 and 2,048, a last run
             starting near the line end, a first command without run start, a
             run start past the width, with the fill always waiting for a
@@ -629,28 +810,242 @@ regs        reset values, field layouts, ignored ``LINE_WIDTH`` writes,
             traffic
 ==========  ==================================================================
 
-Beside the testbench, a scan shift simulation passes data through each chain,
-and a short four-state simulation checks that no control output is unknown
-after reset. The two Murphi models of the regulator are run by ``make model``,
-outside CI. Each counterexample they give becomes a testbench case.
+Every run also checks the reset release rule of the interface document at
+each reset. In the sign-off run ``full1`` all ten runs pass on the RTL, and on
+the synthesized and the final netlists from four initial states.
+
+=================================  ==========  =========
+Figure                             Measured    Target
+=================================  ==========  =========
+line time, 2,048 pixels, one run   258 cycles  258
+command to first strip             7 cycles    8
+line coverage                      100%        90%
+branch coverage                    99.2%       90%
+mutants caught, all                90%         85%
+mutants caught, control            95%         70%
+=================================  ==========  =========
+
+Beside the testbench, ``make check-scan`` passes data through each chain and
+``make check-xprop`` checks in a short four-state simulation that no control
+output is unknown after reset. Both pass. ``make model`` runs the two Murphi
+models of the regulator, outside CI, and each counterexample or finding they
+gave became a case in ``tests/cases``, which the reference model turns into a
+fill stream, a command list and the expected strips.
 
 Regulator model results
 -----------------------
 
-Two Murphi models check the regulator before its RTL is written. The first
-models the messages between the fill side and the load side (row started, row
-complete, row released), and a message that a state does not expect is an
-error. The second follows the pipeline cycle by cycle, from command accept
-through the read-address stage and the capture to the release, against the
-fill's pops, padding and bank writes, with only the stalls that this
-specification states. Both run at the smallest size at which a release and a
-fill meet on one bank, with short and long rows. They check:
+Two Murphi models check the regulator, a message model and a pipeline model.
+``make model`` runs both and the reference model's self-test in about 3
+minutes 41 seconds on two threads with the verifiers compiled, and 4 minutes
+51 seconds from an empty build folder. The models are scaled to the smallest
+size at which a release and a fill meet on one bank. They keep one bank more
+than there are window rows, so the fill still runs one row ahead of the window.
 
-* ownership: the filling bank is never read,
-* data: each window row is taken from the right row,
+========================  =============================  ===============================
+Quantity                  Design                         Models
+========================  =============================  ===============================
+Banks, window rows        10, 9 (4 above and below)      4, 3 (1 above and below)
+Row numbers               y mod 10 selects the bank      kept mod 8, renumbered so that
+                                                         the next line's centre is row 0
+Row width                 1 to 256 words                 1 to 3 words
+``FRAME_ROWS``            any                            0, 1 or 2 at every latch point,
+                                                         a change from 0 included
+Run start                 start_px 0 to 2047             word 0 to W (W is past the
+                                                         width), phase 0 to 3 or 4 to 7
+Output buffer             2 entries, one stall stage     the same, ``win_ready`` free at
+                                                         every edge
+========================  =============================  ===============================
+
+The message model treats the fill side and the load side as two agents that
+share only the SRAM words and exchange row complete, last row and release
+messages over two ordered channels. A message that a state does not expect is
+an error. While ``FRAME_ROWS`` is 0 the width can change at every row, short
+rows are padded, long rows are dropped, and the fill side can be reset at any
+time. The pipeline model follows the core clock edge by edge through this
+specification's tables: bank states and tags, SRAM words and ``A_DOUT``, the
+fill's write register, the command register with its read slots, the sample,
+capture and merge stages, and the output buffer whose registered stall
+freezes every stage. It runs one width per run, because free widths take it
+past 19 million states, so windows of mixed widths are checked only by the
+message model. Both models check:
+
+* ownership: no read of a bank that is free or filling,
+* data: each word read holds the expected row and address,
 * order: rows complete and lines start in order, and strips leave in command
   order,
-* deadlock: the fill and the load side can always go on.
+* deadlock: no circular wait between the two sides, and from every state a
+  line can finish.
 
-Results, the size of each model and what it leaves out are to be recorded when
-the models run.
+They leave out the FIFO and its clock crossing (a word either is or is not
+available at each edge), the register port (the latched values are chosen
+freely), ``BORDER`` (it changes no read or release), pixel values (each SRAM
+word carries the row and address that wrote it), the contents of the
+rotate-merge and shifter, the core reset and ``OUT_DEPTH`` 3.
+
+A variant that must fail passes when the verifier stops with the expected
+error, and its state count changes from run to run with thread timing. The
+runs that release at the last SRAM read, set COMPLETE early or repeat stalled
+reads, and ``pipe_release_at_capture_w3``, check safety only, because their
+liveness check would double the run time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 20 9 7
+
+   * - Run
+     - Variant
+     - Result
+     - States
+     - Time
+   * - ``msgs``
+     - this specification, widths 1 to 3 per row, fill resets
+     - pass
+     - 422,042
+     - 4 s
+   * - ``msgs_release_at_start``
+     - release when a line starts
+     - read of a free bank
+     - 310
+     - 0 s
+   * - ``msgs_two_banks``
+     - two banks for a three-row window
+     - no circular wait fails
+     - 1,289
+     - 0 s
+   * - ``pipe_w1``, ``pipe_w2``, ``pipe_w3``
+     - release at the final read slot, 1, 2 and 3 words
+     - pass
+     - 25,490, 147,915, 465,204
+     - 2, 19, 76 s
+   * - ``pipe_release_at_last_read_w1``, ``_w3``
+     - release at the last SRAM read
+     - pass
+     - 28,858, 481,626
+     - 1, 30 s
+   * - ``pipe_complete_at_pop_w1``, ``_w3``
+     - COMPLETE when the last word enters the write register
+     - pass
+     - 24,003, 459,618
+     - 1, 27 s
+   * - ``pipe_replay_w1``, ``_w3``
+     - stalled reads repeated, release at the final read slot
+     - pass
+     - 25,490, 465,204
+     - 0, 28 s
+   * - ``pipe_release_at_capture_w1``, ``_w3``
+     - stalled reads repeated, release at the capture of the final read
+       slot, as the design does
+     - pass
+     - 20,566, 500,646
+     - 2, 28 s
+   * - ``pipe_release_at_accept``
+     - release at command acceptance
+     - read of a free bank
+     - 101
+     - 0 s
+   * - ``pipe_write_through``
+     - release at the last SRAM read, ``A_DOUT`` follows writes
+     - captured word from the wrong row
+     - 72,237
+     - 2 s
+   * - ``pipe_replay_release_at_last_read``
+     - release at the last SRAM read, stalled reads repeated
+     - repeated read of a free bank
+     - 21,689
+     - 0 s
+   * - ``pipe_hold_counts_cycles``
+     - run-start ready hold of two cycles
+     - command register overwritten before its reads
+     - 22,567
+     - 0 s
+   * - ``pipe_two_banks``
+     - two banks
+     - no circular wait fails
+     - 737
+     - 0 s
+
+The strip that ends a line has start_px of at least width - 8, so its newest
+word (B+2) lies past the row, and the final read slot of a line never reads the
+SRAM. A release at that slot therefore comes after the line's last SRAM read
+has been captured, and a read repeated during a stall never reaches a released
+bank. The design releases later still, at the edge after the capture of the
+final slot, which the models show equally safe. The counterexamples are
+covered by the testbench as follows.
+
+* Release at command acceptance (DR-1). A one-word row forms a one-row frame.
+  The line's only command, a run start that reads word 0 first, is accepted at
+  edge 0, the release frees the bank at that edge, and at edge 1 the
+  read-address stage samples the free bank. In the full design the waiting
+  fill writes the next row's first word there at edge 2. The message model
+  finds the same with a release when a line starts. Cases
+  ``dr1_release_race`` and ``dr1_last_run_near_end``, run phases.
+* Release at the last SRAM read (DR-13). With the release moved there, line 2
+  samples word 0 of rows 1 to 3 at the edge that frees row 1. A full output buffer stalls the capture, and
+  the fill writes row 5 into bank 1. If ``A_DOUT`` follows the write, the
+  delayed capture takes row 5. If the stalled read is repeated, the repeated
+  read finds the released bank. Case ``stall_after_last_read``, run stalls.
+* Ready hold counted in cycles (DR-12). Three lines of one run-start strip are
+  accepted while the lanes are not ready. After the third run start's first
+  read the output buffer is full, and the stall freezes its remaining reads.
+  The two hold cycles run out during the stall, a strip leaves the buffer,
+  ``ld_cmd_ready`` rises, and the next command overwrites the command register
+  while the run start still has a read to issue. Case
+  ``stall_inside_run_start``, run stalls.
+* Two banks for a three-row window make both models fail the no circular wait
+  invariant, which shows that the deadlock checks can fail.
+
+The models also settled these points:
+
+* COMPLETE may be set when the last word enters the write register, one edge
+  before the SRAM write, as the design does (``pipe_complete_at_pop``).
+* A fill reset while line n waits for row n+4 tags row n+3 as the last row of
+  its frame, so line n starts, and lines n to n+3 take row n+3 as the bottom
+  edge. Only the partly filled row is lost. Case ``fill_reset_waiting_line``,
+  run reset_fill.
+* A row that is being padded when a fill reset reaches the core side is
+  dropped, and a word already in the write register is still written. A
+  testbench that expects every word sent before a fill reset to arrive
+  therefore pulses ``rst_fill_n`` only after ``FILL_STATUS[11:8]`` reads 0 and
+  any padding has ended.
+* Short and long rows pass the message model. Case ``short_long_rows``, run
+  rows. Frames of one row, which give the models' shortest traces, are case
+  ``one_row_frames``, run frames.
+* In an endless frame whose width changes, the words of a narrower window row
+  past its own end are stale, so the reference model leaves those bytes
+  unspecified.
+
+Known limits and weaknesses
+---------------------------
+
+* The strip of a run start at or past the width is not specified. The design
+  fills it from stale capture data (column 4 is never replaced), so the
+  edge-pixel rule cannot simply be extended to it.
+* Four mutants survived the mutant check of ``full1``. The testbench now
+  catches one of them, a bypass of the FIFO's fill-side reset synchronizer,
+  with the reset release rule. No port can show the other three, and random
+  simulation of each against the unchanged RTL showed no difference at any
+  port.
+
+  * One holds ``A_REN`` of bank 0 high during writes, as a write-through SRAM
+    would. No write reaches a bank between a read of it and the capture of
+    that read, because a row is released only after its last capture, so
+    only ``A_DOUT`` differs.
+  * One keeps the read enable of bank 1 always on. The extra reads reach
+    ``win_data`` only in the unspecified strip of a run start past the width,
+    or while ``win_valid`` is low.
+  * One never resets the push flag of the load unit's read stage. The flag is
+    loaded with 0 at the first edge after the reset, and a stale value moves
+    only with invalid slots.
+
+  A bypass of the core reset synchronizer would also go unseen, because the
+  banks are empty then and the FIFO and the register link keep their own
+  synchronizers.
+* A register reset that lands while the core domain samples the held request
+  can apply a partial write. Repeat every access that a register reset
+  interrupted.
+* A fill reset in the same core cycle as a pop can write one word of the row
+  being dropped. It never reaches a complete row.
+* Mixed widths in an endless frame leave the pixels of a window row past the
+  end of a narrower row unspecified, in the up to eight lines whose windows
+  hold rows of two widths. Change the width in framed operation to avoid this.
