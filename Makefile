@@ -18,7 +18,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := constraints/func.sdc constraints/flow_targets.sdc
 CHECKS := checks/clock_tree.tcl checks/sram_hold.tcl
 
-.PHONY: all synth floorplan scan place picture cts route final gds layout clean-place clean-layout clean
+.PHONY: all synth floorplan scan place picture cts route final gds layout clean-place clean-layout clean-eco clean
 
 all: place
 
@@ -120,6 +120,38 @@ gds: $(BUILD_DIR)/final/lbuf.gds $(BUILD_DIR)/final/lbuf.png
 
 layout: cts route final gds
 
+# ECO revision on the routed base: the fill bus moves to the south edge and the north
+# ports take their tighter budgets. The base's DEF is kept as the start that sign-off
+# compares the ECO with.
+ECO_DIR := $(BUILD_DIR)/eco
+.PHONY: eco eco-gds eco-signoff
+$(ECO_DIR)/inputs.sha: $(BUILD_DIR)/final/lbuf.odb flow/eco.tcl constraints/eco_func.sdc $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(ECO_DIR)/final/lbuf.odb: $(ECO_DIR)/inputs.sha
+	cp $(BUILD_DIR)/final/lbuf.def $(ECO_DIR)/start.def
+	$(PNR) -log $(ECO_DIR)/eco.log flow/eco.tcl
+$(ECO_DIR)/final/checks.log: $(ECO_DIR)/final/lbuf.odb $(CHECKS) $(SETTINGS)
+	$(call run_checks,eco/final)
+# Port budgets at each corner in a session of its own, after the checks have written
+# the extracted wires
+$(ECO_DIR)/final/ports.log: $(ECO_DIR)/final/checks.log flow/eco_ports.tcl constraints/eco_func.sdc
+	ECO_CORNER=slow $(PNR) flow/eco_ports.tcl 2>&1 | tee $@.new
+	ECO_CORNER=fast $(PNR) flow/eco_ports.tcl 2>&1 | tee -a $@.new
+	mv $@.new $@
+eco: $(ECO_DIR)/final/checks.log $(ECO_DIR)/final/ports.log
+
+# GDS and picture of the ECO revision
+$(ECO_DIR)/final/lbuf.gds: $(ECO_DIR)/final/lbuf.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_DIR)/final/lbuf.def -rd gds_file=$@ \
+	  2>&1 | tee $(ECO_DIR)/final/gds.log
+$(ECO_DIR)/final/lbuf.png: $(ECO_DIR)/final/lbuf.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/final/lbuf.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+eco-gds: $(ECO_DIR)/final/lbuf.gds $(ECO_DIR)/final/lbuf.png
+
+# Sign-off of the ECO revision against its own configuration
+eco-signoff: eco eco-gds
+	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco
+
 # Hand-off views for chip integration: abstract, GDS, netlist, constraints, parasitics and
 # a timing model at each corner, and the pin order
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -151,6 +183,9 @@ handoff: $(addprefix $(HANDOFF_DIR)/,lbuf.gds lbuf.lef lbuf.v lbuf.sdc lbuf_pins
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
+
+clean-eco:
+	rm -rf $(ECO_DIR)
 
 clean-place:
 	rm -rf $(BUILD_DIR)/scan $(BUILD_DIR)/place

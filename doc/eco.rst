@@ -1,0 +1,258 @@
+lbuf ECO revision
+=================
+
+The ECO revision of lbuf is the routed base layout with the fill port's data and
+handshake pins moved from the west edge to the south edge, and with the north
+ports timed to the tighter budgets of the next stepping. Its logic, netlist,
+clock tree, SRAMs and outline are those of the base. Apart from the fill cells,
+only the 67 moved pins, the 67 cells that buffer them and the 134 nets around
+those cells differ.
+
+The ECO is a script on the routed base database, so the base's RTL, constraints
+and flow stay as they are and ``make layout`` still rebuilds the base exactly.
+Because the netlist does not change, the ECO is equivalent to the unchanged RTL
+by construction. The netlist that ``make eco`` writes is identical to the base's
+``build/final/lbuf.v`` byte for byte.
+
+Building
+--------
+
+Run the targets below from the repository's root. ``make eco`` builds the base
+first if its inputs changed, then takes ``build/final/lbuf.odb`` as its start.
+
+==================  ============================  ====================================
+Target              Script                        Output
+==================  ============================  ====================================
+``eco``             ``flow/eco.tcl``              ``build/eco/final/lbuf.odb``,
+                                                  ``lbuf.def``, ``lbuf.v``
+``eco``             ``checks/clock_tree.tcl``,    ``build/eco/final/checks.log``
+                    ``checks/sram_hold.tcl``
+``eco``             ``flow/eco_ports.tcl``        ``build/eco/final/ports.log``
+``eco-gds``         ``flow/gds_merge.py``,        ``build/eco/final/lbuf.gds``,
+                    ``flow/picture.tcl``          ``lbuf.png``
+``eco-signoff``     sign-off command              ``build/signoff/lbuf_eco``
+==================  ============================  ====================================
+
+``make eco`` takes about 10 s on 8 threads and repeats exactly: a second run
+wrote the same DEF. Before the script runs, the base's DEF is copied to
+``build/eco/start.def``, which the sign-off configuration
+``signoff/lbuf_eco.toml`` compares the ECO with. The script stops with an error
+if a cell on a clock net changed or a cell of the base was removed, if either
+corner misses timing, or if the router leaves a violation.
+
+The script does the following on the base database:
+
+#. It times the base on its extracted wires at the slow and fast corners
+   against the ECO constraints (``constraints/eco_func.sdc``).
+#. It removes the fill cells and opens an incremental global route on the
+   base's guides.
+#. It places the 67 pins on the south edge (see below).
+#. It moves the cell that each of these ports drives or is driven by into the
+   bottom row beside the new pin, and legalizes those cells with every other
+   cell locked.
+#. It clears the wires of the 67 port nets and of the moved cells' other nets,
+   then routes them globally and in detail. Every other wire is kept.
+#. It fills the rows again, joins the supply pins and saves the database, the
+   DEF and the netlist before extraction.
+#. It extracts the ECO layout and times it again at both corners.
+
+Pins
+----
+
+The fill port's 64 data pins, ``fill_eol`` and the handshake pins sit on the
+south edge below the west strip, where the fill FIFO's write side lies. The
+pins are spread over 221.76 um at a pitch of 3.36 um (seven Metal4 tracks),
+centred under the 250 um strip, with ``fill_data[0]`` westmost and the bus in
+bit order. ``fill_eol`` follows ``fill_data[63]`` as the 65th bit of each FIFO
+word, and ``fill_valid`` and ``fill_ready`` close the row on its east end,
+about 14 um short of the west SRAM column. ``clk_fill`` and ``rst_fill_n`` stay
+on the west edge, and no other pin moves. The scan pins stay below the spine.
+
+Positions are the pin centres from the lower-left corner of the die, as in the
+lbuf integration notes, section Placement. Every pin is on the south edge at y 0.36,
+on Metal4.
+
+=================  =========  =================================
+Pin                Index      x (um)
+=================  =========  =================================
+``fill_data[n]``   1 to 64    24.48 + 3.36 n, n = 0 to 63
+``fill_eol``       65         239.52
+``fill_valid``     66         242.88
+``fill_ready``     67         246.24
+=================  =========  =================================
+
+=================  =====  ======  ============================
+Pin                Edge   Layer   Place (um)
+=================  =====  ======  ============================
+``clk_fill``       west   Metal3  y 29.82, as in the base
+``rst_fill_n``     west   Metal3  y 34.02, as in the base
+=================  =====  ======  ============================
+
+The cell that each fill port reaches (its input buffer, a hold cell where hold
+repair put one in front of the input buffer, or the output buffer of
+``fill_ready``) is moved beside the new pin. Left where it stood, up to 550 um
+of wire would hang on the pin, the router had to add four antenna diodes, and
+the input pins would present 7 to 78 fF. With the cells beside the pins the
+inputs present 3.4 to 9.5 fF (3.3 to 20.6 fF in the base). These figures are
+at the slow corner on the layout's own extraction, from a trial run of the
+script without the moves and from ``make eco``.
+
+Budgets
+-------
+
+The north ports take the budgets of the next stepping, and the other ports keep
+those of the base. Every budget is a share of the port's clock period, counted
+from the mean clock arrival at the port registers, with a ``sg13g2_buf_4``
+driver and a 15 fF load. ``constraints/eco_func.sdc`` reads the base's
+functional constraints and then sets the north port delays again. Scan shift
+has no new budget, so the ECO uses ``constraints/shift.sdc`` as it is.
+
+The slacks below come from ``make eco`` (``flow/eco_ports.tcl``), which times
+each corner in a session of its own on the layout's extraction at nominal RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 19 19
+
+   * - Ports
+     - Budget
+     - Delay (ns)
+     - Slow corner, setup and hold (ns)
+     - Fast corner, setup and hold (ns)
+   * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
+     - 50%
+     - 3.650
+     - +0.901, +0.353
+     - +2.390, +0.109
+   * - ``ld_cmd_ready``
+     - 50%
+     - 3.650
+     - +2.214, +0.743
+     - +2.924, +0.273
+   * - ``win_ready``
+     - 55%
+     - 4.015
+     - +0.916, +0.518
+     - +2.187, +0.173
+   * - ``win_valid``, ``win_data``
+     - 55%
+     - 4.015
+     - +1.511, +0.337
+     - +2.430, +0.110
+   * - ``fill_valid``, ``fill_data``, ``fill_eol``
+     - 45%
+     - 4.500
+     - +3.117, +0.332
+     - +4.336, +0.102
+   * - ``fill_ready``
+     - 45%
+     - 4.500
+     - +4.279, +0.597
+     - +4.821, +0.214
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 40%
+     - 8.000
+     - +9.083, +0.400
+     - +10.450, +0.135
+   * - ``reg_ack``, ``reg_rdata``
+     - 40%
+     - 8.000
+     - +10.605, +0.453
+     - +11.085, +0.160
+
+The base was built with the ECO budgets as its internal targets on every north
+port path, so the north ports meet them without a change. The moved fill pins
+cost the fill inputs 0.03 ns of setup at the slow corner (+3.149 ns in the
+base), and their hold at the fast corner stays at +0.102 ns.
+
+Note that sign-off's ``sdc`` check binds the first port entry that matches a
+port, and the specification's entries for ``ld_*`` and ``win_*`` come before
+those of ``signoff/lbuf_eco.toml``. The check therefore holds the north port
+delays only to the base budgets. The ECO budgets are held by
+``constraints/eco_func.sdc``, which the ``slack`` check reads, and by
+``flow/eco_ports.tcl``.
+
+Frozen items
+------------
+
+``signoff/lbuf_eco.toml`` names the base's DEF as the start of its
+``[frozen]`` table and keeps the items below. Pins and placement cannot be kept
+whole, since the fill pins and their buffers move.
+
+=================  ====================================================  ===========
+Item               Meaning                                               Changes
+=================  ====================================================  ===========
+``clock_tree``     clock buffers, clock gates, their places and sinks    0
+``outline``        die and core                                          0
+``logic``          function of the netlist, registers by name            0
+``ports``          the block's ports                                     0
+=================  ====================================================  ===========
+
+The SRAMs and the capture flops beside their read pins are fixed in the base
+and keep their places. No flip-flop is added.
+
+Changed cells
+-------------
+
+The requirement allows at most 3% of the cells to be added, resized or moved.
+The goal ``eco_changed_cells_pct`` in ``signoff/lbuf_eco.toml`` bounds that
+share.
+
+==========================  ===========  ======================================
+Figure                      Value        Source
+==========================  ===========  ======================================
+cells added                 0            ``make eco``; sign-off run ``eco_check``
+cells removed               0            ``make eco``; sign-off run ``eco_check``
+cells resized               0            ``make eco``; sign-off run ``eco_check``
+cells moved                 67           ``make eco``; sign-off run ``eco_check``
+cells on clock nets moved   0            ``make eco``
+nets routed again           134          ``make eco``; sign-off run ``eco_check``
+placed cells                37,199       sign-off run ``eco_goals``
+share changed               0.18%        sign-off run ``eco_goals``
+==========================  ===========  ======================================
+
+``make eco`` counts 37,209 cells because it includes the ten SRAMs. Fill cells
+are placed again and are not counted.
+
+Sign-off
+--------
+
+``make eco-signoff`` runs every check of ``signoff/lbuf_eco.toml``. That whole
+run has not been made yet. The runs below took only some checks, with
+``signoff run signoff/lbuf_eco.toml --only CHECKS --out build/signoff/RUN``.
+
+=============  ============================================  ===========================
+Run            Checks                                        Result
+=============  ============================================  ===========================
+``eco_lock``   lock                                          pass
+``eco_check``  frozen, slack, electrical, clocks, routing,   pass, except goals, whose
+               antenna, goals                                bench and placement
+                                                             figures are measured only
+                                                             by those checks
+``eco_goals``  frozen, placement, goals                      pass, except the two
+                                                             bench goals, for the same
+                                                             reason
+``eco_sdc``    sdc, constrained, exceptions                  pass
+=============  ============================================  ===========================
+
+=================================  ===============  =========
+Figure (run ``eco_check``)         Value            Limit
+=================================  ===============  =========
+setup slack, func slow             +0.212 ns        0
+setup slack, func typical, fast    +1.704, +2.194   0
+window outputs setup, func slow    +1.500 ns        0
+setup slack, shift slow            +2.964 ns        0
+hold slack, func fast              +0.065 ns        0
+hold slack, func slow              +0.330 ns        0
+clock latency (slow)               1.821 ns         3.0 ns
+clock skew                         0.141 ns         0.6 ns
+port skew                          0.044 ns
+router violations                  0                0
+antenna violations                 0                0
+=================================  ===============  =========
+
+The worst setup path is the base's, the enable of the write-path root clock gate
+from ``u_fill_ctrl.write_enable``, and the worst hold path is the base's too,
+``u_fill_ctrl.write_data[62]`` into bank 0's ``A_DIN[62]``. Neither is touched
+by the ECO. DRC, LVS, power, IR drop, equivalence and the function checks of the
+ECO database have not been run.

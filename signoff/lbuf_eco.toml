@@ -1,0 +1,100 @@
+# lbuf ECO revision sign-off configuration
+include = "signoff/lbuf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/lbuf.v"
+def = "build/eco/final/lbuf.def"
+gds = "build/eco/final/lbuf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Load commands and window bus at the ECO budgets. The sdc check binds the first entry
+# that matches a port, which is the specification's base budget, so constraints/eco_func.sdc
+# is what holds the north ports to these.
+
+# load commands, 50% of the core period in the ECO revision
+[[timing.port]]
+name = ["ld_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# window bus, 55% of the core period in the ECO revision
+[[timing.port]]
+name = ["win_*"]
+modes = ["func"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+
+# The ECO starts from the routed base. Its pins move and a few cells move beside them,
+# so pins and placement are not kept whole.
+[frozen]
+start = "build/eco/start.def"
+keep = ["clock_tree", "outline", "logic", "ports"]
+
+# at most 3% of the placed cells added, resized or moved
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / placed_cells"
+max = 3.0
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# crossings between the three clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_fifo.write_gray", "u_fill_fifo.read_gray", "u_fill_fifo.held_off_fill", "u_regs.request", "u_regs.done"]
+reason = "Gray pointers of the fill FIFO, the fill side's hold-off level and the register port's request and done levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_fifo.g_entry[*].word"]
+reason = "FIFO words are written before the Gray write pointer that the core side synchronizes, and are read only below it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_select", "u_regs.held_write", "u_regs.held_data", "u_regs.held_width_legal"]
+reason = "the request's address, direction and data are held in the register domain while the request level that the core side synchronizes is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "read data is held in the core domain while the done level that the register side synchronizes is high"
+
+# resets, asserted at once and released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.release_chain", "u_reset_fifo_core.release_chain", "u_reset_fifo_fill.release_chain", "u_reset_link.release_chain"]
+modes = ["func"]
+reason = "core reset, which also flushes both sides of the fill FIFO and the core side of the register link"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fill_n"]
+to = ["u_reset_fifo_core.release_chain", "u_reset_fifo_fill.release_chain"]
+modes = ["func"]
+reason = "fill reset, which flushes both sides of the fill FIFO"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_link.release_chain", "u_reset_reg.release_chain"]
+modes = ["func"]
+reason = "register reset, which resets the register port and the core side of its link"
