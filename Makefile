@@ -181,6 +181,32 @@ $(HANDOFF_DIR)/lbuf.v: $(HANDOFF_DIR)/inputs.sha
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF_DIR)/,lbuf.gds lbuf.lef lbuf.v lbuf.sdc lbuf_pins.txt) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 
+# The same views of the ECO revision, from its layout and its constraints
+HANDOFF_ECO_DIR := $(HANDOFF_DIR)/eco
+HANDOFF_ECO_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_DIR)/lbuf_$(corner).spef)
+HANDOFF_ECO_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ECO_DIR)/lbuf_$(corner).lib)
+HANDOFF_ECO_ENV := HANDOFF_SOURCE=$(ECO_DIR)/final HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+  HANDOFF_SDC=constraints/eco_func.sdc HANDOFF_MODEL_SDC=constraints/handoff_eco.sdc
+$(HANDOFF_ECO_DIR)/inputs.sha: $(ECO_DIR)/final/lbuf.odb $(ECO_DIR)/final/lbuf.gds $(HANDOFF_SCRIPTS) \
+  constraints/handoff_eco.sdc constraints/eco_func.sdc $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(HANDOFF_ECO_DIR)/lbuf.lef: $(HANDOFF_ECO_DIR)/inputs.sha
+	$(HANDOFF_ECO_ENV) $(PNR) -log $(HANDOFF_ECO_DIR)/lef.log flow/handoff_lef.tcl
+$(HANDOFF_ECO_SPEFS) $(HANDOFF_ECO_DIR)/lbuf.sdc &: $(HANDOFF_ECO_DIR)/inputs.sha
+	$(HANDOFF_ECO_ENV) $(PNR) -log $(HANDOFF_ECO_DIR)/spef.log flow/handoff_spef.tcl
+$(HANDOFF_ECO_DIR)/lbuf_%.lib: $(HANDOFF_ECO_DIR)/lbuf_%.spef
+	$(HANDOFF_ECO_ENV) HANDOFF_CORNER=$* $(PNR) -log $(HANDOFF_ECO_DIR)/timing_$*.log flow/handoff_timing.tcl
+$(HANDOFF_ECO_DIR)/lbuf_pins.txt: $(HANDOFF_ECO_DIR)/inputs.sha
+	python3 flow/pin_order.py $(ECO_DIR)/final/lbuf.def $@
+$(HANDOFF_ECO_DIR)/lbuf.gds: $(HANDOFF_ECO_DIR)/inputs.sha
+	klayout -zz -r flow/handoff_gds.py -rd def_file=$(ECO_DIR)/final/lbuf.def \
+	  -rd gds_in=$(ECO_DIR)/final/lbuf.gds -rd gds_out=$@ 2>&1 | tee $(HANDOFF_ECO_DIR)/gds.log
+$(HANDOFF_ECO_DIR)/lbuf.v: $(HANDOFF_ECO_DIR)/inputs.sha
+	cp $(ECO_DIR)/final/lbuf.v $@
+.PHONY: handoff-eco
+handoff-eco: $(addprefix $(HANDOFF_ECO_DIR)/,lbuf.gds lbuf.lef lbuf.v lbuf.sdc lbuf_pins.txt) $(HANDOFF_ECO_LIBS) \
+  $(HANDOFF_ECO_SPEFS)
+
 clean-layout:
 	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final
 

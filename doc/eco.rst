@@ -256,3 +256,80 @@ from ``u_fill_ctrl.write_enable``, and the worst hold path is the base's too,
 ``u_fill_ctrl.write_data[62]`` into bank 0's ``A_DIN[62]``. Neither is touched
 by the ECO. DRC, LVS, power, IR drop, equivalence and the function checks of the
 ECO database have not been run.
+
+Hand-off views
+--------------
+
+``make handoff-eco`` writes the views of the ECO revision to
+``build/handoff/eco`` in about 13 s. They have the same files and names as the
+base's views in ``build/handoff`` (see the lbuf integration notes, section
+Views) and come from the same scripts, which read the ECO layout in
+``build/eco/final`` instead of the base's. The target builds the ECO layout
+and its GDS again first if their inputs changed. ``lbuf.sdc`` is written from
+``constraints/eco_func.sdc``, and the timing models are written under
+``constraints/handoff_eco.sdc``, which reads the ECO constraints without their
+driving cells.
+
+=================  ==========================================================
+File               Change from the base's view
+=================  ==========================================================
+``lbuf.gds``       the moved pins, cells and wires, same outline and origin
+``lbuf.lef``       the 67 fill pins on the south edge, every other pin and
+                   the blockages unchanged
+``lbuf_pins.txt``  162 rows, for the 67 moved pins and the 95 west and
+                   south pins whose index changed with them
+``lbuf_*.lib``     arcs and capacitances of the fill port
+``lbuf_*.spef``    about 1,300 nets, the 134 nets routed again and those
+                   that couple to their wires
+``lbuf.sdc``       north port delays at 50% and 55% of the core period
+``lbuf.v``         none, identical byte for byte
+=================  ==========================================================
+
+In the pin table, the south edge holds the fill pins at indices 1 to 67 in the
+order of section Pins, and the scan pins follow at 68 to 85. On the west edge,
+``clk_fill`` and ``rst_fill_n`` are indices 1 and 2, and the register pins
+take 3 to 79.
+
+Port budgets do not enter the timing models, so the north ports' arcs are
+those of the base, and the ECO budgets reach you only through ``lbuf.sdc``.
+The fill port's figures change as below (worst pin of each group, zero input
+transition, 15 fF load). Every other boundary figure and clock tree path stays
+within 0.01 ns of the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``fill_valid``, ``fill_data``, ``fill_eol``
+     - | setup (ns)
+       | hold (ns)
+     - | 1.380
+       | 0.241
+     - | 0.843
+       | 0.166
+     - | 0.526
+       | 0.127
+   * - ``fill_ready``
+     - clock-to-output (ns)
+     - 1.448 to 1.491
+     - 0.892 to 0.916
+     - 0.588 to 0.603
+   * - ``fill_valid``, ``fill_data``, ``fill_eol``
+     - capacitance (fF)
+     - 3.5 to 9.7
+     - 3.5 to 10.1
+     - 3.5 to 10.6
+
+The views were checked as the base's. The abstract is 2,595.6 by 1,297.8 um,
+the size of the die, and every signal pin touches its edge. Each of the 1,391
+rows of the pin table matches a pin shape of the abstract, and the 1,336 pin
+labels of the GDS lie inside their pins. Each model loads and is timed at its
+corner, and each of the 2,398 clock-to-output and clock tree arcs is shorter at
+the fast corner than at the typical one, and shorter there than at the slow
+one. The netlist links with ``lbuf.sdc`` and each SPEF with every driver
+annotated.

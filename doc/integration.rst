@@ -8,6 +8,11 @@ base revision to ``build/handoff`` from the routed layout of ``make layout``,
 in about 15 s. The figures below come from that target, unless a sign-off check
 is named.
 
+Both revisions have views. ``make handoff-eco`` writes the same files for the
+ECO revision to ``build/handoff/eco``, and the lbuf ECO revision notes, section
+Hand-off views, list the differences. The figures in this document are the
+base's.
+
 Views
 -----
 

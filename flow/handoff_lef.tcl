@@ -2,12 +2,21 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+
+# Source layout and output folder, the base's unless the ECO's are given
+set source $build/final
+if {[info exists ::env(HANDOFF_SOURCE)]} {
+  set source $::env(HANDOFF_SOURCE)
+}
 set handoff $build/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff $::env(HANDOFF_DIR)
+}
 file mkdir $handoff
 
 # Read the final layout
 read_views
-read_db $build/final/lbuf.odb
+read_db $source/lbuf.odb
 
 # Block every layer that the block uses over the whole die, which leaves TopMetal2 free
 # for the chip, and keep the signal and supply pins

@@ -2,12 +2,21 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+
+# Source layout and output folder, the base's unless the ECO's are given
+set source $build/final
+if {[info exists ::env(HANDOFF_SOURCE)]} {
+  set source $::env(HANDOFF_SOURCE)
+}
 set handoff $build/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff $::env(HANDOFF_DIR)
+}
 file mkdir $handoff
 
 # Read the final layout
 read_views
-read_db $build/final/lbuf.odb
+read_db $source/lbuf.odb
 
 # Extract the nominal parasitics
 define_process_corner -ext_model_index 0 X
@@ -39,8 +48,12 @@ unset nominal
 # Write the functional constraints with each port delay's reference register resolved,
 # so that the file needs no helper procedures
 read_spef $handoff/lbuf_slow.spef
+set constraints constraints/func.sdc
+if {[info exists ::env(HANDOFF_SDC)]} {
+  set constraints $::env(HANDOFF_SDC)
+}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $handoff/lbuf.sdc
-puts "handoff: wrote $handoff/lbuf.sdc"
+puts "handoff: wrote $handoff/lbuf.sdc from $constraints"

@@ -2,7 +2,16 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+
+# Source layout and output folder, the base's unless the ECO's are given
+set source $build/final
+if {[info exists ::env(HANDOFF_SOURCE)]} {
+  set source $::env(HANDOFF_SOURCE)
+}
 set handoff $build/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff $::env(HANDOFF_DIR)
+}
 
 # Libraries and parasitics of the corner
 set corner $::env(HANDOFF_CORNER)
@@ -20,12 +29,16 @@ read_lef $sram_lef
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
-read_db $build/final/lbuf.odb
+read_db $source/lbuf.odb
 read_spef $handoff/lbuf_$corner.spef
 
 # Time the routed tree under the constraints without driving cells
+set constraints constraints/handoff.sdc
+if {[info exists ::env(HANDOFF_MODEL_SDC)]} {
+  set constraints $::env(HANDOFF_MODEL_SDC)
+}
 set ::clock_tree_built 1
-read_sdc constraints/handoff.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 puts "handoff: $corner corner, worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
