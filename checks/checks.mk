@@ -45,7 +45,8 @@ runs-picture: $(BUILD_DIR)/final/lbuf.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD_DIR)/final/lbuf_small.png -colors 64 PNG8:runs/lbuf_layout.png
 
-# Whole sign-off from a clean build folder: the command, then the project's own checks.
+# Whole sign-off from a clean build folder: the base revision with the command and the
+# project's own checks, then the ECO revision built from the base and its own sign-off.
 # Every check runs even after one fails, and the target fails if any did.
 OWN_CHECKS = check-floorplan check-scan check-xprop check-idle-power check-north-ports
 .PHONY: signoff
@@ -55,5 +56,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/lbuf || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco eco-gds || status=1; \
+	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
 	echo "signoff: the command and the own checks ended with status $$status"; \
 	exit $$status
