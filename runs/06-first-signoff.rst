@@ -65,5 +65,7 @@ computed with the grid fed at every TopMetal1 pin shape of the block, which is
 where the chip joins it. DRC did not check density, which the block leaves to
 the chip's fill.
 
-The mutant check passed its bars with four survivors. Each got a closer look in
-the testbench; see the testbench's notes in the specification.
+The mutant check passed its bars with four survivors. The testbench then
+caught one of them (a bypassed reset synchronizer, commit ``985feb9``), and the
+specification's section on known limits gives the reason why no port shows the
+other three.
