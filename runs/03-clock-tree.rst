@@ -60,13 +60,13 @@ Result
 Measured by ``checks/clock_tree.tcl`` on the routed layout of commit
 ``c8eda38`` with extracted parasitics at the slow corner:
 
-==========  ==========  ==============  ========  ===========
-Domain      Insertion   Insertion limit Skew      Skew limit
-==========  ==========  ==============  ========  ===========
-clk_core    1.880 ns    3.0 ns          0.204 ns  0.6 ns
-clk_fill    0.847 ns                    0.048 ns  0.6 ns
-clk_reg     0.402 ns                    0.009 ns  0.6 ns
-==========  ==========  ==============  ========  ===========
+==========  ==========  ================  ========  ===========
+Domain      Insertion   Insertion limit   Skew      Skew limit
+==========  ==========  ================  ========  ===========
+clk_core    1.880 ns    3.0 ns            0.204 ns  0.6 ns
+clk_fill    0.847 ns                      0.048 ns  0.6 ns
+clk_reg     0.402 ns                      0.009 ns  0.6 ns
+==========  ==========  ================  ========  ===========
 
 The SRAM clock pins arrive at 1.587 to 1.760 ns against a register mean of
 1.713 ns. The tree has 1,253 buffers (905 ``buf_4``, 300 ``buf_8``, 48
