@@ -58,5 +58,12 @@ signoff:
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco eco-gds || status=1; \
 	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	echo "signoff: the command and the own checks ended with status $$status"; \
 	exit $$status
+
+# The own checks of the netlist and power on the ECO revision's layout
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) check-scan check-xprop check-idle-power OWN_FINAL_DIR=$(BUILD_DIR)/eco/final \
+	  OWN_CHECKS_DIR=$(BUILD_DIR)/checks/eco
