@@ -111,11 +111,12 @@ ten pass.
        clock leaves in the north band and west strip drive at most six sinks.
      - base timing report on the north ports at the ECO budgets, ECO
        sign-off
-     - Closed for the base. ``make check-north-ports`` gives worst slacks at
+     - ``make check-north-ports`` gives worst slacks at
        the ECO budgets of +0.900 ns (``ld`` inputs), +2.346 ns (``ld``
        outputs), +0.916 ns (``win`` inputs) and +1.603 ns (``win`` outputs).
        Every clock leaf drives at most six sinks (run record Clock tree). The
-       ECO part stays open until the ECO revision is signed off.
+       ECO revision needed no cell added or resized for these budgets and was
+       signed off (run ``eco1``, SIGNOFF PASS). Closed.
    * - DR-9
      - With the FIFO in the west strip and fill control in the spine, the
        word goes east and the write data comes back west through channel 1,

@@ -217,8 +217,9 @@ are placed again and are not counted.
 Sign-off
 --------
 
-``make eco-signoff`` runs every check of ``signoff/lbuf_eco.toml``. That whole
-run has not been made yet. The runs below took only some checks, with
+``make eco-signoff`` runs every check of ``signoff/lbuf_eco.toml``. The whole
+run ``eco1`` (``--record``, commit ``f013f68``) ended in SIGNOFF PASS, with 30
+checks passed. The runs below, made before it, took only some checks, with
 ``signoff run signoff/lbuf_eco.toml --only CHECKS --out build/signoff/RUN``.
 
 =============  ============================================  ===========================

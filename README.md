@@ -53,13 +53,25 @@ pending. The block is flat, so there is no hierarchy to time across.
 RTL freeze is declared at commit `fec5ef9`. Every later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
-The ECO revision (fill bus on the south edge, north ports at 50% and 55%) is
-built by `make eco` from the routed base and described in
-[doc/eco.rst](doc/eco.rst). Its first pass is in
-[runs/08-eco-first-pass.rst](runs/08-eco-first-pass.rst). The sign-off command
-does not hold the ECO's tighter north budgets in its sdc check, because the
-locked base entries bind first, so `constraints/eco_func.sdc` (read by the
-slack check) and the port report of `make eco` hold them.
+The ECO revision is signed off too: `eco1`, the whole run of
+`signoff/lbuf_eco.toml` on commit `f013f68`, gave SIGNOFF PASS
+([runs/09-eco-signoff.rst](runs/09-eco-signoff.rst)). `make eco` builds it from
+the routed base ([doc/eco.rst](doc/eco.rst)).
+
+| ECO target | Specification | Measured | Run |
+|---|---|---|---|
+| Fill bus | 67 pins on the west third of the south edge, clock pin stays west | x 24.5 to 246.2 um on the south edge; `clk_fill`, `rst_fill_n` west | `make eco`, `25de183` |
+| Load commands | 50% in and out | +0.901 ns worst setup (inputs, slow) | `make eco` port report, `25de183` |
+| Window bus | 55% in and out | +0.916 ns worst setup (`win_ready`, slow) | `make eco` port report, `25de183` |
+| Clock tree | frozen | unchanged | `eco1`, frozen |
+| Cells added, resized or moved | at most 3% | 0.18% (67 moved of 37,199) | `eco1`, frozen and goals |
+| Equivalence to the unchanged RTL | proved | netlist identical to the base's; equiv and rtl pass | `eco1`, equiv and rtl |
+| Idle power over full load | 15% | 7.9% | `make eco-checks`, `7bc8b14` |
+
+The sign-off command does not hold the ECO's tighter north budgets in its sdc
+check, because the locked base entries for `ld_*` and `win_*` bind first. The
+slack check reads `constraints/eco_func.sdc`, which sets them, and the port
+report of `make eco` times every port group at its ECO budget.
 
 ## Build and test
 
