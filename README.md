@@ -49,6 +49,9 @@ own checks pass on the same layout. Its record is
 [runs/07-base-signoff.rst](runs/07-base-signoff.rst), and the other run
 records in [runs/](runs/) give the causes and fixes that led to it. Nothing is
 pending. The block is flat, so there is no hierarchy to time across.
+`make signoff` on a fresh clone of commit `d18c192` rebuilt both revisions
+and gave SIGNOFF PASS for each, with every own check passing
+([runs/10-clean-signoff.rst](runs/10-clean-signoff.rst)).
 
 RTL freeze is declared at commit `fec5ef9`. Every later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
