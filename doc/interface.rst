@@ -83,6 +83,8 @@ line is always taken as a run start, with its ``ld_cmd_start_px``, even when
 * while a row that the next line needs is not complete (row min(n+4, L) of its
   frame for line n, where L is the frame's last row, or row n+4 while L is not
   yet known),
+* after the last line of a frame that a fill reset cut short, while
+  ``FRAME_CUT[0]`` is set (see Resets),
 * during a stall of the window bus.
 
 The hold after a run start counts issued reads, not cycles. Without a stall it
@@ -164,7 +166,7 @@ Each step takes a few register clocks, and the count is not specified. A
 testbench waits on the handshake and never counts cycles. The host must not
 drop ``reg_req`` before ``reg_ack`` rises. An access is complete in the core
 domain before ``reg_ack`` rises. Every address is decoded in full: offsets
-other than the six below read 0, ignore writes and are acknowledged normally.
+other than the seven below read 0, ignore writes and are acknowledged normally.
 
 Registers
 ---------
@@ -200,15 +202,21 @@ Offset  Name             Access  Reset  Fields
                                         (``fill_valid`` high while
                                         ``fill_ready`` is low because the FIFO
                                         is full). A write of 1 clears a bit.
+0x18    ``FRAME_CUT``    RW1C    0      [0] a fill reset ended a frame before
+                                        its last row. A write of 1 clears it.
+                                        [31:16] read-only, complete rows of the
+                                        frame most recently cut (1 to 65,534,
+                                        and 65,534 for longer frames).
 ======  ===============  ======  =====  ========================================
 
 The value of a ``LINE_WIDTH`` write is the whole of ``reg_wdata``, so a write
 with any of bits [31:12] set is above 2048 and is ignored. A write of 0x805
 stores 2048 (0x800). ``LINE_WIDTH``, ``FRAME_ROWS`` and ``BORDER`` reach the
 rows only through the fill side's latch, and a read returns the register, not
-the value that the rows in the banks use. ``CG_ENABLE`` and ``OVERFLOW`` act
-at once. A write to ``FILL_STATUS`` is ignored, and a write of 0 to an
-``OVERFLOW`` bit has no effect.
+the value that the rows in the banks use. ``CG_ENABLE``, ``OVERFLOW`` and
+``FRAME_CUT`` act at once. A write to ``FILL_STATUS`` or to
+``FRAME_CUT[31:16]`` is ignored, and a write of 0 to an ``OVERFLOW`` or
+``FRAME_CUT`` bit has no effect.
 
 Resets
 ------
@@ -270,17 +278,39 @@ partly filled row, a row still being padded included. The last complete row
 becomes the last row of its frame if it is not tagged last already, and the
 next word starts row 0 of a new frame in the dropped row's bank (or in the
 next bank if no row was partly filled). Complete rows, the load side and the
-registers are untouched.
+other registers are untouched.
+
+The fill side passes its reset to the core side as a request through a
+synchronizer. The core side stops popping the FIFO when the request arrives,
+empties the FIFO from its side and acknowledges, and ``fill_ready`` stays low
+until the acknowledge has reached the fill side. Words that were in the FIFO
+when ``rst_fill_n`` fell can still be popped until the request arrives, within
+three core cycles, and they are written like any other word. A row that they
+complete is kept as a complete row and becomes the last row of its frame.
+
+A frame is cut short when the reset makes a complete row the last row of its
+frame, that is, when the row was not tagged last already. The reset then sets
+``FRAME_CUT[0]`` and stores the number of complete rows of the cut frame in
+``FRAME_CUT[31:16]``, in frames without end too. The lines of the cut frame
+are delivered as usual, with its last complete row as the bottom edge. After
+the last of them ``ld_cmd_ready`` stays low while ``FRAME_CUT[0]`` is set. The
+host reads the row count, so that the DSP can align its line count, and clears
+the bit, and line 0 of the next frame can then start. A fill reset that ends
+no frame (no complete row since the last frame end) sets nothing.
 
 ====================  ==============================  ==============================
 Port                  During the reset                After it
 ====================  ==============================  ==============================
 ``fill_ready``        low                             high once both FIFO sides are
-                                                      out of reset
+                                                      out of reset and the core
+                                                      side has acknowledged the
+                                                      flush
 ``ld_cmd_ready``      unchanged                       a line that waited for the
                                                       dropped row can start, since
                                                       the last complete row now
-                                                      ends its frame
+                                                      ends its frame. Low after the
+                                                      last line of a cut frame
+                                                      while ``FRAME_CUT[0]`` is set
 ``win_valid``,        unchanged                       unchanged
 ``win_data``
 ``reg_ack``,          unchanged                       unchanged
@@ -325,13 +355,22 @@ resource. Each gives the outcome, or says that the order is free.
        sends the first word of the frame that must use the new value.
    * - ``FRAME_ROWS`` latched as R > 0 while a frame without end runs
      - The frame keeps its row count and ends with row R-1, or with the row
-       just started if its count is R-1 or more.
+       just started if its count is R-1 or more. A front end that streams
+       from reset therefore stays aligned when the height is written during
+       its first frame.
    * - ``LINE_WIDTH`` changed while the latched ``FRAME_ROWS`` is 0
-     - The new width applies from the next row. In the up to eight lines whose
-       window rows have two widths, the pixels of a window row narrower than
-       the centre row are not specified past that row's end.
+     - At the next row start the frame without end ends with the previous
+       row, which is tagged last, and the new row is row 0 of a new frame with
+       the new width (and the ``FRAME_ROWS`` and ``BORDER`` values of that
+       row start). Every frame therefore has one width. ``FRAME_CUT`` is not
+       set.
+   * - ``BORDER`` changed while the latched ``FRAME_ROWS`` is 0
+     - The new value applies from the next row, without a new frame. Each
+       line takes its border bits from its centre row.
    * - ``CG_ENABLE`` write during traffic
      - Acts at once and has no effect on data.
+   * - ``FRAME_CUT[0]`` clear in the same core cycle as a new cut
+     - The bit stays set, and ``FRAME_CUT[31:16]`` holds the new count.
    * - ``OVERFLOW`` clear in the same core cycle as a new event on that bit
      - The bit stays set. A full FIFO is seen in the core domain a few cycles
        after it happens, so an event just before a clear can set the bit again
@@ -352,6 +391,11 @@ resource. Each gives the outcome, or says that the order is free.
        low during writes, so a write leaves ``A_DOUT`` unchanged. The exact
        cycle at which ``FILL_STATUS`` and ``fill_ready`` show the release is
        not specified.
+   * - Fill reset while the FIFO holds words
+     - Words can still be popped and written until the reset request reaches
+       the core side, within three core cycles of the fall of ``rst_fill_n``.
+       The rest are flushed. A row that the popped words complete is kept and
+       ends its frame.
    * - Fill reset while a line is being read
      - The load side is untouched, and the line is delivered from the rows it
        holds. A line that waits for a row that was dropped uses the last

@@ -76,23 +76,27 @@ The fill side latches ``LINE_WIDTH``, ``FRAME_ROWS`` and ``BORDER`` when it
 starts row 0 of a frame, and at every row start while the latched
 ``FRAME_ROWS`` is 0. The first row after a core reset is row 0 of a frame.
 Each bank keeps a tag for the row it holds: the width in words, the two
-``BORDER`` bits, first row of frame and last row of frame. The load unit,
-rotate-merge and shifter take width, border and frame edges only from these
-tags, not from the live registers. A register write therefore does not change
-a row that has been started, and in a frame of R > 0 rows all rows have the
-same width.
+``BORDER`` bits, first row of frame, last row of frame, and cut (the row was
+made last by a fill reset). The load unit reads width, border and frame edges
+only from these tags, not from the live registers, and copies them into the
+line's context when the line opens. Each read slot then carries its row
+selects and strip controls down the pipeline, so the rotate-merge and the
+shifter never read a tag. A register write therefore does not change a row
+that has been started, and a tag that the fill replaces after a release does
+not change a strip still in flight.
 
 With ``FRAME_ROWS`` = R > 0 a frame has rows 0 to R-1, row R-1 is tagged last,
-and the next row starts a new frame. With R = 0 the frame has no end and no
-row is tagged last, except by a fill reset (see Resets). When the latched
-value changes from 0 to R > 0 at a row start, the running frame keeps its row
+and the next row starts a new frame. With R = 0 the frame has no end, and
+every row start is a latch point. If ``LINE_WIDTH`` then differs from the
+latched width, the previous row is tagged last, and the new row starts row 0
+of a new frame with the new values. Every frame therefore has one width, and
+no window mixes rows of two widths. ``BORDER`` alone applies from the row at
+which it is latched, without a new frame. When ``FRAME_ROWS`` changes from 0
+to R > 0 at a row start without a new width, the running frame keeps its row
 count and ends with row R-1, or with the row just started if its count is
-already R-1 or more. While R is 0 every row start is a latch point, so a width
-written then applies from the next row. The up to eight lines whose windows
-then hold rows of two widths have unspecified pixels in the window rows
-narrower than the centre row, past the end of those rows. To avoid this,
-change the width in framed operation (``FRAME_ROWS`` > 0), where it applies at
-a frame start.
+already R-1 or more, so a front end that streams from reset stays aligned
+when the height is written during its first frame. Otherwise a row of a frame
+without end is tagged last only by a fill reset (see Resets).
 
 Regulator and bank ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,6 +281,15 @@ pipeline stays frozen for one more cycle while that read is sampled. A read
 that a stall holds is repeated until it is captured, and each stall costs one
 cycle more than its length.
 
+``win_ready`` therefore reaches the ``GATE`` pins of the two entries' clock
+gates, the entry count and ``ld_cmd_ready``. The head entry chooses between
+the second entry and the shifter by ``valid[1]``, a flip-flop, and its 1,152
+flip-flops see ``win_ready`` only through their gated clock, which the clock
+tree builder balances with the rest of ``clk_core``. The gate enables are
+timed like any other path from ``win_ready``. At the ECO's 55% input budget
+(3.07 ns left of the period) ``make check-north-ports`` reads +0.92 ns on the
+second entry's gate and +0.95 ns on the head's on the routed base.
+
 With one entry, a strip pushed in the cycle in which ``win_ready`` falls would
 have nowhere to go. Pushing only into an entry known to be empty a cycle ahead
 would halve the rate (about 514 cycles for a 2,048-pixel line), so one entry
@@ -454,6 +467,31 @@ register port protocol. No port accepts a transfer while the logic behind it
 is in reset. After a reset of the fill or core domain the front end restarts
 at the first row of a frame. The full rules, port by port, are in the lbuf
 interface document, section Resets.
+
+Fill control keeps its row counters and bank states through a fill reset, so
+the fill reset must not reach the core domain as an asynchronous reset: the
+FIFO outputs that fill control samples would then change between its clock
+edges. The FIFO's core side is reset by ``rst_core_n`` alone. The fill side
+resets its write pointer and sets a flush request, which ``lbuf_sync`` carries
+to the core side. The write pointer passes through one flop more than the
+request, so the request arrives no later than the pointer change. While fill
+control sees the request it pops nothing, drops the partly filled row and ends
+the frame, and the read pointer is cleared at every edge. A registered
+acknowledge returns through ``lbuf_sync``, the fill side then drops the
+request, and ``fill_ready`` can rise. The FIFO entries have no reset, so the
+word at the read pointer never changes at a reset. ``make
+check-reset-crossing`` reads the synthesized netlist and fails on any path
+from a flip-flop that the fill reset clears to a core-domain flip-flop that it
+does not clear, other than into a synchronizer.
+
+A fill reset that makes a complete row the last row of its frame tags that
+row cut as well, sets ``FRAME_CUT[0]`` and stores the cut frame's row count.
+The load unit copies the cut tag of each line's centre row into the line's
+context. After the last line of a cut frame, whose centre row is the cut row,
+it keeps ``ld_cmd_ready`` low until ``FRAME_CUT[0]`` is cleared, so the host
+can tell the DSP how many lines the cut frame had before line 0 of the next
+frame is sent. Without this the DSP would take the next frame's lines as the
+rest of the cut frame.
 
 Floorplan
 ---------
@@ -1012,8 +1050,10 @@ The models also settled these points:
   rows. Frames of one row, which give the models' shortest traces, are case
   ``one_row_frames``, run frames.
 * In an endless frame whose width changes, the words of a narrower window row
-  past its own end are stale, so the reference model leaves those bytes
-  unspecified.
+  past its own end are stale. The specification now ends the frame at such a
+  change (see Rows and frames), so no window holds rows of two widths. The
+  message model was not changed and still lets the width change at every row
+  of a frame, which covers more orders than the design can produce.
 
 Known limits and weaknesses
 ---------------------------
@@ -1044,8 +1084,3 @@ Known limits and weaknesses
 * A register reset that lands while the core domain samples the held request
   can apply a partial write. Repeat every access that a register reset
   interrupted.
-* A fill reset in the same core cycle as a pop can write one word of the row
-  being dropped. It never reaches a complete row.
-* Mixed widths in an endless frame leave the pixels of a window row past the
-  end of a narrower row unspecified, in the up to eight lines whose windows
-  hold rows of two widths. Change the width in framed operation to avoid this.

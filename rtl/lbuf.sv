@@ -32,12 +32,9 @@ module lbuf #(
 );
 
   logic          core_rst_n;
-  logic          fifo_core_rst_n;
   logic          fifo_fill_rst_n;
   logic          reg_rst_n;
   logic          link_rst_n;
-  logic          link_alive;
-  logic          link_up;
   logic          link_down;
 
   logic          clk_write;
@@ -69,6 +66,10 @@ module lbuf #(
   logic [9:0]    bank_last;
   logic [79:0]   bank_width;
   logic [19:0]   bank_border;
+  logic [9:0]    bank_cut;
+  logic          cut;
+  logic [15:0]   cut_rows;
+  logic          cut_pending;
   logic [3:0]    complete_rows;
   logic [3:0]    filling_bank;
   logic          long_row;
@@ -98,20 +99,14 @@ module lbuf #(
   logic          load_busy;
 
   // Synchronize the resets
-  // The FIFO and the register handshake reset on either of their two domains, so that no side
-  // keeps a pointer or a request that the other side has dropped.
+  // The FIFO's fill side and the register handshake reset on either of their two domains, so
+  // that no side keeps a pointer or a request that the other side has dropped. The fill reset
+  // reaches the core side of the FIFO only as a synchronized flush request.
   lbuf_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
     .rst_sync_n(core_rst_n)
-  );
-
-  lbuf_reset_sync u_reset_fifo_core (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n && rst_fill_n),
-    .test_mode (test_mode),
-    .rst_sync_n(fifo_core_rst_n)
   );
 
   lbuf_reset_sync u_reset_fifo_fill (
@@ -134,26 +129,6 @@ module lbuf #(
     .test_mode (test_mode),
     .rst_sync_n(link_rst_n)
   );
-
-  // Tell fill control when the fill side has been reset
-  // The FIFO's core-side reset clears a flag flop, which is then synchronized, so that the
-  // reset reaches fill control as data without racing its clock.
-  always_ff @(posedge clk_core or negedge fifo_core_rst_n) begin
-    if (!fifo_core_rst_n) begin
-      link_alive <= 1'b0;
-    end else begin
-      link_alive <= 1'b1;
-    end
-  end
-
-  lbuf_sync u_link_sync (
-    .clk  (clk_core),
-    .rst_n(core_rst_n),
-    .d    (link_alive),
-    .q    (link_up)
-  );
-
-  assign link_down = !link_up;
 
   // Gate the three core branches
   assign write_gate_enable = fifo_valid || fill_busy || link_down || release_banks != 10'd0
@@ -204,7 +179,10 @@ module lbuf #(
     .filling_bank (filling_bank),
     .long_row     (long_row),
     .short_row    (short_row),
-    .held_off     (held_off)
+    .held_off     (held_off),
+    .cut          (cut),
+    .cut_rows     (cut_rows),
+    .cut_pending  (cut_pending)
   );
 
   // Fill path
@@ -212,7 +190,7 @@ module lbuf #(
     .clk_fill   (clk_fill),
     .rst_fill_n (fifo_fill_rst_n),
     .clk_core   (clk_core),
-    .rst_core_n (fifo_core_rst_n),
+    .rst_core_n (core_rst_n),
     .test_enable(test_mode),
     .fill_valid (fill_valid),
     .fill_ready (fill_ready),
@@ -223,7 +201,8 @@ module lbuf #(
     .read_data  (fifo_data),
     .read_eol   (fifo_eol),
     .level      (fifo_level),
-    .held_off   (held_off)
+    .held_off   (held_off),
+    .flushing   (link_down)
   );
 
   lbuf_fill_ctrl u_fill_ctrl (
@@ -249,6 +228,9 @@ module lbuf #(
     .bank_last    (bank_last),
     .bank_width   (bank_width),
     .bank_border  (bank_border),
+    .bank_cut     (bank_cut),
+    .cut          (cut),
+    .cut_rows     (cut_rows),
     .complete_rows(complete_rows),
     .filling_bank (filling_bank),
     .long_row     (long_row),
@@ -287,6 +269,8 @@ module lbuf #(
     .bank_last     (bank_last),
     .bank_width    (bank_width),
     .bank_border   (bank_border),
+    .bank_cut      (bank_cut),
+    .cut_pending   (cut_pending),
     .release_banks (release_banks),
     .read_address  (read_address),
     .read_enable   (read_enable),

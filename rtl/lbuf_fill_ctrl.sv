@@ -22,6 +22,9 @@ module lbuf_fill_ctrl (
   output logic [9:0]  bank_last,
   output logic [79:0] bank_width,
   output logic [19:0] bank_border,
+  output logic [9:0]  bank_cut,
+  output logic        cut,
+  output logic [15:0] cut_rows,
   output logic [3:0]  complete_rows,
   output logic [3:0]  filling_bank,
   output logic        long_row,
@@ -39,12 +42,16 @@ module lbuf_fill_ctrl (
   logic        endless;
   logic        frame_first;
   logic [15:0] frame_count;
+  logic [15:0] frame_complete;
   logic [9:0]  filling;
   logic [3:0]  next_bank;
   logic [3:0]  previous_bank;
 
   logic        bank_free;
+  logic        restart;
+  logic        frame_start;
   logic        latch;
+  logic [15:0] row_number;
   logic [7:0]  width_start;
   logic [1:0]  border_start;
   logic        last_row;
@@ -58,6 +65,8 @@ module lbuf_fill_ctrl (
   logic        row_done;
   logic [9:0]  filling_onehot;
   logic [15:0] occupied;
+  logic [15:0] previous_complete;
+  logic [15:0] previous_last;
 
   // Choose this cycle's action
   assign occupied = {6'd0, bank_complete | filling};
@@ -70,10 +79,15 @@ module lbuf_fill_ctrl (
   assign write = pad || pop_fill || pop_start;
 
   // Latch the configuration at a frame start, or at every row of an endless frame
+  // A new width found at a row of an endless frame ends that frame with the previous row, so
+  // that no window holds rows of two widths.
+  assign restart = endless && !frame_first && 8'(line_words - 9'd1) != width;
+  assign frame_start = frame_first || restart;
   assign latch = frame_first || endless;
+  assign row_number = frame_start ? 16'd1 : frame_count;
   assign width_start = latch ? 8'(line_words - 9'd1) : width;
   assign border_start = latch ? border : row_border;
-  assign last_row = latch ? frame_rows != 16'd0 && frame_count >= frame_rows : frame_count >= rows;
+  assign last_row = latch ? frame_rows != 16'd0 && row_number >= frame_rows : frame_count >= rows;
 
   // Find the word address and the row end
   assign address = pop_start ? 8'd0 : write_address + 8'd1;
@@ -148,8 +162,8 @@ module lbuf_fill_ctrl (
         frame_first <= last_row;
         if (last_row) begin
           frame_count <= 16'd1;
-        end else if (frame_count != 16'hFFFF) begin
-          frame_count <= frame_count + 16'd1;
+        end else if (row_number != 16'hFFFF) begin
+          frame_count <= row_number + 16'd1;
         end
       end else if (row_done) begin
         row_active <= 1'b0;
@@ -168,6 +182,23 @@ module lbuf_fill_ctrl (
     end
   end
 
+  // Count the complete rows of the running frame
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_complete <= '0;
+    end else if (pop_start && frame_start) begin
+      frame_complete <= {15'd0, row_done};
+    end else if (row_done && frame_complete != 16'hFFFF) begin
+      frame_complete <= frame_complete + 16'd1;
+    end
+  end
+
+  // Cut the frame at a fill reset that finds its last complete row untagged
+  assign previous_complete = {6'd0, bank_complete};
+  assign previous_last = {6'd0, bank_last};
+  assign cut = link_down && previous_complete[previous_bank] && !previous_last[previous_bank];
+  assign cut_rows = frame_complete;
+
   // Update the bank states and tags
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,12 +209,17 @@ module lbuf_fill_ctrl (
       bank_last <= '0;
       bank_width <= '0;
       bank_border <= '0;
+      bank_cut <= '0;
     end else begin
       for (int b = 0; b < 10; b++) begin
         if (release_banks[b]) begin
           bank_complete[b] <= 1'b0;
         end
-        if (link_down && previous_bank == 4'(b) && bank_complete[b]) begin
+        if (cut && previous_bank == 4'(b)) begin
+          bank_last[b] <= 1'b1;
+          bank_cut[b] <= 1'b1;
+        end
+        if (pop_start && restart && previous_bank == 4'(b)) begin
           bank_last[b] <= 1'b1;
         end
         if (filling_bank == 4'(b)) begin
@@ -193,8 +229,9 @@ module lbuf_fill_ctrl (
           if (pop_start) begin
             filling[b] <= 1'b1;
             bank_lap[b] <= lap;
-            bank_first[b] <= frame_first;
+            bank_first[b] <= frame_start;
             bank_last[b] <= last_row;
+            bank_cut[b] <= 1'b0;
             bank_width[8*b +: 8] <= width_start;
             bank_border[2*b +: 2] <= border_start;
           end

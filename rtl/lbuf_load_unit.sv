@@ -12,6 +12,8 @@ module lbuf_load_unit (
   input  logic [9:0]  bank_last,
   input  logic [79:0] bank_width,
   input  logic [19:0] bank_border,
+  input  logic [9:0]  bank_cut,
+  input  logic        cut_pending,
   output logic [9:0]  release_banks,
   output logic [7:0]  read_address,
   output logic [9:0]  read_enable,
@@ -46,6 +48,7 @@ module lbuf_load_unit (
   logic [15:0] row_last;
   logic [127:0] row_widths;
   logic [31:0] row_borders;
+  logic [15:0] row_cut;
   logic [3:0]  look_bank [5];
   logic [4:0]  look_ready;
   logic [3:0]  look_last;
@@ -61,6 +64,7 @@ module lbuf_load_unit (
   logic [11:0] line_limit;
   logic [1:0]  line_border;
   logic        line_last;
+  logic        line_cut;
   logic [9:0]  line_mask;
 
   logic [3:0]  centre;
@@ -70,6 +74,8 @@ module lbuf_load_unit (
   logic [11:0] limit;
   logic [1:0]  row_border;
   logic        last;
+  logic        cut;
+  logic        cut_hold;
   logic [9:0]  mask;
   logic [9:0]  release_mask;
 
@@ -161,6 +167,7 @@ module lbuf_load_unit (
   assign row_last = {6'd0, bank_last};
   assign row_widths = {48'd0, bank_width};
   assign row_borders = {12'd0, bank_border};
+  assign row_cut = {6'd0, bank_cut};
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
@@ -194,6 +201,7 @@ module lbuf_load_unit (
       line_limit <= '0;
       line_border <= '0;
       line_last <= 1'b0;
+      line_cut <= 1'b0;
     end else begin
       line_ok <= look_ok;
       line_centre <= next_centre;
@@ -203,6 +211,7 @@ module lbuf_load_unit (
       line_limit <= {{1'b0, row_widths[8*next_centre +: 8]} + 9'd1, 3'b100};
       line_border <= row_borders[2*next_centre +: 2];
       line_last <= look_last[0];
+      line_cut <= row_cut[next_centre];
     end
   end
 
@@ -337,12 +346,16 @@ module lbuf_load_unit (
   end
 
   // Accept a command only when its slot can be issued at once
+  // After the last line of a frame cut by a fill reset, the next line waits until the host has
+  // cleared FRAME_CUT, so that the DSP can count the cut frame's lines.
+  assign cut_hold = cut && cut_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
       cmd_ready <= !stall_next && !stall && (advance ? reads_left_next : reads_left) == 2'd0
-                && ((advance ? line_open_next : line_open) || line_ok);
+                && ((advance ? line_open_next : line_open) || line_ok && !cut_hold);
     end
   end
 
@@ -372,6 +385,7 @@ module lbuf_load_unit (
       limit <= '0;
       row_border <= '0;
       last <= 1'b0;
+      cut <= 1'b0;
       mask <= '0;
     end else if (taken) begin
       if (taken_run) begin
@@ -386,6 +400,7 @@ module lbuf_load_unit (
         limit <= line_limit;
         row_border <= line_border;
         last <= line_last;
+        cut <= line_cut;
         mask <= line_mask;
       end
     end

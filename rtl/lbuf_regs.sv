@@ -20,7 +20,10 @@ module lbuf_regs (
   input  logic [3:0]  filling_bank,
   input  logic        long_row,
   input  logic        short_row,
-  input  logic        held_off
+  input  logic        held_off,
+  input  logic        cut,
+  input  logic [15:0] cut_rows,
+  output logic        cut_pending
 );
 
   localparam logic [7:0] ADDR_LINE_WIDTH = 8'h00;
@@ -29,13 +32,14 @@ module lbuf_regs (
   localparam logic [7:0] ADDR_CG_ENABLE = 8'h0C;
   localparam logic [7:0] ADDR_FILL_STATUS = 8'h10;
   localparam logic [7:0] ADDR_OVERFLOW = 8'h14;
+  localparam logic [7:0] ADDR_FRAME_CUT = 8'h18;
 
   logic        request;
   logic        held_write;
-  logic [5:0]  held_select;
+  logic [6:0]  held_select;
   logic [15:0] held_data;
   logic        held_width_legal;
-  logic [5:0]  select;
+  logic [6:0]  select;
   logic        done;
   logic        done_sync;
   logic        request_sync;
@@ -45,6 +49,8 @@ module lbuf_regs (
   logic [31:0] read_hold;
   logic [2:0]  overflow;
   logic [2:0]  overflow_clear;
+  logic        cut_clear;
+  logic [15:0] cut_count;
   logic [8:0]  width_value;
   logic        width_legal;
   logic [8:0]  held_width;
@@ -56,6 +62,7 @@ module lbuf_regs (
   assign select[3] = reg_addr == ADDR_CG_ENABLE;
   assign select[4] = reg_addr == ADDR_FILL_STATUS;
   assign select[5] = reg_addr == ADDR_OVERFLOW;
+  assign select[6] = reg_addr == ADDR_FRAME_CUT;
   assign width_value = reg_wdata[11:3];
   assign width_legal = reg_wdata[31:12] == 20'd0 && width_value != 9'd0 && width_value <= 9'd256;
 
@@ -154,6 +161,21 @@ module lbuf_regs (
     end
   end
 
+  // Record frame cuts, a new cut winning over its clear
+  assign cut_clear = write_access && held_select[6] && held_data[0];
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cut_pending <= 1'b0;
+      cut_count <= '0;
+    end else begin
+      cut_pending <= cut_pending && !cut_clear || cut;
+      if (cut) begin
+        cut_count <= cut_rows;
+      end
+    end
+  end
+
   // Hold read data for the register clock
   always_comb begin
     read_value = 32'd0;
@@ -174,6 +196,9 @@ module lbuf_regs (
     end
     if (held_select[5]) begin
       read_value[2:0] = overflow;
+    end
+    if (held_select[6]) begin
+      read_value = {cut_count, 15'd0, cut_pending};
     end
   end
 

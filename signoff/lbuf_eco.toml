@@ -59,8 +59,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # crossings between the three clock domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill_fifo.write_gray", "u_fill_fifo.read_gray", "u_fill_fifo.held_off_fill", "u_regs.request", "u_regs.done"]
-reason = "Gray pointers of the fill FIFO, the fill side's hold-off level and the register port's request and done levels, each through a two-flop synchronizer"
+from = ["u_fill_fifo.write_gray", "u_fill_fifo.read_gray", "u_fill_fifo.held_off_fill", "u_fill_fifo.flush_request", "u_fill_fifo.flush_ack", "u_regs.request", "u_regs.done"]
+reason = "Gray pointers of the fill FIFO, the fill side's hold-off level, the FIFO's flush request and acknowledge, and the register port's request and done levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,16 +81,16 @@ reason = "read data is held in the core domain while the done level that the reg
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.release_chain", "u_reset_fifo_core.release_chain", "u_reset_fifo_fill.release_chain", "u_reset_link.release_chain"]
+to = ["u_reset_core.release_chain", "u_reset_fifo_fill.release_chain", "u_reset_link.release_chain"]
 modes = ["func"]
-reason = "core reset, which also flushes both sides of the fill FIFO and the core side of the register link"
+reason = "core reset, which also resets the fill side of the fill FIFO and the core side of the register link"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fill_n"]
-to = ["u_reset_fifo_core.release_chain", "u_reset_fifo_fill.release_chain"]
+to = ["u_reset_fifo_fill.release_chain"]
 modes = ["func"]
-reason = "fill reset, which flushes both sides of the fill FIFO"
+reason = "fill reset, which resets the fill side of the fill FIFO and reaches the core side only as a synchronized flush request"
 
 [[crossing]]
 scheme = "reset"
