@@ -35,7 +35,8 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 	done
 
 # Everything that runs on each landing
-ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan-fault
+ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan-fault \
+    check-reset-crossing check-reset-crossing-fault
 	@echo "ci: every step passed"
 
 # Small picture of the routed layout for the run records, reduced to 64 colours
@@ -48,7 +49,7 @@ runs-picture: $(BUILD_DIR)/final/lbuf.def
 # Whole sign-off from a clean build folder: the base revision with the command and the
 # project's own checks, then the ECO revision built from the base and its own sign-off.
 # Every check runs even after one fails, and the target fails if any did.
-OWN_CHECKS = check-floorplan check-scan check-xprop check-idle-power check-north-ports
+OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports
 .PHONY: signoff
 signoff:
 	$(MAKE) clean

@@ -14,6 +14,7 @@ IDLE_POWER_LIMIT = 15
 
 .PHONY: check-scan check-scan-fault check-xprop check-idle-power check-north-ports
 .PHONY: check-xprop-fault check-idle-power-fault check-north-ports-fault check-clock-tree-fault check-sram-hold-fault
+.PHONY: check-reset-crossing check-reset-crossing-fault
 
 # Shift a pattern through every scan chain of the final netlist
 check-scan:
@@ -174,5 +175,33 @@ check-sram-hold-fault:
 	  echo "check-sram-hold-fault: the check failed the write data hold without the trunk delay cells, as it must, $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "check-sram-hold-fault: FAIL, the check of the damaged database ended with exit $$code"; \
+	  exit 1; \
+	fi
+
+# Paths from flops that the fill reset clears to core registers and clock gates that it
+# does not clear, in the synthesized netlist
+RESET_CROSSING_NETLIST ?= $(BUILD_DIR)/synth/lbuf.v
+check-reset-crossing: $(RESET_CROSSING_NETLIST)
+	@for file in $(RTL); do \
+	  if [ $$file -nt $(RESET_CROSSING_NETLIST) ]; then echo "check-reset-crossing: note, $$file is newer than $(RESET_CROSSING_NETLIST)"; fi; \
+	done
+	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --out $(OWN_CHECKS_DIR)/reset_crossing
+
+# Run the same check with the first stages of the synchronizers taken as ordinary
+# receivers. It passes only when the check fails on paths into first stages, the write
+# pointer's among them, and on nothing else.
+check-reset-crossing-fault: $(RESET_CROSSING_NETLIST)
+	@mkdir -p $(OWN_FAULTS_DIR)/reset_crossing
+	@start=$$(date +%s); \
+	log=$(OWN_FAULTS_DIR)/reset_crossing/check.log; \
+	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --out $(OWN_FAULTS_DIR)/reset_crossing \
+	  --no-synchronizer-exemption | tee $$log; \
+	code=$${PIPESTATUS[0]}; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	if [ $$code -eq 1 ] && grep -q '^FAIL .*u_write_gray_sync\.first_stage.*(synchronizer first stage)' $$log \
+	    && [ $$(grep -c '^FAIL .*(synchronizer first stage)' $$log) -eq $$failed ]; then \
+	  echo "check-reset-crossing-fault: the check failed the synchronizer first stages with their exemption off, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-reset-crossing-fault: FAIL, the check without the synchronizer exemption ended with exit $$code and $$failed FAIL lines"; \
 	  exit 1; \
 	fi
