@@ -205,8 +205,8 @@ Offset  Name             Access  Reset  Fields
 0x18    ``FRAME_CUT``    RW1C    0      [0] a fill reset ended a frame before
                                         its last row. A write of 1 clears it.
                                         [31:16] read-only, complete rows of the
-                                        frame most recently cut (1 to 65,534,
-                                        and 65,534 for longer frames).
+                                        frame most recently cut (1 to 65,535,
+                                        saturating).
 ======  ===============  ======  =====  ========================================
 
 The value of a ``LINE_WIDTH`` write is the whole of ``reg_wdata``, so a write

@@ -32,7 +32,8 @@ Module                   Function
 =======================  =====================================================
 ``lbuf_fill_fifo``       Asynchronous FIFO of 8 entries of 65 bits (data and
                          end-of-line), with Gray pointers through
-                         ``lbuf_sync``.
+                         ``lbuf_sync`` and a flush handshake for the fill
+                         reset.
 ``lbuf_fill_ctrl``       Core side of the fill. Pops at most one word a cycle,
                          keeps the row counter, the filling bank, the word
                          address and the bank tags, pads short rows and writes

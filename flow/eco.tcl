@@ -114,11 +114,19 @@ puts [format "eco: %d fill pins on the south edge from x %.2f to %.2f um, below 
 # that the port drives, or the output buffer that drives fill_ready. Left in place, they
 # would hang up to 550 um of wire on the pins, which added antenna diodes and up to 78 fF
 # of pin capacitance.
+# An antenna diode that the base put on a port net goes with the buffer, so that it still
+# sits on the short wire beside the pin.
 set moved {}
 foreach bterm $fill_ports {
   set cells {}
+  set diodes {}
   foreach iterm [[$bterm getNet] getITerms] {
-    lappend cells [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[string match *antenna* [[$inst getMaster] getName]]} {
+      lappend diodes $inst
+    } else {
+      lappend cells $inst
+    }
   }
   if {[llength $cells] != 1} {
     error "eco: port [$bterm getName] reaches [llength $cells] cells, expected its own buffer"
@@ -128,6 +136,11 @@ foreach bterm $fill_ports {
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
   $inst setLocation $x [$core yMin]
   lappend moved $inst
+  foreach diode $diodes {
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    $diode setLocation $x [$core yMin]
+    lappend moved $diode
+  }
 }
 
 # Legalize the moved cells with every other cell locked in its place
