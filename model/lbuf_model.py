@@ -19,6 +19,7 @@ RESET_VALUES = {"LINE_WIDTH": 2048, "FRAME_ROWS": 0, "BORDER": 3}
 
 OVERFLOW_LONG = 1
 OVERFLOW_SHORT = 2
+CUT_COUNT_LIMIT = 65535
 
 
 class CaseError(Exception):
@@ -63,8 +64,6 @@ class Row:
         self.last = False
 
     def pixel(self, x):
-        if x >= self.width:
-            return None
         return (self.data[x // 8] >> (8 * (x % 8))) & 0xFF
 
 
@@ -74,6 +73,7 @@ class Frame:
         self.number = number
         self.rows = []
         self.closed = False
+        self.cut = False
 
     def last_index(self):
         return len(self.rows) - 1 if self.closed else None
@@ -92,12 +92,22 @@ class Fill:
         self.index = 0
         self.number = 0
         self.overflow = 0
+        self.cuts = []
         self.log = []
 
     def latch_due(self):
         return self.index == 0 or self.frame_rows == 0
 
     def start_row(self):
+        # A new width ends a frame without end at the previous row. A new height alone is
+        # latched below, and the frame keeps its row count.
+        if self.index > 0 and self.frame_rows == 0 and (
+                self.registers.values["LINE_WIDTH"] != self.width):
+            frame = self.frames[-1]
+            frame.rows[-1].last = True
+            frame.closed = True
+            self.index = 0
+            self.log.append("row %d tagged last by a new width" % frame.rows[-1].number)
         if self.latch_due():
             self.width = self.registers.values["LINE_WIDTH"]
             self.frame_rows = self.registers.values["FRAME_ROWS"]
@@ -153,12 +163,15 @@ class Fill:
         self.row = None
         self.dropping = False
 
-        # end the frame at the last complete row
+        # end the frame at the last complete row, which cuts it short
         if self.index >= 1:
             frame = self.frames[-1]
             frame.rows[-1].last = True
             frame.closed = True
-            self.log.append("row %d tagged last by fill reset" % frame.rows[-1].number)
+            frame.cut = True
+            self.cuts.append(min(len(frame.rows), CUT_COUNT_LIMIT))
+            self.log.append("row %d tagged last by fill reset, FRAME_CUT count %d" % (
+                frame.rows[-1].number, self.cuts[-1]))
         self.index = 0
         self.width = None
         self.frame_rows = None
@@ -203,9 +216,10 @@ def fill_events(entries):
             step = entry.get("step", 37)
             base = entry.get("base", step * generated)
             eol_at = entry.get("eol_at", words - 1)
+            sent = entry.get("sent", eol_at + 1)
             for number in range(count):
-                data = pattern_words(base + step * number, max(words, eol_at + 1))
-                for position in range(eol_at + 1):
+                data = pattern_words(base + step * number, max(words, sent))
+                for position in range(sent):
                     yield ("word", data[position], position == eol_at)
             generated += count
         else:
@@ -372,7 +386,7 @@ def run_case(case):
     for item in stream:
         pending += 1
     return {"frames": fill.frames, "strips": strips, "commands": commands,
-            "pending": pending, "overflow": fill.overflow, "log": fill.log}
+            "pending": pending, "overflow": fill.overflow, "cuts": fill.cuts, "log": fill.log}
 
 
 def write_outputs(case, result, directory, name):
@@ -402,8 +416,9 @@ def write_outputs(case, result, directory, name):
         "strips": len(result["strips"]),
         "pending_commands": result["pending"],
         "overflow": result["overflow"],
-        "frames": [{"rows": len(frame.rows), "closed": frame.closed,
-                    "widths": sorted({row.width for row in frame.rows})}
+        "frame_cuts": result["cuts"],
+        "frames": [{"rows": len(frame.rows), "closed": frame.closed, "cut": frame.cut,
+                    "width": frame.rows[0].width}
                    for frame in result["frames"]],
         "lines": [{"frame": record["frame"], "line": record["line"],
                    "start_px": record["start_px"]} for record in result["strips"]],
@@ -522,9 +537,10 @@ def self_test_cases():
                    window(at_16, "000012333")],
         "pending": 0, "overflow": OVERFLOW_LONG | OVERFLOW_SHORT})
 
-    # fill reset in mid-row ends the frame at the last complete row
+    # fill reset in mid-row cuts the frame at the last complete row, and a fill reset
+    # after the last row of a frame cuts nothing
     rows = {"0": "04-0f 0fx4", "1": "24-2f 2fx4", "2": "44-4f 4fx4",
-            "a": "84-8f 8fx4", "b": "a4-af afx4"}
+            "a": "84-8f 8fx4", "b": "a4-af afx4", "c": "c4-cf cfx4", "d": "e4-ef efx4"}
     cases.append({
         "name": "fill reset in mid-row",
         "fill": [{"write": {"LINE_WIDTH": 16, "FRAME_ROWS": 0, "BORDER": 3}},
@@ -532,12 +548,15 @@ def self_test_cases():
                  {"words": [0xEEEEEEEEEEEEEEEE], "eol": False},
                  {"fill_reset": True},
                  {"write": {"FRAME_ROWS": 2}},
-                 {"rows": 2, "words": 2, "base": 0x80, "step": 0x20}],
-        "commands": [{"start_px": 8, "run_start": 1}] * 5,
+                 {"rows": 2, "words": 2, "base": 0x80, "step": 0x20},
+                 {"fill_reset": True},
+                 {"rows": 2, "words": 2, "base": 0xc0, "step": 0x20}],
+        "commands": [{"start_px": 8, "run_start": 1}] * 7,
         "expect": [window(rows, "000001222"), window(rows, "000012222"),
                    window(rows, "000122222"), window(rows, "aaaaabbbb"),
-                   window(rows, "aaaabbbbb")],
-        "pending": 0, "overflow": 0})
+                   window(rows, "aaaabbbbb"), window(rows, "cccccdddd"),
+                   window(rows, "ccccddddd")],
+        "pending": 0, "overflow": 0, "cuts": [3]})
 
     # latching: ignored width writes, a write in mid-frame, runs and first commands
     at_8 = {"0": "04-0f 0fx4", "1": "24-2f 2fx4"}
@@ -562,19 +581,64 @@ def self_test_cases():
                    window(narrow, "000001111"), window(narrow, "000011111")],
         "pending": 0, "overflow": 0})
 
-    # width change in an endless frame leaves narrow rows unspecified past their end
+    # a new width ends a frame without end at the previous row
     rows = {"0": "00x5 01-0b", "1": "20x5 21-2b", "2": "40x5 41-4b", "3": "60x5 61-6b",
-            "4": "80x5 81-8b", "5": "a0x5 a1-a7 ??x4"}
+            "4": "80x5 81-8b", "a": "a0x5 a1-a7 a7x4", "b": "a8x5 a9-af afx4",
+            "c": "b0x5 b1-b7 b7x4", "d": "b8x5 b9-bf bfx4", "e": "c0x5 c1-c7 c7x4"}
     cases.append({
         "name": "width change in an endless frame",
         "fill": [{"write": {"LINE_WIDTH": 16, "FRAME_ROWS": 0, "BORDER": 3}},
                  {"rows": 5, "words": 2, "base": 0, "step": 0x20},
                  {"write": {"LINE_WIDTH": 8}},
+                 {"rows": 5, "words": 1, "base": 0xa0, "step": 0x08}],
+        "commands": [{"lines": 5, "runs": [0]}, {"start_px": 0, "run_start": 1}],
+        "select": {2: window(rows, "000012344"), 8: window(rows, "012344444"),
+                   10: window(rows, "aaaaabcde")},
+        "strips": 11, "pending": 0, "overflow": 0, "cuts": []})
+
+    # A height latched in a frame without end keeps its row count. Row 3 latches 2 and is
+    # already past row 1, so it ends the frame. Row 1 of the next endless frame latches 4,
+    # and that frame ends with row 3.
+    rows = {}
+    for i in range(11):
+        rows["%x" % i] = "%02xx5 %02x-%02x %02xx4" % (0x10 * i, 0x10 * i + 1, 0x10 * i + 7,
+                                                       0x10 * i + 7)
+    cases.append({
+        "name": "height latched in an endless frame",
+        "fill": [{"write": {"LINE_WIDTH": 8, "FRAME_ROWS": 0, "BORDER": 3}},
+                 {"rows": 3, "words": 1, "base": 0, "step": 0x10},
+                 {"write": {"FRAME_ROWS": 2}},
+                 {"rows": 3, "words": 1, "base": 0x30, "step": 0x10},
+                 {"write": {"FRAME_ROWS": 0}},
+                 {"rows": 1, "words": 1, "base": 0x60},
+                 {"write": {"FRAME_ROWS": 4}},
+                 {"rows": 3, "words": 1, "base": 0x70, "step": 0x10},
+                 {"write": {"FRAME_ROWS": 1}},
                  {"rows": 1, "words": 1, "base": 0xa0}],
-        "commands": [{"start_px": 0, "run_start": 1}, {"start_px": 8, "run_start": 1},
-                     {"start_px": 0, "run_start": 1}],
-        "select": {2: window(rows, "000012345")},
-        "strips": 3, "pending": 0, "overflow": 0})
+        "commands": [{"start_px": 0, "run_start": 1}] * 11,
+        "expect": [window(rows, "000001233"), window(rows, "000012333"),
+                   window(rows, "000123333"), window(rows, "001233333"),
+                   window(rows, "444445555"), window(rows, "444455555"),
+                   window(rows, "666667899"), window(rows, "666678999"),
+                   window(rows, "666789999"), window(rows, "667899999"),
+                   window(rows, "aaaaaaaaa")],
+        "pending": 0, "overflow": 0, "cuts": []})
+
+    # a new border alone applies from the next row, in the same frame
+    rows = {"z": "00x16"}
+    for i in range(8):
+        rows[str(i)] = "%02xx5 %02x-%02x %02xx4" % (0x10 * i, 0x10 * i + 1, 0x10 * i + 7, 0x10 * i + 7)
+        rows["n" + str(i)] = "00x4 %02x-%02x 00x4" % (0x10 * i, 0x10 * i + 7)
+    cases.append({
+        "name": "border change in an endless frame",
+        "fill": [{"write": {"LINE_WIDTH": 8, "FRAME_ROWS": 0, "BORDER": 3}},
+                 {"rows": 3, "words": 1, "base": 0, "step": 0x10},
+                 {"write": {"BORDER": 0}},
+                 {"rows": 5, "words": 1, "base": 0x30, "step": 0x10}],
+        "commands": [{"start_px": 0, "run_start": 1}] * 5,
+        "select": {2: window(rows, "000123456"),
+                   3: expand(rows["z"]) + sum((expand(rows["n" + str(i)]) for i in range(8)), [])},
+        "strips": 4, "pending": 1, "overflow": 0, "cuts": []})
 
     return cases
 
@@ -603,6 +667,8 @@ def check_case(case):
         problems.append("%d commands pending, expected %d" % (result["pending"], case["pending"]))
     if result["overflow"] != case["overflow"]:
         problems.append("OVERFLOW %d, expected %d" % (result["overflow"], case["overflow"]))
+    if "cuts" in case and result["cuts"] != case["cuts"]:
+        problems.append("FRAME_CUT counts %r, expected %r" % (result["cuts"], case["cuts"]))
     return problems
 
 
@@ -632,9 +698,10 @@ def self_test(directory):
             recorded = case.get("results", {})
             for key, value in (("strips", len(result["strips"])),
                                ("pending_commands", result["pending"]),
-                               ("overflow", result["overflow"])):
+                               ("overflow", result["overflow"]),
+                               ("frame_cuts", result["cuts"])):
                 if key in recorded and recorded[key] != value:
-                    problems.append("%s %d, recorded %d" % (key, value, recorded[key]))
+                    problems.append("%s %s, recorded %s" % (key, value, recorded[key]))
             status = "ok" if not problems else "FAIL"
             print("stored case %s: %d strips, %s" % (name, len(result["strips"]), status),
                   flush=True)

@@ -20,6 +20,8 @@ module lbuf_tb;
   localparam bit [7:0] CG_ENABLE = 8'h0C;
   localparam bit [7:0] FILL_STATUS = 8'h10;
   localparam bit [7:0] OVERFLOW = 8'h14;
+  localparam bit [7:0] FRAME_CUT = 8'h18;
+  localparam int CUT_COUNT_LIMIT = 65535;
 
   // line plans
   localparam int PLAN_FULL = 0;
@@ -40,6 +42,9 @@ module lbuf_tb;
   localparam int LANES_AFTER_COMMAND = 2;
   localparam int LANES_SEVEN = 3;
   localparam int LANES_SHORT = 4;
+  localparam int LANES_HELD = 5;
+  localparam int LANES_TOGGLE = 6;
+  localparam int LANES_FRAME_END = 7;
 
   // random streams
   localparam int STREAM_TEST = 0;
@@ -174,6 +179,11 @@ module lbuf_tb;
   int last_stall_cycle;
   bit hold_pending;
   logic [STRIP_BITS-1:0] held_data;
+  bit lane_level;
+  int frame_end_delay;
+  int frame_end_length;
+  int frame_end_cycle;
+  int frame_end_stalls;
 
   // register port
   int reg_core_reset_edges;
@@ -208,6 +218,7 @@ module lbuf_tb;
   int frame_first [FRAME_LIMIT];
   int frame_rows [FRAME_LIMIT];
   int frame_last [FRAME_LIMIT];
+  bit frame_cut [FRAME_LIMIT];
   int frame_count;
   int epoch_first_frame;
 
@@ -229,6 +240,9 @@ module lbuf_tb;
   int model_border;
   int model_cg_enable;
   bit [1:0] model_overflow;
+  bit model_cut_flag;
+  int model_cut_count;
+  bit cut_clear_posted;
 
   // model load side
   int load_frame;
@@ -259,6 +273,9 @@ module lbuf_tb;
   int expected_px [$];
   int strips_checked;
   int strips_failed;
+  int previous_strip_cycle;
+  int previous_command_cycle;
+  int back_to_back_pairs;
   int lines_completed;
   int first_strip_max;
   int first_strip_count;
@@ -270,6 +287,10 @@ module lbuf_tb;
   int plan_of_frame [PLAN_LIMIT];
   int fixed_start [PLAN_LIMIT];
   bit fixed_flag [PLAN_LIMIT];
+
+  // directed checks
+  string check_name;
+  int check_first_error;
 
   // draw from one random stream per process
   function automatic bit [31:0] random_word(int stream);
@@ -316,9 +337,41 @@ module lbuf_tb;
     $finish;
   endtask
 
-  // stop the run from any process
+  // open and close a directed check
+  function automatic void check_begin(string name);
+    check_name = name;
+    check_first_error = errors;
+    note($sformatf("CHECK %s: starts", name));
+  endfunction
+
+  function automatic void check_end();
+    if (stop_requested)
+      note($sformatf("CHECK %s: FAIL (run stopped)", check_name));
+    else if (errors == check_first_error)
+      note($sformatf("CHECK %s: PASS", check_name));
+    else
+      note($sformatf("CHECK %s: FAIL (%0d errors)", check_name, errors - check_first_error));
+  endfunction
+
+  // Check the rows that the bench model gave a frame, to show that a register write reached
+  // the intended row. A write that missed it changes the model and the block alike, and the
+  // strips still match.
+  function automatic void check_frame_shape(int frame, int rows);
+    int number;
+    number = epoch_first_frame + frame;
+    if (number >= frame_count || frame_rows[number] != rows || frame_last[number] != rows - 1)
+      fail($sformatf("frame %0d was modelled with %0d rows and last row %0d, expected %0d rows",
+                     frame, number < frame_count ? frame_rows[number] : 0,
+                     number < frame_count ? frame_last[number] : -1, rows));
+    else
+      note($sformatf("frame %0d has %0d rows", frame, rows));
+  endfunction
+
+  // Stop the run from any process. The message is shown even past the error limit,
+  // since it tells why the run stopped.
   function automatic void abort(string message);
-    fail(message);
+    errors++;
+    $display("[%10.3f us] %s: ERROR %s", $realtime / 1000.0, test_name, message);
     stop_requested = 1;
   endfunction
 
@@ -340,6 +393,11 @@ module lbuf_tb;
       BORDER: model_border = int'(data[1:0]);
       CG_ENABLE: model_cg_enable = int'(data[2:0]);
       OVERFLOW: model_overflow &= ~data[1:0];
+      FRAME_CUT: begin
+        if (data[0])
+          model_cut_flag = 0;
+        cut_clear_posted = 0;
+      end
       default: ;
     endcase
   endfunction
@@ -350,6 +408,7 @@ module lbuf_tb;
       FRAME_ROWS: return 32'(model_frame_rows);
       BORDER: return 32'(model_border);
       CG_ENABLE: return 32'(model_cg_enable);
+      FRAME_CUT: return (32'(model_cut_count) << 16) | 32'(model_cut_flag);
       default: return 32'd0;
     endcase
   endfunction
@@ -357,6 +416,15 @@ module lbuf_tb;
   // build rows from the words taken at the fill port
   function automatic void start_row();
     int number;
+
+    // A new width ends a frame without end at the previous row. A new height alone is
+    // latched below, and the frame keeps its row count.
+    if (next_frame_row != 0 && latched_rows == 0 && model_line_width / 8 != latched_words) begin
+      number = row_count - 1;
+      row_last[number] = 1;
+      frame_last[row_frame[number]] = row_index[number];
+      next_frame_row = 0;
+    end
     if (next_frame_row == 0 || latched_rows == 0) begin
       latched_words = model_line_width / 8;
       latched_rows = model_frame_rows;
@@ -369,6 +437,7 @@ module lbuf_tb;
       frame_first[current_frame] = row_count;
       frame_rows[current_frame] = 0;
       frame_last[current_frame] = -1;
+      frame_cut[current_frame] = 0;
       frame_count++;
     end
     if (row_count >= ROW_LIMIT)
@@ -465,10 +534,34 @@ module lbuf_tb;
     if (number >= epoch_first_row && !row_last[number]) begin
       row_last[number] = 1;
       frame_last[row_frame[number]] = row_index[number];
+      frame_cut[row_frame[number]] = 1;
+      model_cut_flag = 1;
+      model_cut_count = row_index[number] + 1 < CUT_COUNT_LIMIT ? row_index[number] + 1 : CUT_COUNT_LIMIT;
     end
     dropping = 0;
     next_frame_row = 0;
     current_frame = -1;
+  endfunction
+
+  // apply a fill reset after which the cut frame holds the given number of rows
+  function automatic void model_fill_reset_kept(int kept);
+    int number;
+    int flushed;
+    number = row_count - 1;
+    while (number >= epoch_first_row && (row_dropped[number] || number == open_row))
+      number--;
+    flushed = number >= epoch_first_row ? row_index[number] + 1 - kept : 0;
+    if (flushed < 0 || flushed > 2) begin
+      fail($sformatf("fill reset kept %0d rows of a frame whose last row taken was row %0d", kept,
+                     row_index[number]));
+      flushed = 0;
+    end
+    model_fill_reset(flushed);
+  endfunction
+
+  // tell whether a cut holds the first line of a frame
+  function automatic bit cut_holds(int frame);
+    return frame > epoch_first_frame && frame_cut[frame - 1] && model_cut_flag && !cut_clear_posted;
   endfunction
 
   // apply a core reset
@@ -488,6 +581,9 @@ module lbuf_tb;
     model_border = 3;
     model_cg_enable = 7;
     model_overflow = 0;
+    model_cut_flag = 0;
+    model_cut_count = 0;
+    cut_clear_posted = 0;
     overflow_bit2_possible = 0;
     expected_data.delete();
     expected_care.delete();
@@ -585,10 +681,6 @@ module lbuf_tb;
             continue;
           x = width - 1;
         end
-        if (x >= row_words[number] * 8) begin
-          care[index] = 0;
-          continue;
-        end
         data[8 * index +: 8] = row_data[number][x / 8][8 * (x % 8) +: 8];
       end
     end
@@ -631,6 +723,9 @@ module lbuf_tb;
         load_line = 0;
       end
       load_rows_missing = !rows_ready(load_frame, load_line);
+      if (load_line == 0 && cut_holds(load_frame))
+        fail($sformatf("command for frame %0d line 0 accepted while FRAME_CUT[0] was set after a cut frame",
+                       load_frame - epoch_first_frame));
       if (load_rows_missing) begin
         fail($sformatf("command for frame %0d line %0d accepted before its rows were complete",
                        load_frame - epoch_first_frame, load_line));
@@ -675,9 +770,22 @@ module lbuf_tb;
       ready_low_edges = 2;
     end
     if (ends_line) begin
+      if (frame_last[load_frame] == load_line) begin
+        frame_end_cycle = cycle;
+        frame_end_delay = frame_end_stalls % 5;
+      end
       load_in_line = 0;
       load_line++;
     end
+  endfunction
+
+  // compare a strip with a prediction
+  function automatic bit strip_matches(logic [STRIP_BITS-1:0] data, logic [STRIP_BITS-1:0] expected,
+                                       logic [STRIP_BYTES-1:0] care);
+    for (int b = 0; b < STRIP_BYTES; b++)
+      if (care[b] && data[8 * b +: 8] !== expected[8 * b +: 8])
+        return 0;
+    return 1;
   endfunction
 
   // check a strip
@@ -716,6 +824,17 @@ module lbuf_tb;
         fail($sformatf("frame %0d line %0d start %0d: first strip %0d cycles after its command, limit 8",
                        expected_frame[0], expected_line[0], expected_px[0], latency));
     end
+    // Strips of commands taken at successive edges leave at successive edges while
+    // win_ready stays high, unless the later one starts a run and waits for its reads.
+    if (expected_cycle[0] == previous_command_cycle + 1 && !expected_run_start[0]
+        && last_stall_cycle < previous_command_cycle - 16) begin
+      back_to_back_pairs++;
+      if (cycle != previous_strip_cycle + 1)
+        fail($sformatf("frame %0d line %0d start %0d: strip %0d cycles after the one before, win_ready high throughout",
+                       expected_frame[0], expected_line[0], expected_px[0], cycle - previous_strip_cycle));
+    end
+    previous_command_cycle = expected_cycle[0];
+    previous_strip_cycle = cycle;
     if (expected_line_end[0])
       lines_completed++;
     strips_checked++;
@@ -1063,6 +1182,26 @@ module lbuf_tb;
       return;
     end
 
+    // level set by the run
+    if (lane_mode == LANES_HELD) begin
+      win_ready = lane_level;
+      return;
+    end
+
+    if (lane_mode == LANES_TOGGLE) begin
+      win_ready = !win_ready;
+      return;
+    end
+
+    // low for a while, starting a few edges after the command that ends a frame
+    if (lane_mode == LANES_FRAME_END) begin
+      step = cycle - frame_end_cycle - frame_end_delay;
+      if (frame_end_cycle >= 0 && step == 0)
+        frame_end_stalls++;
+      win_ready = frame_end_cycle < 0 || step < 0 || step >= frame_end_length;
+      return;
+    end
+
     // low for ten edges after an accepted command, one high, four low, then wait for the next
     if (lane_mode == LANES_AFTER_COMMAND) begin
       if (lane_script_start < 0 && command_taken)
@@ -1333,6 +1472,8 @@ module lbuf_tb;
     host_expected = expected;
     host_mask = mask;
     host_what = what;
+    if (write && address == FRAME_CUT && data[0])
+      cut_clear_posted = 1;
     host_posted++;
     while (host_served != host_posted && !stop_requested)
       @(posedge clk_reg);
@@ -1362,6 +1503,64 @@ module lbuf_tb;
     reg_write_value(LINE_WIDTH, 32'(width));
     reg_write_value(FRAME_ROWS, 32'(rows));
     reg_write_value(BORDER, 32'(border));
+  endtask
+
+  // wait for FRAME_CUT[0] after a fill reset, which the core side sets a few cycles later
+  task automatic read_frame_cut(output bit [31:0] data);
+    int polls;
+    reg_read_value(FRAME_CUT, data);
+    polls = 0;
+    while (!data[0] && polls < 20 && !stop_requested) begin
+      repeat (4) @(posedge clk_reg);
+      reg_read_value(FRAME_CUT, data);
+      polls++;
+    end
+  endtask
+
+  // compare FRAME_CUT with the model
+  task automatic check_frame_cut(string what);
+    bit [31:0] data;
+    if (model_cut_flag) begin
+      read_frame_cut(data);
+    end else begin
+      repeat (4) @(posedge clk_reg);
+      reg_read_value(FRAME_CUT, data);
+    end
+    if (data !== model_register_value(FRAME_CUT))
+      fail($sformatf("%s: FRAME_CUT read %08h, expected %08h", what, data, model_register_value(FRAME_CUT)));
+    else
+      note($sformatf("%s: FRAME_CUT %08h", what, data));
+  endtask
+
+  task automatic clear_frame_cut(string what);
+    reg_write_value(FRAME_CUT, 1);
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff, what);
+  endtask
+
+  // pulse the fill reset with the rows still in the FIFO given as flushed
+  task automatic pulse_fill_reset(int flushed_rows);
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 0;
+    model_fill_reset(flushed_rows);
+    repeat (4) @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+  endtask
+
+  // poll FILL_STATUS until every bank holds a complete row
+  task automatic wait_banks_full(string what);
+    bit [31:0] status;
+    int polls;
+    status = 0;
+    polls = 0;
+    while (status[3:0] != 10 && !stop_requested) begin
+      repeat (10) @(posedge clk_reg);
+      reg_read_value(FILL_STATUS, status);
+      polls++;
+      if (polls > 400)
+        abort($sformatf("the banks did not fill before %s", what));
+    end
   endtask
 
   // check the FILL_STATUS fields
@@ -1726,6 +1925,121 @@ module lbuf_tb;
       fail($sformatf("only %0d lines timed without stalls", line_time_count - timed_before));
     else
       note($sformatf("%0d lines timed without stalls", line_time_count - timed_before));
+
+    check_output_buffer();
+    check_frame_end_stalls(12, 0, 60);
+    check_frame_end_stalls(6, 1, 1500);
+    final_checks();
+  endtask
+
+  // Hold win_ready low until both output buffer entries hold strips, take one strip,
+  // then run at full rate and with win_ready toggling.
+  task automatic check_output_buffer();
+    int start;
+    int frame;
+    int pairs;
+    int checked;
+    logic [STRIP_BITS-1:0] first;
+    check_begin("output buffer at full rate");
+    profile_by_frame = 0;
+    command_gap_percent = 0;
+    fill_gap_percent = 0;
+    lane_level = 0;
+    lane_mode = LANES_HELD;
+    frame = frame_count - epoch_first_frame;
+    start = stream_position();
+    queue_rows(6, 64);
+    wait_words(start + 6 * 64, "the 512-pixel frame");
+    wait_fifo_empty();
+    line_budget += 6;
+    last_progress_cycle = cycle;
+    while (sampled_win_valid !== 1'b1 && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress("the first strip of the held frame");
+    end
+    repeat (20) @(posedge clk_core);
+    if (expected_data.size() < 2 || sampled_ld_cmd_ready !== 1'b0)
+      fail($sformatf("%0d strips outstanding and ld_cmd_ready %b with win_ready held low",
+                     expected_data.size(), sampled_ld_cmd_ready));
+    else
+      note($sformatf("%0d strips outstanding with win_ready held low", expected_data.size()));
+
+    // raise win_ready for one edge
+    @(posedge clk_core);
+    first = sampled_win_data;
+    lane_level = 1;
+    @(posedge clk_core);
+    lane_level = 0;
+    @(negedge clk_core);
+    if (win_valid !== 1'b1)
+      fail("win_valid low after one strip left a full output buffer");
+    else if (win_data === first)
+      fail("the strip taken at the single win_ready edge is offered again");
+    else if (!strip_matches(win_data, expected_data[0], expected_care[0]))
+      fail("the strip after a single win_ready edge is not the next one");
+    else
+      note("the second entry moved to the head after a single win_ready edge");
+
+    // full rate for three lines, then win_ready toggling
+    repeat (10) @(posedge clk_core);
+    pairs = back_to_back_pairs;
+    lane_level = 1;
+    wait_line(frame, 3);
+    if (back_to_back_pairs - pairs < 100)
+      fail($sformatf("only %0d pairs of strips checked at full rate", back_to_back_pairs - pairs));
+    else
+      note($sformatf("%0d strips of successive commands left at successive edges", back_to_back_pairs - pairs));
+    checked = strips_checked;
+    lane_mode = LANES_TOGGLE;
+    wait_drained("the 512-pixel frame");
+    note($sformatf("%0d strips taken in order with win_ready toggling", strips_checked - checked));
+    lane_mode = LANES_READY;
+    check_end();
+  endtask
+
+  // Stall right after the command that ends each frame, while the fill waits to write
+  // rows of the frames three and four ahead into the banks that the frame releases, the
+  // bank of its last row included. Each frame differs from the one before in width and
+  // BORDER.
+  task automatic check_frame_end_stalls(int frames, bit wide, int length);
+    int stalls;
+    int first;
+    int width;
+    if (wide)
+      check_begin($sformatf("stall of %0d cycles at frame end, 2,048 and 1,024 pixels", length));
+    else
+      check_begin($sformatf("stall of %0d cycles at frame end, 8 and 16 pixels", length));
+    lane_mode = LANES_FRAME_END;
+    frame_end_length = length;
+    stalls = frame_end_stalls;
+    first = frame_count - epoch_first_frame;
+    for (int f = 0; f < frames; f++)
+      plan_of_frame[first + f] = f % 3 == 1 ? PLAN_PHASE : PLAN_FULL;
+
+    // Fill ten banks before the first line. Then each frame is configured once the row 0
+    // of the one before has latched, and its rows wait for the lines four frames back.
+    for (int f = 0; f < frames; f++) begin
+      width = wide ? (f % 2 == 0 ? 2048 : 1024) : (f % 2 == 0 ? 8 : 16);
+      if (f < 4) begin
+        configure_at_frame_start(width, 3, (1 + f) % 4);
+      end else begin
+        wait_banks_full($sformatf("frame %0d", first + f));
+        configure(width, 3, (1 + f) % 4);
+      end
+      queue_rows(3, width / 8);
+      if (f >= 4) begin
+        line_budget += 3;
+        wait_drained($sformatf("frame %0d", first + f - 4));
+      end
+    end
+    line_budget += frames < 4 ? 3 * frames : 12;
+    wait_drained("the last frames");
+    if (frame_end_stalls - stalls < frames)
+      fail($sformatf("only %0d stalls at the end of %0d frames", frame_end_stalls - stalls, frames));
+    else
+      note($sformatf("%0d stalls at frame ends", frame_end_stalls - stalls));
+    lane_mode = LANES_READY;
+    check_end();
   endtask
 
   // run start phases and line ends
@@ -1759,6 +2073,7 @@ module lbuf_tb;
   // run frame changes
   task automatic run_frames();
     int start;
+    int first;
     plan_of_frame[0] = PLAN_FULL;
     plan_of_frame[1] = PLAN_RANDOM;
     plan_of_frame[2] = PLAN_MIXED;
@@ -1774,7 +2089,8 @@ module lbuf_tb;
     release_resets();
     note("front end streams 2,048-pixel rows from reset");
 
-    // program while streaming
+    // Program while streaming. Row 2 latches the height, and the frame keeps its row
+    // count, so it ends with row 5.
     fill_barrier = start + 256 + 9;
     wait_words(start + 256 + 9, "row 1");
     reg_write_value(FRAME_ROWS, 6);
@@ -1811,14 +2127,15 @@ module lbuf_tb;
     line_budget += 11;
     configure_in_window(start, 96, 0, 0);
 
-    // end the endless frame after its row count has passed the new height
+    // end the endless frame at row 5 with a new width, and give the next frame three rows
     start = stream_position();
-    queue_rows(7, 12);
-    queue_rows(3, 12);
-    line_budget += 7 + 3;
+    queue_rows(6, 12);
+    queue_rows(3, 8);
+    line_budget += 6 + 3;
     note("frames of 6, 1, 2, 5, 9, 10, 11 rows queued, then one without end");
     fill_barrier = start + 5 * 12 + 9;
     wait_words(start + 5 * 12 + 9, "row 5 of the endless frame");
+    reg_write_value(LINE_WIDTH, 64);
     reg_write_value(FRAME_ROWS, 3);
     fill_barrier = NO_BARRIER;
 
@@ -1838,7 +2155,80 @@ module lbuf_tb;
     queue_rows(12, 1);
     line_budget += 12;
     note("24 one-row frames queued");
-    wait_drained("the last lines");
+    wait_drained("the one-row frames");
+
+    // confirm the frames ended by the height and by the width
+    check_frame_shape(0, 6);
+    check_frame_shape(7, 6);
+    check_frame_shape(8, 3);
+
+    // Change width and border while the latched FRAME_ROWS is 0. Each write is
+    // acknowledged while the fill waits nine words into a row, so the next row sees it.
+    check_begin("endless frame restart at a new width");
+    first = frame_count - epoch_first_frame;
+    plan_of_frame[first + 1] = PLAN_RUNS;
+    plan_of_frame[first + 2] = PLAN_PHASE;
+    configure_at_frame_start(256, 0, 3);
+    start = stream_position();
+    queue_rows(5, 32);
+    queue_rows(6, 16);
+    queue_rows(3, 64);
+    queue_rows(1, 8);
+    line_budget += 5 + 6 + 3 + 1;
+    note("256-pixel rows without end, 128 from row 5 with BORDER 0 from its row 4, then 512 and 64");
+    fill_barrier = start + 4 * 32 + 9;
+    wait_words(fill_barrier, "row 4 of the 256-pixel frame");
+    reg_write_value(LINE_WIDTH, 128);
+    fill_barrier = start + 5 * 32 + 3 * 16 + 9;
+    wait_words(fill_barrier, "row 3 of the 128-pixel frame");
+    reg_write_value(BORDER, 0);
+    fill_barrier = start + 5 * 32 + 5 * 16 + 9;
+    wait_words(fill_barrier, "row 5 of the 128-pixel frame");
+    reg_write_value(LINE_WIDTH, 512);
+    fill_barrier = start + 5 * 32 + 6 * 16 + 2 * 64 + 9;
+    wait_words(fill_barrier, "row 2 of the 512-pixel frame");
+    configure(64, 1, 3);
+    fill_barrier = NO_BARRIER;
+    wait_drained("the frames after the endless ones");
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after frame restarts");
+    check_end();
+
+    // Latch a height of five in a frame without end, at its row 7 and at its row 3. The
+    // frame keeps its row count, so the latching row ends it if it is past row 3, and row 4
+    // ends it otherwise.
+    check_begin("endless frame height latched mid-frame");
+    first = frame_count - epoch_first_frame;
+    plan_of_frame[first] = PLAN_RANDOM;
+    plan_of_frame[first + 1] = PLAN_PHASE;
+    plan_of_frame[first + 2] = PLAN_MIXED;
+    configure_at_frame_start(512, 0, 0);
+    start = stream_position();
+    queue_rows(8, 64);
+    queue_rows(5, 64);
+    line_budget += 8 + 5;
+    fill_barrier = start + 6 * 64 + 9;
+    wait_words(fill_barrier, "row 6 of the 512-pixel frame");
+    reg_write_value(FRAME_ROWS, 5);
+    fill_barrier = NO_BARRIER;
+    configure_at_frame_start(256, 0, 1);
+    start = stream_position();
+    queue_rows(5, 32);
+    line_budget += 5;
+    fill_barrier = start + 2 * 32 + 9;
+    wait_words(fill_barrier, "row 2 of the 256-pixel frame");
+    reg_write_value(FRAME_ROWS, 5);
+    fill_barrier = NO_BARRIER;
+    configure_at_frame_start(64, 1, 3);
+    queue_rows(1, 8);
+    line_budget += 1;
+    wait_drained("the frames that latched a height");
+
+    // confirm that each latch fell on the intended row
+    check_frame_shape(first, 8);
+    check_frame_shape(first + 1, 5);
+    check_frame_shape(first + 2, 5);
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after the height was latched");
+    check_end();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -1989,13 +2379,15 @@ module lbuf_tb;
     reg_drop(1);
     expect_configuration("after core reset");
     reg_expect(OVERFLOW, 0, 32'hffff_fffb, "OVERFLOW after core reset");
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after core reset");
 
     // check that row 0 fills bank 0
     wait_words(start + 9, "row 0");
     repeat (20) @(posedge clk_core);
     reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS in row 0 after core reset");
 
-    // send two rows of 2,048 pixels, then a frame of 256 pixels
+    // Send two rows of 2,048 pixels, then a frame of 256 pixels. Row 1 latches the height
+    // and ends the frame that streams from reset.
     reg_write_value(FRAME_ROWS, 2);
     fill_barrier = start + 256 + 9;
     wait_words(start + 256 + 9, "row 1");
@@ -2053,6 +2445,7 @@ module lbuf_tb;
         #(fill_drive / 2);
         rst_fill_n = 1;
       end
+      reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after core and fill reset");
       fill_barrier = stream_position();
       configure(128, 6, 3);
       queue_rows(6, 16);
@@ -2070,6 +2463,14 @@ module lbuf_tb;
     int target;
     int stable;
     int expected_bank;
+    int frame;
+    int pointer_base;
+    int offered;
+    int kept;
+    int kept_rounds;
+    int dropped_rounds;
+    bit [31:0] status;
+    bit [31:0] data;
     release_resets();
     configure(1024, 12, 3);
     plan_of_frame[0] = PLAN_FULL;
@@ -2101,6 +2502,8 @@ module lbuf_tb;
 
     // hold off an endless frame of 64 pixels after its row 10
     configure_in_window(start, 64, 0, 3);
+    check_frame_cut("fill reset in row 8 of 12");
+    clear_frame_cut("FRAME_CUT cleared after row 8");
     start = stream_position();
     queue_rows(20, 8);
     line_budget += 4;
@@ -2133,6 +2536,8 @@ module lbuf_tb;
     repeat (30) @(posedge clk_fill);
     reg_expect(FILL_STATUS, 32'h0000_080a | (expected_bank << 16), 32'hffff_ffff,
                "FILL_STATUS after the fill reset");
+    check_frame_cut("fill reset with the FIFO full");
+    clear_frame_cut("FRAME_CUT cleared after the FIFO was full");
     line_budget += 6 + 2;
 
     // offer line 2, which waits for row 6
@@ -2160,12 +2565,14 @@ module lbuf_tb;
     #(fill_drive / 2);
     rst_fill_n = 1;
     line_budget += 3 + 3;
+    check_frame_cut("fill reset while line 2 waits");
+    clear_frame_cut("FRAME_CUT cleared after the waiting line");
     wait_drained("the last lines");
 
     // end endless frames by fill resets, three rows and one word each
     // Each frame moves the last complete row on by three banks, so ten frames put it in
     // every bank once.
-    note("fill resets after the last complete row in each bank");
+    check_begin("fill resets in frames without end");
     reg_write_value(FRAME_ROWS, 0);
     for (int round = 0; round < 10; round++) begin
       start = stream_position();
@@ -2174,16 +2581,146 @@ module lbuf_tb;
       line_budget += 3;
       wait_words(start + 7, "three rows and one word");
       wait_fifo_empty();
-      @(posedge clk_fill);
-      #(fill_drive / 2);
+      pulse_fill_reset(0);
+      check_frame_cut($sformatf("fill reset after the last complete row in bank %0d", row_y[row_count - 2] % 10));
+      clear_frame_cut("FRAME_CUT cleared");
+      wait_drained($sformatf("the lines of the frame ended in bank %0d", row_y[row_count - 2] % 10));
+    end
+    check_end();
+
+    // Cut a frame of 20 rows in row 10. After its line 9 the next frame's first line is
+    // offered, and it must wait until FRAME_CUT[0] is cleared.
+    check_begin("frame cut in row 10 of 20");
+    configure(64, 20, 3);
+    start = stream_position();
+    queue_rows(10, 8);
+    queue_words(3, -1);
+    line_budget += 10;
+    wait_words(start + 83, "three words of row 10");
+    wait_fifo_empty();
+    frame = row_frame[row_count - 1] - epoch_first_frame;
+    pulse_fill_reset(0);
+    check_frame_cut("fill reset in row 10 of 20");
+    configure(128, 4, 0);
+    queue_rows(4, 16);
+    line_budget += 4;
+    last_progress_cycle = cycle;
+    while (!(line_reached(frame + 1, 0) || (load_frame - epoch_first_frame == frame && load_line == 10
+             && command_queue.size() > 0)) && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress("line 9 of the cut frame");
+    end
+    offered = 0;
+    repeat (500) begin
+      @(posedge clk_core);
+      if (ld_cmd_valid === 1'b1 && sampled_ld_cmd_ready !== 1'b1)
+        offered++;
+    end
+    if (offered < 400)
+      fail($sformatf("first line of the next frame offered in only %0d of 500 cycles", offered));
+    else if (!line_reached(frame + 1, 0))
+      note($sformatf("first line of the next frame held for %0d cycles with a command offered", offered));
+    reg_expect(FRAME_CUT, 32'h000a_0001, 32'hffff_ffff, "FRAME_CUT while the next frame waits");
+    clear_frame_cut("FRAME_CUT cleared to let the next frame start");
+    wait_line(frame + 1, 0);
+    note("first line of the next frame started after the clear");
+    wait_drained("the frame after the cut");
+
+    // a fill reset after the last row of a frame ends no frame
+    configure(64, 3, 2);
+    start = stream_position();
+    queue_rows(3, 8);
+    line_budget += 3;
+    wait_words(start + 24, "the three-row frame");
+    wait_fifo_empty();
+    pulse_fill_reset(0);
+    check_frame_cut("fill reset between frames");
+    queue_rows(3, 8);
+    line_budget += 3;
+    wait_drained("the frame after the fill reset between frames");
+    check_end();
+
+    // Reset with the FIFO pointers at 5. After a fill reset between frames, send a row of
+    // 6 words, two rows of 256 words and 255 words of a third.
+    check_begin("fill reset with the FIFO pointers at 5");
+    wait_fifo_empty();
+    pulse_fill_reset(0);
+    pointer_base = stream_position();
+    configure(48, 1, 3);
+    queue_rows(1, 6);
+    line_budget += 1;
+    fill_barrier = pointer_base + 6;
+    wait_words(fill_barrier, "the 48-pixel row");
+    wait_fifo_empty();
+    configure(2048, 20, 3);
+    queue_rows(2, 256);
+    queue_words(255, -1);
+    fill_barrier = NO_BARRIER;
+    wait_words(pointer_base + 6 + 2 * 256 + 255, "255 words of row 2");
+    wait_fifo_empty();
+    wait_drained("the line of the 48-pixel frame");
+    note($sformatf("FIFO pointers at %0d", (fill_accepted - pointer_base) % 16));
+    repeat (20) @(posedge clk_core);
+    status = 32'h0000_0002 | (32'(row_y[open_row] % 10) << 16);
+    reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS before the reset in row 2");
+    pulse_fill_reset(0);
+    check_frame_cut("fill reset in row 2 of 2,048 pixels");
+    repeat (20) @(posedge clk_core);
+    reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS after the reset in row 2");
+    clear_frame_cut("FRAME_CUT cleared after row 2");
+    configure(128, 3, 1);
+    queue_rows(3, 16);
+    line_budget += 2 + 3;
+    wait_drained("the 2,048-pixel frame and the next");
+    check_end();
+
+    // Reset as row 12's words leave the FIFO, from a few cycles before the pop to a few
+    // after. Rows 0 to 11 are complete, and row 12 waits in the full FIFO for the
+    // release that line 6 gives. Either outcome is allowed, and FRAME_CUT tells which.
+    check_begin("fill reset with the row's last word in the FIFO");
+    kept_rounds = 0;
+    dropped_rounds = 0;
+    configure(64, 0, 3);
+    for (int round = 0; round < 12; round++) begin
+      start = stream_position();
+      queue_rows(16, 8);
+      line_budget += 6;
+      wait_words(start + 104, "row 12 in the FIFO");
+      wait_drained("lines 0 to 5");
+      stable = 0;
+      while (stable < 40 && !stop_requested) begin
+        @(posedge clk_fill);
+        stable = fill_accepted == start + 104 ? stable + 1 : 0;
+        check_progress("the fill to be held off at row 12");
+      end
+      frame = row_frame[row_count - 1] - epoch_first_frame;
+      line_budget += 1;
+      wait_line(frame, 6);
+      repeat (8 + round) @(posedge clk_core);
+      #(core_drive / 2);
       rst_fill_n = 0;
-      model_fill_reset(0);
-      repeat (3) @(posedge clk_fill);
+      read_frame_cut(data);
+      kept = int'(data[31:16]);
+      if (!data[0] || (kept != 12 && kept != 13)) begin
+        fail($sformatf("FRAME_CUT read %08h after a reset in row 12 or 13, expected 12 or 13 rows", data));
+        kept = 12;
+      end
+      if (kept == 13)
+        kept_rounds++;
+      else
+        dropped_rounds++;
+      model_fill_reset_kept(kept);
+      flush_fill();
+      note($sformatf("fill reset %0d cycles after line 6 started: %0d rows kept", 8 + round, kept));
+      clear_frame_cut("FRAME_CUT cleared after the race");
       @(posedge clk_fill);
       #(fill_drive / 2);
       rst_fill_n = 1;
-      wait_drained($sformatf("the lines of the frame ended in bank %0d", row_y[row_count - 2] % 10));
+      line_budget += kept - 7;
+      wait_drained("the lines of the cut frame");
     end
+    note($sformatf("%0d resets kept row 12, %0d dropped it", kept_rounds, dropped_rounds));
+    check_end();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -2280,11 +2817,11 @@ module lbuf_tb;
     int addresses [$];
     int address;
     bit known;
-    bit [7:0] registers [6];
+    bit [7:0] registers [7];
     int gate_values [11];
     bit seen;
     bit [31:0] data;
-    registers = '{LINE_WIDTH, FRAME_ROWS, BORDER, CG_ENABLE, FILL_STATUS, OVERFLOW};
+    registers = '{LINE_WIDTH, FRAME_ROWS, BORDER, CG_ENABLE, FILL_STATUS, OVERFLOW, FRAME_CUT};
     gate_values = '{0, 1, 2, 3, 4, 5, 6, 0, 5, 2, 7};
     release_resets();
 
@@ -2295,6 +2832,7 @@ module lbuf_tb;
     reg_expect(CG_ENABLE, 7, 32'hffff_ffff, "CG_ENABLE reset value");
     reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS reset value");
     reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW reset value");
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT reset value");
 
     // read offsets one bit away from a register, and a few others
     foreach (registers[r])
@@ -2310,7 +2848,6 @@ module lbuf_tb;
         if (!known)
           addresses.push_back(address);
       end
-    addresses.push_back(8'h18);
     addresses.push_back(8'h1c);
     addresses.push_back(8'hff);
     note($sformatf("reading %0d undefined offsets", addresses.size()));
@@ -2322,6 +2859,7 @@ module lbuf_tb;
     expect_configuration("after writes to undefined offsets");
     reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS after writes to undefined offsets");
     reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW after writes to undefined offsets");
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after writes to undefined offsets");
 
     // write legal and illegal widths
     reg_write_value(LINE_WIDTH, 8);
@@ -2367,6 +2905,8 @@ module lbuf_tb;
     reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS after a write");
     reg_write_value(OVERFLOW, 32'hffff_ffff);
     reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW after a write of ones");
+    reg_write_value(FRAME_CUT, 32'hffff_ffff);
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after a write of ones");
 
     // follow FILL_STATUS while the regulator holds the fill off
     configure(8, 0, 3);
@@ -2412,6 +2952,32 @@ module lbuf_tb;
     reg_expect(FILL_STATUS, 32'h0009_0008, 32'hffff_ffff, "FILL_STATUS after line 14");
     final_checks();
 
+    // cut the frame of 19 rows and check the FRAME_CUT fields
+    check_begin("FRAME_CUT fields");
+    pulse_fill_reset(0);
+    check_frame_cut("FRAME_CUT after a fill reset");
+    reg_write_value(FRAME_CUT, 0);
+    reg_expect(FRAME_CUT, 32'h0013_0001, 32'hffff_ffff, "FRAME_CUT after a write of 0");
+    reg_write_value(FRAME_CUT, 32'hfffe_0000);
+    reg_expect(FRAME_CUT, 32'h0013_0001, 32'hffff_ffff, "FRAME_CUT after a write to its count");
+
+    // a register reset keeps the flag
+    @(posedge clk_reg);
+    #(reg_drive / 2);
+    rst_reg_n = 0;
+    repeat (4) @(posedge clk_reg);
+    #(reg_drive / 2);
+    rst_reg_n = 1;
+    reg_expect(FRAME_CUT, 32'h0013_0001, 32'hffff_ffff, "FRAME_CUT after a register reset");
+    clear_frame_cut("FRAME_CUT after a clear");
+    line_budget = 4;
+    wait_drained("lines 15 to 18");
+
+    // a fill reset with no row since the frame ended sets nothing
+    pulse_fill_reset(0);
+    check_frame_cut("FRAME_CUT after a fill reset that ends no frame");
+    check_end();
+
     // reset the core while an acknowledge is high, with a read held over it
     reg_raise(0, LINE_WIDTH, 0);
     reg_await_ack(seen, data, 800);
@@ -2426,6 +2992,7 @@ module lbuf_tb;
     if (!seen || data !== 32'h800)
       fail($sformatf("LINE_WIDTH read %08h over core reset, expected the reset value 00000800", data));
     reg_drop(1);
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after core reset");
 
     // force the clock gates open and release them under traffic
     note("core reset, then traffic with CG_ENABLE changes");
@@ -2574,6 +3141,16 @@ module lbuf_tb;
     lane_pattern = 0;
     lane_pattern_left = 0;
     lane_script_start = -1;
+    lane_level = 1;
+    frame_end_delay = 0;
+    frame_end_length = 60;
+    frame_end_cycle = -1;
+    frame_end_stalls = 0;
+    previous_strip_cycle = -100;
+    previous_command_cycle = -100;
+    back_to_back_pairs = 0;
+    check_name = "";
+    check_first_error = 0;
     last_stall_cycle = 0;
     hold_pending = 0;
     held_data = '0;
