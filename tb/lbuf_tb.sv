@@ -2469,6 +2469,11 @@ module lbuf_tb;
     int kept;
     int kept_rounds;
     int dropped_rounds;
+    int delay;
+    int sent;
+    int hold;
+    int edges;
+    bit known;
     bit [31:0] status;
     bit [31:0] data;
     release_resets();
@@ -2720,6 +2725,83 @@ module lbuf_tb;
       wait_drained("the lines of the cut frame");
     end
     note($sformatf("%0d resets kept row 12, %0d dropped it", kept_rounds, dropped_rounds));
+    check_end();
+
+    // Assert a second fill reset in the first cycles after fill_ready rises from the first,
+    // while the first flush may still be acknowledged, with 0 to 3 words of a row between.
+    // The cut from the first reset must stand, and the next frame must arrive intact.
+    check_begin("second fill reset as the first flush ends");
+    configure(64, 4, 2);
+    for (int round = 0; round < 12; round++) begin
+      delay = round % 6;
+      sent = round % 4;
+      hold = 1 + round / 6;
+
+      // send two rows and three words of a four-row frame
+      start = stream_position();
+      queue_rows(2, 8);
+      queue_words(3, -1);
+      line_budget += 2;
+      wait_words(start + 19, "two rows and three words");
+      wait_fifo_empty();
+
+      // cut the frame with a one-cycle reset
+      @(posedge clk_fill);
+      #(fill_drive / 2);
+      rst_fill_n = 0;
+      model_fill_reset(0);
+      flush_fill();
+      queue_words(sent, -1);
+      @(posedge clk_fill);
+      #(fill_drive / 2);
+      rst_fill_n = 1;
+
+      // wait for fill_ready, then for the chosen delay
+      last_progress_cycle = cycle;
+      while (sampled_fill_ready !== 1'b1 && !stop_requested) begin
+        @(posedge clk_fill);
+        check_progress("fill_ready after the first reset");
+      end
+      repeat (delay) @(posedge clk_fill);
+
+      // reset again and drop the words sent in between
+      #(fill_drive / 2);
+      rst_fill_n = 0;
+      model_fill_reset(0);
+      flush_fill();
+      repeat (hold) @(posedge clk_fill);
+      #(fill_drive / 2);
+      rst_fill_n = 1;
+
+      // count the edges until fill_ready is high
+      edges = 0;
+      last_progress_cycle = cycle;
+      while (sampled_fill_ready !== 1'b1 && !stop_requested) begin
+        @(posedge clk_fill);
+        edges++;
+        check_progress("fill_ready after the second reset");
+      end
+      note($sformatf("second reset %0d cycles after fill_ready rose, %0d words between, held %0d cycles",
+                     delay, fill_accepted - start - 19, hold));
+      note($sformatf("fill_ready high at edge %0d after the second reset ended", edges));
+      check_frame_cut($sformatf("second fill reset %0d cycles after the first", delay));
+      clear_frame_cut("FRAME_CUT cleared after the second reset");
+      wait_drained("the lines of the cut frame");
+    end
+
+    // send a whole frame and compare FILL_STATUS at rest
+    start = stream_position();
+    queue_rows(4, 8);
+    line_budget += 4;
+    wait_words(start + 32, "the frame after the double resets");
+    wait_fifo_empty();
+    wait_drained("the frame after the double resets");
+    repeat (40) @(posedge clk_core);
+    expected_fill_status(known, status);
+    if (known)
+      reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS after the double resets");
+    else
+      fail("FILL_STATUS not predicted after the double resets");
     check_end();
     final_checks();
     print_first_strip_figure();
