@@ -4,10 +4,12 @@ lbuf design review
 The plan was reviewed against the requirements before design work. Each
 finding below was worked through with a concrete case, and the specification
 carries every fix. DR-12 to DR-14 were found during the build, by the
-regulator models and by the first global route. The status names the test or
-run that closed a finding and its result, or the reason the finding stays
-open. The testbench runs are those of the sign-off run ``full1``, in which all
-ten pass.
+regulator models and by the first global route. DR-15 to DR-18 came from a
+second reading of the plan against the requirements after the first
+sign-off. The status names the test or run that closed a finding and its
+result, or the reason the finding stays open. The testbench runs are those of
+the sign-off run ``full1`` for DR-1 to DR-14 and of ``full3`` for DR-15 to
+DR-18, and all ten pass in both.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +198,63 @@ ten pass.
      - Closed. The global route of the run of record has no overflow counted
        on all tracks, and 575 tracks over the pin-access reserves only. The detailed
        route and sign-off's routing check report no violation.
+   * - DR-15
+     - The plan said that the rotate-merge and the shifter take width, border
+       and edge rows from the bank tags. At the end of a frame of width 8, a
+       stall after line L's last read lets the fill release rows L-4 to L,
+       start row L+10 in bank L mod 10 and replace its tag while line L's
+       strips are still ahead of the merge and shifter.
+     - medium
+     - None in the design, which copies the tags into the line's context when
+       the line opens and carries row selects and strip controls with each
+       read slot. The plan now says so.
+     - run stalls, checks of stalls at a frame end
+     - Closed. The checks pass in ``full3``. A damaged load unit that reads
+       ``BORDER`` from the live tag fails them.
+   * - DR-16
+     - In a frame without end, ``LINE_WIDTH`` written from 2,048 to 1,024 at
+       row 100 leaves words 128 to 255 of rows 100 to 102 holding rows 90 to
+       92, and line 98, which takes its width from row 98, puts those old
+       pixels into its right half. The plan called them unspecified.
+     - high
+     - A width change found at a row start of a frame without end tags the
+       previous row last and starts a new frame, so no window holds rows of
+       two widths. A change of ``FRAME_ROWS`` keeps the specified row count,
+       so that a front end streaming from reset stays aligned.
+     - run frames, checks ``endless frame restart at a new width`` and
+       ``endless frame height latched mid-frame``
+     - Closed. Both checks pass in ``full3``, and the first fails on the
+       earlier RTL.
+   * - DR-17
+     - A fill reset while row 40 of a 100-row frame is filled ends the frame
+       at row 39. The DSP counts 100 lines a frame, takes line 0 of the next
+       frame as line 40, and stays misaligned, because no port or register
+       tells it that the frame was cut.
+     - high
+     - ``FRAME_CUT`` (0x18) records the cut and the cut frame's row count,
+       and after the cut frame's last line ``ld_cmd_ready`` stays low until
+       the host clears the bit.
+     - run reset_fill, check ``frame cut in row 10 of 20``, run regs, check
+       ``FRAME_CUT fields``
+     - Closed. Both checks pass in ``full3`` and fail on the earlier RTL.
+   * - DR-18
+     - The fill reset cleared both sides of the FIFO asynchronously, so the
+       FIFO outputs that fill control samples could change between its clock
+       edges. Fill control keeps its row and bank counters through a fill
+       reset, and a reset that lands near an edge can leave them
+       inconsistent. In zero-delay simulation this never shows.
+     - high
+     - The fill reset reaches the core side only as a flush request through a
+       synchronizer, ahead of the write pointer, which takes one flop more.
+       The core side clears its read pointer and acknowledges, and
+       ``fill_ready`` waits for the acknowledge. The FIFO entries have no
+       reset.
+     - ``make check-reset-crossing``, run reset_fill, checks ``fill reset with
+       the FIFO pointers at 5`` and ``fill reset with the row's last word in
+       the FIFO``
+     - Closed. The crossing check fails on the netlist of the earlier RTL
+       (3,079 paths) and passes on the new one. The two checks pass in
+       ``full3``.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -4,7 +4,7 @@ lbuf line buffer
 lbuf keeps the last ten rows of a line-scan image and gives the vision DSP one
 strip of eight overlapping 9x9 windows in each core cycle. It is one flat
 block in IHP SG13G2 that runs at 137 MHz, with ten single-port SRAMs of 256
-words by 64 bits and 37,209 standard cells after routing (29,503 from
+words by 64 bits and 38,205 standard cells after routing (29,535 from
 synthesis). Row y of the image is written into SRAM y mod 10 (its bank), one
 row per bank, so the row being filled never shares a bank with the nine
 complete rows that are being read.
@@ -288,8 +288,9 @@ the second entry and the shifter by ``valid[1]``, a flip-flop, and its 1,152
 flip-flops see ``win_ready`` only through their gated clock, which the clock
 tree builder balances with the rest of ``clk_core``. The gate enables are
 timed like any other path from ``win_ready``. At the ECO's 55% input budget
-(3.07 ns left of the period) ``make check-north-ports`` reads +0.92 ns on the
-second entry's gate and +0.95 ns on the head's on the routed base.
+(3.07 ns left of the period) ``make check-north-ports`` reads +0.45 ns on the
+second entry's gate and +0.52 ns on the head's on the routed base of commit
+``767f71c``.
 
 With one entry, a strip pushed in the cycle in which ``win_ready`` falls would
 have nowhere to go. Pushing only into an entry known to be empty a cycle ahead
@@ -319,10 +320,13 @@ move the count further from 32,000, so 2 is kept.
 
 The figures for three entries are estimates.
 
-Of the 29,503 synthesized cells, 26,972 are neither buffers nor ties.
-Sign-off's own synthesis in ``full1`` counts 29,493 cells, 26,962 without
-buffers and ties, and the same 5,939 flip-flops. The table below sets the
-units of the synthesized block against the plan's estimates. Each figure gives
+Of the 29,503 synthesized cells of commit ``c8eda38``, 26,972 are neither
+buffers nor ties. The table below sets the units of that synthesized block
+against the plan's estimates. The RTL of commit ``5fc052c`` adds the flush
+handshake, the frame cut and the frame restart. It synthesizes to 29,535
+cells, 26,751 of them neither buffers nor ties, with 5,991 flip-flops, and
+sign-off's own synthesis in ``full3`` counts 29,525 and 26,741 cells. The unit
+table was not measured again. Each figure gives
 cells, with the flip-flops among them in parentheses. The plan counted no
 buffers, while synthesis adds about 2,500 to the units.
 
@@ -422,19 +426,24 @@ gates and otherwise arrive up to 0.35 ns early. The flow therefore pads each
 SRAM clock pin with 0 to 3 ``sg13g2_buf_4`` cells until it meets the
 registers' mean arrival.
 
-``make layout`` at commit ``c8eda38`` measures the tree on the routed layout
-with extracted wires at the slow corner (run record Clock tree):
+``make layout`` at commit ``767f71c`` measures the tree on the routed layout
+with extracted wires at the slow corner (run record Frame cut and fill reset
+handshake):
 
 ============  =========  ===============  ========  ==========
 Domain        Insertion  Insertion limit  Skew      Skew limit
 ============  =========  ===============  ========  ==========
-``clk_core``  1.880 ns   3.0 ns           0.204 ns  0.6 ns
-``clk_fill``  0.847 ns                    0.048 ns  0.6 ns
-``clk_reg``   0.402 ns                    0.009 ns  0.6 ns
+``clk_core``  2.172 ns   3.0 ns           0.265 ns  0.6 ns
+``clk_fill``  0.842 ns                    0.031 ns  0.6 ns
+``clk_reg``   0.386 ns                    0.006 ns  0.6 ns
 ============  =========  ===============  ========  ==========
 
-The SRAM clock pins arrive at 1.587 to 1.760 ns against a register mean of
-1.713 ns. The tree has 1,253 buffers and 11 more at the SRAM clock pins.
+The SRAM clock pins arrive at 1.804 to 1.960 ns against a register mean of
+1.940 ns, with 8 pad buffers on banks 0 to 4. The earlier RTL of commit
+``c8eda38`` gave 1.880 ns of insertion and 0.204 ns of skew. The new tree is
+about 0.3 ns later because the tree builder clusters the changed netlist
+differently, and the port budgets, which count from the mean arrival, move
+with it.
 
 Idle power
 ~~~~~~~~~~
@@ -447,8 +456,9 @@ idle only the tree above the root gates, the free-running flip-flops and the
 FIFO write side switch.
 
 ``make check-idle-power`` times the routed netlist with extracted wires on the
-activity of the workload run's idle and full-load windows. The standard cells
-take 5.303 mW at idle against 67.980 mW at full load, a ratio of 7.8%. With
+activity of the workload run's idle and full-load windows. At commit
+``767f71c`` the standard cells take 5.747 mW at idle against 68.807 mW at full
+load, a ratio of 8.4%. With
 the load root gate and the four gates below it held open, ``make
 check-idle-power-fault`` reads 48.7% of full load, which that check requires
 to fail. The share with only the root gates forced open, as ``CG_ENABLE`` = 0
@@ -522,9 +532,9 @@ Core    2,575.2       1,277.64      3,290,179
 ======  ============  ============  ============
 
 The margins are 10.08 um at the south and north edges and 10.2 um at the west
-and east edges. ``make check-floorplan`` reads a starting utilization of 45.6%
-on the scan-stitched design. Placement adds port buffers and fanout trees, and
-the routed layout reads 48.4% at sign-off (``full1``). The standard cells
+and east edges. ``make check-floorplan`` reads a starting utilization of 45.8%
+on the scan-stitched design of commit ``767f71c``. Placement adds port buffers
+and fanout trees, and the routed layout reads 48.8% at sign-off (``full3``). The standard cells
 cover about 24% of the area beside the SRAMs at the start and 28% after
 routing, so the pin channels and the north band, not cell density, limit the
 placement.
@@ -665,14 +675,14 @@ beneath it to TopMetal1. Signals route on Metal2 to Metal5. TopMetal2 belongs
 to the chip, which feeds the block through its TopMetal1 straps.
 
 The static IR drop must stay within 3% of the supply on each rail. Sign-off
-(``full1``, check ``ir``) computed it for the workload's 57 mW at the typical
+(``full3``, check ``ir``) computed it for the workload's 57.6 mW at the typical
 corner, with ideal supplies at every TopMetal1 pin of the block:
 
 ====  ===========  ========
 Net   Static drop  Drop
 ====  ===========  ========
-VDD   0.053%       0.638 mV
-VSS   0.052%       0.625 mV
+VDD   0.058%       0.690 mV
+VSS   0.074%       0.893 mV
 ====  ===========  ========
 
 The drop of the chip's own grid down to the TopMetal1 straps adds to these
@@ -761,9 +771,12 @@ SRAM input hold  The slow Liberty gives up to 1.38 ns (``A_ADDR`` at its slowest
                  the SRAM pins.
 ===============  ==============================================================
 
-The routed design meets all of these paths at sign-off (``full1``). The worst
-setup slack is +0.212 ns at the slow corner, on the enable of the write-path
-root clock gate, and the worst hold slack is +0.065 ns at the fast corner, on
+The routed design meets all of these paths at sign-off (``full3``). The worst
+setup slack is +0.387 ns at the slow corner, from the load unit's read-address
+register into the strip controls, and the worst hold slack is +0.084 ns at the
+fast corner, from ``write_select[6]`` into bank 6's SRAM. In ``full1``, on the
+earlier RTL, they were +0.212 ns, on the enable of the write-path root clock
+gate, and +0.065 ns, on
 an SRAM data input (run records SRAM input hold and Repair after the clock
 tree).
 
@@ -789,17 +802,23 @@ and scan chain. The base prepares for it in three ways:
   (x 0 to 250, inside the west third of 865 um). The 67 pins there have a
   pitch of about 3.7 um.
 
-``make check-north-ports`` times the routed base with extracted wires at the
-slow corner against the ECO budgets:
+``make check-north-ports`` times the routed base of commit ``767f71c`` with
+extracted wires at the slow corner against the ECO budgets:
 
 ===============  ==============  ===========================
 Ports            ECO budget      Worst slack
 ===============  ==============  ===========================
-``ld`` inputs    3.43 ns         +0.900 ns
-``ld`` outputs   3.43 ns         +2.346 ns
-``win`` inputs   3.07 ns         +0.916 ns
-``win`` outputs  3.07 ns         +1.603 ns
+``ld`` inputs    3.43 ns         +0.096 ns
+``ld`` outputs   3.43 ns         +2.533 ns
+``win`` inputs   3.07 ns         +0.450 ns
+``win`` outputs  3.07 ns         +1.790 ns
 ===============  ==============  ===========================
+
+The load inputs have the least margin. Their worst path runs from
+``ld_cmd_start_px[5]`` to the read-address register ``a_word``, through a
+hold delay cell at the register that the hold repair put in for the short path
+from the same port, while the load unit's leaf clock arrives after the
+reference pin. The earlier RTL of commit ``c8eda38`` read +0.900 ns there.
 
 Scan
 ----
@@ -807,8 +826,8 @@ Scan
 All flip-flops are scan flip-flops. The flow stitches 8 chains from
 ``scan_in[7:0]`` to ``scan_out[7:0]``, orders each chain by location, and does
 not mix clock domains in a chain, so no chain needs a lockup latch. Six chains
-of 889 or 890 flip-flops serve the core domain, one of 541 the fill domain and
-one of 62 the register domain, 5,939 in all. In shift, ``test_mode`` opens all
+of 897 or 898 flip-flops serve the core domain, one of 544 the fill domain and
+one of 63 the register domain, 5,991 in all. In shift, ``test_mode`` opens all
 clock gates and hands the resets to their pins, and all clock ports carry the
 40 ns shift clock. The SRAMs are not scanned, and their capture flip-flops
 are.
@@ -829,28 +848,33 @@ workload    sustained fill and loads, line time and first-strip latency over
             for power
 stalls      random lane stalls, single-cycle and long, stalls inside a run
             start and after a line's last read, every strip once and in
-            order, line time without stalls, run with two seeds
+            order, line time without stalls, a strip per edge out of a full
+            output buffer, stalls at a frame end while the fill replaces the
+            tags of released banks, run with two seeds
 phases      every start phase 0 to 7 at widths 8 and 2,048, a last run
             starting near the line end, a first command without run start, a
             run start past the width, with the fill always waiting for a
             release
 frames      width, height and border changes between frames while the fill
             runs ahead, programming while the front end already streams after
-            reset, one-row frames
+            reset, one-row frames, a frame without end restarted by a new
+            width and keeping its count at a new height
 rows        short and long rows in mid-frame and the ``OVERFLOW`` flags
 reset_core  core reset in mid-traffic, accesses in the first cycle after it
             ends
 reset_fill  fill reset in mid-row, the next frame from its first row, accesses
-            in the first cycle after it ends
+            in the first cycle after it ends, ``FRAME_CUT`` and the load hold
+            after a cut frame, the FIFO pointers away from zero, a row's last
+            word in the FIFO, a second reset as the first flush ends
 reset_reg   register reset during an access, a request held or raised in the
             first cycle after it ends
 regs        reset values, field layouts, ignored ``LINE_WIDTH`` writes,
-            undefined addresses, ``OVERFLOW`` clears, ``CG_ENABLE`` under
-            traffic
+            undefined addresses, ``OVERFLOW`` and ``FRAME_CUT`` clears,
+            ``CG_ENABLE`` under traffic
 ==========  ==================================================================
 
 Every run also checks the reset release rule of the interface document at
-each reset. In the sign-off run ``full1`` all ten runs pass on the RTL, and on
+each reset. In the sign-off run ``full3`` all ten runs pass on the RTL, and on
 the synthesized and the final netlists from four initial states.
 
 =================================  ==========  =========
@@ -859,7 +883,7 @@ Figure                             Measured    Target
 line time, 2,048 pixels, one run   258 cycles  258
 command to first strip             7 cycles    8
 line coverage                      100%        90%
-branch coverage                    99.2%       90%
+branch coverage                    99.3%       90%
 mutants caught, all                90%         85%
 mutants caught, control            95%         70%
 =================================  ==========  =========
@@ -1066,7 +1090,7 @@ Known limits and weaknesses
   catches one of them, a bypass of the FIFO's fill-side reset synchronizer,
   with the reset release rule. No port can show the other three, and random
   simulation of each against the unchanged RTL showed no difference at any
-  port.
+  port. The flush handshake added a fourth survivor, listed last.
 
   * One holds ``A_REN`` of bank 0 high during writes, as a write-through SRAM
     would. No write reaches a bank between a read of it and the capture of
@@ -1078,6 +1102,14 @@ Known limits and weaknesses
   * One never resets the push flag of the load unit's read stage. The flag is
     loaded with 0 at the first edge after the reset, and a stale value moves
     only with invalid slots.
+  * One never resets the second stage of the fill-side synchronizer of the
+    flush acknowledge. The stage is still clocked, and the FIFO's fill-side
+    reset lasts at least two fill edges after the pin rises, so the cleared
+    first stage reaches it before the reset ends, and every fill-side flop
+    leaves reset with the same value as in the unchanged RTL. Only in
+    ``test_mode``, where the reset follows its pin, could a stale acknowledge
+    survive. The directed check of a second fill reset as the first flush
+    ends, in run reset_fill, passes on both.
 
   A bypass of the core reset synchronizer would also go unseen, because the
   banks are empty then and the FIFO and the register link keep their own
