@@ -15,23 +15,27 @@ def main():
     parser.add_argument("source")
     parser.add_argument("destination")
     parser.add_argument("--unit", default="u_fill_ctrl", help="instance whose nets the gate must touch")
+    parser.add_argument("--net", default="write_address", help="register of the unit whose net the gate must touch")
     arguments = parser.parse_args()
 
     with open(arguments.source) as channel:
         text = channel.read()
 
-    # Find the first two-input gate of a swappable kind with a pin on a net of the unit
+    # Find the first two-input gate of a swappable kind with a pin on the named register of the
+    # unit. A register a few edges from a port keeps the difference within the prover's reach,
+    # where a deep counter such as the frame's row count left it undecided.
     found = None
+    net = "\\" + arguments.unit + "." + arguments.net
     for kind, other in SWAPS:
         gate = re.compile(r"^(\s*)sg13g2_" + kind + r"_(\d+)(\s+(\S+)\s*\(([^;]*)\)\s*;)", re.M)
         for candidate in gate.finditer(text):
-            if "\\" + arguments.unit + "." in candidate.group(5):
+            if net in candidate.group(5):
                 found = candidate
                 break
         if found:
             break
     if not found:
-        sys.exit(f"equiv: no two-input gate to swap on a net of {arguments.unit} in {arguments.source}")
+        sys.exit(f"equiv: no two-input gate to swap on {arguments.unit}.{arguments.net} in {arguments.source}")
 
     # Swap it for the other function of the same drive
     replacement = f"{found.group(1)}sg13g2_{other}_{found.group(2)}{found.group(3)}"
