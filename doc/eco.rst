@@ -5,8 +5,8 @@ The ECO revision of lbuf is the routed base layout with the fill port's data and
 handshake pins moved from the west edge to the south edge, and with the north
 ports timed to the tighter budgets of the next stepping. Its logic, netlist,
 clock tree, SRAMs and outline are those of the base. Apart from the fill cells,
-only the 67 moved pins, the 67 cells that buffer them and the 134 nets around
-those cells differ.
+only the 67 moved pins, the 67 cells that buffer them, the two antenna diodes
+on their nets and the 134 nets around those cells differ.
 
 The ECO is a script on the routed base database, so the base's RTL, constraints
 and flow stay as they are and ``make layout`` still rebuilds the base exactly.
@@ -107,8 +107,9 @@ driver and a 15 fF load. ``constraints/eco_func.sdc`` reads the base's
 functional constraints and then sets the north port delays again. Scan shift
 has no new budget, so the ECO uses ``constraints/shift.sdc`` as it is.
 
-The slacks below come from ``make eco`` (``flow/eco_ports.tcl``), which times
-each corner in a session of its own on the layout's extraction at nominal RC.
+The slacks below come from ``make eco`` (``flow/eco_ports.tcl``) at commit
+``767f71c``, which times each corner in a session of its own on the layout's
+extraction at nominal RC.
 
 .. list-table::
    :header-rows: 1
@@ -122,48 +123,51 @@ each corner in a session of its own on the layout's extraction at nominal RC.
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - 50%
      - 3.650
-     - +0.901, +0.353
-     - +2.390, +0.109
+     - +0.096, +0.965
+     - +2.046, +0.328
    * - ``ld_cmd_ready``
      - 50%
      - 3.650
-     - +2.214, +0.743
-     - +2.924, +0.273
+     - +2.397, +0.583
+     - +2.971, +0.234
    * - ``win_ready``
      - 55%
      - 4.015
-     - +0.916, +0.518
-     - +2.187, +0.173
+     - +0.450, +1.115
+     - +1.969, +0.408
    * - ``win_valid``, ``win_data``
      - 55%
      - 4.015
-     - +1.511, +0.337
-     - +2.430, +0.110
+     - +1.689, +0.287
+     - +2.511, +0.086
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - 45%
      - 4.500
-     - +3.117, +0.332
-     - +4.336, +0.102
+     - +3.365, +0.330
+     - +4.443, +0.102
    * - ``fill_ready``
      - 45%
      - 4.500
-     - +4.279, +0.597
-     - +4.821, +0.214
+     - +4.360, +0.576
+     - +4.852, +0.206
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 40%
      - 8.000
-     - +9.083, +0.400
-     - +10.450, +0.135
+     - +9.328, +0.392
+     - +10.544, +0.133
    * - ``reg_ack``, ``reg_rdata``
      - 40%
      - 8.000
-     - +10.605, +0.453
-     - +11.085, +0.160
+     - +10.590, +0.448
+     - +11.070, +0.154
 
 The base was built with the ECO budgets as its internal targets on every north
-port path, so the north ports meet them without a change. The moved fill pins
-cost the fill inputs 0.03 ns of setup at the slow corner (+3.149 ns in the
-base), and their hold at the fast corner stays at +0.102 ns.
+port path, so the north ports meet them without a change. The load inputs keep
+only +0.096 ns, on the path from ``ld_cmd_start_px[5]`` to the read-address
+register through a hold delay cell (see the lbuf specification, section ECO
+provisions). The moved fill pins cost the fill inputs 0.02 ns of setup at the
+slow corner (+3.386 ns in the base), and their hold at the fast corner rises
+from +0.091 to +0.102 ns.
 
 Note that sign-off's ``sdc`` check binds the first port entry that matches a
 port, and the specification's entries for ``ld_*`` and ``win_*`` come before
@@ -171,6 +175,10 @@ those of ``signoff/lbuf_eco.toml``. The check therefore holds the north port
 delays only to the base budgets. The ECO budgets are held by
 ``constraints/eco_func.sdc``, which the ``slack`` check reads, and by
 ``flow/eco_ports.tcl``.
+This was tried again with sign-off version 1.6d on the layout of commit
+``767f71c``: a copy of ``signoff/lbuf_eco.toml`` whose functional mode reads
+the base's ``constraints/func.sdc`` still passes the ``sdc`` check, so the
+ECO entries still do not bind.
 
 Frozen items
 ------------
@@ -201,68 +209,56 @@ share.
 ==========================  ===========  ======================================
 Figure                      Value        Source
 ==========================  ===========  ======================================
-cells added                 0            ``make eco``; sign-off run ``eco_check``
-cells removed               0            ``make eco``; sign-off run ``eco_check``
-cells resized               0            ``make eco``; sign-off run ``eco_check``
-cells moved                 67           ``make eco``; sign-off run ``eco_check``
+cells added                 0            ``make eco``; sign-off run ``eco2``
+cells removed               0            ``make eco``; sign-off run ``eco2``
+cells resized               0            ``make eco``; sign-off run ``eco2``
+cells moved                 67           sign-off run ``eco2``
+antenna diodes moved        2            ``make eco``
 cells on clock nets moved   0            ``make eco``
-nets routed again           134          ``make eco``; sign-off run ``eco_check``
-placed cells                37,199       sign-off run ``eco_goals``
-share changed               0.18%        sign-off run ``eco_goals``
+nets routed again           134          ``make eco``; sign-off run ``eco2``
+placed cells                38,195       sign-off run ``eco2``
+share changed               0.18%        sign-off run ``eco2``
 ==========================  ===========  ======================================
 
-``make eco`` counts 37,209 cells because it includes the ten SRAMs. Fill cells
-are placed again and are not counted.
+The figures are those of commit ``767f71c``. ``make eco`` counts 69 moved
+cells of 38,205, because it counts the two antenna diodes on the fill port
+nets and the ten SRAMs, which sign-off leaves out. Fill cells are placed again
+and are not counted.
 
 Sign-off
 --------
 
 ``make eco-signoff`` runs every check of ``signoff/lbuf_eco.toml``. The whole
-run ``eco1`` (``--record``, commit ``f013f68``) ended in SIGNOFF PASS, with 30
-checks passed. The runs below, made before it, took only some checks, with
-``signoff run signoff/lbuf_eco.toml --only CHECKS --out build/signoff/RUN``.
-
-=============  ============================================  ===========================
-Run            Checks                                        Result
-=============  ============================================  ===========================
-``eco_lock``   lock                                          pass
-``eco_check``  frozen, slack, electrical, clocks, routing,   pass, except goals, whose
-               antenna, goals                                bench and placement
-                                                             figures are measured only
-                                                             by those checks
-``eco_goals``  frozen, placement, goals                      pass, except the two
-                                                             bench goals, for the same
-                                                             reason
-``eco_sdc``    sdc, constrained, exceptions                  pass
-=============  ============================================  ===========================
+run ``eco2`` (``--record``, commit ``767f71c``) ended in SIGNOFF PASS, with 30
+checks passed and rebuilt, levels, faults and record not applicable. The run
+``eco1`` on the earlier RTL (commit ``f013f68``) had passed too.
 
 =================================  ===============  =========
-Figure (run ``eco_check``)         Value            Limit
+Figure (run ``eco2``)              Value            Limit
 =================================  ===============  =========
-setup slack, func slow             +0.212 ns        0
-setup slack, func typical, fast    +1.704, +2.194   0
-window outputs setup, func slow    +1.500 ns        0
-setup slack, shift slow            +2.964 ns        0
-hold slack, func fast              +0.065 ns        0
-hold slack, func slow              +0.330 ns        0
-clock latency (slow)               1.821 ns         3.0 ns
-clock skew                         0.141 ns         0.6 ns
-port skew                          0.044 ns
-router violations                  0                0
-antenna violations                 0                0
+setup slack, func slow             +0.098 ns        0
+setup slack, func typical, fast    +1.367, +1.964   0
+setup slack, shift slow            +1.215 ns        0
+hold slack, func fast              +0.084 ns        0
+hold slack, func slow              +0.338 ns        0
+clock latency (slow)               2.061 ns         3.0 ns
+clock skew                         0.188 ns         0.6 ns
+port skew                          0.055 ns         0.5 ns
+static IR drop                     0.074%           3%
+DRC markers                        0                0
 =================================  ===============  =========
 
-The worst setup path is the base's, the enable of the write-path root clock gate
-from ``u_fill_ctrl.write_enable``, and the worst hold path is the base's too,
-``u_fill_ctrl.write_data[62]`` into bank 0's ``A_DIN[62]``. Neither is touched
-by the ECO. DRC, LVS, power, IR drop, equivalence and the function checks of the
-ECO database have not been run.
+The worst setup path runs from ``ld_cmd_start_px[5]`` to the load unit's
+read-address register at the 50% budget, and the worst hold path is the
+base's, ``u_fill_ctrl.write_select[6]`` into bank 6's SRAM. ``make
+eco-checks`` on the same layout passes the scan shift, the four-state check
+and the idle power check (8.4% of full load).
 
 Hand-off views
 --------------
 
 ``make handoff-eco`` writes the views of the ECO revision to
-``build/handoff/eco`` in about 13 s. They have the same files and names as the
+``build/handoff/eco`` in about 16 s. They have the same files and names as the
 base's views in ``build/handoff`` (see the lbuf integration notes, section
 Views) and come from the same scripts, which read the ECO layout in
 ``build/eco/final`` instead of the base's. The target builds the ECO layout
@@ -279,10 +275,13 @@ File               Change from the base's view
                    the blockages unchanged
 ``lbuf_pins.txt``  162 rows, for the 67 moved pins and the 95 west and
                    south pins whose index changed with them
-``lbuf_*.lib``     arcs and capacitances of the fill port
-``lbuf_*.spef``    about 1,300 nets, the 134 nets routed again and those
+``lbuf_*.lib``     arcs and capacitances of the fill port and
+                   ``rst_fill_n``, capacitance of ``clk_fill``
+``lbuf_*.spef``    about 1,700 nets, the 134 nets routed again and those
                    that couple to their wires
-``lbuf.sdc``       north port delays at 50% and 55% of the core period
+``lbuf.sdc``       north port delays at 50% and 55% of the core period,
+                   and other reference registers for the core and fill
+                   ports, whose clock arrival is within 1 ps of the base's
 ``lbuf.v``         none, identical byte for byte
 =================  ==========================================================
 
@@ -293,9 +292,12 @@ take 3 to 79.
 
 Port budgets do not enter the timing models, so the north ports' arcs are
 those of the base, and the ECO budgets reach you only through ``lbuf.sdc``.
-The fill port's figures change as below (worst pin of each group, zero input
-transition, 15 fF load). Every other boundary figure and clock tree path stays
-within 0.01 ns of the base's.
+In the views of commit ``767f71c``, the fill port's figures change as below
+(worst pin of each group, zero input transition, 15 fF load). The setup arc of
+``rst_fill_n`` rises from 0.519 to 0.538 ns at the slow corner, and its
+capacitance from 12.2 to 18.7 fF. Its own wire is unchanged, but one of the
+nets routed again now runs beside it. Every other arc and clock tree path stays
+within 0.002 ns of the base's.
 
 .. list-table::
    :header-rows: 1
@@ -309,22 +311,22 @@ within 0.01 ns of the base's.
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup (ns)
        | hold (ns)
-     - | 1.380
-       | 0.241
-     - | 0.843
-       | 0.166
-     - | 0.526
-       | 0.127
+     - | 1.106
+       | 0.256
+     - | 0.688
+       | 0.173
+     - | 0.423
+       | 0.128
    * - ``fill_ready``
      - clock-to-output (ns)
-     - 1.448 to 1.491
-     - 0.892 to 0.916
-     - 0.588 to 0.603
+     - 1.406 to 1.438
+     - 0.871 to 0.889
+     - 0.575 to 0.588
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - capacitance (fF)
      - 3.5 to 9.7
      - 3.5 to 10.1
-     - 3.5 to 10.6
+     - 3.5 to 10.5
 
 The views were checked as the base's. The abstract is 2,595.6 by 1,297.8 um,
 the size of the die, and every signal pin touches its edge. Each of the 1,391

@@ -2,11 +2,11 @@ lbuf integration
 ================
 
 lbuf is a hard block of 2,595.6 by 1,297.8 um for IHP SG13G2. It holds ten
-SRAMs and about 37,000 standard cells, routes its signals on Metal1 to Metal5
+SRAMs and about 38,000 standard cells, routes its signals on Metal1 to Metal5
 and takes its supply on TopMetal1. ``make handoff`` writes the views of the
 base revision to ``build/handoff`` from the routed layout of ``make layout``,
-in about 15 s. The figures below come from that target, unless a sign-off check
-is named.
+in about 17 s. The figures below come from the views of commit ``767f71c``,
+unless a sign-off check is named.
 
 Both revisions have views. ``make handoff-eco`` writes the same files for the
 ECO revision to ``build/handoff/eco``, and the lbuf ECO revision notes, section
@@ -117,14 +117,16 @@ cross the block on TopMetal1.
 
 The sign-off check ``ir`` (``signoff run signoff/lbuf.toml --only ir``)
 measured the block's own static drop with ideal supplies at every TopMetal1
-pin shape, at 57 mW (typical corner, workload activity). This drop adds to the drop of your grid down to the straps. The
-specification allows the block at most 3% on each rail.
+pin shape, at 57.6 mW (typical corner, workload activity). The figures below
+come from the whole sign-off run ``full3`` on commit ``767f71c``. This drop
+adds to the drop of your grid down to the straps. The specification allows the
+block at most 3% on each rail.
 
 ====  ===========  =====
 Rail  Static drop  mV
 ====  ===========  =====
-VDD   0.053%       0.638
-VSS   0.052%       0.625
+VDD   0.058%       0.690
+VSS   0.074%       0.893
 ====  ===========  =====
 
 Clocks and crossings
@@ -138,19 +140,19 @@ you may treat the three interfaces as asynchronous. Drive each interface from
 its own clock.
 
 The block's clock tree adds the insertion delay below to each clock, as the
-minimum and maximum clock tree paths of the models give it (zero input
-transition). Balance your tree so that the block's clock pins lead the
-registers that talk to the block by about this delay, or the hold figures of
-the inputs below add to your paths. Time the block with propagated clocks,
-because with ideal clocks the timer takes the insertion back out of the
-clock-to-output arcs.
+minimum and maximum clock tree paths of the models of commit ``767f71c`` give
+it for the rising edge at zero input transition. Balance your tree so that the
+block's clock pins lead the registers that talk to the block by about this
+delay, or the hold figures of the inputs below add to your paths. Time the
+block with propagated clocks, because with ideal clocks the timer takes the
+insertion back out of the clock-to-output arcs.
 
 ============  ===========  ==============  ==============  ==============
 Clock         Period (ns)  Slow (ns)       Typical (ns)    Fast (ns)
 ============  ===========  ==============  ==============  ==============
-``clk_core``  7.299        1.547 to 1.764  0.971 to 1.096  0.640 to 0.723
-``clk_fill``  10.0         0.637 to 0.687  0.400 to 0.434  0.272 to 0.293
-``clk_reg``   20.0         0.241 to 0.250  0.155 to 0.161  0.109 to 0.113
+``clk_core``  7.299        1.768 to 2.042  1.132 to 1.265  0.758 to 0.821
+``clk_fill``  10.0         0.655 to 0.689  0.412 to 0.436  0.280 to 0.295
+``clk_reg``   20.0         0.255 to 0.261  0.162 to 0.166  0.112 to 0.115
 ============  ===========  ==============  ==============  ==============
 
 Resets
@@ -207,10 +209,13 @@ budgets of the later ECO revision and is signed off at the base ones.
      - 40% of 40 ns
      - 40% of 40 ns
 
-The models give the boundary as below, against the clock edge at the block's
-clock pin, at zero input transition and a 15 fF load. Setup and hold are the
-worst of each group's pins, and clock-to-output spans the earliest to the
-latest arc.
+The models of commit ``767f71c`` give the boundary as below, against the
+clock edge at the block's clock pin, at zero input transition and a 15 fF
+load. Setup and hold are the worst of each group's pins, and clock-to-output
+spans the earliest to the latest arc. Note that a timer adds the capacitance
+of each output pin in the model, up to about 60 fF, to your load. With a
+15 fF load it therefore reports each clock-to-output span up to 0.04 ns later
+at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -224,66 +229,66 @@ latest arc.
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - | setup
        | hold
-     - | 0.750
-       | 1.215
-     - | 0.444
-       | 0.757
-     - | 0.275
-       | 0.507
+     - | 1.347
+       | 0.804
+     - | 0.812
+       | 0.535
+     - | 0.539
+       | 0.389
    * - ``win_ready``
      - | setup
        | hold
-     - | 0.400
-       | 1.079
-     - | 0.183
-       | 0.677
-     - | 0.083
-       | 0.448
+     - | 0.652
+       | 0.669
+     - | 0.371
+       | 0.427
+     - | 0.225
+       | 0.291
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup
        | hold
-     - | 1.345
-       | 0.268
-     - | 0.822
-       | 0.175
-     - | 0.513
-       | 0.131
+     - | 1.081
+       | 0.300
+     - | 0.672
+       | 0.196
+     - | 0.414
+       | 0.141
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - | setup
        | hold
-     - | 2.027
-       | -0.201
-     - | 1.223
-       | -0.116
-     - | 0.780
-       | -0.074
+     - | 1.779
+       | -0.183
+     - | 1.078
+       | -0.107
+     - | 0.702
+       | -0.071
    * - ``ld_cmd_ready``
      - clock-to-output
-     - 2.642 to 2.703
-     - 1.615 to 1.654
-     - 1.049 to 1.071
+     - 2.733 to 2.779
+     - 1.700 to 1.729
+     - 1.125 to 1.143
    * - ``win_valid``, ``win_data``
      - clock-to-output
-     - 2.158 to 3.078
-     - 1.368 to 1.885
-     - 0.909 to 1.204
+     - 2.355 to 3.180
+     - 1.478 to 1.945
+     - 0.980 to 1.245
    * - ``fill_ready``
      - clock-to-output
-     - 1.347 to 1.371
-     - 0.836 to 0.850
-     - 0.553 to 0.564
+     - 1.347 to 1.368
+     - 0.837 to 0.849
+     - 0.554 to 0.564
    * - ``reg_ack``, ``reg_rdata``
      - clock-to-output
-     - 0.812 to 0.984
-     - 0.506 to 0.604
-     - 0.337 to 0.393
+     - 0.801 to 1.031
+     - 0.499 to 0.630
+     - 0.332 to 0.407
 
 Not in the views
 ----------------
 
 * The models carry no derates and no clock uncertainty. The block was signed
   off with 5% derates on cell and net delays.
-* The models hold no leakage or internal power. Use the 57 mW above for
+* The models hold no leakage or internal power. Use the 57.6 mW above for
   planning.
 * Exceptions given with ``-to`` are left out of the models, so the
   ``scan_out`` arcs stand in them although ``lbuf.sdc`` makes those paths
