@@ -890,7 +890,11 @@ mutants caught, control            95%         70%
 
 Beside the testbench, ``make check-scan`` passes data through each chain and
 ``make check-xprop`` checks in a short four-state simulation that no control
-output is unknown after reset. Both pass. ``make model`` runs the two Murphi
+output is unknown after reset. ``make check-reset-crossing`` traces the
+synthesized netlist from every flip-flop that the fill reset clears and fails
+on a path into a core register, clock gate or SRAM that it does not clear,
+other than into a synchronizer. All three pass, and each has a fault target
+that must fail. ``make model`` runs the two Murphi
 models of the regulator, outside CI, and each counterexample or finding they
 gave became a case in ``tests/cases``, which the reference model turns into a
 fill stream, a command list and the expected strips.
