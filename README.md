@@ -58,7 +58,10 @@ of commit `5fc052c` changed the fill FIFO's reset into a synchronized flush,
 added the `FRAME_CUT` register and the restart of a frame without end at a new
 width (design review DR-16 to DR-18), and both revisions were closed again
 from it. Every later RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+failing test, written in its commit. `make signoff` on a fresh clone of commit
+`50539d5` rebuilt both revisions and gave SIGNOFF PASS for each, with every
+own check passing and the recorded figures repeated
+([runs/12-clean-signoff.rst](runs/12-clean-signoff.rst)).
 
 The ECO revision is signed off too: `eco2`, the whole run of
 `signoff/lbuf_eco.toml --record` on commit `767f71c`, gave SIGNOFF PASS
