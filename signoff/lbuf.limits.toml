@@ -92,3 +92,8 @@ max = 258
 [[goal]]
 figure = "bench_max_first_strip_cycles"
 max = 8
+
+# outline at 46% starting utilization, twice as wide as tall: 2,595.6 by 1,297.8 um die
+[[goal]]
+figure = "die_area_um2"
+max = 3368600
