@@ -169,16 +169,14 @@ provisions). The moved fill pins cost the fill inputs 0.02 ns of setup at the
 slow corner (+3.386 ns in the base), and their hold at the fast corner rises
 from +0.091 to +0.102 ns.
 
-Note that sign-off's ``sdc`` check binds the first port entry that matches a
-port, and the specification's entries for ``ld_*`` and ``win_*`` come before
-those of ``signoff/lbuf_eco.toml``. The check therefore holds the north port
-delays only to the base budgets. The ECO budgets are held by
-``constraints/eco_func.sdc``, which the ``slack`` check reads, and by
-``flow/eco_ports.tcl``.
-This was tried again with sign-off version 1.6d on the layout of commit
-``767f71c``: a copy of ``signoff/lbuf_eco.toml`` whose functional mode reads
-the base's ``constraints/func.sdc`` still passes the ``sdc`` check, so the
-ECO entries still do not bind.
+Sign-off's ``sdc`` check binds the first port entry that matches a port. The
+ECO budgets are therefore kept in ``signoff/lbuf_eco.limits.toml``, a limits
+file of the project's own, which ``signoff/lbuf_eco.toml`` includes before the
+specification's limits. Its entries for ``ld_*`` (50%) and ``win_*`` (55%)
+bind, and the ``sdc`` check holds ``constraints/eco_func.sdc`` to them. A copy
+of the configuration whose functional mode reads the base's
+``constraints/func.sdc`` fails the check on every north port. The ``slack``
+check and ``flow/eco_ports.tcl`` time the ports at the same budgets.
 
 Frozen items
 ------------

@@ -61,13 +61,14 @@ ports unchanged. The goals check could not judge in that subset, since it
 measures no bench or placement figure. With ``placement`` added, the 3% goal
 read 0.18% of 37,199 placed cells.
 
-The sign-off command does not hold the ECO's north ports to 50% and 55% in its
-sdc check. A copy of the configuration that read the base's constraints (40%
-and 45%) still passed that check, because the locked entries for ``ld_*`` and
-``win_*`` match first and the first matching entry binds. The configuration
-cannot reorder locked entries, so the ECO budgets rest on
-``constraints/eco_func.sdc``, which the slack check reads, and on the port
-report of ``flow/eco_ports.tcl``.
+In this pass the sdc check did not hold the ECO's north ports to 50% and
+55%. A copy of the configuration that read the base's constraints (40% and
+45%) still passed that check, because ``signoff/lbuf_eco.toml`` listed its
+``ld_*`` and ``win_*`` entries after the included specification's limits, whose
+entries match first and bind. That was the configuration's order, not a limit
+of the command. The entries later moved to a limits file of the project's own
+that is included first, and the probe then fails (run record ECO budgets in
+sign-off).
 
 Not run in this pass: the whole sign-off of the ECO, its DRC and LVS, power and
 IR, and the hand-off views of the ECO revision.

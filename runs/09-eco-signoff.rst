@@ -38,7 +38,8 @@ DRC markers                  0                 0
 
 The worst setup and hold paths are the base's and the ECO leaves them alone.
 The north ports are held to 50% and 55% by ``constraints/eco_func.sdc``, which
-the slack check read; the command's sdc check judges the ports at the base's
-budgets only (see the record of the ECO's first pass). ``make eco-checks`` on
+the slack check read. In this run the sdc check judged the ports at the base's
+budgets only, because of the configuration's order (see the record of the
+ECO's first pass). ``make eco-checks`` on
 the same layout passes the scan shift, the four-state check and the idle power
 check (7.9% of full load).

@@ -1,5 +1,5 @@
 # lbuf ECO revision sign-off configuration
-include = "signoff/lbuf.limits.toml"
+include = ["signoff/lbuf_eco.limits.toml", "signoff/lbuf.limits.toml"]
 design = "design.json"
 patience = 3
 
@@ -18,24 +18,6 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# Load commands and window bus at the ECO budgets. The sdc check binds the first entry
-# that matches a port, which is the specification's base budget, so constraints/eco_func.sdc
-# is what holds the north ports to these.
-
-# load commands, 50% of the core period in the ECO revision
-[[timing.port]]
-name = ["ld_*"]
-modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
-# window bus, 55% of the core period in the ECO revision
-[[timing.port]]
-name = ["win_*"]
-modes = ["func"]
-input_pct = [0.0, 55.0]
-output_pct = [0.0, 55.0]
 
 # The ECO starts from the routed base. Its pins move and a few cells move beside them,
 # so pins and placement are not kept whole.

@@ -78,12 +78,12 @@ it from the routed base ([doc/eco.rst](doc/eco.rst)).
 | Equivalence to the unchanged RTL | proved | netlist identical to the base's; equiv and rtl pass | `eco2`, equiv and rtl |
 | Idle power over full load | 15% | 8.4% (5.82 of 68.88 mW), scan and four-state checks pass | `make eco-checks`, `767f71c` |
 
-The sign-off command does not hold the ECO's tighter north budgets in its sdc
-check, because the locked base entries for `ld_*` and `win_*` bind first. This
-was tried again with version 1.6d: a configuration that reads the base budgets
-still passes the check. The slack check reads `constraints/eco_func.sdc`, which
-sets them, and the port report of `make eco` times every port group at its ECO
-budget.
+The ECO's north budgets are limits of the project's own, in
+`signoff/lbuf_eco.limits.toml`, which `signoff/lbuf_eco.toml` includes before
+the specification's limits, so that its entries for `ld_*` and `win_*` bind
+first in the sign-off's sdc check. A probe configuration that reads the base
+budgets fails that check, and `constraints/eco_func.sdc` passes it (run record
+ECO budgets in sign-off).
 
 ## Build and test
 
