@@ -178,8 +178,8 @@ check-sram-hold-fault:
 	  exit 1; \
 	fi
 
-# Paths from flops that the fill reset clears to core registers and clock gates that it
-# does not clear, in the synthesized netlist
+# Paths from flops that each root reset clears to registers, clock gates and SRAMs of the
+# other clocks that it does not clear, in the synthesized netlist
 RESET_CROSSING_NETLIST ?= $(BUILD_DIR)/synth/lbuf.v
 check-reset-crossing: $(RESET_CROSSING_NETLIST)
 	@for file in $(RTL); do \

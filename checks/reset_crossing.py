@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Fill reset crossing check
+# Reset crossing check
 
 import argparse
 import itertools
@@ -15,13 +15,19 @@ LIBERTY = [
     os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"),
 ]
 CLOCK_PORTS = ("clk_core", "clk_fill", "clk_reg")
-CORE_CLOCK = "clk_core"
-FILL_RESET = "rst_fill_n"
+ROOT_RESETS = (("rst_fill_n", "clk_fill"), ("rst_core_n", "clk_core"), ("rst_reg_n", "clk_reg"))
 CONSTANT_NETS = {"1'b0": 0, "1'b1": 1}
 
 # Flops of lbuf_sync and lbuf_reset_sync
 FIRST_STAGE = re.compile(r"(^|\.)first_stage(\[\d+\])?(\$|$)")
 RESET_SYNCHRONIZER = re.compile(r"(^|\.)release_chain\[\d+\](\$|$)")
+
+# Receivers a reset may reach, the flops it must clear for that, and why
+ALLOWED = (
+    (re.compile(r"^u_fill_fifo\.g_entry\[\d+\]\."), re.compile(r"^u_fill_fifo\.write_binary\[\d+\](\$|$)"),
+     "u_fill_fifo.g_entry[*]",
+     "a reset that clears the write pointer also empties the FIFO, so an entry written as it asserts is never read"),
+)
 
 
 class CannotRun(Exception):
@@ -519,13 +525,13 @@ def register_state(instance, levels, constants):
     return None
 
 
-def fill_reset_levels(design, constants):
-    """Find the nets that hold a known level whenever the fill reset is asserted.
+def reset_levels(design, constants, port):
+    """Find the nets that hold a known level whenever a root reset is asserted.
 
     The search passes logic whose output the reset alone decides, and the release chains
     of the reset synchronizers, whose outputs the reset clears."""
-    levels = {FILL_RESET: 0}
-    queue = deque([FILL_RESET])
+    levels = {port: 0}
+    queue = deque([port])
     synchronizers = set()
     while queue:
         net = queue.popleft()
@@ -561,10 +567,41 @@ def counted(number, noun):
     return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
 
 
+def listed(words):
+    words = list(words)
+    if len(words) < 2:
+        return "".join(words)
+    return f"{', '.join(words[:-1])} and {words[-1]}"
+
+
 def register_group(name, wildcard=True):
     """Drop the register suffix of synthesis and, unless asked not to, the bit numbers."""
     name = re.sub(r"\$_\w+", "", name)
     return re.sub(r"\[\d+\]", "[*]", name) if wildcard else name
+
+
+def feeding_nets(design, receivers):
+    """Return the nets from which logic alone leads to one of the receiving pins."""
+    nets = set()
+    queue = deque()
+    for name, pin in receivers:
+        for net in design.instances[name].pins.get(pin, []):
+            if net not in nets:
+                nets.add(net)
+                queue.append(net)
+    while queue:
+        driver = design.drivers.get(queue.popleft())
+        if driver is None or driver[0].model.kind != "logic":
+            continue
+        instance = driver[0]
+        for pin, bits in instance.pins.items():
+            if instance.model.directions.get(pin) == "output":
+                continue
+            for net in bits:
+                if net not in nets:
+                    nets.add(net)
+                    queue.append(net)
+    return nets
 
 
 def crossing_paths(design, sources, receivers, exempt):
@@ -572,8 +609,9 @@ def crossing_paths(design, sources, receivers, exempt):
 
     Returns, for each source, its receiving pins with the cells of one shortest path."""
     found = {}
+    feeding = feeding_nets(design, receivers)
     for source in sources:
-        starts = [net for output in source.model.outputs() for net in source.pins.get(output, [])]
+        starts = [net for output in source.model.outputs() for net in source.pins.get(output, []) if net in feeding]
         previous = {net: None for net in starts}
         queue = deque(starts)
         reached = {}
@@ -584,7 +622,7 @@ def crossing_paths(design, sources, receivers, exempt):
                 if model.kind == "logic":
                     for output in model.outputs():
                         for bit in instance.pins.get(output, []):
-                            if bit not in previous:
+                            if bit in feeding and bit not in previous:
                                 previous[bit] = (net, instance.name)
                                 queue.append(bit)
                 elif (instance.name, pin) in receivers and instance.name not in exempt:
@@ -601,8 +639,91 @@ def crossing_paths(design, sources, receivers, exempt):
     return found
 
 
+def check_reset(design, domains, constants, sequential, reset, home, exemption, handle):
+    """Report the paths of one root reset and return their counts."""
+    label = f"reset crossing: {reset}"
+    levels, synchronizers = reset_levels(design, constants, reset)
+    cleared = [instance for instance in sequential if register_state(instance, levels, constants) is not None]
+    cleared_names = {instance.name for instance in cleared}
+    print(f"{label} passes the reset synchronizer flops {', '.join(sorted(synchronizers)) or 'none'}")
+    counts = [f"{sum(1 for instance in cleared if port in domains[instance.name])} on {port}" for port in CLOCK_PORTS]
+    print(f"{label} clears {len(cleared)} flip-flops ({listed(counts)})")
+    if not cleared:
+        raise CannotRun(f"{reset} clears no flip-flop")
+
+    # List the receiving pins of the other clocks
+    # The SRAM inputs count as well, since a changing address or write enable can spoil a write.
+    others = [port for port in CLOCK_PORTS if port != home]
+    receivers = set()
+    for instance in design.instances.values():
+        model = instance.model
+        if not domains.get(instance.name, set()) & set(others) or instance.name in cleared_names:
+            continue
+        if model.kind == "gate":
+            pins = model.enables
+        else:
+            pins = model.inputs() - model.clocks - model.asynchronous
+        receivers |= {(instance.name, pin) for pin in pins if pin in instance.pins}
+    names = {name for name, _ in receivers}
+    first_stages = {name for name in names if FIRST_STAGE.search(name)}
+    exempt = first_stages if exemption else set()
+    print(f"{label} does not clear {len(names)} registers, clock gates and SRAMs on {listed(others)}, "
+          f"{len(first_stages)} of them synchronizer first stages, "
+          f"{'which are exempt' if exemption else 'counted as ordinary receivers'}")
+
+    # Take the allowed receivers out where their condition holds
+    allowances = []
+    for receiver, needed, title, reason in ALLOWED:
+        flops = [instance.name for instance in sequential if needed.search(instance.name)]
+        if flops and all(name in cleared_names for name in flops):
+            allowances.append((receiver, title, reason))
+
+    # Trace every cleared flop to the receivers
+    print(f"reset crossing: tracing the {len(cleared)} flip-flops that {reset} clears through logic")
+    found = crossing_paths(design, cleared, receivers, exempt)
+    groups = {}
+    allowed = {}
+    ends = set()
+    sources = set()
+    into_first_stages = 0
+    for source in sorted(found):
+        for (end, pin), cells in sorted(found[source].items()):
+            match = next((allowance for allowance in allowances if allowance[0].search(end)), None)
+            stage = " (synchronizer first stage)" if FIRST_STAGE.search(end) else ""
+            note = f" (allowed, {match[1]})" if match else stage
+            handle.write(f"{reset}: {source} -> {end}/{pin}{note}\n")
+            for cell in cells:
+                handle.write(f"    {cell} ({design.instances[cell].cell})\n")
+            if match:
+                allowed.setdefault(match[1:], set()).add((source, end, pin))
+                continue
+            key = (register_group(source), f"{register_group(end)}/{register_group(pin)}{stage}")
+            groups.setdefault(key, []).append((source, f"{end}/{pin}", len(cells)))
+            sources.add(source)
+            ends.add(end)
+            into_first_stages += 1 if stage else 0
+
+    # Report the allowances used and the paths by register group
+    for (title, reason), paths in sorted(allowed.items()):
+        print(f"{label} allows {counted(len(paths), 'path')} into {title} "
+              f"({counted(len({end for _, end, _ in paths}), 'receiver')}), since {reason}")
+    total = sum(len(paths) for paths in groups.values())
+    for (start, end), paths in sorted(groups.items()):
+        source, sink, cells = paths[0]
+        print(f"FAIL {reset}: {start} -> {end}: {counted(len(paths), 'path')}, such as {register_group(source, False)} -> "
+              f"{register_group(sink, False)} through {counted(cells, 'cell')}")
+    if total:
+        print(f"{label} has {counted(total, 'path')} from {counted(len(sources), 'flip-flop')} into "
+              f"{counted(len(ends), 'receiver')}, {into_first_stages} of the paths into synchronizer first stages")
+    else:
+        print(f"{label} has no path")
+    return {"cleared": len(cleared), "paths": total, "allowed": sum(len(paths) for paths in allowed.values()),
+            "first_stages": into_first_stages}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Find paths from flops that the fill reset clears to core flops that it does not clear.")
+    parser = argparse.ArgumentParser(description="Find paths from flops that a root reset clears to registers of "
+                                                 "another clock that the same reset does not clear.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="folder for the path report")
     parser.add_argument("--liberty", action="append", help="Liberty file, once a file (default: the kit's typical corner)")
@@ -646,7 +767,7 @@ def main():
     sequential = [instance for instance in design.instances.values() if instance.model.kind in ("flop", "latch")]
     print(f"reset crossing: {len(design.instances)} instances, {len(sequential)} flip-flops and latches, "
           f"{len(design.sinks)} nets read")
-    for port in CLOCK_PORTS + (FILL_RESET,):
+    for port in CLOCK_PORTS + tuple(reset for reset, _ in ROOT_RESETS):
         if port not in design.inputs:
             return cannot_run(f"the netlist has no input port {port}")
 
@@ -672,68 +793,33 @@ def main():
             print(f"FAIL clock: {name} is clocked by {sorted(domains.get(name, ())) or 'no clock port'}")
         return cannot_run(f"{len(unclocked)} registers on no clock port and {len(mixed)} on two")
 
-    # Find the registers that the fill reset clears
+    # Check each root reset against the clocks other than its own
     constants = constant_nets(design)
-    levels, synchronizers = fill_reset_levels(design, constants)
-    cleared = [instance for instance in sequential if register_state(instance, levels, constants) is not None]
-    print(f"reset crossing: the fill reset passes the reset synchronizer flops {', '.join(sorted(synchronizers)) or 'none'}")
-    for port in CLOCK_PORTS:
-        count = sum(1 for instance in cleared if port in domains[instance.name])
-        print(f"reset crossing: the fill reset clears {count} flip-flops on {port}")
-    if not cleared:
-        return cannot_run(f"no flip-flop is cleared by {FILL_RESET}")
-    cleared_names = {instance.name for instance in cleared}
-
-    # List the receiving pins of the core domain
-    # The SRAM inputs count as well, since a changing address or write enable can spoil a write.
-    receivers = set()
-    for instance in design.instances.values():
-        model = instance.model
-        if CORE_CLOCK not in domains.get(instance.name, ()) or instance.name in cleared_names:
-            continue
-        if model.kind == "gate":
-            pins = model.enables
-        else:
-            pins = model.inputs() - model.clocks - model.asynchronous
-        receivers |= {(instance.name, pin) for pin in pins if pin in instance.pins}
-    first_stages = {name for name, _ in receivers if FIRST_STAGE.search(name)}
-    exempt = set() if arguments.no_synchronizer_exemption else first_stages
-    print(f"reset crossing: {len({name for name, _ in receivers})} core registers, clock gates and SRAMs are "
-          f"not cleared by the fill reset, {len(first_stages)} of them synchronizer first stages, "
-          f"{'counted as ordinary receivers' if arguments.no_synchronizer_exemption else 'which are exempt'}")
-
-    # Trace every cleared flop to the core receivers
-    print(f"reset crossing: tracing {len(cleared)} cleared flip-flops through logic")
-    found = crossing_paths(design, cleared, receivers, exempt)
     report = os.path.join(arguments.out, "paths.rpt")
-    groups = {}
+    results = {}
     with open(report, "w") as handle:
-        for source in sorted(found):
-            for (end, pin), cells in sorted(found[source].items()):
-                stage = " (synchronizer first stage)" if FIRST_STAGE.search(end) else ""
-                handle.write(f"{source} -> {end}/{pin}{stage}\n")
-                for cell in cells:
-                    handle.write(f"    {cell} ({design.instances[cell].cell})\n")
-                key = (register_group(source), f"{register_group(end)}/{register_group(pin)}{stage}")
-                groups.setdefault(key, []).append((source, f"{end}/{pin}", len(cells)))
+        for reset, home in ROOT_RESETS:
+            try:
+                results[reset] = check_reset(design, domains, constants, sequential, reset, home,
+                                             not arguments.no_synchronizer_exemption, handle)
+            except CannotRun as error:
+                return cannot_run(str(error))
 
-    # Report the paths by register group
-    total = sum(len(paths) for paths in groups.values())
-    for (start, end), paths in sorted(groups.items()):
-        source, sink, cells = paths[0]
-        print(f"FAIL {start} -> {end}: {counted(len(paths), 'path')}, such as {register_group(source, False)} -> "
-              f"{register_group(sink, False)} through {counted(cells, 'cell')}")
+    # Sum up over the resets
     seconds = time.time() - started
-    if total:
-        ends = len({end for reached in found.values() for end, _ in reached})
-        into_first_stages = sum(1 for reached in found.values() for end, _ in reached if FIRST_STAGE.search(end))
+    allowed = sum(result["allowed"] for result in results.values())
+    allowed_text = f", {counted(allowed, 'allowed path')} listed in {report}" if allowed else ""
+    if any(result["paths"] for result in results.values()):
+        counts = [f"{reset} {counted(result['paths'], 'path')}" for reset, result in results.items()]
+        into_first_stages = sum(result["first_stages"] for result in results.values())
         print(f"reset crossing: every path and its cells in {report}")
-        print(f"check-reset-crossing: FAIL, {counted(total, 'path')} from {counted(len(found), 'fill-reset flip-flop')} "
-              f"into {ends} core registers, clock gates and SRAMs, {into_first_stages} of the paths into synchronizer first stages, "
-              f"{seconds:.0f} s")
+        print(f"check-reset-crossing: FAIL, {listed(counts)}, {into_first_stages} of the paths into synchronizer "
+              f"first stages{allowed_text}, {seconds:.0f} s")
         return 1
-    print(f"check-reset-crossing: PASS, no path from the {len(cleared)} flip-flops that the fill reset clears "
-          f"reaches a core register, clock gate or SRAM that it does not clear, {seconds:.0f} s")
+    counts = [f"{reset} {result['cleared']}" for reset, result in results.items()]
+    print(f"check-reset-crossing: PASS, no path from the flip-flops that each reset clears ({listed(counts)}) reaches "
+          f"a register, clock gate or SRAM of another clock that the same reset does not clear{allowed_text}, "
+          f"{seconds:.0f} s")
     return 0
 
 
