@@ -59,7 +59,8 @@ module lbuf_fill_fifo (
 
   // Hold the fill side until the core side has flushed
   // A reset of the fill side sets the request, and the port stays closed until the core side
-  // has cleared its read pointer and acknowledged.
+  // has cleared its read pointer and acknowledged. The full flag stays low meanwhile, since the
+  // synchronized read pointer can still be the one from before the reset.
   lbuf_sync u_flush_ack_sync (
     .clk  (clk_fill),
     .rst_n(rst_fill_n),
@@ -80,7 +81,7 @@ module lbuf_fill_fifo (
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_gray_next;
-      full <= full_next;
+      full <= full_next && !flush_request_next;
       fill_ready <= !full_next && !flush_request_next;
       held_off_fill <= fill_valid && full;
       flush_request <= flush_request_next;
