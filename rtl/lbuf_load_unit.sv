@@ -412,20 +412,28 @@ module lbuf_load_unit (
   // column past the width is 8(W + 2 - a) - offset.
   assign a_offset = taken && taken_run ? {!taken_phase[2], taken_phase[1:0]} : run_offset;
 
+  // A run start at or past the width gives a zero strip: no replication, and every column
+  // before the first and from column 4 on is filled.
   always_comb begin
     logic [10:0] distance;
+    logic        blank;
     distance = {3'd0, width} + 11'd3 - {a_word[9], a_word};
-    a_control[11] = row_border[1];
-    if ($signed(distance) >= 11'sd3) begin
+    blank = $signed(distance) <= 11'sd0 || distance == 11'd1 && run_offset[2];
+    a_control[11] = row_border[1] && !blank;
+    if (blank) begin
+      a_control[10:6] = 5'd4;
+    end else if ($signed(distance) >= 11'sd3) begin
       a_control[10:6] = 5'd16;
     end else if (distance == 11'd2) begin
       a_control[10:6] = 5'd16 - {2'b00, run_offset};
-    end else if (distance == 11'd1) begin
-      a_control[10:6] = 5'd8 - {2'b00, run_offset};
     end else begin
-      a_control[10:6] = 5'd0;
+      a_control[10:6] = 5'd8 - {2'b00, run_offset};
     end
-    a_control[5:3] = a_word == 10'd1 ? 3'(4'd8 - {1'b0, run_offset}) : 3'd0;
+    if (blank) begin
+      a_control[5:3] = 3'd4;
+    end else begin
+      a_control[5:3] = a_word == 10'd1 ? 3'(4'd8 - {1'b0, run_offset}) : 3'd0;
+    end
     a_control[2:0] = a_offset;
   end
 

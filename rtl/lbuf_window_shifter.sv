@@ -19,7 +19,7 @@ module lbuf_window_shifter (
   logic [ROWS*64-1:0] history_newer;
   logic [ROWS*64-1:0] history_older;
   logic [3:0]         left_fill;
-  logic [15:5]        right_fill;
+  logic [15:4]        right_fill;
   logic [3:0]         right_last;
   logic [3:0]         right_index;
 
@@ -43,13 +43,13 @@ module lbuf_window_shifter (
   end
 
   // Decode the columns outside the line
-  // A strip starts inside the line, so only columns 0 to 3 can lie before it and only
-  // columns 5 to 15 past it. Column 4 is never replaced.
+  // A strip that starts inside the line has only columns 0 to 3 before it and only columns
+  // 5 to 15 past it. Column 4 is replaced only in the zero strip of a run start past the width.
   for (genvar column = 0; column < 4; column++) begin : g_left
     assign left_fill[column] = left_columns > 3'(column);
   end
 
-  for (genvar column = 5; column < 16; column++) begin : g_right
+  for (genvar column = 4; column < 16; column++) begin : g_right
     assign right_fill[column] = right_first <= 5'(column);
   end
 
@@ -87,9 +87,7 @@ module lbuf_window_shifter (
       assign filled[8*column +: 8] = left_fill[column] ? left_value : shifted[8*column +: 8];
     end
 
-    assign filled[39:32] = shifted[39:32];
-
-    for (genvar column = 5; column < 16; column++) begin : g_right_column
+    for (genvar column = 4; column < 16; column++) begin : g_right_column
       assign filled[8*column +: 8] = right_fill[column] ? right_value : shifted[8*column +: 8];
     end
 
