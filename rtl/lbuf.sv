@@ -34,7 +34,6 @@ module lbuf #(
   logic          core_rst_n;
   logic          fifo_fill_rst_n;
   logic          reg_rst_n;
-  logic          link_rst_n;
   logic          link_down;
 
   logic          clk_write;
@@ -67,7 +66,7 @@ module lbuf #(
   logic [79:0]   bank_width;
   logic [19:0]   bank_border;
   logic [9:0]    bank_cut;
-  logic          cut;
+  logic          cut_report;
   logic [15:0]   cut_rows;
   logic          cut_pending;
   logic [3:0]    complete_rows;
@@ -99,9 +98,10 @@ module lbuf #(
   logic          load_busy;
 
   // Synchronize the resets
-  // The FIFO's fill side and the register handshake reset on either of their two domains, so
-  // that no side keeps a pointer or a request that the other side has dropped. The fill reset
-  // reaches the core side of the FIFO only as a synchronized flush request.
+  // The FIFO's fill side resets on either of its two domains, so that it keeps no pointer
+  // that the core side has dropped. The fill reset reaches the core side of the FIFO only as
+  // a synchronized flush request, and each side of the register port sees the other's reset
+  // only through the handshake.
   lbuf_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
@@ -121,13 +121,6 @@ module lbuf #(
     .rst_n     (rst_reg_n),
     .test_mode (test_mode),
     .rst_sync_n(reg_rst_n)
-  );
-
-  lbuf_reset_sync u_reset_link (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n && rst_reg_n),
-    .test_mode (test_mode),
-    .rst_sync_n(link_rst_n)
   );
 
   // Gate the three core branches
@@ -163,7 +156,6 @@ module lbuf #(
     .rst_reg_n    (reg_rst_n),
     .clk_core     (clk_core),
     .rst_core_n   (core_rst_n),
-    .rst_link_n   (link_rst_n),
     .reg_req      (reg_req),
     .reg_ack      (reg_ack),
     .reg_write    (reg_write),
@@ -180,7 +172,7 @@ module lbuf #(
     .long_row     (long_row),
     .short_row    (short_row),
     .held_off     (held_off),
-    .cut          (cut),
+    .cut_report   (cut_report),
     .cut_rows     (cut_rows),
     .cut_pending  (cut_pending)
   );
@@ -229,8 +221,6 @@ module lbuf #(
     .bank_width   (bank_width),
     .bank_border  (bank_border),
     .bank_cut     (bank_cut),
-    .cut          (cut),
-    .cut_rows     (cut_rows),
     .complete_rows(complete_rows),
     .filling_bank (filling_bank),
     .long_row     (long_row),
@@ -271,6 +261,8 @@ module lbuf #(
     .bank_border   (bank_border),
     .bank_cut      (bank_cut),
     .cut_pending   (cut_pending),
+    .cut_report    (cut_report),
+    .cut_rows      (cut_rows),
     .release_banks (release_banks),
     .read_address  (read_address),
     .read_enable   (read_enable),

@@ -23,8 +23,6 @@ module lbuf_fill_ctrl (
   output logic [79:0] bank_width,
   output logic [19:0] bank_border,
   output logic [9:0]  bank_cut,
-  output logic        cut,
-  output logic [15:0] cut_rows,
   output logic [3:0]  complete_rows,
   output logic [3:0]  filling_bank,
   output logic        long_row,
@@ -42,7 +40,6 @@ module lbuf_fill_ctrl (
   logic        endless;
   logic        frame_first;
   logic [15:0] frame_count;
-  logic [15:0] frame_complete;
   logic [9:0]  filling;
   logic [3:0]  next_bank;
   logic [3:0]  previous_bank;
@@ -67,6 +64,7 @@ module lbuf_fill_ctrl (
   logic [15:0] occupied;
   logic [15:0] previous_complete;
   logic [15:0] previous_last;
+  logic        cut;
 
   // Choose this cycle's action
   assign occupied = {6'd0, bank_complete | filling};
@@ -182,22 +180,10 @@ module lbuf_fill_ctrl (
     end
   end
 
-  // Count the complete rows of the running frame
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_complete <= '0;
-    end else if (pop_start && frame_start) begin
-      frame_complete <= {15'd0, row_done};
-    end else if (row_done && frame_complete != 16'hFFFF) begin
-      frame_complete <= frame_complete + 16'd1;
-    end
-  end
-
   // Cut the frame at a fill reset that finds its last complete row untagged
   assign previous_complete = {6'd0, bank_complete};
   assign previous_last = {6'd0, bank_last};
   assign cut = link_down && previous_complete[previous_bank] && !previous_last[previous_bank];
-  assign cut_rows = frame_complete;
 
   // Update the bank states and tags
   always_ff @(posedge gated_clk or negedge rst_n) begin

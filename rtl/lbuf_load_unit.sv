@@ -14,6 +14,8 @@ module lbuf_load_unit (
   input  logic [19:0] bank_border,
   input  logic [9:0]  bank_cut,
   input  logic        cut_pending,
+  output logic        cut_report,
+  output logic [15:0] cut_rows,
   output logic [9:0]  release_banks,
   output logic [7:0]  read_address,
   output logic [9:0]  read_enable,
@@ -76,6 +78,8 @@ module lbuf_load_unit (
   logic        last;
   logic        cut;
   logic        cut_hold;
+  logic [15:0] frame_lines;
+  logic [15:0] lines_next;
   logic [9:0]  mask;
   logic [9:0]  release_mask;
 
@@ -342,6 +346,19 @@ module lbuf_load_unit (
         next_lap <= !next_lap;
       end
       next_above <= line_above == 3'd4 ? 3'd4 : line_above + 3'd1;
+    end
+  end
+
+  // Count the lines of each frame, and report a cut frame as its last line opens
+  assign lines_next = line_above == 3'd0 ? 16'd1 : frame_lines == 16'hFFFF ? frame_lines : frame_lines + 16'd1;
+  assign cut_report = taken && taken_new && line_cut;
+  assign cut_rows = lines_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lines <= '0;
+    end else if (taken && taken_new) begin
+      frame_lines <= lines_next;
     end
   end
 

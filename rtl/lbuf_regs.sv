@@ -4,7 +4,6 @@ module lbuf_regs (
   input  logic        rst_reg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        rst_link_n,
   input  logic        reg_req,
   output logic        reg_ack,
   input  logic        reg_write,
@@ -21,7 +20,7 @@ module lbuf_regs (
   input  logic        long_row,
   input  logic        short_row,
   input  logic        held_off,
-  input  logic        cut,
+  input  logic        cut_report,
   input  logic [15:0] cut_rows,
   output logic        cut_pending
 );
@@ -43,6 +42,7 @@ module lbuf_regs (
   logic        done;
   logic        done_sync;
   logic        request_sync;
+  logic        start;
   logic        access;
   logic        write_access;
   logic [31:0] read_value;
@@ -67,31 +67,26 @@ module lbuf_regs (
   assign width_legal = reg_wdata[31:12] == 20'd0 && width_value != 9'd0 && width_value <= 9'd256;
 
   // Run the four-phase protocol on the register clock
-  // The request is held in flops for the core side, which reads it only while the
-  // synchronized request is high.
-  lbuf_sync u_done_sync (
+  // The held request has no reset, so that a register reset never changes it while the core
+  // side may sample it. The done synchronizer resets to busy, and the port takes no request
+  // after a register reset until the core side has dropped done for the previous one.
+  lbuf_sync #(.RESET_VALUE(1'b1)) u_done_sync (
     .clk  (clk_reg),
     .rst_n(rst_reg_n),
     .d    (done),
     .q    (done_sync)
   );
 
+  assign start = !request && !reg_ack && !done_sync && reg_req;
+
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request <= 1'b0;
-      held_write <= 1'b0;
-      held_select <= '0;
-      held_data <= '0;
-      held_width_legal <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      if (!request && !reg_ack && !done_sync && reg_req) begin
+      if (start) begin
         request <= 1'b1;
-        held_write <= reg_write;
-        held_select <= select;
-        held_data <= reg_wdata[15:0];
-        held_width_legal <= width_legal;
       end
       if (request && done_sync) begin
         request <= 1'b0;
@@ -105,12 +100,22 @@ module lbuf_regs (
     end
   end
 
+  always_ff @(posedge clk_reg) begin
+    if (start) begin
+      held_write <= reg_write;
+      held_select <= select;
+      held_data <= reg_wdata[15:0];
+      held_width_legal <= width_legal;
+    end
+  end
+
   // Answer the request on the core clock
-  // The handshake flops also reset with the register port, so that a request raised right after
-  // a register reset is never answered by a stale acknowledge of the previous one.
+  // The core side's handshake and read data have no reset. A register reset reaches the core
+  // only as the synchronized fall of the request, and a core reset never cuts a handshake
+  // short, so an access is applied once and whole, and an acknowledge carries the value read.
   lbuf_sync u_request_sync (
     .clk  (clk_core),
-    .rst_n(rst_link_n),
+    .rst_n(1'b1),
     .d    (request),
     .q    (request_sync)
   );
@@ -118,12 +123,8 @@ module lbuf_regs (
   assign access = request_sync && !done;
   assign write_access = access && held_write;
 
-  always_ff @(posedge clk_core or negedge rst_link_n) begin
-    if (!rst_link_n) begin
-      done <= 1'b0;
-    end else begin
-      done <= request_sync;
-    end
+  always_ff @(posedge clk_core) begin
+    done <= request_sync;
   end
 
   // Write the configuration
@@ -161,7 +162,7 @@ module lbuf_regs (
     end
   end
 
-  // Record frame cuts, a new cut winning over its clear
+  // Record frame cuts as the load side reaches them, a new report winning over its clear
   assign cut_clear = write_access && held_select[6] && held_data[0];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -169,8 +170,8 @@ module lbuf_regs (
       cut_pending <= 1'b0;
       cut_count <= '0;
     end else begin
-      cut_pending <= cut_pending && !cut_clear || cut;
-      if (cut) begin
+      cut_pending <= cut_pending && !cut_clear || cut_report;
+      if (cut_report) begin
         cut_count <= cut_rows;
       end
     end
@@ -202,10 +203,8 @@ module lbuf_regs (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_hold <= '0;
-    end else if (access && !held_write) begin
+  always_ff @(posedge clk_core) begin
+    if (access && !held_write) begin
       read_hold <= read_value;
     end
   end

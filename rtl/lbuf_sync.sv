@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module lbuf_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,8 +15,8 @@ module lbuf_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage  <= '0;
-      second_stage <= '0;
+      first_stage  <= {WIDTH{RESET_VALUE}};
+      second_stage <= {WIDTH{RESET_VALUE}};
     end else begin
       first_stage  <= d;
       second_stage <= first_stage;
