@@ -202,10 +202,11 @@ Offset  Name             Access  Reset  Fields
                                         (``fill_valid`` high while
                                         ``fill_ready`` is low because the FIFO
                                         is full). A write of 1 clears a bit.
-0x18    ``FRAME_CUT``    RW1C    0      [0] a fill reset ended a frame before
-                                        its last row. A write of 1 clears it.
-                                        [31:16] read-only, complete rows of the
-                                        frame most recently cut (1 to 65,535,
+0x18    ``FRAME_CUT``    RW1C    0      [0] the load side has reached the last
+                                        line of a frame that a fill reset ended
+                                        before its last row. A write of 1
+                                        clears it. [31:16] read-only, complete
+                                        rows of that frame (1 to 65,535,
                                         saturating).
 ======  ===============  ======  =====  ========================================
 
@@ -258,20 +259,21 @@ Port                  During the reset                After it
 ``fill_ready``        low                             high once both FIFO sides are
                                                       out of reset and the FIFO has
                                                       room
-``reg_ack``           does not rise from the third    a pending request is served
-                      rising edge of ``clk_reg``      on the reset values
-                      after ``rst_core_n`` falls.
-                      An access already complete in
-                      the core domain may still be
-                      acknowledged at the first or
-                      second edge, and an
-                      acknowledge already given
-                      completes when ``reg_req``
-                      falls
+``reg_ack``           the handshake runs on, and a    as in normal operation
+                      request is acknowledged as
+                      usual (see below)
 ``reg_rdata``         0 while ``reg_ack`` is low      as in normal operation
 ====================  ==============================  ==============================
 
 The first word after a core reset starts row 0 of a frame in bank 0.
+
+The register port's handshake in the core domain and its read data hold have
+no reset, so a core reset never cuts an access short. An access is served at
+one core edge. A write served while the core is in reset is lost, since the
+registers hold their reset values, and a write served before or after it is
+applied whole. A read returns the value that the register had at the edge
+that served it: the value before the reset, the reset value, or the value
+after the reset. It is never a mix of two values.
 
 Fill reset (``rst_fill_n``) flushes the FIFO from both sides and drops the
 partly filled row, a row still being padded included. The last complete row
@@ -289,14 +291,26 @@ three core cycles, and they are written like any other word. A row that they
 complete is kept as a complete row and becomes the last row of its frame.
 
 A frame is cut short when the reset makes a complete row the last row of its
-frame, that is, when the row was not tagged last already. The reset then sets
-``FRAME_CUT[0]`` and stores the number of complete rows of the cut frame in
-``FRAME_CUT[31:16]``, in frames without end too. The lines of the cut frame
-are delivered as usual, with its last complete row as the bottom edge. After
-the last of them ``ld_cmd_ready`` stays low while ``FRAME_CUT[0]`` is set. The
-host reads the row count, so that the DSP can align its line count, and clears
-the bit, and line 0 of the next frame can then start. A fill reset that ends
-no frame (no complete row since the last frame end) sets nothing.
+frame, that is, when the row was not tagged last already. The row is then
+tagged as cut, in frames without end too. The lines of the cut frame are
+delivered as usual, with its last complete row as the bottom edge. When the
+load side opens the last of them, it sets ``FRAME_CUT[0]`` and stores the
+number of lines of the cut frame, which is its number of complete rows, in
+``FRAME_CUT[31:16]``. After that line ``ld_cmd_ready`` stays low while
+``FRAME_CUT[0]`` is set. The host reads the row count, so that the DSP can
+align its line count, and clears the bit, and line 0 of the next frame can
+then start. A fill reset that ends no frame (no complete row since the last
+frame end) tags nothing.
+
+Each cut is reported and held in turn. When a second fill reset cuts the next
+frame before the host has cleared the first report, the second frame's lines
+wait behind the first hold, and its own report and hold come with its last
+line, after the first clear.
+
+A fill reset of any length, even one shorter than a fill clock period, sets no
+``OVERFLOW`` bit by itself. The FIFO's full flag stays low while the flush is
+requested, since the fill side can still see the core side's read pointer from
+before the reset.
 
 ====================  ==============================  ==============================
 Port                  During the reset                After it
@@ -323,13 +337,22 @@ registers keep their values.
 ====================  ==============================  ==============================
 Port                  During the reset                After it
 ====================  ==============================  ==============================
-``reg_ack``           low, and a request in flight    a request held or raised in
-                      gets no acknowledge (a write    the first cycle after the
-                      may have been performed in      reset ends is served
-                      full, in part or not at all)    normally
+``reg_ack``           low, and a request in flight    a request held or raised
+                      gets no acknowledge             after the reset ends is
+                                                      served once the core side
+                                                      has finished the
+                                                      interrupted access
 ``reg_rdata``         0                               as in normal operation
 all other ports       unchanged                       unchanged
 ====================  ==============================  ==============================
+
+The held request (address, direction and data) has no reset, and the core
+side sees a register reset only as the synchronized fall of the request. An
+access that the core side had already taken is applied whole and once, and
+one that it had not taken is not applied. After a write interrupted by a
+register reset the register therefore holds its old value or the new one, and
+a write-1-to-clear bit is cleared at most once. The host may repeat the
+access. A repeated clear also clears an event that came after the first one.
 
 Collisions and ordering
 -----------------------
@@ -369,7 +392,8 @@ resource. Each gives the outcome, or says that the order is free.
        line takes its border bits from its centre row.
    * - ``CG_ENABLE`` write during traffic
      - Acts at once and has no effect on data.
-   * - ``FRAME_CUT[0]`` clear in the same core cycle as a new cut
+   * - ``FRAME_CUT[0]`` clear in the same core cycle as the report of a new
+       cut
      - The bit stays set, and ``FRAME_CUT[31:16]`` holds the new count.
    * - ``OVERFLOW`` clear in the same core cycle as a new event on that bit
      - The bit stays set. A full FIFO is seen in the core domain a few cycles
@@ -401,17 +425,12 @@ resource. Each gives the outcome, or says that the order is free.
        holds. A line that waits for a row that was dropped uses the last
        complete row as the frame's last row.
    * - Core reset during a register access
-     - ``reg_ack`` is withheld from the third rising edge of ``clk_reg`` after
-       the reset asserts (see Resets), and the request is served after the
-       core leaves reset, on the reset values. A write performed just before
-       the reset and not yet acknowledged is performed again, with the same
-       result.
+     - The access is served once and acknowledged (see Resets). A write
+       served while the core is in reset is lost. A read returns the value
+       before the reset, the reset value, or the value after the reset, whole.
    * - Register reset during a register access
-     - No acknowledge. A write may have been performed in full, in part or
-       not at all. Every register is idempotent (a repeated write or clear
-       gives the same result, and a read has no side effect), so the host
-       repeats the access.
-       A request still held after the reset ends is served normally.
+     - No acknowledge. A write was applied whole or not at all, and exactly
+       once if at all. The host may repeat the access.
    * - ``fill_eol`` on word W-1
      - Normal row.
    * - ``fill_eol`` on word k < W-1
@@ -428,7 +447,10 @@ resource. Each gives the outcome, or says that the order is free.
    * - ``LINE_WIDTH`` write of 0, or above 2048, after bits [2:0] are cleared
      - Ignored. The register is unchanged and the access is acknowledged.
    * - Run start at or past the width
-     - The strip's contents are not specified, and the strip ends the line.
+     - The command lies outside the range of ``ld_cmd_start_px`` (0 to
+       width-1). It is accepted, its strip ends the line, and every byte of
+       the strip is zero, whatever the ``BORDER`` setting. The next line is
+       not affected.
    * - First command of a line with ``ld_cmd_run_start`` clear
      - Taken as a run start with its ``ld_cmd_start_px``.
    * - Row completes in the same cycle as a command is offered for its line

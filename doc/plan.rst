@@ -184,8 +184,11 @@ commands of the run have start_px = previous + 8, and their
 with a run start. The strip for which start_px + 7 >= width - 1 ends the line,
 and the next command begins the next line. A first command of a line with
 ``ld_cmd_run_start`` clear is taken as a run start with the
-``ld_cmd_start_px`` it carries. A run start at or past the width gives a strip
-whose contents are not specified, and it ends the line.
+``ld_cmd_start_px`` it carries. A run start at or past the width lies outside
+the command range. It ends the line, and its strip is zero in every byte,
+whatever the border setting. The load unit marks it by the distance of its
+newest word from the line end, and gives it no replication and left and right
+edges that fill all 16 columns.
 
 For example, at width 2,048 a run from pixel 0 has strips at 0, 8, ..., 2040
 and ends at 2040 (2040 + 7 = 2047). A run from pixel 4 ends at 2044, and lanes
@@ -490,19 +493,37 @@ control sees the request it pops nothing, drops the partly filled row and ends
 the frame, and the read pointer is cleared at every edge. A registered
 acknowledge returns through ``lbuf_sync``, the fill side then drops the
 request, and ``fill_ready`` can rise. The FIFO entries have no reset, so the
-word at the read pointer never changes at a reset. ``make
-check-reset-crossing`` reads the synthesized netlist and fails on any path
-from a flip-flop that the fill reset clears to a core-domain flip-flop that it
-does not clear, other than into a synchronizer.
+word at the read pointer never changes at a reset. The full flag and the
+hold-off flag stay low while the request is set, because the fill side still
+sees the read pointer from before the reset until the acknowledge.
+
+The register port keeps each reset in its own domain too. The held request
+(address, direction, data) has no reset, and the core side's request
+synchronizer, ``done`` and ``read_hold`` have none either, so a register reset
+reaches the core only as the synchronized fall of the request and a core reset
+never cuts a handshake short. The register side's ``done`` synchronizer
+resets to 1, so after a register reset the port takes a new request only once
+the core side has dropped ``done`` for the interrupted one. An access is
+therefore applied once and whole, or not at all.
+
+``make check-reset-crossing`` reads the synthesized netlist and, for each of
+the three resets, fails on any path from a flip-flop that the reset clears to
+a flip-flop, clock gate or SRAM of another clock that it does not clear,
+other than into the first stage of a synchronizer. The FIFO entries and their
+clock gates are exempt for the core reset, which also clears the write
+pointer, so an entry written while that reset asserts is never read.
 
 A fill reset that makes a complete row the last row of its frame tags that
-row cut as well, sets ``FRAME_CUT[0]`` and stores the cut frame's row count.
-The load unit copies the cut tag of each line's centre row into the line's
-context. After the last line of a cut frame, whose centre row is the cut row,
-it keeps ``ld_cmd_ready`` low until ``FRAME_CUT[0]`` is cleared, so the host
-can tell the DSP how many lines the cut frame had before line 0 of the next
-frame is sent. Without this the DSP would take the next frame's lines as the
-rest of the cut frame.
+row cut as well. The load unit counts the lines of each frame and copies the
+cut tag of each line's centre row into the line's context. When it opens the
+last line of a cut frame, whose centre row is the cut row, it sets
+``FRAME_CUT[0]`` and stores the frame's line count, and after that line it
+keeps ``ld_cmd_ready`` low until ``FRAME_CUT[0]`` is cleared. The host can so
+tell the DSP how many lines the cut frame had before line 0 of the next frame
+is sent. Without this the DSP would take the next frame's lines as the rest of
+the cut frame. Because the report travels with the cut row, a second cut
+frame behind the first is reported and held only after the first clear, and
+neither cut is lost.
 
 Floorplan
 ---------
@@ -1087,9 +1108,6 @@ The models also settled these points:
 Known limits and weaknesses
 ---------------------------
 
-* The strip of a run start at or past the width is not specified. The design
-  fills it from stale capture data (column 4 is never replaced), so the
-  edge-pixel rule cannot simply be extended to it.
 * Four mutants survived the mutant check of ``full1``. The testbench now
   catches one of them, a bypass of the FIFO's fill-side reset synchronizer,
   with the reset release rule. No port can show the other three, and random
@@ -1101,8 +1119,8 @@ Known limits and weaknesses
     that read, because a row is released only after its last capture, so
     only ``A_DOUT`` differs.
   * One keeps the read enable of bank 1 always on. The extra reads reach
-    ``win_data`` only in the unspecified strip of a run start past the width,
-    or while ``win_valid`` is low.
+    ``win_data`` only in the strip of a run start past the width, whose
+    columns are all filled with zero, or while ``win_valid`` is low.
   * One never resets the push flag of the load unit's read stage. The flag is
     loaded with 0 at the first edge after the reset, and a stale value moves
     only with invalid slots.
@@ -1118,6 +1136,7 @@ Known limits and weaknesses
   A bypass of the core reset synchronizer would also go unseen, because the
   banks are empty then and the FIFO and the register link keep their own
   synchronizers.
-* A register reset that lands while the core domain samples the held request
-  can apply a partial write. Repeat every access that a register reset
-  interrupted.
+* A core reset is asserted asynchronously. One that falls inside the setup
+  and hold window of the very core edge that serves a read can leave bits of
+  ``read_hold`` between the register's old value and its reset value. The
+  window is that of one flip-flop at one edge of each access.
