@@ -225,7 +225,7 @@ puts "cts: $pin_delays delay cells at SRAM address and enable pins"
 # repair keeps the buffers that are there: taking one out has left its driver with more
 # pins than Liberty's fanout limit.
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # Legalize the new cells
 detailed_placement

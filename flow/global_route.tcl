@@ -58,13 +58,16 @@ foreach {layer adjustment} $route_adjustments {
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair hold, and setup if it fails, on the global routes
+# The constraints are read again once the routes are estimated, because the port budgets
+# count from the register nearest the mean clock arrival, which was chosen without wires.
 estimate_parasitics -global_routing
+read_constraints
 report_stage $reports unrepaired
 global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental
 

@@ -130,6 +130,11 @@ set pin_delay_limit 3
 set sram_hold_margin 0.2
 set hold_margin 0.1
 
+# Hold repair keeps 0.2 ns of setup slack on the paths that it delays, so that its delay
+# cells go on the short branches of a port's fan-out and not on the shared segment of the
+# load commands' setup paths.
+set hold_setup_margin 0.2
+
 # Global route
 # Antenna repair keeps 10% below the allowed ratios. The detailed route starts only when
 # setup at the global routes is missed by less than 0.1 ns, which the detailed route and
