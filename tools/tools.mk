@@ -15,3 +15,8 @@ EQUIV = eqcheck --config
 
 # Options that only the place-and-route tool knows, which the layout scripts read
 PNR_OPTIONS = tools/pnr_options.tcl
+
+# Synthesis figures of each unit, for the specification's unit table
+.PHONY: synth-units
+synth-units:
+	tools/synth_units.sh
