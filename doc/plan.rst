@@ -323,15 +323,13 @@ move the count further from 32,000, so 2 is kept.
 
 The figures for three entries are estimates.
 
-Of the 29,503 synthesized cells of commit ``c8eda38``, 26,972 are neither
-buffers nor ties. The table below sets the units of that synthesized block
-against the plan's estimates. The RTL of commit ``5fc052c`` adds the flush
-handshake, the frame cut and the frame restart. It synthesizes to 29,535
-cells, 26,751 of them neither buffers nor ties, with 5,991 flip-flops, and
-sign-off's own synthesis in ``full3`` counts 29,525 and 26,741 cells. The unit
-table was not measured again. Each figure gives
-cells, with the flip-flops among them in parentheses. The plan counted no
-buffers, while synthesis adds about 2,500 to the units.
+The RTL of commit ``e4705f5`` synthesizes to 29,961 cells, 27,317 of them
+neither buffers nor ties, with 5,989 flip-flops. The table below sets its
+units against the plan's estimates. ``make synth-units`` synthesizes the block
+with each unit's hierarchy kept, so that every unit sees the block's timing,
+and its unit figures add up to 29,821 cells. Each figure gives cells, with the
+flip-flops among them in parentheses. The plan counted no buffers, while
+synthesis adds about 2,600 to the units.
 
 .. list-table::
    :header-rows: 1
@@ -342,28 +340,33 @@ buffers, while synthesis adds about 2,500 to the units.
      - Synthesis
    * - Fill FIFO, fill control, bank tags
      - 1,740 (790)
-     - 2,370 (842): FIFO 1,058 (557), fill control with the tags 1,312 (285)
+     - 2,455 (863): FIFO 1,090 (568), fill control with the tags 1,365 (295)
    * - Ten bank slices
      - 1,110 (760)
-     - 1,190 (640), 119 (64) each
+     - 891 (640), 89 or 90 (64) each
    * - Load unit and registers
      - 1,950 (450)
-     - 2,466 (409): load unit 2,009 (281), registers 457 (128)
+     - 2,587 (445): load unit 2,025 (299), registers 562 (146)
    * - Rotate-merge
      - 4,170 (670)
-     - 5,596 (576)
+     - 7,012 (576)
    * - Window shifter
      - 5,750 (1,150)
-     - 11,615 (1,152)
+     - 11,669 (1,152)
    * - Output buffer
      - 4,600 (2,300)
-     - 4,979 (2,307)
+     - 4,980 (2,307)
    * - Top level, synchronizers, clock gates
      -
-     - 1,287 (13)
+     - 227 (6)
    * - Total
      - 19,320 (6,120)
-     - 29,503 (5,939)
+     - 29,821 (5,989)
+
+Synthesized alone, with 20% of each port's clock period outside the unit, the
+window shifter takes 9,568 cells and the load unit 1,776, because the block's
+critical path runs from the load unit's strip controls through the shifter
+into the output buffer, and in the block those two units get less time.
 
 The window shifter and the rotate-merge exceed their estimates because
 synthesis maps each multiplexer into and-or-invert cells and inverters. These
