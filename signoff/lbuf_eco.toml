@@ -52,20 +52,20 @@ reason = "FIFO words are written before the Gray write pointer that the core sid
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_select", "u_regs.held_write", "u_regs.held_data", "u_regs.held_width_legal"]
-reason = "the request's address, direction and data are held in the register domain while the request level that the core side synchronizes is high"
+reason = "the request's address, direction and data are held, without reset, in the register domain while the request level that the core side synchronizes is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_hold"]
-reason = "read data is held in the core domain while the done level that the register side synchronizes is high"
+reason = "read data is held, without reset, in the core domain while the done level that the register side synchronizes is high"
 
 # resets, asserted at once and released through each domain's synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.release_chain", "u_reset_fifo_fill.release_chain", "u_reset_link.release_chain"]
+to = ["u_reset_core.release_chain", "u_reset_fifo_fill.release_chain"]
 modes = ["func"]
-reason = "core reset, which also resets the fill side of the fill FIFO and the core side of the register link"
+reason = "core reset, which also resets the fill side of the fill FIFO; the register port sees it only through its handshake"
 
 [[crossing]]
 scheme = "reset"
@@ -77,6 +77,6 @@ reason = "fill reset, which resets the fill side of the fill FIFO and reaches th
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_reset_link.release_chain", "u_reset_reg.release_chain"]
+to = ["u_reset_reg.release_chain"]
 modes = ["func"]
-reason = "register reset, which resets the register port and the core side of its link"
+reason = "register reset, which resets the register side of the register port; the core side sees it only as the synchronized fall of the request"
