@@ -7,6 +7,7 @@ const
   WMIN: 1;
   WMAX: 3;
   RMAX: 2;
+  COUNTS: 2;
   DEPTH: 2;
 
   -- release point: 0 command accept, 1 last SRAM read of the line, 2 final read slot,
@@ -20,6 +21,8 @@ const
   WRITE_THROUGH: false;
   HOLD_COUNTS_CYCLES: false;
   COMPLETE_AT_POP: false;
+  CUT_AT_RESET: false;
+  RESTART_TAGS_LAST: true;
 
   -- trace settings: absolute row numbers, fill resets allowed
   NORMALIZE: true;
@@ -31,7 +34,9 @@ type
   word_t: 0..WMAX-1;
   width_t: 1..WMAX;
   frames_t: 0..RMAX;
-  index_t: 0..2;
+  index_t: 0..COUNTS;
+  rows_t: 1..COUNTS;
+  number_t: 0..COUNTS-1;
   above_t: 0..HALF;
   window_t: 0..2*HALF;
   position_t: -1..WMAX+2;
@@ -47,6 +52,8 @@ type
     words: width_t;
     first: boolean;
     last: boolean;
+    cut: boolean;
+    rows: rows_t;
   end;
 
   bank_rec_t: record
@@ -80,7 +87,7 @@ type
 
   line_t: record
     centre: row_t;
-    above: above_t;
+    number: number_t;
     words: width_t;
     last: boolean;
     window: array[window_t] of row_t;
@@ -119,7 +126,7 @@ type
 
   next_t: record
     row: row_t;
-    above: above_t;
+    number: number_t;
   end;
 
 var
@@ -140,6 +147,13 @@ var
   merged: stage_t;
   count: count_t;
   line_done: boolean;
+  cut_line: boolean;
+
+  -- FRAME_CUT and the host
+  cut_pending: boolean;
+  cut_count: rows_t;
+  awaiting: boolean;
+  awaiting_rows: rows_t;
 
 -- row arithmetic modulo ROWS
 function add(r: row_t; d: -ROWS..ROWS): row_t;
@@ -150,6 +164,14 @@ end;
 function bank_of(r: row_t): bank_t;
 begin
   return r % BANKS;
+end;
+
+function above_of(n: number_t): above_t;
+begin
+  if n < HALF then
+    return n;
+  end;
+  return HALF;
 end;
 
 -- bank holds row r complete
@@ -201,6 +223,12 @@ begin
     return bank[bank_of(fill.row)].state = FREE;
   end;
   return fill.phase = FILL | fill.phase = DROP;
+end;
+
+-- configuration latched at this row start
+function latch_due(): boolean;
+begin
+  return fill.index = 0 | fill.frame_rows = 0;
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -263,7 +291,7 @@ end;
 
 procedure release_line();
 begin
-  release_rows(line.centre, line.above, line.last);
+  release_rows(line.centre, above_of(line.number), line.last);
 end;
 
 -- open the next line from the bank tags
@@ -271,20 +299,25 @@ procedure start_line();
 var r: row_t;
 var stop: boolean;
 var offset: -HALF..HALF;
+var above: above_t;
+var centre: tag_t;
 begin
   assert holds(bank, next.row) "line started without its centre row";
-  assert bank[bank_of(next.row)].tag.first = (next.above = 0) "first-row tag does not match the frame edge";
+  centre := bank[bank_of(next.row)].tag;
+  above := above_of(next.number);
+  assert centre.first = (next.number = 0) "first-row tag does not match the frame edge";
+  assert !awaiting "line of the next frame started before the host cleared the cut";
   line.centre := next.row;
-  line.above := next.above;
-  line.words := bank[bank_of(next.row)].tag.words;
-  line.last := bank[bank_of(next.row)].tag.last;
+  line.number := next.number;
+  line.words := centre.words;
+  line.last := centre.last;
   for k: window_t do
     offset := k - HALF;
     if offset <= 0 then
-      if -offset <= next.above then
+      if -offset <= above then
         line.window[k] := add(next.row, offset);
       else
-        line.window[k] := add(next.row, -next.above);
+        line.window[k] := add(next.row, -above);
       end;
     else
       r := next.row;
@@ -301,6 +334,24 @@ begin
       line.window[k] := r;
     end;
     assert holds(bank, line.window[k]) "window row not held at line start";
+    assert bank[bank_of(line.window[k])].tag.words = line.words "window mixes widths";
+  end;
+
+  -- report the cut as its frame's last line opens
+  cut_line := centre.cut;
+  if centre.cut then
+    if !CUT_AT_RESET then
+      assert !cut_pending "cut reported while the previous report is pending";
+      cut_pending := true;
+      if next.number + 1 < COUNTS then
+        cut_count := next.number + 1;
+      else
+        cut_count := COUNTS;
+      end;
+      assert cut_count = centre.rows "reported row count differs from the rows of its frame";
+    end;
+    awaiting := true;
+    awaiting_rows := centre.rows;
   end;
 end;
 
@@ -321,6 +372,8 @@ begin
     write.tag.words := fill.words;
     write.tag.first := fill.index = 0;
     write.tag.last := last;
+    write.tag.cut := false;
+    undefine write.tag.rows;
     if COMPLETE_AT_POP then
       bank[b].state := COMPLETE;
       bank[b].tag := write.tag;
@@ -328,13 +381,10 @@ begin
     fill.row := add(fill.row, 1);
     if last then
       fill.index := 0;
-    elsif fill.index < 2 then
-      fill.index := fill.index + 1;
-    end;
-    -- forget a configuration that the next row start will latch again
-    if last | fill.frame_rows = 0 then
       undefine fill.words;
       undefine fill.frame_rows;
+    elsif fill.index < COUNTS then
+      fill.index := fill.index + 1;
     end;
     undefine fill.word;
     if padding | eol then
@@ -369,6 +419,12 @@ begin
     assert holds(bank, r) "last complete row no longer held at a fill reset";
     assert !bank[bank_of(r)].tag.last "fill reset found the last row already tagged";
     bank[bank_of(r)].tag.last := true;
+    bank[bank_of(r)].tag.cut := true;
+    bank[bank_of(r)].tag.rows := fill.index;
+    if CUT_AT_RESET then
+      cut_pending := true;
+      cut_count := fill.index;
+    end;
   end;
   fill.index := 0;
   fill.phase := IDLE;
@@ -461,7 +517,7 @@ begin
   hold := 0;
   active := false;
   next.row := 0;
-  next.above := 0;
+  next.number := 0;
   undefine line;
   undefine run;
   clear_command();
@@ -470,6 +526,11 @@ begin
   clear_stage(merged);
   count := 0;
   line_done := false;
+  cut_line := false;
+  cut_pending := false;
+  undefine cut_count;
+  awaiting := false;
+  undefine awaiting_rows;
 end;
 
 -- choose the latched configuration for a row start
@@ -477,7 +538,18 @@ ruleset words: WMIN..WMAX; frame_rows: frames_t do
   rule "latch configuration"
     fill.phase = LATCH
   ==>
+  var r: row_t;
   begin
+    -- a new width ends a frame without end at the row before
+    if fill.index >= 1 & words != fill.words then
+      if RESTART_TAGS_LAST then
+        r := add(fill.row, -1);
+        assert holds(bank, r) "row before a restart no longer held";
+        assert !bank[bank_of(r)].tag.last "restart found the row before already tagged";
+        bank[bank_of(r)].tag.last := true;
+      end;
+      fill.index := 0;
+    end;
     fill.words := words;
     fill.frame_rows := frame_rows;
     fill.word := 0;
@@ -491,13 +563,16 @@ end;
 -- word: 0 none, 1 word, 2 word with eol
 -- order: 0 none, 1 continuation, 2.. run start at word (order-2)/2, phase 4 to 7 when odd
 -- A first command without run start decodes as a run start, so only run starts open a line.
-ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean do
+-- host_clear: the host reads the row count and writes 1 to FRAME_CUT[0], once the DSP has taken
+-- the cut frame's last line
+ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean; host_clear: boolean do
   rule "clock edge"
     fill.phase != LATCH
     & command_choice(order)
     & (word = 0 | (!reset & fill_takes_word()))
     & (count > 0 | !win_ready)
     & (FILL_RESETS | !reset)
+    & (!host_clear | (cut_pending & awaiting))
   ==>
   var pre: array[bank_t] of bank_rec_t;
   var stall: boolean;
@@ -515,10 +590,25 @@ ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean do
   var after: count_t;
   var rows_ok: boolean;
   var busy: boolean;
+  var cut_hold: boolean;
   begin
     pre := bank;
     stall := count = DEPTH;
     line_done := false;
+    cut_hold := cut_line & cut_pending;
+
+    -- clear FRAME_CUT[0], losing to a report at the same edge
+    -- The cut tag of the last line holds nothing once the report is cleared, so it is forgotten.
+    if host_clear then
+      assert cut_count = awaiting_rows "host read the row count of another frame";
+      cut_pending := false;
+      undefine cut_count;
+      awaiting := false;
+      undefine awaiting_rows;
+      if !CUT_AT_RESET then
+        cut_line := false;
+      end;
+    end;
 
     -- decode the command at the pins
     accept := order > 0;
@@ -613,7 +703,7 @@ ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean do
         if RELEASE_AT = 3 & slot_ends & command.ends then
           sampled.release := true;
           sampled.centre := line.centre;
-          sampled.above := line.above;
+          sampled.above := above_of(line.number);
           sampled.last := line.last;
         end;
         if command.ends & !command.released then
@@ -682,11 +772,11 @@ ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean do
         undefine run;
         next.row := add(line.centre, 1);
         if line.last then
-          next.above := 0;
-        elsif line.above < HALF then
-          next.above := line.above + 1;
+          next.number := 0;
+        elsif line.number + 1 < COUNTS then
+          next.number := line.number + 1;
         else
-          next.above := HALF;
+          next.number := COUNTS - 1;
         end;
         if RELEASE_AT = 0 then
           release_line();
@@ -729,7 +819,7 @@ ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean do
         bank[b].state := FILLING;
         undefine memory[b];
         fill.word := 0;
-        if isundefined(fill.words) then
+        if latch_due() then
           fill.phase := LATCH;
           fill.eol := word = 2;
         else
@@ -763,7 +853,7 @@ ruleset word: 0..2; order: 0..2*WMAX+3; win_ready: boolean; reset: boolean do
         busy := command.slots > 1;
       end;
     end;
-    rows_ok := active | next_rows_complete(pre);
+    rows_ok := active | (next_rows_complete(pre) & !cut_hold);
     ready := count < DEPTH & !busy & rows_ok;
     normalize();
   end;
@@ -785,3 +875,9 @@ invariant "no circular wait"
     & !next_rows_complete(bank));
 
 liveness "lines keep finishing" line_done;
+
+-- cases the run must reach
+cover "load side held by a cut"
+  cut_line & cut_pending & !active & !command.valid & next_rows_complete(bank);
+cover "second cut before the clear"
+  awaiting & exists b: bank_t do bank[b].state = COMPLETE & bank[b].tag.cut end;
