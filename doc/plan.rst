@@ -927,11 +927,11 @@ Regulator model results
 -----------------------
 
 Two Murphi models check the regulator, a message model and a pipeline model.
-``make model`` runs both and the reference model's self-test in about 3
-minutes 41 seconds on two threads with the verifiers compiled, and 4 minutes
-51 seconds from an empty build folder. The models are scaled to the smallest
-size at which a release and a fill meet on one bank. They keep one bank more
-than there are window rows, so the fill still runs one row ahead of the window.
+``make model`` runs both, 26 runs in all, and the reference model's self-test.
+Started with an empty ``build/model``, it took 3 minutes 12 seconds and ended
+with ``MODEL PASS``. The models are scaled to the smallest size at which a
+release and a fill meet on one bank. They keep one bank more than there are
+window rows, so the fill still runs one row ahead of the window.
 
 ========================  =============================  ===============================
 Quantity                  Design                         Models
@@ -940,120 +940,304 @@ Banks, window rows        10, 9 (4 above and below)      4, 3 (1 above and below
 Row numbers               y mod 10 selects the bank      kept mod 8, renumbered so that
                                                          the next line's centre is row 0
 Row width                 1 to 256 words                 1 to 3 words
+Widths in one run         any                            message model 1 to 3, pipeline
+                                                         model one of 1, 2 or 3, or 1
+                                                         and 2 (``pipe_w12``)
 ``FRAME_ROWS``            any                            0, 1 or 2 at every latch point,
-                                                         a change from 0 included
-Run start                 start_px 0 to 2047             word 0 to W (W is past the
-                                                         width), phase 0 to 3 or 4 to 7
-Output buffer             2 entries, one stall stage     the same, ``win_ready`` free at
-                                                         every edge
+                                                         a change from 0 mid-frame
+                                                         included
+``FRAME_CUT`` row count   1 to 65,535, saturating        1 or 2, saturating
+Fill FIFO                 8 words                        1 word, a count without data,
+                                                         message model only
+Run start                 start_px 0 to 2047             word 0 to W (W is a start at or
+                                                         past the width), phase 0 to 3
+                                                         or 4 to 7
+Output buffer             2 entries, one stall stage     the same in the pipeline model,
+                                                         ``win_ready`` free at every
+                                                         edge
 ========================  =============================  ===============================
 
+Four banks also hold two cut frames of one row and two rows at once. This is
+the smallest case in which a second fill reset before the host's clear can
+change the first frame's report, and a count that saturates at 2 still tells
+the two frames apart. A FIFO of one word is enough for a fill reset to meet a
+word in flight, which the core side then writes or drops, and a deeper FIFO
+only adds words of the same kind. Two widths are the fewest at which a frame
+without end restarts.
+
 The message model treats the fill side and the load side as two agents that
-share only the SRAM words and exchange row complete, last row and release
-messages over two ordered channels. A message that a state does not expect is
-an error. While ``FRAME_ROWS`` is 0 the width can change at every row, short
-rows are padded, long rows are dropped, and the fill side can be reset at any
-time. The pipeline model follows the core clock edge by edge through this
-specification's tables: bank states and tags, SRAM words and ``A_DOUT``, the
-fill's write register, the command register with its read slots, the sample,
-capture and merge stages, and the output buffer whose registered stall
-freezes every stage. It runs one width per run, because free widths take it
-past 19 million states, so windows of mixed widths are checked only by the
-message model. Both models check:
+share only the SRAM words. Over two ordered channels the fill side sends row
+complete and last row messages, the latter with the cut flag and the frame's
+row count, and the load side sends release. A message that a state does not
+expect is an error. The fill side pads short rows and drops the tail of long
+rows. While ``FRAME_ROWS`` is 0 the width can change at every row, and a new
+width ends the frame at the row before, which is tagged last.
+
+A fill reset in the message model follows the flush handshake, and each
+synchronizer delay is a free number of steps. Until the core side sees the
+flush request it can still read a word written before the reset, and such a
+word can complete a row. When it sees the request it drops the remaining words
+and the row in progress, ends the drop of a long row, and tags the last
+complete row last and cut unless it is tagged last already. It acknowledges at
+its next edge, and the fill side keeps its port closed until then. Fill resets
+can come at any time, a second one during the flush included. Note that the
+acknowledge falls at the same step as the core side's view of the request, and
+the fill side sees it at once, so a second fill reset can find the first
+flush's acknowledge only while the core side is still flushing. The model
+relies here on the design's synchronizer delays. The new request stays up for
+at least the four fill edges of the reset and acknowledge synchronizers, which
+is longer than the core side needs to see it.
+
+The pipeline model follows the core clock edge by edge through this
+specification's tables. It holds the bank states and tags, the SRAM words and
+``A_DOUT``, the fill's write register with padding and dropping, the command
+register with its read slots, the sample, capture and merge stages, and the
+output buffer, whose registered stall freezes every stage. ``ld_cmd_ready`` is
+a register. It is low while a run start has more than one read left to issue,
+while the next line's rows are not complete, while the output buffer is full,
+and after the last line of a cut frame while ``FRAME_CUT[0]`` is set. The
+model leaves out the FIFO and the flush handshake, so a word either is or is
+not available at each edge, and a fill reset acts at the edge at which it
+reaches the core side. ``FRAME_CUT[0]`` is set, and the row count taken from
+the line number, at the edge at which a line with a cut centre row opens. Once
+a report is pending, the host's clear is a free input at every edge, and a
+report at the same edge wins over it. A frame without end restarts at the edge
+that takes the first word of a row with a new width. Most runs keep one width,
+and ``pipe_w12`` chooses 1 or 2 words at every latch point, so it covers the
+restart. Widths of 1 to 3 words in one pipeline run are not checked.
+
+Both models check:
 
 * ownership: no read of a bank that is free or filling,
-* data: each word read holds the expected row and address,
-* order: rows complete and lines start in order, and strips leave in command
-  order,
-* deadlock: no circular wait between the two sides, and from every state a
-  line can finish.
+* data: each word read holds the expected row, and every window holds rows of
+  one width,
+* line order: a line's centre row begins a frame exactly when the line is
+  line 0,
+* frame cut: a cut is reported when its frame's last line opens, with that
+  frame's row count, and never while the previous report is pending, the load
+  side holds after that line and starts no line of the next frame until the
+  host has cleared the report, and the count that the host reads belongs to
+  the frame whose lines it has taken,
+* deadlock: no circular wait between the two sides, and in the runs that check
+  liveness, a line can finish from every state.
 
-They leave out the FIFO and its clock crossing (a word either is or is not
-available at each edge), the register port (the latched values are chosen
-freely), ``BORDER`` (it changes no read or release), pixel values (each SRAM
-word carries the row and address that wrote it), the contents of the
-rotate-merge and shifter, the core reset and ``OUT_DEPTH`` 3.
+The message model also checks that rows complete in order, that a first-row
+tag follows a last-row tag, that a last-row tag names the newest held row, and
+that no word written after a fill reset joins a row or a frame that the reset
+ends. The pipeline model also checks the address of every captured word,
+overflow of the output buffer and of the command register, and the tags at
+line start, release, fill reset and restart. A message model run fails unless
+it reaches four cover statements: a word in flight at a fill reset that can
+complete a row, a restart at a new width, the load side held by a cut, and a
+second cut before the host's clear. A pipeline model run must reach the last
+two.
 
-A variant that must fail passes when the verifier stops with the expected
-error, and its state count changes from run to run with thread timing. The
-runs that release at the last SRAM read, set COMPLETE early or repeat stalled
-reads, and ``pipe_release_at_capture_w3``, check safety only, because their
-liveness check would double the run time.
+Both models leave out the register port and its resets, ``OVERFLOW``,
+``BORDER`` (it changes no read or release), the all-zero strip of a run start
+at or past the width, the core reset, pixel values (each SRAM word carries the
+row and address that wrote it), the contents of the rotate-merge and the
+shifter, and ``OUT_DEPTH`` 3. Of the registers only ``FRAME_CUT`` is modelled,
+and the latched values are chosen freely. The host clears each report once,
+after it has read the count and the DSP has taken the cut frame's last line. A
+clear repeated after a register reset is not modelled. A trial run of the
+message model with such a repeat, outside ``make model``, showed that the
+repeat removes the next cut frame's report if that frame's last line has
+opened in between, and the next frame then starts without a hold. A host that
+repeats a clear after a register reset must therefore read ``FRAME_CUT``
+first.
+
+``model.mk`` runs eight verifiers at a time (``MODEL_JOBS``), each on two
+threads (``MODEL_THREADS``), the longest first, and stops a run after 280
+seconds (``MODEL_LIMIT``). A fault variant runs on one thread, so that the
+verifier searches breadth first and reports a shortest trace, and it passes
+when the verifier stops with the error given as its result below. Fault runs
+number rows from the core reset, and those whose error needs no fill reset
+leave fill resets out. The state counts repeat from run to run. The times are
+wall-clock seconds with the other runs beside them, so they depend on the load
+of the machine. The total includes the self-test, which had 30 cases and
+passed. The previous version of the models took 4 minutes 51 seconds for 19
+runs one after another.
+
+Only ``msgs``, ``pipe_w1``, ``pipe_w2`` and ``pipe_release_at_capture_w1``
+check liveness. The margin runs check safety only, because liveness would
+double their run time. ``pipe_w3`` checked liveness before the frame cut was
+modelled. The cut raised its state count from 465,204 to 1,701,212, and a
+trial with liveness on eight threads took 280 seconds, so ``pipe_w3`` and the
+new ``pipe_w12`` now check safety only. Liveness is therefore checked at widths
+1 and 2. A fault variant stops at its first error. Each check added with the
+frame cut, the flush and the restart was also seen to fail once on a seeded
+fault in a copy of the model. The faults were a row count off by one, the hold
+removed, the first-row check removed so that the window check meets an
+untagged restart, a doubled tag and a wrong row at the restart, and no fill
+resets for the cover statements.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 34 20 9 7
+   :widths: 30 34 11 17 9 6
 
    * - Run
      - Variant
+     - Checks
      - Result
      - States
      - Time
    * - ``msgs``
-     - this specification, widths 1 to 3 per row, fill resets
+     - this specification, widths 1 to 3, fill resets
+     - safety, liveness
      - pass
-     - 422,042
-     - 4 s
+     - 5,856,424
+     - 83 s
    * - ``msgs_release_at_start``
      - release when a line starts
+     - safety
      - read of a free bank
-     - 310
+     - 253
      - 0 s
    * - ``msgs_two_banks``
      - two banks for a three-row window
-     - no circular wait fails
-     - 1,289
+     - safety
+     - no circular wait
+     - 841
      - 0 s
-   * - ``pipe_w1``, ``pipe_w2``, ``pipe_w3``
-     - release at the final read slot, 1, 2 and 3 words
+   * - ``msgs_cut_at_reset``
+     - cut reported at the fill reset, one pending bit for both cuts
+     - safety
+     - host read the row count of another frame
+     - 281,148
+     - 2 s
+   * - ``msgs_flush_without_ack``
+     - flush request dropped when the fill reset ends, without the
+       acknowledge
+     - safety
+     - word sent after a fill reset joined the frame before it
+     - 444
+     - 0 s
+   * - ``msgs_restart_untagged``
+     - restart at a new width leaves the row before untagged
+     - safety
+     - first-row tag does not follow the last-row tag
+     - 689
+     - 0 s
+   * - ``pipe_w1``
+     - this specification, release at the final read slot, 1 word
+     - safety, liveness
      - pass
-     - 25,490, 147,915, 465,204
-     - 2, 19, 76 s
-   * - ``pipe_release_at_last_read_w1``, ``_w3``
-     - release at the last SRAM read
+     - 99,137
+     - 16 s
+   * - ``pipe_w2``
+     - the same, 2 words
+     - safety, liveness
      - pass
-     - 28,858, 481,626
-     - 1, 30 s
-   * - ``pipe_complete_at_pop_w1``, ``_w3``
-     - COMPLETE when the last word enters the write register
+     - 547,737
+     - 128 s
+   * - ``pipe_w3``
+     - the same, 3 words
+     - safety
      - pass
-     - 24,003, 459,618
-     - 1, 27 s
-   * - ``pipe_replay_w1``, ``_w3``
-     - stalled reads repeated, release at the final read slot
+     - 1,701,212
+     - 168 s
+   * - ``pipe_w12``
+     - the same, 1 or 2 words at every latch point
+     - safety
      - pass
-     - 25,490, 465,204
-     - 0, 28 s
-   * - ``pipe_release_at_capture_w1``, ``_w3``
+     - 2,232,220
+     - 164 s
+   * - ``pipe_release_at_last_read_w1``
+     - release at the last SRAM read, 1 word
+     - safety
+     - pass
+     - 115,939
+     - 7 s
+   * - ``pipe_release_at_last_read_w3``
+     - the same, 3 words
+     - safety
+     - pass
+     - 1,787,265
+     - 176 s
+   * - ``pipe_complete_at_pop_w1``
+     - COMPLETE when the last word enters the write register, 1 word
+     - safety
+     - pass
+     - 97,767
+     - 6 s
+   * - ``pipe_complete_at_pop_w3``
+     - the same, 3 words
+     - safety
+     - pass
+     - 1,695,896
+     - 167 s
+   * - ``pipe_replay_w1``
+     - stalled reads repeated, release at the final read slot, 1 word
+     - safety
+     - pass
+     - 99,137
+     - 6 s
+   * - ``pipe_replay_w3``
+     - the same, 3 words
+     - safety
+     - pass
+     - 1,701,212
+     - 170 s
+   * - ``pipe_release_at_capture_w1``
      - stalled reads repeated, release at the capture of the final read
-       slot, as the design does
+       slot as the design does, 1 word
+     - safety, liveness
      - pass
-     - 20,566, 500,646
-     - 2, 28 s
+     - 76,378
+     - 12 s
+   * - ``pipe_release_at_capture_w3``
+     - the same, 3 words
+     - safety
+     - pass
+     - 1,836,386
+     - 177 s
    * - ``pipe_release_at_accept``
-     - release at command acceptance
+     - release at command acceptance, 1 word
+     - safety
      - read of a free bank
-     - 101
+     - 83
      - 0 s
    * - ``pipe_write_through``
-     - release at the last SRAM read, ``A_DOUT`` follows writes
+     - release at the last SRAM read, ``A_DOUT`` follows writes, 1 word
+     - safety
      - captured word from the wrong row
-     - 72,237
-     - 2 s
+     - 87,651
+     - 5 s
    * - ``pipe_replay_release_at_last_read``
-     - release at the last SRAM read, stalled reads repeated
+     - release at the last SRAM read, stalled reads repeated, 1 word
+     - safety
      - repeated read of a free bank
-     - 21,689
-     - 0 s
+     - 21,563
+     - 2 s
    * - ``pipe_hold_counts_cycles``
-     - run-start ready hold of two cycles
+     - run-start ready hold of two cycles, 1 word
+     - safety
      - command register overwritten before its reads
-     - 22,567
-     - 0 s
+     - 28,079
+     - 1 s
    * - ``pipe_two_banks``
-     - two banks
-     - no circular wait fails
-     - 737
+     - two banks, 1 word
+     - safety
+     - no circular wait
+     - 326
+     - 0 s
+   * - ``pipe_cut_at_reset``
+     - cut reported at the fill reset, one pending bit for both cuts, 1 word
+     - safety
+     - host read the row count of another frame
+     - 2,904
+     - 0 s
+   * - ``pipe_cut_at_reset_hold``
+     - the same without the host's count check
+     - safety
+     - line of the next frame started before the host cleared the cut
+     - 20,567
+     - 1 s
+   * - ``pipe_restart_untagged``
+     - restart at a new width leaves the row before untagged, 1 or 2 words
+     - safety
+     - window mixes widths
+     - 2,110
      - 0 s
 
 The strip that ends a line has start_px of at least width - 8, so its newest
@@ -1072,10 +1256,11 @@ covered by the testbench as follows.
   finds the same with a release when a line starts. Cases
   ``dr1_release_race`` and ``dr1_last_run_near_end``, run phases.
 * Release at the last SRAM read (DR-13). With the release moved there, line 2
-  samples word 0 of rows 1 to 3 at the edge that frees row 1. A full output buffer stalls the capture, and
-  the fill writes row 5 into bank 1. If ``A_DOUT`` follows the write, the
-  delayed capture takes row 5. If the stalled read is repeated, the repeated
-  read finds the released bank. Case ``stall_after_last_read``, run stalls.
+  samples word 0 of rows 1 to 3 at the edge that frees row 1. A full output
+  buffer stalls the capture, and the fill writes row 5 into bank 1. If
+  ``A_DOUT`` follows the write, the delayed capture takes row 5. If the stalled
+  read is repeated, the repeated read finds the released bank. Case
+  ``stall_after_last_read``, run stalls.
 * Ready hold counted in cycles (DR-12). Three lines of one run-start strip are
   accepted while the lanes are not ready. After the third run start's first
   read the output buffer is full, and the stall freezes its remaining reads.
@@ -1086,6 +1271,40 @@ covered by the testbench as follows.
 * Two banks for a three-row window make both models fail the no circular wait
   invariant, which shows that the deadlock checks can fail.
 
+The counterexamples of the frame cut, the flush and the restart have no case
+in ``tests/cases`` yet.
+
+* Cut reported at the fill reset, the earlier frame cut (``msgs_cut_at_reset``,
+  ``pipe_cut_at_reset``). A fill reset cuts row 0, one word of a frame without
+  end, as frame A. Rows 1 and 2 follow, and a second fill reset cuts them as
+  frame B before the host has cleared A's report. The second reset overwrites
+  the count, and when line 0 opens the host reads 2 for frame A, which had one
+  row. In the pipeline model the second reset reaches the core side at the edge
+  that accepts line 0's run start, and the host clears at the next edge. In the
+  message model each cut row is completed by a word that was still in the FIFO
+  at its reset. With the report made at the last line, line 0 reports a count
+  of 1, and B's report waits for B's last line.
+* One clear for two cuts (``pipe_cut_at_reset_hold``). The same variant
+  without the host's count check, with frames A and B of one row each. The
+  host clears once after line 0. Line 1, B's only line, opens without a
+  report, and line 0 of the next frame, a one-row frame C, is accepted three
+  edges later without a hold. With the report made at the last line, line 1
+  sets ``FRAME_CUT[0]`` again and C waits for a second clear.
+* Flush without the acknowledge (``msgs_flush_without_ack``). A word is in the
+  FIFO when a fill reset comes, and the fill side drops the flush request
+  before the core side has seen it. The core side reads the old word, row 0's
+  only word without an end of line, so it drops words up to the next end of
+  line. It drops the new frame's first word as the tail of row 0, and row 0 is
+  never cut. This needs a request shorter than the core side's sampling. At the
+  design's clocks a request that lasts the two fill edges of the reset
+  synchronizer is normally seen, and the acknowledge makes the flush
+  independent of that margin.
+* Restart without the last tag (``msgs_restart_untagged``,
+  ``pipe_restart_untagged``). Rows 0 and 1 of a frame without end differ in
+  width. Row 1 starts a new frame, but row 0 is not tagged last. The message
+  model then receives a first-row tag after an untagged row. In the pipeline
+  model line 0 opens with rows 0, 0 and 1 in its window, of two widths.
+
 The models also settled these points:
 
 * COMPLETE may be set when the last word enters the write register, one edge
@@ -1095,18 +1314,19 @@ The models also settled these points:
   edge. Only the partly filled row is lost. Case ``fill_reset_waiting_line``,
   run reset_fill.
 * A row that is being padded when a fill reset reaches the core side is
-  dropped, and a word already in the write register is still written. A
-  testbench that expects every word sent before a fill reset to arrive
-  therefore pulses ``rst_fill_n`` only after ``FILL_STATUS[11:8]`` reads 0 and
-  any padding has ended.
+  dropped, and a word already in the write register is still written. A word
+  still in the FIFO can be read before the core side sees the flush request
+  and complete a row. If your testbench expects every word sent before a fill
+  reset to arrive, pulse ``rst_fill_n`` only after ``FILL_STATUS[11:8]`` reads
+  0 and any padding has ended. After a reset with words in the FIFO, read
+  ``FRAME_CUT[31:16]`` to learn how many rows the cut frame kept.
 * Short and long rows pass the message model. Case ``short_long_rows``, run
   rows. Frames of one row, which give the models' shortest traces, are case
   ``one_row_frames``, run frames.
-* In an endless frame whose width changes, the words of a narrower window row
-  past its own end are stale. The specification now ends the frame at such a
-  change (see Rows and frames), so no window holds rows of two widths. The
-  message model was not changed and still lets the width change at every row
-  of a frame, which covers more orders than the design can produce.
+* A frame without end that changes width ends at the row before the change
+  (see Rows and frames). Both models now check that every window holds rows of
+  one width, the message model over widths 1 to 3 and the pipeline model in
+  ``pipe_w12`` over widths 1 and 2.
 
 Known limits and weaknesses
 ---------------------------
