@@ -42,7 +42,8 @@
       "+test=reset_core",
       "+test=reset_fill",
       "+test=reset_reg",
-      "+test=regs"
+      "+test=regs",
+      "+test=cut_count"
     ]
   },
   "spec": "doc/plan.rst",

@@ -92,7 +92,6 @@ class Fill:
         self.index = 0
         self.number = 0
         self.overflow = 0
-        self.cuts = []
         self.log = []
 
     def latch_due(self):
@@ -163,15 +162,15 @@ class Fill:
         self.row = None
         self.dropping = False
 
-        # end the frame at the last complete row, which cuts it short
+        # End the frame at the last complete row, which cuts it short. FRAME_CUT reports the
+        # cut later, when the load side opens the frame's last line.
         if self.index >= 1:
             frame = self.frames[-1]
             frame.rows[-1].last = True
             frame.closed = True
             frame.cut = True
-            self.cuts.append(min(len(frame.rows), CUT_COUNT_LIMIT))
-            self.log.append("row %d tagged last by fill reset, FRAME_CUT count %d" % (
-                frame.rows[-1].number, self.cuts[-1]))
+            self.log.append("row %d tagged last and cut by fill reset, %d rows" % (
+                frame.rows[-1].number, len(frame.rows)))
         self.index = 0
         self.width = None
         self.frame_rows = None
@@ -249,9 +248,9 @@ def make_strip(frame, line, start_px):
     centre = rows[line]
     width = centre.width
     last = frame.last_index()
-    strip = [None] * STRIP_BYTES
+    strip = [0] * STRIP_BYTES
 
-    # a start at or past the width gives unspecified contents
+    # a run start at or past the width gives a zero strip
     if start_px >= width:
         return strip
 
@@ -276,8 +275,8 @@ def make_strip(frame, line, start_px):
 
 
 def strip_hex(strip):
-    # most significant byte first, unspecified bytes as xx
-    return "".join("xx" if value is None else "%02x" % value for value in reversed(strip))
+    # most significant byte first
+    return "".join("%02x" % value for value in reversed(strip))
 
 
 def command_stream(entries, line_width_of):
@@ -312,6 +311,13 @@ def command_stream(entries, line_width_of):
             yield ("command", int(entry["start_px"]) & 0x7FF, 1 if entry.get("run_start", 0) else 0)
 
 
+def strip_data(record):
+    # strips are formed on first use, so that long cases run quickly
+    if "data" not in record:
+        record["data"] = make_strip(record["source"], record["line"], record["start_px"])
+    return record["data"]
+
+
 class Load:
 
     def __init__(self, frames):
@@ -321,6 +327,8 @@ class Load:
         self.active = False
         self.next_px = None
         self.width = None
+        self.reports = []
+        self.log = []
 
     def line_ready(self):
         if self.frame >= len(self.frames):
@@ -339,7 +347,8 @@ class Load:
         return self.frames[self.frame].rows[self.line].width
 
     def command(self, start_px, run_start):
-        if not self.active:
+        opened = not self.active
+        if opened:
             if not self.line_ready():
                 return None
             self.active = True
@@ -348,10 +357,20 @@ class Load:
         frame = self.frames[self.frame]
         if not run_start:
             start_px = self.next_px
-        strip = make_strip(frame, self.line, start_px)
         record = {"frame": frame.number, "line": self.line, "start_px": start_px,
-                  "data": strip}
+                  "source": frame}
         self.next_px = start_px + 8
+
+        # Line 0 after a cut frame waits for the host to clear FRAME_CUT[0]. The last line of a
+        # cut frame reports the cut as it opens, with the frame's row count.
+        if opened and self.line == 0 and frame.number > 0 and self.frames[frame.number - 1].cut:
+            record["after_cut"] = True
+        if opened and frame.cut and self.line == frame.last_index():
+            count = min(len(frame.rows), CUT_COUNT_LIMIT)
+            self.reports.append({"frame": frame.number, "line": self.line, "count": count})
+            record["cut_report"] = count
+            self.log.append("frame %d line %d opens, FRAME_CUT reports %d rows" % (
+                frame.number, self.line, count))
 
         # the strip with start_px + 7 >= width - 1 ends the line
         if start_px + 7 >= self.width - 1:
@@ -386,7 +405,9 @@ def run_case(case):
     for item in stream:
         pending += 1
     return {"frames": fill.frames, "strips": strips, "commands": commands,
-            "pending": pending, "overflow": fill.overflow, "cuts": fill.cuts, "log": fill.log}
+            "pending": pending, "overflow": fill.overflow,
+            "cuts": [report["count"] for report in load.reports], "reports": load.reports,
+            "log": fill.log + load.log}
 
 
 def write_outputs(case, result, directory, name):
@@ -409,7 +430,7 @@ def write_outputs(case, result, directory, name):
             handle.write("%d %d\n" % (start_px, run_start))
     with open(os.path.join(directory, name + ".strips.txt"), "w") as handle:
         for record in result["strips"]:
-            handle.write(strip_hex(record["data"]) + "\n")
+            handle.write(strip_hex(strip_data(record)) + "\n")
 
     summary = {
         "about": case.get("about", ""),
@@ -420,8 +441,11 @@ def write_outputs(case, result, directory, name):
         "frames": [{"rows": len(frame.rows), "closed": frame.closed, "cut": frame.cut,
                     "width": frame.rows[0].width}
                    for frame in result["frames"]],
-        "lines": [{"frame": record["frame"], "line": record["line"],
-                   "start_px": record["start_px"]} for record in result["strips"]],
+        "cut_reports": result["reports"],
+        "lines": [dict({"frame": record["frame"], "line": record["line"],
+                        "start_px": record["start_px"]},
+                       **{key: record[key] for key in ("cut_report", "after_cut") if key in record})
+                  for record in result["strips"]],
         "log": result["log"],
     }
     with open(os.path.join(directory, name + ".expect.json"), "w") as handle:
@@ -430,18 +454,18 @@ def write_outputs(case, result, directory, name):
 
 
 # hand-worked expectations, written as tokens: "AA" one byte, "AA-BB" a rising range,
-# "AAxN" a byte repeated N times, "??" an unspecified byte
+# "AAxN" a byte repeated N times
 def expand(text):
     values = []
     for token in text.split():
         if "x" in token[2:]:
             byte, count = token.split("x", 1)
-            values += [None if byte == "??" else int(byte, 16)] * int(count)
+            values += [int(byte, 16)] * int(count)
         elif "-" in token:
             low, high = token.split("-")
             values += list(range(int(low, 16), int(high, 16) + 1))
         else:
-            values.append(None if token == "??" else int(token, 16))
+            values.append(int(token, 16))
     if len(values) != COLUMNS:
         raise CaseError("expectation %r has %d bytes" % (text, len(values)))
     return values
@@ -640,6 +664,64 @@ def self_test_cases():
                    3: expand(rows["z"]) + sum((expand(rows["n" + str(i)]) for i in range(8)), [])},
         "strips": 4, "pending": 1, "overflow": 0, "cuts": []})
 
+    # Run starts at the width, 3 and 4 past it, at 2,047 and past the width after a run give
+    # zero strips that end their lines, with either border setting
+    zero = [0] * STRIP_BYTES
+    rows = {"z": "00x16", "0": "00x4 80-8b", "1": "00x4 a0-ab", "2": "00x4 c0-cb",
+            "a": "84-8f 00x4", "b": "a4-af 00x4", "c": "c4-cf 00x4"}
+    cases.append({
+        "name": "run starts at or past the width",
+        "fill": [{"write": {"LINE_WIDTH": 16, "FRAME_ROWS": 3, "BORDER": 3}},
+                 {"rows": 3, "words": 2, "base": 0, "step": 0x20},
+                 {"write": {"BORDER": 0}},
+                 {"rows": 3, "words": 2, "base": 0x80, "step": 0x20}],
+        "commands": [{"start_px": 16, "run_start": 1}, {"start_px": 19, "run_start": 1},
+                     {"start_px": 20, "run_start": 0}, {"start_px": 2047, "run_start": 1},
+                     {"start_px": 0, "run_start": 1}, {"start_px": 17, "run_start": 1},
+                     {"start_px": 0, "run_start": 1}, {"start_px": 8, "run_start": 0}],
+        "expect": [zero, zero, zero, zero, window(rows, "zzz012zzz"), zero,
+                   window(rows, "zz012zzzz"), window(rows, "zzabczzzz")],
+        "pending": 0, "overflow": 0, "cuts": []})
+
+    # Two cuts in a row: each is reported when its frame's last line opens, in turn, and the
+    # frame after each cut starts with its own row 0
+    rows = {"0": "c0x5 c1-cb", "1": "e0x5 e1-eb"}
+    cases.append({
+        "name": "two cuts in a row",
+        "fill": [{"write": {"LINE_WIDTH": 16, "FRAME_ROWS": 100, "BORDER": 3}},
+                 {"rows": 5, "words": 2, "base": 0, "step": 0x10},
+                 {"words": [0xEEEEEEEEEEEEEEEE], "eol": False},
+                 {"fill_reset": True},
+                 {"rows": 3, "words": 2, "base": 0x60, "step": 0x10},
+                 {"words": [0xDDDDDDDDDDDDDDDD], "eol": False},
+                 {"fill_reset": True},
+                 {"write": {"FRAME_ROWS": 2}},
+                 {"rows": 2, "words": 2, "base": 0xc0, "step": 0x20}],
+        "commands": [{"lines": 10, "runs": [0]}],
+        "select": {16: window(rows, "000001111")},
+        "strips": 20, "pending": 0, "overflow": 0, "cuts": [5, 3],
+        "reports": [(0, 4), (1, 2)], "after_cut": [10, 16]})
+
+    # a cut whose frame's last line is never opened is not reported
+    cases.append({
+        "name": "cut frame without its last line",
+        "fill": [{"write": {"LINE_WIDTH": 8, "FRAME_ROWS": 0, "BORDER": 3}},
+                 {"rows": 4, "words": 1, "base": 0, "step": 0x10},
+                 {"fill_reset": True}],
+        "commands": [{"start_px": 0, "run_start": 1}] * 3,
+        "select": {}, "strips": 3, "pending": 0, "overflow": 0, "cuts": []})
+
+    # the count of a cut frame saturates at 65,535 rows
+    rows = CUT_COUNT_LIMIT + 5
+    cases.append({
+        "name": "FRAME_CUT count at saturation",
+        "fill": [{"write": {"LINE_WIDTH": 8, "FRAME_ROWS": 0, "BORDER": 3}},
+                 {"rows": rows, "words": 1, "base": 0, "step": 1},
+                 {"fill_reset": True}],
+        "commands": [{"lines": rows, "runs": [0]}],
+        "select": {}, "strips": rows, "pending": 0, "overflow": 0, "cuts": [CUT_COUNT_LIMIT],
+        "reports": [(0, rows - 1)]})
+
     return cases
 
 
@@ -658,10 +740,10 @@ def check_case(case):
     for number, expected in sorted(wanted.items()):
         if number >= len(strips):
             break
-        if strips[number]["data"] != expected:
+        if strip_data(strips[number]) != expected:
             problems.append("strip %d (frame %d line %d start_px %d): got %s, expected %s" % (
                 number, strips[number]["frame"], strips[number]["line"],
-                strips[number]["start_px"], strip_hex(strips[number]["data"]),
+                strips[number]["start_px"], strip_hex(strip_data(strips[number])),
                 strip_hex(expected)))
     if result["pending"] != case["pending"]:
         problems.append("%d commands pending, expected %d" % (result["pending"], case["pending"]))
@@ -669,6 +751,13 @@ def check_case(case):
         problems.append("OVERFLOW %d, expected %d" % (result["overflow"], case["overflow"]))
     if "cuts" in case and result["cuts"] != case["cuts"]:
         problems.append("FRAME_CUT counts %r, expected %r" % (result["cuts"], case["cuts"]))
+    reported = [(report["frame"], report["line"]) for report in result["reports"]]
+    if "reports" in case and reported != case["reports"]:
+        problems.append("FRAME_CUT reported at frame and line %r, expected %r" % (
+            reported, case["reports"]))
+    held = [number for number, record in enumerate(strips) if record.get("after_cut")]
+    if "after_cut" in case and held != case["after_cut"]:
+        problems.append("strips after a cut %r, expected %r" % (held, case["after_cut"]))
     return problems
 
 

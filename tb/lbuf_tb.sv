@@ -22,6 +22,7 @@ module lbuf_tb;
   localparam bit [7:0] OVERFLOW = 8'h14;
   localparam bit [7:0] FRAME_CUT = 8'h18;
   localparam int CUT_COUNT_LIMIT = 65535;
+  localparam int RACE_POINTS = 32;
 
   // line plans
   localparam int PLAN_FULL = 0;
@@ -35,6 +36,7 @@ module lbuf_tb;
   localparam int PLAN_MIXED = 8;
   localparam int PLAN_FIXED = 9;
   localparam int PLAN_SPLIT = 10;
+  localparam int PLAN_PAST_LIST = 11;
 
   // lane patterns
   localparam int LANES_READY = 0;
@@ -160,6 +162,7 @@ module lbuf_tb;
 
   // command port
   bit [11:0] command_queue [$];
+  realtime command_release_time;
   int command_gap_percent;
   bit command_flush;
   bit command_taken;
@@ -186,8 +189,8 @@ module lbuf_tb;
   int frame_end_stalls;
 
   // register port
-  int reg_core_reset_edges;
   int reg_release_edges;
+  realtime ack_rise_time;
   logic previous_ack;
   logic previous_req;
   bit host_write;
@@ -200,7 +203,7 @@ module lbuf_tb;
   int host_posted;
   int host_served;
 
-  // model rows, numbered without reuse
+  // model rows, numbered without reuse and kept in a ring of ROW_LIMIT entries
   bit [63:0] row_data [ROW_LIMIT][256];
   int row_y [ROW_LIMIT];
   int row_frame [ROW_LIMIT];
@@ -219,6 +222,7 @@ module lbuf_tb;
   int frame_rows [FRAME_LIMIT];
   int frame_last [FRAME_LIMIT];
   bit frame_cut [FRAME_LIMIT];
+  bit frame_reported [FRAME_LIMIT];
   int frame_count;
   int epoch_first_frame;
 
@@ -243,6 +247,8 @@ module lbuf_tb;
   bit model_cut_flag;
   int model_cut_count;
   bit cut_clear_posted;
+  realtime cut_report_time;
+  int cut_reports;
 
   // model load side
   int load_frame;
@@ -291,6 +297,17 @@ module lbuf_tb;
   // directed checks
   string check_name;
   int check_first_error;
+
+  // reset pulses placed in time by a directed check
+  localparam int PULSE_CORE = 0;
+  localparam int PULSE_FILL = 1;
+  localparam int PULSE_REG = 2;
+  bit pulse_armed;
+  int pulse_target;
+  realtime pulse_time;
+  real pulse_width;
+  real pulse_open_delay;
+  realtime pulse_assert_time;
 
   // draw from one random stream per process
   function automatic bit [31:0] random_word(int stream);
@@ -383,6 +400,12 @@ module lbuf_tb;
     end
   endtask
 
+  // Rows live in a ring. The load side never reaches back further than ten rows behind the
+  // fill, far less than the ring holds.
+  function automatic int slot(int number);
+    return number % ROW_LIMIT;
+  endfunction
+
   // apply a register write to the model
   function automatic void model_register_write(bit [7:0] address, bit [31:0] data);
     bit [31:0] width;
@@ -421,8 +444,8 @@ module lbuf_tb;
     // latched below, and the frame keeps its row count.
     if (next_frame_row != 0 && latched_rows == 0 && model_line_width / 8 != latched_words) begin
       number = row_count - 1;
-      row_last[number] = 1;
-      frame_last[row_frame[number]] = row_index[number];
+      row_last[slot(number)] = 1;
+      frame_last[row_frame[slot(number)]] = row_index[slot(number)];
       next_frame_row = 0;
     end
     if (next_frame_row == 0 || latched_rows == 0) begin
@@ -438,31 +461,30 @@ module lbuf_tb;
       frame_rows[current_frame] = 0;
       frame_last[current_frame] = -1;
       frame_cut[current_frame] = 0;
+      frame_reported[current_frame] = 0;
       frame_count++;
     end
-    if (row_count >= ROW_LIMIT)
-      $fatal(1, "lbuf_tb: row table full");
     number = row_count;
     row_count++;
-    row_y[number] = next_y;
-    row_frame[number] = current_frame;
-    row_index[number] = next_frame_row;
-    row_words[number] = latched_words;
-    row_border[number] = latched_border;
-    row_filled[number] = 0;
-    row_complete[number] = 0;
-    row_dropped[number] = 0;
-    row_last[number] = latched_rows != 0 && next_frame_row >= latched_rows - 1;
+    row_y[slot(number)] = next_y;
+    row_frame[slot(number)] = current_frame;
+    row_index[slot(number)] = next_frame_row;
+    row_words[slot(number)] = latched_words;
+    row_border[slot(number)] = latched_border;
+    row_filled[slot(number)] = 0;
+    row_complete[slot(number)] = 0;
+    row_dropped[slot(number)] = 0;
+    row_last[slot(number)] = latched_rows != 0 && next_frame_row >= latched_rows - 1;
     frame_rows[current_frame]++;
     open_row = number;
   endfunction
 
   function automatic void finish_row(int number);
-    row_complete[number] = 1;
+    row_complete[slot(number)] = 1;
     open_row = -1;
     next_y++;
-    if (row_last[number]) begin
-      frame_last[row_frame[number]] = row_index[number];
+    if (row_last[slot(number)]) begin
+      frame_last[row_frame[slot(number)]] = row_index[slot(number)];
       next_frame_row = 0;
     end else begin
       next_frame_row++;
@@ -479,15 +501,15 @@ module lbuf_tb;
     if (open_row < 0)
       start_row();
     number = open_row;
-    row_data[number][row_filled[number]] = data;
-    row_filled[number]++;
-    if (eol && row_filled[number] < row_words[number]) begin
-      for (int w = row_filled[number]; w < row_words[number]; w++)
-        row_data[number][w] = {8{data[63:56]}};
+    row_data[slot(number)][row_filled[slot(number)]] = data;
+    row_filled[slot(number)]++;
+    if (eol && row_filled[slot(number)] < row_words[slot(number)]) begin
+      for (int w = row_filled[slot(number)]; w < row_words[slot(number)]; w++)
+        row_data[slot(number)][w] = {8{data[63:56]}};
       short_rows++;
       model_overflow[1] = 1;
       finish_row(number);
-    end else if (row_filled[number] == row_words[number]) begin
+    end else if (row_filled[slot(number)] == row_words[slot(number)]) begin
       finish_row(number);
       if (!eol) begin
         dropping = 1;
@@ -500,13 +522,13 @@ module lbuf_tb;
   // drop an unfinished row
   function automatic void drop_row(int number);
     int frame;
-    frame = row_frame[number];
-    row_dropped[number] = 1;
+    frame = row_frame[slot(number)];
+    row_dropped[slot(number)] = 1;
     frame_rows[frame]--;
-    if (row_complete[number]) begin
-      row_complete[number] = 0;
+    if (row_complete[slot(number)]) begin
+      row_complete[slot(number)] = 0;
       next_y--;
-      if (row_last[number])
+      if (row_last[slot(number)])
         frame_last[frame] = -1;
     end
     if (frame_rows[frame] == 0 && frame == frame_count - 1)
@@ -522,21 +544,19 @@ module lbuf_tb;
     end
     number = row_count - 1;
     while (flushed_rows > 0 && number >= epoch_first_row) begin
-      if (!row_dropped[number]) begin
+      if (!row_dropped[slot(number)]) begin
         drop_row(number);
         flushed_rows--;
       end
       number--;
     end
     number = row_count - 1;
-    while (number >= epoch_first_row && row_dropped[number])
+    while (number >= epoch_first_row && row_dropped[slot(number)])
       number--;
-    if (number >= epoch_first_row && !row_last[number]) begin
-      row_last[number] = 1;
-      frame_last[row_frame[number]] = row_index[number];
-      frame_cut[row_frame[number]] = 1;
-      model_cut_flag = 1;
-      model_cut_count = row_index[number] + 1 < CUT_COUNT_LIMIT ? row_index[number] + 1 : CUT_COUNT_LIMIT;
+    if (number >= epoch_first_row && !row_last[slot(number)]) begin
+      row_last[slot(number)] = 1;
+      frame_last[row_frame[slot(number)]] = row_index[slot(number)];
+      frame_cut[row_frame[slot(number)]] = 1;
     end
     dropping = 0;
     next_frame_row = 0;
@@ -548,12 +568,12 @@ module lbuf_tb;
     int number;
     int flushed;
     number = row_count - 1;
-    while (number >= epoch_first_row && (row_dropped[number] || number == open_row))
+    while (number >= epoch_first_row && (row_dropped[slot(number)] || number == open_row))
       number--;
-    flushed = number >= epoch_first_row ? row_index[number] + 1 - kept : 0;
+    flushed = number >= epoch_first_row ? row_index[slot(number)] + 1 - kept : 0;
     if (flushed < 0 || flushed > 2) begin
       fail($sformatf("fill reset kept %0d rows of a frame whose last row taken was row %0d", kept,
-                     row_index[number]));
+                     row_index[slot(number)]));
       flushed = 0;
     end
     model_fill_reset(flushed);
@@ -562,6 +582,28 @@ module lbuf_tb;
   // tell whether a cut holds the first line of a frame
   function automatic bit cut_holds(int frame);
     return frame > epoch_first_frame && frame_cut[frame - 1] && model_cut_flag && !cut_clear_posted;
+  endfunction
+
+  // Report a cut frame as its last line opens, with the frame's row count.
+  function automatic void report_cut(int frame);
+    int rows;
+    rows = frame_last[frame] + 1;
+    model_cut_flag = 1;
+    model_cut_count = rows < CUT_COUNT_LIMIT ? rows : CUT_COUNT_LIMIT;
+    frame_reported[frame] = 1;
+    cut_report_time = $realtime;
+    cut_reports++;
+    note($sformatf("frame %0d: last line opens, FRAME_CUT reports %0d rows", frame - epoch_first_frame,
+                   model_cut_count));
+  endfunction
+
+  // tell whether a cut frame still waits for its last line
+  function automatic bit cut_report_due();
+    for (int frame = load_frame > epoch_first_frame ? load_frame : epoch_first_frame; frame < frame_count;
+         frame++)
+      if (frame_cut[frame] && !frame_reported[frame])
+        return 1;
+    return 0;
   endfunction
 
   // apply a core reset
@@ -621,7 +663,7 @@ module lbuf_tb;
     end
     if (need >= frame_rows[frame])
       return 0;
-    return row_complete[frame_first[frame] + need];
+    return row_complete[slot(frame_first[frame] + need)];
   endfunction
 
   // predict one strip
@@ -636,12 +678,11 @@ module lbuf_tb;
     care = '1;
     first = frame_first[frame];
     last_row = frame_last[frame];
-    width = row_words[first + line] * 8;
-    border = row_border[first + line];
-    if (start_px >= width) begin
-      care = '0;
+    width = row_words[slot(first + line)] * 8;
+    border = row_border[slot(first + line)];
+    // a run start at or past the width gives a zero strip
+    if (start_px >= width)
       return;
-    end
     for (int k = 0; k < 9; k++) begin
       int source;
       int number;
@@ -668,7 +709,7 @@ module lbuf_tb;
         x = start_px - 4 + c;
         if (zero_row)
           continue;
-        if (source >= frame_rows[frame] || !row_complete[number]) begin
+        if (source >= frame_rows[frame] || !row_complete[slot(number)]) begin
           care[index] = 0;
           continue;
         end
@@ -681,7 +722,7 @@ module lbuf_tb;
             continue;
           x = width - 1;
         end
-        data[8 * index +: 8] = row_data[number][x / 8][8 * (x % 8) +: 8];
+        data[8 * index +: 8] = row_data[slot(number)][x / 8][8 * (x % 8) +: 8];
       end
     end
   endfunction
@@ -731,12 +772,14 @@ module lbuf_tb;
                        load_frame - epoch_first_frame, load_line));
         load_width = 8;
       end else begin
-        load_width = row_words[frame_first[load_frame] + load_line] * 8;
+        load_width = row_words[slot(frame_first[load_frame] + load_line)] * 8;
       end
       if (load_line == 0 && !load_rows_missing)
         note($sformatf("frame %0d: first line starts (width %0d, border %0d)",
                        load_frame - epoch_first_frame, load_width,
-                       row_border[frame_first[load_frame]]));
+                       row_border[slot(frame_first[load_frame])]));
+      if (!load_rows_missing && frame_cut[load_frame] && load_line == frame_last[load_frame])
+        report_cut(load_frame);
       start_line_timing();
       start = field_px;
       begins_run = 1;
@@ -974,6 +1017,23 @@ module lbuf_tb;
     push_command(1'b1, width - 8 + first);
   endfunction
 
+  // plan a run start at the width, 3 or 4 past it, at 2,047, or past the width after a run
+  function automatic void plan_past_list(int line, int width);
+    int last;
+    int start;
+    case (line % 5)
+      0: push_command(1'b1, width);
+      1: push_command(1'b1, width + 3);
+      2: push_command(1'b0, width + 4);
+      3: push_command(1'b1, 2047);
+      default: begin
+        void'(plan_run(0, 1'b1, 2, width, last));
+        start = width + 1 + line % 7;
+        push_command(1'b1, start > 2047 ? 2047 : start);
+      end
+    endcase
+  endfunction
+
   function automatic void plan_line(int frame, int line, int width);
     int policy;
     policy = plan_of_frame[frame];
@@ -984,6 +1044,7 @@ module lbuf_tb;
         else
           plan_to_end(fixed_start[frame], fixed_flag[frame], width);
       PLAN_SPLIT: plan_split(line, width);
+      PLAN_PAST_LIST: plan_past_list(line, width);
       PLAN_PHASE: plan_to_end((line % 8) % width, line % 2 == 0, width);
       PLAN_RUNS: plan_runs(line, width);
       PLAN_RANDOM: plan_random(width);
@@ -1024,7 +1085,7 @@ module lbuf_tb;
         relative = generator_frame - epoch_first_frame;
         centre = frame_first[generator_frame] + generator_line;
         plan_line(relative < PLAN_LIMIT ? relative : PLAN_LIMIT - 1, generator_line,
-                  row_words[centre] * 8);
+                  row_words[slot(centre)] * 8);
         generator_line++;
         line_budget--;
       end
@@ -1163,7 +1224,8 @@ module lbuf_tb;
       command_flush = 0;
     end
     if (ld_cmd_valid !== 1'b1 || command_taken) begin
-      if (command_queue.size() > 0 && random_range(STREAM_COMMAND, 0, 99) >= command_gap_percent) begin
+      if (command_queue.size() > 0 && $realtime >= command_release_time
+          && random_range(STREAM_COMMAND, 0, 99) >= command_gap_percent) begin
         ld_cmd_valid = 1;
         {ld_cmd_run_start, ld_cmd_start_px} = command_queue[0];
       end else begin
@@ -1349,10 +1411,6 @@ module lbuf_tb;
 
   // check the register port at an edge
   function automatic void register_edge();
-    if (rst_core_n !== 1'b1)
-      reg_core_reset_edges++;
-    else
-      reg_core_reset_edges = 0;
     if (rst_reg_n !== 1'b1)
       reg_release_edges = 0;
     else if (reg_release_edges < 8)
@@ -1367,10 +1425,9 @@ module lbuf_tb;
       if (sampled_reg_ack === 1'b0 && sampled_reg_rdata !== 32'd0)
         fail($sformatf("reg_rdata %08h without an acknowledge", sampled_reg_rdata));
       if (sampled_reg_ack === 1'b1 && previous_ack === 1'b0) begin
+        ack_rise_time = $realtime - reg_period;
         if (previous_req !== 1'b1)
           fail("reg_ack raised without a request");
-        if (reg_core_reset_edges >= 4)
-          fail("reg_ack raised during core reset");
       end
     end
     previous_ack = sampled_reg_ack;
@@ -1382,6 +1439,57 @@ module lbuf_tb;
       @(posedge clk_reg);
       register_edge();
     end
+  endtask
+
+  // Pulse one reset at the time a directed check has set, and open the fill barrier a set time
+  // after the assertion when asked, so that a word can follow the pulse closely.
+  task automatic reset_pulser();
+    real open_at;
+    forever begin
+      wait (pulse_armed);
+      if (pulse_time > $realtime)
+        #(pulse_time - $realtime);
+      pulse_assert_time = $realtime;
+      case (pulse_target)
+        PULSE_CORE: begin
+          rst_core_n = 0;
+          model_core_reset();
+          line_budget = 0;
+          flush_fill();
+        end
+        PULSE_FILL: begin
+          rst_fill_n = 0;
+          model_fill_reset(0);
+        end
+        default: rst_reg_n = 0;
+      endcase
+      open_at = pulse_open_delay;
+      if (open_at >= 0.0 && open_at < pulse_width) begin
+        #(open_at);
+        fill_barrier = NO_BARRIER;
+        #(pulse_width - open_at);
+      end else begin
+        #(pulse_width);
+      end
+      case (pulse_target)
+        PULSE_CORE: rst_core_n = 1;
+        PULSE_FILL: rst_fill_n = 1;
+        default: rst_reg_n = 1;
+      endcase
+      if (open_at >= pulse_width) begin
+        #(open_at - pulse_width);
+        fill_barrier = NO_BARRIER;
+      end
+      pulse_armed = 0;
+    end
+  endtask
+
+  task automatic arm_pulse(int target, realtime at, real width, real open_delay);
+    pulse_target = target;
+    pulse_time = at;
+    pulse_width = width;
+    pulse_open_delay = open_delay;
+    pulse_armed = 1;
   endtask
 
   // watchdog
@@ -1505,27 +1613,22 @@ module lbuf_tb;
     reg_write_value(BORDER, 32'(border));
   endtask
 
-  // wait for FRAME_CUT[0] after a fill reset, which the core side sets a few cycles later
-  task automatic read_frame_cut(output bit [31:0] data);
-    int polls;
-    reg_read_value(FRAME_CUT, data);
-    polls = 0;
-    while (!data[0] && polls < 20 && !stop_requested) begin
-      repeat (4) @(posedge clk_reg);
-      reg_read_value(FRAME_CUT, data);
-      polls++;
+  // Wait until the load side opens the last line of the next cut frame, which reports it. A
+  // report waits while an earlier one is still set.
+  task automatic await_cut_report(string what);
+    last_progress_cycle = cycle;
+    while (!model_cut_flag && cut_report_due() && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress($sformatf("the last line of the cut frame (%s)", what));
     end
   endtask
 
   // compare FRAME_CUT with the model
   task automatic check_frame_cut(string what);
     bit [31:0] data;
-    if (model_cut_flag) begin
-      read_frame_cut(data);
-    end else begin
-      repeat (4) @(posedge clk_reg);
-      reg_read_value(FRAME_CUT, data);
-    end
+    await_cut_report(what);
+    repeat (4) @(posedge clk_reg);
+    reg_read_value(FRAME_CUT, data);
     if (data !== model_register_value(FRAME_CUT))
       fail($sformatf("%s: FRAME_CUT read %08h, expected %08h", what, data, model_register_value(FRAME_CUT)));
     else
@@ -1759,12 +1862,12 @@ module lbuf_tb;
   function automatic bit row_released(int number);
     int frame;
     int needed;
-    frame = row_frame[number];
+    frame = row_frame[slot(number)];
     if (frame < load_frame)
       return 1;
     if (frame > load_frame)
       return 0;
-    needed = row_index[number] + 4;
+    needed = row_index[slot(number)] + 4;
     if (frame_last[frame] >= 0 && needed > frame_last[frame])
       needed = frame_last[frame];
     return load_line > needed;
@@ -1775,17 +1878,24 @@ module lbuf_tb;
     int held;
     known = !load_in_line && open_row < 0 && !dropping && fill_queue.size() == 0;
     held = 0;
+    value = 0;
+
+    // Leave a run whose rows have wrapped around the ring unpredicted.
+    if (row_count - epoch_first_row > ROW_LIMIT) begin
+      known = 0;
+      return;
+    end
     for (int number = epoch_first_row; number < row_count; number++) begin
-      if (row_dropped[number])
+      if (row_dropped[slot(number)])
         continue;
-      if (!row_complete[number])
+      if (!row_complete[slot(number)])
         known = 0;
       if (!row_released(number))
         held++;
 
       // A row whose bank still holds an unreleased row waits in the FIFO.
       for (int previous = number - 1; previous >= epoch_first_row; previous--) begin
-        if (!row_dropped[previous] && row_y[previous] == row_y[number] - 10) begin
+        if (!row_dropped[slot(previous)] && row_y[slot(previous)] == row_y[slot(number)] - 10) begin
           if (!row_released(previous))
             known = 0;
           break;
@@ -1808,11 +1918,504 @@ module lbuf_tb;
     if (known)
       reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS at the end");
     else
-      note("FILL_STATUS not predicted at the end, rows still wait for a bank");
+      note("FILL_STATUS not predicted at the end, rows still wait for a bank or have left the row ring");
     reg_expect(OVERFLOW, 32'(model_overflow), overflow_bit2_possible ? 32'hffff_fffb : 32'hffff_ffff,
                "OVERFLOW at the end");
     note($sformatf("front end held off in %0d fill cycles, %0d words taken in reset", fill_hold_offs,
                    fill_ignored));
+  endtask
+
+  // Follow one access on the register port while a placed reset pulse may interrupt it. The
+  // host drops reg_req at the first edge after a register reset asserts, as a host that sees
+  // the reset would, so that an interrupted access is not served after the reset.
+  task automatic access_through_pulse(input realtime raised, output bit seen, output bit [31:0] data);
+    seen = 0;
+    data = 0;
+    for (int i = 0; i < 80 && !stop_requested; i++) begin
+      @(posedge clk_reg);
+      if (reg_req === 1'b1 && pulse_target == PULSE_REG && pulse_assert_time > raised) begin
+        #(reg_drive);
+        reg_req = 0;
+      end else if (reg_req === 1'b1 && sampled_reg_ack === 1'b1) begin
+        seen = 1;
+        data = sampled_reg_rdata;
+        #(reg_drive);
+        reg_req = 0;
+      end
+      if (i > 4 && !pulse_armed && reg_req !== 1'b1 && sampled_reg_ack !== 1'b1)
+        return;
+    end
+    abort("a register access across a reset pulse did not finish");
+  endtask
+
+  // Sweep a short register reset over a write of LINE_WIDTH 1,536 over 1,024, from the raise of
+  // reg_req to past reg_ack, then read every register.
+  task automatic check_register_reset_write();
+    realtime raised;
+    real delay;
+    bit seen;
+    bit [31:0] data;
+    int applied;
+    int kept;
+    check_begin("register reset in each cycle of a LINE_WIDTH write");
+    reg_write_value(FRAME_ROWS, 37);
+    reg_write_value(BORDER, 1);
+    reg_write_value(CG_ENABLE, 6);
+    applied = 0;
+    kept = 0;
+    for (int round = 0; round < 56 && !stop_requested; round++) begin
+      reg_write_value(LINE_WIDTH, 1024);
+      repeat (4) @(posedge clk_reg);
+
+      // raise the write and place the pulse after it
+      delay = 2.9 * round;
+      @(posedge clk_reg);
+      raised = $realtime;
+      arm_pulse(PULSE_REG, raised + reg_drive + delay, 3.0 + 8.0 * (round % 3), -1.0);
+      #(reg_drive);
+      reg_req = 1;
+      reg_write = 1;
+      reg_addr = LINE_WIDTH;
+      reg_wdata = 1536;
+      access_through_pulse(raised, seen, data);
+      repeat (4) @(posedge clk_reg);
+
+      // read back the register written and all the others
+      reg_read_value(LINE_WIDTH, data);
+      if (data == 32'd1536) begin
+        applied++;
+      end else if (data == 32'd1024) begin
+        kept++;
+      end else begin
+        fail($sformatf("LINE_WIDTH read %08h after a register reset %0.1f ns into a write of 1,536 over 1,024",
+                       data, delay));
+        data = 1024;
+      end
+      if (seen && data != 32'd1536)
+        fail($sformatf("LINE_WIDTH write acknowledged before a register reset %0.1f ns in, but not applied", delay));
+      if (delay < reg_period - reg_drive && data != 32'd1024)
+        fail($sformatf("LINE_WIDTH write applied though the register reset came %0.1f ns in, before its first sample",
+                       delay));
+      model_line_width = int'(data);
+      expect_configuration($sformatf("registers after a register reset %0.1f ns into a write", delay));
+      reg_expect(FILL_STATUS, 0, 32'hffff_ffff, "FILL_STATUS after an interrupted write");
+      reg_expect(OVERFLOW, 32'(model_overflow), 32'hffff_ffff, "OVERFLOW after an interrupted write");
+      reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff, "FRAME_CUT after an interrupted write");
+    end
+    note($sformatf("write applied in %0d rounds, not applied in %0d", applied, kept));
+    if (applied == 0 || kept == 0)
+      fail("the register reset sweep did not cross the write");
+    check_end();
+  endtask
+
+  // Sweep a short register reset over a clear of OVERFLOW[1], and let a short row set the bit
+  // again 20 ns after the reset asserts, which is after the clear if it was taken. The
+  // interrupted clear must not take the new event.
+  task automatic check_register_reset_clear();
+    realtime raised;
+    real delay;
+    bit seen;
+    bit [31:0] data;
+    int start;
+    check_begin("register reset in each cycle of an OVERFLOW clear");
+    configure(16, 1, 3);
+    queue_words(1, 0);
+    line_budget += 1;
+    wait_drained("the first short row");
+    reg_expect(OVERFLOW, 2, 32'hffff_ffff, "OVERFLOW after the first short row");
+    for (int round = 0; round < 56 && !stop_requested; round++) begin
+      repeat (4) @(posedge clk_reg);
+
+      // hold the next short row until the pulse
+      start = stream_position();
+      fill_barrier = start;
+      queue_words(1, 0);
+      line_budget += 1;
+
+      // raise the clear and place the pulse after it
+      delay = 2.9 * round;
+      @(posedge clk_reg);
+      raised = $realtime;
+      arm_pulse(PULSE_REG, raised + reg_drive + delay, 3.0 + 8.0 * (round % 3), 2.0 * fill_period);
+      #(reg_drive);
+      reg_req = 1;
+      reg_write = 1;
+      reg_addr = OVERFLOW;
+      reg_wdata = 2;
+      access_through_pulse(raised, seen, data);
+      wait_drained("the short row after the register reset");
+      repeat (10) @(posedge clk_core);
+      reg_expect(OVERFLOW, 2, 32'hffff_ffff,
+                 $sformatf("OVERFLOW after a register reset %0.1f ns into its clear and a new short row", delay));
+    end
+    reg_write_value(OVERFLOW, 7);
+    check_end();
+  endtask
+
+  // Sweep a short core reset over a read of LINE_WIDTH 1,024, from the raise of reg_req to
+  // reg_ack. The read returns the value before the reset or the reset value, and the port
+  // goes on working.
+  task automatic check_core_reset_read();
+    realtime raised;
+    real delay;
+    bit seen;
+    bit [31:0] data;
+    int old_reads;
+    int reset_reads;
+    check_begin("core reset in each cycle of a LINE_WIDTH read");
+    old_reads = 0;
+    reset_reads = 0;
+    for (int round = 0; round < 52 && !stop_requested; round++) begin
+      reg_write_value(LINE_WIDTH, 1024);
+      repeat (4) @(posedge clk_reg);
+
+      // raise the read and place the pulse after it
+      delay = 2.9 * round;
+      @(posedge clk_reg);
+      raised = $realtime;
+      arm_pulse(PULSE_CORE, raised + reg_drive + delay, 2.0 + 5.0 * (round % 4), -1.0);
+      #(reg_drive);
+      reg_req = 1;
+      reg_write = 0;
+      reg_addr = LINE_WIDTH;
+      reg_wdata = 0;
+      access_through_pulse(raised, seen, data);
+      if (!seen) begin
+        fail($sformatf("LINE_WIDTH read with a core reset %0.1f ns in was not acknowledged", delay));
+      end else if (data == 32'h400) begin
+        old_reads++;
+      end else if (data == 32'h800) begin
+        reset_reads++;
+      end else begin
+        fail($sformatf("LINE_WIDTH read %08h with a core reset %0.1f ns in, expected 00000400 or 00000800",
+                       data, delay));
+      end
+      if (seen && pulse_assert_time > ack_rise_time && data != 32'h400)
+        fail($sformatf("LINE_WIDTH read %08h, acknowledged before a core reset %0.1f ns in", data, delay));
+      if (seen && delay < reg_period - reg_drive && data != 32'h800)
+        fail($sformatf("LINE_WIDTH read %08h with a core reset %0.1f ns in, before its first sample", data,
+                       delay));
+
+      // check that the port still works
+      repeat (4) @(posedge clk_reg);
+      reg_expect(LINE_WIDTH, 32'h800, 32'hffff_ffff, "LINE_WIDTH after the core reset");
+    end
+    note($sformatf("read returned the value before the reset in %0d rounds, the reset value in %0d", old_reads,
+                   reset_reads));
+    if (old_reads == 0 || reset_reads == 0)
+      fail("the core reset sweep did not cross the read");
+    check_end();
+  endtask
+
+  // Wait for the last line before the given frame, then check that the frame's line 0 is
+  // offered and held for 300 cycles.
+  task automatic expect_cut_hold(int frame, string what);
+    int offered;
+    last_progress_cycle = cycle;
+    while (!(line_reached(frame, 0) || (load_frame - epoch_first_frame == frame - 1 && !load_in_line
+             && load_line > frame_last[load_frame] && command_queue.size() > 0)) && !stop_requested) begin
+      @(posedge clk_core);
+      check_progress($sformatf("the last line before frame %0d", frame));
+    end
+    offered = 0;
+    repeat (300) begin
+      @(posedge clk_core);
+      if (ld_cmd_valid === 1'b1 && sampled_ld_cmd_ready !== 1'b1)
+        offered++;
+    end
+    if (line_reached(frame, 0))
+      fail($sformatf("%s: line 0 of frame %0d started while FRAME_CUT[0] was set", what, frame));
+    else if (offered < 250)
+      fail($sformatf("%s: line 0 of frame %0d offered in only %0d of 300 cycles", what, frame, offered));
+    else
+      note($sformatf("%s: line 0 of frame %0d held for %0d cycles with a command offered", what, frame, offered));
+  endtask
+
+  // Cut frame A in row 40 and, while the load side holds after A's last line, cut frame B in
+  // row 10. B's cut must wait for A's to be cleared, and then hold the load side in turn.
+  task automatic check_two_cuts();
+    int start;
+    int frame;
+    int bank;
+    check_begin("two cuts in a row");
+    configure(64, 100, 3);
+    start = stream_position();
+    queue_rows(40, 8);
+    queue_words(3, -1);
+    line_budget += 35;
+    wait_words(start + 40 * 8 + 3, "three words of row 40 of frame A");
+    wait_fifo_empty();
+    frame = row_frame[slot(row_count - 1)] - epoch_first_frame;
+    pulse_fill_reset(0);
+    note("frame A cut in row 40");
+    wait_drained("lines 0 to 34 of frame A");
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff, "FRAME_CUT before the last line of frame A");
+
+    // fill frame B while the load side holds after frame A
+    start = stream_position();
+    queue_rows(10, 8);
+    queue_words(3, -1);
+    line_budget += 5 + 9;
+    check_frame_cut("first cut, reported at the last line of frame A");
+    expect_cut_hold(frame + 1, "first cut");
+    wait_words(start + 83, "rows 0 to 9 and three words of row 10 of frame B");
+    repeat (40) @(posedge clk_core);
+    bank = row_y[slot(row_count - 1)] % 10;
+    reg_expect(FILL_STATUS, 32'h0000_030a | (bank << 16), 32'hffff_ffff, "FILL_STATUS with row 10 of frame B waiting");
+
+    // cut frame B in row 10 while the first cut is still set
+    pulse_fill_reset(0);
+    note("frame B cut in row 10 with the cut of frame A still set");
+    repeat (20) @(posedge clk_core);
+    reg_expect(FRAME_CUT, 32'h0028_0001, 32'hffff_ffff, "FRAME_CUT after the second cut");
+    expect_cut_hold(frame + 1, "first cut after the second fill reset");
+    clear_frame_cut("FRAME_CUT cleared once");
+    wait_drained("lines 0 to 8 of frame B");
+    reg_expect(FRAME_CUT, 32'h0028_0000, 32'hffff_ffff, "FRAME_CUT before the last line of frame B");
+
+    // frame C follows once the second cut is cleared
+    configure(128, 3, 0);
+    queue_rows(3, 16);
+    line_budget += 1 + 3;
+    check_frame_cut("second cut, reported at the last line of frame B");
+    expect_cut_hold(frame + 2, "second cut");
+    clear_frame_cut("FRAME_CUT cleared again");
+    wait_line(frame + 2, 0);
+    note("line 0 of frame C started after the second clear");
+    wait_drained("frame C");
+    check_end();
+  endtask
+
+  // Pulse the fill reset for less than a fill period with the core's read pointer at 8 and the
+  // FIFO empty, while the next row's first word waits at the port. The synchronized read
+  // pointer from before the reset then looks like a full FIFO to the cleared write pointer.
+  // Each pulse ends 0.2 ns before a fill edge, so that the fill side leaves reset soonest, and
+  // starts a chosen time after a core edge, so that the core side's flush comes late or early.
+  task automatic check_short_fill_reset();
+    int start;
+    real widths [5];
+    real phases [5];
+    real width;
+    realtime edge_time;
+    realtime pulse_start;
+    realtime core_edge;
+    bit found;
+    bit [31:0] data;
+    check_begin("fill reset shorter than a fill period with the read pointer at 8");
+    widths = '{0.5, 1.0, 3.0, 6.0, 9.0};
+    phases = '{0.3, 1.8, 3.6, 5.4, 7.0};
+    configure(64, 1, 3);
+    pulse_fill_reset(0);
+    reg_write_value(OVERFLOW, 7);
+    reg_expect(OVERFLOW, 0, 32'hffff_ffff, "OVERFLOW before the short fill resets");
+    start = stream_position();
+    queue_rows(1, 8);
+    line_budget += 1;
+    wait_words(start + 8, "the first 64-pixel row");
+    wait_fifo_empty();
+    for (int round = 0; round < 25 && !stop_requested; round++) begin
+      width = widths[round % 5];
+
+      // offer the next row as the pulse asserts
+      start = stream_position();
+      fill_barrier = start;
+      queue_rows(1, 8);
+      line_budget += 1;
+
+      // find a fill edge ahead whose pulse starts at the chosen time after a core edge
+      @(posedge clk_fill);
+      edge_time = $realtime;
+      found = 0;
+      for (int k = 1; k <= 40 && !found; k++) begin
+        pulse_start = edge_time + k * fill_period - 0.2 - width;
+        core_edge = core_rise_time + core_period * $floor((pulse_start - core_rise_time) / core_period);
+        found = pulse_start - core_edge > phases[round / 5] - 0.3 && pulse_start - core_edge < phases[round / 5] + 0.3;
+      end
+      arm_pulse(PULSE_FILL, pulse_start, width, 0.0);
+      wait_words(start + 8, "the row after the short fill reset");
+      wait_fifo_empty();
+      repeat (20) @(posedge clk_core);
+      reg_read_value(OVERFLOW, data);
+      if (data != 0) begin
+        fail($sformatf("OVERFLOW read %08h after a fill reset of %0.1f ns starting %0.2f ns after a core edge",
+                       data, width, pulse_start - core_edge));
+        reg_write_value(OVERFLOW, 7);
+      end
+    end
+    wait_drained("the 64-pixel rows");
+    check_end();
+  endtask
+
+  // Race an access to FRAME_CUT against the report of a cut frame, whose last line is one
+  // 8-pixel strip. For each round the bench picks the register edge that raises the access
+  // and the core edge that accepts the last line, so that the report falls a set time after
+  // the edge at which the block takes the request. Reads locate the core edge that serves the
+  // access: a read served after the report sees it. A clear served at that same edge must
+  // lose to the report, so every clear placed no earlier than a read that missed the report
+  // leaves FRAME_CUT[0] set, and every clear placed no later than a read that saw it clears it.
+  // This relies on a read and a write being served at the same edge after the request crosses.
+  task automatic check_cut_clear_race();
+    realtime raised;
+    realtime taken;
+    realtime accept;
+    real target;
+    real seen_last;
+    real missed_first;
+    real race_time [2 * RACE_POINTS];
+    bit race_write [2 * RACE_POINTS];
+    bit race_set [2 * RACE_POINTS];
+    bit write;
+    bit seen;
+    bit [31:0] previous;
+    bit [31:0] data;
+    bit [31:0] after;
+    int rows;
+    int start;
+    int reports;
+    int same_cycle;
+    int tries;
+    check_begin("FRAME_CUT clear in the cycle of a report");
+    configure(8, 0, 3);
+    for (int round = 0; round < 2 * RACE_POINTS && !stop_requested; round++) begin
+      write = round % 2 == 1;
+      target = core_period / 4.0 * (round / 2) - 2.0 * core_period;
+      rows = 4 + round % 3;
+
+      // a frame without end, cut after its last row, delivered up to its last line
+      start = stream_position();
+      queue_rows(rows, 1);
+      line_budget += rows - 1;
+      wait_words(start + rows, "the rows of the frame to cut");
+      wait_fifo_empty();
+      pulse_fill_reset(0);
+      wait_drained("the lines before the last");
+      previous = model_register_value(FRAME_CUT);
+
+      // hold the last line until the chosen edge
+      command_release_time = 1.0e15;
+      line_budget += 1;
+      last_progress_cycle = cycle;
+      while ((command_queue.size() == 0 || sampled_ld_cmd_ready !== 1'b1) && !stop_requested) begin
+        @(posedge clk_core);
+        check_progress("the last line of the frame to cut");
+      end
+      repeat (8) @(posedge clk_reg);
+
+      // Pick a register edge for which a core edge lies within 0.6 ns after the target, one
+      // edge ahead, so that the last line can be accepted up to two core cycles before the
+      // request is taken.
+      tries = 0;
+      do begin
+        @(posedge clk_reg);
+        raised = $realtime + reg_period;
+        taken = raised + reg_period;
+        accept = core_rise_time + core_period * $ceil((taken + target - core_rise_time) / core_period);
+        tries++;
+      end while (accept - (taken + target) > 0.6 && tries < 40);
+      command_release_time = accept - core_period;
+      reports = cut_reports;
+      @(posedge clk_reg);
+      #(reg_drive);
+      reg_req = 1;
+      reg_write = write;
+      reg_addr = FRAME_CUT;
+      reg_wdata = 1;
+      reg_await_ack(seen, data, 200);
+      if (!seen)
+        abort("no acknowledge for an access to FRAME_CUT");
+      reg_drop(1);
+      last_progress_cycle = cycle;
+      while (cut_reports == reports && !stop_requested) begin
+        @(posedge clk_core);
+        check_progress("the report of the cut frame");
+      end
+      wait_drained("the last line");
+      command_release_time = 0;
+      if (cut_report_time < accept - 0.01 || cut_report_time > accept + 0.01)
+        fail($sformatf("last line accepted at %0.3f ns, placed at %0.3f ns", cut_report_time, accept));
+      race_time[round] = cut_report_time - taken;
+      race_write[round] = write;
+
+      // check the read and the register after the report
+      reg_read_value(FRAME_CUT, after);
+      if (after[31:16] != 16'(rows))
+        fail($sformatf("FRAME_CUT read %08h after the report, expected a count of %0d", after, rows));
+      if (write) begin
+        race_set[round] = after[0];
+      end else begin
+        race_set[round] = data[0];
+        if (data !== previous && data !== (32'(rows) << 16 | 32'd1))
+          fail($sformatf("FRAME_CUT read %08h in the race, expected %08h or %08h", data, previous,
+                         32'(rows) << 16 | 32'd1));
+        if (after[0] !== 1'b1)
+          fail($sformatf("FRAME_CUT read %08h after the report, bit 0 clear without a clear", after));
+      end
+      note($sformatf("%s with the report %0.3f ns after the request is taken: FRAME_CUT[0] %s",
+                     write ? "clear" : "read", race_time[round],
+                     write ? (race_set[round] ? "stays set" : "cleared") : (race_set[round] ? "seen" : "not seen")));
+      model_cut_flag = after[0];
+      model_cut_count = rows;
+      if (after[0])
+        clear_frame_cut("FRAME_CUT cleared after the race");
+    end
+
+    // locate the serving edge from the reads
+    seen_last = -1.0e9;
+    missed_first = 1.0e9;
+    for (int round = 0; round < 2 * RACE_POINTS; round++)
+      if (!race_write[round] && race_set[round] && race_time[round] > seen_last)
+        seen_last = race_time[round];
+    for (int round = 0; round < 2 * RACE_POINTS; round++)
+      if (!race_write[round] && !race_set[round] && race_time[round] < missed_first)
+        missed_first = race_time[round];
+    if (seen_last < -1.0e8 || missed_first > 1.0e8 || seen_last >= missed_first) begin
+      fail($sformatf("reads of FRAME_CUT do not split at one edge: last seen at %0.3f ns, first missed at %0.3f ns",
+                     seen_last, missed_first));
+    end else begin
+      note($sformatf("reads see the report up to %0.3f ns after the request is taken and miss it from %0.3f ns",
+                     seen_last, missed_first));
+    end
+
+    // judge the clears against the reads
+    same_cycle = 0;
+    for (int round = 0; round < 2 * RACE_POINTS; round++) begin
+      if (!race_write[round])
+        continue;
+      if (race_time[round] <= seen_last && race_set[round])
+        fail($sformatf("clear with the report %0.3f ns after the request left FRAME_CUT[0] set, though the report came first",
+                       race_time[round]));
+      if (race_time[round] >= missed_first && !race_set[round])
+        fail($sformatf("clear with the report %0.3f ns after the request cleared a report in its own or a later cycle",
+                       race_time[round]));
+      if (race_time[round] >= missed_first && race_time[round] < seen_last + core_period) begin
+        same_cycle++;
+        note($sformatf("clear and report in the same core cycle at %0.3f ns: FRAME_CUT[0] %s", race_time[round],
+                       race_set[round] ? "stays set" : "cleared"));
+      end
+    end
+    if (same_cycle == 0)
+      fail("no clear fell in the core cycle of a report");
+    check_end();
+  endtask
+
+  // Start runs at the width, 3 and 4 past it, at 2,047, and past the width after a run, at
+  // widths 64 and 2,040, with BORDER bit 1 set and clear.
+  task automatic check_run_start_past_width();
+    int first;
+    int widths [4];
+    int borders [4];
+    check_begin("run start at or past the width");
+    widths = '{64, 64, 2040, 2040};
+    borders = '{3, 1, 2, 0};
+    first = frame_count - epoch_first_frame;
+    for (int f = 0; f < 4; f++) begin
+      plan_of_frame[first + f] = PLAN_PAST_LIST;
+      configure_at_frame_start(widths[f], 10, borders[f]);
+      queue_rows(10, widths[f] / 8);
+      line_budget += 10;
+    end
+    wait_drained("the lines with run starts past the width");
+    check_end();
   endtask
 
   // runs
@@ -2066,6 +2669,7 @@ module lbuf_tb;
     configure_in_window(frame1, 8, 30, 3);
     configure_in_window(frame2, 64, 0, 3);
     wait_drained("the last lines");
+    check_run_start_past_width();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -2370,13 +2974,24 @@ module lbuf_tb;
     note("core reset released");
     line_budget = 1 + 6;
 
+    // A write served while the core is in reset is lost. One served after it is applied.
     reg_await_ack(seen, data, 800);
     if (!seen)
       abort("register write held over the core reset was not acknowledged");
-    if ($realtime < release_time)
-      fail("register write acknowledged during core reset");
-    model_register_write(CG_ENABLE, 5);
     reg_drop(1);
+    reg_read_value(CG_ENABLE, data);
+    if (ack_rise_time < release_time) begin
+      if (data !== 32'd7)
+        fail($sformatf("CG_ENABLE read %08h after a write acknowledged during core reset, expected the reset value 7",
+                       data));
+      else
+        note("write held over the core reset was served during it and lost");
+    end else if (data !== 32'd5 && data !== 32'd7) begin
+      fail($sformatf("CG_ENABLE read %08h after a write held over core reset, expected 5 or 7", data));
+    end else begin
+      note($sformatf("write held over the core reset acknowledged after it, CG_ENABLE %0d", data));
+    end
+    model_cg_enable = int'(data);
     expect_configuration("after core reset");
     reg_expect(OVERFLOW, 0, 32'hffff_fffb, "OVERFLOW after core reset");
     reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after core reset");
@@ -2454,6 +3069,7 @@ module lbuf_tb;
       wait_drained("the frame after both resets");
       final_checks();
     end
+    check_core_reset_read();
     print_first_strip_figure();
   endtask
 
@@ -2475,7 +3091,6 @@ module lbuf_tb;
     int edges;
     bit known;
     bit [31:0] status;
-    bit [31:0] data;
     release_resets();
     configure(1024, 12, 3);
     plan_of_frame[0] = PLAN_FULL;
@@ -2520,7 +3135,7 @@ module lbuf_tb;
       check_progress("the fill to be held off");
     end
     wait_drained("line 3 of the endless frame");
-    expected_bank = row_y[row_count - 1] % 10;
+    expected_bank = row_y[slot(row_count - 1)] % 10;
     reg_expect(FILL_STATUS, 32'h0000_080a | (expected_bank << 16), 32'hffff_ffff,
                "FILL_STATUS with the FIFO full");
     @(posedge clk_fill);
@@ -2541,9 +3156,13 @@ module lbuf_tb;
     repeat (30) @(posedge clk_fill);
     reg_expect(FILL_STATUS, 32'h0000_080a | (expected_bank << 16), 32'hffff_ffff,
                "FILL_STATUS after the fill reset");
+
+    // The cut frame's last line has no budget yet, so nothing is reported.
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff,
+               "FRAME_CUT before the last line of the frame cut with the FIFO full");
+    line_budget += 6 + 2;
     check_frame_cut("fill reset with the FIFO full");
     clear_frame_cut("FRAME_CUT cleared after the FIFO was full");
-    line_budget += 6 + 2;
 
     // offer line 2, which waits for row 6
     last_progress_cycle = cycle;
@@ -2587,9 +3206,9 @@ module lbuf_tb;
       wait_words(start + 7, "three rows and one word");
       wait_fifo_empty();
       pulse_fill_reset(0);
-      check_frame_cut($sformatf("fill reset after the last complete row in bank %0d", row_y[row_count - 2] % 10));
+      check_frame_cut($sformatf("fill reset after the last complete row in bank %0d", row_y[slot(row_count - 2)] % 10));
       clear_frame_cut("FRAME_CUT cleared");
-      wait_drained($sformatf("the lines of the frame ended in bank %0d", row_y[row_count - 2] % 10));
+      wait_drained($sformatf("the lines of the frame ended in bank %0d", row_y[slot(row_count - 2)] % 10));
     end
     check_end();
 
@@ -2600,15 +3219,20 @@ module lbuf_tb;
     start = stream_position();
     queue_rows(10, 8);
     queue_words(3, -1);
-    line_budget += 10;
+    line_budget += 9;
     wait_words(start + 83, "three words of row 10");
     wait_fifo_empty();
-    frame = row_frame[row_count - 1] - epoch_first_frame;
+    frame = row_frame[slot(row_count - 1)] - epoch_first_frame;
     pulse_fill_reset(0);
-    check_frame_cut("fill reset in row 10 of 20");
+
+    // hold back line 9, the last, so that the cut is not yet reported
+    wait_drained("lines 0 to 8 of the cut frame");
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff,
+               "FRAME_CUT with line 9 of the cut frame not yet opened");
     configure(128, 4, 0);
     queue_rows(4, 16);
-    line_budget += 4;
+    line_budget += 1 + 4;
+    check_frame_cut("fill reset in row 10 of 20");
     last_progress_cycle = cycle;
     while (!(line_reached(frame + 1, 0) || (load_frame - epoch_first_frame == frame && load_line == 10
              && command_queue.size() > 0)) && !stop_requested) begin
@@ -2666,22 +3290,26 @@ module lbuf_tb;
     wait_drained("the line of the 48-pixel frame");
     note($sformatf("FIFO pointers at %0d", (fill_accepted - pointer_base) % 16));
     repeat (20) @(posedge clk_core);
-    status = 32'h0000_0002 | (32'(row_y[open_row] % 10) << 16);
+    status = 32'h0000_0002 | (32'(row_y[slot(open_row)] % 10) << 16);
     reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS before the reset in row 2");
     pulse_fill_reset(0);
-    check_frame_cut("fill reset in row 2 of 2,048 pixels");
     repeat (20) @(posedge clk_core);
     reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS after the reset in row 2");
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff,
+               "FRAME_CUT before the lines of the 2,048-pixel frame");
+    line_budget += 2;
+    check_frame_cut("fill reset in row 2 of 2,048 pixels");
     clear_frame_cut("FRAME_CUT cleared after row 2");
     configure(128, 3, 1);
     queue_rows(3, 16);
-    line_budget += 2 + 3;
+    line_budget += 3;
     wait_drained("the 2,048-pixel frame and the next");
     check_end();
 
     // Reset as row 12's words leave the FIFO, from a few cycles before the pop to a few
     // after. Rows 0 to 11 are complete, and row 12 waits in the full FIFO for the
-    // release that line 6 gives. Either outcome is allowed, and FRAME_CUT tells which.
+    // release that line 6 gives. Either outcome is allowed. The filling bank tells at once
+    // which it was, and FRAME_CUT confirms it when the frame's last line opens.
     check_begin("fill reset with the row's last word in the FIFO");
     kept_rounds = 0;
     dropped_rounds = 0;
@@ -2698,17 +3326,22 @@ module lbuf_tb;
         stable = fill_accepted == start + 104 ? stable + 1 : 0;
         check_progress("the fill to be held off at row 12");
       end
-      frame = row_frame[row_count - 1] - epoch_first_frame;
+      frame = row_frame[slot(row_count - 1)] - epoch_first_frame;
+      expected_bank = row_y[slot(row_count - 1)] % 10;
       line_budget += 1;
       wait_line(frame, 6);
       repeat (8 + round) @(posedge clk_core);
       #(core_drive / 2);
       rst_fill_n = 0;
-      read_frame_cut(data);
-      kept = int'(data[31:16]);
-      if (!data[0] || (kept != 12 && kept != 13)) begin
-        fail($sformatf("FRAME_CUT read %08h after a reset in row 12 or 13, expected 12 or 13 rows", data));
+      repeat (10) @(posedge clk_core);
+      reg_read_value(FILL_STATUS, status);
+      if (status[19:16] == (expected_bank + 1) % 10) begin
+        kept = 13;
+      end else begin
         kept = 12;
+        if (status[19:16] != expected_bank)
+          fail($sformatf("FILL_STATUS read %08h after a reset in row 12, expected filling bank %0d or %0d",
+                         status, expected_bank, (expected_bank + 1) % 10));
       end
       if (kept == 13)
         kept_rounds++;
@@ -2717,11 +3350,12 @@ module lbuf_tb;
       model_fill_reset_kept(kept);
       flush_fill();
       note($sformatf("fill reset %0d cycles after line 6 started: %0d rows kept", 8 + round, kept));
-      clear_frame_cut("FRAME_CUT cleared after the race");
       @(posedge clk_fill);
       #(fill_drive / 2);
       rst_fill_n = 1;
       line_budget += kept - 7;
+      check_frame_cut("fill reset with row 12 in the FIFO");
+      clear_frame_cut("FRAME_CUT cleared after the race");
       wait_drained("the lines of the cut frame");
     end
     note($sformatf("%0d resets kept row 12, %0d dropped it", kept_rounds, dropped_rounds));
@@ -2803,6 +3437,9 @@ module lbuf_tb;
     else
       fail("FILL_STATUS not predicted after the double resets");
     check_end();
+    check_two_cuts();
+    check_short_fill_reset();
+    check_cut_clear_race();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -2812,6 +3449,8 @@ module lbuf_tb;
     bit seen;
     bit [31:0] data;
     release_resets();
+    check_register_reset_write();
+    check_register_reset_clear();
     configure(128, 0, 3);
     plan_of_frame[0] = PLAN_RANDOM;
     queue_rows(60, 16);
@@ -2892,6 +3531,33 @@ module lbuf_tb;
     wait_drained("the last lines");
     final_checks();
     print_first_strip_figure();
+  endtask
+
+  // run a cut frame longer than the FRAME_CUT count can hold
+  task automatic run_cut_count();
+    int start;
+    int rows;
+    release_resets();
+    configure(8, 0, 3);
+    check_begin("FRAME_CUT count at saturation");
+    rows = CUT_COUNT_LIMIT + 5;
+    note($sformatf("frame without end of %0d rows of 8 pixels", rows));
+    start = stream_position();
+    queue_rows(rows, 1);
+    line_budget = rows;
+    for (int part = 1; part <= 8; part++) begin
+      wait_words(start + rows / 8 * part, "the rows of the long frame");
+      note($sformatf("%0d rows taken, %0d lines done", fill_accepted - start, lines_completed));
+    end
+    wait_words(start + rows, "the last rows of the long frame");
+    wait_fifo_empty();
+    pulse_fill_reset(0);
+    check_frame_cut("fill reset after the last row of the long frame");
+    reg_expect(FRAME_CUT, 32'hffff_0001, 32'hffff_ffff, "FRAME_CUT count of the long frame");
+    clear_frame_cut("FRAME_CUT cleared after the long frame");
+    wait_drained("the last lines of the long frame");
+    check_end();
+    final_checks();
   endtask
 
   // run register checks
@@ -3034,10 +3700,14 @@ module lbuf_tb;
     reg_expect(FILL_STATUS, 32'h0009_0008, 32'hffff_ffff, "FILL_STATUS after line 14");
     final_checks();
 
-    // cut the frame of 19 rows and check the FRAME_CUT fields
+    // Cut the frame of 19 rows and check the FRAME_CUT fields. The cut shows only once the
+    // load side opens line 18, the frame's last.
     check_begin("FRAME_CUT fields");
     pulse_fill_reset(0);
-    check_frame_cut("FRAME_CUT after a fill reset");
+    repeat (20) @(posedge clk_core);
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after a fill reset, before the last line");
+    line_budget = 4;
+    check_frame_cut("FRAME_CUT at the last line of the cut frame");
     reg_write_value(FRAME_CUT, 0);
     reg_expect(FRAME_CUT, 32'h0013_0001, 32'hffff_ffff, "FRAME_CUT after a write of 0");
     reg_write_value(FRAME_CUT, 32'hfffe_0000);
@@ -3052,7 +3722,6 @@ module lbuf_tb;
     rst_reg_n = 1;
     reg_expect(FRAME_CUT, 32'h0013_0001, 32'hffff_ffff, "FRAME_CUT after a register reset");
     clear_frame_cut("FRAME_CUT after a clear");
-    line_budget = 4;
     wait_drained("lines 15 to 18");
 
     // a fill reset with no row since the frame ended sets nothing
@@ -3148,6 +3817,11 @@ module lbuf_tb;
     register_host();
   end
 
+  initial begin
+    wait (bench_ready);
+    reset_pulser();
+  end
+
   // main
 
   initial begin : main
@@ -3182,7 +3856,7 @@ module lbuf_tb;
     core_drive = core_period * 0.25;
     fill_drive = fill_period * 0.25;
     reg_drive = reg_period * 0.25;
-    watchdog_ns = 400.0e3;
+    watchdog_ns = test_name == "cut_count" ? 3.0e6 : 400.0e3;
 
     // bench state
     errors = 0;
@@ -3236,7 +3910,7 @@ module lbuf_tb;
     last_stall_cycle = 0;
     hold_pending = 0;
     held_data = '0;
-    reg_core_reset_edges = 0;
+    ack_rise_time = 0;
     reg_release_edges = 0;
     previous_ack = 0;
     previous_req = 0;
@@ -3262,6 +3936,10 @@ module lbuf_tb;
     first_strip_max = 0;
     first_strip_count = 0;
     line_budget = 0;
+    cut_reports = 0;
+    cut_report_time = 0;
+    command_release_time = 0;
+    pulse_armed = 0;
     for (int f = 0; f < PLAN_LIMIT; f++) begin
       plan_of_frame[f] = PLAN_FULL;
       fixed_start[f] = 0;
@@ -3286,6 +3964,7 @@ module lbuf_tb;
       "reset_fill": run_reset_fill();
       "reset_reg": run_reset_reg();
       "regs": run_regs();
+      "cut_count": run_cut_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
