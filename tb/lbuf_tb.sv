@@ -159,6 +159,8 @@ module lbuf_tb;
   int fill_hold_offs;
   int fill_ignored;
   bit overflow_bit2_possible;
+  bit fill_model_deferred;
+  bit [64:0] deferred_words [$];
 
   // command port
   bit [11:0] command_queue [$];
@@ -516,6 +518,16 @@ module lbuf_tb;
         long_rows++;
         model_overflow[0] = 1;
       end
+    end
+  endfunction
+
+  // model the words taken while the outcome of a fill reset was unknown
+  function automatic void resume_fill_model();
+    bit [64:0] word;
+    fill_model_deferred = 0;
+    while (deferred_words.size() > 0) begin
+      word = deferred_words.pop_front();
+      model_fill_word(word[63:0], word[64]);
     end
   endfunction
 
@@ -1374,7 +1386,10 @@ module lbuf_tb;
       end else begin
         void'(fill_queue.pop_front());
         fill_accepted++;
-        model_fill_word(fill_data, fill_eol);
+        if (fill_model_deferred)
+          deferred_words.push_back({fill_eol, fill_data});
+        else
+          model_fill_word(fill_data, fill_eol);
       end
     end else if (fill_valid === 1'b1 && !in_reset) begin
       fill_hold_offs++;
@@ -2398,6 +2413,299 @@ module lbuf_tb;
     check_end();
   endtask
 
+  // Send the next queued word alone and return once the given number of core edges have
+  // followed its transfer at the fill port.
+  task automatic send_word_then_core_edges(int edges);
+    int start;
+    int seen;
+    realtime taken;
+    start = fill_accepted;
+    fill_barrier = start + 1;
+    last_progress_cycle = cycle;
+    while (fill_accepted == start && !stop_requested) begin
+      @(posedge clk_fill);
+      #(fill_drive / 2);
+      check_progress("a word before a fill reset");
+    end
+    taken = fill_rise_time;
+    seen = core_rise_time > taken ? 1 : 0;
+    while (seen < edges && !stop_requested) begin
+      @(posedge clk_core);
+      seen++;
+    end
+  endtask
+
+  // Pulse the fill reset 1 ns after the second core edge that follows the next word's
+  // transfer. The word's pointer has not crossed to the core side by then, so the word is still
+  // in the FIFO, and the core side can pop it before the flush request arrives. The filling
+  // bank tells afterwards whether it did, and the model keeps or drops the row to match.
+  task automatic reset_with_word_in_fifo(string what);
+    int bank;
+    int rows;
+    bit [31:0] status;
+    send_word_then_core_edges(2);
+    #1.0;
+    rst_fill_n = 0;
+    bank = row_y[slot(row_count - 1)] % 10;
+    rows = row_index[slot(row_count - 1)] + 1;
+    repeat (4) @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    repeat (20) @(posedge clk_core);
+    reg_read_value(FILL_STATUS, status);
+    if (status[19:16] == bank) begin
+      rows--;
+      note($sformatf("%s: the word was flushed", what));
+    end else if (status[19:16] == (bank + 1) % 10) begin
+      note($sformatf("%s: the word was popped before the flush", what));
+    end else begin
+      fail($sformatf("%s: FILL_STATUS read %08h, expected filling bank %0d or %0d", what, status, bank,
+                     (bank + 1) % 10));
+    end
+    model_fill_reset_kept(rows);
+  endtask
+
+  // Trace of the cut reported at the fill reset (message model). Rows 0 and 2 each wait in the
+  // FIFO when their reset falls, and the core side pops them first, so that frame A is row 0
+  // and frame B rows 1 and 2, both cut before line 0 opens. The model's fault variant reported
+  // at each reset, so the second overwrote A's count with 2 before the host read it.
+  task automatic check_trace_cut_count();
+    int start;
+    int frame;
+    check_begin("model trace: cut count overwritten");
+    configure(8, 0, 3);
+    reg_write_value(OVERFLOW, 7);
+    frame = frame_count - epoch_first_frame;
+
+    // cut row 0, a long row of one word, with the word in the FIFO
+    queue_words(1, -1);
+    reset_with_word_in_fifo("row 0 of frame A");
+
+    // send row 1, then cut row 2 with its word in the FIFO
+    start = stream_position();
+    queue_words(1, 0);
+    fill_barrier = start + 1;
+    wait_words(start + 1, "row 1");
+    wait_fifo_empty();
+    queue_words(1, 0);
+    reset_with_word_in_fifo("row 2, the last of frame B");
+    check_frame_shape(frame, 1);
+    check_frame_shape(frame + 1, 2);
+    reg_expect(OVERFLOW, 32'(model_overflow), 32'hffff_ffff, "OVERFLOW after the long row 0");
+
+    // check that nothing is reported before line 0
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff,
+               "FRAME_CUT after both cuts, before line 0 opens");
+
+    // Open line 0, which reports A, and offer line 1 behind it. Line 2 is offered only once
+    // the clear is acknowledged, because the bench applies a clear to its model at the
+    // acknowledge, and line 2's report could otherwise come in between.
+    line_budget += 1 + 1;
+    check_frame_cut("line 0, the last of frame A");
+    expect_cut_hold(frame + 1, "cut of frame A");
+    clear_frame_cut("FRAME_CUT cleared after frame A");
+    reg_write_value(FRAME_ROWS, 1);
+    fill_barrier = NO_BARRIER;
+    queue_words(1, 0);
+    line_budget += 1 + 1;
+    check_frame_cut("line 2, the last of frame B");
+    expect_cut_hold(frame + 2, "cut of frame B");
+    clear_frame_cut("FRAME_CUT cleared after frame B");
+    wait_line(frame + 2, 0);
+    note("line 0 of the next frame started after the second clear");
+    wait_drained("the frame after frame B");
+
+    // clear the long row flag
+    reg_write_value(OVERFLOW, 1);
+    check_end();
+  endtask
+
+  // Trace of one clear for two cuts (pipeline model). Frames A and B are one popped row each,
+  // and each is cut by its own reset. The model's fault variant kept one pending bit for both,
+  // so one clear after line 0 let line 0 of frame C follow line 1 without a report or a hold.
+  task automatic check_trace_cut_hold();
+    int start;
+    int frame;
+    check_begin("model trace: one clear releases both holds");
+    configure(8, 0, 3);
+    reg_write_value(OVERFLOW, 7);
+    frame = frame_count - epoch_first_frame;
+
+    // cut row 0, a long row of one word, once it is popped
+    start = stream_position();
+    queue_words(1, -1);
+    wait_words(start + 1, "row 0");
+    wait_fifo_empty();
+    pulse_fill_reset(0);
+
+    // Cut row 1 the same way, and offer line 0 as the reset falls. In the trace the reset and
+    // line 0's run start reach the core at one edge.
+    queue_words(1, -1);
+    wait_words(start + 2, "row 1");
+    wait_fifo_empty();
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 0;
+    model_fill_reset(0);
+    line_budget += 1;
+    repeat (4) @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    check_frame_shape(frame, 1);
+    check_frame_shape(frame + 1, 1);
+
+    // clear once, then open line 1 as frame C's one row arrives
+    check_frame_cut("line 0, the last of frame A");
+    clear_frame_cut("FRAME_CUT cleared once");
+    reg_write_value(FRAME_ROWS, 1);
+    queue_words(1, 0);
+    line_budget += 1 + 1;
+    check_frame_cut("line 1, the last of frame B");
+    expect_cut_hold(frame + 2, "cut of frame B after one clear");
+    clear_frame_cut("FRAME_CUT cleared again");
+    wait_line(frame + 2, 0);
+    note("line 0 of frame C started after the second clear");
+    wait_drained("frame C");
+
+    // clear the long row flag
+    reg_write_value(OVERFLOW, 1);
+    check_end();
+  endtask
+
+  // Trace of the flush that did not wait for its acknowledge (message model). Row 0 is one word
+  // without an end of line, and a fill reset of 0.5 ns falls 1 ns after the first, second or
+  // third core edge that follows the word's transfer. At the first two the word is still in
+  // the FIFO, since its pointer has not crossed yet. The next frame's two rows are offered from
+  // the reset on, so that its first word is taken as soon as fill_ready allows. Either the core
+  // side pops row 0 before it sees the request, and row 0 is a long row that the reset cuts, or
+  // the word is flushed. OVERFLOW[0] tells which. Either way the first word after the reset
+  // must start row 0 of the next frame, in the bank after the last row kept, and must be
+  // neither dropped nor taken as the tail of the long row.
+  //
+  // The model's fault needs a request that ends before the core side samples it. In this design
+  // the request is held through the two fill edges of the reset synchronizer and then until the
+  // acknowledge, so the core side always sees it. The check therefore fails on a design whose
+  // request can be shorter than a core period, such as one taken straight from the pin, but
+  // not on one that only leaves out the acknowledge, since the request outlasts a core period
+  // at the design's clocks.
+  task automatic check_trace_flush();
+    int start;
+    int frame;
+    int popped;
+    bit kept;
+    bit known;
+    bit [31:0] data;
+    bit [31:0] status;
+    check_begin("model trace: flush without acknowledge");
+    configure(8, 0, 3);
+    popped = 0;
+    for (int round = 0; round < 3 && !stop_requested; round++) begin
+      reg_write_value(OVERFLOW, 7);
+      frame = frame_count - epoch_first_frame;
+      start = stream_position();
+      queue_words(1, -1);
+      queue_rows(2, 1);
+
+      // Pulse the reset with the word in the FIFO, and hold the model of the words taken after
+      // it until the outcome is known.
+      send_word_then_core_edges(round + 1);
+      #1.0;
+      fill_model_deferred = 1;
+      rst_fill_n = 0;
+      fill_barrier = NO_BARRIER;
+      #0.5;
+      rst_fill_n = 1;
+      wait_words(start + 3, "the next frame's two rows");
+      wait_fifo_empty();
+
+      // the long row flag shows whether row 0 was popped
+      reg_read_value(OVERFLOW, data);
+      kept = data[0];
+      if (data[2:1] != 2'b00)
+        fail($sformatf("OVERFLOW read %08h after a short fill reset, expected bits 2 and 1 clear", data));
+      model_fill_reset_kept(kept ? 1 : 0);
+      resume_fill_model();
+      model_overflow[0] = kept;
+      popped += kept;
+      if (kept)
+        note($sformatf("reset after core edge %0d of the transfer: row 0 popped and cut", round + 1));
+      else
+        note($sformatf("reset after core edge %0d of the transfer: row 0 flushed", round + 1));
+
+      // the next frame holds the two words after the reset, in the banks after row 0
+      expected_fill_status(known, status);
+      if (known)
+        reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS with the next frame's two rows");
+      else
+        fail("FILL_STATUS not predicted after the short fill reset");
+
+      // end the next frame with a reset, then take the lines of both frames
+      pulse_fill_reset(0);
+      check_frame_shape(frame + kept, 2);
+      line_budget += kept + 1;
+      if (kept) begin
+        check_frame_cut("row 0 popped before the flush and cut");
+        clear_frame_cut("FRAME_CUT cleared after row 0");
+      end
+      line_budget += 1;
+      check_frame_cut("frame after the short fill reset");
+      clear_frame_cut("FRAME_CUT cleared after the next frame");
+      wait_drained("the lines after the short fill reset");
+    end
+    note($sformatf("row 0 popped in %0d of 3 rounds", popped));
+
+    // clear the long row flag
+    reg_write_value(OVERFLOW, 1);
+    check_end();
+  endtask
+
+  // Trace of the restart that left the row before untagged (pipeline model). Row 0 of a frame
+  // without end is two words wide, and LINE_WIDTH is set to one word before row 1, which
+  // starts a new frame of one row. Line 0 is offered from the start and may open only once
+  // row 1 has ended frame A. Its window must then hold row 0 alone, repeated as the bottom
+  // edge. The model's fault variant left row 0 untagged and took row 1 below it.
+  task automatic check_trace_restart();
+    int start;
+    int first;
+    int offered;
+    check_begin("model trace: restart without last tag");
+    configure_at_frame_start(16, 0, 3);
+    first = frame_count - epoch_first_frame;
+
+    // offer line 0 before its rows, and send row 0
+    plan_to_end(0, 1'b1, 16);
+    generator_frame = frame_count;
+    generator_line = 1;
+    start = stream_position();
+    queue_rows(1, 2);
+    fill_barrier = start + 2;
+    wait_words(start + 2, "row 0 of the 16-pixel frame");
+    offered = 0;
+    repeat (100) begin
+      @(posedge clk_core);
+      if (ld_cmd_valid === 1'b1 && sampled_ld_cmd_ready !== 1'b1)
+        offered++;
+    end
+    if (line_reached(first, 0))
+      fail("line 0 opened before row 1 ended its frame");
+    else if (offered < 90)
+      fail($sformatf("line 0 offered in only %0d of 100 cycles before row 1", offered));
+    else
+      note($sformatf("line 0 held for %0d of 100 cycles with row 0 alone", offered));
+
+    // restart at 8 pixels with a one-row frame
+    reg_write_value(LINE_WIDTH, 8);
+    reg_write_value(FRAME_ROWS, 1);
+    queue_rows(1, 1);
+    fill_barrier = NO_BARRIER;
+    line_budget += 1;
+    wait_drained("line 0 of each frame");
+    check_frame_shape(first, 1);
+    check_frame_shape(first + 1, 1);
+    reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after the restart");
+    check_end();
+  endtask
+
   // Start runs at the width, 3 and 4 past it, at 2,047, and past the width after a run, at
   // widths 64 and 2,040, with BORDER bit 1 set and clear.
   task automatic check_run_start_past_width();
@@ -2833,6 +3141,7 @@ module lbuf_tb;
     check_frame_shape(first + 2, 5);
     reg_expect(FRAME_CUT, 0, 32'hffff_ffff, "FRAME_CUT after the height was latched");
     check_end();
+    check_trace_restart();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -3440,6 +3749,9 @@ module lbuf_tb;
     check_two_cuts();
     check_short_fill_reset();
     check_cut_clear_race();
+    check_trace_cut_count();
+    check_trace_cut_hold();
+    check_trace_flush();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -3886,6 +4198,7 @@ module lbuf_tb;
     fill_hold_offs = 0;
     fill_ignored = 0;
     overflow_bit2_possible = 0;
+    fill_model_deferred = 0;
     command_gap_percent = 0;
     command_flush = 0;
     command_taken = 0;
