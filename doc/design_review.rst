@@ -6,10 +6,12 @@ finding below was worked through with a concrete case, and the specification
 carries every fix. DR-12 to DR-14 were found during the build, by the
 regulator models and by the first global route. DR-15 to DR-18 came from a
 second reading of the plan against the requirements after the first
-sign-off. The status names the test or run that closed a finding and its
-result, or the reason the finding stays open. The testbench runs are those of
-the sign-off run ``full1`` for DR-1 to DR-14 and of ``full3`` for DR-15 to
-DR-18, and all ten pass in both.
+sign-off. DR-19 to DR-22 came from a reading of the reset and frame handling
+as built for DR-15 to DR-18, and R1 to R4 from a reading of the signed-off
+design at commit ``8f291db``. The status names the test or run that closed a
+finding and its result, or the reason the finding stays open. The testbench
+runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
+for DR-15 to DR-18 and of ``full4`` for the rest, and all pass in each.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +257,117 @@ DR-18, and all ten pass in both.
      - Closed. The crossing check fails on the netlist of the earlier RTL
        (3,079 paths) and passes on the new one. The two checks pass in
        ``full3``.
+   * - DR-19
+     - ``FRAME_ROWS`` 100. A fill reset in row 40 of frame A sets
+       ``FRAME_CUT`` to 40. While the load side holds after line 39, the fill
+       writes rows 0 to 9 of frame B, and a second fill reset in row 10
+       overwrites the count with 10 and leaves the one pending bit set. The
+       host's single clear releases both holds, and after B's line 9 no hold
+       comes, so the DSP takes frame C's line 0 as B's line 10.
+     - high
+     - The cut travels with the cut row's tag. The load unit counts the lines
+       of each frame, and when it opens a cut frame's last line it sets
+       ``FRAME_CUT[0]`` and stores that frame's count. Each cut is so reported
+       and held in turn, after the clear of the one before.
+     - run reset_fill, checks ``two cuts in a row`` and ``FRAME_CUT clear in
+       the cycle of a report``; run cut_count, check ``FRAME_CUT count at
+       saturation``; the regulator models' cut variants
+     - Closed. The checks pass in ``full4``. The first two fail on the earlier
+       RTL. The old cut in both Murphi models gives a counterexample.
+   * - DR-20
+     - The host reads ``LINE_WIDTH``. The core loads ``read_hold`` and raises
+       ``done``. ``rst_core_n`` falls after ``done`` reaches the register side
+       and before the edge that raises ``reg_ack``, so ``read_hold`` clears and
+       ``reg_ack`` returns 0, a value the register never held, or 32 flops
+       sample a changing input.
+     - high
+     - The core side's request synchronizer, ``done`` and ``read_hold`` have
+       no reset, so a core reset never cuts a handshake short, and an
+       acknowledge carries the value read at the edge that served it.
+     - ``make check-reset-crossing`` for ``rst_core_n``; run reset_core, check
+       ``core reset in each cycle of a LINE_WIDTH read``
+     - Closed. The crossing check finds 32 paths from ``read_hold`` into
+       ``reg_rdata`` on the netlist of the earlier RTL and none on the new
+       one. The read check fails on the earlier RTL (reads of 0) and passes
+       in ``full4``.
+   * - DR-21
+     - ``rst_reg_n`` cleared the held request and, through the link reset, the
+       core side's request synchronizer, which raced to the configuration
+       flops in the one core cycle of the access. A ``LINE_WIDTH`` write of
+       1,536 could store 1,024 or 0 or leave a flop metastable, and a request
+       that survived the reset was performed again, which a write-1-to-clear
+       register does not forgive.
+     - high
+     - The held request has no reset, and the link reset is gone. The core
+       side sees a register reset only as the synchronized fall of the
+       request, and the register side's ``done`` synchronizer resets to busy,
+       so the port waits for the interrupted access to end. An access is
+       applied once and whole, or not at all.
+     - ``make check-reset-crossing`` for ``rst_reg_n``; run reset_reg, checks
+       ``register reset in each cycle of a LINE_WIDTH write`` and ``register
+       reset in each cycle of an OVERFLOW clear``
+     - Closed by the crossing check, which finds 360 paths on the netlist of
+       the earlier RTL and none on the new one. The two simulation checks
+       pass in ``full4`` and also pass on the earlier RTL, since zero-delay
+       simulation has no race. They also pass on a design whose held request
+       is reset (see the plan's known limits).
+   * - DR-22
+     - With the core read pointer at 8 and the FIFO empty, a fill reset pulse
+       shorter than one fill period lets a fill edge compare the cleared write
+       pointer with the stale synchronized read pointer, so ``full`` rises for
+       a cycle and a waiting ``fill_valid`` sets ``OVERFLOW[2]``.
+     - low
+     - The full flag, and with it the hold-off flag, stays low while the flush
+       is requested.
+     - run reset_fill, check ``fill reset shorter than a fill period with the
+       read pointer at 8``
+     - Closed. The check fails on the earlier RTL (``OVERFLOW`` read 4) and
+       passes in ``full4``.
+   * - R1
+     - The ECO configuration listed its ``ld_*`` and ``win_*`` budgets after
+       the included specification's limits, so the base entries bound first
+       in the sdc check and constraints at the base budgets passed it.
+     - medium
+     - The ECO budgets stand in ``signoff/lbuf_eco.limits.toml``, included
+       first. The earlier statement that the command could not hold them is
+       withdrawn.
+     - run record ECO budgets in sign-off
+     - Closed. A probe at the base budgets fails the sdc check, and
+       ``constraints/eco_func.sdc`` passes it. The lock check passes.
+   * - R2
+     - The load inputs kept +0.096 ns at the ECO's 50% budget, from
+       ``ld_cmd_start_px[5]`` to the read-address register, through hold delay
+       cells (1.56 ns at the slow corner) on the setup path, one of them on
+       the port's shared segment.
+     - medium
+     - The global route stage reads its constraints again after the wires are
+       estimated, so hold is timed against the register nearest the mean
+       clock arrival with wires, and hold repair keeps 0.2 ns of setup slack
+       on the paths it delays. No budget changed.
+     - ``make eco`` port report; run record Reset domains and frame cuts
+     - Closed. The path holds no delay cell and reads +1.418 ns, and the
+       worst load input +0.338 ns, with hold at +0.095 ns at the fast corner.
+   * - R3
+     - Requirement 4 replicates pixels past the row ends, but the strip of a
+       run start at or past the width was unspecified and came from stale
+       capture data.
+     - medium
+     - Such a command lies outside the command range. It is accepted, ends
+       the line, and its strip is zero in every byte, whatever the border
+       setting.
+     - run phases, check ``run start at or past the width``
+     - Closed. The check fails on the earlier RTL and passes in ``full4``.
+   * - R4
+     - The Murphi models predated the flush handshake, the frame cut and the
+       width restart.
+     - medium
+     - Both models have them, at the smallest sizes at which they meet, with
+       fault variants for the old cut, a flush without acknowledge and an
+       untagged restart.
+     - ``make model``
+     - Closed. Every run passes or gives its expected counterexample, in
+       about 3 minutes. Each counterexample has a directed check in the
+       testbench.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -256,7 +256,7 @@ Hand-off views
 --------------
 
 ``make handoff-eco`` writes the views of the ECO revision to
-``build/handoff/eco`` in about 16 s. They have the same files and names as the
+``build/handoff/eco`` in about 14 s. They have the same files and names as the
 base's views in ``build/handoff`` (see the lbuf integration notes, section
 Views) and come from the same scripts, which read the ECO layout in
 ``build/eco/final`` instead of the base's. The target builds the ECO layout
@@ -274,12 +274,14 @@ File               Change from the base's view
 ``lbuf_pins.txt``  162 rows, for the 67 moved pins and the 95 west and
                    south pins whose index changed with them
 ``lbuf_*.lib``     arcs and capacitances of the fill port and
-                   ``rst_fill_n``, capacitance of ``clk_fill``
-``lbuf_*.spef``    about 1,700 nets, the 134 nets routed again and those
+                   ``rst_fill_n``, capacitance and latest tree path of
+                   ``clk_fill``
+``lbuf_*.spef``    about 1,600 nets, the 134 nets routed again and those
                    that couple to their wires
 ``lbuf.sdc``       north port delays at 50% and 55% of the core period,
-                   and other reference registers for the core and fill
-                   ports, whose clock arrival is within 1 ps of the base's
+                   and another reference register for the fill ports,
+                   whose clock arrival is 6.3 ps later than the base's at
+                   the slow corner (1.9 ps at the fast one)
 ``lbuf.v``         none, identical byte for byte
 =================  ==========================================================
 
@@ -290,12 +292,13 @@ take 3 to 79.
 
 Port budgets do not enter the timing models, so the north ports' arcs are
 those of the base, and the ECO budgets reach you only through ``lbuf.sdc``.
-In the views of commit ``767f71c``, the fill port's figures change as below
+In the views of commit ``d6a0afd``, the fill port's figures change as below
 (worst pin of each group, zero input transition, 15 fF load). The setup arc of
-``rst_fill_n`` rises from 0.519 to 0.538 ns at the slow corner, and its
-capacitance from 12.2 to 18.7 fF. Its own wire is unchanged, but one of the
-nets routed again now runs beside it. Every other arc and clock tree path stays
-within 0.002 ns of the base's.
+``rst_fill_n`` rises from 0.561 to 0.565 ns at the slow corner, and its
+capacitance from 6.1 to 6.7 fF. Its own wire is unchanged, but one of the
+nets routed again now runs beside it. The latest ``clk_fill`` tree path grows
+from 0.707 to 0.712 ns at the slow corner, and every other arc and clock tree
+path stays within 0.002 ns of the base's.
 
 .. list-table::
    :header-rows: 1
@@ -309,22 +312,22 @@ within 0.002 ns of the base's.
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup (ns)
        | hold (ns)
-     - | 1.106
-       | 0.256
-     - | 0.688
-       | 0.173
-     - | 0.423
-       | 0.128
+     - | 1.465
+       | 0.241
+     - | 0.905
+       | 0.166
+     - | 0.597
+       | 0.124
    * - ``fill_ready``
      - clock-to-output (ns)
-     - 1.406 to 1.438
-     - 0.871 to 0.889
-     - 0.575 to 0.588
+     - 1.247 to 1.274
+     - 0.765 to 0.780
+     - 0.497 to 0.508
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - capacitance (fF)
-     - 3.5 to 9.7
-     - 3.5 to 10.1
-     - 3.5 to 10.5
+     - 3.5 to 18.1
+     - 3.5 to 19.0
+     - 3.5 to 20.1
 
 The views were checked as the base's. The abstract is 2,595.6 by 1,297.8 um,
 the size of the die, and every signal pin touches its edge. Each of the 1,391

@@ -2,10 +2,10 @@ lbuf integration
 ================
 
 lbuf is a hard block of 2,595.6 by 1,297.8 um for IHP SG13G2. It holds ten
-SRAMs and about 38,000 standard cells, routes its signals on Metal1 to Metal5
+SRAMs and about 38,700 standard cells, routes its signals on Metal1 to Metal5
 and takes its supply on TopMetal1. ``make handoff`` writes the views of the
 base revision to ``build/handoff`` from the routed layout of ``make layout``,
-in about 17 s. The figures below come from the views of commit ``767f71c``,
+in about 13 s. The figures below come from the views of commit ``d6a0afd``,
 unless a sign-off check is named.
 
 Both revisions have views. ``make handoff-eco`` writes the same files for the
@@ -140,7 +140,7 @@ you may treat the three interfaces as asynchronous. Drive each interface from
 its own clock.
 
 The block's clock tree adds the insertion delay below to each clock, as the
-minimum and maximum clock tree paths of the models of commit ``767f71c`` give
+minimum and maximum clock tree paths of the models of commit ``d6a0afd`` give
 it for the rising edge at zero input transition. Balance your tree so that the
 block's clock pins lead the registers that talk to the block by about this
 delay, or the hold figures of the inputs below add to your paths. Time the
@@ -150,9 +150,9 @@ insertion back out of the clock-to-output arcs.
 ============  ===========  ==============  ==============  ==============
 Clock         Period (ns)  Slow (ns)       Typical (ns)    Fast (ns)
 ============  ===========  ==============  ==============  ==============
-``clk_core``  7.299        1.768 to 2.042  1.132 to 1.265  0.758 to 0.821
-``clk_fill``  10.0         0.655 to 0.689  0.412 to 0.436  0.280 to 0.295
-``clk_reg``   20.0         0.255 to 0.261  0.162 to 0.166  0.112 to 0.115
+``clk_core``  7.299        1.712 to 1.927  1.060 to 1.225  0.708 to 0.823
+``clk_fill``  10.0         0.507 to 0.707  0.314 to 0.447  0.208 to 0.301
+``clk_reg``   20.0         0.222 to 0.230  0.143 to 0.148  0.101 to 0.104
 ============  ===========  ==============  ==============  ==============
 
 Resets
@@ -209,12 +209,12 @@ budgets of the later ECO revision and is signed off at the base ones.
      - 40% of 40 ns
      - 40% of 40 ns
 
-The models of commit ``767f71c`` give the boundary as below, against the
+The models of commit ``d6a0afd`` give the boundary as below, against the
 clock edge at the block's clock pin, at zero input transition and a 15 fF
 load. Setup and hold are the worst of each group's pins, and clock-to-output
 spans the earliest to the latest arc. Note that a timer adds the capacitance
-of each output pin in the model, up to about 60 fF, to your load. With a
-15 fF load it therefore reports each clock-to-output span up to 0.04 ns later
+of each output pin in the model, up to about 75 fF, to your load. With a
+15 fF load it therefore reports each clock-to-output span up to 0.09 ns later
 at the slow corner.
 
 .. list-table::
@@ -229,59 +229,59 @@ at the slow corner.
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - | setup
        | hold
-     - | 1.347
-       | 0.804
-     - | 0.812
-       | 0.535
-     - | 0.539
-       | 0.389
+     - | 1.243
+       | 1.432
+     - | 0.729
+       | 0.894
+     - | 0.423
+       | 0.604
    * - ``win_ready``
      - | setup
        | hold
      - | 0.652
-       | 0.669
-     - | 0.371
-       | 0.427
-     - | 0.225
-       | 0.291
+       | 1.162
+     - | 0.361
+       | 0.729
+     - | 0.200
+       | 0.489
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup
        | hold
-     - | 1.081
-       | 0.300
-     - | 0.672
-       | 0.196
-     - | 0.414
-       | 0.141
+     - | 1.439
+       | 0.294
+     - | 0.889
+       | 0.194
+     - | 0.586
+       | 0.140
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - | setup
        | hold
-     - | 1.779
-       | -0.183
-     - | 1.078
-       | -0.107
-     - | 0.702
-       | -0.071
+     - | 1.775
+       | -0.220
+     - | 1.057
+       | -0.127
+     - | 0.661
+       | -0.083
    * - ``ld_cmd_ready``
      - clock-to-output
-     - 2.733 to 2.779
-     - 1.700 to 1.729
-     - 1.125 to 1.143
+     - 3.192 to 3.344
+     - 1.913 to 2.019
+     - 1.237 to 1.287
    * - ``win_valid``, ``win_data``
      - clock-to-output
-     - 2.355 to 3.180
-     - 1.478 to 1.945
-     - 0.980 to 1.245
+     - 2.270 to 3.396
+     - 1.424 to 2.058
+     - 0.944 to 1.301
    * - ``fill_ready``
      - clock-to-output
-     - 1.347 to 1.368
-     - 0.837 to 0.849
-     - 0.554 to 0.564
+     - 1.188 to 1.207
+     - 0.732 to 0.741
+     - 0.476 to 0.484
    * - ``reg_ack``, ``reg_rdata``
      - clock-to-output
-     - 0.801 to 1.031
-     - 0.499 to 0.630
-     - 0.332 to 0.407
+     - 0.772 to 0.915
+     - 0.483 to 0.565
+     - 0.322 to 0.370
 
 Not in the views
 ----------------

@@ -876,30 +876,35 @@ stalls      random lane stalls, single-cycle and long, stalls inside a run
             output buffer, stalls at a frame end while the fill replaces the
             tags of released banks, run with two seeds
 phases      every start phase 0 to 7 at widths 8 and 2,048, a last run
-            starting near the line end, a first command without run start, a
-            run start past the width, with the fill always waiting for a
-            release
+            starting near the line end, a first command without run start,
+            run starts at and past the width with their zero strips, with the
+            fill always waiting for a release
 frames      width, height and border changes between frames while the fill
             runs ahead, programming while the front end already streams after
             reset, one-row frames, a frame without end restarted by a new
-            width and keeping its count at a new height
+            width and keeping its count at a new height, the restart trace of the
+            message model
 rows        short and long rows in mid-frame and the ``OVERFLOW`` flags
 reset_core  core reset in mid-traffic, accesses in the first cycle after it
-            ends
+            ends, a core reset swept over a read's acknowledge
 reset_fill  fill reset in mid-row, the next frame from its first row, accesses
             in the first cycle after it ends, ``FRAME_CUT`` and the load hold
             after a cut frame, the FIFO pointers away from zero, a row's last
-            word in the FIFO, a second reset as the first flush ends
+            word in the FIFO, a second reset as the first flush ends, two cuts
+            in a row, a clear in the cycle of a report, a reset shorter than a
+            fill period, the cut and flush traces of the regulator models
 reset_reg   register reset during an access, a request held or raised in the
-            first cycle after it ends
+            first cycle after it ends, a register reset swept over a write and
+            over a clear
 regs        reset values, field layouts, ignored ``LINE_WIDTH`` writes,
             undefined addresses, ``OVERFLOW`` and ``FRAME_CUT`` clears,
             ``CG_ENABLE`` under traffic
+cut_count   a cut frame of 65,540 rows, whose ``FRAME_CUT`` count saturates
 ==========  ==================================================================
 
 Every run also checks the reset release rule of the interface document at
-each reset. In the sign-off run ``full3`` all ten runs pass on the RTL, and on
-the synthesized and the final netlists from four initial states.
+each reset. In the sign-off run ``full4`` all eleven runs pass on the RTL, and
+on the synthesized and the final netlists from four initial states.
 
 =================================  ==========  =========
 Figure                             Measured    Target
@@ -1271,8 +1276,14 @@ covered by the testbench as follows.
 * Two banks for a three-row window make both models fail the no circular wait
   invariant, which shows that the deadlock checks can fail.
 
-The counterexamples of the frame cut, the flush and the restart have no case
-in ``tests/cases`` yet.
+The counterexamples of the frame cut, the flush and the restart became the
+cases ``trace_cut_count``, ``trace_cut_hold`` and ``trace_flush`` (run
+reset_fill) and ``trace_restart`` (run frames), each a directed check named
+after its trace. The flush check cannot reproduce the model's fault itself,
+because the design's flush request lasts through the two fill edges of the
+reset synchronizer, longer than a core period, so the core side always sees
+it. It catches a request taken straight from the pin and a flush that does
+not end the drop of a long row.
 
 * Cut reported at the fill reset, the earlier frame cut (``msgs_cut_at_reset``,
   ``pipe_cut_at_reset``). A fill reset cuts row 0, one word of a frame without
@@ -1363,3 +1374,13 @@ Known limits and weaknesses
   and hold window of the very core edge that serves a read can leave bits of
   ``read_hold`` between the register's old value and its reset value. The
   window is that of one flip-flop at one edge of each access.
+* The register reset sweeps in run reset_reg cannot tell whether the core
+  side had taken an access when the reset fell, because the number of core
+  edges in the handshake is not specified. They pass on a design whose held
+  request is reset, which drops a write that the core has taken but not yet
+  applied. ``make check-reset-crossing`` is what holds the held request
+  without reset.
+* A host that repeats a ``FRAME_CUT`` clear after a register reset cut the
+  first one short can clear the report of the next cut frame, if the first
+  clear was applied and that frame's last line opened in between. Read
+  ``FRAME_CUT`` before repeating the clear.
