@@ -47,20 +47,24 @@ runs-picture: $(BUILD_DIR)/final/lbuf.def
 	convert $(BUILD_DIR)/final/lbuf_small.png -colors 64 PNG8:runs/lbuf_layout.png
 
 # Whole sign-off from a clean build folder: the base revision with the command and the
-# project's own checks, then the ECO revision built from the base and its own sign-off.
-# Every check runs even after one fails, and the target fails if any did.
+# project's own checks, then the ECO revision built from the base and its own sign-off,
+# then the hand-off views of both. Every step runs even after one fails, and the target
+# fails if any did.
+# SIGNOFF_OPTIONS=--release applies the release bars to both runs.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/lbuf || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco eco-gds || status=1; \
-	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
+	signoff run signoff/lbuf_eco.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	echo "signoff: the command and the own checks ended with status $$status"; \
+	$(MAKE) handoff handoff-eco || status=1; \
+	echo "signoff: the command, the own checks and the views ended with status $$status"; \
 	exit $$status
 
 # The own checks of the netlist and power on the ECO revision's layout

@@ -5,36 +5,36 @@ lbuf,bench_full_start_ns,14981
 lbuf,bench_idle_end_ns,46542
 lbuf,bench_idle_start_ns,40534
 lbuf,bench_line_cycles,258
-lbuf,cell_area_um2,673248
+lbuf,cell_area_um2,680601
 lbuf,core_area_um2,3.29018e+06
 lbuf,die_area_um2,3.36857e+06
-lbuf,excepted_endpoints,756
+lbuf,excepted_endpoints,750
 lbuf,exceptions,25
-lbuf,hold_slack_ns,0.083646
+lbuf,hold_slack_ns,0.076378
 lbuf,max_delays_ns,7
 lbuf,period_ns,7.299
-lbuf,power_mw,57.6285
-lbuf,setup_slack_ns,0.38719
-lbuf,synth_cells,29525
-lbuf,timed_endpoints,33351
-lbuf,wire_length_um,3.61563e+06
+lbuf,power_mw,58.1249
+lbuf,setup_slack_ns,0.066423
+lbuf,synth_cells,29951
+lbuf,timed_endpoints,33282
+lbuf,wire_length_um,3.85317e+06
 lbuf_eco,bench_first_strip_cycles,7
 lbuf_eco,bench_full_end_ns,32104
 lbuf_eco,bench_full_start_ns,14981
 lbuf_eco,bench_idle_end_ns,46542
 lbuf_eco,bench_idle_start_ns,40534
 lbuf_eco,bench_line_cycles,258
-lbuf_eco,cell_area_um2,673248
+lbuf_eco,cell_area_um2,680601
 lbuf_eco,core_area_um2,3.29018e+06
 lbuf_eco,die_area_um2,3.36857e+06
-lbuf_eco,eco_changed_cells_pct,0.175416
-lbuf_eco,excepted_endpoints,756
+lbuf_eco,eco_changed_cells_pct,0.173091
+lbuf_eco,excepted_endpoints,750
 lbuf_eco,exceptions,25
-lbuf_eco,hold_slack_ns,0.083648
+lbuf_eco,hold_slack_ns,0.076394
 lbuf_eco,max_delays_ns,7
 lbuf_eco,period_ns,7.299
-lbuf_eco,power_mw,57.699
-lbuf_eco,setup_slack_ns,0.09779
-lbuf_eco,synth_cells,29525
-lbuf_eco,timed_endpoints,33351
-lbuf_eco,wire_length_um,3.62962e+06
+lbuf_eco,power_mw,58.1967
+lbuf_eco,setup_slack_ns,0.066403
+lbuf_eco,synth_cells,29951
+lbuf_eco,timed_endpoints,33282
+lbuf_eco,wire_length_um,3.86856e+06
