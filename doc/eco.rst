@@ -5,8 +5,8 @@ The ECO revision of lbuf is the routed base layout with the fill port's data and
 handshake pins moved from the west edge to the south edge, and with the north
 ports timed to the tighter budgets of the next stepping. Its logic, netlist,
 clock tree, SRAMs and outline are those of the base. Apart from the fill cells,
-only the 67 moved pins, the 67 cells that buffer them, the two antenna diodes
-on their nets and the 134 nets around those cells differ.
+only the 67 moved pins, the 67 cells that buffer them, the antenna diode on
+one of their nets and the 134 nets around those cells differ.
 
 The ECO is a script on the routed base database, so the base's RTL, constraints
 and flow stay as they are and ``make layout`` still rebuilds the base exactly.
@@ -108,7 +108,7 @@ functional constraints and then sets the north port delays again. Scan shift
 has no new budget, so the ECO uses ``constraints/shift.sdc`` as it is.
 
 The slacks below come from ``make eco`` (``flow/eco_ports.tcl``) at commit
-``767f71c``, which times each corner in a session of its own on the layout's
+``b260ee0``, which times each corner in a session of its own on the layout's
 extraction at nominal RC.
 
 .. list-table::
@@ -123,51 +123,52 @@ extraction at nominal RC.
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - 50%
      - 3.650
-     - +0.096, +0.965
-     - +2.046, +0.328
+     - +0.338, +0.323
+     - +2.179, +0.095
    * - ``ld_cmd_ready``
      - 50%
      - 3.650
-     - +2.397, +0.583
-     - +2.971, +0.234
+     - +1.709, +1.106
+     - +2.728, +0.414
    * - ``win_ready``
      - 55%
      - 4.015
-     - +0.450, +1.115
-     - +1.969, +0.408
+     - +0.553, +0.530
+     - +2.028, +0.184
    * - ``win_valid``, ``win_data``
      - 55%
      - 4.015
-     - +1.689, +0.287
-     - +2.511, +0.086
+     - +1.354, +0.287
+     - +2.378, +0.087
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - 45%
      - 4.500
-     - +3.365, +0.330
-     - +4.443, +0.102
+     - +2.976, +0.355
+     - +4.264, +0.110
    * - ``fill_ready``
      - 45%
      - 4.500
-     - +4.360, +0.576
-     - +4.852, +0.206
+     - +4.521, +0.394
+     - +4.925, +0.125
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 40%
      - 8.000
-     - +9.328, +0.392
-     - +10.544, +0.133
+     - +9.388, +0.408
+     - +10.585, +0.139
    * - ``reg_ack``, ``reg_rdata``
      - 40%
      - 8.000
-     - +10.590, +0.448
-     - +11.070, +0.154
+     - +10.680, +0.435
+     - +11.104, +0.150
 
 The base was built with the ECO budgets as its internal targets on every north
-port path, so the north ports meet them without a change. The load inputs keep
-only +0.096 ns, on the path from ``ld_cmd_start_px[5]`` to the read-address
-register through a hold delay cell (see the lbuf specification, section ECO
+port path, so the north ports meet them without a change. The load inputs have
+the least margin, +0.338 ns, on the path from ``ld_cmd_start_px[2]`` through
+logic alone to the read enable register ``a_enable[0]``. Hold repair no longer
+puts delay cells on the load path (see the lbuf specification, section ECO
 provisions). The moved fill pins cost the fill inputs 0.02 ns of setup at the
-slow corner (+3.386 ns in the base), and their hold at the fast corner rises
-from +0.091 to +0.102 ns.
+slow corner (+3.000 ns in the base), and their hold at the fast corner rises
+from +0.099 to +0.110 ns.
 
 Sign-off's ``sdc`` check binds the first port entry that matches a port. The
 ECO budgets are therefore kept in ``signoff/lbuf_eco.limits.toml``, a limits
@@ -207,50 +208,55 @@ share.
 ==========================  ===========  ======================================
 Figure                      Value        Source
 ==========================  ===========  ======================================
-cells added                 0            ``make eco``; sign-off run ``eco2``
-cells removed               0            ``make eco``; sign-off run ``eco2``
-cells resized               0            ``make eco``; sign-off run ``eco2``
-cells moved                 67           sign-off run ``eco2``
-antenna diodes moved        2            ``make eco``
+cells added                 0            ``make eco``; sign-off run ``eco3``
+cells removed               0            ``make eco``; sign-off run ``eco3``
+cells resized               0            ``make eco``; sign-off run ``eco3``
+cells moved                 67           sign-off run ``eco3``
+antenna diodes moved        1            ``make eco``
 cells on clock nets moved   0            ``make eco``
-nets routed again           134          ``make eco``; sign-off run ``eco2``
-placed cells                38,195       sign-off run ``eco2``
-share changed               0.18%        sign-off run ``eco2``
+nets routed again           134          ``make eco``; sign-off run ``eco3``
+placed cells                38,708       sign-off run ``eco3``
+share changed               0.17%        sign-off run ``eco3``
 ==========================  ===========  ======================================
 
-The figures are those of commit ``767f71c``. ``make eco`` counts 69 moved
-cells of 38,205, because it counts the two antenna diodes on the fill port
-nets and the ten SRAMs, which sign-off leaves out. Fill cells are placed again
-and are not counted.
+The figures are those of commit ``b260ee0``. ``make eco`` counts 68 moved
+cells of 38,718, because it counts the antenna diode on a fill port net and
+the ten SRAMs, which sign-off leaves out. Fill cells are placed again and
+are not counted.
 
 Sign-off
 --------
 
 ``make eco-signoff`` runs every check of ``signoff/lbuf_eco.toml``. The whole
-run ``eco2`` (``--record``, commit ``767f71c``) ended in SIGNOFF PASS, with 30
-checks passed and rebuilt, levels, faults and record not applicable. The run
-``eco1`` on the earlier RTL (commit ``f013f68``) had passed too.
+run ``eco3`` (``--record``, commit ``b260ee0``) ended in SIGNOFF PASS, with 30
+checks passed and rebuilt, levels, faults and record not applicable. The runs
+``eco1`` and ``eco2`` on earlier RTL (commits ``f013f68`` and ``767f71c``) had
+passed too.
 
 =================================  ===============  =========
-Figure (run ``eco2``)              Value            Limit
+Figure (run ``eco3``)              Value            Limit
 =================================  ===============  =========
-setup slack, func slow             +0.098 ns        0
-setup slack, func typical, fast    +1.367, +1.964   0
-setup slack, shift slow            +1.215 ns        0
-hold slack, func fast              +0.084 ns        0
-hold slack, func slow              +0.338 ns        0
-clock latency (slow)               2.061 ns         3.0 ns
-clock skew                         0.188 ns         0.6 ns
-port skew                          0.055 ns         0.5 ns
-static IR drop                     0.074%           3%
+setup slack, func slow             +0.223 ns        0
+recovery slack, func slow          +0.066 ns        0
+setup slack, func typical, fast    +1.472, +2.037   0
+setup slack, shift slow            +2.296 ns        0
+hold slack, func fast              +0.076 ns        0
+hold slack, func slow              +0.323 ns        0
+clock latency (slow)               1.899 ns         3.0 ns
+clock skew                         0.251 ns         0.6 ns
+port skew                          0.182 ns         0.5 ns
+static IR drop                     0.057%           3%
 DRC markers                        0                0
 =================================  ===============  =========
 
-The worst setup path runs from ``ld_cmd_start_px[5]`` to the load unit's
-read-address register at the 50% budget, and the worst hold path is the
-base's, ``u_fill_ctrl.write_select[6]`` into bank 6's SRAM. ``make
-eco-checks`` on the same layout passes the scan shift, the four-state check
-and the idle power check (8.4% of full load).
+The worst setup, recovery and hold paths are the base's. The setup path runs
+from the load unit's strip controls (``m_control[10]``) through the shifter
+into the output buffer, the recovery path from the core reset synchronizer
+into the capture flip-flops of bank 6, and the hold path from
+``ld_cmd_start_px[0]`` into ``taken_phase[0]``. Sign-off reports the recovery
+slack as its setup slack. ``make eco-checks`` on the same layout passes the
+scan shift, the four-state check and the idle power check (8.5% of full
+load).
 
 Hand-off views
 --------------

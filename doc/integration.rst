@@ -117,16 +117,16 @@ cross the block on TopMetal1.
 
 The sign-off check ``ir`` (``signoff run signoff/lbuf.toml --only ir``)
 measured the block's own static drop with ideal supplies at every TopMetal1
-pin shape, at 57.6 mW (typical corner, workload activity). The figures below
-come from the whole sign-off run ``full3`` on commit ``767f71c``. This drop
+pin shape, at 58.12 mW (typical corner, workload activity). The figures below
+come from the whole sign-off run ``full4`` on commit ``b260ee0``. This drop
 adds to the drop of your grid down to the straps. The specification allows the
 block at most 3% on each rail.
 
 ====  ===========  =====
 Rail  Static drop  mV
 ====  ===========  =====
-VDD   0.058%       0.690
-VSS   0.074%       0.893
+VDD   0.056%       0.667
+VSS   0.053%       0.641
 ====  ===========  =====
 
 Clocks and crossings
@@ -288,7 +288,7 @@ Not in the views
 
 * The models carry no derates and no clock uncertainty. The block was signed
   off with 5% derates on cell and net delays.
-* The models hold no leakage or internal power. Use the 57.6 mW above for
+* The models hold no leakage or internal power. Use the 58.12 mW above for
   planning.
 * Exceptions given with ``-to`` are left out of the models, so the
   ``scan_out`` arcs stand in them although ``lbuf.sdc`` makes those paths

@@ -4,7 +4,7 @@ lbuf line buffer
 lbuf keeps the last ten rows of a line-scan image and gives the vision DSP one
 strip of eight overlapping 9x9 windows in each core cycle. It is one flat
 block in IHP SG13G2 that runs at 137 MHz, with ten single-port SRAMs of 256
-words by 64 bits and 38,205 standard cells after routing (29,535 from
+words by 64 bits and 38,718 standard cells after routing (29,961 from
 synthesis). Row y of the image is written into SRAM y mod 10 (its bank), one
 row per bank, so the row being filled never shares a bank with the nine
 complete rows that are being read.
@@ -291,9 +291,9 @@ the second entry and the shifter by ``valid[1]``, a flip-flop, and its 1,152
 flip-flops see ``win_ready`` only through their gated clock, which the clock
 tree builder balances with the rest of ``clk_core``. The gate enables are
 timed like any other path from ``win_ready``. At the ECO's 55% input budget
-(3.07 ns left of the period) ``make check-north-ports`` reads +0.45 ns on the
-second entry's gate and +0.52 ns on the head's on the routed base of commit
-``767f71c``.
+(3.07 ns left of the period) ``make check-north-ports`` reads +0.55 ns on the
+head's gate and +0.69 ns on the second entry's on the routed base of commit
+``b260ee0``.
 
 With one entry, a strip pushed in the cycle in which ``win_ready`` falls would
 have nowhere to go. Pushing only into an entry known to be empty a cycle ahead
@@ -374,8 +374,8 @@ take less area than the multiplexer cells that the plan assumed, but about
 three cells stand for each multiplexer (a four-input multiplexer becomes two
 ``a22oi`` cells and a ``nand2``, 29 um2 against 38 um2). The count therefore
 grows more than the area. The whole block's standard-cell area after scan
-insertion, about 568,700 um2, stays below the plan's 595,000 um2 (see
-Floorplan).
+insertion, 579,980 um2 at commit ``b260ee0``, stays below the plan's
+595,000 um2 (see Floorplan).
 
 Clocking and clock gating
 -------------------------
@@ -422,34 +422,34 @@ Clock tree
 ~~~~~~~~~~
 
 The flow moves the three root gates beside the ``clk_core`` pin before the
-tree is built. There they sit behind 4 (write), 2 (load) and 2 (bank) tree
+tree is built. There they sit behind 7 (write), 3 (load) and 2 (bank) tree
 cells, and the cells in front of the write gate balance its shorter branch.
 Every leaf of every clock drives at most six sinks. The north band and the
 west strip hold about 80% of the sinks, so one leaf size serves the whole tree
 at a cost of about 50 buffers. The tree builder does not pad the SRAM clock
 pins, which sit in the bank root gate's branch one level above the capture
 gates and otherwise arrive up to 0.35 ns early. The flow therefore pads each
-SRAM clock pin with 0 to 3 ``sg13g2_buf_4`` cells until it meets the
+SRAM clock pin with 0 to 2 ``sg13g2_buf_4`` cells until it meets the
 registers' mean arrival.
 
-``make layout`` at commit ``767f71c`` measures the tree on the routed layout
-with extracted wires at the slow corner (run record Frame cut and fill reset
-handshake):
+``make layout`` at commit ``b260ee0`` measures the tree on the routed layout
+with extracted wires at the slow corner (run record Reset domains, frame cuts
+and the load margin):
 
 ============  =========  ===============  ========  ==========
 Domain        Insertion  Insertion limit  Skew      Skew limit
 ============  =========  ===============  ========  ==========
-``clk_core``  2.172 ns   3.0 ns           0.265 ns  0.6 ns
-``clk_fill``  0.842 ns                    0.031 ns  0.6 ns
-``clk_reg``   0.386 ns                    0.006 ns  0.6 ns
+``clk_core``  2.014 ns   3.0 ns           0.200 ns  0.6 ns
+``clk_fill``  0.828 ns                    0.198 ns  0.6 ns
+``clk_reg``   0.376 ns                    0.007 ns  0.6 ns
 ============  =========  ===============  ========  ==========
 
-The SRAM clock pins arrive at 1.804 to 1.960 ns against a register mean of
-1.940 ns, with 8 pad buffers on banks 0 to 4. The earlier RTL of commit
-``c8eda38`` gave 1.880 ns of insertion and 0.204 ns of skew. The new tree is
-about 0.3 ns later because the tree builder clusters the changed netlist
-differently, and the port budgets, which count from the mean arrival, move
-with it.
+The SRAM clock pins arrive at 1.736 to 1.844 ns against a register mean of
+1.819 ns, with two pad buffers on each of banks 0 to 4. The earlier RTL of
+commit ``c8eda38`` gave 1.880 ns of insertion and 0.204 ns of skew, and that
+of commit ``767f71c`` 2.172 ns and 0.265 ns. The insertion changes with each
+netlist because the tree builder clusters it anew, and the port budgets, which
+count from the mean arrival, move with it.
 
 Idle power
 ~~~~~~~~~~
@@ -463,12 +463,11 @@ FIFO write side switch.
 
 ``make check-idle-power`` times the routed netlist with extracted wires on the
 activity of the workload run's idle and full-load windows. At commit
-``767f71c`` the standard cells take 5.747 mW at idle against 68.807 mW at full
-load, a ratio of 8.4%. With
-the load root gate and the four gates below it held open, ``make
-check-idle-power-fault`` reads 48.7% of full load, which that check requires
-to fail. The share with only the root gates forced open, as ``CG_ENABLE`` = 0
-does, has not been measured by a committed check.
+``b260ee0`` the standard cells take 5.882 mW at idle against 69.675 mW at full
+load, a ratio of 8.4%. With the load root gate and the four gates below it
+held open, ``make check-idle-power-fault`` reads 48.7% of full load, which
+that check requires to fail. The share with only the root gates forced open,
+as ``CG_ENABLE`` = 0 does, has not been measured by a committed check.
 
 Resets
 ------
@@ -556,12 +555,12 @@ Core    2,575.2       1,277.64      3,290,179
 ======  ============  ============  ============
 
 The margins are 10.08 um at the south and north edges and 10.2 um at the west
-and east edges. ``make check-floorplan`` reads a starting utilization of 45.8%
-on the scan-stitched design of commit ``767f71c``. Placement adds port buffers
-and fanout trees, and the routed layout reads 48.8% at sign-off (``full3``). The standard cells
-cover about 24% of the area beside the SRAMs at the start and 28% after
-routing, so the pin channels and the north band, not cell density, limit the
-placement.
+and east edges. ``make check-floorplan`` reads a starting utilization of 45.9%
+on the scan-stitched design of commit ``b260ee0``. Placement adds port buffers
+and fanout trees, and the routed layout reads 49.0% at sign-off (``full4``).
+The standard cells cover about 25% of the area beside the SRAMs at the start
+and 29% after routing, so the pin channels and the north band, not cell
+density, limit the placement.
 
 Regions
 ~~~~~~~
@@ -642,8 +641,8 @@ The floorplan prepares the channels in four ways:
   of reach.
 * Each of the 640 capture flip-flops is placed in the first two rows beside
   the read data pin that drives it, because ``A_DOUT`` allows only 64 fF. The
-  worst ``A_DOUT`` load that sign-off reports is 6.8 fF, at the typical corner
-  (``full1``).
+  worst ``A_DOUT`` load that sign-off reports is 7.0 fF, at the typical corner
+  (``full4``).
 * Each constant SRAM pin gets a tie cell, and up to eight pins within 24 um
   share one, about 520 tie cells in all. One tie net across the die would take
   a track in every channel.
@@ -699,14 +698,14 @@ beneath it to TopMetal1. Signals route on Metal2 to Metal5. TopMetal2 belongs
 to the chip, which feeds the block through its TopMetal1 straps.
 
 The static IR drop must stay within 3% of the supply on each rail. Sign-off
-(``full3``, check ``ir``) computed it for the workload's 57.6 mW at the typical
-corner, with ideal supplies at every TopMetal1 pin of the block:
+(``full4``, check ``ir``) computed it for the workload's 58.12 mW at the
+typical corner, with ideal supplies at every TopMetal1 pin of the block:
 
 ====  ===========  ========
 Net   Static drop  Drop
 ====  ===========  ========
-VDD   0.058%       0.690 mV
-VSS   0.074%       0.893 mV
+VDD   0.056%       0.667 mV
+VSS   0.053%       0.641 mV
 ====  ===========  ========
 
 The drop of the chip's own grid down to the TopMetal1 straps adds to these
@@ -791,18 +790,21 @@ SRAM input hold  The slow Liberty gives up to 1.38 ns (``A_ADDR`` at its slowest
                  The delay cells for the write data go on the shared trunk
                  before it splits to the ten banks, and those for address and
                  enables after each bank's multiplexer. About 350 cells were
-                 planned, and the routed layout has 86 on the trunk and 81 at
-                 the SRAM pins.
+                 planned, and the flow of commit ``b260ee0`` puts 84 on the
+                 trunk and 103 at the SRAM pins.
 ===============  ==============================================================
 
-The routed design meets all of these paths at sign-off (``full3``). The worst
-setup slack is +0.387 ns at the slow corner, from the load unit's read-address
-register into the strip controls, and the worst hold slack is +0.084 ns at the
-fast corner, from ``write_select[6]`` into bank 6's SRAM. In ``full1``, on the
-earlier RTL, they were +0.212 ns, on the enable of the write-path root clock
-gate, and +0.065 ns, on
-an SRAM data input (run records SRAM input hold and Repair after the clock
-tree).
+The routed design meets all of these paths at sign-off (``full4``). The worst
+setup slack is +0.223 ns at the slow corner, from the load unit's strip
+controls (``m_control[10]``) through the shifter into the output buffer, and
+the worst hold slack is +0.076 ns at the fast corner, from
+``ld_cmd_start_px[0]`` into ``taken_phase[0]``. The release of the core reset
+has less margin, +0.066 ns of recovery slack from the core reset synchronizer
+into the capture flip-flops of bank 6, and sign-off reports this figure as its
+setup slack. In ``full1``, on the earlier RTL, the worst setup and hold slacks
+were +0.212 ns, on the enable of the write-path root clock gate, and
++0.065 ns, on an SRAM data input (run records SRAM input hold and Repair after
+the clock tree).
 
 ECO provisions
 --------------
@@ -826,23 +828,28 @@ and scan chain. The base prepares for it in three ways:
   (x 0 to 250, inside the west third of 865 um). The 67 pins there have a
   pitch of about 3.7 um.
 
-``make check-north-ports`` times the routed base of commit ``767f71c`` with
+``make check-north-ports`` times the routed base of commit ``b260ee0`` with
 extracted wires at the slow corner against the ECO budgets:
 
 ===============  ==============  ===========================
 Ports            ECO budget      Worst slack
 ===============  ==============  ===========================
-``ld`` inputs    3.43 ns         +0.096 ns
-``ld`` outputs   3.43 ns         +2.533 ns
-``win`` inputs   3.07 ns         +0.450 ns
-``win`` outputs  3.07 ns         +1.790 ns
+``ld`` inputs    3.43 ns         +0.338 ns
+``ld`` outputs   3.43 ns         +1.849 ns
+``win`` inputs   3.07 ns         +0.553 ns
+``win`` outputs  3.07 ns         +1.460 ns
 ===============  ==============  ===========================
 
-The load inputs have the least margin. Their worst path runs from
-``ld_cmd_start_px[5]`` to the read-address register ``a_word``, through a
-hold delay cell at the register that the hold repair put in for the short path
-from the same port, while the load unit's leaf clock arrives after the
-reference pin. The earlier RTL of commit ``c8eda38`` read +0.900 ns there.
+The load inputs have the least margin. Their worst path runs through logic
+alone from ``ld_cmd_start_px[2]`` to the read enable register ``a_enable[0]``
+of the read-address stage. At commit ``767f71c`` they kept only +0.096 ns,
+because hold repair had put delay cells on the paths from
+``ld_cmd_start_px[5]`` to ``a_word`` while it timed the ports against a
+reference register chosen before any wire was estimated. The flow now reads
+the constraints again after the estimate, and hold repair keeps 0.2 ns of
+setup slack on the paths it delays. The hold delay cells are therefore off the
+load path (run record Reset domains, frame cuts and the load margin). The
+earlier RTL of commit ``c8eda38`` read +0.900 ns there.
 
 Scan
 ----
@@ -850,8 +857,8 @@ Scan
 All flip-flops are scan flip-flops. The flow stitches 8 chains from
 ``scan_in[7:0]`` to ``scan_out[7:0]``, orders each chain by location, and does
 not mix clock domains in a chain, so no chain needs a lockup latch. Six chains
-of 897 or 898 flip-flops serve the core domain, one of 544 the fill domain and
-one of 63 the register domain, 5,991 in all. In shift, ``test_mode`` opens all
+of 897 flip-flops serve the core domain, one of 544 the fill domain and one of
+63 the register domain, 5,989 in all. In shift, ``test_mode`` opens all
 clock gates and hands the resets to their pins, and all clock ports carry the
 40 ns shift clock. The SRAMs are not scanned, and their capture flip-flops
 are.
@@ -912,7 +919,7 @@ Figure                             Measured    Target
 line time, 2,048 pixels, one run   258 cycles  258
 command to first strip             7 cycles    8
 line coverage                      100%        90%
-branch coverage                    99.3%       90%
+branch coverage                    99.6%       90%
 mutants caught, all                90%         85%
 mutants caught, control            95%         70%
 =================================  ==========  =========
