@@ -93,6 +93,18 @@ cells.
 Sign-off
 --------
 
+A first run of the logic, layout, decks and timing groups on the new layout,
+at commit ``ec4afa2``, failed one check::
+
+    fail reset/rst_core_n: u_reset_link.release_chain: matches no crossing that
+      an earlier entry has not taken
+    fail reset/rst_reg_n: u_reset_link.release_chain: matches no crossing that
+      an earlier entry has not taken
+
+Both configurations still listed the link reset's synchronizer, which the RTL
+no longer has. Commit ``2896830`` dropped it, and the crossings check then
+passed. Every other check of that run passed.
+
 ``full4`` is the whole run ``signoff run signoff/lbuf.toml --record`` and
 ``eco3`` the whole run ``signoff run signoff/lbuf_eco.toml --record``, both on
 commit ``b260ee0`` with the layouts of ``make layout`` and ``make eco
