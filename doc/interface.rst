@@ -352,7 +352,8 @@ access that the core side had already taken is applied whole and once, and
 one that it had not taken is not applied. After a write interrupted by a
 register reset the register therefore holds its old value or the new one, and
 a write-1-to-clear bit is cleared at most once. The host may repeat the
-access. A repeated clear also clears an event that came after the first one.
+access. A repeated clear also clears an event that came after the first one,
+so read ``OVERFLOW`` or ``FRAME_CUT`` before you repeat a clear of it.
 
 Collisions and ordering
 -----------------------
