@@ -11,8 +11,11 @@ buffer of the line-scan vision processor, as one RTL with two layouts:
   signed off with ``signoff/lbuf_eco.toml``.
 
 The release is the commit that the git tag ``v1.0`` names. Its sign-off from a
-clean checkout, with the release bars of the sign-off command, is recorded in
-the run record Release sign-off.
+clean checkout of commit ``dbdbb14``, with the release bars of the sign-off
+command, ended in SIGNOFF PASS for both revisions (run record Release
+sign-off). The later commits up to the tag change documents and run records,
+and add the release checksums with their two make targets, which build
+nothing new.
 
 Views
 -----
@@ -23,8 +26,14 @@ You build the views of both revisions from the release commit with::
 
 which rebuilds everything from an empty build folder, signs off both
 revisions, runs the project's own checks on both layouts and then writes the
-views. ``make handoff`` and ``make handoff-eco`` write them on their own once
-the layouts exist.
+views. It took 21 minutes on 15 cores. ``make handoff`` and ``make
+handoff-eco`` write the views on their own once the layouts exist.
+
+``runs/release-1.0.sha256`` holds the checksums of the 20 views of both
+revisions other than the GDS, and ``make release-check`` compares the views
+that you built with them. Two builds from clean checkouts gave the same 20
+files, byte for byte. The GDS carries the time at which it was written, so it
+is tied to the layout database by sign-off's ``drc`` check instead.
 
 ====================  ======================  ===========================
 View                  Base                    ECO revision

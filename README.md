@@ -59,8 +59,16 @@ fill reset's synchronized flush, `FRAME_CUT` with its report at a cut frame's
 last line, the restart of a frame without end at a new width, the register
 port's resets kept in their own domains, the short fill reset, and the zero
 strip of a run start past the width
-([doc/design_review.rst](doc/design_review.rst)). Release 1.0 is described in
-[doc/release.rst](doc/release.rst).
+([doc/design_review.rst](doc/design_review.rst)).
+
+Release 1.0 (git tag `v1.0`) hands over both revisions
+([doc/release.rst](doc/release.rst)). `make signoff SIGNOFF_OPTIONS=--release`
+on a fresh clone of commit `dbdbb14` rebuilt both revisions, gave SIGNOFF PASS
+with the release bars for each, with the recorded figures repeated exactly,
+passed every own check and wrote the views of both
+([runs/15-release-signoff.rst](runs/15-release-signoff.rst)).
+`runs/release-1.0.sha256` holds the checksums of the views, which `make
+release-check` compares.
 
 The ECO revision is built by `make eco` from the routed base
 ([doc/eco.rst](doc/eco.rst)).
@@ -113,6 +121,7 @@ Other targets:
 | `make check-reset-crossing` | paths from the flip-flops that each reset clears into registers of the other clocks that it does not clear, in the synthesized netlist, with a `-fault` target |
 | `make eco`, `make eco-gds`, `make eco-signoff` | the ECO revision from the routed base, and its sign-off |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision |
+| `make release-sums`, `make release-check` | write, or compare the views with, the release's checksums in `runs/` |
 
 ## Repository
 
