@@ -899,7 +899,8 @@ reset_fill  fill reset in mid-row, the next frame from its first row, accesses
             after a cut frame, the FIFO pointers away from zero, a row's last
             word in the FIFO, a second reset as the first flush ends, two cuts
             in a row, a clear in the cycle of a report, a reset shorter than a
-            fill period, the cut and flush traces of the regulator models
+            fill period, a fill reset while the core clock is stopped, the
+            cut and flush traces of the regulator models
 reset_reg   register reset during an access, a request held or raised in the
             first cycle after it ends, a register reset swept over a write and
             over a clear
@@ -927,10 +928,35 @@ mutants caught, control            95%         70%
 Beside the testbench, ``make check-scan`` passes data through each chain and
 ``make check-xprop`` checks in a short four-state simulation that no control
 output is unknown after reset. ``make check-reset-crossing`` traces the
-synthesized netlist from every flip-flop that the fill reset clears and fails
-on a path into a core register, clock gate or SRAM that it does not clear,
-other than into a synchronizer. All three pass, and each has a fault target
-that must fail. ``make model`` runs the two Murphi
+synthesized netlist from every flip-flop that each reset clears and fails on a
+path into a register of another clock, clock gate or SRAM that the reset does
+not clear, other than into a synchronizer. All three pass, and each has a
+fault target that must fail.
+
+The sign-off configurations of both revisions also plant the design's own
+faults. Each is a patch under ``tests/faults`` that brings back a bug which a
+design review finding describes, and the sign-off's ``faults`` check applies
+it to a copy of the project and requires the named test to fail.
+
+=================================  =========  ===================================
+Fault                              Finding    Caught by
+=================================  =========  ===================================
+``flush_without_ack``              DR-18      run reset_fill, fill reset while
+                                              the core clock is stopped
+``fifo_core_reset_from_fill_pin``  DR-18      ``make check-reset-crossing``
+``cut_without_hold``               DR-17      run reset_fill
+``second_cut_overwrites_report``   DR-19      run reset_fill
+``held_request_register_reset``    DR-21      ``make check-reset-crossing``
+``read_hold_core_reset``           DR-20      run reset_core
+``full_during_flush``              DR-22      run reset_fill
+``stale_strip_past_width``         R3         run phases
+``out_buffer_no_reload``           none       run stalls
+=================================  =========  ===================================
+
+The held request reset by the register reset is the one fault that no
+simulation shows, because the race it opens needs a delay. The fill reset
+taken from the pin by the FIFO's core side also stops run reset_fill, but only
+by its time-out, so the crossing check is the one named. ``make model`` runs the two Murphi
 models of the regulator, outside CI, and each counterexample or finding they
 gave became a case in ``tests/cases``, which the reference model turns into a
 fill stream, a command list and the expected strips.
@@ -1290,7 +1316,11 @@ after its trace. The flush check cannot reproduce the model's fault itself,
 because the design's flush request lasts through the two fill edges of the
 reset synchronizer, longer than a core period, so the core side always sees
 it. It catches a request taken straight from the pin and a flush that does
-not end the drop of a long row.
+not end the drop of a long row. A flush that ends without the acknowledge is
+caught at the port by a fill reset while the core clock is stopped: with no
+core edge there is no acknowledge, so ``fill_ready`` must stay low until the
+core clock runs again. The next frame's data still comes out right in that
+case, so the data loss of the model's trace is not shown.
 
 * Cut reported at the fill reset, the earlier frame cut (``msgs_cut_at_reset``,
   ``pipe_cut_at_reset``). A fill reset cuts row 0, one word of a frame without

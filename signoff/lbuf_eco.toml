@@ -80,3 +80,46 @@ from = ["rst_reg_n"]
 to = ["u_reset_reg.release_chain"]
 modes = ["func"]
 reason = "register reset, which resets the register side of the register port; the core side sees it only as the synchronized fall of the request"
+
+# faults of this design, each a patch that the named test must catch
+[[fault]]
+patch = "tests/faults/flush_without_ack.patch"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+name = "fifo_core_reset_from_fill_pin"
+patch = "tests/faults/fifo_core_reset_from_fill_pin.patch"
+build = "make synth"
+command = "make check-reset-crossing"
+says = "FAIL rst_fill_n: u_fill_fifo.read_"
+
+[[fault]]
+patch = "tests/faults/cut_without_hold.patch"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+patch = "tests/faults/second_cut_overwrites_report.patch"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+name = "held_request_register_reset"
+patch = "tests/faults/held_request_register_reset.patch"
+build = "make synth"
+command = "make check-reset-crossing"
+says = "FAIL rst_reg_n: u_regs.held_"
+
+[[fault]]
+patch = "tests/faults/read_hold_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/full_during_flush.patch"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+patch = "tests/faults/stale_strip_past_width.patch"
+fails = "bench:run/test=phases"
+
+[[fault]]
+patch = "tests/faults/out_buffer_no_reload.patch"
+fails = "bench:run/test=stalls"

@@ -142,6 +142,9 @@ module lbuf_tb;
   bit sampled_fill_reset;
   bit sampled_reg_reset;
 
+  // core clock held low by a directed check
+  bit core_clock_stopped;
+
   // time of each clock's last rising edge
   realtime core_rise_time;
   realtime fill_rise_time;
@@ -1110,6 +1113,8 @@ module lbuf_tb;
     high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
     forever begin
       #(core_period - high);
+      while (core_clock_stopped)
+        #(core_period);
       core_rise_time = $realtime;
       clk_core = 1;
       #(high) clk_core = 0;
@@ -2659,6 +2664,69 @@ module lbuf_tb;
     check_end();
   endtask
 
+  // Pulse the fill reset while the core clock is stopped, with the next frame offered from the
+  // reset on. Without core edges the core side cannot see the flush request or acknowledge it,
+  // so fill_ready must stay low until the clock runs again. A fill side that opened its port
+  // without the acknowledge would take the new frame's words into a FIFO that the core side
+  // never flushed.
+  task automatic check_flush_with_core_stopped();
+    int start;
+    int frame;
+    bit opened;
+    bit known;
+    bit [31:0] status;
+    check_begin("fill reset while the core clock is stopped");
+    configure(64, 2, 3);
+    start = stream_position();
+    queue_rows(2, 8);
+    line_budget += 2;
+    wait_words(start + 16, "the frame before the stopped clock");
+    wait_fifo_empty();
+    wait_drained("the frame before the stopped clock");
+
+    // stop the core clock, then reset the fill side and offer the next frame
+    frame = frame_count - epoch_first_frame;
+    start = stream_position();
+    fill_barrier = start;
+    queue_rows(2, 8);
+    line_budget += 2;
+    @(posedge clk_core);
+    core_clock_stopped = 1;
+    @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 0;
+    model_fill_reset(0);
+    fill_barrier = NO_BARRIER;
+    repeat (4) @(posedge clk_fill);
+    #(fill_drive / 2);
+    rst_fill_n = 1;
+    opened = 0;
+    repeat (30) begin
+      @(posedge clk_fill);
+      opened |= sampled_fill_ready !== 1'b0;
+    end
+    if (opened)
+      fail("fill_ready rose after a fill reset while the core clock was stopped");
+    else
+      note("fill_ready stayed low for 30 fill cycles with the core clock stopped");
+
+    // run the core clock again and take the next frame
+    @(posedge clk_fill);
+    core_clock_stopped = 0;
+    wait_words(start + 16, "the frame after the stopped clock");
+    wait_fifo_empty();
+    wait_drained("the frame after the stopped clock");
+    check_frame_shape(frame, 2);
+    reg_expect(FRAME_CUT, model_register_value(FRAME_CUT), 32'hffff_ffff,
+               "FRAME_CUT after the fill reset that ended no frame");
+    expected_fill_status(known, status);
+    if (known)
+      reg_expect(FILL_STATUS, status, 32'hffff_ffff, "FILL_STATUS after the stopped clock");
+    else
+      fail("FILL_STATUS not predicted after the stopped clock");
+    check_end();
+  endtask
+
   // Trace of the restart that left the row before untagged (pipeline model). Row 0 of a frame
   // without end is two words wide, and LINE_WIDTH is set to one word before row 1, which
   // starts a new frame of one row. Line 0 is offered from the start and may open only once
@@ -3752,6 +3820,7 @@ module lbuf_tb;
     check_trace_cut_count();
     check_trace_cut_hold();
     check_trace_flush();
+    check_flush_with_core_stopped();
     final_checks();
     print_first_strip_figure();
   endtask
@@ -4253,6 +4322,7 @@ module lbuf_tb;
     cut_report_time = 0;
     command_release_time = 0;
     pulse_armed = 0;
+    core_clock_stopped = 0;
     for (int f = 0; f < PLAN_LIMIT; f++) begin
       plan_of_frame[f] = PLAN_FULL;
       fixed_start[f] = 0;
