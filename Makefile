@@ -8,6 +8,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include checks/checks.mk
 -include checks/own.mk
+-include checks/readback.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build

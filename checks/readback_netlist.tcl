@@ -1,0 +1,142 @@
+# Hand-off netlist, parasitics and constraints read-back
+
+source flow/settings.tcl
+source flow/common.tcl
+source checks/readback_common.tcl
+
+set check readback-netlist
+set views $::env(READBACK_VIEWS)
+set output $::env(READBACK_DIR)
+set revision $::env(READBACK_REVISION)
+set netlist_file $views/lbuf.v
+set spef_file $views/lbuf_slow.spef
+set sdc_file $views/lbuf.sdc
+set model_file $output/model_slow.txt
+puts "$check: slow corner of the $revision revision in $views"
+foreach file [list $netlist_file $spef_file $sdc_file $model_file] {
+  if {![file exists $file]} {
+    puts "FAIL views: $file is missing"
+    finish $check 2
+  }
+}
+file mkdir $output
+
+# Link the netlist against the kit's cells and the SRAM at the slow corner
+read_step $check "kit views read" "reading the kit's views" {
+  read_views
+}
+read_step $check "netlist linked" "linking $netlist_file" {
+  read_verilog $netlist_file
+  link_design lbuf
+}
+set cells 0
+set srams 0
+set unresolved {}
+foreach cell [get_cells *] {
+  incr cells
+  set reference [get_property $cell ref_name]
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    lappend unresolved "[get_full_name $cell] ($reference)"
+  } elseif {$reference eq $sram_master} {
+    incr srams
+  }
+}
+set detail "$cells instances, $srams of them $sram_master, [llength $unresolved] without a Liberty cell"
+if {[llength $unresolved]} {
+  append detail " ([join [lrange $unresolved 0 4] {, }])"
+}
+verdict [expr {![llength $unresolved] && $srams == 10}] "cells resolved" $detail
+
+# Parasitics of the slow corner
+read_step $check "parasitics read" "reading $spef_file" {
+  read_spef $spef_file
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare]
+    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  verdict [expr {$bare == 0 && $partial == 0}] "parasitics annotated" \
+    "$bare drivers without parasitics, $partial with parts of their nets missing"
+} else {
+  verdict 0 "parasitics annotated" "the annotation report could not be read"
+}
+
+# Read the constraints without their driving cells, as the models were written
+rename set_driving_cell ::readback_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::dropped_drivers
+}
+set dropped_drivers 0
+read_step $check "constraints read" "reading $sdc_file" {
+  read_sdc $sdc_file
+}
+rename set_driving_cell {}
+rename ::readback_set_driving_cell set_driving_cell
+puts "$check: $dropped_drivers driving cells left out of the constraints"
+puts [format "%s: worst slack under these constraints, setup %.3f ns, hold %.3f ns, not judged" \
+  $check [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Time the ports as the models were written, with the propagated clocks of the
+# constraints and no clock uncertainty. The models' setup and hold arcs carry the 5%
+# derates of the constraints and their clock-to-output arcs do not, so the inputs are
+# timed with the derates and the outputs without them.
+set_clock_uncertainty 0 [all_clocks]
+set_port_delays $revision
+set values [input_figures]
+unset_timing_derate
+set values [dict merge $values [output_figures]]
+judge_figures slow $revision $values $netlist_tolerance
+write_figures $output/netlist_slow.txt $values
+puts "$check: wrote $output/netlist_slow.txt"
+
+# Compare every port with the slow model's figures. An output's figures at 15 fF of
+# total capacitance are compared only where its own capacitance is below 15 fF; above
+# it, the two views extrapolate differently, and its loaded figure stands for it.
+set channel [open $model_file]
+set model {}
+foreach line [split [read -nonewline $channel] \n] {
+  if {[string match "#*" $line]} continue
+  lassign $line port figure value
+  dict set model $port $figure $value
+}
+close $channel
+set compared 0
+set skipped 0
+set worst 0.0
+set worst_at ""
+set mismatched {}
+set absent [lmap port [dict keys $model] { expr {[dict exists $values $port] ? [continue] : $port} }]
+dict for {port figures} $values {
+  dict for {figure value} $figures {
+    if {![dict exists $model $port $figure]} {
+      lappend absent "$port $figure"
+      continue
+    }
+    if {$figure in {early late} && [dict get $figures capacitance] > $figure_load} {
+      incr skipped
+      continue
+    }
+    set tolerance [expr {$figure eq "capacitance" ? 0.0005 : $figure_tolerance}]
+    set difference [expr {$value - [dict get $model $port $figure]}]
+    incr compared
+    if {abs($difference) > $tolerance} {
+      lappend mismatched [format "%s %s %+.4f" $port $figure $difference]
+    }
+    if {$figure ne "capacitance" && abs($difference) > abs($worst)} {
+      set worst $difference
+      set worst_at "$port $figure"
+    }
+  }
+}
+set detail [format "%d figures of %d ports, largest timing difference %+.4f ns at %s, tolerance %.3f ns and 0.5 fF,\
+%d extrapolated figures left out" $compared [dict size $values] $worst $worst_at $figure_tolerance $skipped]
+if {[llength $absent]} {
+  append detail ", [llength $absent] in one view only ([join [lrange $absent 0 4] {, }])"
+}
+if {[llength $mismatched]} {
+  append detail ", [llength $mismatched] outside ([join [lrange $mismatched 0 4] {, }])"
+}
+verdict [expr {![llength $absent] && ![llength $mismatched]}] "ports against the slow model" $detail
+finish $check
