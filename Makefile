@@ -149,6 +149,15 @@ $(ECO_DIR)/final/lbuf.png: $(ECO_DIR)/final/lbuf.odb flow/picture.tcl
 	PICTURE_DEF=$(ECO_DIR)/final/lbuf.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 eco-gds: $(ECO_DIR)/final/lbuf.gds $(ECO_DIR)/final/lbuf.png
 
+# Pictures for the documents from the routed DEFs: the units of the base, and the south-west
+# corner before and after the ECO. They read the DEFs as they are and never rebuild a stage.
+.PHONY: pictures
+pictures: runs/lbuf_layout.png doc/eco_south_west.png
+runs/lbuf_layout.png: $(BUILD_DIR)/final/lbuf.def flow/unit_picture.py
+	python3 flow/unit_picture.py units --def $< --out $@
+doc/eco_south_west.png: $(ECO_DIR)/start.def $(ECO_DIR)/final/lbuf.def flow/unit_picture.py
+	python3 flow/unit_picture.py eco --before $(ECO_DIR)/start.def --after $(ECO_DIR)/final/lbuf.def --out $@
+
 # Sign-off of the ECO revision against its own configuration
 eco-signoff: eco eco-gds
 	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco

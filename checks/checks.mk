@@ -39,12 +39,9 @@ ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan
     check-reset-crossing check-reset-crossing-fault
 	@echo "ci: every step passed"
 
-# Small picture of the routed layout for the run records, reduced to 64 colours
+# Picture of the routed layout's units for the run records
 .PHONY: runs-picture
-runs-picture: $(BUILD_DIR)/final/lbuf.def
-	PICTURE_DEF=$(BUILD_DIR)/final/lbuf.def PICTURE_PNG=$(BUILD_DIR)/final/lbuf_small.png PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	convert $(BUILD_DIR)/final/lbuf_small.png -colors 64 PNG8:runs/lbuf_layout.png
+runs-picture: runs/lbuf_layout.png
 
 # Whole sign-off from a clean build folder: the base revision with the command and the
 # project's own checks, then the ECO revision built from the base and its own sign-off,

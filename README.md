@@ -7,11 +7,17 @@ pixels in every core cycle, for lines of up to 2,048 pixels. It is one flat bloc
 in IHP SG13G2 at 137 MHz. The specification is [doc/plan.rst](doc/plan.rst) and
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout](runs/lbuf_layout.png)
+![Routed layout by unit](runs/lbuf_layout.png)
 
-The routed layout of commit `b260ee0` (2,595.6 by 1,297.8 um): the two SRAM
-columns, the spine with the rotate-merge between them, the fill logic in the west
-strip and the shifter and output buffer in the north band.
+The routed layout of commit `b260ee0` (2,595.6 by 1,297.8 um), without its
+wires: the two columns of five SRAMs, the spine with the load unit and the
+rotate-merge between them, the fill logic and the register port in the west
+strip, and the window shifter and output buffer in the north band. A tick on
+the die's edge marks each pin in the colour of the unit that its port serves.
+Flip-flops take their unit from their names. The synthesized logic and the
+flow's buffers are flat, so each takes the unit of the named cells on both
+sides of it through its nets, and stays grey where those belong to two units.
+`flow/unit_picture.py` draws it with `make pictures`.
 
 ## Targets and results
 
