@@ -217,6 +217,17 @@ $(HANDOFF_ECO_DIR)/lbuf.v: $(HANDOFF_ECO_DIR)/inputs.sha
 handoff-eco: $(addprefix $(HANDOFF_ECO_DIR)/,lbuf.gds lbuf.lef lbuf.v lbuf.sdc lbuf_pins.txt) $(HANDOFF_ECO_LIBS) \
   $(HANDOFF_ECO_SPEFS)
 
+# Pin order tables of the integration notes and the ECO notes, from each revision's pin table
+PIN_TABLES_BASE := --revision base $(HANDOFF_DIR)/lbuf_pins.txt doc/integration.rst
+PIN_TABLES_ECO := --revision ECO --edge south $(HANDOFF_ECO_DIR)/lbuf_pins.txt doc/eco.rst
+.PHONY: pin-tables pin-tables-check
+pin-tables: $(HANDOFF_DIR)/lbuf_pins.txt $(HANDOFF_ECO_DIR)/lbuf_pins.txt flow/pin_tables.py
+	python3 flow/pin_tables.py $(PIN_TABLES_BASE)
+	python3 flow/pin_tables.py $(PIN_TABLES_ECO)
+pin-tables-check: $(HANDOFF_DIR)/lbuf_pins.txt $(HANDOFF_ECO_DIR)/lbuf_pins.txt flow/pin_tables.py
+	python3 flow/pin_tables.py --check $(PIN_TABLES_BASE)
+	python3 flow/pin_tables.py --check $(PIN_TABLES_ECO)
+
 # Checksums of both revisions' views for a release. The GDS carries the time it was
 # written, so only the check of sign-off's drc ties it to the database.
 RELEASE := 1.0

@@ -45,8 +45,8 @@ runs-picture: runs/lbuf_layout.png
 
 # Whole sign-off from a clean build folder: the base revision with the command and the
 # project's own checks, then the ECO revision built from the base and its own sign-off,
-# then the hand-off views of both. Every step runs even after one fails, and the target
-# fails if any did.
+# then the hand-off views of both, their read-back and the documents' pin tables. Every
+# step runs even after one fails, and the target fails if any did.
 # SIGNOFF_OPTIONS=--release applies the release bars to both runs.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports
 SIGNOFF_OPTIONS ?=
@@ -61,6 +61,7 @@ signoff:
 	signoff run signoff/lbuf_eco.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) handoff handoff-eco || status=1; \
+	$(MAKE) -k readback readback-eco pin-tables-check || status=1; \
 	echo "signoff: the command, the own checks and the views ended with status $$status"; \
 	exit $$status
 
