@@ -230,7 +230,7 @@ pin-tables-check: $(HANDOFF_DIR)/lbuf_pins.txt $(HANDOFF_ECO_DIR)/lbuf_pins.txt 
 
 # Checksums of both revisions' views for a release. The GDS carries the time it was
 # written, so only the check of sign-off's drc ties it to the database.
-RELEASE := 1.0
+RELEASE := 1.0.1
 RELEASE_VIEWS := lbuf.lef lbuf.v lbuf.sdc lbuf_pins.txt $(notdir $(HANDOFF_LIBS) $(HANDOFF_SPEFS))
 RELEASE_SUMS := runs/release-$(RELEASE).sha256
 .PHONY: release-sums release-check
