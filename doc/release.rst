@@ -1,7 +1,7 @@
-lbuf release 1.0
-================
+lbuf release 1.0.1
+==================
 
-Release 1.0 hands over both revisions of ``lbuf``, the sliding-window line
+Release 1.0.1 hands over both revisions of ``lbuf``, the sliding-window line
 buffer of the line-scan vision processor, as one RTL with two layouts:
 
 * the base revision, with the load commands at 40% and the window bus at 45%
@@ -10,12 +10,29 @@ buffer of the line-scan vision processor, as one RTL with two layouts:
   the fill bus moved to the south edge and the north ports at 50% and 55%,
   signed off with ``signoff/lbuf_eco.toml``.
 
-The release is the commit that the git tag ``v1.0`` names. Its sign-off from a
-clean checkout of commit ``dbdbb14``, with the release bars of the sign-off
-command, ended in SIGNOFF PASS for both revisions (run record Release
-sign-off). The later commits up to the tag change documents and run records,
-and add the release checksums with their two make targets, which build
-nothing new.
+The release is the commit that the git tag ``v1.0.1`` names. Its sign-off
+from a clean checkout of commit ``e5e543e``, with the release bars of the
+sign-off command, ended in SIGNOFF PASS for both revisions, with the design's
+own faults planted and caught in each (run record Release 1.0.1 sign-off).
+The later commits up to the tag change only documents and run records.
+
+Release 1.0.1 has the RTL, constraints, layout and views of release 1.0 (tag
+``v1.0``, signed off from commit ``dbdbb14``). It adds the checks and
+documents that a hand-off needs beside them:
+
+* Both sign-off configurations declare nine faults of this design, each a
+  patch. Eight bring back the bugs of design review findings, and one stops
+  the output buffer from reloading. The sign-off's ``faults`` check plants
+  each in a copy of the project, and the named test catches each. In release
+  1.0 that check had nothing to judge. To catch a flush that ends without its
+  acknowledge, the testbench gained one check, a fill reset while the core
+  clock is stopped.
+* ``make readback`` and ``make readback-eco`` read every view back into a
+  fresh session and compare it with the other views and the documented
+  figures, as the lbuf integration notes, section Views read back, describe.
+* The pin order is given per bus and edge, generated from the pin tables.
+* The README's picture shows the layout by unit, and the ECO notes show the
+  south-west corner before and after the ECO.
 
 Views
 -----
@@ -25,15 +42,18 @@ You build the views of both revisions from the release commit with::
     make signoff SIGNOFF_OPTIONS=--release
 
 which rebuilds everything from an empty build folder, signs off both
-revisions, runs the project's own checks on both layouts and then writes the
-views. It took 21 minutes on 15 cores. ``make handoff`` and ``make
-handoff-eco`` write the views on their own once the layouts exist.
+revisions, runs the project's own checks on both layouts, writes the views
+and reads them back. It took 37 minutes on 15 cores. ``make handoff``
+and ``make handoff-eco`` write the views on their own, and build the layouts
+first when they are missing (161 s and 85 s from a clean checkout).
 
-``runs/release-1.0.sha256`` holds the checksums of the 20 views of both
+``runs/release-1.0.1.sha256`` holds the checksums of the 20 views of both
 revisions other than the GDS, and ``make release-check`` compares the views
-that you built with them. Two builds from clean checkouts gave the same 20
-files, byte for byte. The GDS carries the time at which it was written, so it
-is tied to the layout database by sign-off's ``drc`` check instead.
+that you built with them. They equal those of release 1.0
+(``runs/release-1.0.sha256``): the build in the working checkout and those of
+three fresh clones gave the same 20 files, byte for byte. The GDS carries the time at which it was
+written, so it is tied to the layout database by sign-off's ``drc`` check
+instead.
 
 ====================  ======================  ===========================
 View                  Base                    ECO revision
@@ -56,8 +76,8 @@ section Hand-off views, list what differs in the ECO revision's views. The
 interface document gives the ports, the registers, the resets and the
 ordering rules, and the specification gives the design.
 
-Changes since the first sign-off
---------------------------------
+Design changes since the first sign-off
+---------------------------------------
 
 The RTL was changed after its freeze only for findings of the design review,
 each named in its commit:
@@ -78,8 +98,10 @@ each named in its commit:
 Limits
 ------
 
-The specification, section Known limits and weaknesses, lists what this
-release does not do or does not test, among them the mutants that survive the
-sign-off's mutant check and why no port can show them. The block's static IR
-drop was measured with ideal supplies at every TopMetal1 pin, so the drop of
-your grid adds to it.
+The README, section Releases, lists the limits that remain, each with its
+reason. The specification, section Known limits and weaknesses, gives the
+details, among them the mutants that survive the sign-off's mutant check and
+why no port can show them. The block's static IR drop was measured with ideal
+supplies at every TopMetal1 pin, so the drop of your grid adds to it. The
+timing models' input arcs carry the sign-off's 5% derates and their output
+arcs do not.

@@ -67,14 +67,7 @@ port's resets kept in their own domains, the short fill reset, and the zero
 strip of a run start past the width
 ([doc/design_review.rst](doc/design_review.rst)).
 
-Release 1.0 (git tag `v1.0`) hands over both revisions
-([doc/release.rst](doc/release.rst)). `make signoff SIGNOFF_OPTIONS=--release`
-on a fresh clone of commit `dbdbb14` rebuilt both revisions, gave SIGNOFF PASS
-with the release bars for each, with the recorded figures repeated exactly,
-passed every own check and wrote the views of both
-([runs/15-release-signoff.rst](runs/15-release-signoff.rst)).
-`runs/release-1.0.sha256` holds the checksums of the views, which `make
-release-check` compares.
+The releases that hand over both revisions are listed under Releases below.
 
 The ECO revision is built by `make eco` from the routed base
 ([doc/eco.rst](doc/eco.rst)).
@@ -97,12 +90,70 @@ first in the sign-off's sdc check. A probe configuration that reads the base
 budgets fails that check, and `constraints/eco_func.sdc` passes it (run record
 ECO budgets in sign-off).
 
+## Releases
+
+Each release hands over both revisions, base and ECO, with their views
+(GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and pin table), and
+[doc/release.rst](doc/release.rst) describes what is handed over. The layout
+and the views are the same in both releases, so their figures are those of
+the tables above, from `full4` and `eco3` on commit `b260ee0`.
+
+| Release | Tag and commit | Signed off | Release run |
+|---|---|---|---|
+| 1.0.1 | `v1.0.1`, built from `e5e543e` | both revisions SIGNOFF PASS with the release bars, lock and record passing, the design's nine faults caught in each configuration, every own check, the read-back of every view and the pin tables passing | fresh clone of `e5e543e`, 37 minutes ([runs/16-release-1.0.1.rst](runs/16-release-1.0.1.rst)) |
+| 1.0 | `v1.0` on `0127efd`, built from `dbdbb14` | both revisions SIGNOFF PASS with the release bars and every own check; the faults check had no fault to plant (not applicable) | fresh clone of `dbdbb14`, 21 minutes ([runs/15-release-signoff.rst](runs/15-release-signoff.rst)) |
+
+Release 1.0.1 adds no change to the RTL, the constraints or the layout, and
+one check to the testbench (a fill reset while the core clock is stopped). It
+declares the design's own faults in both sign-off configurations, reads every
+view back with a make target that fails on a damaged copy, draws the layout by
+unit, and gives the pin order per bus.
+
+To rebuild every database and view from a clean checkout of a release:
+
+| Command | What it does | Time (15 cores) |
+|---|---|---|
+| `make signoff SIGNOFF_OPTIONS=--release` | both layouts, the whole sign-off of each with the release bars, the own checks, the views of both revisions, their read-back and the pin tables | 37 minutes (1.0.1), 21 minutes (1.0, without faults) |
+| `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
+| `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
+| `make release-check` | compares the 20 views other than the GDS with `runs/release-1.0.1.sha256` | 5 s once the views exist |
+
+The GDS carries the time at which it was written, so sign-off's `drc` check
+ties it to the layout database instead of a checksum.
+
+Known limits that remain in 1.0.1, each with its reason:
+
+- The recovery margin of the core reset's release into bank 6's capture
+  registers is +0.066 ns at the slow corner. It meets the limit and was not
+  worked on, because it would need a change of the layout.
+- 159 port nets are longer than 100 um (`ld_cmd_start_px[0]` 373 um), because
+  the port buffers were placed for timing, away from their pins. Every port
+  budget is met, and the views' pin capacitances show the load.
+- Four mutants survive the mutant check (27 of 30 and 19 of 20 are caught). No
+  port can show three of them, and the fourth only in `test_mode`
+  (specification, Known limits and weaknesses).
+- The SRAM's fast-corner view is at -55 C, because the kit has none at -40 C.
+  The fast corner's hold figures rest on it.
+- Zero-delay simulation cannot show two reset races: a register reset that
+  clears the held request while the core side takes it (the netlist check
+  `make check-reset-crossing` holds this), and a core reset inside the setup
+  window of the edge that serves a read.
+- The timing models' input arcs carry the 5% derates and their output arcs do
+  not (integration notes, Not in the views).
+- A `FRAME_CUT` clear repeated after a register reset can remove the next
+  report, so the interface tells the host to read the register first.
+- A flush without its acknowledge is caught at `fill_ready` only. The data
+  loss of the model's trace needs a shorter request than the design makes.
+- In the unit picture, 20,418 of 38,701 cells stay grey, because synthesis
+  leaves the logic flat and their nets reach named cells of two units.
+
 ## Build and test
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and
-OpenROAD, KLayout and Verilator on the path.
+OpenROAD, KLayout and Verilator on the path. `make pictures` also needs
+KLayout's Python module.
 
 The test command, which `.ci/run` calls on every landing:
 
@@ -128,6 +179,9 @@ Other targets:
 | `make eco`, `make eco-gds`, `make eco-signoff` | the ECO revision from the routed base, and its sign-off |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision |
 | `make release-sums`, `make release-check` | write, or compare the views with, the release's checksums in `runs/` |
+| `make readback`, `make readback-eco` | read each revision's views back: GDS, abstract and timing models, netlist with parasitics; `make readback-fault` shows each read failing on a damaged view |
+| `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
+| `make pictures` | the unit picture above and the ECO's south-west corner, from the routed DEFs (needs KLayout's Python module) |
 
 ## Repository
 
