@@ -117,6 +117,34 @@ The record check passed in both configurations, so every recorded figure of
 ``full4`` and ``eco3`` was repeated within its tolerance, and the 20 views
 equal those of release 1.0 byte for byte.
 
+New checks seen failing
+-----------------------
+
+``make readback-fault`` damages one view at a time and passes only when the
+read fails on that damage and on nothing else. It passed for the base views
+and, with ``READBACK_REVISION=eco``, for the ECO views, in the working
+checkout at commit ``89298e4``. Lines of the base run::
+
+    FAIL labels on pins: 1 of 1336 labels off their pin's shapes (win_data[190] at (420.960, 1295.440) on Metal4)
+    FAIL label names: 1 pins without a label (ld_cmd_valid), 1 labels without a pin (ld_cmd_vaild)
+    FAIL pins, abstract against Liberty: 1 only in the Liberty (ld_cmd_valid)
+    FAIL ld_cmd inputs setup slow: 1.293 ns at ld_cmd_start_px[2], documented 1.243 ns, tolerance 0.005 ns
+    FAIL netlist linked: 2 warnings or errors, first: [WARNING STA-0198] ... instance _24909_: no module sg13g2_nand2_9 has been read.
+    FAIL parasitics read: 1 warnings or errors, first: [WARNING STA-3499] ... as _00001_renamed (_00001_).
+    readback-fault: PASS, every read failed on its damaged copies
+
+The pin table check failed on a copy of the ECO pin table with
+``fill_data[40]`` moved from x 158.88 to 160.32 um::
+
+    pin_tables: FAIL, the table in doc/eco.rst differs from a damaged copy, run make pin-tables
+
+``flow/unit_picture.py`` stops without a picture on a missing DEF or LEF, an
+unknown instance or pin name, a cell without a LEF size, and two equal DEFs
+in its ECO mode.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of commit
+``89298e4`` in 5 minutes 39 seconds.
+
 Not done
 --------
 
