@@ -16,7 +16,13 @@ export BUILD_DIR
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SETTINGS := flow/settings.tcl flow/common.tcl
-CONSTRAINTS := constraints/func.sdc constraints/flow_targets.sdc
+# Clock description and the flow's own north port targets, which a speed grade replaces
+CLOCK_DESCRIPTION ?= constraints/clocks.tcl
+FLOW_TARGETS ?= constraints/flow_targets.sdc
+export CLOCK_DESCRIPTION FLOW_TARGETS
+CONSTRAINTS := $(CLOCK_DESCRIPTION) constraints/shares.tcl constraints/func.sdc $(FLOW_TARGETS)
+# Core clock period of the grade, which the bench runs of the own checks take
+CORE_PERIOD := $(shell echo 'source $(CLOCK_DESCRIPTION); puts [dict get $$::clock_periods clk_core]' | tclsh)
 CHECKS := checks/clock_tree.tcl checks/sram_hold.tcl
 
 .PHONY: all synth floorplan scan place picture cts route final gds layout clean-place clean-layout clean-eco clean
@@ -161,6 +167,44 @@ doc/eco_south_west.png: $(ECO_DIR)/start.def $(ECO_DIR)/final/lbuf.def flow/unit
 # Sign-off of the ECO revision against its own configuration
 eco-signoff: eco eco-gds
 	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco
+
+# Speed grade at 150 MHz: the same RTL, floorplan, pins and grid with the core clock at
+# 6.666 ns, built in a folder of its own with the grade's clocks. Every target of this
+# file runs for the grade as grade-TARGET, for example grade-place, grade-layout or
+# grade-handoff. The grade is built to its own port budgets, not to the ECO's.
+GRADE_DIR := $(BUILD_DIR)/g150
+GRADE_VARIABLES := BUILD_DIR=$(GRADE_DIR) CLOCK_DESCRIPTION=constraints/clocks_150.tcl FLOW_TARGETS=
+.PHONY: grade-signoff
+grade-%:
+	$(MAKE) $(GRADE_VARIABLES) $*
+grade-signoff:
+	$(MAKE) $(GRADE_VARIABLES) layout
+	signoff run signoff/lbuf_150.toml --out $(BUILD_DIR)/signoff/lbuf_150
+
+# The grade's abstract against the base's: size, pin names, layers and rectangles must
+# agree, so that the chip top can take either. Both sets of views must be built first.
+DROPIN_BASE_LEF = $(BUILD_DIR)/handoff/lbuf.lef
+DROPIN_GRADE_LEF = $(GRADE_DIR)/handoff/lbuf.lef
+.PHONY: dropin-check dropin-check-fault
+dropin-check:
+	python3 checks/lef_compare.py --base $(DROPIN_BASE_LEF) --grade $(DROPIN_GRADE_LEF)
+
+# Run the same comparison on a copy of the grade's abstract with win_data[0] moved by one
+# site. It passes only when the comparison fails that pin and nothing else.
+dropin-check-fault:
+	@mkdir -p $(GRADE_DIR)/checks/faults/dropin
+	@dir=$(GRADE_DIR)/checks/faults/dropin; \
+	python3 checks/lef_compare.py --base $(DROPIN_BASE_LEF) --grade $(DROPIN_GRADE_LEF) \
+	  --move-pin 'win_data[0]' --out $$dir/lbuf.lef || exit 1; \
+	python3 checks/lef_compare.py --base $(DROPIN_BASE_LEF) --grade $$dir/lbuf.lef | tee $$dir/check.log; \
+	code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL pin win_data\[0\]: its layers or rectangles differ' $$dir/check.log \
+	    && [ $$(grep -c '^FAIL' $$dir/check.log) -eq 2 ]; then \
+	  echo "dropin-check-fault: the comparison failed the moved pin win_data[0], as it must"; \
+	else \
+	  echo "dropin-check-fault: FAIL, the comparison of the damaged abstract ended with exit $$code"; \
+	  exit 1; \
+	fi
 
 # Hand-off views for chip integration: abstract, GDS, netlist, constraints, parasitics and
 # a timing model at each corner, and the pin order

@@ -11,6 +11,7 @@ read_lef $sram_lef
 read_liberty $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit_lib/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib
 read_def $::env(POWER_DEF)
+source $clock_description
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)

@@ -29,6 +29,7 @@ read_spef $spef_file
 # Read the functional constraints after the wires, so that the port delays count from
 # the mean clock arrival of the extracted tree
 set ::clock_tree_built 1
+source $clock_description
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 

@@ -1,14 +1,17 @@
 # lbuf functional mode
 
+# Periods of the grade's clocks and their shares
+source constraints/shares.tcl
+
 # Clocks
-create_clock -name clk_core -period 7.299 [get_ports clk_core]
-create_clock -name clk_fill -period 10.0 [get_ports clk_fill]
-create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+dict for {clock period} $::clock_periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 
 # Uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 0.219 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.300 [get_clocks clk_fill]
-set_clock_uncertainty -setup 0.600 [get_clocks clk_reg]
+foreach clock [dict keys $::clock_periods] {
+  set_clock_uncertainty -setup [period_share $clock 0.03] [get_clocks $clock]
+}
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_core clk_fill clk_reg}]
 
 # Test mode is off in functional mode, so clock gates and reset synchronizers work normally
@@ -39,31 +42,31 @@ set reg [at_mean_arrival clk_reg]
 
 # Load commands, 40% of the core period
 set load_inputs [get_ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start}]
-set_input_delay {*}$core -max 2.920 $load_inputs
+set_input_delay {*}$core -max [period_share clk_core 0.40] $load_inputs
 set_input_delay {*}$core -min 0.0 $load_inputs
-set_output_delay {*}$core -max 2.920 [get_ports ld_cmd_ready]
+set_output_delay {*}$core -max [period_share clk_core 0.40] [get_ports ld_cmd_ready]
 set_output_delay {*}$core -min 0.0 [get_ports ld_cmd_ready]
 
 # Window bus, 45% of the core period
-set_input_delay {*}$core -max 3.285 [get_ports win_ready]
+set_input_delay {*}$core -max [period_share clk_core 0.45] [get_ports win_ready]
 set_input_delay {*}$core -min 0.0 [get_ports win_ready]
 set window_outputs [get_ports {win_valid win_data[*]}]
-set_output_delay {*}$core -max 3.285 $window_outputs
+set_output_delay {*}$core -max [period_share clk_core 0.45] $window_outputs
 set_output_delay {*}$core -min 0.0 $window_outputs
 
 # Fill port, 45% of the fill period
 set fill_inputs [get_ports {fill_valid fill_data[*] fill_eol}]
-set_input_delay {*}$fill -max 4.500 $fill_inputs
+set_input_delay {*}$fill -max [period_share clk_fill 0.45] $fill_inputs
 set_input_delay {*}$fill -min 0.0 $fill_inputs
-set_output_delay {*}$fill -max 4.500 [get_ports fill_ready]
+set_output_delay {*}$fill -max [period_share clk_fill 0.45] [get_ports fill_ready]
 set_output_delay {*}$fill -min 0.0 [get_ports fill_ready]
 
 # Register port, 40% of the register period
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$reg -max 8.000 $register_inputs
+set_input_delay {*}$reg -max [period_share clk_reg 0.40] $register_inputs
 set_input_delay {*}$reg -min 0.0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$reg -max 8.000 $register_outputs
+set_output_delay {*}$reg -max [period_share clk_reg 0.40] $register_outputs
 set_output_delay {*}$reg -min 0.0 $register_outputs
 
 # Scan ports, on the clock of their chain: chains 0 to 5 core, 6 fill, 7 register
@@ -91,27 +94,27 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Each bound stays under one core period, which is below every source and destination period.
 
 # Fill FIFO Gray write pointer into the core side, and the FIFO words read under it
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_fill] -to [get_clocks clk_core]
 # Same paths as the bound above: the receiving synchronizer or the pointer handshake makes hold irrelevant
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 
 # Gray read pointer and reset flags back to the fill side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_fill]
 # Same paths as the bound above, which end in a synchronizer
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 
 # Register request and its held address and data into the core domain
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Same paths as the bound above: the request is synchronized and the words stay stable while it is high
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Acknowledge and held read data back to the register port
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same paths as the bound above: the acknowledge is synchronized and the read data stays stable while it is high
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Resets are asserted asynchronously and released through a synchronizer in each domain
 set resets [get_ports {rst_core_n rst_fill_n rst_reg_n}]
-set_max_delay -ignore_clock_latency 7.0 -from $resets
+set_max_delay -ignore_clock_latency $::crossing_bound -from $resets
 # Same paths as the bound above: assertion is asynchronous and release is retimed by the synchronizer
 set_false_path -hold -from $resets

@@ -1,5 +1,8 @@
 # lbuf scan shift mode
 
+# Crossing bound of the grade
+source constraints/shares.tcl
+
 # Clocks, the 25 MHz scan clock on every clock port
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_fill -period 40.0 [get_ports clk_fill]
@@ -85,21 +88,21 @@ set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[7]}]
 # between the clock ports. The functional crossings stay bounded as in functional mode.
 
 # Fill FIFO pointer and words into the core side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_fill] -to [get_clocks clk_core]
 # Same paths as the bound above: no shift path crosses from the fill domain
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 
 # Read pointer and reset flags back to the fill side
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_core] -to [get_clocks clk_fill]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_fill]
 # Same paths as the bound above: no shift path crosses into the fill domain
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 
 # Register request, address and data into the core domain
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Same paths as the bound above: no shift path crosses from the register domain
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Acknowledge and read data back to the register port
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $::crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Same paths as the bound above: no shift path crosses into the register domain
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -41,12 +41,13 @@ proc stage_parasitics {folder} {
 }
 
 # Read the functional constraints as the flow uses them: scan enable stays free so
-# that shift paths are timed too, and the north ports carry the ECO targets
+# that shift paths are timed too, and the north ports carry the flow's own targets
 proc read_constraints {{targets 1}} {
   set ::scan_free 1
+  source $::clock_description
   read_sdc constraints/func.sdc
-  if {$targets} {
-    read_sdc constraints/flow_targets.sdc
+  if {$targets && $::flow_targets ne ""} {
+    read_sdc $::flow_targets
   }
   source $::rc_script
 }

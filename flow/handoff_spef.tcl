@@ -53,6 +53,7 @@ if {[info exists ::env(HANDOFF_SDC)]} {
   set constraints $::env(HANDOFF_SDC)
 }
 set ::clock_tree_built 1
+source $clock_description
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $handoff/lbuf.sdc

@@ -38,6 +38,7 @@ if {[info exists ::env(HANDOFF_MODEL_SDC)]} {
   set constraints $::env(HANDOFF_MODEL_SDC)
 }
 set ::clock_tree_built 1
+source $clock_description
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 puts "handoff: $corner corner, worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"

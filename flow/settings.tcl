@@ -23,6 +23,18 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build $::env(BUILD_DIR)
 }
 
+# Clock description and the flow's own north port targets. The base reads its clocks
+# and builds to the ECO's port budgets; a speed grade names its own clock description
+# in CLOCK_DESCRIPTION and its targets in FLOW_TARGETS, which may be empty.
+set clock_description constraints/clocks.tcl
+if {[info exists ::env(CLOCK_DESCRIPTION)]} {
+  set clock_description $::env(CLOCK_DESCRIPTION)
+}
+set flow_targets constraints/flow_targets.sdc
+if {[info exists ::env(FLOW_TARGETS)]} {
+  set flow_targets $::env(FLOW_TARGETS)
+}
+
 # Synthesis
 # Scan twins stay barred until the scan swap. Delay cells are for hold repair only, and
 # tri-state, latch and hold cells have no use in this design.
