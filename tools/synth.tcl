@@ -30,9 +30,17 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 puts "synth: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
-# Read the functional constraints with the layout's north port targets
-read_sdc -read_dir /opt/signoff constraints/func.sdc
-read_sdc -read_dir /opt/signoff constraints/flow_targets.sdc
+# Read the grade's clocks and the functional constraints with the layout's north port
+# targets. Each read_sdc starts a fresh interpreter, so the three files are read as one.
+set constraints $out/constraints.sdc
+set channel [open $constraints w]
+puts $channel "source $clock_description"
+puts $channel "source constraints/func.sdc"
+if {$flow_targets ne ""} {
+  puts $channel "source $flow_targets"
+}
+close $channel
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $constraints
 
 # Synthesize
 synthesize -effort $synth_effort -stages $out/stages
