@@ -64,6 +64,16 @@ estimate_parasitics -global_routing
 read_constraints
 report_stage $reports unrepaired
 global_route -start_incremental
+
+# Repair slew, load and fanout where the global routes show them. A long net that the
+# placement estimate kept under the limit, such as test_mode to the SRAM capture gates,
+# is buffered here.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+puts "global_route: $electrical slew, load and fanout violations on the global routes"
+if {$electrical > 0} {
+  repair_design
+}
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_buffer_removal
 }
