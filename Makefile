@@ -81,6 +81,15 @@ $(BUILD_DIR)/place/lbuf.odb: $(BUILD_DIR)/place/detail.sha
 	$(PNR) -log $(BUILD_DIR)/place/detail.log flow/detail_place.tcl
 place: $(BUILD_DIR)/place/lbuf.odb
 
+# Timing of each path class at placement, after the tree and on the final layout, with
+# the worst path of each class
+.PHONY: timing-classes
+timing-classes: $(BUILD_DIR)/place/lbuf.odb $(BUILD_DIR)/cts/lbuf.odb $(BUILD_DIR)/final/lbuf.odb flow/timing_classes.tcl
+	for stage in place cts final; do \
+	  CLASS_STAGE=$$stage $(PNR) -log $(BUILD_DIR)/$$stage/classes.log flow/timing_classes.tcl > /dev/null || exit 1; \
+	  grep -A 40 '^timing classes: setup' $(BUILD_DIR)/$$stage/classes.log | grep -v -e '^\[' -e '^wrote' | head -n 33; \
+	done
+
 # Picture of the placed layout
 $(BUILD_DIR)/place/lbuf.png: $(BUILD_DIR)/place/lbuf.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl

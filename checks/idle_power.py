@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle share in percent")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="bench argument for both runs, such as +period_ns=6.666")
     arguments = parser.parse_args()
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
@@ -60,7 +62,7 @@ def main():
 
     # Run the workload once on the netlist for the window times
     print("idle power: workload on the final netlist, for the window times")
-    status, log = simulation.run(arguments.simulator, file_list, "power_dump_tb", ["+test=workload"],
+    status, log = simulation.run(arguments.simulator, file_list, "power_dump_tb", ["+test=workload"] + arguments.plusarg,
                                  os.path.join(arguments.out, "workload.log"), arguments.timeout, shown)
     times = figures(log)
     if status != 0 or "BENCH PASS" not in log:
@@ -75,7 +77,7 @@ def main():
 
     # Run it again with the nets dumped in both windows
     dump = os.path.join(arguments.out, "activity.vcd")
-    plusargs = ["+test=workload", f"+activity_file={dump}"] + [f"+{name}={times[name]}" for name in WINDOWS]
+    plusargs = ["+test=workload", f"+activity_file={dump}"] + arguments.plusarg + [f"+{name}={times[name]}" for name in WINDOWS]
     print(f"idle power: workload again, dumping the windows to {dump}")
     status, log = simulation.run(arguments.simulator, file_list, "power_dump_tb", plusargs,
                                  os.path.join(arguments.out, "dump.log"), arguments.timeout, shown)

@@ -67,7 +67,8 @@ check-xprop-fault:
 check-idle-power:
 	python3 checks/idle_power.py --netlist $(OWN_FINAL_DIR)/lbuf.v --def $(OWN_FINAL_DIR)/lbuf.def \
 	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench tb/lbuf_tb.sv --out $(OWN_CHECKS_DIR)/power \
-	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT)
+	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT) \
+	  --plusarg +period_ns=$(CORE_PERIOD)
 
 # Run the same check on a copy whose load datapath clock gates are held open: the root
 # gate and the four gates below it. The root gate alone, or all three root gates, leave
@@ -82,7 +83,8 @@ check-idle-power-fault:
 	  || { echo "check-idle-power-fault: FAIL, the netlist could not be damaged"; exit 1; }; \
 	python3 checks/idle_power.py --netlist $(OWN_FAULTS_DIR)/power/lbuf.v --def $(OWN_FINAL_DIR)/lbuf.def \
 	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench tb/lbuf_tb.sv --out $(OWN_FAULTS_DIR)/power \
-	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT) | tee $(OWN_FAULTS_DIR)/power/check.log; \
+	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT) \
+	  --plusarg +period_ns=$(CORE_PERIOD) | tee $(OWN_FAULTS_DIR)/power/check.log; \
 	code=$${PIPESTATUS[0]}; \
 	log=$(OWN_FAULTS_DIR)/power/check.log; \
 	if [ $$code -eq 1 ] && grep -q '^FAIL idle share:' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ]; then \
