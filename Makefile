@@ -182,7 +182,8 @@ eco-signoff: eco eco-gds
 # file runs for the grade as grade-TARGET, for example grade-place, grade-layout or
 # grade-handoff. The grade is built to its own port budgets, not to the ECO's.
 GRADE_DIR := $(BUILD_DIR)/g150
-GRADE_VARIABLES := BUILD_DIR=$(GRADE_DIR) CLOCK_DESCRIPTION=constraints/clocks_150.tcl FLOW_TARGETS=
+GRADE_VARIABLES := BUILD_DIR=$(GRADE_DIR) CLOCK_DESCRIPTION=constraints/clocks_150.tcl FLOW_TARGETS= \
+  READBACK_REVISION=g150
 .PHONY: grade-signoff
 grade-%:
 	$(MAKE) $(GRADE_VARIABLES) $*
@@ -280,6 +281,12 @@ pin-tables: $(HANDOFF_DIR)/lbuf_pins.txt $(HANDOFF_ECO_DIR)/lbuf_pins.txt flow/p
 pin-tables-check: $(HANDOFF_DIR)/lbuf_pins.txt $(HANDOFF_ECO_DIR)/lbuf_pins.txt flow/pin_tables.py
 	python3 flow/pin_tables.py --check $(PIN_TABLES_BASE)
 	python3 flow/pin_tables.py --check $(PIN_TABLES_ECO)
+
+# The grade's pins are the base's, so its pin table must give the base's table in the
+# integration notes. It reads the grade's views as 'make grade-handoff' leaves them.
+.PHONY: pin-tables-grade-check
+pin-tables-grade-check:
+	python3 flow/pin_tables.py --check --revision base $(GRADE_DIR)/handoff/lbuf_pins.txt doc/integration.rst
 
 # Checksums of both revisions' views for a release. The GDS carries the time it was
 # written, so only the check of sign-off's drc ties it to the database.

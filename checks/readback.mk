@@ -159,7 +159,7 @@ model_arc_damage = ln -s $(READBACK_VIEWS_ABS)/lbuf.lef $(READBACK_VIEWS_ABS)/lb
     $(READBACK_VIEWS_ABS)/lbuf_slow.lib $$dir/lbuf_slow.lib
 model_arc_check = $(model_check)
 model_arc_explained = ld_cmd inputs setup slow
-model_arc_expected = ^FAIL ld_cmd inputs setup slow: 1\.29[0-9] ns at ld_cmd_start_px\[2\]
+model_arc_expected = ^FAIL ld_cmd inputs setup slow: [0-9.]+ ns at ld_cmd_start_px\[2\]
 readback-model-fault:
 	$(call readback_fault,model_pin)
 	$(call readback_fault,model_arc)

@@ -3,7 +3,8 @@
 # Boundary figures of the lbuf integration notes, section Port budgets, for the slow,
 # typical and fast corners. The fill port of the ECO revision has its own figures in the
 # lbuf ECO revision notes, section Hand-off views; every other figure of that revision
-# stays within 0.002 ns of the base's. Setup and hold are the worst pin of a group, and
+# stays within 0.002 ns of the base's. The 150 MHz grade has its own figures, in the
+# integration notes' section on the grade. Setup and hold are the worst pin of a group, and
 # clock-to-output the earliest and latest arc, at zero input transition and 15 fF of
 # total output capacitance.
 set figure_tolerance 0.005
@@ -14,26 +15,42 @@ set figure_corners {slow typ fast}
 # below their first index, so its figures are held to 0.01 ns.
 set netlist_tolerance 0.010
 set figures {
-  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision any
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision {base eco}
    setup {1.243 0.729 0.423} hold {1.432 0.894 0.604}}
-  {name "win_ready" ports {win_ready} clock clk_core revision any
+  {name "win_ready" ports {win_ready} clock clk_core revision {base eco}
    setup {0.652 0.361 0.200} hold {1.162 0.729 0.489}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision base
    setup {1.439 0.889 0.586} hold {0.294 0.194 0.140}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision eco
    setup {1.465 0.905 0.597} hold {0.241 0.166 0.124}}
-  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision any
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision {base eco}
    setup {1.775 1.057 0.661} hold {-0.220 -0.127 -0.083}}
-  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision any
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision {base eco}
    output {{3.192 3.344} {1.913 2.019} {1.237 1.287}}}
-  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision any
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision {base eco}
    output {{2.270 3.396} {1.424 2.058} {0.944 1.301}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision base
    output {{1.188 1.207} {0.732 0.741} {0.476 0.484}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision eco
    output {{1.247 1.274} {0.765 0.780} {0.497 0.508}}}
-  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision any
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision {base eco}
    output {{0.772 0.915} {0.483 0.565} {0.322 0.370}}}
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision g150
+   setup {1.130 0.669 0.401} hold {1.316 0.838 0.565}}
+  {name "win_ready" ports {win_ready} clock clk_core revision g150
+   setup {0.451 0.227 0.101} hold {1.153 0.742 0.510}}
+  {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision g150
+   setup {1.382 0.803 0.505} hold {0.524 0.327 0.226}}
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision g150
+   setup {2.562 1.451 0.860} hold {0.060 0.045 0.032}}
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision g150
+   output {{3.229 3.361} {1.946 2.041} {1.259 1.304}}}
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision g150
+   output {{2.452 3.578} {1.544 2.183} {1.023 1.385}}}
+  {name "fill_ready" ports {fill_ready} clock clk_fill revision g150
+   output {{2.244 2.330} {1.373 1.434} {0.902 0.934}}}
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision g150
+   output {{1.056 1.300} {0.660 0.797} {0.440 0.521}}}
 }
 
 # Print one comparison
@@ -160,7 +177,7 @@ proc set_port_delays {revision} {
   set ::figure_outputs {}
   set ::figure_clocks {}
   foreach group $::figures {
-    if {[dict get $group revision] ni [list any $revision]} continue
+    if {$revision ni [dict get $group revision]} continue
     set clock [get_clocks [dict get $group clock]]
     set ports [get_ports [dict get $group ports]]
     if {[dict exists $group setup]} {
@@ -286,7 +303,7 @@ proc max_value {args} {
 proc judge_figures {corner revision values tolerance} {
   set column [lsearch -exact $::figure_corners $corner]
   foreach group $::figures {
-    if {[dict get $group revision] ni [list any $revision]} continue
+    if {$revision ni [dict get $group revision]} continue
     set name [dict get $group name]
     set ports [lmap port [get_ports [dict get $group ports]] { get_full_name $port }]
     set untimed [lmap port $ports {
