@@ -794,6 +794,13 @@ SRAM input hold  The slow Liberty gives up to 1.38 ns (``A_ADDR`` at its slowest
                  trunk and 103 at the SRAM pins.
 ===============  ==============================================================
 
+At sign-off the routed base keeps +1.243 ns on the SRAM read, into the
+capture flip-flop of bit 49 of bank 4, and +4.548 ns on the read address, from
+``a_word[5]`` of the load unit to ``A_ADDR[5]`` of bank 2. Both figures are
+the endpoint slacks of the sign-off timing report of the layout of ``full4``.
+The read address also carries the fill's write address through the bank
+multiplexer, and that side keeps +2.046 ns.
+
 The routed design meets all of these paths at sign-off (``full4``). The worst
 setup slack is +0.223 ns at the slow corner, from the load unit's strip
 controls (``m_control[10]``) through the shifter into the output buffer, and
@@ -850,6 +857,76 @@ the constraints again after the estimate, and hold repair keeps 0.2 ns of
 setup slack on the paths it delays. The hold delay cells are therefore off the
 load path (run record Reset domains, frame cuts and the load margin). The
 earlier RTL of commit ``c8eda38`` read +0.900 ns there.
+
+Speed grade at 150 MHz
+----------------------
+
+The grade is the base revision with the core clock at 150 MHz. It drops into
+the base's slot: the same RTL, outline, SRAM places, power grid, eight scan
+chains and pin positions, layers and sizes, and the same cycle behavior. Only
+the core clock and the layout that follows from it differ. The ECO revision
+stays at 137 MHz.
+
+=====================  =======================================================
+Item                   Grade
+=====================  =======================================================
+``clk_core``           6.666 ns, setup uncertainty 0.2 ns (3%)
+``clk_fill``,          10.0 ns and 20.0 ns, as in the base
+``clk_reg``
+Scan shift             40 ns on every clock port, as in the base
+Port budgets           the base's shares of each port's own clock: ``ld_*``
+                       40%, ``win_*`` 45%, ``fill_*`` 45%, ``reg_*`` 40%, every
+                       port 40% in shift
+Crossings              at most 6.5 ns
+Kept from the base     skew 0.6 ns per domain, ``clk_core`` insertion 3.0 ns,
+                       idle power 15% of full load, static IR drop 3%, outline
+                       2,595.6 by 1,297.8 um, at most 64,000 cells
+Line time              258 cycles for a 2,048-pixel line in one run, 1,720 ns
+                       (1,883 ns in the base)
+First strip            at most 8 cycles from command, 53.3 ns (58.4 ns in the
+                       base)
+=====================  =======================================================
+
+The port budgets left inside the block are 6.666 x 0.55 - 0.2 = 3.47 ns for
+the window bus and 6.666 x 0.60 - 0.2 = 3.80 ns for the load commands. The
+fill and register ports keep the base's budgets. An SRAM read leaves 6.666 -
+0.2 - 5.73 = 0.74 ns for wire, skew and the capture flip-flop's setup, and the
+read address 6.666 - 0.2 - 0.97 = 5.50 ns.
+
+Each grade's clocks are described once, in ``constraints/clocks.tcl`` for the
+base and ``constraints/clocks_150.tcl`` for the grade, and every constraint is
+derived from them. ``make grade-TARGET`` runs any target of the build for the
+grade in ``build/g150``, for example ``make grade-layout`` or ``make
+grade-handoff``, and ``signoff/lbuf_150.toml`` signs it off. The grade is built
+to its own port budgets. The ECO budgets, which the base uses as internal
+targets on its north ports, do not apply to it.
+
+Every register-to-register path loses 0.614 ns against the base. The plan
+named the paths that would fail first, and each was read at placement and
+after the tree before any change (run record 150 MHz grade, first read).
+
+=====================  ===========  ============  ============  ==============
+Path                   Base,        Estimate at   Grade, after  Direction of
+                       sign-off     150 MHz       the tree      a fix
+=====================  ===========  ============  ============  ==============
+Strip controls into    +0.223 ns    -0.39 ns      +0.686 ns     decode a stage
+the output buffer                                               earlier
+Core reset release     +0.066 ns    -0.55 ns      +0.654 ns     no reset on
+(recovery)                                                      capture flops
+Root gate enables      +0.742 ns    about         +0.771 ns     enable
+                                    -0.40 ns                    registered
+                                                                beside its gate
+SRAM read              +1.243 ns    +0.74 ns      +0.561 ns     none possible
+                                    left
+Read address           +4.548 ns    5.50 ns left  +3.755 ns     none needed
+=====================  ===========  ============  ============  ==============
+
+No class failed, so the RTL is unchanged and one netlist source serves the
+base, the ECO revision and the grade. Synthesis at 6.666 ns builds the strip
+control path with fewer stages, and the grade is placed without the ECO's
+north targets. The command path keeps its single stage. One more stage before
+the reads would make a 2,048-pixel line 259 cycles, because the ready hold
+after a run start counts its issued reads, and the line time allows 258.
 
 Scan
 ----
