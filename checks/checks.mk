@@ -45,10 +45,13 @@ runs-picture: runs/lbuf_layout.png
 
 # Whole sign-off from a clean build folder: the base revision with the command and the
 # project's own checks, then the ECO revision built from the base and its own sign-off,
-# then the hand-off views of both, their read-back and the documents' pin tables. Every
-# step runs even after one fails, and the target fails if any did.
-# SIGNOFF_OPTIONS=--release applies the release bars to both runs.
+# then the 150 MHz grade with its sign-off and own checks, then the hand-off views of all
+# three, their read-back, the documents' pin tables and the grade's drop-in comparison.
+# Every step runs even after one fails, and the target fails if any did.
+# SIGNOFF_OPTIONS=--release applies the release bars to the three runs.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports
+# The grade has no ECO, so the north ports are not held to the ECO budgets there
+GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff
 signoff:
@@ -60,8 +63,11 @@ signoff:
 	$(MAKE) eco eco-gds || status=1; \
 	signoff run signoff/lbuf_eco.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) handoff handoff-eco || status=1; \
-	$(MAKE) -k readback readback-eco pin-tables-check || status=1; \
+	$(MAKE) grade-layout || status=1; \
+	signoff run signoff/lbuf_150.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_150 || status=1; \
+	for check in $(GRADE_CHECKS); do $(MAKE) grade-$$check || status=1; done; \
+	$(MAKE) handoff handoff-eco grade-handoff || status=1; \
+	$(MAKE) -k readback readback-eco grade-readback pin-tables-check pin-tables-grade-check dropin-check || status=1; \
 	echo "signoff: the command, the own checks and the views ended with status $$status"; \
 	exit $$status
 
