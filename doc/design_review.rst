@@ -8,7 +8,9 @@ regulator models and by the first global route. DR-15 to DR-18 came from a
 second reading of the plan against the requirements after the first
 sign-off. DR-19 to DR-22 came from a reading of the reset and frame handling
 as built for DR-15 to DR-18, and R1 to R4 from a reading of the signed-off
-design at commit ``8f291db``. The status names the test or run that closed a
+design at commit ``8f291db``. R9 came from a reading of release 1.0.1, and G1
+to G5 from a reading of the plan of the 150 MHz grade against its limits,
+before the grade was built. The status names the test or run that closed a
 finding and its result, or the reason the finding stays open. The testbench
 runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
 for DR-15 to DR-18 and of ``full4`` for the rest, and all pass in each.
@@ -368,6 +370,77 @@ for DR-15 to DR-18 and of ``full4`` for the rest, and all pass in each.
      - Closed. Every run passes or gives its expected counterexample, in
        about 3 minutes. Each counterexample has a directed check in the
        testbench.
+
+   * - G1
+     - At 150 MHz every core path loses 0.614 ns, so ``m_control[10]``
+       through the shifter into the output buffer goes from +0.223 ns to
+       about -0.39 ns, and a spare cycle on the command path does not reach
+       it. A stage across the strip costs about 1,152 flip-flops.
+     - high
+     - Strip controls decoded a stage earlier and registered beside the
+       shifter, if the grade's placed timing shows the class failing.
+     - grade's placed timing per class (run record 150 MHz grade, first
+       read); locked testbench
+     - Closed without a change. The class keeps +1.137 ns placed, +0.686 ns
+       after the tree and +0.541 ns at the grade's sign-off, because synthesis
+       at 6.666 ns puts 22 cells on the placed worst path instead of 30.
+   * - G2
+     - The core reset's release into the capture flip-flops drops from
+       +0.066 ns to about -0.55 ns of recovery slack at 150 MHz.
+     - high
+     - No reset on the capture flip-flops, or release through a local
+       flip-flop per column, if recovery fails at the grade.
+     - recovery slack at the grade's sign-off; ``make grade-check-xprop``;
+       run reset_core, whose first command is offered from inside the
+       reset
+     - Closed without a change. Recovery keeps +0.905 ns placed, +0.654 ns
+       after the tree and +0.392 ns at the grade's sign-off, and the X check
+       and the run pass.
+   * - G3
+     - The root clock gates' enables fall from +0.212 ns (``full1``) to
+       about -0.40 ns, and the placement estimate (+0.84 ns) hides it, since
+       the launch flip-flops see about 1.9 ns of insertion.
+     - high
+     - Judge the enables only with propagated clocks after the tree; an
+       enable computed a cycle ahead and registered beside its gate if they
+       fail.
+     - root gate enable class after the tree (run record 150 MHz grade,
+       first read); ``make grade-check-idle-power``
+     - Closed without a change. The enables keep +0.771 ns after the tree
+       and +1.024 ns at the grade's sign-off, and idle power is 9.2% of full
+       load at 150 MHz.
+   * - G4
+     - The ready hold after a run start counts issued reads (DR-12), so one
+       more stage before the reads makes a 2,048-pixel line 259 cycles and
+       puts the first strip at exactly 8.
+     - high
+     - No stage on the command path. The flow's internal targets come from
+       the grade's period and its own budgets, not from the base's ECO
+       targets.
+     - workload run's line and first-strip figures at the grade
+     - Closed. The grade's sign-off reads 258 cycles a line and 7 to the
+       first strip, and ``constraints/clocks_150.tcl`` alone sets its
+       periods.
+   * - G5
+     - ``cells = 64000`` with the standing size ratio of 1.5 allowed 96,000
+       synthesized cells, and a die smaller than the slot passed.
+     - medium
+     - ``size_ratio = 1.0`` and a die area of at least 3,368,500 um2 in the
+       grade's limits, and the project's comparison of the grade's abstract
+       with the base's.
+     - the grade's goals and size check in its sign-off; ``make
+       dropin-check`` and ``make dropin-check-fault``
+     - Closed. Size and goals pass (27,062 of 64,000 cells, die 3,368,570
+       um2), the abstracts agree, and a moved ``win_data[0]`` fails the
+       comparison.
+   * - R9
+     - The release table named ``v1.0`` and ``v1.0.1``, but a clone holds no
+       tag, so ``git checkout v1.0.1`` fails for an integrator.
+     - low
+     - The README names each release by its commit first and gives the
+       command that sets its tag.
+     - README, Releases
+     - Closed.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.
