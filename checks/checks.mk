@@ -14,6 +14,11 @@ ci-function:
 ci-early: $(BUILD_DIR)/place/lbuf.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/lbuf.def --out $(BUILD_DIR)/ci/early
 
+# The same early run on the placement of the 150 MHz grade, with its own configuration
+.PHONY: ci-grade-early
+ci-grade-early:
+	$(MAKE) grade-ci-early SIGNOFF_CONFIG=signoff/lbuf_150.toml
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD_DIR)/place/lbuf.def
 	python3 checks/check_floorplan.py --def $(BUILD_DIR)/place/lbuf.def \
@@ -35,7 +40,7 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 	done
 
 # Everything that runs on each landing
-ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan-fault \
+ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan check-floorplan-fault \
     check-reset-crossing check-reset-crossing-fault
 	@echo "ci: every step passed"
 
@@ -43,31 +48,45 @@ ci: ci-function place equiv equiv-fault ci-early check-floorplan check-floorplan
 .PHONY: runs-picture
 runs-picture: runs/lbuf_layout.png
 
-# Whole sign-off from a clean build folder: the base revision with the command and the
-# project's own checks, then the ECO revision built from the base and its own sign-off,
-# then the 150 MHz grade with its sign-off and own checks, then the hand-off views of all
-# three, their read-back, the documents' pin tables and the grade's drop-in comparison.
-# Every step runs even after one fails, and the target fails if any did.
-# SIGNOFF_OPTIONS=--release applies the release bars to the three runs.
+# Whole sign-off from a clean build folder. The base layout, the ECO revision built from
+# it and the 150 MHz grade are built first. The three sign-off runs then go side by side,
+# each logged to build/signoff/logs, while the project's own checks of each layout, the
+# hand-off views of all three, their read-back, the documents' pin tables and the grade's
+# drop-in comparison run. Every step runs even after one fails, and the target fails if
+# any did. SIGNOFF_OPTIONS=--release applies the release bars to the three runs.
+# Each sign-off run starts SIGNOFF_STAGGER seconds after the one before, once that one has
+# passed its many short parallel checks, so that the benches of two runs do not compete
+# for the cores; the long single-threaded DRC decks then overlap.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports
 # The grade has no ECO, so the north ports are not held to the ECO budgets there
 GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power
 SIGNOFF_OPTIONS ?=
+SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
+SIGNOFF_STAGGER ?= 480
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco eco-gds || status=1; \
-	signoff run signoff/lbuf_eco.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_eco || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	$(MAKE) grade-layout || status=1; \
-	signoff run signoff/lbuf_150.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_150 || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf > $(SIGNOFF_LOGS)/lbuf.log 2>&1 & \
+	base_run=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	signoff run signoff/lbuf_eco.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_eco > $(SIGNOFF_LOGS)/lbuf_eco.log 2>&1 & \
+	eco_run=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	signoff run signoff/lbuf_150.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_150 > $(SIGNOFF_LOGS)/lbuf_150.log 2>&1 & \
+	grade_run=$$!; \
+	echo "signoff: the three sign-off runs started, logs in $(SIGNOFF_LOGS)"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco-checks || status=1; \
 	for check in $(GRADE_CHECKS); do $(MAKE) grade-$$check || status=1; done; \
 	$(MAKE) handoff handoff-eco grade-handoff || status=1; \
 	$(MAKE) -k readback readback-eco grade-readback pin-tables-check pin-tables-grade-check dropin-check || status=1; \
+	for run in base_run eco_run grade_run; do wait $${!run} || status=1; done; \
+	for name in lbuf lbuf_eco lbuf_150; do echo "signoff: $$name"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/$$name.log; done; \
 	echo "signoff: the command, the own checks and the views ended with status $$status"; \
 	exit $$status
 
