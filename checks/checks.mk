@@ -41,7 +41,7 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 
 # Everything that runs on each landing
 ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan check-floorplan-fault \
-    check-reset-crossing check-reset-crossing-fault
+    check-reset-crossing check-reset-crossing-fault check-flush-hold grade-check-flush-hold
 	@echo "ci: every step passed"
 
 # Picture of the routed layout's units for the run records
@@ -57,9 +57,10 @@ runs-picture: runs/lbuf_layout.png
 # Each sign-off run starts SIGNOFF_STAGGER seconds after the one before, once that one has
 # passed its many short parallel checks, so that the benches of two runs do not compete
 # for the cores; the long single-threaded DRC decks then overlap.
-OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports
+OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports \
+  check-flush-hold
 # The grade has no ECO, so the north ports are not held to the ECO budgets there
-GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power
+GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-flush-hold
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480

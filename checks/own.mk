@@ -14,7 +14,7 @@ IDLE_POWER_LIMIT = 15
 
 .PHONY: check-scan check-scan-fault check-xprop check-idle-power check-north-ports
 .PHONY: check-xprop-fault check-idle-power-fault check-north-ports-fault check-clock-tree-fault check-sram-hold-fault
-.PHONY: check-reset-crossing check-reset-crossing-fault
+.PHONY: check-reset-crossing check-reset-crossing-fault check-flush-hold
 
 # Shift a pattern through every scan chain of the final netlist
 check-scan:
@@ -62,6 +62,12 @@ check-xprop-fault:
 	  echo "check-xprop-fault: FAIL, the check of the damaged netlist ended with exit $$code"; \
 	  exit 1; \
 	fi
+
+# Fill resets of the RTL with the core clock stopped, at the grade's core period. Unlike
+# the checks around it, this one simulates the RTL of design.json, not the final netlist.
+check-flush-hold:
+	python3 checks/flush_hold.py --period $(CORE_PERIOD) --out $(OWN_CHECKS_DIR)/flush_hold \
+	  --simulator $(NETLIST_SIM)
 
 # Standard-cell power of the workload's idle window against its full-load window
 check-idle-power:

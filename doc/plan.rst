@@ -1025,13 +1025,26 @@ Fault                              Finding    Caught by
 ``second_cut_overwrites_report``   DR-19      run reset_fill
 ``held_request_register_reset``    DR-21      ``make check-reset-crossing``
 ``read_hold_core_reset``           DR-20      run reset_core
-``full_during_flush``              DR-22      run reset_fill
+``full_during_flush``              DR-22      run reset_fill; in the 150 MHz
+                                              grade ``make check-flush-hold``
 ``stale_strip_past_width``         R3         run phases
 ``out_buffer_no_reload``           none       run stalls
 =================================  =========  ===================================
 
 The held request reset by the register reset is the one fault that no
-simulation shows, because the race it opens needs a delay. The fill reset
+simulation shows, because the race it opens needs a delay. The full flag
+raised during a flush needs a core period over 6.667 ns with the 100 MHz fill
+clock, because the core side clears its read pointer at its third edge after
+a fill reset and the fill side samples the old one at least 20 ns plus the
+pulse after the reset fell. No check of the testbench can show it in the
+150 MHz grade. A bench beside the testbench, ``tb/lbuf_flush_tb.sv``, stops
+``clk_core`` with the read pointer at 8, pulses the fill reset with a word
+waiting in eight rounds of two widths and four phases, and reads ``OVERFLOW``
+after the core clock runs again. ``make check-flush-hold`` runs it at the
+configuration's core period, in CI for both periods, and the grade's
+configuration names it for this fault. It also catches a flush that ends
+without its acknowledge. Stopping the core clock goes beyond the stated
+clocks, as in the testbench's own check of the flush. The fill reset
 taken from the pin by the FIFO's core side also stops run reset_fill, but only
 by its time-out, so the crossing check is the one named. ``make model`` runs the two Murphi
 models of the regulator, outside CI, and each counterexample or finding they

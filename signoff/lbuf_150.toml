@@ -100,9 +100,14 @@ says = "FAIL rst_reg_n: u_regs.held_"
 patch = "tests/faults/read_hold_core_reset.patch"
 fails = "bench:run/test=reset_core"
 
+# At 6.666 ns the core side clears its read pointer before the fill side can sample the old
+# one, so no check of the testbench can show this fault at the grade's clock. The bench beside
+# it stops the core clock instead.
 [[fault]]
+name = "full_during_flush"
 patch = "tests/faults/full_during_flush.patch"
-fails = "bench:run/test=reset_fill"
+command = "make grade-check-flush-hold"
+says = "FAIL period 6.666 ns"
 
 [[fault]]
 patch = "tests/faults/stale_strip_past_width.patch"
