@@ -17,6 +17,7 @@ ci-early: $(BUILD_DIR)/place/lbuf.def
 # The same early run on the placement of the 150 MHz grade, with its own configuration
 .PHONY: ci-grade-early
 ci-grade-early:
+	$(MAKE) grade-place
 	$(MAKE) grade-ci-early SIGNOFF_CONFIG=signoff/lbuf_150.toml
 
 # Floorplan and scan targets of the placed design
