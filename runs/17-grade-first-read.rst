@@ -6,8 +6,10 @@ reads ``constraints/clocks_150.tcl`` in place of the base's clock description,
 and the layout runs the base's scripts and settings in ``build/g150``: the same
 outline, SRAM places, power grid, eight scan chains and pins. The flow's own
 north port targets are the grade's sign-off budgets, not the ECO budgets that
-the base is built to. Commit ``7d8e6ea``, ``make grade-layout`` and ``make
-grade-timing-classes``.
+the base is built to. The placement and the tree below are those of ``make
+grade-layout`` and ``make grade-timing-classes`` at commit ``7d8e6ea``. The
+first sign-off timing at the end read a route built before the repair of
+commit ``72d4af1``, which changed nothing before the global route.
 
 Synthesis gave 29,686 cells, 27,072 of them neither buffers nor ties, against
 29,961 and 27,317 for the base at 7.299 ns. The placement fills 48% of the

@@ -4,8 +4,10 @@
 It keeps the last ten image rows in ten 256x64 SRAMs, one row per SRAM, and gives
 the vision DSP's eight lanes one strip of eight overlapping 9x9 windows of 8-bit
 pixels in every core cycle, for lines of up to 2,048 pixels. It is one flat block
-in IHP SG13G2 at 137 MHz. The specification is [doc/plan.rst](doc/plan.rst) and
-the ports and registers are in [doc/interface.rst](doc/interface.rst).
+in IHP SG13G2 at 137 MHz, with an ECO revision for the next stepping's budgets and a
+150 MHz speed grade of the same RTL that fits the same slot. The specification is
+[doc/plan.rst](doc/plan.rst) and the ports and registers are in
+[doc/interface.rst](doc/interface.rst).
 
 ![Routed layout by unit](runs/lbuf_layout.png)
 
@@ -89,6 +91,44 @@ the specification's limits, so that its entries for `ld_*` and `win_*` bind
 first in the sign-off's sdc check. A probe configuration that reads the base
 budgets fails that check, and `constraints/eco_func.sdc` passes it (run record
 ECO budgets in sign-off).
+
+## 150 MHz grade
+
+The grade is the base revision with the core clock at 6.666 ns, built from the
+same RTL on the same floorplan by `make grade-layout` in `build/g150` and signed
+off by `signoff/lbuf_150.toml` with its locked limits (specification, Speed grade
+at 150 MHz). Its abstract equals the base's in size, pins, layers and rectangles,
+so the chip top can take either. `grade1` is the whole sign-off run of
+`signoff/lbuf_150.toml` on the content of commit `7d8e6ea`, whose layout `make
+grade-layout` builds at every later commit of this round. It passed every check
+but `faults`: one fault of the design cannot show at the grade's clock in the
+testbench, and a bench beside it now catches it (run record
+[runs/18-grade-signoff.rst](runs/18-grade-signoff.rst)). Own checks ran on the
+same layout.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 150 MHz (6.666 ns), 0.2 ns uncertainty | +0.392 ns worst setup slack, a recovery check (core reset into bank 1's capture registers); +0.541 ns on the strip controls into the output buffer | `grade1`, slack |
+| Fill, register and shift clocks | 100 MHz, 50 MHz, 25 MHz | met | `grade1`, slack |
+| Hold, every corner | 50 ps uncertainty | +0.067 ns worst (fast corner) | `grade1`, slack |
+| Port budgets | ld 40%, win 45%, fill 45%, reg 40% of their own clock | met | `grade1`, slack and sdc |
+| Crossings | at most 6.5 ns | met, worst +1.953 ns in the flow's report | `grade1`, exceptions; `make grade-timing-classes` |
+| Clock skew per domain | 0.6 ns | 0.211 ns core, 0.024 ns fill, 0.011 ns register | `make grade-layout` (`checks/clock_tree.tcl`) |
+| Core insertion delay | 3.0 ns | 2.233 ns | `make grade-layout` (`checks/clock_tree.tcl`) |
+| Idle power over full-load power, standard cells, at 150 MHz | 15% | 9.2% (6.79 of 73.97 mW) | `make grade-check-idle-power` |
+| Static IR drop per rail | 3% | 0.05% | `grade1`, ir |
+| Outline | the base's slot | 2,595.6 by 1,297.8 um (3,368,570 um2, goal 3,368,500 to 3,368,600) | `grade1`, goals |
+| Pins, layers, SRAM places, grid, scan chains | the base's | abstract equal to the base's; pins on their sides | `make dropin-check`; `make grade-check-floorplan` |
+| Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `grade1`, bench (workload at 6.666 ns) and goals |
+| Command to first strip | at most 8 cycles | 7 | `grade1`, bench and goals |
+| DRC and LVS | no marker | 0 markers, LVS clean | `grade1`, drc and lvs |
+| Scan, X after reset, reset crossings | own checks | pass | `make grade-check-scan`, `grade-check-xprop`, `grade-check-reset-crossing` |
+| Cells | 64,000 at most, size ratio 1.0 | 38,447 placed and routed, 29,686 synthesized | `grade1`, size; `make grade-layout` |
+
+No class of path failed at placement or after the tree, so the RTL is the
+base's and the base and ECO layouts are unchanged. The margins above are at
+sign-off; the flow's timing of each path class is in
+[runs/17-grade-first-read.rst](runs/17-grade-first-read.rst).
 
 ## Releases
 
