@@ -1511,3 +1511,14 @@ Known limits and weaknesses
   first one short can clear the report of the next cut frame, if the first
   clear was applied and that frame's last line opened in between. Read
   ``FRAME_CUT`` before repeating the clear.
+* In the 150 MHz grade the core side clears the FIFO's read pointer within
+  20.0 ns of a fill reset, before the fill side can sample the old pointer, so
+  the race of finding DR-22 cannot occur at the stated clocks and no check of
+  the testbench shows its fault there. The flush hold bench catches it by
+  stopping the core clock, which goes beyond the stated clocks. Its margin at
+  6.666 ns is only the reset pulse's width, so a core clock a little slower
+  than the grade's opens the race again, and the design's fix, a full flag
+  held low during the flush, is what closes it.
+* The grade's layout places the fill FIFO in the spine instead of the west
+  strip, so its fill port paths are longer than the base's. They meet the fill
+  budget with the figures of the integration notes.

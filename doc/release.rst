@@ -1,86 +1,88 @@
-lbuf release 1.0.1
-==================
+lbuf release 1.1
+================
 
-Release 1.0.1 hands over both revisions of ``lbuf``, the sliding-window line
-buffer of the line-scan vision processor, as one RTL with two layouts:
+Release 1.1 hands over ``lbuf``, the sliding-window line buffer of the
+line-scan vision processor, as one RTL with three layouts:
 
-* the base revision, with the load commands at 40% and the window bus at 45%
-  of the core period, signed off with ``signoff/lbuf.toml``,
-* the ECO revision, built by ``make eco`` from the routed base database with
-  the fill bus moved to the south edge and the north ports at 50% and 55%,
-  signed off with ``signoff/lbuf_eco.toml``.
+* the base revision at 137 MHz, with the load commands at 40% and the window
+  bus at 45% of the core period, signed off with ``signoff/lbuf.toml``,
+* the ECO revision at 137 MHz, built by ``make eco`` from the routed base
+  database with the fill bus moved to the south edge and the north ports at
+  50% and 55%, signed off with ``signoff/lbuf_eco.toml``,
+* the 150 MHz grade, the base with ``clk_core`` at 6.666 ns, laid out on the
+  base's floorplan with the base's pins, SRAM places, power grid and scan
+  chains, signed off with ``signoff/lbuf_150.toml``.
 
-The release is the commit that the git tag ``v1.0.1`` names. Its sign-off
-from a clean checkout of commit ``e5e543e``, with the release bars of the
-sign-off command, ended in SIGNOFF PASS for both revisions, with the design's
-own faults planted and caught in each (run record Release 1.0.1 sign-off).
-The later commits up to the tag change only documents and run records.
+A clone of the repository carries no tags. The release is built and signed
+off from commit ``c911ed2``, and its tag names the commit that records the
+release run, which changes only documents and run records after it. Set it
+with ``git tag v1.1 COMMIT``, where the README's release table gives COMMIT.
+The sign-off of ``c911ed2`` from a clean checkout, with the release bars of the
+sign-off command, is in the run record Release 1.1 sign-off.
 
-Release 1.0.1 has the RTL, constraints, layout and views of release 1.0 (tag
-``v1.0``, signed off from commit ``dbdbb14``). It adds the checks and
-documents that a hand-off needs beside them:
+The base's and the ECO revision's RTL, layouts and 20 views are those of
+release 1.0.1 (``e5e543e``), byte for byte. Release 1.1 adds:
 
-* Both sign-off configurations declare nine faults of this design, each a
-  patch. Eight bring back the bugs of design review findings, and one stops
-  the output buffer from reloading. The sign-off's ``faults`` check plants
-  each in a copy of the project, and the named test catches each. In release
-  1.0 that check had nothing to judge. To catch a flush that ends without its
-  acknowledge, the testbench gained one check, a fill reset while the core
-  clock is stopped.
-* ``make readback`` and ``make readback-eco`` read every view back into a
-  fresh session and compare it with the other views and the documented
-  figures, as the lbuf integration notes, section Views read back, describe.
-* The pin order is given per bus and edge, generated from the pin tables.
-* The README's picture shows the layout by unit, and the ECO notes show the
-  south-west corner before and after the ECO.
+* The 150 MHz grade, with its own views. Its abstract equals the base's in
+  size, pins, layers and rectangles (``make dropin-check``), so the chip top
+  can take either. The lbuf integration notes, section The 150 MHz grade, give
+  its port budgets and boundary figures and what differs from the base.
+* One clock description for each grade (``constraints/clocks.tcl`` and
+  ``constraints/clocks_150.tcl``), from which every constraint is derived.
+* A bench beside the testbench, ``tb/lbuf_flush_tb.sv``, which stops the core
+  clock at fill resets. At the grade's clock it is the test that catches the
+  fault of finding DR-22.
+* The grade's faults, read-back, pin table check, and its early run in CI.
 
 Views
 -----
 
-You build the views of both revisions from the release commit with::
+You build the views of all three from the release commit with::
 
     make signoff SIGNOFF_OPTIONS=--release
 
-which rebuilds everything from an empty build folder, signs off both
-revisions, runs the project's own checks on both layouts, writes the views
-and reads them back. It took 37 minutes on 15 cores. ``make handoff``
-and ``make handoff-eco`` write the views on their own, and build the layouts
-first when they are missing (161 s and 85 s from a clean checkout).
+which rebuilds everything from an empty build folder, signs off the three,
+runs the project's own checks on each layout, writes the views and reads them
+back. ``make handoff``, ``make handoff-eco`` and ``make grade-handoff`` write the
+views on their own, and build the layouts first when they are missing.
 
-``runs/release-1.0.1.sha256`` holds the checksums of the 20 views of both
-revisions other than the GDS, and ``make release-check`` compares the views
-that you built with them. They equal those of release 1.0
-(``runs/release-1.0.sha256``): the build in the working checkout and those of
-three fresh clones gave the same 20 files, byte for byte. The GDS carries the time at which it was
+``runs/release-1.1.sha256`` holds the checksums of the 30 views other than the
+GDS, with paths from the build folder, and ``make release-check`` compares the
+views that you built with them. The GDS carries the time at which it was
 written, so it is tied to the layout database by sign-off's ``drc`` check
 instead.
 
-====================  ======================  ===========================
-View                  Base                    ECO revision
-====================  ======================  ===========================
-GDS                   ``build/handoff``       ``build/handoff/eco``
-LEF abstract          ``lbuf.lef``            ``lbuf.lef``
-Liberty, 3 corners    ``lbuf_{slow,typ,       the same names
+====================  ======================  =====================  ======================
+View                  Base                    ECO revision           150 MHz grade
+====================  ======================  =====================  ======================
+folder                ``build/handoff``       ``build/handoff/eco``  ``build/g150/handoff``
+GDS                   ``lbuf.gds``            ``lbuf.gds``           ``lbuf.gds``
+LEF abstract          ``lbuf.lef``            ``lbuf.lef``           ``lbuf.lef``, equal to
+                                                                     the base's but for
+                                                                     antenna figures
+Liberty, 3 corners    ``lbuf_{slow,typ,       the same names         the same names
                       fast}.lib``
-SPEF, 3 corners       ``lbuf_{slow,typ,       the same names
+SPEF, 3 corners       ``lbuf_{slow,typ,       the same names         the same names
                       fast}.spef``
-netlist               ``lbuf.v``              ``lbuf.v``, equal to the
-                                              base's
-constraints           ``lbuf.sdc``            ``lbuf.sdc``
-pin table             ``lbuf_pins.txt``       ``lbuf_pins.txt``
-====================  ======================  ===========================
+netlist               ``lbuf.v``              ``lbuf.v``, equal to   ``lbuf.v``
+                                              the base's
+constraints           ``lbuf.sdc``            ``lbuf.sdc``           ``lbuf.sdc``
+pin table             ``lbuf_pins.txt``       ``lbuf_pins.txt``      ``lbuf_pins.txt``, equal
+                                                                     to the base's
+====================  ======================  =====================  ======================
 
 The lbuf integration notes describe the views, the pins, the supply, the
-clocks and the boundary timing of the base. The lbuf ECO revision notes,
-section Hand-off views, list what differs in the ECO revision's views. The
-interface document gives the ports, the registers, the resets and the
-ordering rules, and the specification gives the design.
+clocks and the boundary timing of the base and of the grade. The lbuf ECO
+revision notes, section Hand-off views, list what differs in the ECO
+revision's views. The interface document gives the ports, the registers, the
+resets and the ordering rules, and the specification gives the design and,
+in its section Speed grade at 150 MHz, the grade.
 
 Design changes since the first sign-off
 ---------------------------------------
 
 The RTL was changed after its freeze only for findings of the design review,
-each named in its commit:
+each named in its commit, and not for the grade:
 
 * The fill reset reaches the core side only as a synchronized flush request
   (DR-18), and the FIFO's full flag stays low while the flush is requested
