@@ -223,6 +223,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 676,042 um2
      - `18-grade-signoff.rst <18-grade-signoff.rst>`_
+   * - release 1.1 sign-off, clean checkout, ``--release``
+     - ``c911ed2``
+     - base, ECO and grade sign-off, PASS
+     - base and ECO +0.066 ns (recovery); grade +0.392 ns (recovery)
+     - 0
+     - +0.076 ns; grade +0.067 ns
+     - 560; grade 784
+     - 0
+     - 680,600 um2; grade 676,042 um2
+     - `19-release-1.1.rst <19-release-1.1.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

@@ -52,12 +52,14 @@ layout and name their make target.
 
 ## Status
 
-Both revisions are signed off on the RTL of this round. `full4` gave SIGNOFF
-PASS for the base and `eco3`, the whole run of `signoff/lbuf_eco.toml --record`
-on the same commit, for the ECO revision, and the project's own checks pass on
-both layouts. Their record is
-[runs/14-reset-domains.rst](runs/14-reset-domains.rst), and the other run
-records in [runs/](runs/) give the causes and fixes that led to it. Nothing is
+The base, the ECO revision and the 150 MHz grade are signed off on one RTL.
+`full4` gave SIGNOFF PASS for the base and `eco3`, the whole run of
+`signoff/lbuf_eco.toml --record` on the same commit, for the ECO revision, and
+the project's own checks pass on both layouts. Their record is
+[runs/14-reset-domains.rst](runs/14-reset-domains.rst). The grade's record is
+[runs/18-grade-signoff.rst](runs/18-grade-signoff.rst), and the release runs
+under Releases below sign off all three from clean checkouts. The other run
+records in [runs/](runs/) give the causes and fixes that led there. Nothing is
 pending. The block is flat, so there is no hierarchy to time across.
 
 RTL freeze was declared at commit `fec5ef9`. Every later RTL change needs a
@@ -67,9 +69,9 @@ fill reset's synchronized flush, `FRAME_CUT` with its report at a cut frame's
 last line, the restart of a frame without end at a new width, the register
 port's resets kept in their own domains, the short fill reset, and the zero
 strip of a run start past the width
-([doc/design_review.rst](doc/design_review.rst)).
-
-The releases that hand over both revisions are listed under Releases below.
+([doc/design_review.rst](doc/design_review.rst)). The grade needed no RTL
+change: no path class failed at its placement or after its tree (findings G1
+to G4).
 
 The ECO revision is built by `make eco` from the routed base
 ([doc/eco.rst](doc/eco.rst)).
@@ -103,8 +105,10 @@ so the chip top can take either. `grade1` is the whole sign-off run of
 grade-layout` builds at every later commit of this round. It passed every check
 but `faults`: one fault of the design cannot show at the grade's clock in the
 testbench, and a bench beside it now catches it (run record
-[runs/18-grade-signoff.rst](runs/18-grade-signoff.rst)). Own checks ran on the
-same layout.
+[runs/18-grade-signoff.rst](runs/18-grade-signoff.rst)). The release 1.1 run of
+commit `c911ed2` then gave SIGNOFF PASS with the release bars, all nine faults
+caught, and the same figures, since it built the same layout. Own checks ran on
+the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,7 +120,7 @@ same layout.
 | Clock skew per domain | 0.6 ns | 0.211 ns core, 0.024 ns fill, 0.011 ns register | `make grade-layout` (`checks/clock_tree.tcl`) |
 | Core insertion delay | 3.0 ns | 2.233 ns | `make grade-layout` (`checks/clock_tree.tcl`) |
 | Idle power over full-load power, standard cells, at 150 MHz | 15% | 9.2% (6.79 of 73.97 mW) | `make grade-check-idle-power` |
-| Static IR drop per rail | 3% | 0.05% | `grade1`, ir |
+| Static IR drop per rail | 3% | 0.050% on VDD, 0.086% on VSS | `grade1`, ir |
 | Outline | the base's slot | 2,595.6 by 1,297.8 um (3,368,570 um2, goal 3,368,500 to 3,368,600) | `grade1`, goals |
 | Pins, layers, SRAM places, grid, scan chains | the base's | abstract equal to the base's; pins on their sides | `make dropin-check`; `make grade-check-floorplan` |
 | Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `grade1`, bench (workload at 6.666 ns) and goals |
@@ -132,43 +136,56 @@ sign-off; the flow's timing of each path class is in
 
 ## Releases
 
-Each release hands over both revisions, base and ECO, with their views
-(GDS, LEF, Liberty and SPEF at three corners, netlist, SDC and pin table), and
-[doc/release.rst](doc/release.rst) describes what is handed over. The layout
-and the views are the same in both releases, so their figures are those of
-the tables above, from `full4` and `eco3` on commit `b260ee0`.
+Each release hands over the block's revisions with their views (GDS, LEF,
+Liberty and SPEF at three corners, netlist, SDC and pin table), and
+[doc/release.rst](doc/release.rst) describes what is handed over. A clone of
+this repository carries no tags, so each release is named by its commit first;
+the last column gives the command that sets its tag in your clone. The layouts
+and views of the base and the ECO revision are the same in all three releases,
+so their figures are those of the tables above, from `full4` and `eco3` on
+commit `b260ee0`.
 
-| Release | Tag and commit | Signed off | Release run |
-|---|---|---|---|
-| 1.0.1 | `v1.0.1`, built from `e5e543e` | both revisions SIGNOFF PASS with the release bars, lock and record passing, the design's nine faults caught in each configuration, every own check, the read-back of every view and the pin tables passing | fresh clone of `e5e543e`, 37 minutes ([runs/16-release-1.0.1.rst](runs/16-release-1.0.1.rst)) |
-| 1.0 | `v1.0` on `0127efd`, built from `dbdbb14` | both revisions SIGNOFF PASS with the release bars and every own check; the faults check had no fault to plant (not applicable) | fresh clone of `dbdbb14`, 21 minutes ([runs/15-release-signoff.rst](runs/15-release-signoff.rst)) |
+| Release | Built and signed off from | Signed off | Release run | Tag |
+|---|---|---|---|---|
+| 1.1 | `c911ed2` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9), every own check, the read-back of every view, the pin tables and the drop-in comparison passing | fresh clone of `c911ed2`, 41.5 minutes ([runs/19-release-1.1.rst](runs/19-release-1.1.rst)) | `git tag v1.1 c911ed2` |
+| 1.0.1 | `e5e543e` | both revisions SIGNOFF PASS with the release bars, lock and record passing, the design's nine faults caught in each configuration, every own check, the read-back of every view and the pin tables passing | fresh clone of `e5e543e`, 37 minutes ([runs/16-release-1.0.1.rst](runs/16-release-1.0.1.rst)) | `git tag v1.0.1 26dfe5f` |
+| 1.0 | `dbdbb14` | both revisions SIGNOFF PASS with the release bars and every own check; the faults check had no fault to plant (not applicable) | fresh clone of `dbdbb14`, 21 minutes ([runs/15-release-signoff.rst](runs/15-release-signoff.rst)) | `git tag v1.0 0127efd` |
 
-Release 1.0.1 adds no change to the RTL, the constraints or the layout, and
-one check to the testbench (a fill reset while the core clock is stopped). It
-declares the design's own faults in both sign-off configurations, reads every
-view back with a make target that fails on a damaged copy, draws the layout by
-unit, and gives the pin order per bus.
+The tags of 1.0 and 1.0.1 name the commits that recorded their release runs,
+which changed only documents and run records after the commits they were built
+from. The tag of 1.1 names the commit it was built from.
+
+Release 1.1 adds the 150 MHz grade beside the two revisions of 1.0.1. The
+grade is the base's RTL with the core clock at 6.666 ns, laid out on the
+base's floorplan in `build/g150`, and its abstract equals the base's. The RTL,
+the base's and the ECO's layouts and their 20 views are those of 1.0.1; the
+constraints now derive every figure from one clock description, which gives
+the base the same netlist, layout and views byte for byte. A bench beside the
+testbench stops the core clock at a fill reset, for a fault that the grade's
+clock hides from the testbench.
 
 To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | both layouts, the whole sign-off of each with the release bars, the own checks, the views of both revisions, their read-back and the pin tables | 37 minutes (1.0.1), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the three layouts, the whole sign-off of each with the release bars, the own checks, the views of all three, their read-back, the pin tables and the drop-in comparison | 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
-| `make release-check` | compares the 20 views other than the GDS with `runs/release-1.0.1.sha256` | 5 s once the views exist |
+| `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
+| `make release-check` | compares the 30 views other than the GDS with `runs/release-1.1.sha256` | 8 s once the views exist |
 
 The GDS carries the time at which it was written, so sign-off's `drc` check
 ties it to the layout database instead of a checksum.
 
-Known limits that remain in 1.0.1, each with its reason:
+Known limits that remain in 1.1, each with its reason:
 
-- The recovery margin of the core reset's release into bank 6's capture
+- The base's recovery margin of the core reset's release into bank 6's capture
   registers is +0.066 ns at the slow corner. It meets the limit and was not
-  worked on, because it would need a change of the layout.
-- 159 port nets are longer than 100 um (`ld_cmd_start_px[0]` 373 um), because
-  the port buffers were placed for timing, away from their pins. Every port
-  budget is met, and the views' pin capacitances show the load.
+  worked on, because it would need a change of the base's layout.
+- 159 port nets of the base are longer than 100 um (`ld_cmd_start_px[0]`
+  373 um), because the port buffers were placed for timing, away from their
+  pins. Every port budget is met, and the views' pin capacitances show the
+  load.
 - Four mutants survive the mutant check (27 of 30 and 19 of 20 are caught). No
   port can show three of them, and the fourth only in `test_mode`
   (specification, Known limits and weaknesses).
@@ -178,6 +195,9 @@ Known limits that remain in 1.0.1, each with its reason:
   clears the held request while the core side takes it (the netlist check
   `make check-reset-crossing` holds this), and a core reset inside the setup
   window of the edge that serves a read.
+- At the grade's clock the race of finding DR-22 cannot occur in the
+  testbench, so its fault is caught there only by the flush hold bench, which
+  stops the core clock, beyond the stated clocks.
 - The timing models' input arcs carry the 5% derates and their output arcs do
   not (integration notes, Not in the views).
 - A `FRAME_CUT` clear repeated after a register reset can remove the next
@@ -186,13 +206,15 @@ Known limits that remain in 1.0.1, each with its reason:
   loss of the model's trace needs a shorter request than the design makes.
 - In the unit picture, 20,418 of 38,701 cells stay grey, because synthesis
   leaves the logic flat and their nets reach named cells of two units.
+- The grade places the fill FIFO in the spine, so its `fill_ready` comes about
+  1.1 ns later than the base's. It stays inside the fill budget.
 
 ## Build and test
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT` and
-OpenROAD, KLayout and Verilator on the path. `make pictures` also needs
+OpenROAD, KLayout, Verilator and `tclsh` on the path. `make pictures` also needs
 KLayout's Python module.
 
 The test command, which `.ci/run` calls on every landing:
@@ -202,8 +224,9 @@ The test command, which `.ci/run` calls on every landing:
 It runs sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed
 placement, the equivalence proof of the placed netlist against the RTL and a
 proof on a damaged netlist that must fail, sign-off's early run on the placed
-DEF, the floorplan and scan target check with its own damaged inputs, and the
-reset crossing check with its fault target.
+DEF of the base and of the 150 MHz grade, the floorplan and scan target check
+with its own damaged inputs, the reset crossing check with its fault target,
+and the flush hold bench at both core periods.
 
 Other targets:
 
@@ -212,7 +235,7 @@ Other targets:
 | `make layout` | RTL to routed database, DEF, netlist and GDS in `build/final/` |
 | `make model` | the reference model's self-test and the two Murphi models of the regulator (outside CI) |
 | `make synth-units` | cells and flip-flops of each unit, for the specification's unit table |
-| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on both revisions and writes their views; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision and the grade and writes their views; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make check-floorplan` | floorplan, pin and scan targets of the placed design |
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-north-ports` | the project's own checks of the final layout, each with a `-fault` target |
 | `make check-reset-crossing` | paths from the flip-flops that each reset clears into registers of the other clocks that it does not clear, in the synthesized netlist, with a `-fault` target |
@@ -222,15 +245,20 @@ Other targets:
 | `make readback`, `make readback-eco` | read each revision's views back: GDS, abstract and timing models, netlist with parasitics; `make readback-fault` shows each read failing on a damaged view |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
 | `make pictures` | the unit picture above and the ECO's south-west corner, from the routed DEFs (needs KLayout's Python module) |
+| `make grade-TARGET` | any target above for the 150 MHz grade in `build/g150`, such as `grade-layout`, `grade-handoff`, `grade-readback` or `grade-check-idle-power`; `make grade-signoff` lays the grade out and signs it off |
+| `make dropin-check` | the grade's abstract against the base's: size, pin names, layers and rectangles; `make dropin-check-fault` moves one pin in a copy |
+| `make pin-tables-grade-check` | the grade's pin table against the integration notes' tables of the base |
+| `make timing-classes` | setup and hold of each path class at placement, after the tree and on the final layout |
+| `make check-flush-hold` | the bench beside the testbench that stops the core clock at fill resets, at the configuration's core period |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench, and the flush hold bench beside it |
 | `model/` | Python reference model and the regulator's Murphi models |
-| `constraints/` | SDC by mode |
+| `constraints/` | clock description of each grade, and SDC by mode |
 | `flow/` | one layout script per stage, and the flow's settings |
 | `tools/` | tool command lines, the synthesis script and tool notes |
 | `checks/` | the project's own checks |
