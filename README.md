@@ -107,8 +107,8 @@ but `faults`: one fault of the design cannot show at the grade's clock in the
 testbench, and a bench beside it now catches it (run record
 [runs/18-grade-signoff.rst](runs/18-grade-signoff.rst)). The release 1.1 run of
 commit `c911ed2` then gave SIGNOFF PASS with the release bars, all nine faults
-caught, and the same figures, since it built the same layout. Own checks ran on
-the same layout.
+caught, and the same figures, since it built the same layout. The own checks
+named below passed in that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,18 +116,18 @@ the same layout.
 | Fill, register and shift clocks | 100 MHz, 50 MHz, 25 MHz | met | `grade1`, slack |
 | Hold, every corner | 50 ps uncertainty | +0.067 ns worst (fast corner) | `grade1`, slack |
 | Port budgets | ld 40%, win 45%, fill 45%, reg 40% of their own clock | met | `grade1`, slack and sdc |
-| Crossings | at most 6.5 ns | met, worst +1.953 ns in the flow's report | `grade1`, exceptions; `make grade-timing-classes` |
-| Clock skew per domain | 0.6 ns | 0.211 ns core, 0.024 ns fill, 0.011 ns register | `make grade-layout` (`checks/clock_tree.tcl`) |
-| Core insertion delay | 3.0 ns | 2.233 ns | `make grade-layout` (`checks/clock_tree.tcl`) |
-| Idle power over full-load power, standard cells, at 150 MHz | 15% | 9.2% (6.79 of 73.97 mW) | `make grade-check-idle-power` |
+| Crossings | at most 6.5 ns | met, worst +1.953 ns in the flow's report | `grade1`, exceptions; `make grade-timing-classes`, `7d8e6ea` |
+| Clock skew per domain | 0.6 ns | 0.211 ns core, 0.024 ns fill, 0.011 ns register | `make grade-layout` (`checks/clock_tree.tcl`), `c911ed2` |
+| Core insertion delay | 3.0 ns | 2.233 ns | `make grade-layout` (`checks/clock_tree.tcl`), `c911ed2` |
+| Idle power over full-load power, standard cells, at 150 MHz | 15% | 9.2% (6.79 of 73.97 mW) | `make grade-check-idle-power`, `c911ed2` |
 | Static IR drop per rail | 3% | 0.050% on VDD, 0.086% on VSS | `grade1`, ir |
 | Outline | the base's slot | 2,595.6 by 1,297.8 um (3,368,570 um2, goal 3,368,500 to 3,368,600) | `grade1`, goals |
-| Pins, layers, SRAM places, grid, scan chains | the base's | abstract equal to the base's; pins on their sides | `make dropin-check`; `make grade-check-floorplan` |
+| Pins, layers, SRAM places, grid, scan chains | the base's | abstract equal to the base's; pins on their sides | `make dropin-check`, `make grade-check-floorplan`, `c911ed2` |
 | Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `grade1`, bench (workload at 6.666 ns) and goals |
 | Command to first strip | at most 8 cycles | 7 | `grade1`, bench and goals |
 | DRC and LVS | no marker | 0 markers, LVS clean | `grade1`, drc and lvs |
-| Scan, X after reset, reset crossings | own checks | pass | `make grade-check-scan`, `grade-check-xprop`, `grade-check-reset-crossing` |
-| Cells | 64,000 at most, size ratio 1.0 | 38,447 placed and routed, 29,686 synthesized | `grade1`, size; `make grade-layout` |
+| Scan, X after reset, reset crossings | own checks | pass | `make grade-check-scan`, `grade-check-xprop`, `grade-check-reset-crossing`, `c911ed2` |
+| Cells | 64,000 at most, size ratio 1.0 | 38,447 placed and routed, 29,686 synthesized | `grade1`, size; `make grade-layout`, `c911ed2` |
 
 No class of path failed at placement or after the tree, so the RTL is the
 base's and the base and ECO layouts are unchanged. The margins above are at
