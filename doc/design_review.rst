@@ -8,12 +8,13 @@ regulator models and by the first global route. DR-15 to DR-18 came from a
 second reading of the plan against the requirements after the first
 sign-off. DR-19 to DR-22 came from a reading of the reset and frame handling
 as built for DR-15 to DR-18, and R1 to R4 from a reading of the signed-off
-design at commit ``8f291db``. R9 came from a reading of release 1.0.1, and G1
-to G5 from a reading of the plan of the 150 MHz grade against its limits,
-before the grade was built. The status names the test or run that closed a
-finding and its result, or the reason the finding stays open. The testbench
-runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
-for DR-15 to DR-18 and of ``full4`` for the rest, and all pass in each.
+design at commit ``8f291db``. R5 to R8 came from a reading of release 1.0, R9
+from a reading of release 1.0.1, and G1 to G5 from a reading of the plan of
+the 150 MHz grade against its limits, before the grade was built. The status
+names the test or run that closed a finding and its result, or the reason the
+finding stays open. The testbench runs are those of the sign-off run
+``full1`` for DR-1 to DR-14, of ``full3`` for DR-15 to DR-18, of ``full4`` for
+DR-19 to R4 and of the release 1.1 run for the rest, and all pass in each.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +434,42 @@ for DR-15 to DR-18 and of ``full4`` for the rest, and all pass in each.
      - Closed. Size and goals pass (27,062 of 64,000 cells, die 3,368,570
        um2), the abstracts agree, and a moved ``win_data[0]`` fails the
        comparison.
+   * - R5
+     - Both sign-off reports of release 1.0 ended with faults not applicable,
+       so none of the fixes of DR-17 to DR-22, R3 or the output buffer's
+       reload was shown caught.
+     - medium
+     - Nine fault patches, declared in every configuration, each caught by a
+       named test; a better test where none caught one.
+     - the faults check of a ``--release`` run
+     - Closed. Nine of nine are caught in each configuration of release
+       1.0.1 and of release 1.1. The fill reset with the core clock stopped
+       was added to catch a flush without its acknowledge.
+   * - R6
+     - No view of release 1.0 was read back by a tool to compare pins, size
+       and arcs.
+     - medium
+     - One read-back target per view kind for each revision, failing once on
+       a damaged view.
+     - ``make readback``, ``readback-eco``, ``grade-readback`` and their
+       ``-fault`` targets
+     - Closed. Every read passes on the released views and fails on its
+       damaged copies.
+   * - R7
+     - The layout picture showed the routed wires over the SRAM columns and
+       the units.
+     - low
+     - A picture without wires, with units colored, SRAMs labeled and pin
+       sides marked, and the ECO's south-west corner before and after.
+     - ``make pictures``
+     - Closed.
+   * - R8
+     - The pin orders were one row per edge, 1,170 north pins in one row.
+     - low
+     - Generated rows per bus or group with bit order, layer, end
+       coordinates and pitch, for both revisions.
+     - ``make pin-tables-check`` and ``pin-tables-grade-check``
+     - Closed. The documents match the pin tables of all three layouts.
    * - R9
      - The release table named ``v1.0`` and ``v1.0.1``, but a clone holds no
        tag, so ``git checkout v1.0.1`` fails for an integrator.
