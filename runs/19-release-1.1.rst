@@ -78,3 +78,7 @@ CI and did not change, and the ``-fault`` targets of the own checks, which
 ``make signoff`` does not call. ``make grade-readback-fault`` and ``make
 dropin-check-fault`` were run in the working checkout while the grade was
 built, and each failed on its damaged copy as it must.
+
+CI, ``.ci/run`` on a fresh clone of commit ``f0dca5d`` with an empty home
+folder, passed in 585 s, with the grade's early run and the flush hold bench
+at both core periods added to it.
