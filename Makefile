@@ -177,6 +177,34 @@ doc/eco_south_west.png: $(ECO_DIR)/start.def $(ECO_DIR)/final/lbuf.def flow/unit
 eco-signoff: eco eco-gds
 	signoff run signoff/lbuf_eco.toml --out $(BUILD_DIR)/signoff/lbuf_eco
 
+# Metal fix revision of the base: the FRAME_CUT interlock, built from the spare cells of
+# the routed base by rewiring only. Its RTL is the base's with the patch in eco/ applied
+# to a copy, and that copy is synthesized as the netlist that sign-off proves the layout
+# equal to.
+MFIX_DIR := $(BUILD_DIR)/mfix
+MFIX_PATCH := eco/frame_cut_interlock.patch
+MFIX_RTL := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(RTL))
+.PHONY: mfix-rtl mfix-synth
+$(MFIX_DIR)/rtl/inputs.sha: $(RTL) $(MFIX_PATCH) FORCE
+	$(stamp)
+$(MFIX_DIR)/rtl/lbuf.sv: $(MFIX_DIR)/rtl/inputs.sha
+	cp $(RTL) $(MFIX_DIR)/rtl/
+	patch --no-backup-if-mismatch -d $(MFIX_DIR) -p1 -i $(abspath $(MFIX_PATCH))
+	touch $@
+mfix-rtl: $(MFIX_DIR)/rtl/lbuf.sv
+$(MFIX_DIR)/synth/inputs.sha: $(MFIX_DIR)/rtl/lbuf.sv $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(MFIX_DIR)/synth/lbuf.v: $(MFIX_DIR)/synth/inputs.sha
+	$(SYNTH) $(SYNTH_SCRIPT) $(MFIX_DIR)/synth $(MFIX_RTL) 2>&1 | tee $(MFIX_DIR)/synth/synth.log
+	@test -s $@
+mfix-synth: $(MFIX_DIR)/synth/lbuf.v
+
+# Cells of the changed and new registers' data cones in the fix's synthesized netlist
+.PHONY: mfix-cone
+mfix-cone: $(BUILD_DIR)/synth/lbuf.v $(MFIX_DIR)/synth/lbuf.v flow/changed_cone.py
+	python3 flow/changed_cone.py --base $(BUILD_DIR)/synth/lbuf.v --fixed $(MFIX_DIR)/synth/lbuf.v \
+	  --register 'u_regs\.cut_pending\$$' --register 'u_regs\.cut_seen\$$' | tee $(MFIX_DIR)/synth/cone.rpt
+
 # Speed grade at 150 MHz: the same RTL, floorplan, pins and grid with the core clock at
 # 6.666 ns, built in a folder of its own with the grade's clocks. Every target of this
 # file runs for the grade as grade-TARGET, for example grade-place, grade-layout or
