@@ -205,9 +205,10 @@ Offset  Name             Access  Reset  Fields
 0x18    ``FRAME_CUT``    RW1C    0      [0] the load side has reached the last
                                         line of a frame that a fill reset ended
                                         before its last row. A write of 1
-                                        clears it. [31:16] read-only, complete
-                                        rows of that frame (1 to 65,535,
-                                        saturating).
+                                        clears it, in the metal fix revision
+                                        only after a read (see below).
+                                        [31:16] read-only, complete rows of
+                                        that frame (1 to 65,535, saturating).
 ======  ===============  ======  =====  ========================================
 
 The value of a ``LINE_WIDTH`` write is the whole of ``reg_wdata``, so a write
@@ -218,6 +219,16 @@ the value that the rows in the banks use. ``CG_ENABLE``, ``OVERFLOW`` and
 ``FRAME_CUT`` act at once. A write to ``FILL_STATUS`` or to
 ``FRAME_CUT[31:16]`` is ignored, and a write of 0 to an ``OVERFLOW`` or
 ``FRAME_CUT`` bit has no effect.
+
+The metal fix revision adds a read-before-clear interlock to ``FRAME_CUT``. A
+read that the core side answers with bit 0 set marks the report as read, and
+the next report removes the mark. A write of 1 to bit 0 clears the bit only
+while the report is marked as read. Otherwise the write is ignored, and the
+bit, the count and the hold of ``ld_cmd_ready`` stay until you read
+``FRAME_CUT`` and then clear it. The other bits of the written value and the
+counts of the reports do not matter. A driver that reads ``FRAME_CUT`` before
+it clears the bit works with every revision. The base, the ECO revision and
+the 150 MHz grade clear the bit on any write of 1 to it.
 
 Resets
 ------
@@ -353,7 +364,10 @@ one that it had not taken is not applied. After a write interrupted by a
 register reset the register therefore holds its old value or the new one, and
 a write-1-to-clear bit is cleared at most once. The host may repeat the
 access. A repeated clear also clears an event that came after the first one,
-so read ``OVERFLOW`` or ``FRAME_CUT`` before you repeat a clear of it.
+so read ``OVERFLOW`` or ``FRAME_CUT`` before you repeat a clear of it. In the
+metal fix revision a repeated ``FRAME_CUT`` clear cannot remove a later report
+that has not been read. A read whose acknowledge a register reset cut short
+still marks the report as read if the core side had answered it.
 
 Collisions and ordering
 -----------------------
@@ -396,6 +410,13 @@ resource. Each gives the outcome, or says that the order is free.
    * - ``FRAME_CUT[0]`` clear in the same core cycle as the report of a new
        cut
      - The bit stays set, and ``FRAME_CUT[31:16]`` holds the new count.
+   * - ``FRAME_CUT[0]`` clear with no read of the report since it was made
+       (metal fix revision)
+     - The clear is ignored. The bit, the count and the hold stay.
+   * - Read of ``FRAME_CUT`` in the same core cycle as the report of a new cut
+       (metal fix revision)
+     - The read returns the value from before the report and does not mark
+       the new report as read, so a clear that follows it is ignored.
    * - ``OVERFLOW`` clear in the same core cycle as a new event on that bit
      - The bit stays set. A full FIFO is seen in the core domain a few cycles
        after it happens, so an event just before a clear can set the bit again

@@ -1507,10 +1507,17 @@ Known limits and weaknesses
   request is reset, which drops a write that the core has taken but not yet
   applied. ``make check-reset-crossing`` is what holds the held request
   without reset.
-* A host that repeats a ``FRAME_CUT`` clear after a register reset cut the
-  first one short can clear the report of the next cut frame, if the first
-  clear was applied and that frame's last line opened in between. Read
-  ``FRAME_CUT`` before repeating the clear.
+* In the base, the ECO revision and the grade, a host that repeats a
+  ``FRAME_CUT`` clear after a register reset cut the first one short can clear
+  the report of the next cut frame, if the first clear was applied and that
+  frame's last line opened in between. Read ``FRAME_CUT`` before repeating the
+  clear. The metal fix revision ignores a clear unless a read has returned the
+  pending report, which closes this case whatever the two counts are. Two
+  weaknesses remain there. A read whose acknowledge a register reset cut short
+  still arms the clear, so a host that clears after it without reading again
+  can clear a report whose count it never received. A driver that clears
+  without reading, which works with the other revisions, leaves the load side
+  held until it reads.
 * In the 150 MHz grade the core side clears the FIFO's read pointer within
   20.0 ns of a fill reset, before the fill side can sample the old pointer, so
   the race of finding DR-22 cannot occur at the stated clocks and no check of
