@@ -75,7 +75,8 @@ $(BUILD_DIR)/place/global.sha: $(BUILD_DIR)/scan/stitch.odb flow/global_place.tc
 	$(stamp)
 $(BUILD_DIR)/place/global.odb: $(BUILD_DIR)/place/global.sha
 	$(PNR) -log $(BUILD_DIR)/place/global.log flow/global_place.tcl
-$(BUILD_DIR)/place/detail.sha: $(BUILD_DIR)/place/global.odb flow/detail_place.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+$(BUILD_DIR)/place/detail.sha: $(BUILD_DIR)/place/global.odb flow/detail_place.tcl flow/spares.tcl $(SETTINGS) \
+  $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD_DIR)/place/lbuf.odb: $(BUILD_DIR)/place/detail.sha
 	$(PNR) -log $(BUILD_DIR)/place/detail.log flow/detail_place.tcl

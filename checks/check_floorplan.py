@@ -53,6 +53,60 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Return the signal pins of each cell with their direction, and the antenna cells."""
+    pins = defaultdict(dict)
+    antennas = set()
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) >= 2:
+                    master, pin = words[1], None
+                elif master and words[0] == "CLASS" and "ANTENNACELL" in words:
+                    antennas.add(master)
+                elif master and words[0] == "PIN" and len(words) >= 2:
+                    pin = words[1]
+                    pins[master][pin] = [None, "SIGNAL"]
+                elif pin and words[0] == "DIRECTION":
+                    pins[master][pin][0] = words[1]
+                elif pin and words[0] == "USE":
+                    pins[master][pin][1] = words[1]
+                elif pin and words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                    pin = None
+    signals = {master: {name: direction for name, (direction, use) in cell.items() if use not in ("POWER", "GROUND")}
+               for master, cell in pins.items()}
+    return signals, antennas
+
+
+def read_spare_settings(settings):
+    """Return the spare prefix, the island's mix, the tie fanout and the pins tied high."""
+    prefix = re.search(r"^set\s+spare_prefix\s+(\S+)", settings, re.M)
+    mix = re.search(r"^set\s+spare_mix\s+\{([^}]*)\}", settings, re.M)
+    fanout = re.search(r"^set\s+spare_tie_fanout\s+(\d+)", settings, re.M)
+    high = re.search(r"^set\s+spare_tie_high\s+\{([^}]*)\}", settings, re.M)
+    if not (prefix and mix and fanout and high):
+        return None
+    words = mix.group(1).split()
+    if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        return None
+    return {"prefix": prefix.group(1), "mix": {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)},
+            "fanout": int(fanout.group(1)), "high": set(high.group(1).split())}
+
+
+def spare_kind(master):
+    """Name part of a spare: the cell without the kit prefix and the drive strength."""
+    if master == "sg13g2_tielo":
+        return "tie_lo"
+    if master == "sg13g2_tiehi":
+        return "tie_hi"
+    return re.sub(r"_\d+$", "", re.sub(r"^sg13g2_", "", master))
+
+
 def def_statements(path):
     # split a DEF into statements ending with ';', keeping the section
     section = None
@@ -279,11 +333,115 @@ def check_layers(design, settings):
            f"signal_layers {found.group(0).split()[-1] if found else 'not set'} (top layer target {SIGNAL_TOP_LAYER})")
 
 
-def check_chains(design):
+def check_spares(design, lef_pins, antennas, spares, reference=None):
+    """Check that every spare is whole, tied to its island's ties and open at its outputs."""
+    if spares is None:
+        report("spare settings", False, "spare_prefix, spare_mix, spare_tie_fanout or spare_tie_high is missing")
+        return set()
     components = design["components"]
-    sequential = {n for n, (m, p, o) in components.items() if re.match(r"sg13g2_s?df", m)}
+    prefix = spares["prefix"]
+    name_pattern = re.compile(re.escape(prefix) + r"(\d+)_(.+)_(\d+)$")
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+
+    # Sort the spares into islands and compare each with the mix
+    islands = defaultdict(lambda: defaultdict(int))
+    masters = defaultdict(int)
+    ties = {}
+    problems = []
+    for name, (master, placed, orient) in components.items():
+        if not name.startswith(prefix):
+            continue
+        found = name_pattern.match(name)
+        if not found or found.group(2) != spare_kind(master):
+            problems.append(f"{name} ({master}) does not follow the spare names")
+            continue
+        if master not in lef_pins:
+            problems.append(f"{name} has a master without a LEF, {master}")
+            continue
+        if placed is None:
+            problems.append(f"{name} is not placed")
+        if master in ("sg13g2_tielo", "sg13g2_tiehi"):
+            ties[name] = (found.group(1), "high" if master == "sg13g2_tiehi" else "low")
+        else:
+            islands[found.group(1)][master] += 1
+            masters[master] += 1
+    for island, counts in sorted(islands.items(), key=lambda item: int(item[0])):
+        if dict(counts) != spares["mix"]:
+            problems.append(f"island {island} holds {dict(counts)}, not the mix")
+    numbers = sorted(int(island) for island in islands)
+    if numbers != list(range(len(numbers))):
+        problems.append(f"islands are numbered {numbers[:3]} to {numbers[-3:]}, with gaps")
+    if reference is not None:
+        lost = sorted(name for name, master in reference.items() if components.get(name, (None,))[0] != master)
+        if lost:
+            problems.append(f"{len(lost)} spares of the reference are missing or changed, first {lost[:3]}")
+    count = sum(masters.values())
+    flops = {name for name, (master, placed, orient) in components.items()
+             if name.startswith(prefix) and re.match(r"sg13g2_s?df", master)}
+    report("spare islands", count > 0 and not problems,
+           f"{len(islands)} islands, {count} spares ({len(flops)} flip-flops), {len(ties)} tie cells"
+           + (": " + ", ".join(f"{masters[m]} {m}" for m in sorted(masters)) if masters
+              else f", none named {prefix}N_...")
+           + (f"; {len(problems)} wrong, first {problems[:3]}" if problems else ""))
+
+    # Tie nets: driven by a spare tie, loaded only by spares of the same island
+    problems = []
+    tie_nets = {}
+    for tie, (island, level) in ties.items():
+        net = pin_net.get((tie, "L_HI" if level == "high" else "L_LO"))
+        if net is None:
+            problems.append(f"{tie} drives nothing")
+            continue
+        loads = [c for c in design["nets"][net] if c[0] != tie]
+        strangers = [f"{i}/{p}" for i, p in loads if not i.startswith(f"{prefix}{island}_")]
+        if strangers:
+            problems.append(f"tie net {net} also reaches {strangers[:3]}")
+        if len(loads) > spares["fanout"]:
+            problems.append(f"tie net {net} has {len(loads)} pins, over {spares['fanout']}")
+        tie_nets[net] = (island, level)
+
+    # Every input on a tie net of its own island at its level, every output and the diode's pin open
+    pins_checked = 0
+    for name, (master, placed, orient) in components.items():
+        if not name.startswith(prefix) or name in ties or master not in lef_pins:
+            continue
+        island = name[len(prefix):].split("_")[0]
+        for pin, direction in sorted(lef_pins[master].items()):
+            net = pin_net.get((name, pin))
+            pins_checked += 1
+            if direction == "OUTPUT" or master in antennas:
+                if net is not None:
+                    problems.append(f"{name}/{pin} is on net {net}, not open")
+                continue
+            level = "high" if pin in spares["high"] else "low"
+            if net is None:
+                problems.append(f"{name}/{pin} is unconnected, not tied {level}")
+            elif net not in tie_nets:
+                problems.append(f"{name}/{pin} is on net {net}, not a tie net of its island")
+            elif tie_nets[net] != (island, level):
+                problems.append(f"{name}/{pin} is on tie net {net} of island {tie_nets[net][0]} "
+                                f"({tie_nets[net][1]}), not tied {level} in island {island}")
+    report("spare ties", count > 0 and not problems,
+           f"{pins_checked} pins of {count} spares: inputs on their island's {len(tie_nets)} tie nets "
+           f"(flip-flop clock and scan enable low, {' '.join(sorted(spares['high']))} high), outputs and diodes open"
+           + (f"; {len(problems)} wrong, first {problems[:3]}" if problems else ""))
+    return flops
+
+
+def read_spare_masters(path, prefix):
+    """Return the spare cells of a reference DEF with their masters."""
+    return {name: master for name, (master, placed, orient) in read_def(path)["components"].items()
+            if name.startswith(prefix)}
+
+
+def check_chains(design, spare_flops):
+    components = design["components"]
+    sequential = {n for n, (m, p, o) in components.items() if re.match(r"sg13g2_s?df", m)} - spare_flops
     plain = sorted(n for n in sequential if not components[n][0].startswith("sg13g2_sdf"))
-    report("scan flops", not plain, f"{len(sequential)} flip-flops, {len(plain)} without scan"
+    report("scan flops", not plain, f"{len(sequential)} flip-flops besides {len(spare_flops)} spares, {len(plain)} without scan"
            + (f", first {plain[:3]}" if plain else ""))
     pin_net = {}
     loads = defaultdict(list)
@@ -326,7 +484,7 @@ def check_chains(design):
         for instance, pin in loads.get(net, []):
             if instance == "PIN" and pin.startswith("scan_out"):
                 found.append(("PIN", pin, inverted))
-            elif instance in sequential and pin == "SCD":
+            elif (instance in sequential or instance in spare_flops) and pin == "SCD":
                 found.append((instance, pin, inverted))
             elif instance != "PIN" and depth < 16:
                 master = components[instance][0]
@@ -355,6 +513,9 @@ def check_chains(design):
             if flop in in_chain:
                 problems.append(f"{flop} met twice")
                 break
+            if flop in spare_flops:
+                problems.append(f"chain {index} passes the spare {flop}")
+                break
             in_chain.add(flop)
             chain.append(flop)
             domains.add(domain[flop])
@@ -373,7 +534,8 @@ def check_chains(design):
         lengths.append(len(chain))
     missing = sequential - in_chain
     report("scan chains", not problems and not missing,
-           f"{SCAN_CHAINS} chains of {lengths} flops, {len(missing)} flops outside them"
+           f"{SCAN_CHAINS} chains of {lengths} flops, {len(missing)} flops outside them, "
+           f"{len(spare_flops)} spare flops counted apart"
            + (f", {problems[:3]}" if problems else ""))
 
 
@@ -383,10 +545,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start-def", help="scan-inserted DEF before placement repair, for the starting utilization")
     parser.add_argument("--scan", action="store_true", help="also trace the scan chains")
+    parser.add_argument("--spares-from", help="earlier DEF whose spare cells must all be present with their masters")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.def_file}", flush=True)
     sizes = read_lef_sizes(LEF_FILES)
+    lef_pins, antennas = read_lef_pins(LEF_FILES)
     design = read_def(arguments.def_file)
     with open(arguments.settings) as handle:
         settings = handle.read()
@@ -412,8 +576,14 @@ def main():
         check_macros(design, sizes, core, halo or 0.0)
         check_pins(design, die)
     check_layers(design, settings)
+    spares = read_spare_settings(settings)
+    reference = None
+    if arguments.spares_from and spares:
+        print(f"reading {arguments.spares_from} for its spare cells", flush=True)
+        reference = read_spare_masters(arguments.spares_from, spares["prefix"])
+    spare_flops = check_spares(design, lef_pins, antennas, spares, reference)
     if arguments.scan:
-        check_chains(design)
+        check_chains(design, spare_flops)
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} failed: {', '.join(failures)}")
         sys.exit(1)

@@ -25,18 +25,30 @@ check-floorplan: $(BUILD_DIR)/place/lbuf.def
 	python3 checks/check_floorplan.py --def $(BUILD_DIR)/place/lbuf.def \
 	  --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl --scan
 
-# The same check on damaged copies, each of which must fail
+# The same check on damaged copies, each of which must fail on the line that the damage
+# concerns. The spare damages put a spare flop's clock on a functional clock net and
+# leave a spare gate's input open.
 check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 	@mkdir -p $(BUILD_DIR)/ci/fault
-	@for damage in pin orientation chain; do \
+	@for damage in pin orientation chain spare-clock spare-input; do \
+	  case $$damage in \
+	    pin) reason='^FAIL  pin sides:' ;; \
+	    orientation) reason='^FAIL  macro orientation' ;; \
+	    chain) reason='^FAIL  scan chains:' ;; \
+	    spare-clock) reason='^FAIL  spare ties:.*_sdfrbpq_0/CLK is on net' ;; \
+	    spare-input) reason='^FAIL  spare ties:.*_nand2_0/A is unconnected' ;; \
+	  esac; \
 	  python3 checks/damage_def.py --in $(BUILD_DIR)/place/lbuf.def \
 	    --out $(BUILD_DIR)/ci/fault/$$damage.def --damage $$damage || exit 1; \
 	  if python3 checks/check_floorplan.py --def $(BUILD_DIR)/ci/fault/$$damage.def \
 	      --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl --scan \
 	      > $(BUILD_DIR)/ci/fault/$$damage.log; then \
 	    echo "check-floorplan-fault: the check passed a damaged $$damage"; exit 1; \
-	  else \
+	  elif grep -q "$$reason" $(BUILD_DIR)/ci/fault/$$damage.log; then \
 	    echo "check-floorplan-fault: the check failed the damaged $$damage, as it must"; \
+	  else \
+	    echo "check-floorplan-fault: the check failed the damaged $$damage, but not on its line"; \
+	    grep '^FAIL' $(BUILD_DIR)/ci/fault/$$damage.log; exit 1; \
 	  fi; \
 	done
 

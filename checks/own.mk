@@ -16,25 +16,42 @@ IDLE_POWER_LIMIT = 15
 .PHONY: check-xprop-fault check-idle-power-fault check-north-ports-fault check-clock-tree-fault check-sram-hold-fault
 .PHONY: check-reset-crossing check-reset-crossing-fault check-flush-hold
 
-# Shift a pattern through every scan chain of the final netlist
+# Shift a pattern through every scan chain of the final netlist, with the spare flops
+# counted apart
 check-scan:
 	python3 checks/scan_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
-	  --out $(OWN_CHECKS_DIR)/scan --simulator $(NETLIST_SIM)
+	  --out $(OWN_CHECKS_DIR)/scan --simulator $(NETLIST_SIM) --settings flow/settings.tcl
 
 # Run the same check on a copy with the scan inputs of two flops of chain 0 swapped. It
 # passes only when the check reports chain 0 as broken and the other chains as good, not
-# when the check cannot run.
+# when the check cannot run. A second copy has a spare flop clocked by chain 0's first
+# flop's clock, which the check must fail on that spare's clock alone.
 check-scan-fault:
-	@mkdir -p $(OWN_CHECKS_DIR)/scan_fault
+	@mkdir -p $(OWN_CHECKS_DIR)/scan_fault $(OWN_CHECKS_DIR)/scan_spare_fault
 	python3 checks/scan_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_CHECKS_DIR)/scan_fault/lbuf.v --chain 0
 	@python3 checks/scan_check.py --netlist $(OWN_CHECKS_DIR)/scan_fault/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
-	  --out $(OWN_CHECKS_DIR)/scan_fault --simulator $(NETLIST_SIM) | tee $(OWN_CHECKS_DIR)/scan_fault/check.log; \
+	  --out $(OWN_CHECKS_DIR)/scan_fault --simulator $(NETLIST_SIM) --settings flow/settings.tcl \
+	  | tee $(OWN_CHECKS_DIR)/scan_fault/check.log; \
 	code=$${PIPESTATUS[0]}; \
 	log=$(OWN_CHECKS_DIR)/scan_fault/check.log; \
 	if [ $$code -eq 1 ] && grep -q '^FAIL chain 0:' $$log && ! grep -q '^FAIL chain [1-7]' $$log; then \
 	  echo "check-scan-fault: PASS, the check found the damaged chain 0 and only that one"; \
 	else \
 	  echo "check-scan-fault: FAIL, the check of the damaged netlist ended with exit $$code"; \
+	  exit 1; \
+	fi
+	python3 checks/scan_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_CHECKS_DIR)/scan_spare_fault/lbuf.v --spare-clock \
+	  --settings flow/settings.tcl
+	@python3 checks/scan_check.py --netlist $(OWN_CHECKS_DIR)/scan_spare_fault/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
+	  --out $(OWN_CHECKS_DIR)/scan_spare_fault --simulator $(NETLIST_SIM) --settings flow/settings.tcl \
+	  | tee $(OWN_CHECKS_DIR)/scan_spare_fault/check.log; \
+	code=$${PIPESTATUS[0]}; \
+	log=$(OWN_CHECKS_DIR)/scan_spare_fault/check.log; \
+	if [ $$code -eq 1 ] && grep -q '^FAIL spare cells: .*_sdfrbpq_0/CLK is on net' $$log \
+	    && [ $$(grep -c '^FAIL spare cells:' $$log) -eq 1 ] && ! grep -q -e '^FAIL chain' -e '^FAIL scan' $$log; then \
+	  echo "check-scan-fault: PASS, the check found the spare flop on a functional clock and nothing else"; \
+	else \
+	  echo "check-scan-fault: FAIL, the check of the netlist with a clocked spare ended with exit $$code"; \
 	  exit 1; \
 	fi
 

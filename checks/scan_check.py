@@ -10,8 +10,10 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import simulation  # noqa: E402
+from check_floorplan import LEF_FILES, read_lef_pins, read_spare_settings, spare_kind  # noqa: E402
 
 CHAINS = 8
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
 
 
 def read_chain_report(path):
@@ -45,19 +47,89 @@ def write_taps(path, chains, instances):
     return missing
 
 
+def check_spares(instances, spares):
+    """Check the spare cells of the netlist: the mix in every island, every input on a tie
+    cell of its own island at its level, and every output and diode pin open. Returns the
+    spare flops and the faults found."""
+    prefix = spares["prefix"]
+    lef_pins, antennas = read_lef_pins(LEF_FILES)
+    pattern = re.compile(re.escape(prefix) + r"(\d+)_(.+)_(\d+)$")
+    faults = []
+    islands = {}
+    tie_nets = {}
+    flops = []
+    for name, instance in sorted(instances.items()):
+        if not name.startswith(prefix):
+            continue
+        found = pattern.match(name)
+        if not found or found.group(2) != spare_kind(instance.cell) or instance.cell not in lef_pins:
+            faults.append(f"{name} ({instance.cell}) does not follow the spare names")
+            continue
+        island = found.group(1)
+        if instance.cell in ("sg13g2_tielo", "sg13g2_tiehi"):
+            level = "high" if instance.cell == "sg13g2_tiehi" else "low"
+            net = instance.pins.get("L_HI" if level == "high" else "L_LO")
+            if net is None:
+                faults.append(f"{name} drives nothing")
+            else:
+                tie_nets[net] = (island, level)
+            continue
+        islands.setdefault(island, {}).setdefault(instance.cell, 0)
+        islands[island][instance.cell] += 1
+        if netlist.is_scan_flop(instance) or re.match(r"sg13g2_s?df", instance.cell):
+            flops.append(instance)
+    for island, counts in sorted(islands.items(), key=lambda item: int(item[0])):
+        if counts != spares["mix"]:
+            faults.append(f"island {island} holds {counts}, not the mix")
+
+    # Pins of every spare but the ties
+    loads = {}
+    for instance in instances.values():
+        for pin, net in netlist.pin_bits(instance):
+            loads[net] = loads.get(net, 0) + 1
+    for name, instance in sorted(instances.items()):
+        if not name.startswith(prefix) or instance.cell in ("sg13g2_tielo", "sg13g2_tiehi"):
+            continue
+        island = name[len(prefix):].split("_")[0]
+        for pin, direction in sorted(lef_pins.get(instance.cell, {}).items()):
+            net = instance.pins.get(pin)
+            if direction == "OUTPUT" or instance.cell in antennas:
+                if net is not None:
+                    faults.append(f"{name}/{pin} is on net {net}, not open")
+                continue
+            level = "high" if pin in spares["high"] else "low"
+            if net is None:
+                faults.append(f"{name}/{pin} is unconnected, not tied {level}")
+            elif net not in tie_nets:
+                faults.append(f"{name}/{pin} is on net {net}, not a tie net of its island")
+            elif tie_nets[net] != (island, level):
+                faults.append(f"{name}/{pin} is on the tie net {net} of island {tie_nets[net][0]}, "
+                              f"not tied {level} in island {island}")
+    for net in tie_nets:
+        if loads.get(net, 0) - 1 > spares["fanout"]:
+            faults.append(f"tie net {net} has {loads[net] - 1} pins, over {spares['fanout']}")
+    count = sum(sum(counts.values()) for counts in islands.values())
+    print(f"scan: {len(islands)} spare islands, {count} spare cells ({len(flops)} flip-flops) "
+          f"and {len(tie_nets)} spare tie cells, counted apart")
+    if not count:
+        faults.append(f"no spare cells named {prefix}N_... in the netlist")
+    return flops, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the scan stitch")
     parser.add_argument("--out", required=True, help="folder for the file list and the log")
     parser.add_argument("--simulator", required=True, help="netlist simulation command")
+    parser.add_argument("--settings", default=SETTINGS, help="flow settings with the spare prefix and mix")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
 
     # Read the chain lengths
-    for path in (arguments.netlist, arguments.chains):
+    for path in (arguments.netlist, arguments.chains, arguments.settings):
         if not os.path.isfile(path):
             print(f"FAIL scan: {path} is missing")
             print("check-scan: FAIL, the check could not run")
@@ -70,22 +142,49 @@ def main():
     for index, (clock, length, first, last) in sorted(chains.items()):
         print(f"scan: chain {index} on {clock}, {length} flops from {first} to {last}")
 
-    # Trace the chains in the netlist
+    spares = read_spare_settings(open(arguments.settings).read())
+    if spares is None:
+        print(f"FAIL scan: {arguments.settings} lacks the spare cell settings")
+        print("check-scan: FAIL, the check could not run")
+        return 2
+
+    # Count the spares apart and check that they are tied and open
     print(f"scan: reading {arguments.netlist}")
     _, instances = netlist.read_netlist(arguments.netlist)
-    flops = sum(1 for instance in instances.values() if netlist.is_scan_flop(instance))
+    spare_flops, faults = check_spares(instances, spares)
+    failures = []
+    if faults:
+        for fault in faults[:10]:
+            print(f"FAIL spare cells: {fault}")
+        if len(faults) > 10:
+            print(f"FAIL spare cells: and {len(faults) - 10} more")
+        failures.append("spare cells are not whole, tied and open")
+    else:
+        print(f"PASS spare cells: the mix in every island, inputs tied, outputs open; all {len(spare_flops)} "
+              f"spare flops have clock, scan enable, data and scan data tied low, "
+              f"{' '.join(sorted(spares['high']))} tied high and Q open")
+
+    # Trace the chains in the netlist
     driven_by = netlist.drivers(instances)
+    spare_names = {instance.name for instance in spare_flops}
     for index in range(CHAINS):
         chain, start, inverters = netlist.trace_chain(driven_by, f"scan_out[{index}]")
         print(f"scan: netlist trace of chain {index}: {len(chain)} flops back to {start}, "
               f"{inverters} inverters on the way")
+        caught = [instance.name for instance in chain if instance.name in spare_names]
+        if caught:
+            print(f"FAIL spare flops: chain {index} passes the spares {caught[:3]}")
+            failures.append("a chain passes spare flops")
     listed = sum(chain[1] for chain in chains.values())
-    failures = 0
-    if listed == flops:
-        print(f"PASS scan flops: the chains hold all {flops} scan flops of the netlist")
+    functional = sum(1 for instance in instances.values()
+                     if netlist.is_scan_flop(instance) and instance.name not in spare_names)
+    if listed == functional:
+        print(f"PASS scan flops: the chains hold all {functional} scan flops of the netlist "
+              f"besides the {len(spare_flops)} spares")
     else:
-        print(f"FAIL scan flops: the chains hold {listed} flops, the netlist has {flops} scan flops")
-        failures += 1
+        print(f"FAIL scan flops: the chains hold {listed} flops, the netlist has {functional} scan flops "
+              f"besides the {len(spare_flops)} spares")
+        failures.append("the chains miss scan flops of the netlist")
 
     # Shift through every chain at once
     harness = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
@@ -113,8 +212,7 @@ def main():
         return 2
     if failed or failures:
         problems = [f"{len(failed)} of {CHAINS} chains shifted wrongly"] if failed else []
-        if failures:
-            problems.append("the chains miss scan flops of the netlist")
+        problems += failures
         print(f"check-scan: FAIL, {' and '.join(problems)}, {seconds:.0f} s")
         return 1
     print(f"check-scan: PASS, all {CHAINS} chains shift exactly their length, {seconds:.0f} s")

@@ -10,13 +10,17 @@ read_db $build/place/global.odb
 read_constraints
 set_dont_use $dont_use_place
 
+# Add the spare cell islands, which the legalization below puts into rows
+source flow/spares.tcl
+
 # Legalize and check
 detailed_placement
 improve_placement
 check_placement -verbose
+set reports $build/place/reports
+report_spares $reports
 
 # Report against the targets, then against the sign-off budgets
-set reports $build/place/reports
 estimate_parasitics -placement
 report_stage $reports detail
 report_north $reports detail targets

@@ -99,6 +99,28 @@ set dont_use_place {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg
 # Scan chains of each clock domain, which the scan port delays of both modes follow
 set scan_chains {clk_core {0 1 2 3 4 5} clk_fill {6} clk_reg {7}}
 
+# Spare cells
+# Every island holds one of each group below, named with the prefix, the island and the
+# cell. The regions are the strips beside and between the SRAM columns, the band above
+# them and the pin channels; each is cut into tiles of at most the pitch, and every tile
+# that holds standard cells gets an island at its centre. At 440 um that makes 26 islands
+# of 16 cells, about 1% of the placed cells.
+set spare_prefix spare_
+set spare_mix {
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 3
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_1 1 sg13g2_sdfrbpq_1 2
+  sg13g2_antennanp 1
+}
+set spare_pitch 440.0
+# Cells of an island start in rows of this width around the centre. A region narrower
+# than that, such as the 20 um corridor east of the SRAMs, takes no island.
+set spare_island_width 30.0
+# Every input is tied low through the island's own tie cells, up to 8 pins a tie cell,
+# except the flops' reset, which is tied high. That leaves a tie-high cell in each island
+# for the change, and a flop that needs no reset can keep its tie.
+set spare_tie_fanout 8
+set spare_tie_high {RESET_B}
+
 # Global route, for the congestion estimate at placement and for routing later.
 # Metal2 and Metal3 keep spare room for pin access, which speeds up detailed routing.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
