@@ -69,6 +69,8 @@ $(BUILD_DIR)/scan/stitch.sha: $(BUILD_DIR)/scan/swap.odb flow/scan_stitch.tcl $(
 $(BUILD_DIR)/scan/stitch.odb: $(BUILD_DIR)/scan/stitch.sha
 	$(PNR) -log $(BUILD_DIR)/scan/stitch.log flow/scan_stitch.tcl
 scan: $(BUILD_DIR)/scan/stitch.odb
+$(BUILD_DIR)/scan/chains.rpt: $(BUILD_DIR)/scan/stitch.odb
+	@test -s $@ || { echo "scan: the stitch wrote no chain report"; exit 1; }
 
 # Placement through detailed placement
 $(BUILD_DIR)/place/global.sha: $(BUILD_DIR)/scan/stitch.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
@@ -205,6 +207,38 @@ mfix-synth: $(MFIX_DIR)/synth/lbuf.v
 mfix-cone: $(BUILD_DIR)/synth/lbuf.v $(MFIX_DIR)/synth/lbuf.v flow/changed_cone.py
 	python3 flow/changed_cone.py --base $(BUILD_DIR)/synth/lbuf.v --fixed $(MFIX_DIR)/synth/lbuf.v \
 	  --register 'u_regs\.cut_pending\$$' --register 'u_regs\.cut_seen\$$' | tee $(MFIX_DIR)/synth/cone.rpt
+
+# The fix's layout: the netlist is edited on the routed base, the changed nets are routed on
+# Metal2 and Metal3 while every other wire is held, and their wires are spliced into the
+# base's DEF. No cell is added, removed, resized or moved, and no antenna repair runs.
+# The base's DEF is kept as the start that sign-off compares the fix with.
+MFIX_SCRIPTS := flow/mfix_edit.tcl flow/mfix_route.tcl flow/mfix_finish.tcl flow/wires.tcl flow/def_splice.py \
+  flow/chain_report.py
+.PHONY: mfix mfix-gds
+$(MFIX_DIR)/inputs.sha: $(BUILD_DIR)/final/lbuf.odb $(BUILD_DIR)/scan/chains.rpt $(MFIX_SCRIPTS) $(SETTINGS) \
+  $(CONSTRAINTS) FORCE
+	$(stamp)
+$(MFIX_DIR)/final/lbuf.odb: $(MFIX_DIR)/inputs.sha
+	cp $(BUILD_DIR)/final/lbuf.def $(MFIX_DIR)/start.def
+	$(PNR) -log $(MFIX_DIR)/edit.log flow/mfix_edit.tcl
+	$(PNR) -log $(MFIX_DIR)/route.log flow/mfix_route.tcl
+	python3 flow/def_splice.py --base $(MFIX_DIR)/edit.def --routed $(MFIX_DIR)/routed.def \
+	  --nets $(MFIX_DIR)/routes.txt --out $(MFIX_DIR)/spliced.def
+	$(PNR) -log $(MFIX_DIR)/final.log flow/mfix_finish.tcl
+	@mkdir -p $(MFIX_DIR)/scan
+	python3 flow/chain_report.py --netlist $(MFIX_DIR)/final/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
+	  --out $(MFIX_DIR)/scan/chains.rpt
+$(MFIX_DIR)/final/checks.log: $(MFIX_DIR)/final/lbuf.odb $(CHECKS) $(SETTINGS)
+	$(call run_checks,mfix/final)
+mfix: $(MFIX_DIR)/final/checks.log mfix-synth
+
+# GDS and picture of the fix
+$(MFIX_DIR)/final/lbuf.gds: $(MFIX_DIR)/final/lbuf.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(MFIX_DIR)/final/lbuf.def -rd gds_file=$@ \
+	  2>&1 | tee $(MFIX_DIR)/final/gds.log
+$(MFIX_DIR)/final/lbuf.png: $(MFIX_DIR)/final/lbuf.odb flow/picture.tcl
+	PICTURE_DEF=$(MFIX_DIR)/final/lbuf.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+mfix-gds: $(MFIX_DIR)/final/lbuf.gds $(MFIX_DIR)/final/lbuf.png
 
 # Speed grade at 150 MHz: the same RTL, floorplan, pins and grid with the core clock at
 # 6.666 ns, built in a folder of its own with the grade's clocks. Every target of this

@@ -1,0 +1,382 @@
+# lbuf metal fix: netlist edit
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/wires.tcl
+set_thread_count $threads
+
+# Read the routed base, which holds the spare islands
+read_views
+read_db $build/final/lbuf.odb
+read_constraints 0
+set block [ord::get_db_block]
+set mfix $build/mfix
+file mkdir $mfix
+
+# Find a cell by name, and the net on one of its pins
+proc cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "mfix: no cell $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "mfix: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Registers that the interlock reads, and the flip-flop whose clear it gates
+set pending [cell {u_regs.cut_pending$_DFF_PP0_}]
+set sources [dict create \
+  request [cell {u_regs.u_request_sync.second_stage$_DFF_P_}] \
+  done [cell {u_regs.done$_DFF_P_}] \
+  write [cell {u_regs.held_write$_DFFE_PP_}] \
+  select [cell {u_regs.held_select[6]$_DFFE_PP_}] \
+  pending $pending]
+
+# The pending bit's next state is an AND-OR of the bit, the clear's NAND and the report.
+# Stop unless the routed base still has that structure.
+set next_driver ""
+foreach iterm [[pin_net $pending D] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set next_driver [$iterm getInst]
+  }
+}
+if {$next_driver eq "" || ![string match sg13g2_a21o_* [[$next_driver getMaster] getName]]} {
+  error "mfix: the next state of cut_pending does not come from an a21o cell"
+}
+if {[pin_net $next_driver A1] ne [pin_net $pending Q]} {
+  error "mfix: [$next_driver getName]/A1 is not the pending bit"
+}
+set clear_n [pin_net $next_driver A2]
+set report [pin_net $next_driver B1]
+puts "mfix: next state by [$next_driver getName], clear [$clear_n getName], report [$report getName]"
+
+# Take the island nearest to the cells that the fix connects
+set anchor_x 0
+set anchor_y 0
+set anchors [concat [dict values $sources] [list $next_driver]]
+foreach inst $anchors {
+  lassign [centre $inst] x y
+  incr anchor_x $x
+  incr anchor_y $y
+}
+set anchor [list [expr {$anchor_x / [llength $anchors]}] [expr {$anchor_y / [llength $anchors]}]]
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> island]} {
+    dict lappend islands $island $inst
+  }
+}
+set best ""
+foreach island [dict keys $islands] {
+  set members [dict get $islands $island]
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [centre $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  set reach [distance $anchor [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
+  if {$best eq "" || $reach < $best} {
+    set best $reach
+    set chosen $island
+  }
+}
+if {$best eq ""} {
+  error "mfix: the layout holds no spare island"
+}
+puts "mfix: island $chosen, [format %.1f [expr {$best / 1000.0}]] um from the cells it joins"
+
+# Hand out the island's cells by master. A spare gate is released from dont_touch while it
+# is rewired, and kept from the resizer again after.
+set used {}
+set free [dict create]
+foreach inst [dict get $islands $chosen] {
+  dict lappend free [[$inst getMaster] getName] $inst
+}
+proc take {master} {
+  global free
+  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    error "mfix: the island has no free $master"
+  }
+  set list [dict get $free $master]
+  dict set free $master [lrange $list 1 end]
+  set inst [lindex $list 0]
+  lappend ::used $inst
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# A net that loses a pin, and a new net, is routed again as a whole. A net that only gains
+# pins keeps its wires, and gets a branch from its pin nearest to the new ones.
+set touched [dict create]
+set gained [dict create]
+set branch_pins [dict create]
+proc join_pin {inst pin net} {
+  global touched gained branch_pins
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+    dict set touched [$old getName] whole
+  }
+  set name [$net getName]
+  if {![dict exists $touched $name] && [$net getWire] ne "NULL"} {
+    set nearest ""
+    foreach other [$net getITerms] {
+      set reach [distance [centre $inst] [centre [$other getInst]]]
+      if {$nearest eq "" || $reach < $nearest} {
+        set nearest $reach
+        dict set branch_pins $name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+    dict set touched $name branch
+  } elseif {![dict exists $touched $name]} {
+    dict set touched $name whole
+  }
+  dict lappend gained $name "[$inst getName]/$pin"
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] mfix_$name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# Build the interlock from the island's gates. read is request, not done, not write, the
+# select of FRAME_CUT and the pending bit; the flag's next state is (flag or read) and not
+# report; the clear acts only while the flag is set.
+set flag [take sg13g2_sdfrbpq_1]
+set idle_read [take sg13g2_nor2_1]
+set select_request [take sg13g2_nand2_1]
+set read_pending [take sg13g2_nand2_1]
+set flag_n [take sg13g2_inv_1]
+set flag_or_read [take sg13g2_o21ai_1]
+set hold_n [take sg13g2_inv_1]
+set flag_next [take sg13g2_nor2_1]
+set clear [take sg13g2_inv_1]
+set clear_gated_n [take sg13g2_a21oi_1]
+
+set net_idle_read [new_net idle_read]
+set net_select_request [new_net select_request]
+set net_read_n [new_net read_n]
+set net_flag [new_net cut_seen]
+set net_flag_n [new_net cut_seen_n]
+set net_flag_or_read [new_net flag_or_read]
+set net_hold_n [new_net hold_n]
+set net_flag_next [new_net flag_next]
+set net_clear [new_net clear]
+set net_clear_gated_n [new_net clear_gated_n]
+
+join_pin $idle_read A [pin_net [dict get $sources done] Q]
+join_pin $idle_read B [pin_net [dict get $sources write] Q]
+join_pin $idle_read Y $net_idle_read
+join_pin $select_request A [pin_net [dict get $sources request] Q]
+join_pin $select_request B [pin_net [dict get $sources select] Q]
+join_pin $select_request Y $net_select_request
+join_pin $read_pending A $net_idle_read
+join_pin $read_pending B [pin_net $pending Q]
+join_pin $read_pending Y $net_read_n
+join_pin $flag_n A $net_flag
+join_pin $flag_n Y $net_flag_n
+join_pin $flag_or_read A1 $net_select_request
+join_pin $flag_or_read A2 $net_read_n
+join_pin $flag_or_read B1 $net_flag_n
+join_pin $flag_or_read Y $net_flag_or_read
+join_pin $hold_n A $net_flag_or_read
+join_pin $hold_n Y $net_hold_n
+join_pin $flag_next A $net_hold_n
+join_pin $flag_next B $report
+join_pin $flag_next Y $net_flag_next
+
+# The clear's NAND now feeds an inverter, and the pending bit sees the clear only while
+# the flag is set. B1 of the AOI stays on its tie cell, so it acts as a NAND.
+join_pin $clear A $clear_n
+join_pin $clear Y $net_clear
+join_pin $clear_gated_n A1 $net_clear
+join_pin $clear_gated_n A2 $net_flag
+join_pin $clear_gated_n Y $net_clear_gated_n
+join_pin $next_driver A2 $net_clear_gated_n
+
+# Follow a net back through buffers to the net that its tree starts from
+proc tree_root {net} {
+  for {set depth 0} {$depth < 512} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "mfix: no root above [$net getName]"
+}
+
+# Pick the net of the same tree as the template's with room for one more pin, nearest
+# to a cell, preferring nets without wires above Metal3
+proc tree_net {template near} {
+  set root [tree_root $template]
+  set best ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getITerms]] - 1 >= $::clock_fanout_limit} continue
+    if {[tree_root $net] ne $root} continue
+    set reach ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set length [distance $near [centre [$iterm getInst]]]
+      if {$reach eq "" || $length < $reach} {
+        set reach $length
+      }
+    }
+    if {$reach eq ""} continue
+    if {[upper_wires $net]} {
+      set reach [expr {$reach + 1000000}]
+    }
+    if {$best eq "" || $reach < $best} {
+      set best $reach
+      set chosen $net
+    }
+  }
+  if {$best eq ""} {
+    error "mfix: no net of the tree of [$template getName] has room"
+  }
+  return $chosen
+}
+
+# Count a net's wire shapes on Metal4 and above
+proc upper_wires {net} {
+  set count 0
+  foreach shape [wire_shapes $net] {
+    if {[shape_layer $shape] in {Metal4 Metal5 TopMetal1}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The flag: data, clock and reset as the pending bit's, on leaf and reset nets of the
+# same trees with room for one more pin
+set flag_place [centre $flag]
+join_pin $flag D $net_flag_next
+join_pin $flag Q $net_flag
+join_pin $flag CLK [tree_net [pin_net $pending CLK] $flag_place]
+join_pin $flag RESET_B [tree_net [pin_net $pending RESET_B] $flag_place]
+
+# Scan: the flag goes into a chain of its clock domain, ahead of a nearby scan flop whose
+# scan input net has no other pin, and takes a scan enable net of that flop's tree
+set pending_root [tree_root [pin_net $pending CLK]]
+set best ""
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || [tree_root $clock] ne $pending_root} continue
+  set scan_in [[$inst findITerm SCD] getNet]
+  if {$scan_in eq "NULL"} continue
+  set cost [expr {[distance $flag_place [centre $inst]] + 50000 * ([llength [$scan_in getITerms]] - 2)}]
+  if {$best eq "" || $cost < $best} {
+    set best $cost
+    set successor $inst
+  }
+}
+if {$best eq ""} {
+  error "mfix: no scan flop of the pending bit's clock for the chain"
+}
+puts "mfix: the flag joins the chain ahead of [$successor getName]"
+join_pin $flag SCE [tree_net [pin_net $successor SCE] $flag_place]
+join_pin $flag SCD [pin_net $successor SCD]
+join_pin $successor SCD $net_flag
+
+# Route again the nets whose Metal2 wires or first vias cover a pin that the fix joins,
+# since the router finds no access to such a pin while they are held
+set covered {}
+foreach inst $used {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ([dict exists $touched [$net getName]] && [dict get $touched [$net getName]] eq "whole")} continue
+  foreach shape [wire_shapes $net] {
+    if {[shape_layer $shape] ni {Metal2}} continue
+    if {[lindex $shape 0] eq "via"} {
+      set box [[lindex $shape 1] getBBox]
+      set xmin [expr {[lindex $shape 2] + [$box xMin]}]
+      set ymin [expr {[lindex $shape 3] + [$box yMin]}]
+      set xmax [expr {[lindex $shape 2] + [$box xMax]}]
+      set ymax [expr {[lindex $shape 3] + [$box yMax]}]
+    } else {
+      lassign [lrange $shape 2 end] xmin ymin xmax ymax
+    }
+    set hit 0
+    foreach pin $covered {
+      lassign $pin px1 py1 px2 py2
+      if {$xmin < $px2 && $xmax > $px1 && $ymin < $py2 && $ymax > $py1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] whole
+      puts "mfix: [$net getName] covers a pin of the fix and is routed again, [upper_wires $net] shapes above Metal3"
+      break
+    }
+  }
+}
+
+# Keep the used gates from the resizer again
+foreach inst $used {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Write the edited database and the nets to route
+set channel [open $mfix/routes.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[dict get $touched $name] eq "branch"} {
+    puts $channel "branch $name [dict get $branch_pins $name] [join [dict get $gained $name]]"
+  } else {
+    puts $channel "whole $name"
+  }
+}
+close $channel
+set channel [open $mfix/used_spares.txt w]
+foreach inst $used {
+  puts $channel [$inst getName]
+}
+close $channel
+puts "mfix: [dict size $touched] nets to route, listed in $mfix/routes.txt"
+puts "mfix: [llength $used] spare cells used, listed in $mfix/used_spares.txt"
+puts "mfix: flag [$flag getName], successor in the chain [$successor getName]"
+write_db $mfix/edit.odb
+write_def $mfix/edit.def
+write_verilog $mfix/edit.v
