@@ -9,6 +9,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include checks/own.mk
 -include checks/readback.mk
+-include checks/frame_cut.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build

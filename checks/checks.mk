@@ -54,7 +54,8 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 
 # Everything that runs on each landing
 ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan check-floorplan-fault \
-    check-reset-crossing check-reset-crossing-fault check-flush-hold grade-check-flush-hold
+    check-reset-crossing check-reset-crossing-fault check-flush-hold grade-check-flush-hold check-frame-cut \
+    check-frame-cut-base
 	@echo "ci: every step passed"
 
 # Picture of the routed layout's units for the run records

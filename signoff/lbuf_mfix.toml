@@ -80,3 +80,86 @@ layers = ["TopMetal1", "TopVia1", "Metal4", "Metal5", "Via3", "Via4"]
 except = ["u_regs.cut_seen*"]
 reason = "the interlock's flip-flop is a spare scan flop of the base, which the fix joins to a core clock leaf"
 
+# The interlock's own bench: the erratum's sequence, clears without a read, a read racing a
+# report and a read cut short by a register reset
+[[extra_bench]]
+top = "lbuf_frame_cut_tb"
+files = ["tb/lbuf_frame_cut_tb.sv"]
+plusargs = [
+  "+case=erratum_different_counts",
+  "+case=erratum_equal_counts",
+  "+case=blind_clear",
+  "+case=read_report_race",
+  "+case=read_cut_by_register_reset",
+  "+case=read_before_clear",
+  "+case=core_reset"
+]
+
+# faults of this design, each a patch that the named test must catch. The patches that touch
+# other lines than the fix apply to rtl/, and the build remakes the fix's copy from it. Run
+# test=reset_fill of the testbench already fails on the fix's clear rule, so the faults that
+# the base's configuration catches there are caught here by the flush hold bench or by the
+# FRAME_CUT bench.
+[[fault]]
+name = "flush_without_ack"
+patch = "tests/faults/flush_without_ack.patch"
+build = "make mfix-rtl"
+command = "python3 checks/flush_hold.py --period 7.299 --design design_mfix.json --out build/mfix/checks/flush_hold --simulator tools/netlist_sim.sh"
+says = "FAIL period 7.299 ns: BENCH FAIL: round 1: fill_ready rose"
+
+[[fault]]
+name = "fifo_core_reset_from_fill_pin"
+patch = "tests/faults/fifo_core_reset_from_fill_pin.patch"
+build = "make mfix-synth"
+command = "make check-reset-crossing RESET_CROSSING_NETLIST=build/mfix/synth/lbuf.v"
+says = "FAIL rst_fill_n: u_fill_fifo.read_"
+
+[[fault]]
+name = "cut_without_hold"
+patch = "tests/faults/cut_without_hold.patch"
+build = "make mfix-rtl"
+command = "python3 checks/frame_cut.py --design design_mfix.json --out build/mfix/checks/frame_cut --simulator tools/netlist_sim.sh"
+says = "FAIL read_before_clear: line 0 of frame B was taken"
+
+# The fix changes the lines of the report's clear, so this fault is restated on the fix's copy
+[[fault]]
+name = "second_cut_overwrites_report"
+patch = "tests/faults/mfix/second_cut_overwrites_report.patch"
+command = "python3 checks/frame_cut.py --design design_mfix.json --out build/mfix/checks/frame_cut --simulator tools/netlist_sim.sh"
+says = "FAIL read_before_clear: FRAME_CUT read 00030001 before the last line of frame A"
+
+[[fault]]
+name = "held_request_register_reset"
+patch = "tests/faults/held_request_register_reset.patch"
+build = "make mfix-synth"
+command = "make check-reset-crossing RESET_CROSSING_NETLIST=build/mfix/synth/lbuf.v"
+says = "FAIL rst_reg_n: u_regs.held_"
+
+[[fault]]
+patch = "tests/faults/read_hold_core_reset.patch"
+build = "make mfix-rtl"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "full_during_flush"
+patch = "tests/faults/full_during_flush.patch"
+build = "make mfix-rtl"
+command = "python3 checks/flush_hold.py --period 7.299 --design design_mfix.json --out build/mfix/checks/flush_hold --simulator tools/netlist_sim.sh"
+says = "FAIL period 7.299 ns: BENCH FAIL: round 1: OVERFLOW read"
+
+[[fault]]
+patch = "tests/faults/stale_strip_past_width.patch"
+build = "make mfix-rtl"
+fails = "bench:run/test=phases"
+
+[[fault]]
+patch = "tests/faults/out_buffer_no_reload.patch"
+build = "make mfix-rtl"
+fails = "bench:run/test=stalls"
+
+# The fix's own fault: a clear that acts without a read since the report
+[[fault]]
+name = "clear_without_read"
+patch = "tests/faults/mfix/clear_without_read.patch"
+command = "python3 checks/frame_cut.py --design design_mfix.json --out build/mfix/checks/frame_cut --simulator tools/netlist_sim.sh"
+says = "FAIL blind_clear: line 0 of the next frame, after the clears without a read was taken"
