@@ -333,11 +333,20 @@ def check_layers(design, settings):
            f"signal_layers {found.group(0).split()[-1] if found else 'not set'} (top layer target {SIGNAL_TOP_LAYER})")
 
 
-def check_spares(design, lef_pins, antennas, spares, reference=None):
-    """Check that every spare is whole, tied to its island's ties and open at its outputs."""
+def read_used_spares(path):
+    """Return the instance names of a used spare list, one a line."""
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def check_spares(design, lef_pins, antennas, spares, reference=None, used=None):
+    """Check that every spare is whole, tied to its island's ties and open at its outputs.
+    The spares in used are logic: they keep their master and place, but their pins may go
+    anywhere. Returns the spare flops that are not used and those that are."""
     if spares is None:
         report("spare settings", False, "spare_prefix, spare_mix, spare_tie_fanout or spare_tie_high is missing")
-        return set()
+        return set(), set()
+    used = set(used or ())
     components = design["components"]
     prefix = spares["prefix"]
     name_pattern = re.compile(re.escape(prefix) + r"(\d+)_(.+)_(\d+)$")
@@ -375,9 +384,12 @@ def check_spares(design, lef_pins, antennas, spares, reference=None):
     if numbers != list(range(len(numbers))):
         problems.append(f"islands are numbered {numbers[:3]} to {numbers[-3:]}, with gaps")
     if reference is not None:
-        lost = sorted(name for name, master in reference.items() if components.get(name, (None,))[0] != master)
+        lost = sorted(name for name, cell in reference.items() if components.get(name, (None,))[0] != cell[0])
         if lost:
             problems.append(f"{len(lost)} spares of the reference are missing or changed, first {lost[:3]}")
+        moved = sorted(name for name, cell in reference.items() if name not in lost and components[name][1:] != cell[1:])
+        if moved:
+            problems.append(f"{len(moved)} spares of the reference moved, first {moved[:3]}")
     count = sum(masters.values())
     flops = {name for name, (master, placed, orient) in components.items()
              if name.startswith(prefix) and re.match(r"sg13g2_s?df", master)}
@@ -387,6 +399,29 @@ def check_spares(design, lef_pins, antennas, spares, reference=None):
               else f", none named {prefix}N_...")
            + (f"; {len(problems)} wrong, first {problems[:3]}" if problems else ""))
 
+    # Used spares: each a spare of this layout, its inputs connected and an output driving a net
+    if used:
+        problems = []
+        for name in sorted(used):
+            if name not in components or not name_pattern.match(name):
+                problems.append(f"{name} is not a spare of the layout")
+                continue
+            master = components[name][0]
+            if master not in lef_pins:
+                continue
+            directions = lef_pins[master]
+            outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
+            if outputs and not any((name, pin) in pin_net for pin in outputs):
+                problems.append(f"{name} is listed as used, but its outputs are open")
+            floating = [pin for pin, direction in sorted(directions.items())
+                        if direction != "OUTPUT" and master not in antennas and (name, pin) not in pin_net]
+            if floating:
+                problems.append(f"{name} is used with its inputs {floating} unconnected")
+        found = [name for name in used if name in components and name_pattern.match(name)]
+        report("used spares", not problems,
+               f"{len(found)} spares used as logic, {len(flops & used)} of them flip-flops"
+               + (f"; {len(problems)} wrong, first {problems[:3]}" if problems else ""))
+
     # Tie nets: driven by a spare tie, loaded only by spares of the same island
     problems = []
     tie_nets = {}
@@ -395,18 +430,20 @@ def check_spares(design, lef_pins, antennas, spares, reference=None):
         if net is None:
             problems.append(f"{tie} drives nothing")
             continue
+        tie_nets[net] = (island, level)
+        if tie in used:
+            continue
         loads = [c for c in design["nets"][net] if c[0] != tie]
         strangers = [f"{i}/{p}" for i, p in loads if not i.startswith(f"{prefix}{island}_")]
         if strangers:
             problems.append(f"tie net {net} also reaches {strangers[:3]}")
         if len(loads) > spares["fanout"]:
             problems.append(f"tie net {net} has {len(loads)} pins, over {spares['fanout']}")
-        tie_nets[net] = (island, level)
 
     # Every input on a tie net of its own island at its level, every output and the diode's pin open
     pins_checked = 0
     for name, (master, placed, orient) in components.items():
-        if not name.startswith(prefix) or name in ties or master not in lef_pins:
+        if not name.startswith(prefix) or name in ties or name in used or master not in lef_pins:
             continue
         island = name[len(prefix):].split("_")[0]
         for pin, direction in sorted(lef_pins[master].items()):
@@ -424,25 +461,28 @@ def check_spares(design, lef_pins, antennas, spares, reference=None):
             elif tie_nets[net] != (island, level):
                 problems.append(f"{name}/{pin} is on tie net {net} of island {tie_nets[net][0]} "
                                 f"({tie_nets[net][1]}), not tied {level} in island {island}")
+    kept = f"{count - len(used & set(components))} unused" if used else f"{count}"
     report("spare ties", count > 0 and not problems,
-           f"{pins_checked} pins of {count} spares: inputs on their island's {len(tie_nets)} tie nets "
+           f"{pins_checked} pins of {kept} spares: inputs on their island's {len(tie_nets)} tie nets "
            f"(flip-flop clock and scan enable low, {' '.join(sorted(spares['high']))} high), outputs and diodes open"
            + (f"; {len(problems)} wrong, first {problems[:3]}" if problems else ""))
-    return flops
+    return flops - used, flops & used
 
 
-def read_spare_masters(path, prefix):
-    """Return the spare cells of a reference DEF with their masters."""
-    return {name: master for name, (master, placed, orient) in read_def(path)["components"].items()
-            if name.startswith(prefix)}
+def read_spare_cells(path, prefix):
+    """Return the spare cells of a reference DEF with their masters, places and orientations."""
+    return {name: cell for name, cell in read_def(path)["components"].items() if name.startswith(prefix)}
 
 
-def check_chains(design, spare_flops):
+def check_chains(design, spare_flops, used_flops=None):
     components = design["components"]
     sequential = {n for n, (m, p, o) in components.items() if re.match(r"sg13g2_s?df", m)} - spare_flops
     plain = sorted(n for n in sequential if not components[n][0].startswith("sg13g2_sdf"))
-    report("scan flops", not plain, f"{len(sequential)} flip-flops besides {len(spare_flops)} spares, {len(plain)} without scan"
-           + (f", first {plain[:3]}" if plain else ""))
+    unused = "unused " if used_flops is not None else ""
+    report("scan flops", not plain, f"{len(sequential)} flip-flops besides {len(spare_flops)} {unused}spares"
+           + (f" ({len(used_flops)} used {'spare' if len(used_flops) == 1 else 'spares'} among them)"
+              if used_flops is not None else "")
+           + f", {len(plain)} without scan" + (f", first {plain[:3]}" if plain else ""))
     pin_net = {}
     loads = defaultdict(list)
     drivers = {}
@@ -533,9 +573,12 @@ def check_chains(design, spare_flops):
                 problems.append(f"chain {index} ends on a synchronizer's first stage {last}")
         lengths.append(len(chain))
     missing = sequential - in_chain
+    outside = sorted(n for n in used_flops or () if n in missing)
+    if outside:
+        problems.append(f"the used spares {outside[:3]} are in no chain")
     report("scan chains", not problems and not missing,
            f"{SCAN_CHAINS} chains of {lengths} flops, {len(missing)} flops outside them, "
-           f"{len(spare_flops)} spare flops counted apart"
+           f"{len(spare_flops)} {unused}spare flops counted apart"
            + (f", {problems[:3]}" if problems else ""))
 
 
@@ -545,7 +588,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start-def", help="scan-inserted DEF before placement repair, for the starting utilization")
     parser.add_argument("--scan", action="store_true", help="also trace the scan chains")
-    parser.add_argument("--spares-from", help="earlier DEF whose spare cells must all be present with their masters")
+    parser.add_argument("--spares-from", help="earlier DEF whose spare cells must all be present with their masters and places")
+    parser.add_argument("--used-spares", help="list of the spares that a metal fix uses as logic, one a line")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.def_file}", flush=True)
@@ -580,10 +624,20 @@ def main():
     reference = None
     if arguments.spares_from and spares:
         print(f"reading {arguments.spares_from} for its spare cells", flush=True)
-        reference = read_spare_masters(arguments.spares_from, spares["prefix"])
-    spare_flops = check_spares(design, lef_pins, antennas, spares, reference)
+        reference = read_spare_cells(arguments.spares_from, spares["prefix"])
+    used = None
+    if arguments.used_spares:
+        print(f"reading {arguments.used_spares} for the spares in use", flush=True)
+        if not os.path.isfile(arguments.used_spares):
+            report("used spares", False, f"{arguments.used_spares} is missing")
+            used = []
+        else:
+            used = read_used_spares(arguments.used_spares)
+            if not used:
+                report("used spares", False, f"{arguments.used_spares} names no spare")
+    spare_flops, used_flops = check_spares(design, lef_pins, antennas, spares, reference, used)
     if arguments.scan:
-        check_chains(design, spare_flops)
+        check_chains(design, spare_flops, used_flops if used is not None else None)
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} failed: {', '.join(failures)}")
         sys.exit(1)

@@ -110,3 +110,29 @@ signoff:
 eco-checks:
 	$(MAKE) check-scan check-xprop check-idle-power OWN_FINAL_DIR=$(BUILD_DIR)/eco/final \
 	  OWN_CHECKS_DIR=$(BUILD_DIR)/checks/eco
+
+# The own checks on the metal fix revision's layout, each run even after one fails. The
+# spares that the fix lists as used are logic, and the used spare flop must be in a chain.
+# Every other spare must still be tied and open, and no spare may leave its place in the
+# routed base. The utilization is the base's at its scan stitch.
+MFIX_CHECKS_DIR = $(BUILD_DIR)/checks/mfix
+MFIX_USED_SPARES ?= $(MFIX_DIR)/used_spares.txt
+MFIX_CHAINS ?= $(MFIX_DIR)/scan/chains.rpt
+MFIX_START_DEF ?= $(BUILD_DIR)/scan/stitch.def
+MFIX_SYNTH_NETLIST ?= $(MFIX_DIR)/synth/lbuf.v
+.PHONY: mfix-checks
+mfix-checks:
+	@mkdir -p $(MFIX_CHECKS_DIR)
+	@status=0; \
+	python3 checks/check_floorplan.py --def $(MFIX_DIR)/final/lbuf.def --start-def $(MFIX_START_DEF) \
+	  --settings flow/settings.tcl --scan --spares-from $(MFIX_DIR)/start.def --used-spares $(MFIX_USED_SPARES) \
+	  | tee $(MFIX_CHECKS_DIR)/floorplan.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	for check in check-scan check-xprop check-idle-power; do \
+	  $(MAKE) $$check OWN_FINAL_DIR=$(MFIX_DIR)/final OWN_CHECKS_DIR=$(MFIX_CHECKS_DIR) \
+	    SCAN_CHAINS=$(MFIX_CHAINS) SCAN_USED_SPARES=$(MFIX_USED_SPARES) || status=1; \
+	done; \
+	$(MAKE) check-reset-crossing RESET_CROSSING_NETLIST=$(MFIX_SYNTH_NETLIST) RESET_CROSSING_RTL="$(MFIX_RTL)" \
+	  OWN_CHECKS_DIR=$(MFIX_CHECKS_DIR) || status=1; \
+	echo "mfix-checks: the checks of the metal fix revision ended with status $$status"; \
+	exit $$status

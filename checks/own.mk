@@ -17,10 +17,14 @@ IDLE_POWER_LIMIT = 15
 .PHONY: check-reset-crossing check-reset-crossing-fault check-flush-hold
 
 # Shift a pattern through every scan chain of the final netlist, with the spare flops
-# counted apart
+# counted apart. A metal fix names the chain report of its own netlist and the spares that
+# it uses.
+SCAN_CHAINS ?= $(BUILD_DIR)/scan/chains.rpt
+SCAN_USED_SPARES ?=
 check-scan:
-	python3 checks/scan_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
-	  --out $(OWN_CHECKS_DIR)/scan --simulator $(NETLIST_SIM) --settings flow/settings.tcl
+	python3 checks/scan_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --chains $(SCAN_CHAINS) \
+	  --out $(OWN_CHECKS_DIR)/scan --simulator $(NETLIST_SIM) --settings flow/settings.tcl \
+	  $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES))
 
 # Run the same check on a copy with the scan inputs of two flops of chain 0 swapped. It
 # passes only when the check reports chain 0 as broken and the other chains as good, not
@@ -206,8 +210,9 @@ check-sram-hold-fault:
 # Paths from flops that each root reset clears to registers, clock gates and SRAMs of the
 # other clocks that it does not clear, in the synthesized netlist
 RESET_CROSSING_NETLIST ?= $(BUILD_DIR)/synth/lbuf.v
+RESET_CROSSING_RTL ?= $(RTL)
 check-reset-crossing: $(RESET_CROSSING_NETLIST)
-	@for file in $(RTL); do \
+	@for file in $(RESET_CROSSING_RTL); do \
 	  if [ $$file -nt $(RESET_CROSSING_NETLIST) ]; then echo "check-reset-crossing: note, $$file is newer than $(RESET_CROSSING_NETLIST)"; fi; \
 	done
 	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --out $(OWN_CHECKS_DIR)/reset_crossing

@@ -10,7 +10,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import simulation  # noqa: E402
-from check_floorplan import LEF_FILES, read_lef_pins, read_spare_settings, spare_kind  # noqa: E402
+from check_floorplan import LEF_FILES, read_lef_pins, read_spare_settings, read_used_spares, spare_kind  # noqa: E402
 
 CHAINS = 8
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
@@ -47,17 +47,20 @@ def write_taps(path, chains, instances):
     return missing
 
 
-def check_spares(instances, spares):
+def check_spares(instances, spares, used=()):
     """Check the spare cells of the netlist: the mix in every island, every input on a tie
-    cell of its own island at its level, and every output and diode pin open. Returns the
-    spare flops and the faults found."""
+    cell of its own island at its level, and every output and diode pin open. The spares in
+    used are logic and only need their inputs connected and an output driving a net.
+    Returns the unused spare flops, the used ones and the faults found."""
     prefix = spares["prefix"]
+    used = set(used)
     lef_pins, antennas = read_lef_pins(LEF_FILES)
     pattern = re.compile(re.escape(prefix) + r"(\d+)_(.+)_(\d+)$")
     faults = []
     islands = {}
     tie_nets = {}
     flops = []
+    used_flops = []
     for name, instance in sorted(instances.items()):
         if not name.startswith(prefix):
             continue
@@ -77,18 +80,33 @@ def check_spares(instances, spares):
         islands.setdefault(island, {}).setdefault(instance.cell, 0)
         islands[island][instance.cell] += 1
         if netlist.is_scan_flop(instance) or re.match(r"sg13g2_s?df", instance.cell):
-            flops.append(instance)
+            (used_flops if name in used else flops).append(instance)
     for island, counts in sorted(islands.items(), key=lambda item: int(item[0])):
         if counts != spares["mix"]:
             faults.append(f"island {island} holds {counts}, not the mix")
 
-    # Pins of every spare but the ties
+    # Used spares: inputs connected, an output driving a net
+    for name in sorted(used):
+        instance = instances.get(name)
+        if instance is None or not pattern.match(name):
+            faults.append(f"{name} of the used list is not a spare of the netlist")
+            continue
+        directions = lef_pins.get(instance.cell, {})
+        outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
+        if outputs and not any(pin in instance.pins for pin in outputs):
+            faults.append(f"{name} is listed as used, but its outputs are open")
+        floating = [pin for pin, direction in sorted(directions.items())
+                    if direction != "OUTPUT" and instance.cell not in antennas and pin not in instance.pins]
+        if floating:
+            faults.append(f"{name} is used with its inputs {floating} unconnected")
+
+    # Pins of every unused spare but the ties
     loads = {}
     for instance in instances.values():
         for pin, net in netlist.pin_bits(instance):
             loads[net] = loads.get(net, 0) + 1
     for name, instance in sorted(instances.items()):
-        if not name.startswith(prefix) or instance.cell in ("sg13g2_tielo", "sg13g2_tiehi"):
+        if not name.startswith(prefix) or name in used or instance.cell in ("sg13g2_tielo", "sg13g2_tiehi"):
             continue
         island = name[len(prefix):].split("_")[0]
         for pin, direction in sorted(lef_pins.get(instance.cell, {}).items()):
@@ -105,15 +123,20 @@ def check_spares(instances, spares):
             elif tie_nets[net] != (island, level):
                 faults.append(f"{name}/{pin} is on the tie net {net} of island {tie_nets[net][0]}, "
                               f"not tied {level} in island {island}")
-    for net in tie_nets:
+    used_ties = {instance.pins.get("L_HI", instance.pins.get("L_LO")) for name, instance in instances.items()
+                 if name in used and instance.cell in ("sg13g2_tielo", "sg13g2_tiehi")}
+    for net in set(tie_nets) - used_ties:
         if loads.get(net, 0) - 1 > spares["fanout"]:
             faults.append(f"tie net {net} has {loads[net] - 1} pins, over {spares['fanout']}")
     count = sum(sum(counts.values()) for counts in islands.values())
-    print(f"scan: {len(islands)} spare islands, {count} spare cells ({len(flops)} flip-flops) "
+    print(f"scan: {len(islands)} spare islands, {count} spare cells ({len(flops) + len(used_flops)} flip-flops) "
           f"and {len(tie_nets)} spare tie cells, counted apart")
+    if used:
+        found = [name for name in used if name in instances and pattern.match(name)]
+        print(f"scan: {len(found)} spares used as logic, {len(used_flops)} of them flip-flops")
     if not count:
         faults.append(f"no spare cells named {prefix}N_... in the netlist")
-    return flops, faults
+    return flops, used_flops, faults
 
 
 def main():
@@ -123,13 +146,15 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the file list and the log")
     parser.add_argument("--simulator", required=True, help="netlist simulation command")
     parser.add_argument("--settings", default=SETTINGS, help="flow settings with the spare prefix and mix")
+    parser.add_argument("--used-spares", help="list of the spares that a metal fix uses as logic, one a line")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
 
     # Read the chain lengths
-    for path in (arguments.netlist, arguments.chains, arguments.settings):
+    for path in (arguments.netlist, arguments.chains, arguments.settings) + \
+            ((arguments.used_spares,) if arguments.used_spares else ()):
         if not os.path.isfile(path):
             print(f"FAIL scan: {path} is missing")
             print("check-scan: FAIL, the check could not run")
@@ -148,10 +173,16 @@ def main():
         print("check-scan: FAIL, the check could not run")
         return 2
 
-    # Count the spares apart and check that they are tied and open
+    # Count the spares apart and check that the unused ones are tied and open
+    used = []
+    if arguments.used_spares:
+        used = read_used_spares(arguments.used_spares)
+        print(f"scan: {arguments.used_spares} lists {len(used)} spares in use")
     print(f"scan: reading {arguments.netlist}")
     _, instances = netlist.read_netlist(arguments.netlist)
-    spare_flops, faults = check_spares(instances, spares)
+    spare_flops, used_flops, faults = check_spares(instances, spares, used)
+    if arguments.used_spares and not used:
+        faults.insert(0, f"{arguments.used_spares} names no spare")
     failures = []
     if faults:
         for fault in faults[:10]:
@@ -161,29 +192,39 @@ def main():
         failures.append("spare cells are not whole, tied and open")
     else:
         print(f"PASS spare cells: the mix in every island, inputs tied, outputs open; all {len(spare_flops)} "
-              f"spare flops have clock, scan enable, data and scan data tied low, "
-              f"{' '.join(sorted(spares['high']))} tied high and Q open")
+              f"{'unused ' if used else ''}spare flops have clock, scan enable, data and scan data tied low, "
+              f"{' '.join(sorted(spares['high']))} tied high and Q open"
+              + (f"; the {len(used)} used spares have their inputs connected and drive a net" if used else ""))
 
     # Trace the chains in the netlist
     driven_by = netlist.drivers(instances)
     spare_names = {instance.name for instance in spare_flops}
+    traced = set()
     for index in range(CHAINS):
         chain, start, inverters = netlist.trace_chain(driven_by, f"scan_out[{index}]")
         print(f"scan: netlist trace of chain {index}: {len(chain)} flops back to {start}, "
               f"{inverters} inverters on the way")
+        traced.update(instance.name for instance in chain)
         caught = [instance.name for instance in chain if instance.name in spare_names]
         if caught:
             print(f"FAIL spare flops: chain {index} passes the spares {caught[:3]}")
             failures.append("a chain passes spare flops")
+    outside = sorted(instance.name for instance in used_flops if instance.name not in traced)
+    if outside:
+        print(f"FAIL spare flops: the used spares {outside[:3]} are in no chain")
+        failures.append("a used spare flop is in no chain")
+    elif used_flops:
+        print(f"PASS spare flops: every used spare flop is in a chain ({len(used_flops)})")
     listed = sum(chain[1] for chain in chains.values())
     functional = sum(1 for instance in instances.values()
                      if netlist.is_scan_flop(instance) and instance.name not in spare_names)
+    unused = "unused " if used else ""
     if listed == functional:
         print(f"PASS scan flops: the chains hold all {functional} scan flops of the netlist "
-              f"besides the {len(spare_flops)} spares")
+              f"besides the {len(spare_flops)} {unused}spares")
     else:
         print(f"FAIL scan flops: the chains hold {listed} flops, the netlist has {functional} scan flops "
-              f"besides the {len(spare_flops)} spares")
+              f"besides the {len(spare_flops)} {unused}spares")
         failures.append("the chains miss scan flops of the netlist")
 
     # Shift through every chain at once
