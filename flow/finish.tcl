@@ -50,6 +50,9 @@ close $channel
 report_north $reports final base
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
 
+# Count the port nets that run far from their pin
+report_port_nets $reports/port_nets.rpt final [list final [port_states [port_cells]]]
+
 # Save the database, the DEF and the netlist without the fill cells
 save_stage $build/final lbuf
 write_verilog -remove_cells $fill_cells $build/final/lbuf.v

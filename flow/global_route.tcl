@@ -16,6 +16,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build/route/reports
 file mkdir $reports
 
+# Release the port cells that placement fixed beside their pins, so that the repairs
+# below may size them and the ECO may move them
+puts "global_route: [release_port_cells] port cells released"
+
 # Count the overflow of the last route, and its worst places in squares of 100 um, from
 # its congestion report
 proc read_congestion {file} {
@@ -38,6 +42,131 @@ proc read_congestion {file} {
   close $channel
   set ranked [lsort -integer -decreasing -stride 2 -index 1 $places]
   return [list $overflow [lrange $ranked 0 19]]
+}
+
+# Report a repair of slew, load and fanout by the nets that it buffered
+proc report_repair {file violations masters left} {
+  set block [ord::get_db_block]
+  set added {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+
+  # Trace added cells to their original nets
+  set nets {}
+  set roots {}
+  foreach inst $added {
+    set source $inst
+    while {1} {
+      set input ""
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$input eq ""} break
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $masters [$driver getName]]} break
+      set source $driver
+    }
+    set net [expr {$input eq "" ? "(none)" : [string map {\\ {}} [$input getName]]}]
+    dict lappend nets $net $inst
+    dict set roots $net [expr {$input eq "" ? {} : $input}]
+  }
+
+  # Sort the loads of each buffered net
+  set kinds {}
+  set fanouts {}
+  dict for {net cells} $nets {
+    set reached {}
+    set loads 0
+    set work [dict get $roots $net]
+    set seen {}
+    while {[llength $work]} {
+      set work [lassign $work wire]
+      if {[dict exists $seen $wire]} continue
+      dict set seen $wire 1
+      foreach load [$wire getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![dict exists $masters [$inst getName]]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+              lappend work [$iterm getNet]
+            }
+          }
+        } elseif {[$inst isBlock]} {
+          dict set reached "SRAM pins" 1
+          incr loads
+        } elseif {[[$load getMTerm] getName] in {RESET_B SET_B}} {
+          dict set reached "set or reset pins" 1
+          incr loads
+        } else {
+          dict set reached "other pins" 1
+          incr loads
+        }
+      }
+    }
+    dict set kinds $net [join [lsort [dict keys $reached]] ", "]
+    dict set fanouts $net $loads
+  }
+
+  # Write the report
+  set broken {}
+  foreach violation $violations {
+    dict lappend broken [lindex $violation 2] [lindex $violation 0]
+  }
+  set channel [open $file w]
+  puts $channel "# slew, load and fanout repair on the global routes"
+  puts $channel "violations before the repair: [llength $violations]"
+  puts $channel [format "%-8s %-56s %-32s %10s %10s" kind pin net limit value]
+  foreach violation $violations {
+    puts $channel [format "%-8s %-56s %-32s %10s %10s" {*}$violation]
+  }
+  set on_broken 0
+  set broken_nets 0
+  set summary {}
+  set sizes {}
+  dict for {net cells} $nets {
+    if {[dict exists $broken $net]} {
+      incr on_broken [llength $cells]
+      incr broken_nets
+    } else {
+      dict incr summary [dict get $kinds $net]
+      dict incr sizes [dict get $fanouts $net]
+    }
+  }
+  puts $channel "cells added: [llength $added] on [dict size $nets] nets, cells resized: $resized"
+  puts $channel "cells added on nets with a violation: $on_broken on $broken_nets nets"
+  puts $channel "cells added on nets without a violation: [expr {[llength $added] - $on_broken}] on [expr {[dict size $nets] - $broken_nets}] nets"
+  dict for {kind count} $summary {
+    puts $channel "  nets that reach $kind: $count"
+  }
+  foreach size [lsort -integer [dict keys $sizes]] {
+    puts $channel "  nets with $size loads: [dict get $sizes $size]"
+  }
+  puts $channel [format "%-40s %6s %6s %-20s %s" net added loads violation reaches]
+  dict for {net cells} $nets {
+    set kind [expr {[dict exists $broken $net] ? [join [lsort -unique [dict get $broken $net]] ,] : "none"}]
+    puts $channel [format "%-40s %6d %6d %-20s %s" $net [llength $cells] [dict get $fanouts $net] $kind [dict get $kinds $net]]
+  }
+  puts $channel "violations after the repair: [llength $left]"
+  foreach violation $left {
+    puts $channel [format "%-8s %-56s %-32s %10s %10s" {*}$violation]
+  }
+  close $channel
+  puts "global_route: repair added [llength $added] cells on [dict size $nets] nets, $on_broken of them on the $broken_nets nets with a violation, and resized $resized; [llength $left] violations left; see $file"
 }
 
 # Route signals on Metal2 to Metal5, first on every track to see whether the die has
@@ -65,15 +194,21 @@ read_constraints
 report_stage $reports unrepaired
 global_route -start_incremental
 
-# Repair slew, load and fanout where the global routes show them. A long net that the
-# placement estimate kept under the limit, such as test_mode to the SRAM capture gates,
-# is buffered here.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [sta::max_fanout_violation_count]}]
-puts "global_route: $electrical slew, load and fanout violations on the global routes"
-if {$electrical > 0} {
+# Repair slew, load and fanout where the global routes show a violation, and report
+# what the repair added. Once it runs it also buffers hundreds of nets that are within
+# the limits, most of them at the fanout limit: 509 buffers for five pins of test_mode
+# at the grade.
+set violations [limit_violations $reports/limits_before.rpt]
+set tree_violations [lsearch -all -inline -regexp -index 2 $violations "^([join $static_tree_ports |]|reset\\d*)(_tree_|$)"]
+puts "global_route: [llength $violations] slew, load and fanout violations on the global routes, [llength $tree_violations] on the planned trees"
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[llength $violations] > 0} {
   repair_design
 }
+report_repair $reports/repair_design.rpt $violations $masters [limit_violations $reports/limits_after.rpt]
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_buffer_removal
 }

@@ -98,6 +98,23 @@ set place_density 0.62
 set dont_use_place {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
 # Scan chains of each clock domain, which the scan port delays of both modes follow
 set scan_chains {clk_core {0 1 2 3 4 5} clk_fill {6} clk_reg {7}}
+# Trees of the static nets take groups of up to Liberty's fanout limit of 8 within 300 um
+# (half perimeter), a repeater where a load lies more than 600 um from its driver, and
+# cells grown until the placement estimate gives at most 0.5 ns of slew at every tree pin.
+# That is a fifth of Liberty's 2.5 ns limit, which leaves room for the detours of the
+# routed wires.
+set static_tree_ports {test_mode scan_en}
+set static_tree_fanout 8
+set static_tree_span 300.0
+set static_tree_reach 600.0
+set static_tree_slew 0.5
+set static_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A net with more than 1,000 reset pins gets a tree of the same kind
+set reset_tree_pins 1000
+# A port's first cell is fixed within 100 um of its pin, unless a path through it then
+# has less slack than before the move and less than 0.5 ns
+set port_cell_reach 100.0
+set port_cell_slack 0.5
 
 # Spare cells
 # Every island holds one of each group below, named with the prefix, the island and the
