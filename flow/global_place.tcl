@@ -29,6 +29,7 @@ read_constraints
 # Buffer the other ports, then repair slew, load and fanout, and setup
 estimate_parasitics -placement
 buffer_ports
+set_max_transition $place_max_slew [current_design]
 repair_design
 repair_timing -setup
 

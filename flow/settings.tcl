@@ -111,6 +111,10 @@ set static_tree_slew 0.5
 set static_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # A net with more than 1,000 reset pins gets a tree of the same kind
 set reset_tree_pins 1000
+# Slew target of the repair at placement, well under Liberty's 2.5 ns. The flow's own
+# extraction is nominal and sign-off's is at maximum RC, and on the long wires of the
+# north band single-drive cells at 1 ns of slew made the difference on the strip controls.
+set place_max_slew 0.75
 # A port's first cell is fixed within 100 um of its pin, unless a path through it then
 # has less slack than before the move and less than 0.5 ns
 set port_cell_reach 100.0
