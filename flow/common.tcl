@@ -223,7 +223,8 @@ proc towards {from to reach} {
   list $x $y
 }
 
-# Give the buffer that now drives a pin, and its output net, the given name
+# Give the buffer that now drives a pin the given name, and its output net the name with
+# _net added, since a net named as a cell is refused by some netlist and layout checkers
 proc name_driver {pin name} {
   set block [ord::get_db_block]
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
@@ -233,7 +234,7 @@ proc name_driver {pin name} {
     }
   }
   $inst rename $name
-  $net rename $name
+  $net rename ${name}_net
   return $inst
 }
 
