@@ -62,12 +62,12 @@ ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan 
 .PHONY: runs-picture
 runs-picture: runs/lbuf_layout.png
 
-# Whole sign-off from a clean build folder. The base layout, the ECO revision built from
-# it and the 150 MHz grade are built first. The three sign-off runs then go side by side,
-# each logged to build/signoff/logs, while the project's own checks of each layout, the
-# hand-off views of all three, their read-back, the documents' pin tables and the grade's
-# drop-in comparison run. Every step runs even after one fails, and the target fails if
-# any did. SIGNOFF_OPTIONS=--release applies the release bars to the three runs.
+# Whole sign-off from a clean build folder. The base layout, the ECO revision and the metal
+# fix revision built from it and the 150 MHz grade are built first. The four sign-off runs
+# then go side by side, each logged to build/signoff/logs, while the project's own checks
+# of each layout, the hand-off views of all four, their read-back, the documents' pin
+# tables and the drop-in comparisons run. Every step runs even after one fails, and the
+# target fails if any did. SIGNOFF_OPTIONS=--release applies the release bars to the runs.
 # Each sign-off run starts SIGNOFF_STAGGER seconds after the one before, once that one has
 # passed its many short parallel checks, so that the benches of two runs do not compete
 # for the cores; the long single-threaded DRC decks then overlap.
@@ -78,30 +78,39 @@ GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480
+SIGNOFF_RUNS = lbuf lbuf_eco lbuf_150 lbuf_mfix
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) layout
 	status=0; \
 	$(MAKE) eco eco-gds || status=1; \
+	$(MAKE) mfix mfix-gds || status=1; \
 	$(MAKE) grade-layout || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf > $(SIGNOFF_LOGS)/lbuf.log 2>&1 & \
-	base_run=$$!; \
-	sleep $(SIGNOFF_STAGGER); \
-	signoff run signoff/lbuf_eco.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_eco > $(SIGNOFF_LOGS)/lbuf_eco.log 2>&1 & \
-	eco_run=$$!; \
-	sleep $(SIGNOFF_STAGGER); \
-	signoff run signoff/lbuf_150.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/lbuf_150 > $(SIGNOFF_LOGS)/lbuf_150.log 2>&1 & \
-	grade_run=$$!; \
-	echo "signoff: the three sign-off runs started, logs in $(SIGNOFF_LOGS)"; \
+	( first=1; \
+	  for name in $(SIGNOFF_RUNS); do \
+	    [ $$first -eq 1 ] || sleep $(SIGNOFF_STAGGER); \
+	    first=0; \
+	    signoff run signoff/$$name.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/$$name \
+	      > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
+	  done; \
+	  wait ) & \
+	runs=$$!; \
+	echo "signoff: the sign-off runs start $(SIGNOFF_STAGGER) s apart, logs in $(SIGNOFF_LOGS)"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) mfix-checks check-frame-cut-netlist || status=1; \
 	for check in $(GRADE_CHECKS); do $(MAKE) grade-$$check || status=1; done; \
-	$(MAKE) handoff handoff-eco grade-handoff || status=1; \
-	$(MAKE) -k readback readback-eco grade-readback pin-tables-check pin-tables-grade-check dropin-check || status=1; \
-	for run in base_run eco_run grade_run; do wait $${!run} || status=1; done; \
-	for name in lbuf lbuf_eco lbuf_150; do echo "signoff: $$name"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/$$name.log; done; \
+	$(MAKE) handoff handoff-eco handoff-mfix grade-handoff || status=1; \
+	$(MAKE) -k readback readback-eco readback-mfix grade-readback pin-tables-check pin-tables-grade-check \
+	  dropin-check dropin-check-mfix || status=1; \
+	wait $$runs; \
+	for name in $(SIGNOFF_RUNS); do \
+	  echo "signoff: $$name"; grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_LOGS)/$$name.log \
+	    || { echo "signoff: $$name gave no verdict"; status=1; }; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$name.log || status=1; \
+	done; \
 	echo "signoff: the command, the own checks and the views ended with status $$status"; \
 	exit $$status
 

@@ -1,8 +1,8 @@
 # Read-back of the hand-off views
 
-# These read the views that 'make handoff' and 'make handoff-eco' leave in build/handoff
-# and build/handoff/eco, and never write them again. Each prints PASS and FAIL lines and
-# a closing verdict, and fails when it cannot run.
+# These read the views that 'make handoff', 'make handoff-eco' and 'make handoff-mfix' leave
+# in build/handoff, build/handoff/eco and build/handoff/mfix, and never write them again.
+# Each prints PASS and FAIL lines and a closing verdict, and fails when it cannot run.
 
 BUILD_DIR ?= build
 PYTHON_EXE ?= python3
@@ -10,6 +10,9 @@ READBACK_REVISION ?= base
 ifeq ($(READBACK_REVISION),eco)
 VIEW_DIR ?= $(BUILD_DIR)/handoff/eco
 READBACK_DIR ?= $(BUILD_DIR)/readback/eco
+else ifeq ($(READBACK_REVISION),mfix)
+VIEW_DIR ?= $(BUILD_DIR)/handoff/mfix
+READBACK_DIR ?= $(BUILD_DIR)/readback/mfix
 else
 VIEW_DIR ?= $(BUILD_DIR)/handoff
 READBACK_DIR ?= $(BUILD_DIR)/readback
@@ -22,7 +25,7 @@ READBACK_FAULTS_DIR = $(READBACK_DIR)/faults
 # Seconds since the recipe's start, to a tenth
 readback_seconds = $$(awk -v start=$$start -v now=$$(date +%s.%N) 'BEGIN { printf "%.1f", now - start }')
 
-.PHONY: readback readback-eco readback-gds readback-model readback-netlist
+.PHONY: readback readback-eco readback-mfix readback-gds readback-model readback-netlist
 .PHONY: readback-fault readback-gds-fault readback-model-fault readback-netlist-fault
 
 # Every read of one revision's views, each run even after one fails
@@ -37,6 +40,9 @@ readback:
 
 readback-eco:
 	@$(MAKE) --no-print-directory readback READBACK_REVISION=eco
+
+readback-mfix:
+	@$(MAKE) --no-print-directory readback READBACK_REVISION=mfix
 
 # GDS top cell, outline and pin labels against the abstract
 readback-gds:
@@ -155,11 +161,11 @@ model_pin_explained = pin count|pins, abstract against (Liberty|netlist|GDS labe
 model_pin_expected = ^FAIL pins, abstract against Liberty: 1 only in the Liberty \(ld_cmd_valid\)
 model_arc_damage = ln -s $(READBACK_VIEWS_ABS)/lbuf.lef $(READBACK_VIEWS_ABS)/lbuf.v $$dir/ \
   && $(READBACK_LABELS) --labels $$dir/gds_labels.txt > $$dir/labels.log \
-  && $(READBACK_DAMAGE) lib-shift-arc --pin 'ld_cmd_start_px[2]' --type setup_rising --shift 0.05 \
+  && $(READBACK_DAMAGE) lib-shift-arc --pin 'ld_cmd_start_px[1]' --type setup_rising --shift 0.05 \
     $(READBACK_VIEWS_ABS)/lbuf_slow.lib $$dir/lbuf_slow.lib
 model_arc_check = $(model_check)
 model_arc_explained = ld_cmd inputs setup slow
-model_arc_expected = ^FAIL ld_cmd inputs setup slow: [0-9.]+ ns at ld_cmd_start_px\[2\]
+model_arc_expected = ^FAIL ld_cmd inputs setup slow: [0-9.]+ ns at ld_cmd_start_px\[1\]
 readback-model-fault:
 	$(call readback_fault,model_pin)
 	$(call readback_fault,model_arc)

@@ -1,12 +1,11 @@
 # Hand-off read-back figures and procedures
 
-# Boundary figures of the lbuf integration notes, section Port budgets, for the slow,
-# typical and fast corners. The fill port of the ECO revision has its own figures in the
-# lbuf ECO revision notes, section Hand-off views; every other figure of that revision
-# stays within 0.002 ns of the base's. The 150 MHz grade has its own figures, in the
-# integration notes' section on the grade. Setup and hold are the worst pin of a group, and
-# clock-to-output the earliest and latest arc, at zero input transition and 15 fF of
-# total output capacitance.
+# Boundary figures of each revision's views for the slow, typical and fast corners: the
+# base's and the 150 MHz grade's are those of the lbuf integration notes (Port budgets and
+# The 150 MHz grade), the metal fix revision's those of its section there, and the ECO
+# revision's those of the lbuf ECO revision notes, section Hand-off views. Setup and hold
+# are the worst pin of a group, and clock-to-output the earliest and latest arc, at zero
+# input transition and 15 fF of total output capacitance.
 set figure_tolerance 0.005
 set figure_load 0.015
 set figure_corners {slow typ fast}
@@ -15,42 +14,70 @@ set figure_corners {slow typ fast}
 # below their first index, so its figures are held to 0.01 ns.
 set netlist_tolerance 0.010
 set figures {
-  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision {base eco}
-   setup {1.243 0.729 0.423} hold {1.432 0.894 0.604}}
-  {name "win_ready" ports {win_ready} clock clk_core revision {base eco}
-   setup {0.652 0.361 0.200} hold {1.162 0.729 0.489}}
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision base
+   setup {0.695 0.438 0.271} hold {1.384 0.844 0.549}}
+  {name "win_ready" ports {win_ready} clock clk_core revision base
+   setup {0.204 0.122 0.070} hold {1.216 0.738 0.474}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision base
-   setup {1.439 0.889 0.586} hold {0.294 0.194 0.140}}
-  {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision eco
-   setup {1.465 0.905 0.597} hold {0.241 0.166 0.124}}
-  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision {base eco}
-   setup {1.775 1.057 0.661} hold {-0.220 -0.127 -0.083}}
-  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision {base eco}
-   output {{3.192 3.344} {1.913 2.019} {1.237 1.287}}}
-  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision {base eco}
-   output {{2.270 3.396} {1.424 2.058} {0.944 1.301}}}
+   setup {1.529 0.941 0.601} hold {0.281 0.188 0.139}}
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision base
+   setup {2.406 1.458 0.936} hold {-0.271 -0.157 -0.093}}
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision base
+   output {{3.814 3.826} {2.275 2.286} {1.431 1.441}}}
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision base
+   output {{2.330 3.607} {1.457 2.181} {0.963 1.374}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision base
-   output {{1.188 1.207} {0.732 0.741} {0.476 0.484}}}
+   output {{1.542 1.587} {0.946 0.975} {0.621 0.636}}}
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision base
+   output {{0.799 0.942} {0.502 0.582} {0.337 0.381}}}
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision eco
+   setup {0.695 0.438 0.271} hold {1.384 0.844 0.549}}
+  {name "win_ready" ports {win_ready} clock clk_core revision eco
+   setup {0.204 0.122 0.070} hold {1.216 0.738 0.474}}
+  {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision eco
+   setup {1.550 0.954 0.609} hold {0.241 0.163 0.125}}
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision eco
+   setup {2.406 1.458 0.936} hold {-0.271 -0.157 -0.093}}
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision eco
+   output {{3.814 3.826} {2.275 2.286} {1.431 1.441}}}
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision eco
+   output {{2.330 3.607} {1.457 2.181} {0.963 1.374}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision eco
-   output {{1.247 1.274} {0.765 0.780} {0.497 0.508}}}
-  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision {base eco}
-   output {{0.772 0.915} {0.483 0.565} {0.322 0.370}}}
+   output {{1.650 1.711} {1.004 1.044} {0.656 0.676}}}
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision eco
+   output {{0.799 0.942} {0.502 0.582} {0.337 0.381}}}
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision mfix
+   setup {0.695 0.438 0.271} hold {1.384 0.844 0.549}}
+  {name "win_ready" ports {win_ready} clock clk_core revision mfix
+   setup {0.204 0.122 0.070} hold {1.216 0.738 0.474}}
+  {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision mfix
+   setup {1.529 0.941 0.601} hold {0.281 0.188 0.139}}
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision mfix
+   setup {2.412 1.462 0.938} hold {-0.273 -0.158 -0.093}}
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision mfix
+   output {{3.814 3.826} {2.275 2.286} {1.431 1.441}}}
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision mfix
+   output {{2.330 3.607} {1.457 2.181} {0.963 1.374}}}
+  {name "fill_ready" ports {fill_ready} clock clk_fill revision mfix
+   output {{1.542 1.587} {0.946 0.975} {0.621 0.636}}}
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision mfix
+   output {{0.799 0.942} {0.502 0.582} {0.337 0.381}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision g150
-   setup {1.130 0.669 0.401} hold {1.316 0.838 0.565}}
+   setup {1.056 0.622 0.374} hold {1.193 0.738 0.493}}
   {name "win_ready" ports {win_ready} clock clk_core revision g150
-   setup {0.451 0.227 0.101} hold {1.153 0.742 0.510}}
+   setup {0.623 0.322 0.165} hold {0.919 0.581 0.394}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision g150
-   setup {1.382 0.803 0.505} hold {0.524 0.327 0.226}}
+   setup {1.306 0.790 0.487} hold {0.431 0.280 0.205}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision g150
-   setup {2.562 1.451 0.860} hold {0.060 0.045 0.032}}
+   setup {3.063 1.727 1.013} hold {-0.021 -0.000 0.011}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision g150
-   output {{3.229 3.361} {1.946 2.041} {1.259 1.304}}}
+   output {{3.368 3.542} {2.011 2.135} {1.283 1.343}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision g150
-   output {{2.452 3.578} {1.544 2.183} {1.023 1.385}}}
+   output {{2.224 3.987} {1.395 2.381} {0.920 1.483}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision g150
-   output {{2.244 2.330} {1.373 1.434} {0.902 0.934}}}
+   output {{2.548 2.661} {1.543 1.621} {1.004 1.042}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision g150
-   output {{1.056 1.300} {0.660 0.797} {0.440 0.521}}}
+   output {{1.095 1.273} {0.680 0.782} {0.451 0.512}}}
 }
 
 # Print one comparison
@@ -79,7 +106,7 @@ proc finish {check {code {}}} {
 
 # Run a read or link command with its messages captured and print them. The step fails
 # on any warning or error, and a command that stops with an error ends the check.
-proc read_step {check name label script} {
+proc read_step {check name label script {allowed {}}} {
   puts "$check: $label"
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $script} message]
@@ -88,6 +115,11 @@ proc read_step {check name label script} {
     puts -nonewline $text
   }
   set warnings [lsearch -all -inline -regexp [split $text \n] {^\[(WARNING|ERROR)}]
+  set ::read_step_allowed {}
+  foreach pattern $allowed {
+    set ::read_step_allowed [concat $::read_step_allowed [lsearch -all -inline -regexp $warnings $pattern]]
+    set warnings [lsearch -all -inline -not -regexp $warnings $pattern]
+  }
   if {$failed && ![llength $warnings]} {
     lappend warnings $message
   }

@@ -28,7 +28,24 @@ read_step $check "kit views read" "reading the kit's views" {
 read_step $check "netlist linked" "linking $netlist_file" {
   read_verilog $netlist_file
   link_design lbuf
+} {STA-9701}
+
+# The spare antenna diodes have their pin on no net, and no other cell may have an input
+# on no net
+set open_diodes 0
+foreach cell [get_cells ${spare_prefix}*] {
+  if {[get_property $cell ref_name] ne "sg13g2_antennanp"} continue
+  set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
+  if {$net eq "" || $net eq "NULL"} {
+    incr open_diodes
+  }
 }
+set open_inputs 0
+foreach warning $read_step_allowed {
+  regexp {(\d+) instance\(s\) have an input on no net} $warning -> open_inputs
+}
+verdict [expr {$open_inputs == $open_diodes}] "inputs on no net" \
+  "$open_inputs cells with an input on no net, $open_diodes of them spare antenna diodes"
 set cells 0
 set srams 0
 set unresolved {}
@@ -52,13 +69,33 @@ read_step $check "parasitics read" "reading $spef_file" {
   read_spef $spef_file
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare]
+puts [lindex [split $annotation "\n"] 0]
+
+# Leave out outputs on no net, such as those of the spare cells
+set open_outputs 0
+set bare_pins {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section bare
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {$section eq "bare" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq "" || $net eq "NULL"} {
+      incr open_outputs
+    } else {
+      lappend bare_pins $pin
+    }
+  }
+}
+set bare [llength $bare_pins]
+if {[regexp {Found (\d+) unannotated drivers} $annotation]
     && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   verdict [expr {$bare == 0 && $partial == 0}] "parasitics annotated" \
-    "$bare drivers without parasitics, $partial with parts of their nets missing"
+    "$bare drivers on a net without parasitics ([join [lrange $bare_pins 0 4] {, }]), $partial with parts of their nets missing, $open_outputs outputs on no net left out"
 } else {
   verdict 0 "parasitics annotated" "the annotation report could not be read"
 }
@@ -118,8 +155,15 @@ dict for {port figures} $values {
       incr skipped
       continue
     }
-    set tolerance [expr {$figure eq "capacitance" ? 0.0005 : $figure_tolerance}]
     set difference [expr {$value - [dict get $model $port $figure]}]
+    set tolerance [expr {$figure eq "capacitance" ? 0.0005 : $figure_tolerance}]
+
+    # A model that asks up to the netlist tolerance more setup or hold than the netlist
+    # is on the safe side. With a port's first cell at its pin, the long net behind it
+    # takes the derates a little differently in the two views.
+    if {$figure in {setup hold} && $difference < 0} {
+      set tolerance $netlist_tolerance
+    }
     incr compared
     if {abs($difference) > $tolerance} {
       lappend mismatched [format "%s %s %+.4f" $port $figure $difference]
@@ -130,8 +174,9 @@ dict for {port figures} $values {
     }
   }
 }
-set detail [format "%d figures of %d ports, largest timing difference %+.4f ns at %s, tolerance %.3f ns and 0.5 fF,\
-%d extrapolated figures left out" $compared [dict size $values] $worst $worst_at $figure_tolerance $skipped]
+set detail [format "%d figures of %d ports, largest timing difference %+.4f ns at %s, tolerance %.3f ns (%.3f ns where the model asks more setup or hold) and 0.5 fF,\
+%d extrapolated figures left out" $compared [dict size $values] $worst $worst_at $figure_tolerance \
+  $netlist_tolerance $skipped]
 if {[llength $absent]} {
   append detail ", [llength $absent] in one view only ([join [lrange $absent 0 4] {, }])"
 }
