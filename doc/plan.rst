@@ -940,6 +940,140 @@ clock gates and hands the resets to their pins, and all clock ports carry the
 40 ns shift clock. The SRAMs are not scanned, and their capture flip-flops
 are.
 
+Spare cells and the metal fix
+-----------------------------
+
+Every layout carries islands of spare cells, so that a later functional fix
+can be made in the metal and via layers alone. The flow adds them in the
+detailed placement stage, after global placement and the scan stitch and
+before the clock tree, and detailed placement then legalizes them with the
+rest of the logic. The grade runs the same scripts, and the ECO revision starts
+from the routed base, so all layouts carry the same islands.
+
+======================  ==========  ======
+Cell                    Per island  In all
+======================  ==========  ======
+``sg13g2_nand2_1``      2           52
+``sg13g2_nor2_1``       2           52
+``sg13g2_xor2_1``       1           26
+``sg13g2_xnor2_1``      1           26
+``sg13g2_inv_1``        3           78
+``sg13g2_a21oi_1``      1           26
+``sg13g2_o21ai_1``      1           26
+``sg13g2_mux2_1``       1           26
+``sg13g2_buf_1``        1           26
+``sg13g2_sdfrbpq_1``    2           52
+``sg13g2_antennanp``    1           26
+Total                   16          416
+======================  ==========  ======
+
+The 416 spares are 1.07% of the 38,984 placed cells of the base, and with
+their 156 tie cells they take 7,642 um2, 0.2% of the core. The flow finds the
+regions from the SRAM instances and the core: the west strip, the spine, the
+north band and the pin channels between two SRAMs. It cuts each region into
+equal tiles of at most 440 um and puts an island at the centre of every tile
+that holds standard cells, which gives 2 islands in the west strip, 4 in the
+spine, 12 in the north band and 8 in the pin channels. The 20 um corridor east
+of the SRAMs is too narrow for an island. Every standard cell lies within
+300 um of an island's centre. The placement stage measures the largest
+distance and writes it to ``place/reports/spares.rpt``, 285.6 um on the base
+from a repair buffer in the east corridor.
+
+Every spare and its tie cells and tie nets are named with the prefix
+``spare_`` and the island's number, such as ``spare_9_nand2_0``,
+``spare_9_tie_lo_0`` and ``spare_9_low_0``. Every input is tied through a tie
+cell of its own island, and a tie cell drives at most eight pins. The scan
+flops have ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low and ``RESET_B`` tied
+high, so each island keeps a tie-high cell for a fix. Outputs are left open,
+and so is the pin of the antenna diode, which a fix joins to a net that breaks
+an antenna rule, since a metal-only change cannot add a diode. The gates, the
+diodes, the tie cells and the tie nets are ``dont_touch``, so that no repair
+sizes, buffers or removes them. The flops are not, because a ``dont_touch``
+flop stops the clock tree builder. Their tied clock and scan enable keep them
+out of the tree and the chains.
+
+``make check-floorplan`` and ``make check-scan`` count the spares apart from
+the logic, check each island against the mix, and fail on any spare that is
+not tied with its outputs open. Their fault targets put a spare flop's clock
+on a functional clock net and leave a spare gate's input open, and the checks
+must fail on that spare. The equivalence proof of the placed netlist in CI
+counts the 52 spare flops among the netlist's registers and compares nothing
+through them, since nothing reads them, and it lets off the 26 diodes as
+cells that only load a net.
+
+The layout of the base with the spares also takes up three findings of the
+review of release 1.1. ``test_mode`` and ``scan_en`` are static nets that span
+the die, and the port buffering passes over ``test_mode`` under its case
+analysis, so both get a buffer tree that the flow builds from their sinks'
+places after global placement: groups of at most eight pins within 300 um,
+repeaters past 600 um, and cells grown until every tree pin is below 0.5 ns of
+slew. The core reset gets a tree of the same kind. The placement repair had
+strung its 5,345 reset pins into a chain of about 60 buffers, whose length set
+the recovery margin at the far banks. Each port's first cell is fixed on the
+nearest free site within 100 um of its pin, unless a path through it would
+then keep less than 0.5 ns of slack, and no signal port net of the base is
+longer than 100 um. The placement repair works to a slew of 0.75 ns, because
+the flow's nominal extraction underrates the long north band wires against
+sign-off's maximum RC. The repair at global route stays as a guard, and its
+report, ``route/reports/repair_design.rpt``, lists what it inserted and why.
+It inserted nothing on the base and the grade.
+
+The fix
+~~~~~~~
+
+The metal fix revision adds the read-before-clear interlock of ``FRAME_CUT``
+to the base (lbuf interface, Registers). Its RTL is the base's with the patch
+in ``eco/`` applied to a copy by ``make mfix-rtl``. A flag is set when a read
+of ``FRAME_CUT`` returns bit 0 set and cleared when a new report sets bit 0, a
+report winning over a read in the same cycle, and a clear acts only while the
+flag is set. The interlock is one core-domain flop with the core reset and a
+few gates. It uses no bit of the written data but bit 0, and it keeps one flag
+per report, so the counts of two reports do not matter.
+
+``make mfix-cone`` reads the synthesized netlists of the base and of the fix
+and counts the data cones of the changed and the new register, the pending
+bit and the flag. Synthesis builds them from 20 gates, 10 of them buffers and
+inverters, and two flops. The fix reuses the base's nets of the pending bit's
+next state, so the spares need to make only the gates below, which one island
+holds. The island nearest to the register port, island 9 in the west strip,
+stands 72 um from the cells that the fix joins, and island 8, about 350 um
+below it in the same strip, holds the same mix, so the two islands in reach
+hold more than twice what the fix takes.
+
+==================  ======================  ===================================
+Spare               Function                Inputs
+==================  ======================  ===================================
+``nor2``            not done, not write     ``done``, ``held_write``
+``nand2``           not (request, select)   request synchronizer, ``held_select[6]``
+``nand2``           not read                the NOR above, ``cut_pending``
+``inv``             not flag                flag
+``o21ai``           flag or read            the two NANDs, not flag
+``inv``             neither flag nor read   the OAI above
+``nor2``            flag's next state       the inverter above, the report
+``inv``             clear                   the base's clear NAND
+``a21oi``           gated clear, inverted   clear, flag (``B1`` stays tied low)
+``sdfrbpq``         flag                    next state, core clock leaf, core
+                                            reset tree, scan
+==================  ======================  ===================================
+
+``make mfix`` edits the netlist of the routed base, routes the changed nets
+and splices their wires into the base's DEF, without adding, removing,
+resizing or moving a cell, and without the antenna repair. The flop joins a
+leaf of the core clock tree and nets of the core reset and scan enable trees,
+each with room for one more pin, and chain 1 ahead of ``u_regs.done``, so that
+chain grows to 898 flops. The stage writes its own chain report from the fix's
+netlist, and the list of the spares that it used for the own checks. Every
+net that it does not route is held as special wires in a scratch session from
+the DEF, so that the router neither moves nor rips it up. New nets and nets
+that lose a pin are routed whole, and a net that only gains pins keeps its
+wires and gets a branch from its pin nearest to the new ones, all on Metal2
+and Metal3. The masks of Metal1 to Metal3, Via1 and Via2 change. Metal4,
+Metal5, Via3, Via4, TopVia1 and TopMetal1 keep every shape, and sign-off's
+frozen check holds them, as it holds the cells, the fill, the pins, the
+outline, the ports and the clock tree with the fix's flop as its one
+exception. The ECO revision and the grade keep the base's function and do not
+carry the fix.
+
 Verification
 ------------
 
