@@ -168,14 +168,22 @@ $(ECO_DIR)/final/lbuf.png: $(ECO_DIR)/final/lbuf.odb flow/picture.tcl
 	PICTURE_DEF=$(ECO_DIR)/final/lbuf.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 eco-gds: $(ECO_DIR)/final/lbuf.gds $(ECO_DIR)/final/lbuf.png
 
-# Pictures for the documents from the routed DEFs: the units of the base, and the south-west
-# corner before and after the ECO. They read the DEFs as they are and never rebuild a stage.
-.PHONY: pictures
-pictures: runs/lbuf_layout.png doc/eco_south_west.png
+# Pictures for the documents from the routed DEFs: the units of the base, the south-west
+# corner before and after the ECO, and the spare island that the metal fix uses. They read
+# the DEFs as they are and never rebuild a stage.
+.PHONY: pictures mfix-picture
+pictures: runs/lbuf_layout.png doc/eco_south_west.png runs/mfix_island.png
 runs/lbuf_layout.png: $(BUILD_DIR)/final/lbuf.def flow/unit_picture.py
 	python3 flow/unit_picture.py units --def $< --out $@
 doc/eco_south_west.png: $(ECO_DIR)/start.def $(ECO_DIR)/final/lbuf.def flow/unit_picture.py
 	python3 flow/unit_picture.py eco --before $(ECO_DIR)/start.def --after $(ECO_DIR)/final/lbuf.def --out $@
+# Frame only the cells within 150 um of the island, so that a far scan or tree connection
+# does not shrink it to a few pixels
+MFIX_PICTURE_INPUTS := $(addprefix $(BUILD_DIR)/mfix/,start.def final/lbuf.def used_spares.txt routes.txt)
+runs/mfix_island.png: $(MFIX_PICTURE_INPUTS) flow/unit_picture.py
+	python3 flow/unit_picture.py mfix --before $(word 1,$^) --after $(word 2,$^) --used $(word 3,$^) \
+	  --routes $(word 4,$^) --reach 150 --out $@
+mfix-picture: runs/mfix_island.png
 
 # Sign-off of the ECO revision against its own configuration
 eco-signoff: eco eco-gds

@@ -10,6 +10,8 @@ import klayout.lay as lay
 
 BY_NETS = "by nets"
 HIDDEN = "hidden"
+SPARE = "spare cells"
+TREES = "clocks, resets and test"
 
 # Legend order, with the colour of each group
 GROUPS = [
@@ -21,7 +23,8 @@ GROUPS = [
     ("window shifter", 0x17BECF),
     ("output buffer", 0x1F77B4),
     ("banks", 0xFF7F0E),
-    ("clocks and resets", 0x303030),
+    (TREES, 0x303030),
+    (SPARE, 0xFFD21F),
     ("between units", 0xC8C8C8),
 ]
 COLOURS = dict(GROUPS)
@@ -32,6 +35,10 @@ TEXT_COLOUR = 0x000000
 REGION_COLOUR = 0x606060
 MOVED_COLOUR = 0xD62728
 MOVED_PIN_COLOUR = 0x1F77B4
+SPARE_FRAME = 0x6B5500
+USED_COLOUR = 0xD62728
+JOINED_COLOUR = 0x8C8C8C
+WIRE_COLOURS = {"Metal2": 0x1F4FE0, "Metal3": 0x00A050}
 
 # Unit of each top-level instance of the RTL
 HIERARCHY = [
@@ -43,7 +50,7 @@ HIERARCHY = [
     (r"u_window_shifter", "window shifter"),
     (r"u_out_buffer", "output buffer"),
     (r"g_bank\[\d\]", "banks"),
-    (r"u_reset_(core|fifo_fill|reg)|u_gate_(write|load|bank)", "clocks and resets"),
+    (r"u_reset_(core|fifo_fill|reg)|u_gate_(write|load|bank)", TREES),
 ]
 
 # Cells without hierarchy in their names: synthesized logic, the flow's buffers and hold
@@ -52,7 +59,8 @@ FLAT = [
     (r"_\d+_", BY_NETS),
     (r"(load_slew|fanout|rebuffer|max_cap|remap|input|output)\d+", BY_NETS),
     (r"(hold|sram_hold)\d+|write_data_hold_\d+", BY_NETS),
-    (r"clkbuf_\w+|sram_clock\d+", "clocks and resets"),
+    (r"clkbuf_\w+|sram_clock\d+", TREES),
+    (r"(test_mode|scan_en|reset)_tree_(\d+_\d+|repeater_\d+|split_\d+)", TREES),
     (r"FILLER_\d+_\d+|ANTENNA_\d+", HIDDEN),
 ]
 
@@ -62,7 +70,7 @@ PIN_GROUPS = [
     (r"win_\w+(\[\d+\])?", "output buffer"),
     (r"fill_\w+(\[\d+\])?", "fill FIFO"),
     (r"reg_\w+(\[\d+\])?", "registers"),
-    (r"clk_\w+|rst_\w+|scan_\w+(\[\d+\])?|test_mode", "clocks and resets"),
+    (r"clk_\w+|rst_\w+|scan_\w+(\[\d+\])?|test_mode", TREES),
 ]
 
 # Scan data and clock pins join cells of different units, so they carry no vote
@@ -137,7 +145,53 @@ def placement(words):
     return None
 
 
-def read_def(path, sizes, with_nets):
+ROUTE_OPTIONS = {"TAPER": 0, "TAPERRULE": 1, "STYLE": 1, "SHAPE": 1, "MASK": 1, "VIRTUAL": 0}
+
+
+def route_shapes(statement, scale, path):
+    # Turn a net's wiring into (layer, "line" or "rect", x1, y1, x2, y2) entries, leaving
+    # out vias and Metal1
+    name = statement.split()[1]
+    shapes = []
+    for option in re.split(r"\s\+\s*", statement)[1:]:
+        kind = option.split(None, 1)
+        if kind[0] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            continue
+        if len(kind) < 2:
+            fail(f"{path}: {kind[0]} without wires in {name}")
+        for part in re.split(r"\bNEW\b", kind[1]):
+            words = part.replace("(", " ( ").replace(")", " ) ").split()
+            if not words:
+                fail(f"{path}: empty wire part in {name}")
+            layer, index, points = words[0], 1, []
+            while index < len(words):
+                word = words[index]
+                if word in ROUTE_OPTIONS:
+                    index += 1 + ROUTE_OPTIONS[word]
+                elif word == "(" and ")" in words[index:]:
+                    close = words.index(")", index)
+                    values = words[index + 1:close]
+                    if len(values) not in (2, 3) or ("*" in values[:2] and not points):
+                        fail(f"{path}: unparsed point ( {' '.join(values)} ) in {name}")
+                    x = points[-1][0] if values[0] == "*" else int(values[0]) * scale
+                    y = points[-1][1] if values[1] == "*" else int(values[1]) * scale
+                    points.append((x, y))
+                    index = close + 1
+                elif word == "RECT" and words[index + 1:index + 2] == ["("] and words[index + 6:index + 7] == [")"] and points:
+                    left, bottom, right, top = (int(value) * scale for value in words[index + 2:index + 6])
+                    x, y = points[-1]
+                    shapes.append((layer, "rect", x + left, y + bottom, x + right, y + top))
+                    index += 7
+                elif re.fullmatch(r"[A-Za-z]\w*", word) and index == len(words) - 1 and points:
+                    index += 1
+                else:
+                    fail(f"{path}: unparsed word {word} in the wires of {name}")
+            for start, end in zip(points, points[1:]):
+                shapes.append((layer, "line", *start, *end))
+    return [shape for shape in shapes if shape[0] != "Metal1"]
+
+
+def read_def(path, sizes, with_nets, wired=()):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     with open(path) as handle:
@@ -205,6 +259,16 @@ def read_def(path, sizes, with_nets):
         if not nets:
             fail(f"{path} has no nets")
         design["nets"] = nets
+
+    # Keep the cell pins and wires of the nets asked for
+    if wired:
+        design["wired"] = {}
+        for statement in def_section(text, "NETS", path):
+            words = statement.split(None, 2)
+            if len(words) >= 2 and words[1] in wired:
+                head = statement.split("+", 1)[0]
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                design["wired"][words[1]] = {"pins": connections, "shapes": route_shapes(statement, scale, path)}
     note(f"read {path}: {len(cells)} cells, {len(pins)} signal pins")
     return design
 
@@ -218,12 +282,28 @@ def leading_hierarchy(name):
     return unescape(found.group(1)) if found else None
 
 
-def classify(design, sram_master):
+def spare_pattern(settings):
+    return re.compile(rf"{re.escape(tcl_value(settings, 'spare_prefix'))}(\d+)_\w+")
+
+
+def spare_islands(cells, spares):
+    islands = defaultdict(list)
+    for name in cells:
+        found = spares.fullmatch(name)
+        if found:
+            islands[int(found.group(1))].append(name)
+    return islands
+
+
+def classify(design, sram_master, spares):
     groups = {}
     unknown = Counter()
     for name, cell in design["cells"].items():
         if cell["master"] == sram_master:
             groups[name] = "SRAM"
+            continue
+        if spares.fullmatch(name):
+            groups[name] = SPARE
             continue
         top = leading_hierarchy(name)
         rules = HIERARCHY if top else FLAT
@@ -246,7 +326,7 @@ def assign_by_nets(design, groups, outputs):
     for name, group in groups.items():
         if group == "SRAM":
             labels[name] = "banks"
-        elif group in COLOURS and group != "clocks and resets":
+        elif group in COLOURS and group not in (TREES, SPARE):
             labels[name] = group
     open_cells = {name for name, group in groups.items() if group == BY_NETS}
 
@@ -384,9 +464,24 @@ def draw_legend(canvas, entries, left, top, right, pixel):
     return y
 
 
-def unit_picture(arguments, sizes, outputs, sram_master):
+def label_islands(canvas, islands, cells, tag_layer, height, pixel, shift=0.0, inside=None, prefix=""):
+    # Put each island's number on a tag above its cells
+    for island, names in sorted(islands.items()):
+        extent = db.DBox()
+        for name in names:
+            extent += cells[name]["box"]
+        if inside is not None and not extent.overlaps(inside):
+            continue
+        label = f"{prefix}{island}"
+        width = canvas.text_width(label, height)
+        x, y = extent.center().x + shift, extent.top + 3 * pixel
+        canvas.box(tag_layer, db.DBox(x - width / 2 - 2 * pixel, y, x + width / 2 + 2 * pixel, y + height + 4 * pixel))
+        canvas.text(canvas.text_layer, label, x, y + 2 * pixel, height, centred=True)
+
+
+def unit_picture(arguments, sizes, outputs, sram_master, spares):
     design = read_def(arguments.def_file, sizes, with_nets=True)
-    groups = classify(design, sram_master)
+    groups = classify(design, sram_master, spares)
     units, alone = assign_by_nets(design, groups, outputs)
     pin_groups(design["pins"], arguments.def_file)
 
@@ -396,8 +491,17 @@ def unit_picture(arguments, sizes, outputs, sram_master):
     hidden = sum(1 for group in groups.values() if group == HIDDEN)
     srams = sum(1 for group in groups.values() if group == "SRAM")
     for group, _ in GROUPS:
-        note(f"{group:18s} {named[group] + inferred[group]:6d} cells ({named[group]} by name, {inferred[group]} by nets)")
+        note(f"{group:24s} {named[group] + inferred[group]:6d} cells ({named[group]} by name, {inferred[group]} by nets)")
     note(f"SRAMs {srams}, fill and antenna cells not drawn {hidden}")
+    islands = spare_islands(design["cells"], spares)
+    sizes_seen = Counter(len(names) for names in islands.values())
+    if len(sizes_seen) == 1:
+        note(f"{len(islands)} spare islands of {next(iter(sizes_seen))} cells each, ties included")
+    else:
+        note(f"{len(islands)} spare islands, ties included: "
+             f"{', '.join(f'{size} cells in {count}' for size, count in sorted(sizes_seen.items()))}")
+    if not islands:
+        fail(f"{arguments.def_file} has no spare cells")
     if srams != 10:
         fail(f"{srams} SRAMs of {sram_master}, the floorplan has 10")
     # Allow a few cells without a named neighbour, such as the tie cells of unused pins.
@@ -418,7 +522,8 @@ def unit_picture(arguments, sizes, outputs, sram_master):
     canvas = Canvas()
     die_layer = canvas.layer(0xFFFFFF, DIE_FRAME, 1, 1)
     sram_layer = canvas.layer(SRAM_FILL, SRAM_FRAME, 2)
-    unit_layers = {group: canvas.layer(colour) for group, colour in GROUPS}
+    unit_layers = {group: canvas.layer(colour, SPARE_FRAME if group == SPARE else None) for group, colour in GROUPS}
+    tag_layer = canvas.layer(0xFFFFFF, SPARE_FRAME)
     canvas.text_layer = canvas.layer(TEXT_COLOUR)
 
     # Draw the SRAMs with their banks' numbers, then the cells of each unit over them
@@ -433,6 +538,7 @@ def unit_picture(arguments, sizes, outputs, sram_master):
     for name, group in sorted(units.items()):
         canvas.box(unit_layers[group], design["cells"][name]["box"])
     draw_pins(canvas, design["pins"], unit_layers, die, 10 * pixel, pixel)
+    label_islands(canvas, islands, design["cells"], tag_layer, 9 * pixel, pixel)
 
     # Name the regions around the SRAM columns
     srams = [design["cells"][name]["box"] for name, group in groups.items() if group == "SRAM"]
@@ -451,7 +557,7 @@ def unit_picture(arguments, sizes, outputs, sram_master):
     entries.append(("SRAM", sram_layer))
     bottom = draw_legend(canvas, entries, die.left, die.bottom - 16 * pixel, die.right, pixel)
     canvas.text(canvas.text_layer, "Logic and buffers: unit of the named cells on both sides, else grey. "
-                "Pin ticks: unit that the port serves.",
+                "Pin ticks: unit that the port serves. Tags: spare island numbers.",
                 die.left, bottom - 22 * pixel, text_height)
     canvas.save(arguments.out, window, width, height)
 
@@ -555,6 +661,201 @@ def eco_picture(arguments, sizes, sram_master):
     canvas.save(arguments.out, window, width, height)
 
 
+def read_used(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as handle:
+        used = [line.strip() for line in handle if line.strip()]
+    if not used:
+        fail(f"{path} names no used spare")
+    return used
+
+
+def read_changes(path):
+    # Each changed net maps to None when it was routed whole, else to the cells of its new branches
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    changes = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "whole" and len(words) == 2:
+                changes[words[1]] = None
+            elif words[0] == "branch" and len(words) >= 3 and all("/" in word for word in words[2:]):
+                if changes.get(words[1], set()) is not None:
+                    changes.setdefault(words[1], set()).update(word.rsplit("/", 1)[0] for word in words[2:])
+            else:
+                fail(f"{path}: unparsed line: {line.strip()}")
+    if not changes:
+        fail(f"{path} lists no changed net")
+    return changes
+
+
+def mfix_picture(arguments, sizes, sram_master, spares):
+    used = read_used(arguments.used)
+    changes = read_changes(arguments.routes)
+    base = read_def(arguments.before, sizes, with_nets=False, wired=set(changes))
+    fixed = read_def(arguments.after, sizes, with_nets=False, wired=set(changes))
+    if base["die"] != fixed["die"]:
+        fail(f"the dies differ: {base['die']} and {fixed['die']}")
+    before, after = base["cells"], fixed["cells"]
+
+    # Every used spare must be a spare in both layouts, at the same place
+    for name in used:
+        if not spares.fullmatch(name):
+            fail(f"{name} in {arguments.used} is not named as a spare cell")
+        for design, path in ((before, arguments.before), (after, arguments.after)):
+            if name not in design:
+                fail(f"used spare {name} is missing from {path}")
+        if (before[name]["box"], before[name]["orient"]) != (after[name]["box"], after[name]["orient"]):
+            fail(f"used spare {name} has moved from {before[name]['box']} to {after[name]['box']}")
+        if before[name]["master"] != after[name]["master"]:
+            fail(f"used spare {name} has changed from {before[name]['master']} to {after[name]['master']}")
+    masters = Counter(after[name]["master"] for name in used)
+    used_islands = sorted({int(spares.fullmatch(name).group(1)) for name in used})
+    islands = {island: names for island, names in spare_islands(after, spares).items() if island in used_islands}
+    note(f"{len(used)} used spares on island {', '.join(map(str, used_islands))} "
+         f"({', '.join(f'{count} {master}' for master, count in masters.most_common())}), "
+         f"{sum(map(len, islands.values())) - len(used)} other spares and ties there")
+
+    # Take the wires of the changed nets from the fixed layout, of a new branch only the
+    # wires that the base did not have
+    drawn, joined, same = {}, {}, []
+    for net, branch in changes.items():
+        if net not in fixed["wired"]:
+            fail(f"changed net {net} is not in {arguments.after}")
+        old = base["wired"].get(net, {"pins": [], "shapes": []})
+        new = fixed["wired"][net]
+        if sorted(old["pins"]) == sorted(new["pins"]) and sorted(old["shapes"]) == sorted(new["shapes"]):
+            same.append(net)
+            continue
+        if branch is None:
+            drawn[net] = new["shapes"]
+            branch = {cell for cell, pin in new["pins"] if cell != "PIN"}
+        else:
+            drawn[net] = [shape for shape in new["shapes"] if shape not in set(old["shapes"])]
+        for cell in sorted(branch):
+            joined.setdefault(cell, net)
+    whole = sum(1 for net, branch in changes.items() if branch is None and net not in same)
+    note(f"{len(changes) - len(same)} nets changed ({whole} whole, {len(changes) - len(same) - whole} by a branch)")
+    if same:
+        note(f"{len(same)} listed nets are the same in both layouts: {', '.join(same[:5])}")
+    if len(same) == len(changes):
+        fail("no listed net changed between the two layouts")
+    missing = sorted(cell for cell in joined if cell not in after)
+    if missing:
+        fail(f"{len(missing)} cells on the changed nets are not in {arguments.after}, such as {missing[0]}")
+    joined = {cell: net for cell, net in joined.items() if not spares.fullmatch(cell)}
+    lengths = Counter()
+    for shape in (shape for shapes in drawn.values() for shape in shapes):
+        if shape[1] == "line":
+            lengths[shape[0]] += abs(shape[4] - shape[2]) + abs(shape[5] - shape[3])
+    note(f"{sum(map(len, drawn.values()))} wire pieces drawn "
+         f"({', '.join(f'{layer} {length:.1f} um' for layer, length in sorted(lengths.items()))}), "
+         f"{len(joined)} other cells joined")
+    if not lengths:
+        fail("the changed nets have no wires on Metal2 or above")
+
+    # Frame the islands, the cells that the fix joins and their wires. With --reach, a
+    # joined cell farther than that from the islands stays out of the frame with its net's
+    # wires, which are clipped at the edge, so that a long scan or tree net does not shrink
+    # the islands to a few pixels.
+    island_box = db.DBox()
+    for names in islands.values():
+        for name in names:
+            island_box += after[name]["box"]
+    reach = island_box.enlarged(arguments.reach, arguments.reach) if arguments.reach is not None else None
+    far = {cell: net for cell, net in joined.items() if reach is not None and not after[cell]["box"].inside(reach)}
+    focus = db.DBox(island_box)
+    for name in joined:
+        if name not in far:
+            focus += after[name]["box"]
+    for net, shapes in drawn.items():
+        if net not in far.values():
+            for shape in shapes:
+                focus += db.DBox(*shape[2:])
+    die = base["die"]
+    focus = focus.enlarged(15, 15) & die
+    for cell, net in sorted(far.items()):
+        centre = after[cell]["box"].center()
+        note(f"left out of the frame: {cell} of {net} at ({centre.x:.1f}, {centre.y:.1f})")
+    note(f"frame {focus.width():.1f} x {focus.height():.1f} um at ({focus.left:.1f}, {focus.bottom:.1f})")
+
+    # Lay the two panels side by side with titles above and the legend below
+    margin, gap, title, legend = 14, 30, 26, 52
+    pixel = max(focus.width() / ((arguments.width - 2 * margin - gap) / 2),
+                focus.height() / (arguments.height - 2 * margin - title - legend))
+    panel = int(round(focus.width() / pixel))
+    width = 2 * panel + 2 * margin + gap
+    height = int(round(focus.height() / pixel)) + 2 * margin + title + legend
+    offset = (panel + gap) * pixel
+    window = db.DBox(focus.left - margin * pixel, focus.bottom - (margin + legend) * pixel,
+                     focus.left - margin * pixel + width * pixel, focus.bottom - (margin + legend) * pixel + height * pixel)
+
+    canvas = Canvas()
+    die_layer = canvas.layer(0xFFFFFF, DIE_FRAME, 1, 1)
+    sram_layer = canvas.layer(SRAM_FILL, SRAM_FRAME, 2)
+    cell_layer = canvas.layer(0xD4D4D4, 0xB8B8B8)
+    joined_layer = canvas.layer(JOINED_COLOUR, 0x000000)
+    spare_layer = canvas.layer(COLOURS[SPARE], SPARE_FRAME)
+    used_layer = canvas.layer(USED_COLOUR, 0x000000)
+    wire_layers = {layer: canvas.layer(colour) for layer, colour in WIRE_COLOURS.items()}
+    other_wire_layer = canvas.layer(0x505050)
+    tag_layer = canvas.layer(0xFFFFFF, SPARE_FRAME)
+    canvas.text_layer = canvas.layer(TEXT_COLOUR)
+
+    # Draw each layout clipped to the frame, the fixed one shifted to the right
+    srams = {name: cell["box"] for name, cell in after.items() if cell["master"] == sram_master}
+    half = 0.8 * pixel
+    panels = ((0, before, "before the fix (base)"), (offset, after, "after the metal fix"))
+    for shift, cells, heading in panels:
+        move = db.DCplxTrans(1, 0, False, shift, 0)
+        canvas.box(die_layer, move * focus)
+        for name, box in srams.items():
+            if box.overlaps(focus):
+                canvas.box(sram_layer, move * (box & focus))
+        for name, cell in cells.items():
+            if not cell["box"].inside(focus) or name.startswith("FILLER_") or cell["master"] == sram_master:
+                continue
+            if name in used:
+                layer = used_layer
+            elif spares.fullmatch(name):
+                layer = spare_layer
+            elif name in joined:
+                layer = joined_layer
+            else:
+                layer = cell_layer
+            canvas.box(layer, move * cell["box"])
+        if cells is after:
+            for shape in (shape for shapes in drawn.values() for shape in shapes):
+                box = db.DBox(*shape[2:]).enlarged(half, half) & focus
+                if not box.empty():
+                    canvas.box(wire_layers.get(shape[0], other_wire_layer), move * box)
+        label_islands(canvas, islands, after, tag_layer, 11 * pixel, pixel, shift, focus, "island ")
+        canvas.text(canvas.text_layer, heading, shift + focus.left, focus.top + 10 * pixel, 14 * pixel)
+
+    # Add the legend and a scale bar
+    entries = [("used spare", used_layer), ("other spare or tie", spare_layer), ("cell on a changed net", joined_layer),
+               ("other cell", cell_layer)]
+    entries += [(f"{layer} of the changed nets", wire_layers[layer]) for layer in WIRE_COLOURS]
+    if any(shape[0] not in WIRE_COLOURS for shapes in drawn.values() for shape in shapes):
+        entries.append(("upper metal of the changed nets", other_wire_layer))
+    if any(box.overlaps(focus) for box in srams.values()):
+        entries.append(("SRAM", sram_layer))
+    bottom = draw_legend(canvas, entries, focus.left, focus.bottom - 18 * pixel, focus.left + width * pixel, pixel)
+    bar = 10.0 if focus.width() < 150 else 50.0
+    canvas.box(canvas.text_layer, db.DBox(focus.left, bottom - 24 * pixel, focus.left + bar, bottom - 22 * pixel))
+    canvas.text(canvas.text_layer, f"{bar:.0f} um", focus.left + bar + 8 * pixel, bottom - 28 * pixel, 12 * pixel)
+    if far:
+        where = ", ".join(f"{unescape(net)} to {unescape(cell)} at ({after[cell]['box'].center().x:.0f}, "
+                          f"{after[cell]['box'].center().y:.0f}) um" for cell, net in sorted(far.items()))
+        canvas.text(canvas.text_layer, f"Beyond the frame: {where}.", focus.left + bar + 80 * pixel, bottom - 28 * pixel,
+                    12 * pixel)
+    canvas.save(arguments.out, window, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -568,15 +869,25 @@ def main():
     eco.add_argument("--before", required=True)
     eco.add_argument("--after", required=True)
     eco.add_argument("--out", required=True)
+    fix = modes.add_parser("mfix")
+    fix.add_argument("--before", required=True)
+    fix.add_argument("--after", required=True)
+    fix.add_argument("--used", required=True)
+    fix.add_argument("--routes", required=True)
+    fix.add_argument("--reach", type=float)
+    fix.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     sizes, outputs = read_macros(arguments.settings)
     with open(arguments.settings) as handle:
-        sram_master = tcl_value(handle.read(), "sram_master")
+        settings = handle.read()
+    sram_master = tcl_value(settings, "sram_master")
     if arguments.mode == "units":
-        unit_picture(arguments, sizes, outputs, sram_master)
-    else:
+        unit_picture(arguments, sizes, outputs, sram_master, spare_pattern(settings))
+    elif arguments.mode == "eco":
         eco_picture(arguments, sizes, sram_master)
+    else:
+        mfix_picture(arguments, sizes, sram_master, spare_pattern(settings))
 
 
 if __name__ == "__main__":
