@@ -1060,14 +1060,18 @@ Spare               Function                Inputs
 and splices their wires into the base's DEF, without adding, removing,
 resizing or moving a cell, and without the antenna repair. The flop joins a
 leaf of the core clock tree and nets of the core reset and scan enable trees,
-each with room for one more pin, and chain 1 ahead of ``u_regs.done``, so that
-chain grows to 898 flops. The stage writes its own chain report from the fix's
+each with room for one more pin, and chain 1 ahead of ``u_regs.read_hold[29]``,
+so that chain grows to 898 flops. The stage picks the flop that the flag goes
+ahead of so that the scan input net it breaks is short and has no wire above
+Metal3. The stage writes its own chain report from the fix's
 netlist, and the list of the spares that it used for the own checks. Every
 net that it does not route is held as special wires in a scratch session from
-the DEF, so that the router neither moves nor rips it up. New nets and nets
-that lose a pin are routed whole, and a net that only gains pins keeps its
-wires and gets a branch from its pin nearest to the new ones, all on Metal2
-and Metal3. The masks of Metal1 to Metal3, Via1 and Via2 change. Metal4,
+the DEF, so that the router neither moves nor rips it up. The changed nets
+are routed on Metal2 and Metal3. New nets, nets that lose a pin and nets with
+no wire above Metal3 are routed whole, and a net with wires above Metal3 that
+only gains pins keeps its wires and gets a branch from its pin nearest to the
+new ones. The stage stops if a net that it would route whole has wires above
+Metal3. The masks of Metal1 to Metal3, Via1 and Via2 change. Metal4,
 Metal5, Via3, Via4, TopVia1 and TopMetal1 keep every shape, and sign-off's
 frozen check holds them, as it holds the cells, the fill, the pins, the
 outline, the ports and the clock tree with the fix's flop as its one

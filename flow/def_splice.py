@@ -45,14 +45,30 @@ def add_branch(kept, branch, name, spacing=500):
     kept = kept.rstrip().rstrip(";").rstrip()
     old = first_vias(kept.split("+ ROUTED", 1)[1]) if "+ ROUTED" in kept else []
     pieces = []
+    snaps = []
     for piece in re.split(r"\s+NEW\s+", wires):
         match = re.fullmatch(r"\s*Metal1\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via1\w*)\s*", piece)
         if match:
             x, y = int(match.group(1)), int(match.group(2))
-            if any(abs(x - ox) < spacing and abs(y - oy) < spacing for ox, oy in old):
-                print(f"splice: {name}: the branch's via at ({x}, {y}) gives way to the old via beside it")
+            near = [(ox, oy) for ox, oy in old if abs(x - ox) < spacing and abs(y - oy) < spacing]
+            if near:
+                print(f"splice: {name}: the branch's via at ({x}, {y}) gives way to the old via at {near[0]}")
+                snaps.append(((x, y), near[0]))
                 continue
         pieces.append(piece.strip())
+
+    # Move the branch's wires that start at a dropped via onto the old via's lines, so
+    # that the two wires of the net overlap instead of leaving a notch, and drop the
+    # router's patches at the dropped via
+    for (x, y), (ox, oy) in snaps:
+        moved = []
+        for piece in pieces:
+            if re.search(rf"\(\s*{x}\s+{y}\s*\)\s+RECT\b", piece):
+                continue
+            piece = re.sub(rf"\(\s*{x}\s+", f"( {ox} ", piece)
+            piece = re.sub(rf"\(\s*(-?\d+|\*)\s+{y}(\s*\))", rf"( \1 {oy}\2", piece)
+            moved.append(piece)
+        pieces = moved
     if not pieces:
         sys.exit(f"FAIL net {name}: nothing of its branch is left")
     wires = "\n      NEW ".join(pieces)

@@ -123,8 +123,20 @@ proc take {master} {
   return $inst
 }
 
-# A net that loses a pin, and a new net, is routed again as a whole. A net that only gains
-# pins keeps its wires, and gets a branch from its pin nearest to the new ones.
+# Count a net's wire shapes on Metal4 and above
+proc upper_wires {net} {
+  set count 0
+  foreach shape [wire_shapes $net] {
+    if {[shape_layer $shape] in {Metal4 Metal5 TopMetal1}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A net that loses a pin, and a new net, is routed again as a whole, and so is a net that
+# only gains pins and has no wire above Metal3. A net with wires above Metal3 that only
+# gains pins keeps its wires, and gets a branch from its pin nearest to the new ones.
 set touched [dict create]
 set gained [dict create]
 set branch_pins [dict create]
@@ -140,7 +152,7 @@ proc join_pin {inst pin net} {
     dict set touched [$old getName] whole
   }
   set name [$net getName]
-  if {![dict exists $touched $name] && [$net getWire] ne "NULL"} {
+  if {![dict exists $touched $name] && [upper_wires $net]} {
     set nearest ""
     foreach other [$net getITerms] {
       set reach [distance [centre $inst] [centre [$other getInst]]]
@@ -269,17 +281,6 @@ proc tree_net {template near} {
   return $chosen
 }
 
-# Count a net's wire shapes on Metal4 and above
-proc upper_wires {net} {
-  set count 0
-  foreach shape [wire_shapes $net] {
-    if {[shape_layer $shape] in {Metal4 Metal5 TopMetal1}} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # The flag: data, clock and reset as the pending bit's, on leaf and reset nets of the
 # same trees with room for one more pin
 set flag_place [centre $flag]
@@ -288,10 +289,11 @@ join_pin $flag Q $net_flag
 join_pin $flag CLK [tree_net [pin_net $pending CLK] $flag_place]
 join_pin $flag RESET_B [tree_net [pin_net $pending RESET_B] $flag_place]
 
-# Scan: the flag goes into a chain of its clock domain, ahead of a nearby scan flop whose
-# scan input net has no other pin, and takes a scan enable net of that flop's tree
+# Scan: the flag goes into a chain of its clock domain, ahead of a nearby scan flop. The
+# scan input net of that flop loses its pin and is routed again whole, so it should be
+# short, have no other pin and no wire above Metal3, which the fix must not change.
 set pending_root [tree_root [pin_net $pending CLK]]
-set best ""
+set candidates {}
 foreach inst [$block getInsts] {
   if {[string match ${spare_prefix}* [$inst getName]]} continue
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -300,13 +302,23 @@ foreach inst [$block getInsts] {
   set scan_in [[$inst findITerm SCD] getNet]
   if {$scan_in eq "NULL"} continue
   set cost [expr {[distance $flag_place [centre $inst]] + 50000 * ([llength [$scan_in getITerms]] - 2)}]
-  if {$best eq "" || $cost < $best} {
-    set best $cost
+  foreach iterm [$scan_in getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cost [expr {$cost + [distance $flag_place [centre [$iterm getInst]]]}]
+    }
+  }
+  lappend candidates [list $cost $inst $scan_in]
+}
+set successor ""
+foreach candidate [lsort -integer -index 0 $candidates] {
+  lassign $candidate cost inst scan_in
+  if {[upper_wires $scan_in] == 0} {
     set successor $inst
+    break
   }
 }
-if {$best eq ""} {
-  error "mfix: no scan flop of the pending bit's clock for the chain"
+if {$successor eq ""} {
+  error "mfix: no scan flop of the pending bit's clock whose scan input stays below Metal4"
 }
 puts "mfix: the flag joins the chain ahead of [$successor getName]"
 join_pin $flag SCE [tree_net [pin_net $successor SCE] $flag_place]
@@ -350,6 +362,17 @@ foreach net [$block getNets] {
       break
     }
   }
+}
+
+# Stop if a net routed whole has wires above Metal3, which the fix must keep
+set upper {}
+dict for {name kind} $touched {
+  if {$kind eq "whole" && [upper_wires [$block findNet $name]]} {
+    lappend upper $name
+  }
+}
+if {[llength $upper]} {
+  error "mfix: [llength $upper] nets to route whole have wires above Metal3: $upper"
 }
 
 # Keep the used gates from the resizer again
