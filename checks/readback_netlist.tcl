@@ -73,7 +73,8 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts [lindex [split $annotation "\n"] 0]
 
-# Leave out outputs on no net, such as those of the spare cells
+# Leave out outputs on no net, such as those of the spare cells, and on a net with no
+# load, such as a spare tie cell whose pins a fix has all taken
 set open_outputs 0
 set bare_pins {}
 set section ""
@@ -84,7 +85,8 @@ foreach line [split $annotation "\n"] {
     set section partial
   } elseif {$section eq "bare" && [regexp {^\s+(\S+)$} $line -> pin]} {
     set net [get_nets -quiet -of_objects [get_pins $pin]]
-    if {$net eq "" || $net eq "NULL"} {
+    if {$net eq "" || $net eq "NULL"
+        || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
       incr open_outputs
     } else {
       lappend bare_pins $pin
@@ -95,7 +97,7 @@ set bare [llength $bare_pins]
 if {[regexp {Found (\d+) unannotated drivers} $annotation]
     && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   verdict [expr {$bare == 0 && $partial == 0}] "parasitics annotated" \
-    "$bare drivers on a net without parasitics ([join [lrange $bare_pins 0 4] {, }]), $partial with parts of their nets missing, $open_outputs outputs on no net left out"
+    "$bare drivers on a net without parasitics ([join [lrange $bare_pins 0 4] {, }]), $partial with parts of their nets missing, $open_outputs outputs on no net or on a net without loads left out"
 } else {
   verdict 0 "parasitics annotated" "the annotation report could not be read"
 }
