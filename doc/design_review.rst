@@ -9,12 +9,15 @@ second reading of the plan against the requirements after the first
 sign-off. DR-19 to DR-22 came from a reading of the reset and frame handling
 as built for DR-15 to DR-18, and R1 to R4 from a reading of the signed-off
 design at commit ``8f291db``. R5 to R8 came from a reading of release 1.0, R9
-from a reading of release 1.0.1, and G1 to G5 from a reading of the plan of
-the 150 MHz grade against its limits, before the grade was built. The status
-names the test or run that closed a finding and its result, or the reason the
-finding stays open. The testbench runs are those of the sign-off run
-``full1`` for DR-1 to DR-14, of ``full3`` for DR-15 to DR-18, of ``full4`` for
-DR-19 to R4 and of the release 1.1 run for the rest, and all pass in each.
+from a reading of release 1.0.1, G1 to G5 from a reading of the plan of the
+150 MHz grade against its limits, before the grade was built, R10 to R12 from
+a reading of release 1.1, and M1 to M5 from a reading of the plan of the spare
+cells and the metal fix. The status names the test or run that closed a
+finding and its result, or the reason the finding stays open. The testbench
+runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
+for DR-15 to DR-18, of ``full4`` for DR-19 to R4, of the release 1.1 run for
+R5 to R9 and G1 to G5, and of ``full5`` and ``mfix1`` for the rest, and all
+pass in each but run ``test=reset_fill`` on the metal fix (M2).
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +481,101 @@ DR-19 to R4 and of the release 1.1 run for the rest, and all pass in each.
        command that sets its tag.
      - README, Releases
      - Closed.
+   * - R10
+     - At the grade, ``test_mode`` ran unbuffered to 25 clock gates and
+       failed slew on five ``SCE`` pins, and the repair at global route that
+       mended it inserted 509 buffers, most on nets with no violation.
+     - medium
+     - A buffer tree for ``test_mode`` and ``scan_en`` planned from their
+       sinks' places at placement in every layout, the repair at global
+       route kept as a guard that reports what it inserts and why.
+     - ``place/global.log`` and ``route/reports/repair_design.rpt`` of each
+       layout, sign-off's electrical check
+     - Closed. The trees hold 14 and 1,001 buffers, every tree pin below
+       0.5 ns at placement. The guard found no violation and inserted
+       nothing on the base and the grade.
+   * - R11
+     - The base kept +0.066 ns of recovery from the core reset's release into
+       the capture registers of bank 6, at the end of a chain of about 60
+       buffers that the placement repair had strung.
+     - medium
+     - A planned buffer tree on the core reset, built like those of the
+       static nets.
+     - sign-off's slack check of the base and the grade
+     - Closed. The release of the core reset reaches the bank capture
+       registers through eight levels of the tree, with +2.795 ns of recovery
+       slack in ``full5`` and +1.708 ns in ``grade2``.
+   * - R12
+     - 159 port nets of the base ran more than 100 um from their pin to the
+       first cell, so the abstract's pin loads followed internal wires.
+     - low
+     - Each port's first cell fixed within 100 um of its pin where a path
+       through it keeps at least 0.5 ns, and the count of long port nets
+       reported at placement and on the final layout.
+     - ``place/reports/port_nets.rpt`` and ``final/reports/port_nets.rpt``
+     - Closed. No signal port net of the base is longer than 100 um at
+       placement or on the final layout (153 and 155 before, by the flow's
+       measure). Two clock port nets stay longer, where the clock tree puts
+       its first buffer.
+   * - M1
+     - The register port holds only ``reg_wdata[15:0]`` of a request, so a
+       clear that compares ``[31:16]`` with the count needs 16 more register
+       flops, and reading the live write data from the core side would undo
+       DR-21.
+     - high
+     - A read-before-clear interlock of one core-domain flop, which uses no
+       written bit but bit 0.
+     - the fix's directed bench (``make check-frame-cut``), its ``equiv``,
+       ``rtl`` and ``crossings`` checks
+     - Closed. The bench passes on the fix's RTL and netlists, and ``equiv``,
+       ``rtl`` and ``crossings`` pass in ``mfix1``.
+   * - M2
+     - A clear that depends on the written value stops a driver that clears
+       with all ones today, and the load side then waits for ever.
+     - high
+     - The interlock leaves the written value out. The change that remains, a
+       clear without a read is ignored, is written in the register table, the
+       collision rules and the integration notes, and tested with a blind
+       clear.
+     - check ``blind_clear`` of the fix's bench, the locked testbench on the
+       fix
+     - Closed for the value: a clear of all ones acts after a read. A driver
+       that clears without reading stalls the load side on the fix, and the
+       testbench's check of a clear in the report's cycle does so (listed in
+       ``tb/pending``).
+   * - M3
+     - The spare mix was not checked against any fix before the base with
+       spares would be frozen.
+     - high
+     - A generic mix with an antenna diode, sized by rule, and the fix's cone
+       mapped and compared with the islands in reach before the base was laid
+       out again.
+     - ``make mfix-cone``, the fix built from spares only (sign-off's frozen
+       check, ``base_layers``)
+     - Closed. The fix takes nine gates and a flop from one island, of
+       fifteen gates and two flops, and a second island holds the same.
+   * - M4
+     - Spare flops fail the floorplan check, which fails on a scan flop
+       outside a chain, and the scan check, whose chain lengths must add up
+       to the netlist's scan flops, and a flop joined in metal leaves the
+       base's chain report one short.
+     - high
+     - One prefix for spares, counted apart and checked tied and open, and a
+       chain report of the fix's own.
+     - ``make check-floorplan``, ``check-scan``, their ``-fault`` targets and
+       ``make mfix-checks``
+     - Closed. Both checks pass on every layout and fail on a spare left
+       untied, and on the fix with a used spare left off its list.
+   * - M5
+     - A repeated clear of 0x0001_0001 meets a later frame that read the same
+       count, so a compared clear would pass a test with different counts and
+       keep the erratum.
+     - medium
+     - The interlock keeps state per report, so the counts do not matter,
+       and the tests use equal and different counts.
+     - checks ``erratum_equal_counts`` and ``erratum_different_counts``
+     - Closed. Both fail on the base's RTL and pass on the fix's RTL and
+       synthesized netlist.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

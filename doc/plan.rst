@@ -801,17 +801,18 @@ the endpoint slacks of the sign-off timing report of the layout of ``full4``.
 The read address also carries the fill's write address through the bank
 multiplexer, and that side keeps +2.046 ns.
 
-The routed design meets all of these paths at sign-off (``full4``). The worst
-setup slack is +0.223 ns at the slow corner, from the load unit's strip
-controls (``m_control[10]``) through the shifter into the output buffer, and
-the worst hold slack is +0.076 ns at the fast corner, from
-``ld_cmd_start_px[0]`` into ``taken_phase[0]``. The release of the core reset
-has less margin, +0.066 ns of recovery slack from the core reset synchronizer
-into the capture flip-flops of bank 6, and sign-off reports this figure as its
-setup slack. In ``full1``, on the earlier RTL, the worst setup and hold slacks
-were +0.212 ns, on the enable of the write-path root clock gate, and
-+0.065 ns, on an SRAM data input (run records SRAM input hold and Repair after
-the clock tree).
+The routed design meets all of these paths at sign-off (``full5``). The worst
+setup slack is +0.485 ns at the slow corner, from the load unit's strip
+controls (``m_control[9]``) through the shifter into the output buffer, and
+the worst hold slack is +0.087 ns at the fast corner, from ``fill_data[2]``
+into a FIFO entry. The release of the core reset keeps +2.795 ns of recovery
+slack into the capture flip-flops of bank 8, through the reset's planned tree.
+In ``full4``, before the spare cells and the trees, the worst setup and
+recovery slacks were +0.223 ns on the same strip controls and +0.066 ns into
+the capture flip-flops of bank 6, and in ``full1``, on the earlier RTL, the
+worst setup and hold slacks were +0.212 ns, on the enable of the write-path
+root clock gate, and +0.065 ns, on an SRAM data input (run records SRAM input
+hold and Repair after the clock tree).
 
 ECO provisions
 --------------

@@ -1,8 +1,8 @@
-lbuf release 1.1
+lbuf release 1.2
 ================
 
-Release 1.1 hands over ``lbuf``, the sliding-window line buffer of the
-line-scan vision processor, as one RTL with three layouts:
+Release 1.2 hands over ``lbuf``, the sliding-window line buffer of the
+line-scan vision processor, as four layouts:
 
 * the base revision at 137 MHz, with the load commands at 40% and the window
   bus at 45% of the core period, signed off with ``signoff/lbuf.toml``,
@@ -11,78 +11,117 @@ line-scan vision processor, as one RTL with three layouts:
   50% and 55%, signed off with ``signoff/lbuf_eco.toml``,
 * the 150 MHz grade, the base with ``clk_core`` at 6.666 ns, laid out on the
   base's floorplan with the base's pins, SRAM places, power grid and scan
-  chains, signed off with ``signoff/lbuf_150.toml``.
+  chains, signed off with ``signoff/lbuf_150.toml``,
+* the metal fix revision, the routed base with the read-before-clear interlock
+  of ``FRAME_CUT`` built from its spare cells by rewiring alone, signed off
+  with ``signoff/lbuf_mfix.toml``.
 
-A clone of the repository carries no tags. The release is built and signed
-off from commit ``c911ed2``, and its tag names the commit that records the
-release run, which changes only documents and run records after it. Set it
-with ``git tag v1.1 COMMIT``, where the README's release table gives COMMIT.
-The sign-off of ``c911ed2`` from a clean checkout, with the release bars of the
-sign-off command, is in the run record Release 1.1 sign-off.
+A clone of the repository carries no tags. The README's release table names
+the commit that the release is built and signed off from, and the commit that
+its tag names, which records the release run and changes only documents and
+run records after it. Set the tag with ``git tag v1.2 COMMIT``. The run record
+Release 1.2 sign-off gives the sign-off of that commit from a clean checkout,
+with the release bars of the sign-off command.
 
-The base's and the ECO revision's RTL, layouts and 20 views are those of
-release 1.0.1 (``e5e543e``), byte for byte. Release 1.1 adds:
+Release 1.2 lays the base out again, and with it the ECO revision and the
+grade. Their RTL is that of release 1.1, and their pins and pin tables are
+release 1.1's, byte for byte. It adds:
 
-* The 150 MHz grade, with its own views. Its abstract equals the base's in
-  size, pins, layers and rectangles (``make dropin-check``), so the chip top
-  can take either. The lbuf integration notes, section The 150 MHz grade, give
-  its port budgets and boundary figures and what differs from the base.
-* One clock description for each grade (``constraints/clocks.tcl`` and
-  ``constraints/clocks_150.tcl``), from which every constraint is derived.
-* A bench beside the testbench, ``tb/lbuf_flush_tb.sv``, which stops the core
-  clock at fill resets. At the grade's clock it is the test that catches the
-  fault of finding DR-22.
-* The grade's faults, read-back, pin table check, and its early run in CI.
+* Islands of spare cells in every layout, 416 spares in 26 islands, so that a
+  functional fix can be made in the metal layers alone (specification, Spare
+  cells and the metal fix).
+* Planned buffer trees for ``test_mode``, ``scan_en`` and the core reset, and
+  each port's first cell beside its pin. The core reset's recovery margin and
+  the boundary figures of the views change with them (lbuf integration notes,
+  Port budgets).
+* The metal fix revision, its own views and read-back, and a bench of its
+  interlock, ``tb/lbuf_frame_cut_tb.sv``. The fix changes the interface: a
+  clear of ``FRAME_CUT`` without a read of the pending report is ignored (lbuf
+  interface, Registers). The ECO revision and the grade do not carry it.
 
 Views
 -----
 
-You build the views of all three from the release commit with::
+You build the views of all four from the release commit with::
 
     make signoff SIGNOFF_OPTIONS=--release
 
-which rebuilds everything from an empty build folder, signs off the three,
+which rebuilds everything from an empty build folder, signs off the four,
 runs the project's own checks on each layout, writes the views and reads them
-back. ``make handoff``, ``make handoff-eco`` and ``make grade-handoff`` write the
-views on their own, and build the layouts first when they are missing.
+back. ``make handoff``, ``make handoff-eco``, ``make handoff-mfix`` and ``make
+grade-handoff`` write the views on their own, and build the layouts first when
+they are missing.
 
-``runs/release-1.1.sha256`` holds the checksums of the 30 views other than the
+``runs/release-1.2.sha256`` holds the checksums of the 40 views other than the
 GDS, with paths from the build folder, and ``make release-check`` compares the
 views that you built with them. The GDS carries the time at which it was
 written, so it is tied to the layout database by sign-off's ``drc`` check
 instead.
 
-====================  ======================  =====================  ======================
-View                  Base                    ECO revision           150 MHz grade
-====================  ======================  =====================  ======================
-folder                ``build/handoff``       ``build/handoff/eco``  ``build/g150/handoff``
-GDS                   ``lbuf.gds``            ``lbuf.gds``           ``lbuf.gds``
-LEF abstract          ``lbuf.lef``            ``lbuf.lef``           ``lbuf.lef``, equal to
-                                                                     the base's but for
-                                                                     antenna figures
-Liberty, 3 corners    ``lbuf_{slow,typ,       the same names         the same names
-                      fast}.lib``
-SPEF, 3 corners       ``lbuf_{slow,typ,       the same names         the same names
-                      fast}.spef``
-netlist               ``lbuf.v``              ``lbuf.v``, equal to   ``lbuf.v``
-                                              the base's
-constraints           ``lbuf.sdc``            ``lbuf.sdc``           ``lbuf.sdc``
-pin table             ``lbuf_pins.txt``       ``lbuf_pins.txt``      ``lbuf_pins.txt``, equal
-                                                                     to the base's
-====================  ======================  =====================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - View
+     - Base
+     - ECO revision
+     - Metal fix revision
+     - 150 MHz grade
+   * - folder
+     - ``build/handoff``
+     - ``build/handoff/eco``
+     - ``build/handoff/mfix``
+     - ``build/g150/handoff``
+   * - GDS
+     - ``lbuf.gds``
+     - ``lbuf.gds``
+     - ``lbuf.gds``
+     - ``lbuf.gds``
+   * - LEF abstract
+     - ``lbuf.lef``
+     - ``lbuf.lef``
+     - ``lbuf.lef``, equal to the base's
+     - ``lbuf.lef``, equal to the base's but for antenna figures
+   * - Liberty, 3 corners
+     - ``lbuf_{slow,typ,fast}.lib``
+     - the same names
+     - the same names
+     - the same names
+   * - SPEF, 3 corners
+     - ``lbuf_{slow,typ,fast}.spef``
+     - the same names
+     - the same names
+     - the same names
+   * - netlist
+     - ``lbuf.v``
+     - ``lbuf.v``, equal to the base's
+     - ``lbuf.v``
+     - ``lbuf.v``
+   * - constraints
+     - ``lbuf.sdc``
+     - ``lbuf.sdc``
+     - ``lbuf.sdc``
+     - ``lbuf.sdc``
+   * - pin table
+     - ``lbuf_pins.txt``
+     - ``lbuf_pins.txt``
+     - ``lbuf_pins.txt``, equal to the base's
+     - ``lbuf_pins.txt``, equal to the base's
 
 The lbuf integration notes describe the views, the pins, the supply, the
-clocks and the boundary timing of the base and of the grade. The lbuf ECO
+clocks and the boundary timing of the base, the grade and the metal fix
+revision. The lbuf ECO
 revision notes, section Hand-off views, list what differs in the ECO
 revision's views. The interface document gives the ports, the registers, the
 resets and the ordering rules, and the specification gives the design and,
-in its section Speed grade at 150 MHz, the grade.
+in its sections Speed grade at 150 MHz and Spare cells and the metal fix, the
+grade and the fix.
 
 Design changes since the first sign-off
 ---------------------------------------
 
 The RTL was changed after its freeze only for findings of the design review,
-each named in its commit, and not for the grade:
+each named in its commit, and not for the grade or the spare cells:
 
 * The fill reset reaches the core side only as a synchronized flush request
   (DR-18), and the FIFO's full flag stays low while the flush is requested
@@ -96,12 +135,18 @@ each named in its commit, and not for the grade:
   applied once and whole, or not at all, and an acknowledge carries a whole
   value (DR-20, DR-21).
 * A run start at or past the width gives an all-zero strip (R3).
+* The metal fix revision alone adds the ``FRAME_CUT`` interlock, as a patch in
+  ``eco/`` that make applies to a copy of the RTL (M1 to M5).
 
 Limits
 ------
 
-The README, section Releases, lists the limits that remain, each with its
-reason. The specification, section Known limits and weaknesses, gives the
+The metal fix revision is not signed off: the locked testbench's check of a
+``FRAME_CUT`` clear in the cycle of a report clears without reading first, which
+the fix ignores by design, so that run and the coverage and mutant checks stay
+open in ``tb/pending``. The release run of 1.2 from a clean checkout has not
+been made. The README, section Releases, lists the limits that remain, each
+with its reason. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and
 why no port can show them. The block's static IR drop was measured with ideal
 supplies at every TopMetal1 pin, so the drop of your grid adds to it. The
