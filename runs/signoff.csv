@@ -5,38 +5,38 @@ lbuf,bench_full_start_ns,14981
 lbuf,bench_idle_end_ns,46542
 lbuf,bench_idle_start_ns,40534
 lbuf,bench_line_cycles,258
-lbuf,cell_area_um2,680601
+lbuf,cell_area_um2,689797
 lbuf,core_area_um2,3.29018e+06
 lbuf,die_area_um2,3.36857e+06
 lbuf,excepted_endpoints,750
 lbuf,exceptions,25
-lbuf,hold_slack_ns,0.076378
+lbuf,hold_slack_ns,0.087406
 lbuf,max_delays_ns,7
 lbuf,period_ns,7.299
-lbuf,power_mw,58.1249
-lbuf,setup_slack_ns,0.066423
+lbuf,power_mw,58.2861
+lbuf,setup_slack_ns,0.48505
 lbuf,synth_cells,29951
 lbuf,timed_endpoints,33282
-lbuf,wire_length_um,3.85317e+06
+lbuf,wire_length_um,3.85453e+06
 lbuf_150,bench_first_strip_cycles,7
 lbuf_150,bench_full_end_ns,31240
 lbuf_150,bench_full_start_ns,14935
 lbuf_150,bench_idle_end_ns,44972
 lbuf_150,bench_idle_start_ns,38966
 lbuf_150,bench_line_cycles,258
-lbuf_150,cell_area_um2,676042
+lbuf_150,cell_area_um2,689811
 lbuf_150,core_area_um2,3.29018e+06
 lbuf_150,die_area_um2,3.36857e+06
 lbuf_150,excepted_endpoints,750
 lbuf_150,exceptions,25
-lbuf_150,hold_slack_ns,0.066729
+lbuf_150,hold_slack_ns,0.060508
 lbuf_150,max_delays_ns,6.5
 lbuf_150,period_ns,6.666
-lbuf_150,power_mw,60.3983
-lbuf_150,setup_slack_ns,0.392449
+lbuf_150,power_mw,60.5722
+lbuf_150,setup_slack_ns,0.514115
 lbuf_150,synth_cells,29676
 lbuf_150,timed_endpoints,33282
-lbuf_150,wire_length_um,3.83363e+06
+lbuf_150,wire_length_um,3.83702e+06
 lbuf_eco,bench_first_strip_cycles,7
 lbuf_eco,bench_full_end_ns,32104
 lbuf_eco,bench_full_start_ns,14981
