@@ -199,12 +199,13 @@ MFIX_RTL := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(RTL))
 .PHONY: mfix-rtl mfix-synth
 $(MFIX_DIR)/rtl/inputs.sha: $(RTL) $(MFIX_PATCH) FORCE
 	$(stamp)
-$(MFIX_DIR)/rtl/lbuf.sv: $(MFIX_DIR)/rtl/inputs.sha
+$(MFIX_RTL) &: $(MFIX_DIR)/rtl/inputs.sha
 	cp $(RTL) $(MFIX_DIR)/rtl/
 	patch --no-backup-if-mismatch -d $(MFIX_DIR) -p1 -i $(abspath $(MFIX_PATCH))
-	touch $@
-mfix-rtl: $(MFIX_DIR)/rtl/lbuf.sv
-$(MFIX_DIR)/synth/inputs.sha: $(MFIX_DIR)/rtl/lbuf.sv $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
+	touch $(MFIX_RTL)
+mfix-rtl: $(MFIX_RTL)
+# The stamp hashes every file of the copy, so that a change of any RTL file synthesizes again
+$(MFIX_DIR)/synth/inputs.sha: $(MFIX_RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(MFIX_DIR)/synth/lbuf.v: $(MFIX_DIR)/synth/inputs.sha
 	$(SYNTH) $(SYNTH_SCRIPT) $(MFIX_DIR)/synth $(MFIX_RTL) 2>&1 | tee $(MFIX_DIR)/synth/synth.log

@@ -57,3 +57,22 @@ lbuf_eco,setup_slack_ns,0.066403
 lbuf_eco,synth_cells,29951
 lbuf_eco,timed_endpoints,33282
 lbuf_eco,wire_length_um,3.86856e+06
+lbuf_mfix,bench_first_strip_cycles,7
+lbuf_mfix,bench_full_end_ns,32104
+lbuf_mfix,bench_full_start_ns,14981
+lbuf_mfix,bench_idle_end_ns,46542
+lbuf_mfix,bench_idle_start_ns,40534
+lbuf_mfix,bench_line_cycles,258
+lbuf_mfix,cell_area_um2,689797
+lbuf_mfix,core_area_um2,3.29018e+06
+lbuf_mfix,die_area_um2,3.36857e+06
+lbuf_mfix,excepted_endpoints,754
+lbuf_mfix,exceptions,25
+lbuf_mfix,hold_slack_ns,0.087406
+lbuf_mfix,max_delays_ns,7
+lbuf_mfix,period_ns,7.299
+lbuf_mfix,power_mw,58.2949
+lbuf_mfix,setup_slack_ns,0.48505
+lbuf_mfix,synth_cells,29763
+lbuf_mfix,timed_endpoints,33287
+lbuf_mfix,wire_length_um,3.85594e+06
