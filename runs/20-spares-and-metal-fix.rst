@@ -89,6 +89,27 @@ each with four runs side by side::
 
     SIGNOFF PASS lbuf: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS lbuf_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF FAIL lbuf_mfix (not signed off): 26 passed; failed: faults; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, record
+
+The first ``eco4`` was killed by the kernel's out-of-memory killer (5.7 GB of
+the sign-off process) while the four runs, CI and the hand-off views ran side
+by side, and was started again alone with the fix's run. It had passed 28
+checks, among them frozen, equiv, rtl, sdc, slack and lvs, with ``drc``,
+``faults``, ``goals`` and ``record`` still running when this record was
+written.
+
+``mfix1`` missed one of its ten faults, ``held_request_register_reset``: the
+stamp of the fix's synthesis hashed only ``lbuf.sv`` of the RTL copy, so after
+the fault's patch of ``lbuf_regs.sv`` make kept the old netlist, and the reset
+crossing check passed on it::
+
+    fail held_request_register_reset: the command exited with 0 and did not print 'FAIL rst_reg_n: u_regs.held_'
+
+With every file of the copy hashed (``d1dd2b1``), ``signoff run
+signoff/lbuf_mfix.toml --only faults`` caught all ten. The open items are those
+of ``tb/pending``: run ``test=reset_fill`` of the locked testbench clears
+``FRAME_CUT`` without a read in its check of a clear in the report's cycle,
+which the fix ignores.
 
 ==============================  ============  ============  ============
 Figure                          Release 1.1   ``full5``     ``grade2``

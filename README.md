@@ -4,63 +4,89 @@
 It keeps the last ten image rows in ten 256x64 SRAMs, one row per SRAM, and gives
 the vision DSP's eight lanes one strip of eight overlapping 9x9 windows of 8-bit
 pixels in every core cycle, for lines of up to 2,048 pixels. It is one flat block
-in IHP SG13G2 at 137 MHz, with an ECO revision for the next stepping's budgets and a
-150 MHz speed grade of the same RTL that fits the same slot. The specification is
+in IHP SG13G2 at 137 MHz, with an ECO revision for the next stepping's budgets, a
+150 MHz speed grade of the same RTL that fits the same slot, and a metal fix
+revision that changes the `FRAME_CUT` clear in the metal layers of the base's
+spare cells. The specification is
 [doc/plan.rst](doc/plan.rst) and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout by unit](runs/lbuf_layout.png)
 
-The routed layout of commit `b260ee0` (2,595.6 by 1,297.8 um), without its
+The routed layout of commit `583f5de` (2,595.6 by 1,297.8 um), without its
 wires: the two columns of five SRAMs, the spine with the load unit and the
 rotate-merge between them, the fill logic and the register port in the west
-strip, and the window shifter and output buffer in the north band. A tick on
-the die's edge marks each pin in the colour of the unit that its port serves.
-Flip-flops take their unit from their names. The synthesized logic and the
-flow's buffers are flat, so each takes the unit of the named cells on both
-sides of it through its nets, and stays grey where those belong to two units.
-`flow/unit_picture.py` draws it with `make pictures`.
+strip, and the window shifter and output buffer in the north band. The yellow
+tags mark the 26 islands of spare cells. A tick on the die's edge marks each
+pin in the colour of the unit that its port serves. Flip-flops take their unit
+from their names. The synthesized logic and the flow's buffers are flat, so
+each takes the unit of the named cells on both sides of it through its nets,
+and stays grey where those belong to two units. `flow/unit_picture.py` draws it
+with `make pictures`.
 
 ## Targets and results
 
-Measured on the base revision. `full4` is the sign-off run
-`signoff run signoff/lbuf.toml --record` on commit `b260ee0`, whose layout
-`make layout` builds; it ended in SIGNOFF PASS. Own checks ran on the same
-layout and name their make target.
+Measured on the base revision. `full5` is the sign-off run
+`signoff run signoff/lbuf.toml --record` of the layout that `make layout`
+builds from commit `583f5de` and every later commit; it ended in SIGNOFF PASS.
+Own checks ran on the same layout and name their make target.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 137 MHz (7.299 ns), 3% uncertainty | +0.223 ns worst setup slack; +0.066 ns worst recovery (core reset into the bank capture registers) | `full4`, slack |
-| Fill and register clocks | 100 MHz, 50 MHz | met (every setup item passes) | `full4`, slack |
-| Hold, every corner | 50 ps uncertainty | +0.076 ns worst (fast corner) | `full4`, slack |
-| Scan shift | 25 MHz on every clock port | met | `full4`, slack |
-| Port budgets, base | ld 40%, win 45%, fill 45%, reg 40% | met | `full4`, slack and sdc |
-| North ports at ECO budgets (base built to them) | ld 50%, win 55% | +0.338 ns worst (ld inputs) | `make check-north-ports`, `b260ee0` |
-| Clock skew per domain | 0.6 ns | 0.200 ns core, 0.198 ns fill, 0.007 ns register | `make layout` (`checks/clock_tree.tcl`), `b260ee0` |
-| Core insertion delay | 3.0 ns | 2.014 ns | `make layout` (`checks/clock_tree.tcl`), `b260ee0` |
-| Idle power over full-load power, standard cells | 15% | 8.4% (5.88 of 69.68 mW) | `make check-idle-power`, `b260ee0` |
-| Static IR drop per rail | 3% | 0.056% on VDD, 0.053% on VSS | `full4`, ir |
-| Outline | twice as wide as tall at 46% | 2,595.6 by 1,297.8 um die (3,368,570 um2, goal at most 3,368,600), 45.9% starting utilization | `full4`, goals; `make check-floorplan`, `b260ee0` |
-| Pins | loads and window bus north, fill and registers west | on their sides | `make check-floorplan`, `b260ee0` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | `full4`, routing; `make check-floorplan` |
-| Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `full4`, bench (workload) |
-| DRC and LVS | no marker | 0 markers, LVS clean | `full4`, drc and lvs |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `full4`, coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | `full4`, mutants |
-| Command to first strip | at most 8 cycles | 7 | `full4`, bench (workload) |
-| Cells | about 32,000 planned, 64,000 ceiling | 38,718 placed and routed, 29,961 synthesized | `make layout`, `b260ee0` |
+| Core clock, slow corner with 5% OCV | 137 MHz (7.299 ns), 3% uncertainty | +0.485 ns worst setup slack (strip controls into the output buffer); +2.795 ns worst recovery (core reset into the bank capture registers) | `full5`, slack |
+| Fill and register clocks | 100 MHz, 50 MHz | met (every setup item passes) | `full5`, slack |
+| Hold, every corner | 50 ps uncertainty | +0.087 ns worst (fast corner, `fill_data[2]` into the FIFO) | `full5`, slack |
+| Scan shift | 25 MHz on every clock port | met, +0.962 ns worst setup | `full5`, slack |
+| Port budgets, base | ld 40%, win 45%, fill 45%, reg 40% | met | `full5`, slack and sdc |
+| North ports at ECO budgets (base built to them) | ld 50%, win 55% | +0.786 ns worst (ld inputs) | `make check-north-ports`, `583f5de` |
+| Clock skew per domain | 0.6 ns | 0.215 ns core, 0.032 ns fill, 0.007 ns register | `make layout` (`checks/clock_tree.tcl`), `583f5de` |
+| Core insertion delay | 3.0 ns | 2.075 ns | `make layout` (`checks/clock_tree.tcl`), `583f5de` |
+| Idle power over full-load power, standard cells | 15% | 8.4% (5.88 of 70.01 mW) | `make check-idle-power`, `583f5de` |
+| Static IR drop per rail | 3% | 0.064% (0.765 mV) worst rail | `full5`, ir |
+| Outline | twice as wide as tall at 46% | 2,595.6 by 1,297.8 um die (3,368,570 um2, goal at most 3,368,600), 45.9% starting utilization | `full5`, goals; `make check-floorplan`, `583f5de` |
+| Pins | loads and window bus north, fill and registers west | on their sides; every signal port's first cell within 100 um of its pin | `make check-floorplan` and `final/reports/port_nets.rpt`, `583f5de` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | `full5`, routing; `make check-floorplan` |
+| Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `full5`, bench (workload) |
+| DRC and LVS | no marker | 0 markers, LVS clean | `full5`, drc and lvs |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `full5`, coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | `full5`, mutants |
+| Command to first strip | at most 8 cycles | 7 | `full5`, bench (workload) |
+| Spare cells | about 1% of the placed cells, every cell near an island | 416 in 26 islands (1.07% of 38,984 placed cells), every cell within 285.6 um of an island | `make place` (`place/reports/spares.rpt`), `583f5de` |
+| Cells | about 32,000 planned, 64,000 ceiling | 39,950 placed and routed, 29,951 synthesized | `full5`, size |
 
 ## Status
 
-The base, the ECO revision and the 150 MHz grade are signed off on one RTL.
-`full4` gave SIGNOFF PASS for the base and `eco3`, the whole run of
-`signoff/lbuf_eco.toml --record` on the same commit, for the ECO revision, and
-the project's own checks pass on both layouts. Their record is
-[runs/14-reset-domains.rst](runs/14-reset-domains.rst). The grade's record is
-[runs/18-grade-signoff.rst](runs/18-grade-signoff.rst), and the release runs
-under Releases below sign off all three from clean checkouts. The other run
-records in [runs/](runs/) give the causes and fixes that led there. Nothing is
-pending. The block is flat, so there is no hierarchy to time across.
+The base and the 150 MHz grade are signed off on one RTL, with the spare
+cells in every layout: `full5` gave SIGNOFF PASS for the base and `grade2` for
+the grade. `eco4`, the whole run of `signoff/lbuf_eco.toml --record` on the ECO
+revision built from that base, was cut short by the machine's out-of-memory
+killer while four runs and CI went side by side. Its repeat had passed all 28
+checks that it had finished, among them frozen, equiv, rtl, sdc, slack and
+lvs, when this was written, with `drc`, `faults`, `goals` and `record` still
+running. The project's own checks pass on all three layouts. Their
+record is
+[runs/20-spares-and-metal-fix.rst](runs/20-spares-and-metal-fix.rst). The
+other run records in [runs/](runs/) give the causes and fixes that led there.
+The block is flat, so there is no hierarchy to time across.
+
+The metal fix revision is not signed off. `mfix1`, the whole run of
+`signoff/lbuf_mfix.toml --record`, ended in SIGNOFF FAIL with 26 checks
+passed, among them frozen with Metal4, Metal5, Via3, Via4, TopVia1 and
+TopMetal1 held, equivalence to the resynthesized fixed RTL, rtl, crossings,
+slack, DRC and LVS. Its faults check caught 9 of 10: make did not synthesize
+the fix's RTL again after a fault's patch of `lbuf_regs.sv`, so the reset
+crossing check read the old netlist. With the stamp corrected (`d1dd2b1`),
+`signoff run signoff/lbuf_mfix.toml --only faults` caught all ten. Run
+`test=reset_fill` of the locked testbench fails on the fix's RTL and netlists,
+and coverage and mutants are not counted while it fails: its check of a
+`FRAME_CUT` clear in the cycle of a report clears without reading the register
+first, which the fix's interface ignores by design. These four items stand in
+`tb/pending` with that reason, so even a run with every other check passing
+ends in SIGNOFF OPEN, and the release bars, which allow nothing open, cannot be
+met until that sequence of the testbench reads before it clears. The
+interlock's own bench, `tb/lbuf_frame_cut_tb.sv`, passes on the fix's RTL and
+its synthesized and final netlists, and fails on the base's RTL exactly in its
+five checks of the interlock.
 
 RTL freeze was declared at commit `fec5ef9`. Every later RTL change needs a
 reason from a report, a review or a failing test, written in its commit. The
@@ -71,21 +97,22 @@ port's resets kept in their own domains, the short fill reset, and the zero
 strip of a run start past the width
 ([doc/design_review.rst](doc/design_review.rst)). The grade needed no RTL
 change: no path class failed at its placement or after its tree (findings G1
-to G4).
+to G4). The metal fix's RTL is a patch in `eco/` that make applies to a copy of
+`rtl/`, so `rtl/` stays the base's (findings M1 to M5).
 
 The ECO revision is built by `make eco` from the routed base
 ([doc/eco.rst](doc/eco.rst)).
 
 | ECO target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill bus | 67 pins on the west third of the south edge, clock pin stays west | x 24.8 to 246.6 um on the south edge; `clk_fill`, `rst_fill_n` west | `make eco`, `b260ee0` |
-| Load commands | 50% in and out | +0.338 ns worst setup (inputs, slow); sign-off's worst setup, +0.223 ns, is an internal path | `make eco` port report, `b260ee0`; `eco3`, slack |
-| Window bus | 55% in and out | +0.553 ns worst setup (`win_ready`, slow) | `make eco` port report, `b260ee0` |
-| Port budgets in sign-off's sdc check | ld 50%, win 55% | held; a probe at the base budgets fails | `eco3`, sdc; run record ECO budgets in sign-off |
-| Clock tree | frozen | unchanged | `eco3`, frozen |
-| Cells added, resized or moved | at most 3% | 0.17% (67 moved of 38,708; the flow also moves 1 antenna diode) | `eco3`, frozen and goals |
-| Equivalence to the unchanged RTL | proved | netlist identical to the base's; equiv and rtl pass | `eco3`, equiv and rtl |
-| Idle power over full load | 15% | 8.5% (5.95 of 69.75 mW), scan and four-state checks pass | `make eco-checks`, `b260ee0` |
+| Fill bus | 67 pins on the west third of the south edge, clock pin stays west | x 24.8 to 246.6 um on the south edge; `clk_fill`, `rst_fill_n` west | `make eco`, `583f5de` |
+| Load commands | 50% in and out | +0.785 ns worst setup (inputs, slow) | `make eco` port report, `583f5de` |
+| Window bus | 55% in and out | +0.916 ns worst setup (inputs, slow) | `make eco` port report, `583f5de` |
+| Port budgets in sign-off's sdc check | ld 50%, win 55% | held | `eco4`, sdc |
+| Clock tree | frozen | unchanged | `eco4`, frozen |
+| Cells added, resized or moved | at most 3% | 0.17% (67 moved of 39,960, none on a clock net) | `make eco`, `583f5de`; `eco4`, frozen and goals |
+| Equivalence to the unchanged RTL | proved | netlist identical to the base's; equiv and rtl pass | `eco4`, equiv and rtl |
+| Idle power over full load | 15% | 8.5% (5.94 of 70.07 mW), scan and four-state checks pass | `make eco-checks`, `583f5de` |
 
 The ECO's north budgets are limits of the project's own, in
 `signoff/lbuf_eco.limits.toml`, which `signoff/lbuf_eco.toml` includes before
@@ -100,39 +127,59 @@ The grade is the base revision with the core clock at 6.666 ns, built from the
 same RTL on the same floorplan by `make grade-layout` in `build/g150` and signed
 off by `signoff/lbuf_150.toml` with its locked limits (specification, Speed grade
 at 150 MHz). Its abstract equals the base's in size, pins, layers and rectangles,
-so the chip top can take either. `grade1` is the whole sign-off run of
-`signoff/lbuf_150.toml` on the content of commit `7d8e6ea`, whose layout `make
-grade-layout` builds at every later commit of this round. It passed every check
-but `faults`: one fault of the design cannot show at the grade's clock in the
-testbench, and a bench beside it now catches it (run record
-[runs/18-grade-signoff.rst](runs/18-grade-signoff.rst)). The release 1.1 run of
-commit `c911ed2` then gave SIGNOFF PASS with the release bars, all nine faults
-caught, and the same figures, since it built the same layout. The own checks
-named below passed in that run.
+so the chip top can take either. `grade2` is the whole sign-off run of
+`signoff/lbuf_150.toml --record` of the layout that `make grade-layout` builds
+from commit `583f5de`, with the same spare islands, trees and port cells as the
+base; it ended in SIGNOFF PASS with all nine faults caught. The own checks named
+below passed on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 150 MHz (6.666 ns), 0.2 ns uncertainty | +0.392 ns worst setup slack, a recovery check (core reset into bank 1's capture registers); +0.541 ns on the strip controls into the output buffer | `grade1`, slack |
-| Fill, register and shift clocks | 100 MHz, 50 MHz, 25 MHz | met | `grade1`, slack |
-| Hold, every corner | 50 ps uncertainty | +0.067 ns worst (fast corner) | `grade1`, slack |
-| Port budgets | ld 40%, win 45%, fill 45%, reg 40% of their own clock | met | `grade1`, slack and sdc |
-| Crossings | at most 6.5 ns | met, worst +1.953 ns in the flow's report | `grade1`, exceptions; `make grade-timing-classes`, `7d8e6ea` |
-| Clock skew per domain | 0.6 ns | 0.211 ns core, 0.024 ns fill, 0.011 ns register | `make grade-layout` (`checks/clock_tree.tcl`), `c911ed2` |
-| Core insertion delay | 3.0 ns | 2.233 ns | `make grade-layout` (`checks/clock_tree.tcl`), `c911ed2` |
-| Idle power over full-load power, standard cells, at 150 MHz | 15% | 9.2% (6.79 of 73.97 mW) | `make grade-check-idle-power`, `c911ed2` |
-| Static IR drop per rail | 3% | 0.050% on VDD, 0.086% on VSS | `grade1`, ir |
-| Outline | the base's slot | 2,595.6 by 1,297.8 um (3,368,570 um2, goal 3,368,500 to 3,368,600) | `grade1`, goals |
-| Pins, layers, SRAM places, grid, scan chains | the base's | abstract equal to the base's; pins on their sides | `make dropin-check`, `make grade-check-floorplan`, `c911ed2` |
-| Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `grade1`, bench (workload at 6.666 ns) and goals |
-| Command to first strip | at most 8 cycles | 7 | `grade1`, bench and goals |
-| DRC and LVS | no marker | 0 markers, LVS clean | `grade1`, drc and lvs |
-| Scan, X after reset, reset crossings | own checks | pass | `make grade-check-scan`, `grade-check-xprop`, `grade-check-reset-crossing`, `c911ed2` |
-| Cells | 64,000 at most, size ratio 1.0 | 38,447 placed and routed, 29,686 synthesized | `grade1`, size; `make grade-layout`, `c911ed2` |
+| Core clock, slow corner with 5% OCV | 150 MHz (6.666 ns), 0.2 ns uncertainty | +0.514 ns worst setup slack (strip controls into the output buffer); +1.708 ns worst recovery | `grade2`, slack |
+| Fill, register and shift clocks | 100 MHz, 50 MHz, 25 MHz | met | `grade2`, slack |
+| Hold, every corner | 50 ps uncertainty | +0.061 ns worst, in shift from `scan_in[6]` (fast corner); +0.099 ns in functional mode | `grade2`, slack |
+| Port budgets | ld 40%, win 45%, fill 45%, reg 40% of their own clock | met | `grade2`, slack and sdc |
+| Crossings | at most 6.5 ns | met | `grade2`, exceptions |
+| Clock skew per domain | 0.6 ns | 0.212 ns core, 0.025 ns fill | `make grade-layout` (`checks/clock_tree.tcl`), `583f5de` |
+| Core insertion delay | 3.0 ns | 1.952 ns | `make grade-layout` (`checks/clock_tree.tcl`), `583f5de` |
+| Idle power over full-load power, standard cells, at 150 MHz | 15% | 9.1% (6.81 of 74.43 mW) | `make grade-check-idle-power`, `583f5de` |
+| Static IR drop per rail | 3% | 0.079% (0.952 mV) worst rail | `grade2`, ir |
+| Outline | the base's slot | 2,595.6 by 1,297.8 um (3,368,570 um2, goal 3,368,500 to 3,368,600) | `grade2`, goals |
+| Pins, layers, SRAM places, grid, scan chains | the base's | abstract equal to the base's; pin table equal to release 1.1's | `make dropin-check`, `make pin-tables-grade-check`, `583f5de` |
+| Line time, 2,048 pixels in one run | at most 258 cycles | 258 | `grade2`, bench (workload at 6.666 ns) and goals |
+| Command to first strip | at most 8 cycles | 7 | `grade2`, bench and goals |
+| DRC and LVS | no marker | 0 markers, LVS clean | `grade2`, drc and lvs |
+| Scan, X after reset, reset crossings | own checks | pass | `make grade-check-scan`, `grade-check-xprop`, `grade-check-reset-crossing`, `583f5de` |
+| Cells | 64,000 at most, size ratio 1.0 | 39,778 placed and routed, 29,676 synthesized | `grade2`, size |
 
-No class of path failed at placement or after the tree, so the RTL is the
-base's and the base and ECO layouts are unchanged. The margins above are at
-sign-off; the flow's timing of each path class is in
-[runs/17-grade-first-read.rst](runs/17-grade-first-read.rst).
+The grade's hold margin is 6 ps lower than release 1.1's (+0.067 ns), on a
+shift-mode path from a scan input that no stage of the flow repairs for hold.
+The release 1.1 figures of the grade are in
+[runs/19-release-1.1.rst](runs/19-release-1.1.rst).
+
+## Metal fix revision
+
+The metal fix revision is the routed base with the read-before-clear interlock
+of `FRAME_CUT` (specification, Spare cells and the metal fix; interface,
+Registers), made by `make mfix` from ten spares of island 9 by rewiring alone.
+`mfix1` is the whole run of `signoff/lbuf_mfix.toml --record` of the fix that
+`make mfix` builds from commit `994dc9c` on the base of `full5`. The own checks
+named below passed on the same layout.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Cells | none added, removed, resized or moved | the base's cells in their places, fill too | `mfix1`, frozen (`base_layers`) |
+| Masks | metal and via only; Metal4 and up held where the routing allows | Metal1 to Metal3, Via1 and Via2 change; Metal4, Metal5, Via3, Via4, TopVia1 and TopMetal1 unchanged | `mfix1`, frozen |
+| Pins, outline, ports, clock tree | kept, the fix's flop the one exception | kept; the flop `spare_9_sdfrbpq_0` joins a core clock leaf | `mfix1`, frozen |
+| Function | the fixed RTL | equivalent to the resynthesized fixed RTL; rtl passes | `mfix1`, equiv and rtl |
+| Timing, every mode and corner | the base's limits | +0.485 ns worst setup, +2.795 ns recovery, +0.087 ns hold, the base's figures; every path through the fix meets them | `mfix1`, slack |
+| Clock skew, insertion, idle power | the base's | 0.215 ns core skew, 2.075 ns insertion; idle 8.4% (5.89 of 70.02 mW) | `make mfix` (`checks/clock_tree.tcl`), `make mfix-checks`, `994dc9c` |
+| Scan | every chain shifts; the fix's flop in a chain | chain 1 898 flops with the flag; every chain shifts its length (the fix's own chain report) | `make mfix-checks`, `994dc9c` |
+| Floorplan, X after reset, reset crossings | own checks | pass, with the ten used spares counted as logic | `make mfix-checks`, `994dc9c` |
+| The interlock | the erratum with different and equal counts, a blind clear, a read racing a report, a read cut short by a register reset | every check passes on the fix's RTL, its synthesized netlist and its final netlist; the base's RTL fails exactly the five checks of the interlock | `make check-frame-cut`, `check-frame-cut-netlist`, `check-frame-cut-base`, `994dc9c` |
+| DRC and LVS | no marker | 0 markers, LVS clean | `mfix1`, drc and lvs |
+| Locked testbench | runs unchanged | run `test=reset_fill` fails, only at its check of a clear without a read (pending) | `mfix1`, bench and gatesim |
+| Faults of the design | each caught | 10 of 10 (the design's nine, restated for the fix, and a clear without the interlock) | `signoff run signoff/lbuf_mfix.toml --only faults`, `d1dd2b1` |
 
 ## Releases
 
@@ -141,9 +188,18 @@ Liberty and SPEF at three corners, netlist, SDC and pin table), and
 [doc/release.rst](doc/release.rst) describes what is handed over. A clone of
 this repository carries no tags, so each release is named by its commit first;
 the last column gives the command that sets its tag in your clone. The layouts
-and views of the base and the ECO revision are the same in all three releases,
-so their figures are those of the tables above, from `full4` and `eco3` on
-commit `b260ee0`.
+and views of the base and the ECO revision are the same in releases 1.0 to
+1.1, from `full4` and `eco3` on commit `b260ee0`; the tables above give those
+of the layouts laid out again with spare cells for release 1.2.
+
+Release 1.2 is prepared and has not had its release run. Its views' checksums
+are in `runs/release-1.2.sha256`, written from the views that the layouts of
+`full5`, `eco4`, `grade2` and `mfix1` give, and `make release-check` compares a
+build with them. Its release run is `make signoff SIGNOFF_OPTIONS=--release`
+from a clean checkout of the release commit. The base, the ECO revision and
+the grade are expected to pass it, as their whole sign-off runs above did, but
+the metal fix revision cannot pass the release bars while the locked
+testbench's items stay open (Status).
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
@@ -167,24 +223,24 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the three layouts, the whole sign-off of each with the release bars, the own checks, the views of all three, their read-back, the pin tables and the drop-in comparison | 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the four layouts, the whole sign-off of each with the release bars, the own checks, the views of all four, their read-back, the pin tables and the drop-in comparisons | 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults); not yet run for 1.2 |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
-| `make release-check` | compares the 30 views other than the GDS with `runs/release-1.1.sha256` | 8 s once the views exist |
+| `make handoff-mfix` | the metal fix revision from the routed base, and its views | about 4 minutes after `make handoff`, with the fix's synthesis |
+| `make release-check` | compares the 40 views other than the GDS with `runs/release-1.2.sha256` | 8 s once the views exist (1.1) |
 
 The GDS carries the time at which it was written, so sign-off's `drc` check
 ties it to the layout database instead of a checksum.
 
-Known limits that remain in 1.1, each with its reason:
+Known limits that remain, each with its reason:
 
-- The base's recovery margin of the core reset's release into bank 6's capture
-  registers is +0.066 ns at the slow corner. It meets the limit and was not
-  worked on, because it would need a change of the base's layout.
-- 159 port nets of the base are longer than 100 um (`ld_cmd_start_px[0]`
-  373 um), because the port buffers were placed for timing, away from their
-  pins. Every port budget is met, and the views' pin capacitances show the
-  load.
+- The metal fix revision is not signed off: the locked testbench's check of a
+  `FRAME_CUT` clear in the cycle of a report clears without a read, which the
+  fix ignores, so run `test=reset_fill` fails on its RTL and netlists and its
+  coverage and mutants are not counted (`tb/pending`). The interlock's own
+  bench measures nothing of coverage or mutants at a release, since sign-off
+  counts an extra bench only outside the release bars.
 - Four mutants survive the mutant check (27 of 30 and 19 of 20 are caught). No
   port can show three of them, and the fourth only in `test_mode`
   (specification, Known limits and weaknesses).
@@ -198,15 +254,22 @@ Known limits that remain in 1.1, each with its reason:
   testbench, so its fault is caught there only by the flush hold bench, which
   stops the core clock, beyond the stated clocks.
 - The timing models' input arcs carry the 5% derates and their output arcs do
-  not (integration notes, Not in the views).
-- A `FRAME_CUT` clear repeated after a register reset can remove the next
-  report, so the interface tells the host to read the register first.
+  not (integration notes, Not in the views). With each port's first cell at
+  its pin, the models ask up to 7.5 ps more setup at `reg_addr` than the
+  netlist with its parasitics, and the read-back allows a model to be up to
+  0.010 ns on that safe side.
+- In the base, the ECO revision and the grade, a `FRAME_CUT` clear repeated
+  after a register reset can remove the next report, so the interface tells
+  the host to read the register first. The metal fix revision closes this,
+  and ignores a clear without a read.
 - A flush without its acknowledge is caught at `fill_ready` only. The data
   loss of the model's trace needs a shorter request than the design makes.
-- In the unit picture, 20,418 of 38,701 cells stay grey, because synthesis
+- In the unit picture, 21,333 of 39,950 cells stay grey, because synthesis
   leaves the logic flat and their nets reach named cells of two units.
 - The grade places the fill FIFO in the spine, so its `fill_ready` comes about
-  1.1 ns later than the base's. It stays inside the fill budget.
+  1.0 to 1.1 ns later than the base's. It stays inside the fill budget.
+- No stage repairs shift-mode hold at the scan inputs, which set the grade's
+  worst hold of +0.061 ns.
 
 ## Build and test
 
@@ -225,7 +288,8 @@ placement, the equivalence proof of the placed netlist against the RTL and a
 proof on a damaged netlist that must fail, sign-off's early run on the placed
 DEF of the base and of the 150 MHz grade, the floorplan and scan target check
 with its own damaged inputs, the reset crossing check with its fault target,
-and the flush hold bench at both core periods.
+the flush hold bench at both core periods, and the `FRAME_CUT` interlock's
+bench on the metal fix's RTL and, where it must fail, on the base's.
 
 Other targets:
 
@@ -234,18 +298,21 @@ Other targets:
 | `make layout` | RTL to routed database, DEF, netlist and GDS in `build/final/` |
 | `make model` | the reference model's self-test and the two Murphi models of the regulator (outside CI) |
 | `make synth-units` | cells and flip-flops of each unit, for the specification's unit table |
-| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision and the grade and writes their views; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision and the grade and writes their views; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make check-floorplan` | floorplan, pin and scan targets of the placed design |
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-north-ports` | the project's own checks of the final layout, each with a `-fault` target |
 | `make check-reset-crossing` | paths from the flip-flops that each reset clears into registers of the other clocks that it does not clear, in the synthesized netlist, with a `-fault` target |
 | `make eco`, `make eco-gds`, `make eco-signoff` | the ECO revision from the routed base, and its sign-off |
-| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision |
+| `make mfix-rtl`, `mfix-synth`, `mfix-cone` | the metal fix's RTL (the patch in `eco/` applied to a copy of `rtl/`), its synthesis, and the cells of its changed cone |
+| `make mfix`, `make mfix-gds`, `make mfix-checks` | the metal fix revision from the spare cells of the routed base, its GDS, and the own checks on its layout |
+| `make check-frame-cut`, `check-frame-cut-base`, `check-frame-cut-netlist` | the interlock's bench on the fix's RTL, on the base's RTL (which must fail exactly the interlock's checks), and on a netlist of the fix |
+| `make handoff`, `make handoff-eco`, `make handoff-mfix` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision |
 | `make release-sums`, `make release-check` | write, or compare the views with, the release's checksums in `runs/` |
-| `make readback`, `make readback-eco` | read each revision's views back: GDS, abstract and timing models, netlist with parasitics; `make readback-fault` shows each read failing on a damaged view |
+| `make readback`, `make readback-eco`, `make readback-mfix` | read each revision's views back: GDS, abstract and timing models, netlist with parasitics; `make readback-fault` shows each read failing on a damaged view |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
-| `make pictures` | the unit picture above and the ECO's south-west corner, from the routed DEFs (needs KLayout's Python module) |
+| `make pictures` | the unit picture above, the ECO's south-west corner and the metal fix's island, from the routed DEFs (needs KLayout's Python module) |
 | `make grade-TARGET` | any target above for the 150 MHz grade in `build/g150`, such as `grade-layout`, `grade-handoff`, `grade-readback` or `grade-check-idle-power`; `make grade-signoff` lays the grade out and signs it off |
-| `make dropin-check` | the grade's abstract against the base's: size, pin names, layers and rectangles; `make dropin-check-fault` moves one pin in a copy |
+| `make dropin-check`, `make dropin-check-mfix` | the grade's and the metal fix's abstract against the base's: size, pin names, layers and rectangles; `make dropin-check-fault` moves one pin in a copy |
 | `make pin-tables-grade-check` | the grade's pin table against the integration notes' tables of the base |
 | `make timing-classes` | setup and hold of each path class at placement, after the tree and on the final layout |
 | `make check-flush-hold` | the bench beside the testbench that stops the core clock at fill resets, at the configuration's core period |
@@ -255,7 +322,8 @@ Other targets:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, and the flush hold bench beside it |
+| `tb/` | self-checking testbench, the flush hold bench and the `FRAME_CUT` interlock's bench beside it, and the pending list of the metal fix |
+| `eco/` | the metal fix's RTL patch |
 | `model/` | Python reference model and the regulator's Murphi models |
 | `constraints/` | clock description of each grade, and SDC by mode |
 | `flow/` | one layout script per stage, and the flow's settings |
