@@ -43,20 +43,20 @@ lbuf_eco,bench_full_start_ns,14981
 lbuf_eco,bench_idle_end_ns,46542
 lbuf_eco,bench_idle_start_ns,40534
 lbuf_eco,bench_line_cycles,258
-lbuf_eco,cell_area_um2,680601
+lbuf_eco,cell_area_um2,689797
 lbuf_eco,core_area_um2,3.29018e+06
 lbuf_eco,die_area_um2,3.36857e+06
-lbuf_eco,eco_changed_cells_pct,0.173091
+lbuf_eco,eco_changed_cells_pct,0.16771
 lbuf_eco,excepted_endpoints,750
 lbuf_eco,exceptions,25
-lbuf_eco,hold_slack_ns,0.076394
+lbuf_eco,hold_slack_ns,0.102301
 lbuf_eco,max_delays_ns,7
 lbuf_eco,period_ns,7.299
-lbuf_eco,power_mw,58.1967
-lbuf_eco,setup_slack_ns,0.066403
+lbuf_eco,power_mw,58.3502
+lbuf_eco,setup_slack_ns,0.48505
 lbuf_eco,synth_cells,29951
 lbuf_eco,timed_endpoints,33282
-lbuf_eco,wire_length_um,3.86856e+06
+lbuf_eco,wire_length_um,3.86935e+06
 lbuf_mfix,bench_first_strip_cycles,7
 lbuf_mfix,bench_full_end_ns,32104
 lbuf_mfix,bench_full_start_ns,14981
