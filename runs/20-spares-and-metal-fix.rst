@@ -93,10 +93,18 @@ each with four runs side by side::
 
 The first ``eco4`` was killed by the kernel's out-of-memory killer (5.7 GB of
 the sign-off process) while the four runs, CI and the hand-off views ran side
-by side, and was started again alone with the fix's run. It had passed 28
-checks, among them frozen, equiv, rtl, sdc, slack and lvs, with ``drc``,
-``faults``, ``goals`` and ``record`` still running when this record was
-written.
+by side. Its repeat was cut off by the end of a working session in ``drc``.
+``eco4b`` is the same run, started again alone beside a run of the metal fix,
+on the same layout of ``583f5de``. DRC took 66 minutes with two decks side by
+side::
+
+    SIGNOFF PASS lbuf_eco: 31 passed; not applicable: rebuilt, levels, record
+
+It gives setup +0.485 ns and recovery +2.795 ns on the base's paths, hold
++0.102 ns at the fast corner (``fill_data[2]`` into the fill FIFO), 0.060% and
+0.064% of IR drop, 58.35 mW, 0.168% of cells changed, the clock tree, outline,
+logic and ports frozen, and all nine faults caught. Its figures are in
+``runs/signoff.csv``.
 
 ``mfix1`` missed one of its ten faults, ``held_request_register_reset``: the
 stamp of the fix's synthesis hashed only ``lbuf.sv`` of the RTL copy, so after
@@ -106,8 +114,15 @@ crossing check passed on it::
     fail held_request_register_reset: the command exited with 0 and did not print 'FAIL rst_reg_n: u_regs.held_'
 
 With every file of the copy hashed (``d1dd2b1``), ``signoff run
-signoff/lbuf_mfix.toml --only faults`` caught all ten. The open items are those
-of ``tb/pending``: run ``test=reset_fill`` of the locked testbench clears
+signoff/lbuf_mfix.toml --only faults`` caught all ten. ``mfix2`` is the whole
+run of ``signoff/lbuf_mfix.toml`` again, without ``--record``, on the same
+layout, beside ``eco4b``::
+
+    SIGNOFF OPEN lbuf_mfix (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels
+
+Faults caught 10 of 10, record compared its figures with those of ``mfix1``
+and passed, and frozen passed with every upper layer held. The open items are
+those of ``tb/pending``: run ``test=reset_fill`` of the locked testbench clears
 ``FRAME_CUT`` without a read in its check of a clear in the report's cycle,
 which the fix ignores.
 

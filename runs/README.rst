@@ -233,9 +233,9 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 680,600 um2; grade 676,042 um2
      - `19-release-1.1.rst <19-release-1.1.rst>`_
-   * - ``full5``, ``eco4``, ``grade2``, ``mfix1``: spare cells, trees, port cells, metal fix
+   * - ``full5``, ``eco4b``, ``grade2``, ``mfix1``, ``mfix2``: spare cells, trees, port cells, metal fix
      - ``583f5de`` (fix: ``994dc9c``)
-     - sign-off of the four; base and grade PASS
+     - sign-off of the four; base, ECO and grade PASS, fix OPEN (``mfix2``)
      - base +0.485 ns, recovery +2.795 ns; grade +0.514 ns
      - 0
      - base +0.087 ns; grade +0.061 ns (shift)

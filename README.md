@@ -56,37 +56,37 @@ Own checks ran on the same layout and name their make target.
 
 ## Status
 
-The base and the 150 MHz grade are signed off on one RTL, with the spare
-cells in every layout: `full5` gave SIGNOFF PASS for the base and `grade2` for
-the grade. `eco4`, the whole run of `signoff/lbuf_eco.toml --record` on the ECO
-revision built from that base, was cut short by the machine's out-of-memory
-killer while four runs and CI went side by side. Its repeat had passed all 28
-checks that it had finished, among them frozen, equiv, rtl, sdc, slack and
-lvs, when this was written, with `drc`, `faults`, `goals` and `record` still
-running. The project's own checks pass on all three layouts. Their
+The base, the ECO revision and the 150 MHz grade are signed off on one RTL,
+with the spare cells in every layout: `full5` gave SIGNOFF PASS for the base,
+`eco4b` for the ECO revision built from that base, and `grade2` for the grade.
+`eco4b` is the whole run of `signoff/lbuf_eco.toml --record`, made alone with
+the metal fix's run after the first run of the same layout, `eco4`, was cut
+short by the machine's out-of-memory killer while four runs and CI went side
+by side. The project's own checks pass on all three layouts. Their
 record is
 [runs/20-spares-and-metal-fix.rst](runs/20-spares-and-metal-fix.rst). The
 other run records in [runs/](runs/) give the causes and fixes that led there.
 The block is flat, so there is no hierarchy to time across.
 
-The metal fix revision is not signed off. `mfix1`, the whole run of
-`signoff/lbuf_mfix.toml --record`, ended in SIGNOFF FAIL with 26 checks
-passed, among them frozen with Metal4, Metal5, Via3, Via4, TopVia1 and
+The metal fix revision is not signed off. `mfix2`, the whole run of
+`signoff/lbuf_mfix.toml` on the fix that `make mfix` builds from commit
+`994dc9c`, with the synthesis stamp of `d1dd2b1`, ended in SIGNOFF OPEN: 28
+checks passed, among them frozen with Metal4, Metal5, Via3, Via4, TopVia1 and
 TopMetal1 held, equivalence to the resynthesized fixed RTL, rtl, crossings,
-slack, DRC and LVS. Its faults check caught 9 of 10: make did not synthesize
-the fix's RTL again after a fault's patch of `lbuf_regs.sv`, so the reset
-crossing check read the old netlist. With the stamp corrected (`d1dd2b1`),
-`signoff run signoff/lbuf_mfix.toml --only faults` caught all ten. Run
-`test=reset_fill` of the locked testbench fails on the fix's RTL and netlists,
-and coverage and mutants are not counted while it fails: its check of a
-`FRAME_CUT` clear in the cycle of a report clears without reading the register
-first, which the fix's interface ignores by design. These four items stand in
-`tb/pending` with that reason, so even a run with every other check passing
-ends in SIGNOFF OPEN, and the release bars, which allow nothing open, cannot be
-met until that sequence of the testbench reads before it clears. The
-interlock's own bench, `tb/lbuf_frame_cut_tb.sv`, passes on the fix's RTL and
-its synthesized and final netlists, and fails on the base's RTL exactly in its
-five checks of the interlock.
+slack, DRC, LVS, record and faults (10 of 10), and only the four items of
+`tb/pending` stayed open. `mfix1`, the run with `--record` before the stamp was
+corrected, caught 9 of 10 faults: make did not synthesize the fix's RTL again
+after a fault's patch of `lbuf_regs.sv`, so the reset crossing check read the
+old netlist. Run `test=reset_fill` of the locked testbench fails on the fix's
+RTL and netlists, and coverage and mutants are not counted while it fails: its
+check of a `FRAME_CUT` clear in the cycle of a report clears without reading
+the register first, which the fix's interface ignores by design. These four
+items stand in `tb/pending` with that reason, so the run ends in SIGNOFF OPEN,
+and the release bars, which allow nothing open, cannot be met until that
+sequence of the testbench reads before it clears. The interlock's own bench,
+`tb/lbuf_frame_cut_tb.sv`, passes on the fix's RTL and its synthesized and
+final netlists, and fails on the base's RTL exactly in its five checks of the
+interlock.
 
 RTL freeze was declared at commit `fec5ef9`. Every later RTL change needs a
 reason from a report, a review or a failing test, written in its commit. The
@@ -108,10 +108,11 @@ The ECO revision is built by `make eco` from the routed base
 | Fill bus | 67 pins on the west third of the south edge, clock pin stays west | x 24.8 to 246.6 um on the south edge; `clk_fill`, `rst_fill_n` west | `make eco`, `583f5de` |
 | Load commands | 50% in and out | +0.785 ns worst setup (inputs, slow) | `make eco` port report, `583f5de` |
 | Window bus | 55% in and out | +0.916 ns worst setup (inputs, slow) | `make eco` port report, `583f5de` |
-| Port budgets in sign-off's sdc check | ld 50%, win 55% | held | `eco4`, sdc |
-| Clock tree | frozen | unchanged | `eco4`, frozen |
-| Cells added, resized or moved | at most 3% | 0.17% (67 moved of 39,960, none on a clock net) | `make eco`, `583f5de`; `eco4`, frozen and goals |
-| Equivalence to the unchanged RTL | proved | netlist identical to the base's; equiv and rtl pass | `eco4`, equiv and rtl |
+| Port budgets in sign-off's sdc check | ld 50%, win 55% | held | `eco4b`, sdc |
+| Timing, every mode and corner | the base's, with the ECO budgets | +0.485 ns worst setup (strip controls into the output buffer), +2.795 ns recovery, +0.102 ns hold (fast corner, `fill_data[2]` into the FIFO); 0.060% and 0.064% IR drop; 58.35 mW | `eco4b`, slack, ir and power |
+| Clock tree | frozen | unchanged | `eco4b`, frozen |
+| Cells added, resized or moved | at most 3% | 0.17% (67 moved of 39,960, none on a clock net); 0.168% in sign-off's count | `make eco`, `583f5de`; `eco4b`, frozen and goals |
+| Equivalence to the unchanged RTL | proved | netlist identical to the base's; equiv and rtl pass | `eco4b`, equiv and rtl |
 | Idle power over full load | 15% | 8.5% (5.94 of 70.07 mW), scan and four-state checks pass | `make eco-checks`, `583f5de` |
 
 The ECO's north budgets are limits of the project's own, in
@@ -163,8 +164,10 @@ The metal fix revision is the routed base with the read-before-clear interlock
 of `FRAME_CUT` (specification, Spare cells and the metal fix; interface,
 Registers), made by `make mfix` from ten spares of island 9 by rewiring alone.
 `mfix1` is the whole run of `signoff/lbuf_mfix.toml --record` of the fix that
-`make mfix` builds from commit `994dc9c` on the base of `full5`. The own checks
-named below passed on the same layout.
+`make mfix` builds from commit `994dc9c` on the base of `full5`, and `mfix2`
+the same run without `--record` on the same layout after the fix's synthesis
+stamp was corrected in `d1dd2b1`; it ended in SIGNOFF OPEN on the four pending
+items alone. The own checks named below passed on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -178,8 +181,8 @@ named below passed on the same layout.
 | Floorplan, X after reset, reset crossings | own checks | pass, with the ten used spares counted as logic | `make mfix-checks`, `994dc9c` |
 | The interlock | the erratum with different and equal counts, a blind clear, a read racing a report, a read cut short by a register reset | every check passes on the fix's RTL, its synthesized netlist and its final netlist; the base's RTL fails exactly the five checks of the interlock | `make check-frame-cut`, `check-frame-cut-netlist`, `check-frame-cut-base`, `994dc9c` |
 | DRC and LVS | no marker | 0 markers, LVS clean | `mfix1`, drc and lvs |
-| Locked testbench | runs unchanged | run `test=reset_fill` fails, only at its check of a clear without a read (pending) | `mfix1`, bench and gatesim |
-| Faults of the design | each caught | 10 of 10 (the design's nine, restated for the fix, and a clear without the interlock) | `signoff run signoff/lbuf_mfix.toml --only faults`, `d1dd2b1` |
+| Locked testbench | runs unchanged | run `test=reset_fill` fails, only at its check of a clear without a read (pending) | `mfix1` and `mfix2`, bench and gatesim |
+| Faults of the design | each caught | 10 of 10 (the design's nine, restated for the fix, and a clear without the interlock) | `mfix2`, faults |
 
 ## Releases
 
