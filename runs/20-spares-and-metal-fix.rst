@@ -126,6 +126,29 @@ those of ``tb/pending``: run ``test=reset_fill`` of the locked testbench clears
 ``FRAME_CUT`` without a read in its check of a clear in the report's cycle,
 which the fix ignores.
 
+``mprobe1`` is ``make mfix-probe`` on commit ``06e1e7d``: a probe, not a
+sign-off. ``checks/mfix_probe.py`` writes a configuration in the build folder
+from ``signoff/lbuf_mfix.toml`` with every run of the testbench but
+``test=reset_fill``, and the command runs bench, coverage and mutants on it
+with the interlock's bench beside the testbench::
+
+    SIGNOFF PARTIAL lbuf_mfix_probe (not signed off): 3 passed
+
+=====================  =====================  =====================
+Figure                 ``full5`` (base)       ``mprobe1`` (fix)
+=====================  =====================  =====================
+lines                  547 of 547             552 of 552
+branches               283 of 284 (99.65%)    285 of 286 (99.65%)
+mutants                27 of 30               27 of 30
+control mutants        19 of 20               19 of 20
+=====================  =====================  =====================
+
+The branch left out is the same in both, in the reset synchronizer. Without
+the interlock's bench the probe's testbench runs catch 26 of 30 and 18 of 20,
+so that bench catches one mutant of each set that the other runs miss. The
+probe leaves out the run that fails, so its figures stand beside the open
+items and do not close them.
+
 ==============================  ============  ============  ============
 Figure                          Release 1.1   ``full5``     ``grade2``
 ==============================  ============  ============  ============

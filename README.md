@@ -167,7 +167,10 @@ Registers), made by `make mfix` from ten spares of island 9 by rewiring alone.
 `make mfix` builds from commit `994dc9c` on the base of `full5`, and `mfix2`
 the same run without `--record` on the same layout after the fix's synthesis
 stamp was corrected in `d1dd2b1`; it ended in SIGNOFF OPEN on the four pending
-items alone. The own checks named below passed on the same layout.
+items alone. `mprobe1` is `make mfix-probe`, a probe and not a sign-off: it runs
+the sign-off command's bench, coverage and mutants checks on the fix's RTL with
+every run of the testbench but `test=reset_fill`, and with the interlock's own
+bench, and ended in SIGNOFF PARTIAL with all three passing. The own checks named below passed on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -182,6 +185,7 @@ items alone. The own checks named below passed on the same layout.
 | The interlock | the erratum with different and equal counts, a blind clear, a read racing a report, a read cut short by a register reset | every check passes on the fix's RTL, its synthesized netlist and its final netlist; the base's RTL fails exactly the five checks of the interlock | `make check-frame-cut`, `check-frame-cut-netlist`, `check-frame-cut-base`, `994dc9c` |
 | DRC and LVS | no marker | 0 markers, LVS clean | `mfix1`, drc and lvs |
 | Locked testbench | runs unchanged | run `test=reset_fill` fails, only at its check of a clear without a read (pending) | `mfix1` and `mfix2`, bench and gatesim |
+| Coverage and mutants, probe without run `test=reset_fill` | no lower than the base's | 100% of lines (552 of 552), 99.65% of branches (285 of 286); 27 of 30 and 19 of 20 control mutants caught, the base's figures; the interlock's bench catches one of each that the other runs miss. Not a sign-off figure: the probe leaves out the failing run | `mprobe1`, `make mfix-probe`, `06e1e7d` |
 | Faults of the design | each caught | 10 of 10 (the design's nine, restated for the fix, and a clear without the interlock) | `mfix2`, faults |
 
 ## Releases
@@ -241,9 +245,10 @@ Known limits that remain, each with its reason:
 - The metal fix revision is not signed off: the locked testbench's check of a
   `FRAME_CUT` clear in the cycle of a report clears without a read, which the
   fix ignores, so run `test=reset_fill` fails on its RTL and netlists and its
-  coverage and mutants are not counted (`tb/pending`). The interlock's own
-  bench measures nothing of coverage or mutants at a release, since sign-off
-  counts an extra bench only outside the release bars.
+  coverage and mutants are not counted (`tb/pending`). The probe `mprobe1`
+  measures them without that run, and gives the base's figures. The
+  interlock's own bench measures nothing of coverage or mutants at a release,
+  since sign-off counts an extra bench only outside the release bars.
 - Four mutants survive the mutant check (27 of 30 and 19 of 20 are caught). No
   port can show three of them, and the fourth only in `test_mode`
   (specification, Known limits and weaknesses).
