@@ -13,15 +13,17 @@ line-scan vision processor, as four layouts:
   base's floorplan with the base's pins, SRAM places, power grid and scan
   chains, signed off with ``signoff/lbuf_150.toml``,
 * the metal fix revision, the routed base with the read-before-clear interlock
-  of ``FRAME_CUT`` built from its spare cells by rewiring alone, signed off
-  with ``signoff/lbuf_mfix.toml``.
+  of ``FRAME_CUT`` built from its spare cells by rewiring alone, judged by
+  ``signoff/lbuf_mfix.toml`` and not signed off (Limits).
 
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
 its tag names, which records the release run and changes only documents and
 run records after it. Set the tag with ``git tag v1.2 COMMIT``. The run record
 Release 1.2 sign-off gives the sign-off of that commit from a clean checkout,
-with the release bars of the sign-off command.
+with the release bars of the sign-off command: SIGNOFF PASS for the base, the
+ECO revision and the grade, and SIGNOFF FAIL for the metal fix revision on its
+four open items alone.
 
 Release 1.2 lays the base out again, and with it the ECO revision and the
 grade. Their RTL is that of release 1.1, and their pins and pin tables are
@@ -144,8 +146,10 @@ Limits
 The metal fix revision is not signed off: the locked testbench's check of a
 ``FRAME_CUT`` clear in the cycle of a report clears without reading first, which
 the fix ignores by design, so that run and the coverage and mutant checks stay
-open in ``tb/pending``. The release run of 1.2 from a clean checkout has not
-been made. The README, section Releases, lists the limits that remain, each
+open in ``tb/pending``. The release bars count open items as failures, so the
+release run gave the fix SIGNOFF FAIL with those items failing and its other
+28 checks passing. Its views are in the release, and are not signed off.
+The README, section Releases, lists the limits that remain, each
 with its reason. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and
 why no port can show them. The block's static IR drop was measured with ideal

@@ -243,6 +243,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 689,800 um2; grade 689,810 um2
      - `20-spares-and-metal-fix.rst <20-spares-and-metal-fix.rst>`_
+   * - release 1.2 sign-off, clean checkout, ``--release``
+     - ``be202c8``
+     - four sign-offs; base, ECO and grade PASS, fix FAIL on its four open items
+     - base and ECO +0.485 ns, recovery +2.795 ns; grade +0.514 ns
+     - 0
+     - base +0.087 ns; ECO +0.102 ns; grade +0.061 ns (shift)
+     - 971; grade 857 (0 on all tracks)
+     - 0
+     - 689,800 um2; grade 689,810 um2
+     - `21-release-1.2.rst <21-release-1.2.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.
