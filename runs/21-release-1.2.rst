@@ -37,6 +37,16 @@ and TopMetal1 held, equiv, rtl, crossings, slack, DRC, LVS, faults (10 of 10)
 and record. The status 1 of ``make signoff`` comes from that verdict alone:
 every own check, read-back, pin table and drop-in comparison passed.
 
+After the release run, the same clone ran the fix's configuration without
+the release bars, ``signoff run signoff/lbuf_mfix.toml --out
+build/signoff/lbuf_mfix_open``, alone, in 71 minutes, most of them in one DRC
+deck::
+
+    SIGNOFF OPEN lbuf_mfix (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels
+
+so that what fails there is on the pending list and nothing else, as in
+``mfix2``.
+
 ``make signoff`` took 58 minutes and 7 seconds on 15 cores: 8 minutes for the
 four layouts, then the four sign-off runs of 34, 35, 29 and 26 minutes
 (base, ECO, grade, fix), started eight minutes apart. ``make release-check``
@@ -116,3 +126,6 @@ Not run in this record: the Murphi models (``make model``), which run outside
 CI and did not change; the ``-fault`` targets of the own checks, which ``make
 signoff`` does not call; and ``make mfix-probe``, whose figures are those of
 ``mprobe1`` (run record Spare cells and the metal fix).
+
+CI, ``.ci/run`` on a fresh clone of commit ``40b4743`` with an empty home
+folder, passed in 516 s.
