@@ -203,7 +203,16 @@ $(MFIX_RTL) &: $(MFIX_DIR)/rtl/inputs.sha
 	cp $(RTL) $(MFIX_DIR)/rtl/
 	patch --no-backup-if-mismatch -d $(MFIX_DIR) -p1 -i $(abspath $(MFIX_PATCH))
 	touch $(MFIX_RTL)
-mfix-rtl: $(MFIX_RTL)
+# The fix's testbench is the locked one with the check that the interlock reverses restated
+MFIX_TB_PATCH := eco/frame_cut_restated_check.patch
+MFIX_TB := $(MFIX_DIR)/tb/lbuf_tb.sv
+$(MFIX_DIR)/tb/inputs.sha: tb/lbuf_tb.sv $(MFIX_TB_PATCH) FORCE
+	$(stamp)
+$(MFIX_TB): $(MFIX_DIR)/tb/inputs.sha
+	cp tb/lbuf_tb.sv $@
+	patch --no-backup-if-mismatch --fuzz=0 -d $(MFIX_DIR) -p1 -i $(abspath $(MFIX_TB_PATCH))
+	touch $@
+mfix-rtl: $(MFIX_RTL) $(MFIX_TB)
 # The stamp hashes every file of the copy, so that a change of any RTL file synthesizes again
 $(MFIX_DIR)/synth/inputs.sha: $(MFIX_RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)

@@ -96,16 +96,13 @@ plusargs = [
 ]
 
 # faults of this design, each a patch that the named test must catch. The patches that touch
-# other lines than the fix apply to rtl/, and the build remakes the fix's copy from it. Run
-# test=reset_fill of the testbench already fails on the fix's clear rule, so the faults that
-# the base's configuration catches there are caught here by the flush hold bench or by the
-# FRAME_CUT bench.
+# other lines than the fix apply to rtl/, and the build remakes the fix's copy from it. The
+# fix's testbench restates the check of run test=reset_fill that the interlock reverses, so
+# the faults that the base's configuration catches in that run are caught there as well.
 [[fault]]
-name = "flush_without_ack"
 patch = "tests/faults/flush_without_ack.patch"
 build = "make mfix-rtl"
-command = "python3 checks/flush_hold.py --period 7.299 --design design_mfix.json --out build/mfix/checks/flush_hold --simulator tools/netlist_sim.sh"
-says = "FAIL period 7.299 ns: BENCH FAIL: round 1: fill_ready rose"
+fails = "bench:run/test=reset_fill"
 
 [[fault]]
 name = "fifo_core_reset_from_fill_pin"
@@ -115,18 +112,14 @@ command = "make check-reset-crossing RESET_CROSSING_NETLIST=build/mfix/synth/lbu
 says = "FAIL rst_fill_n: u_fill_fifo.read_"
 
 [[fault]]
-name = "cut_without_hold"
 patch = "tests/faults/cut_without_hold.patch"
 build = "make mfix-rtl"
-command = "python3 checks/frame_cut.py --design design_mfix.json --out build/mfix/checks/frame_cut --simulator tools/netlist_sim.sh"
-says = "FAIL read_before_clear: line 0 of frame B was taken"
+fails = "bench:run/test=reset_fill"
 
 # The fix changes the lines of the report's clear, so this fault is restated on the fix's copy
 [[fault]]
-name = "second_cut_overwrites_report"
 patch = "tests/faults/mfix/second_cut_overwrites_report.patch"
-command = "python3 checks/frame_cut.py --design design_mfix.json --out build/mfix/checks/frame_cut --simulator tools/netlist_sim.sh"
-says = "FAIL read_before_clear: FRAME_CUT read 00030001 before the last line of frame A"
+fails = "bench:run/test=reset_fill"
 
 [[fault]]
 name = "held_request_register_reset"
@@ -141,11 +134,9 @@ build = "make mfix-rtl"
 fails = "bench:run/test=reset_core"
 
 [[fault]]
-name = "full_during_flush"
 patch = "tests/faults/full_during_flush.patch"
 build = "make mfix-rtl"
-command = "python3 checks/flush_hold.py --period 7.299 --design design_mfix.json --out build/mfix/checks/flush_hold --simulator tools/netlist_sim.sh"
-says = "FAIL period 7.299 ns: BENCH FAIL: round 1: OVERFLOW read"
+fails = "bench:run/test=reset_fill"
 
 [[fault]]
 patch = "tests/faults/stale_strip_past_width.patch"
