@@ -10,6 +10,11 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/ci/function
 
+# The same function checks of the metal fix revision on its patched copies
+.PHONY: ci-mfix-function
+ci-mfix-function: mfix-rtl
+	signoff run signoff/lbuf_mfix.toml --only lock,design,bench --out $(BUILD_DIR)/ci/mfix_function
+
 # Constraints and floorplan of the placed design, by sign-off's early run
 ci-early: $(BUILD_DIR)/place/lbuf.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/lbuf.def --out $(BUILD_DIR)/ci/early
@@ -55,7 +60,8 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 # Everything that runs on each landing
 ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan check-floorplan-fault \
     check-reset-crossing check-reset-crossing-fault check-flush-hold grade-check-flush-hold check-frame-cut \
-    check-frame-cut-base
+    check-frame-cut-base ci-mfix-function check-tb-patch check-tb-patch-fault check-restated-runs \
+    check-restated-runs-fault
 	@echo "ci: every step passed"
 
 # Picture of the routed layout's units for the run records
@@ -71,6 +77,11 @@ runs-picture: runs/lbuf_layout.png
 # Each sign-off run starts SIGNOFF_STAGGER seconds after the one before, once that one has
 # passed its many short parallel checks, so that the benches of two runs do not compete
 # for the cores; the long single-threaded DRC decks then overlap.
+# Memory: flow/peak_memory.py records the peak resident memory of each run's process tree
+# in build/signoff/logs/NAME.mem. A run starts only while fewer than SIGNOFF_PARALLEL runs
+# are going and the machine has SIGNOFF_RUN_GIB available, so that no run is killed for
+# memory. One run of the metal fix peaked at 13.55 GiB during DRC, so 14 GiB a run and
+# three at once fit 47 GiB with the own checks and views beside them.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports \
   check-flush-hold
 # The grade has no ECO, so the north ports are not held to the ECO budgets there
@@ -78,6 +89,8 @@ GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_RUN_GIB ?= 14
 SIGNOFF_RUNS = lbuf lbuf_eco lbuf_150 lbuf_mfix
 .PHONY: signoff
 signoff:
@@ -92,15 +105,22 @@ signoff:
 	  for name in $(SIGNOFF_RUNS); do \
 	    [ $$first -eq 1 ] || sleep $(SIGNOFF_STAGGER); \
 	    first=0; \
-	    signoff run signoff/$$name.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/$$name \
+	    while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ] || \
+	      [ $$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $(SIGNOFF_RUN_GIB) ]; do \
+	      sleep 30; \
+	    done; \
+	    echo "signoff: $$name starts at $$(date +%T)"; \
+	    python3 flow/peak_memory.py --report $(SIGNOFF_LOGS)/$$name.mem -- \
+	      signoff run signoff/$$name.toml $(SIGNOFF_OPTIONS) --out $(BUILD_DIR)/signoff/$$name \
 	      > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
 	  done; \
 	  wait ) & \
 	runs=$$!; \
-	echo "signoff: the sign-off runs start $(SIGNOFF_STAGGER) s apart, logs in $(SIGNOFF_LOGS)"; \
+	echo "signoff: the sign-off runs start $(SIGNOFF_STAGGER) s apart, at most $(SIGNOFF_PARALLEL) at once and" \
+	  "each with $(SIGNOFF_RUN_GIB) GiB available, logs in $(SIGNOFF_LOGS)"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) mfix-checks check-frame-cut-netlist || status=1; \
+	$(MAKE) mfix-checks check-frame-cut-netlist check-tb-patch check-restated-runs || status=1; \
 	for check in $(GRADE_CHECKS); do $(MAKE) grade-$$check || status=1; done; \
 	$(MAKE) handoff handoff-eco handoff-mfix grade-handoff || status=1; \
 	$(MAKE) -k readback readback-eco readback-mfix grade-readback pin-tables-check pin-tables-grade-check \
@@ -109,6 +129,8 @@ signoff:
 	for name in $(SIGNOFF_RUNS); do \
 	  echo "signoff: $$name"; grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_LOGS)/$$name.log \
 	    || { echo "signoff: $$name gave no verdict"; status=1; }; \
+	  grep -E '^(peak_rss_gib|wall_s|exit) ' $(SIGNOFF_LOGS)/$$name.mem | sed "s/^/signoff: $$name /" \
+	    || { echo "signoff: $$name has no memory report"; status=1; }; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	echo "signoff: the command, the own checks and the views ended with status $$status"; \

@@ -24,16 +24,6 @@ check-frame-cut-netlist:
 	python3 checks/frame_cut.py --netlist $(FRAME_CUT_NETLIST) --out $(FRAME_CUT_DIR)/netlist \
 	  --simulator $(NETLIST_SIM) --period $(CORE_PERIOD)
 
-# A probe, never a sign-off: coverage and mutants on the metal fix's RTL with the interlock's
-# own bench and every run of the testbench but test=reset_fill, which fails on the fix by
-# clearing without a read (tb/pending). The sign-off command's verdict is PARTIAL at best.
-MFIX_PROBE_DIR = $(BUILD_DIR)/mfix/probe
-.PHONY: mfix-probe
-mfix-probe: mfix-rtl
-	python3 checks/mfix_probe.py --out $(MFIX_PROBE_DIR)
-	signoff run $(MFIX_PROBE_DIR)/lbuf_mfix_probe.toml --only bench,coverage,mutants \
-	  --out $(BUILD_DIR)/signoff/mfix_probe
-
 # The metal fix revision's testbench is tb/lbuf_tb.sv with eco/frame_cut_restated_check.patch,
 # which restates the check "FRAME_CUT clear in the cycle of a report" by the fix's collision
 # rules. check-tb-patch confirms that the patch changes no line outside that check's task, and

@@ -11,13 +11,13 @@ as built for DR-15 to DR-18, and R1 to R4 from a reading of the signed-off
 design at commit ``8f291db``. R5 to R8 came from a reading of release 1.0, R9
 from a reading of release 1.0.1, G1 to G5 from a reading of the plan of the
 150 MHz grade against its limits, before the grade was built, R10 to R12 from
-a reading of release 1.1, and M1 to M5 from a reading of the plan of the spare
-cells and the metal fix. The status names the test or run that closed a
+a reading of release 1.1, M1 to M5 from a reading of the plan of the spare
+cells and the metal fix, and R13 and R15 from a reading of release 1.2. The status names the test or run that closed a
 finding and its result, or the reason the finding stays open. The testbench
 runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
 for DR-15 to DR-18, of ``full4`` for DR-19 to R4, of the release 1.1 run for
-R5 to R9 and G1 to G5, and of ``full5`` and ``mfix1`` for the rest, and all
-pass in each but run ``test=reset_fill`` on the metal fix (M2).
+R5 to R9 and G1 to G5, and of ``full5`` and ``mfix3`` for the rest, and all
+pass in each. The metal fix runs its own copy of the testbench (R13).
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +541,8 @@ pass in each but run ``test=reset_fill`` on the metal fix (M2).
        fix
      - Closed for the value: a clear of all ones acts after a read. A driver
        that clears without reading stalls the load side on the fix, and the
-       testbench's check of a clear in the report's cycle does so (listed in
-       ``tb/pending``).
+       testbench's check of a clear in the report's cycle does so, which the
+       fix's copy restates (R13).
    * - M3
      - The spare mix was not checked against any fix before the base with
        spares would be frozen.
@@ -576,6 +576,31 @@ pass in each but run ``test=reset_fill`` on the metal fix (M2).
      - checks ``erratum_equal_counts`` and ``erratum_different_counts``
      - Closed. Both fail on the base's RTL and pass on the fix's RTL and
        synthesized netlist.
+   * - R13
+     - The plan kept the locked testbench unchanged on the fix, whose check
+       "FRAME_CUT clear in the cycle of a report" expects a clear without a
+       read to remove a report that came before it. That is the base's rule,
+       which the fix removes, so the fix could never pass the release bars.
+     - high
+     - The fix runs a copy of the testbench made by a patch in ``eco/`` that
+       restates only that check by the fix's collision rules and keeps its
+       race: each clear round clears a report that a read has marked while
+       the next report comes, and at least one clear must fall in the
+       report's core cycle.
+     - ``make check-tb-patch``, ``make check-restated-runs``, ``mfix3``
+     - Closed. The patch changes that task alone. The copy fails that check
+       alone on the base's RTL (12 errors) and the locked testbench fails it
+       alone on the fix's RTL (11 errors). ``mfix3`` gives SIGNOFF PASS with
+       coverage and mutants at the base's figures.
+   * - R15
+     - Four sign-off runs, CI and the hand-off views side by side outgrew
+       memory, and the kernel stopped ``eco4``.
+     - low
+     - ``make signoff`` records each run's peak memory and starts a run only
+       while fewer than three go and 14 GiB are free, after one run peaked at
+       13.55 GiB.
+     - the release 1.2.1 run and its memory reports
+     - Open until the release 1.2.1 run.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -230,6 +230,13 @@ counts of the reports do not matter. A driver that reads ``FRAME_CUT`` before
 it clears the bit works with every revision. The base, the ECO revision and
 the 150 MHz grade clear the bit on any write of 1 to it.
 
+The metal fix revision is signed off with the base's testbench, in which one
+check is restated for this rule. The base's check "FRAME_CUT clear in the
+cycle of a report" races clears, sent without a read, against a new report
+and expects a clear served after the report to remove it, which the fix
+ignores by design. The fix's copy reads and clears each report before the next
+clear races the following report, and every such clear must leave bit 0 set.
+
 Resets
 ------
 

@@ -1656,7 +1656,13 @@ Known limits and weaknesses
   still arms the clear, so a host that clears after it without reading again
   can clear a report whose count it never received. A driver that clears
   without reading, which works with the other revisions, leaves the load side
-  held until it reads.
+  held until it reads. For the same reason the fix cannot pass the testbench's
+  check "FRAME_CUT clear in the cycle of a report", whose clears come without a
+  read. The fix is signed off with a copy of the testbench in which only that
+  check is restated by the fix's rules, made by a patch in ``eco/`` that
+  ``make check-tb-patch`` holds to that check's task. The copy fails on the
+  base's RTL where a clear removes an unread report, and the locked testbench
+  fails on the fix's RTL at that check alone (``make check-restated-runs``).
 * In the 150 MHz grade the core side clears the FIFO's read pointer within
   20.0 ns of a fill reset, before the fill side can sample the old pointer, so
   the race of finding DR-22 cannot occur at the stated clocks and no check of

@@ -1,7 +1,7 @@
-lbuf release 1.2
-================
+lbuf release 1.2.1
+==================
 
-Release 1.2 hands over ``lbuf``, the sliding-window line buffer of the
+Release 1.2.1 hands over ``lbuf``, the sliding-window line buffer of the
 line-scan vision processor, as four layouts:
 
 * the base revision at 137 MHz, with the load commands at 40% and the window
@@ -13,21 +13,28 @@ line-scan vision processor, as four layouts:
   base's floorplan with the base's pins, SRAM places, power grid and scan
   chains, signed off with ``signoff/lbuf_150.toml``,
 * the metal fix revision, the routed base with the read-before-clear interlock
-  of ``FRAME_CUT`` built from its spare cells by rewiring alone, judged by
-  ``signoff/lbuf_mfix.toml`` and not signed off (Limits).
+  of ``FRAME_CUT`` built from its spare cells by rewiring alone, signed off
+  with ``signoff/lbuf_mfix.toml``.
 
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
 its tag names, which records the release run and changes only documents and
-run records after it. Set the tag with ``git tag v1.2 COMMIT``. The run record
-Release 1.2 sign-off gives the sign-off of that commit from a clean checkout,
-with the release bars of the sign-off command: SIGNOFF PASS for the base, the
-ECO revision and the grade, and SIGNOFF FAIL for the metal fix revision on its
-four open items alone.
+run records after it. Set the tag with ``git tag v1.2.1 COMMIT``. The run
+record Release 1.2.1 sign-off gives the sign-off of that commit from a clean
+checkout, with the release bars of the sign-off command.
 
-Release 1.2 lays the base out again, and with it the ECO revision and the
+Release 1.2.1 changes no layout and no view of release 1.2. It signs off the
+metal fix revision, whose testbench is the base's with one check restated. The
+base's check "FRAME_CUT clear in the cycle of a report" sends its clears
+without a read and expects a clear that follows a report to remove it, which
+the fix's interlock ignores by design. The fix's copy of the testbench, made
+by a patch in ``eco/``, restates that check alone by the fix's collision rules
+(lbuf interface, Collisions and ordering). The base, the ECO revision and the
+grade run the testbench unchanged.
+
+Release 1.2 laid the base out again, and with it the ECO revision and the
 grade. Their RTL is that of release 1.1, and their pins and pin tables are
-release 1.1's, byte for byte. It adds:
+release 1.1's, byte for byte. It added:
 
 * Islands of spare cells in every layout, 416 spares in 26 islands, so that a
   functional fix can be made in the metal layers alone (specification, Spare
@@ -56,7 +63,8 @@ they are missing.
 
 ``runs/release-1.2.sha256`` holds the checksums of the 40 views other than the
 GDS, with paths from the build folder, and ``make release-check`` compares the
-views that you built with them. The GDS carries the time at which it was
+views that you built with them. Release 1.2.1 keeps every view of release 1.2,
+so it is checked against the same file. The GDS carries the time at which it was
 written, so it is tied to the layout database by sign-off's ``drc`` check
 instead.
 
@@ -143,12 +151,8 @@ each named in its commit, and not for the grade or the spare cells:
 Limits
 ------
 
-The metal fix revision is not signed off: the locked testbench's check of a
-``FRAME_CUT`` clear in the cycle of a report clears without reading first, which
-the fix ignores by design, so that run and the coverage and mutant checks stay
-open in ``tb/pending``. The release bars count open items as failures, so the
-release run gave the fix SIGNOFF FAIL with those items failing and its other
-28 checks passing. Its views are in the release, and are not signed off.
+The metal fix revision is signed off with one check of the base's testbench
+restated, as above. The locked testbench fails on the fix at that check alone.
 The README, section Releases, lists the limits that remain, each
 with its reason. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and

@@ -253,6 +253,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 689,800 um2; grade 689,810 um2
      - `21-release-1.2.rst <21-release-1.2.rst>`_
+   * - ``mfix3``: metal fix with the restated check
+     - ``a7358ae`` (layout: ``994dc9c``)
+     - sign-off of the fix, PASS
+     - +0.485 ns, recovery +2.795 ns
+     - 0
+     - +0.087 ns
+     - 971 (the base's routing)
+     - 0
+     - 689,800 um2
+     - `22-mfix-restated-check.rst <22-mfix-restated-check.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

@@ -70,27 +70,21 @@ checks pass on all three layouts. Their record is
 other run records in [runs/](runs/) give the causes and fixes that led there.
 The block is flat, so there is no hierarchy to time across.
 
-The metal fix revision is not signed off. `mfix2`, the whole run of
-`signoff/lbuf_mfix.toml` on the fix that `make mfix` builds from commit
-`994dc9c`, with the synthesis stamp of `d1dd2b1`, ended in SIGNOFF OPEN: 28
-checks passed, among them frozen with Metal4, Metal5, Via3, Via4, TopVia1 and
-TopMetal1 held, equivalence to the resynthesized fixed RTL, rtl, crossings,
-slack, DRC, LVS, record and faults (10 of 10), and only the four items of
-`tb/pending` stayed open. `mfix1`, the run with `--record` before the stamp was
-corrected, caught 9 of 10 faults: make did not synthesize the fix's RTL again
-after a fault's patch of `lbuf_regs.sv`, so the reset crossing check read the
-old netlist. Run `test=reset_fill` of the locked testbench fails on the fix's
-RTL and netlists, and coverage and mutants are not counted while it fails: its
-check of a `FRAME_CUT` clear in the cycle of a report clears without reading
-the register first, which the fix's interface ignores by design. These four
-items stand in `tb/pending` with that reason, so the run ends in SIGNOFF OPEN,
-and the release bars, which allow nothing open, cannot be met until that
-sequence of the testbench reads before it clears: the release run gave
-SIGNOFF FAIL for the fix with those four items failing and its 28 other checks
-passing. The interlock's own bench,
-`tb/lbuf_frame_cut_tb.sv`, passes on the fix's RTL and its synthesized and
-final netlists, and fails on the base's RTL exactly in its five checks of the
-interlock.
+The metal fix revision is signed off. `mfix3` is the whole run of
+`signoff/lbuf_mfix.toml --record` on the fix that `make mfix` builds from the
+base of `full5` (layout unchanged since `994dc9c`), with the testbench of
+commit `a7358ae`: SIGNOFF PASS, 31 checks passed, faults 10 of 10. The fix
+runs a copy of the locked testbench, `build/mfix/tb/lbuf_tb.sv`, which make
+patches with `eco/frame_cut_restated_check.patch`. The patch restates one
+check, "FRAME_CUT clear in the cycle of a report", by the fix's collision
+rules. That check sends its clears without a read and expects a clear that
+follows a report to remove it, which is the base's rule and the one that the
+fix's interface removes by design, so the fix could never pass it (its
+earlier runs `mfix1` and `mfix2` ended open on that run alone).
+`make check-tb-patch` confirms that the patch changes no line outside that
+check's task, and `make check-restated-runs` shows the copy failing that check
+alone on the base's RTL and the locked testbench failing that check alone on
+the fix's RTL (Metal fix revision).
 
 RTL freeze was declared at commit `fec5ef9`. Every later RTL change needs a
 reason from a report, a review or a failing test, written in its commit. The
@@ -167,30 +161,30 @@ The release 1.1 figures of the grade are in
 The metal fix revision is the routed base with the read-before-clear interlock
 of `FRAME_CUT` (specification, Spare cells and the metal fix; interface,
 Registers), made by `make mfix` from ten spares of island 9 by rewiring alone.
-`mfix1` is the whole run of `signoff/lbuf_mfix.toml --record` of the fix that
-`make mfix` builds from commit `994dc9c` on the base of `full5`, and `mfix2`
-the same run without `--record` on the same layout after the fix's synthesis
-stamp was corrected in `d1dd2b1`; it ended in SIGNOFF OPEN on the four pending
-items alone. `mprobe1` is `make mfix-probe`, a probe and not a sign-off: it runs
-the sign-off command's bench, coverage and mutants checks on the fix's RTL with
-every run of the testbench but `test=reset_fill`, and with the interlock's own
-bench, and ended in SIGNOFF PARTIAL with all three passing. The own checks named below passed on the same layout.
+`mfix3` is the whole run of `signoff/lbuf_mfix.toml --record` on the layout
+that `make mfix` builds from the base of `full5`, with the fix's testbench of
+commit `a7358ae`; it ended in SIGNOFF PASS. `mfix1` is the earlier run of the
+same layout with `--record` from commit `994dc9c`, whose frozen, timing and
+layout figures `mfix3` repeats. The own checks named below passed on the same
+layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | none added, removed, resized or moved | the base's cells in their places, fill too | `mfix1`, frozen (`base_layers`) |
-| Masks | metal and via only; Metal4 and up held where the routing allows | Metal1 to Metal3, Via1 and Via2 change; Metal4, Metal5, Via3, Via4, TopVia1 and TopMetal1 unchanged | `mfix1`, frozen |
-| Pins, outline, ports, clock tree | kept, the fix's flop the one exception | kept; the flop `spare_9_sdfrbpq_0` joins a core clock leaf | `mfix1`, frozen |
-| Function | the fixed RTL | equivalent to the resynthesized fixed RTL; rtl passes | `mfix1`, equiv and rtl |
-| Timing, every mode and corner | the base's limits | +0.485 ns worst setup, +2.795 ns recovery, +0.087 ns hold, the base's figures; every path through the fix meets them | `mfix1`, slack |
+| Cells | none added, removed, resized or moved | the base's cells in their places, fill too | `mfix3`, frozen (`base_layers`) |
+| Masks | metal and via only; Metal4 and up held where the routing allows | Metal1 to Metal3, Via1 and Via2 change; Metal4, Metal5, Via3, Via4, TopVia1 and TopMetal1 unchanged | `mfix3`, frozen |
+| Pins, outline, ports, clock tree | kept, the fix's flop the one exception | kept; the flop `spare_9_sdfrbpq_0` joins a core clock leaf | `mfix3`, frozen |
+| Function | the fixed RTL | equivalent to the resynthesized fixed RTL; rtl passes | `mfix3`, equiv and rtl |
+| Timing, every mode and corner | the base's limits | +0.485 ns worst setup, +2.795 ns recovery, +0.087 ns hold, the base's figures; every path through the fix meets them | `mfix3`, slack |
 | Clock skew, insertion, idle power | the base's | 0.215 ns core skew, 2.075 ns insertion; idle 8.4% (5.89 of 70.02 mW) | `make mfix` (`checks/clock_tree.tcl`), `make mfix-checks`, `994dc9c` |
 | Scan | every chain shifts; the fix's flop in a chain | chain 1 898 flops with the flag; every chain shifts its length (the fix's own chain report) | `make mfix-checks`, `994dc9c` |
 | Floorplan, X after reset, reset crossings | own checks | pass, with the ten used spares counted as logic | `make mfix-checks`, `994dc9c` |
 | The interlock | the erratum with different and equal counts, a blind clear, a read racing a report, a read cut short by a register reset | every check passes on the fix's RTL, its synthesized netlist and its final netlist; the base's RTL fails exactly the five checks of the interlock | `make check-frame-cut`, `check-frame-cut-netlist`, `check-frame-cut-base`, `994dc9c` |
-| DRC and LVS | no marker | 0 markers, LVS clean | `mfix1`, drc and lvs |
-| Locked testbench | runs unchanged | run `test=reset_fill` fails, only at its check of a clear without a read (pending) | `mfix1` and `mfix2`, bench and gatesim |
-| Coverage and mutants, probe without run `test=reset_fill` | no lower than the base's | 100% of lines (552 of 552), 99.65% of branches (285 of 286); 27 of 30 and 19 of 20 control mutants caught, the base's figures; the interlock's bench catches one of each that the other runs miss. Not a sign-off figure: the probe leaves out the failing run | `mprobe1`, `make mfix-probe`, `06e1e7d` |
-| Faults of the design | each caught | 10 of 10 (the design's nine, restated for the fix, and a clear without the interlock) | `mfix2`, faults |
+| Testbench | the base's, with the one check that the interlock reverses restated | every run passes on the fix's RTL and on its synthesized and final netlists; the patch changes only that check's task | `mfix3`, bench and gatesim; `make check-tb-patch`, `a7358ae` |
+| The restated check | fails where a clear removes an unread report | the copy on the base's RTL fails that check alone (12 errors, 11 checks pass); the locked testbench on the fix's RTL fails that check alone (11 errors) | `make check-restated-runs`, `a7358ae` |
+| Coverage | the base's, at least 100% of lines and 99.6% of branches | 100% of lines (552 of 552), 99.65% of branches (285 of 286), by the testbench alone | `mfix3`, coverage |
+| Mutants caught | the base's, at least 27 of 30 and 19 of 20 in control | 27 of 30 and 19 of 20, by the testbench alone | `mfix3`, mutants |
+| DRC and LVS | no marker | 0 markers, LVS clean | `mfix3`, drc and lvs |
+| Faults of the design | each caught | 10 of 10: the design's nine, four of them by run `test=reset_fill` of the fix's testbench, and a clear without the interlock | `mfix3`, faults |
 
 ## Releases
 
@@ -234,7 +228,7 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the four layouts, the whole sign-off of each with the release bars, the own checks, the views of all four, their read-back, the pin tables and the drop-in comparisons | 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the four layouts, the whole sign-off of each with the release bars, the own checks, the views of all four, their read-back, the pin tables and the drop-in comparisons. At most three sign-off runs go side by side, each started with 14 GiB free, because one run peaks at 13.55 GiB (`mfix3`, in DRC) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
@@ -246,13 +240,10 @@ ties it to the layout database instead of a checksum.
 
 Known limits that remain, each with its reason:
 
-- The metal fix revision is not signed off: the locked testbench's check of a
-  `FRAME_CUT` clear in the cycle of a report clears without a read, which the
-  fix ignores, so run `test=reset_fill` fails on its RTL and netlists and its
-  coverage and mutants are not counted (`tb/pending`). The probe `mprobe1`
-  measures them without that run, and gives the base's figures. The
-  interlock's own bench measures nothing of coverage or mutants at a release,
-  since sign-off counts an extra bench only outside the release bars.
+- The metal fix revision runs the base's testbench with one check restated,
+  "FRAME_CUT clear in the cycle of a report", because its interlock ignores
+  the clears without a read that the base's check sends. The locked testbench
+  fails on the fix at that check alone (`make check-restated-runs`).
 - Four mutants survive the mutant check (27 of 30 and 19 of 20 are caught). No
   port can show three of them, and the fourth only in `test_mode`
   (specification, Known limits and weaknesses).
