@@ -600,7 +600,8 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        while fewer than three go and 14 GiB are free, after one run peaked at
        13.55 GiB.
      - the release 1.2.1 run and its memory reports
-     - Open until the release 1.2.1 run.
+     - Closed. The four runs peaked at 11.26 to 12.97 GiB, the fourth
+       started when the first ended, and none was stopped.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -21,7 +21,8 @@ the commit that the release is built and signed off from, and the commit that
 its tag names, which records the release run and changes only documents and
 run records after it. Set the tag with ``git tag v1.2.1 COMMIT``. The run
 record Release 1.2.1 sign-off gives the sign-off of that commit from a clean
-checkout, with the release bars of the sign-off command.
+checkout, with the release bars of the sign-off command: SIGNOFF PASS for the
+base, the ECO revision, the grade and the metal fix revision.
 
 Release 1.2.1 changes no layout and no view of release 1.2. It signs off the
 metal fix revision, whose testbench is the base's with one check restated. The

@@ -263,6 +263,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 689,800 um2
      - `22-mfix-restated-check.rst <22-mfix-restated-check.rst>`_
+   * - release 1.2.1 sign-off, clean checkout, ``--release``
+     - ``2456c43``
+     - four sign-offs, all PASS
+     - base, ECO and fix +0.485 ns, recovery +2.795 ns; grade +0.514 ns
+     - 0
+     - base and fix +0.087 ns; ECO +0.102 ns; grade +0.061 ns (shift)
+     - 971; grade 857 (0 on all tracks)
+     - 0
+     - 689,800 um2; grade 689,810 um2
+     - `23-release-1.2.1.rst <23-release-1.2.1.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

@@ -62,10 +62,10 @@ with the spare cells in every layout: `full5` gave SIGNOFF PASS for the base,
 `eco4b` is the whole run of `signoff/lbuf_eco.toml --record`, made alone with
 the metal fix's run after the first run of the same layout, `eco4`, was cut
 short by the machine's out-of-memory killer while four runs and CI went side
-by side. The release run of 1.2 from a fresh clone of `be202c8` gave the
-same figures and SIGNOFF PASS for all three with the release bars
-([runs/21-release-1.2.rst](runs/21-release-1.2.rst)). The project's own
-checks pass on all three layouts. Their record is
+by side. The release run of 1.2.1 from a fresh clone of `2456c43` gave the
+same figures and SIGNOFF PASS for all three and for the metal fix with the
+release bars ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)). The
+project's own checks pass on all four layouts. Their record is
 [runs/20-spares-and-metal-fix.rst](runs/20-spares-and-metal-fix.rst). The
 other run records in [runs/](runs/) give the causes and fixes that led there.
 The block is flat, so there is no hierarchy to time across.
@@ -197,16 +197,17 @@ and views of the base and the ECO revision are the same in releases 1.0 to
 1.1, from `full4` and `eco3` on commit `b260ee0`; the tables above give those
 of the layouts laid out again with spare cells for release 1.2.
 
-Release 1.2 was built and judged from a fresh clone of `be202c8` with
-`make signoff SIGNOFF_OPTIONS=--release`. It signs off the base, the ECO
-revision and the 150 MHz grade, each laid out again with the spare cells. The
-metal fix revision comes with its views and is not signed off: under the
-release bars its four open items of `tb/pending` count as failures (Status).
-The checksums of the 40 views of all four are in `runs/release-1.2.sha256`,
-and `make release-check` compares a build with them.
+Release 1.2.1 was built and judged from a fresh clone of `2456c43` with
+`make signoff SIGNOFF_OPTIONS=--release`. It signs off all four revisions: the
+base, the ECO revision, the 150 MHz grade and, from this release on, the metal
+fix revision, which runs the base's testbench with the one check that its
+interlock reverses restated (Metal fix revision). Its layouts and its 40 views
+are those of release 1.2 byte for byte, so `make release-check` compares a
+build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
+| 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 COMMIT_OF_RECORD` |
 | 1.2 | `be202c8` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9); metal fix revision SIGNOFF FAIL under the release bars with 28 checks passing, faults 10 of 10, and only the four items of `tb/pending` failing, so not signed off; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views) passing | fresh clone of `be202c8`, 58 minutes ([runs/21-release-1.2.rst](runs/21-release-1.2.rst)) | `git tag v1.2 36fab31` |
 | 1.1 | `c911ed2` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9), every own check, the read-back of every view, the pin tables and the drop-in comparison passing | fresh clone of `c911ed2`, 41.5 minutes ([runs/19-release-1.1.rst](runs/19-release-1.1.rst)) | `git tag v1.1 ccfd2e3` |
 | 1.0.1 | `e5e543e` | both revisions SIGNOFF PASS with the release bars, lock and record passing, the design's nine faults caught in each configuration, every own check, the read-back of every view and the pin tables passing | fresh clone of `e5e543e`, 37 minutes ([runs/16-release-1.0.1.rst](runs/16-release-1.0.1.rst)) | `git tag v1.0.1 26dfe5f` |
@@ -228,12 +229,12 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the four layouts, the whole sign-off of each with the release bars, the own checks, the views of all four, their read-back, the pin tables and the drop-in comparisons. At most three sign-off runs go side by side, each started with 14 GiB free, because one run peaks at 13.55 GiB (`mfix3`, in DRC) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the four layouts, the whole sign-off of each with the release bars, the own checks, the views of all four, their read-back, the pin tables and the drop-in comparisons. At most three sign-off runs go side by side, each started with 14 GiB free, because one run peaks at up to 13.55 GiB (`mfix3`, in DRC; 11.3 to 13.0 GiB in the release 1.2.1 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
 | `make handoff-mfix` | the metal fix revision from the routed base, and its views | about 4 minutes after `make handoff`, with the fix's synthesis |
-| `make release-check` | compares the 40 views other than the GDS with `runs/release-1.2.sha256` | 11 s once the views exist (1.2) |
+| `make release-check` | compares the 40 views other than the GDS with `runs/release-1.2.sha256`, which release 1.2.1 keeps | 16 s once the views exist (1.2.1) |
 
 The GDS carries the time at which it was written, so sign-off's `drc` check
 ties it to the layout database instead of a checksum.
