@@ -207,7 +207,7 @@ build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
-| 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 COMMIT_OF_RECORD` |
+| 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 5ff056c` |
 | 1.2 | `be202c8` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9); metal fix revision SIGNOFF FAIL under the release bars with 28 checks passing, faults 10 of 10, and only the four items of `tb/pending` failing, so not signed off; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views) passing | fresh clone of `be202c8`, 58 minutes ([runs/21-release-1.2.rst](runs/21-release-1.2.rst)) | `git tag v1.2 36fab31` |
 | 1.1 | `c911ed2` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9), every own check, the read-back of every view, the pin tables and the drop-in comparison passing | fresh clone of `c911ed2`, 41.5 minutes ([runs/19-release-1.1.rst](runs/19-release-1.1.rst)) | `git tag v1.1 ccfd2e3` |
 | 1.0.1 | `e5e543e` | both revisions SIGNOFF PASS with the release bars, lock and record passing, the design's nine faults caught in each configuration, every own check, the read-back of every view and the pin tables passing | fresh clone of `e5e543e`, 37 minutes ([runs/16-release-1.0.1.rst](runs/16-release-1.0.1.rst)) | `git tag v1.0.1 26dfe5f` |
