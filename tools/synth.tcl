@@ -1,8 +1,17 @@
 # lbuf synthesis
 
-# Arguments: the output folder, then the RTL files in order
+# Arguments: the output folder, then the RTL files in order. A word -DNAME=VALUE sets a
+# macro of the RTL instead, as read_rtl -define does.
 set out [lindex $argv 0]
-set rtl_files [lrange $argv 1 end]
+set rtl_files {}
+set defines {}
+foreach word [lrange $argv 1 end] {
+  if {[string match -D* $word]} {
+    lappend defines -define [string range $word 2 end]
+  } else {
+    lappend rtl_files $word
+  }
+}
 source flow/settings.tcl
 set_thread_count $threads
 file mkdir $out
@@ -22,7 +31,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top lbuf {*}$rtl_files
+foreach {option define} $defines {
+  puts "synth: reading the RTL with $define"
+}
+read_rtl -top lbuf {*}$defines {*}$rtl_files
 link_design
 
 # Keep the instantiated clock gates, some of which are always enabled in a given mode

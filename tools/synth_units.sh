@@ -37,13 +37,23 @@ for file in "${rtl[@]}"; do
   cp "$file" "$out/rtl/"
   files+=("$out/rtl/$(basename "$file")")
 done
-(cd "$out/rtl" && sha256sum *.sv) > "$out/rtl.sha256"
+# Take along the headers that the RTL includes from its own folder
+shopt -s nullglob
+headers=()
+for folder in $(printf '%s\n' "${rtl[@]}" | xargs -n 1 dirname | sort -u); do
+  headers+=("$folder"/*.svh)
+done
+if [ ${#headers[@]} -gt 0 ]; then
+  cp "${headers[@]}" "$out/rtl/"
+fi
+(cd "$out/rtl" && sha256sum *.sv *.svh) > "$out/rtl.sha256"
+shopt -u nullglob
 {
   echo "commit $(git rev-parse --short HEAD)"
-  if git diff --quiet HEAD -- "${rtl[@]}"; then
+  if git diff --quiet HEAD -- "${rtl[@]}" "${headers[@]}"; then
     echo "rtl as committed"
   else
-    echo "rtl with uncommitted changes in: $(git diff --name-only HEAD -- "${rtl[@]}" | tr '\n' ' ')"
+    echo "rtl with uncommitted changes in: $(git diff --name-only HEAD -- "${rtl[@]}" "${headers[@]}" | tr '\n' ' ')"
   fi
   echo "port share $port_share"
 } > "$out/source.txt"
