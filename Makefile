@@ -16,6 +16,8 @@ BUILD_DIR ?= build
 export BUILD_DIR
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Headers that the RTL files include from their own folder, which every copy of the RTL takes along
+RTL_HEADERS := $(wildcard rtl/*.svh)
 SETTINGS := flow/settings.tcl flow/common.tcl
 # Clock description and the flow's own north port targets, which a speed grade replaces
 CLOCK_DESCRIPTION ?= constraints/clocks.tcl
@@ -46,7 +48,7 @@ define run_checks
 endef
 
 # Synthesis
-$(BUILD_DIR)/synth/inputs.sha: design.json $(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
+$(BUILD_DIR)/synth/inputs.sha: design.json $(RTL) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD_DIR)/synth/lbuf.v: $(BUILD_DIR)/synth/inputs.sha
 	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(RTL) 2>&1 | tee $(BUILD_DIR)/synth/synth.log
@@ -196,13 +198,14 @@ eco-signoff: eco eco-gds
 MFIX_DIR := $(BUILD_DIR)/mfix
 MFIX_PATCH := eco/frame_cut_interlock.patch
 MFIX_RTL := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(RTL))
+MFIX_HEADERS := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(RTL_HEADERS))
 .PHONY: mfix-rtl mfix-synth
-$(MFIX_DIR)/rtl/inputs.sha: $(RTL) $(MFIX_PATCH) FORCE
+$(MFIX_DIR)/rtl/inputs.sha: $(RTL) $(RTL_HEADERS) $(MFIX_PATCH) FORCE
 	$(stamp)
-$(MFIX_RTL) &: $(MFIX_DIR)/rtl/inputs.sha
-	cp $(RTL) $(MFIX_DIR)/rtl/
+$(MFIX_RTL) $(MFIX_HEADERS) &: $(MFIX_DIR)/rtl/inputs.sha
+	cp $(RTL) $(RTL_HEADERS) $(MFIX_DIR)/rtl/
 	patch --no-backup-if-mismatch -d $(MFIX_DIR) -p1 -i $(abspath $(MFIX_PATCH))
-	touch $(MFIX_RTL)
+	touch $(MFIX_RTL) $(MFIX_HEADERS)
 # The fix's testbench is the locked one with the check that the interlock reverses restated
 MFIX_TB_PATCH := eco/frame_cut_restated_check.patch
 MFIX_TB := $(MFIX_DIR)/tb/lbuf_tb.sv
@@ -212,14 +215,41 @@ $(MFIX_TB): $(MFIX_DIR)/tb/inputs.sha
 	cp tb/lbuf_tb.sv $@
 	patch --no-backup-if-mismatch --fuzz=0 -d $(MFIX_DIR) -p1 -i $(abspath $(MFIX_TB_PATCH))
 	touch $@
-mfix-rtl: $(MFIX_RTL) $(MFIX_TB)
+mfix-rtl: $(MFIX_RTL) $(MFIX_HEADERS) $(MFIX_TB)
 # The stamp hashes every file of the copy, so that a change of any RTL file synthesizes again
-$(MFIX_DIR)/synth/inputs.sha: $(MFIX_RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
+$(MFIX_DIR)/synth/inputs.sha: $(MFIX_RTL) $(MFIX_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(MFIX_DIR)/synth/lbuf.v: $(MFIX_DIR)/synth/inputs.sha
 	$(SYNTH) $(SYNTH_SCRIPT) $(MFIX_DIR)/synth $(MFIX_RTL) 2>&1 | tee $(MFIX_DIR)/synth/synth.log
 	@test -s $@
 mfix-synth: $(MFIX_DIR)/synth/lbuf.v
+
+# Derivative for lines of up to 4,096 pixels in ten 512x64 SRAMs. Its RTL is the metal
+# fix's, copied from rtl/ with the same patch, and design_4k.json sets LBUF_MAX_PIXELS to
+# 4096 for it. Synthesis takes the macros and the SRAM of design_4k.json.
+DERIVATIVE_DIR := $(BUILD_DIR)/4k
+DERIVATIVE_RTL := $(patsubst rtl/%,$(DERIVATIVE_DIR)/rtl/%,$(RTL))
+DERIVATIVE_HEADERS := $(patsubst rtl/%,$(DERIVATIVE_DIR)/rtl/%,$(RTL_HEADERS))
+DERIVATIVE_DEFINES = $(shell python3 -c "import json; print(' '.join(f'-D{name}={value}' for name, value in \
+  json.load(open('design_4k.json'))['defines'].items()))")
+DERIVATIVE_SRAM = $(shell python3 -c "import json; print(json.load(open('design_4k.json'))['macros'][0])")
+.PHONY: 4k-rtl 4k-synth
+$(DERIVATIVE_DIR)/rtl/inputs.sha: $(RTL) $(RTL_HEADERS) $(MFIX_PATCH) FORCE
+	$(stamp)
+$(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS) &: $(DERIVATIVE_DIR)/rtl/inputs.sha
+	cp $(RTL) $(RTL_HEADERS) $(DERIVATIVE_DIR)/rtl/
+	patch --no-backup-if-mismatch --fuzz=0 -d $(DERIVATIVE_DIR) -p1 -i $(abspath $(MFIX_PATCH))
+	touch $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS)
+4k-rtl: $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS)
+$(DERIVATIVE_DIR)/synth/inputs.sha: design_4k.json $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) \
+  $(CONSTRAINTS) FORCE
+	$(stamp)
+$(DERIVATIVE_DIR)/synth/lbuf.v: $(DERIVATIVE_DIR)/synth/inputs.sha
+	@test -n "$(DERIVATIVE_DEFINES)" || { echo "4k-synth: design_4k.json sets no define"; exit 1; }
+	SRAM_MASTER=$(DERIVATIVE_SRAM) $(SYNTH) $(SYNTH_SCRIPT) $(DERIVATIVE_DIR)/synth $(DERIVATIVE_DEFINES) \
+	  $(DERIVATIVE_RTL) 2>&1 | tee $(DERIVATIVE_DIR)/synth/synth.log
+	@test -s $@
+4k-synth: $(DERIVATIVE_DIR)/synth/lbuf.v
 
 # Cells of the changed and new registers' data cones in the fix's synthesized netlist
 .PHONY: mfix-cone

@@ -1,32 +1,52 @@
 # Netlist simulation runs
 
+import json
 import os
 import shlex
 import signal
 import subprocess
 import threading
 
+BASE_MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
-def kit_models():
-    """Return the kit's cell and SRAM models that a netlist simulation needs."""
+
+def kit_models(macros=None):
+    """Return the kit's cell models and the models of the SRAM macros, the base's unless named."""
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    sram = os.path.join(kit, "sg13g2_sram", "verilog")
     return [
         os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
         os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
-        os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_256x64_c2_bm_bist.v"),
-        os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+        *(os.path.join(sram, f"{macro}.v") for macro in macros or BASE_MACROS),
+        os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
     ]
 
 
-def netlist_files(netlist_path, harness):
-    return kit_models() + [netlist_path] + list(harness)
+def design_macros(design_path):
+    """Return the SRAM macros that a design description names, such as the derivative's 512x64."""
+    with open(design_path) as handle:
+        return json.load(handle)["macros"]
 
 
-def write_file_list(path, files):
+def design_defines(design_path):
+    """Return the design description's macros of the RTL as NAME=VALUE words."""
+    with open(design_path) as handle:
+        defines = json.load(handle).get("defines") or {}
+    return [f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else list(defines)
+
+
+def netlist_files(netlist_path, harness, macros=None):
+    return kit_models(macros) + [netlist_path] + list(harness)
+
+
+def write_file_list(path, files, defines=()):
+    """Write one source a line, after a +define+ line for each NAME=VALUE of defines."""
     missing = [name for name in files if not os.path.isfile(name)]
     if missing:
         raise FileNotFoundError(", ".join(missing))
     with open(path, "w") as handle:
+        for define in defines:
+            handle.write(f"+define+{define}\n")
         for name in files:
             handle.write(os.path.abspath(name) + "\n")
     return path

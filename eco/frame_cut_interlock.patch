@@ -1,16 +1,16 @@
 Read-before-clear interlock of FRAME_CUT for the metal fix revision; make applies it to a copy of rtl/
 --- a/rtl/lbuf_regs.sv
 +++ b/rtl/lbuf_regs.sv
-@@ -51,6 +51,8 @@
+@@ -54,6 +54,8 @@
    logic [2:0]  overflow_clear;
    logic        cut_clear;
    logic [15:0] cut_count;
 +  logic        cut_read;
 +  logic        cut_seen;
-   logic [8:0]  width_value;
+   logic [`LBUF_ADDRESS_BITS:0] width_value;
    logic        width_legal;
-   logic [8:0]  held_width;
-@@ -163,7 +165,10 @@
+   logic [`LBUF_ADDRESS_BITS:0] held_width;
+@@ -166,7 +168,10 @@
    end
  
    // Record frame cuts as the load side reaches them, a new report winning over its clear
@@ -22,7 +22,7 @@ Read-before-clear interlock of FRAME_CUT for the metal fix revision; make applie
  
    always_ff @(posedge clk_core or negedge rst_core_n) begin
      if (!rst_core_n) begin
-@@ -177,6 +182,15 @@
+@@ -180,6 +185,15 @@
      end
    end
  

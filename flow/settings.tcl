@@ -4,7 +4,11 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+# A derivative names its own SRAM in SRAM_MASTER
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)]} {
+  set sram_master $::env(SRAM_MASTER)
+}
 set sram_lef $platform_dir/lef/$sram_master.lef
 # The SRAM timing comes from the PDK itself, since the flow's copy gives the read data's
 # capacitance limit in farads under a unit of pF

@@ -1,4 +1,6 @@
 // Line buffer top level
+`include "lbuf_widths.svh"
+
 module lbuf #(
   parameter int OUT_DEPTH = 2
 ) (
@@ -10,7 +12,7 @@ module lbuf #(
   input  logic          rst_reg_n,
   input  logic          ld_cmd_valid,
   output logic          ld_cmd_ready,
-  input  logic [10:0]   ld_cmd_start_px,
+  input  logic [`LBUF_PIXEL_BITS-1:0] ld_cmd_start_px,
   input  logic          ld_cmd_run_start,
   output logic          win_valid,
   input  logic          win_ready,
@@ -43,7 +45,7 @@ module lbuf #(
   logic          bank_gate_enable;
   logic          load_gate_enable;
 
-  logic [8:0]    line_words;
+  logic [`LBUF_ADDRESS_BITS:0] line_words;
   logic [15:0]   frame_rows;
   logic [1:0]    border;
   logic [2:0]    cg_enable;
@@ -57,13 +59,13 @@ module lbuf #(
 
   logic [9:0]    write_select;
   logic          write_enable;
-  logic [7:0]    write_address;
+  logic [`LBUF_ADDRESS_BITS-1:0] write_address;
   logic [63:0]   write_data;
   logic [9:0]    bank_complete;
   logic [9:0]    bank_lap;
   logic [9:0]    bank_first;
   logic [9:0]    bank_last;
-  logic [79:0]   bank_width;
+  logic [10*`LBUF_ADDRESS_BITS-1:0] bank_width;
   logic [19:0]   bank_border;
   logic [9:0]    bank_cut;
   logic          cut_report;
@@ -76,7 +78,7 @@ module lbuf #(
   logic          fill_busy;
 
   logic [9:0]    release_banks;
-  logic [7:0]    read_address;
+  logic [`LBUF_ADDRESS_BITS-1:0] read_address;
   logic [9:0]    read_enable;
   logic [9:0]    capture_enable;
   logic [639:0]  bank_data;

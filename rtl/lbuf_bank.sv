@@ -1,4 +1,5 @@
 // Line buffer bank slice
+`include "lbuf_widths.svh"
 
 module lbuf_bank (
   input  logic        clk,
@@ -6,16 +7,16 @@ module lbuf_bank (
   input  logic        test_enable,
   input  logic        write_select,
   input  logic        write_enable,
-  input  logic [7:0]  write_address,
+  input  logic [`LBUF_ADDRESS_BITS-1:0] write_address,
   input  logic [63:0] write_data,
   input  logic        read_enable,
-  input  logic [7:0]  read_address,
+  input  logic [`LBUF_ADDRESS_BITS-1:0] read_address,
   input  logic        capture_enable,
   output logic [63:0] read_data
 );
 
   logic        sram_enable;
-  logic [7:0]  sram_address;
+  logic [`LBUF_ADDRESS_BITS-1:0] sram_address;
   logic [63:0] sram_read_data;
   logic        capture_clk;
   logic [63:0] capture;

@@ -1,4 +1,6 @@
 // Fill control and bank states
+`include "lbuf_widths.svh"
+
 module lbuf_fill_ctrl (
   input  logic        clk,
   input  logic        gated_clk,
@@ -8,19 +10,19 @@ module lbuf_fill_ctrl (
   input  logic [63:0] fifo_data,
   input  logic        fifo_eol,
   output logic        fifo_pop,
-  input  logic [8:0]  line_words,
+  input  logic [`LBUF_ADDRESS_BITS:0] line_words,
   input  logic [15:0] frame_rows,
   input  logic [1:0]  border,
   input  logic [9:0]  release_banks,
   output logic [9:0]  write_select,
   output logic        write_enable,
-  output logic [7:0]  write_address,
+  output logic [`LBUF_ADDRESS_BITS-1:0] write_address,
   output logic [63:0] write_data,
   output logic [9:0]  bank_complete,
   output logic [9:0]  bank_lap,
   output logic [9:0]  bank_first,
   output logic [9:0]  bank_last,
-  output logic [79:0] bank_width,
+  output logic [10*`LBUF_ADDRESS_BITS-1:0] bank_width,
   output logic [19:0] bank_border,
   output logic [9:0]  bank_cut,
   output logic [3:0]  complete_rows,
@@ -30,11 +32,13 @@ module lbuf_fill_ctrl (
   output logic        busy
 );
 
+  localparam int ADDRESS_BITS = `LBUF_ADDRESS_BITS;
+
   logic        padding;
   logic        lap;
   logic        row_active;
   logic        dropping;
-  logic [7:0]  width;
+  logic [ADDRESS_BITS-1:0] width;
   logic [1:0]  row_border;
   logic [15:0] rows;
   logic        endless;
@@ -49,7 +53,7 @@ module lbuf_fill_ctrl (
   logic        frame_start;
   logic        latch;
   logic [15:0] row_number;
-  logic [7:0]  width_start;
+  logic [ADDRESS_BITS-1:0] width_start;
   logic [1:0]  border_start;
   logic        last_row;
   logic        pad;
@@ -57,7 +61,7 @@ module lbuf_fill_ctrl (
   logic        pop_fill;
   logic        pop_start;
   logic        write;
-  logic [7:0]  address;
+  logic [ADDRESS_BITS-1:0] address;
   logic        word_last;
   logic        row_done;
   logic [9:0]  filling_onehot;
@@ -79,17 +83,17 @@ module lbuf_fill_ctrl (
   // Latch the configuration at a frame start, or at every row of an endless frame
   // A new width found at a row of an endless frame ends that frame with the previous row, so
   // that no window holds rows of two widths.
-  assign restart = endless && !frame_first && 8'(line_words - 9'd1) != width;
+  assign restart = endless && !frame_first && ADDRESS_BITS'(line_words - 1'b1) != width;
   assign frame_start = frame_first || restart;
   assign latch = frame_first || endless;
   assign row_number = frame_start ? 16'd1 : frame_count;
-  assign width_start = latch ? 8'(line_words - 9'd1) : width;
+  assign width_start = latch ? ADDRESS_BITS'(line_words - 1'b1) : width;
   assign border_start = latch ? border : row_border;
   assign last_row = latch ? frame_rows != 16'd0 && row_number >= frame_rows : frame_count >= rows;
 
   // Find the word address and the row end
-  assign address = pop_start ? 8'd0 : write_address + 8'd1;
-  assign word_last = pop_start ? width_start == 8'd0 : address == width;
+  assign address = pop_start ? '0 : write_address + 1'b1;
+  assign word_last = pop_start ? width_start == '0 : address == width;
   assign row_done = write && word_last;
   assign long_row = (pop_fill || pop_start) && word_last && !fifo_eol;
   assign short_row = (pop_fill || pop_start) && !word_last && fifo_eol;
@@ -137,7 +141,7 @@ module lbuf_fill_ctrl (
       lap <= 1'b0;
       row_active <= 1'b0;
       dropping <= 1'b0;
-      width <= 8'd255;
+      width <= '1;
       row_border <= 2'b11;
       rows <= '0;
       endless <= 1'b1;
@@ -218,7 +222,7 @@ module lbuf_fill_ctrl (
             bank_first[b] <= frame_start;
             bank_last[b] <= last_row;
             bank_cut[b] <= 1'b0;
-            bank_width[8*b +: 8] <= width_start;
+            bank_width[ADDRESS_BITS*b +: ADDRESS_BITS] <= width_start;
             bank_border[2*b +: 2] <= border_start;
           end
           if (row_done) begin

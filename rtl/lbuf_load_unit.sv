@@ -1,23 +1,25 @@
 // Load unit
+`include "lbuf_widths.svh"
+
 module lbuf_load_unit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cmd_valid,
   output logic        cmd_ready,
-  input  logic [10:0] cmd_start_px,
+  input  logic [`LBUF_PIXEL_BITS-1:0] cmd_start_px,
   input  logic        cmd_run_start,
   input  logic [9:0]  bank_complete,
   input  logic [9:0]  bank_lap,
   input  logic [9:0]  bank_first,
   input  logic [9:0]  bank_last,
-  input  logic [79:0] bank_width,
+  input  logic [10*`LBUF_ADDRESS_BITS-1:0] bank_width,
   input  logic [19:0] bank_border,
   input  logic [9:0]  bank_cut,
   input  logic        cut_pending,
   output logic        cut_report,
   output logic [15:0] cut_rows,
   output logic [9:0]  release_banks,
-  output logic [7:0]  read_address,
+  output logic [`LBUF_ADDRESS_BITS-1:0] read_address,
   output logic [9:0]  read_enable,
   output logic [9:0]  capture_enable,
   output logic        merge_advance,
@@ -35,6 +37,14 @@ module lbuf_load_unit (
   output logic        load_busy
 );
 
+  // Size word positions with a sign and room past the line's last word, and the start
+  // limit for 8W + 4. A size cast keeps the sign of its integer, so DISTANCE_BITS'(0) and
+  // DISTANCE_BITS'(3) are signed constants.
+  localparam int ADDRESS_BITS = `LBUF_ADDRESS_BITS;
+  localparam int WORD_BITS = ADDRESS_BITS + 2;
+  localparam int DISTANCE_BITS = ADDRESS_BITS + 3;
+  localparam int LIMIT_BITS = `LBUF_PIXEL_BITS + 1;
+
   // Strip controls: replicate, right_first, left_columns, offset
   typedef logic [11:0] control_t;
 
@@ -48,7 +58,7 @@ module lbuf_load_unit (
   logic [2:0]  next_above;
   logic [15:0] row_first;
   logic [15:0] row_last;
-  logic [127:0] row_widths;
+  logic [16*ADDRESS_BITS-1:0] row_widths;
   logic [31:0] row_borders;
   logic [15:0] row_cut;
   logic [3:0]  look_bank [5];
@@ -62,8 +72,8 @@ module lbuf_load_unit (
   logic [3:0]  line_centre;
   logic [2:0]  line_above;
   logic [2:0]  line_below;
-  logic [7:0]  line_width;
-  logic [11:0] line_limit;
+  logic [ADDRESS_BITS-1:0] line_width;
+  logic [LIMIT_BITS-1:0] line_limit;
   logic [1:0]  line_border;
   logic        line_last;
   logic        line_cut;
@@ -72,8 +82,8 @@ module lbuf_load_unit (
   logic [3:0]  centre;
   logic [2:0]  above;
   logic [2:0]  below;
-  logic [7:0]  width;
-  logic [11:0] limit;
+  logic [ADDRESS_BITS-1:0] width;
+  logic [LIMIT_BITS-1:0] limit;
   logic [1:0]  row_border;
   logic        last;
   logic        cut;
@@ -89,7 +99,7 @@ module lbuf_load_unit (
   logic [2:0]  taken_phase;
   logic        opened;
   logic [9:0]  open_mask;
-  logic [7:0]  open_width;
+  logic [ADDRESS_BITS-1:0] open_width;
   logic [3:0]  open_centre;
   logic [2:0]  open_above;
   logic [2:0]  open_below;
@@ -98,28 +108,28 @@ module lbuf_load_unit (
   logic        line_open;
   logic [1:0]  reads_left;
   logic [2:0]  run_offset;
-  logic [9:0]  end_after;
+  logic [WORD_BITS-1:0] end_after;
 
   logic        accept;
   logic        run_start;
-  logic [11:0] start_limit;
+  logic [LIMIT_BITS-1:0] start_limit;
   logic [9:0]  start_mask;
-  logic [9:0]  start_word;
+  logic [WORD_BITS-1:0] start_word;
   logic        start_in_line;
-  logic [9:0]  follow_word;
+  logic [WORD_BITS-1:0] follow_word;
   logic        follow_in_line;
   logic        follow_end;
   logic        slot_valid;
   logic        slot_push;
   logic        slot_end;
-  logic [9:0]  slot_word;
+  logic [WORD_BITS-1:0] slot_word;
   logic [9:0]  slot_enable;
   logic        line_open_next;
   logic [1:0]  reads_left_next;
 
-  logic [9:0]  a_word;
+  logic [WORD_BITS-1:0] a_word;
   logic [9:0]  a_enable;
-  logic [9:0]  p_word;
+  logic [WORD_BITS-1:0] p_word;
   logic [9:0]  p_enable;
   logic        a_valid;
   logic        a_push;
@@ -169,7 +179,7 @@ module lbuf_load_unit (
   // flight may leave marked complete.
   assign row_first = {6'd0, bank_first};
   assign row_last = {6'd0, bank_last};
-  assign row_widths = {48'd0, bank_width};
+  assign row_widths = {{6*ADDRESS_BITS{1'b0}}, bank_width};
   assign row_borders = {12'd0, bank_border};
   assign row_cut = {6'd0, bank_cut};
 
@@ -211,8 +221,8 @@ module lbuf_load_unit (
       line_centre <= next_centre;
       line_above <= look_above;
       line_below <= look_below;
-      line_width <= row_widths[8*next_centre +: 8];
-      line_limit <= {{1'b0, row_widths[8*next_centre +: 8]} + 9'd1, 3'b100};
+      line_width <= row_widths[ADDRESS_BITS*next_centre +: ADDRESS_BITS];
+      line_limit <= {{1'b0, row_widths[ADDRESS_BITS*next_centre +: ADDRESS_BITS]} + 1'b1, 3'b100};
       line_border <= row_borders[2*next_centre +: 2];
       line_last <= look_last[0];
       line_cut <= row_cut[next_centre];
@@ -255,13 +265,13 @@ module lbuf_load_unit (
   assign run_start = cmd_run_start || !line_open;
   assign start_limit = line_open ? limit : line_limit;
   assign start_mask = line_open ? mask : line_mask;
-  assign start_word = {2'b00, cmd_start_px[10:3]} - {9'd0, !cmd_start_px[2]};
-  assign start_in_line = cmd_start_px[10:2] != 9'd0 && {1'b0, cmd_start_px} < start_limit;
+  assign start_word = {2'b00, cmd_start_px[`LBUF_PIXEL_BITS-1:3]} - WORD_BITS'(!cmd_start_px[2]);
+  assign start_in_line = cmd_start_px[`LBUF_PIXEL_BITS-1:2] != '0 && {1'b0, cmd_start_px} < start_limit;
 
   // Step to the next word of the run
   // A strip ends the line when start_px + 7 >= width - 1, which for the strip whose newest
   // word follows word a is a >= W - 1 + start_px[2] of the run.
-  assign follow_word = a_word + 10'd1;
+  assign follow_word = a_word + 1'b1;
   assign follow_in_line = $signed(a_word) < $signed({2'b00, open_width});
   assign follow_end = $signed(a_word) >= $signed(end_after);
 
@@ -329,7 +339,7 @@ module lbuf_load_unit (
     end
   end
 
-  assign read_address = a_word[7:0];
+  assign read_address = a_word[ADDRESS_BITS-1:0];
   assign read_enable = a_enable;
 
   // Move the look-ahead to the following line as soon as a line opens
@@ -407,7 +417,7 @@ module lbuf_load_unit (
     end else if (taken) begin
       if (taken_run) begin
         run_offset <= {!taken_phase[2], taken_phase[1:0]};
-        end_after <= {2'b00, open_width} + {9'd0, taken_phase[2]};
+        end_after <= {2'b00, open_width} + WORD_BITS'(taken_phase[2]);
       end
       if (taken_new) begin
         centre <= line_centre;
@@ -432,16 +442,16 @@ module lbuf_load_unit (
   // A run start at or past the width gives a zero strip: no replication, and every column
   // before the first and from column 4 on is filled.
   always_comb begin
-    logic [10:0] distance;
+    logic [DISTANCE_BITS-1:0] distance;
     logic        blank;
-    distance = {3'd0, width} + 11'd3 - {a_word[9], a_word};
-    blank = $signed(distance) <= 11'sd0 || distance == 11'd1 && run_offset[2];
+    distance = {3'd0, width} + DISTANCE_BITS'(3) - {a_word[WORD_BITS-1], a_word};
+    blank = $signed(distance) <= DISTANCE_BITS'(0) || distance == DISTANCE_BITS'(1) && run_offset[2];
     a_control[11] = row_border[1] && !blank;
     if (blank) begin
       a_control[10:6] = 5'd4;
-    end else if ($signed(distance) >= 11'sd3) begin
+    end else if ($signed(distance) >= DISTANCE_BITS'(3)) begin
       a_control[10:6] = 5'd16;
-    end else if (distance == 11'd2) begin
+    end else if (distance == DISTANCE_BITS'(2)) begin
       a_control[10:6] = 5'd16 - {2'b00, run_offset};
     end else begin
       a_control[10:6] = 5'd8 - {2'b00, run_offset};
@@ -449,7 +459,7 @@ module lbuf_load_unit (
     if (blank) begin
       a_control[5:3] = 3'd4;
     end else begin
-      a_control[5:3] = a_word == 10'd1 ? 3'(4'd8 - {1'b0, run_offset}) : 3'd0;
+      a_control[5:3] = a_word == WORD_BITS'(1) ? 3'(4'd8 - {1'b0, run_offset}) : 3'd0;
     end
     a_control[2:0] = a_offset;
   end

@@ -1,4 +1,6 @@
 // Register port and configuration registers
+`include "lbuf_widths.svh"
+
 module lbuf_regs (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -10,7 +12,7 @@ module lbuf_regs (
   input  logic [7:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
-  output logic [8:0]  line_words,
+  output logic [`LBUF_ADDRESS_BITS:0] line_words,
   output logic [15:0] frame_rows,
   output logic [1:0]  border,
   output logic [2:0]  cg_enable,
@@ -32,6 +34,7 @@ module lbuf_regs (
   localparam logic [7:0] ADDR_FILL_STATUS = 8'h10;
   localparam logic [7:0] ADDR_OVERFLOW = 8'h14;
   localparam logic [7:0] ADDR_FRAME_CUT = 8'h18;
+  localparam logic [`LBUF_ADDRESS_BITS:0] LINE_WORDS = (`LBUF_ADDRESS_BITS + 1)'(`LBUF_LINE_WORDS);
 
   logic        request;
   logic        held_write;
@@ -51,9 +54,9 @@ module lbuf_regs (
   logic [2:0]  overflow_clear;
   logic        cut_clear;
   logic [15:0] cut_count;
-  logic [8:0]  width_value;
+  logic [`LBUF_ADDRESS_BITS:0] width_value;
   logic        width_legal;
-  logic [8:0]  held_width;
+  logic [`LBUF_ADDRESS_BITS:0] held_width;
 
   // Decode the request on the register clock
   assign select[0] = reg_addr == ADDR_LINE_WIDTH;
@@ -63,8 +66,8 @@ module lbuf_regs (
   assign select[4] = reg_addr == ADDR_FILL_STATUS;
   assign select[5] = reg_addr == ADDR_OVERFLOW;
   assign select[6] = reg_addr == ADDR_FRAME_CUT;
-  assign width_value = reg_wdata[11:3];
-  assign width_legal = reg_wdata[31:12] == 20'd0 && width_value != 9'd0 && width_value <= 9'd256;
+  assign width_value = reg_wdata[`LBUF_PIXEL_BITS:3];
+  assign width_legal = reg_wdata[31:`LBUF_PIXEL_BITS+1] == '0 && width_value != '0 && width_value <= LINE_WORDS;
 
   // Run the four-phase protocol on the register clock
   // The held request has no reset, so that a register reset never changes it while the core
@@ -128,12 +131,12 @@ module lbuf_regs (
   end
 
   // Write the configuration
-  assign held_width = held_data[11:3];
+  assign held_width = held_data[`LBUF_PIXEL_BITS:3];
   assign overflow_clear = write_access && held_select[5] ? held_data[2:0] : 3'b000;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      line_words <= 9'd256;
+      line_words <= LINE_WORDS;
       frame_rows <= 16'd0;
       border <= 2'b11;
       cg_enable <= 3'b111;
@@ -181,7 +184,7 @@ module lbuf_regs (
   always_comb begin
     read_value = 32'd0;
     if (held_select[0]) begin
-      read_value[11:0] = {line_words, 3'b000};
+      read_value[`LBUF_PIXEL_BITS:0] = {line_words, 3'b000};
     end
     if (held_select[1]) begin
       read_value[15:0] = frame_rows;

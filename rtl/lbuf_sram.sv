@@ -1,16 +1,17 @@
 // Line buffer SRAM wrapper
+`include "lbuf_widths.svh"
 
 module lbuf_sram (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
-  input  logic [7:0]  address,
+  input  logic [`LBUF_ADDRESS_BITS-1:0] address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data
 );
 
   // Tie off the mask and BIST port
-  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+  `LBUF_SRAM_MACRO u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
@@ -25,7 +26,7 @@ module lbuf_sram (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
+    .A_BIST_ADDR ('0),
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
