@@ -257,6 +257,9 @@ mfix-cone: $(BUILD_DIR)/synth/lbuf.v $(MFIX_DIR)/synth/lbuf.v flow/changed_cone.
 	python3 flow/changed_cone.py --base $(BUILD_DIR)/synth/lbuf.v --fixed $(MFIX_DIR)/synth/lbuf.v \
 	  --register 'u_regs\.cut_pending\$$' --register 'u_regs\.cut_seen\$$' | tee $(MFIX_DIR)/synth/cone.rpt
 
+# The 4,096-pixel derivative's testbench is made from the fix's, so its rules come after MFIX_TB
+-include checks/derivative_bench.mk
+
 # The fix's layout: the netlist is edited on the routed base, the changed nets are routed on
 # Metal2 and Metal3 while every other wire is held, and their wires are spliced into the
 # base's DEF. No cell is added, removed, resized or moved, and no antenna repair runs.

@@ -10,6 +10,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import simulation  # noqa: E402
+from bench_runs import BASE_MACRO, define_words, models  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tb", "lbuf_flush_tb.sv")
@@ -53,6 +54,9 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the file list and the logs")
     parser.add_argument("--simulator", required=True, help="simulation command")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--rtl", nargs="+", help="RTL files, in order, in place of the design's")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL and the bench")
+    parser.add_argument("--macro", default=BASE_MACRO, help="SRAM macro whose kit model to read")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     arguments = parser.parse_args()
     started = time.time()
@@ -60,8 +64,9 @@ def main():
 
     # List the kit models, the RTL and the bench
     try:
-        files = simulation.kit_models() + rtl_files(arguments.design) + [BENCH]
+        files = models(arguments.macro) + (arguments.rtl or rtl_files(arguments.design)) + [BENCH]
         file_list = simulation.write_file_list(os.path.join(arguments.out, "files.f"), files)
+        defines = define_words(arguments.define)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL flush hold: missing simulation sources: {error}")
         print("check-flush-hold: FAIL, the check could not run")
@@ -73,8 +78,9 @@ def main():
         log_path = os.path.join(arguments.out, f"sim_{period}ns.log")
         print(f"flush hold: simulating {TOP} at a core period of {period} ns, log in {log_path}")
         run_started = time.time()
-        status, log = simulation.run(arguments.simulator, file_list, TOP, [f"+period_ns={period}"], log_path,
-                                     arguments.timeout, echo=lambda line: line.startswith(("flush bench", "BENCH")))
+        plusargs = defines + [f"+period_ns={period}"]
+        status, log = simulation.run(arguments.simulator, file_list, TOP, plusargs, log_path, arguments.timeout,
+                                     echo=lambda line: line.startswith(("flush bench", "BENCH")))
         verdict, line = judge(status, log)
         seconds = time.time() - run_started
         results[period] = verdict

@@ -10,6 +10,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import simulation  # noqa: E402
+from bench_runs import BASE_MACRO, define_words, models  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tb", "lbuf_frame_cut_tb.sv")
@@ -63,6 +64,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the file list and the log")
     parser.add_argument("--simulator", required=True, help="simulation command")
     parser.add_argument("--period", type=period_text, default="7.299", help="core clock period in ns")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL and the bench")
+    parser.add_argument("--macro", default=BASE_MACRO, help="SRAM macro whose kit model to read")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the run")
     arguments = parser.parse_args()
     started = time.time()
@@ -74,11 +77,12 @@ def main():
     # List the kit models, the design and the bench
     try:
         if arguments.netlist:
-            files = simulation.netlist_files(arguments.netlist, [BENCH])
+            files = models(arguments.macro) + [arguments.netlist, BENCH]
         else:
             rtl = arguments.rtl or design_files(arguments.design)
-            files = simulation.kit_models() + rtl + [BENCH]
+            files = models(arguments.macro) + rtl + [BENCH]
         file_list = simulation.write_file_list(os.path.join(arguments.out, "files.f"), files)
+        defines = define_words(arguments.define)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL frame cut: missing simulation sources: {error}")
         print(f"{name}: FAIL, the check could not run")
@@ -87,8 +91,9 @@ def main():
     # Run every check of the bench in one simulation
     log_path = os.path.join(arguments.out, "sim.log")
     print(f"frame cut: simulating {TOP} on the {what}, log in {log_path}")
-    status, log = simulation.run(arguments.simulator, file_list, TOP, [f"+period_ns={arguments.period}"], log_path,
-                                 arguments.timeout, echo=lambda line: line.startswith(("PASS", "FAIL", "BENCH")))
+    plusargs = defines + [f"+period_ns={arguments.period}"]
+    status, log = simulation.run(arguments.simulator, file_list, TOP, plusargs, log_path, arguments.timeout,
+                                 echo=lambda line: line.startswith(("PASS", "FAIL", "BENCH")))
     seconds = time.time() - started
     found, verdict = results(log)
     missing = [check for check in CHECKS if check not in found]

@@ -15,7 +15,6 @@ ALL_ONES = 0xFFFFFFFFFFFFFFFF
 
 REGISTER_OFFSETS = {"LINE_WIDTH": 0x00, "FRAME_ROWS": 0x04, "BORDER": 0x08}
 REGISTER_NAMES = {offset: name for name, offset in REGISTER_OFFSETS.items()}
-RESET_VALUES = {"LINE_WIDTH": 2048, "FRAME_ROWS": 0, "BORDER": 3}
 
 OVERFLOW_LONG = 1
 OVERFLOW_SHORT = 2
@@ -26,22 +25,34 @@ class CaseError(Exception):
     pass
 
 
+def check_max_width(max_width):
+    # start_px is the low log2(max_width) bits of the command, so the maximum is a power of two
+    if max_width < 8 or max_width & (max_width - 1):
+        raise CaseError("maximum width %r is not a power of two of at least 8" % (max_width,))
+    return max_width
+
+
+def reset_values(max_width):
+    return {"LINE_WIDTH": max_width, "FRAME_ROWS": 0, "BORDER": 3}
+
+
 class Registers:
 
-    def __init__(self):
-        self.values = dict(RESET_VALUES)
+    def __init__(self, max_width=MAX_WIDTH):
+        self.max_width = max_width
+        self.values = reset_values(max_width)
 
     def write(self, name, value):
         if isinstance(name, int):
             name = REGISTER_NAMES.get(name)
-        if name not in RESET_VALUES:
+        if name not in self.values:
             raise CaseError("register %r is not a row register" % name)
 
         # apply the field rules of each register
         if name == "LINE_WIDTH":
-            # the whole 32-bit value counts, so any of bits 31:12 makes it too wide
+            # the whole 32-bit value counts, so any bit above the maximum makes it too wide
             width = value & 0xFFFFFFF8
-            if width == 0 or width > MAX_WIDTH:
+            if width == 0 or width > self.max_width:
                 return False
             self.values[name] = width
         elif name == "FRAME_ROWS":
@@ -81,8 +92,8 @@ class Frame:
 
 class Fill:
 
-    def __init__(self):
-        self.registers = Registers()
+    def __init__(self, max_width=MAX_WIDTH):
+        self.registers = Registers(max_width)
         self.frames = []
         self.row = None
         self.dropping = False
@@ -225,8 +236,8 @@ def fill_events(entries):
             raise CaseError("fill entry not understood: %r" % (entry,))
 
 
-def build_frames(entries):
-    fill = Fill()
+def build_frames(entries, max_width=MAX_WIDTH):
+    fill = Fill(max_width)
     writes = []
     for event in fill_events(entries):
         if event[0] == "write":
@@ -279,7 +290,7 @@ def strip_hex(strip):
     return "".join("%02x" % value for value in reversed(strip))
 
 
-def command_stream(entries, line_width_of):
+def command_stream(entries, line_width_of, max_width=MAX_WIDTH):
     # expand command entries; line programs need the width of each line's centre row
     for entry in entries:
         if "lines" in entry:
@@ -308,7 +319,7 @@ def command_stream(entries, line_width_of):
                     if ended:
                         break
         else:
-            yield ("command", int(entry["start_px"]) & 0x7FF, 1 if entry.get("run_start", 0) else 0)
+            yield ("command", int(entry["start_px"]) & (max_width - 1), 1 if entry.get("run_start", 0) else 0)
 
 
 def strip_data(record):
@@ -383,14 +394,24 @@ class Load:
         return record
 
 
-def run_case(case):
-    fill = build_frames(case.get("fill", []))
+def case_max_width(case, max_width=None):
+    """Return the maximum width of a case: its own max_width field, else the one given, else
+    the base's. A case and a caller that disagree are an error."""
+    own = case.get("max_width")
+    if own is not None and max_width is not None and own != max_width:
+        raise CaseError("the case is for lines of up to %d pixels, not %d" % (own, max_width))
+    return check_max_width(own or max_width or MAX_WIDTH)
+
+
+def run_case(case, max_width=None):
+    max_width = case_max_width(case, max_width)
+    fill = build_frames(case.get("fill", []), max_width)
     load = Load(fill.frames)
     strips = []
     commands = []
     pending = 0
     entries = case.get("commands", [])
-    stream = command_stream(entries, load.next_width)
+    stream = command_stream(entries, load.next_width, max_width)
     for item in stream:
         if item[0] == "stop":
             pending += 1
@@ -405,7 +426,7 @@ def run_case(case):
     for item in stream:
         pending += 1
     return {"frames": fill.frames, "strips": strips, "commands": commands,
-            "pending": pending, "overflow": fill.overflow,
+            "max_width": max_width, "pending": pending, "overflow": fill.overflow,
             "cuts": [report["count"] for report in load.reports], "reports": load.reports,
             "log": fill.log + load.log}
 
@@ -543,6 +564,45 @@ def self_test_cases():
                    510: expand("70-7f") * 9, 511: expand("78-7f 7fx8") * 9,
                    512: zero * 4 + last + zero * 4},
         "strips": 513, "pending": 0, "overflow": 0})
+
+    # The derivative for lines of up to 4,096 pixels: 4,096-pixel lines at the reset width,
+    # runs from 0 and 4, then a zero-border strip at the end
+    zero = expand("00x16")
+    last = expand("38-3f 00x8")
+    cases.append({
+        "name": "4,096-pixel lines at the reset width",
+        "max_width": 4096,
+        "fill": [{"write": {"FRAME_ROWS": 1, "BORDER": 3}},
+                 {"rows": 1, "words": 512, "base": 0},
+                 {"rows": 1, "words": 512, "base": 0x80},
+                 {"write": {"BORDER": 0}},
+                 {"rows": 1, "words": 512, "base": 0x40}],
+        "commands": [{"lines": 1, "runs": [0]}, {"lines": 1, "runs": [4]},
+                     {"start_px": 4092, "run_start": 1}],
+        "select": {0: expand("00x5 01-0b") * 9, 128: expand("fc-ff 00-0b") * 9,
+                   255: expand("f4-ff 00-03") * 9, 511: expand("f4-ff ffx4") * 9,
+                   512: expand("80-8f") * 9, 1022: expand("70-7f") * 9,
+                   1023: expand("78-7f 7fx8") * 9, 1024: zero * 4 + last + zero * 4},
+        "strips": 1025, "pending": 0, "overflow": 0})
+
+    # The derivative's width range: 2,056 and 4,096 are taken, 4,104, 0x2008 and bit 31 are
+    # not. The start_px field has 12 bits, so 2,056 lies past a 24-pixel line and 4,104 is 8.
+    cases.append({
+        "name": "4,096-pixel width range and start_px field",
+        "max_width": 4096,
+        "fill": [{"write": {"LINE_WIDTH": 2056, "FRAME_ROWS": 1, "BORDER": 3}},
+                 {"write": {"LINE_WIDTH": 4104}}, {"write": {"LINE_WIDTH": 0x2008}},
+                 {"write": {"LINE_WIDTH": 0x80000010}},
+                 {"rows": 1, "words": 257, "base": 0},
+                 {"write": {"LINE_WIDTH": 0x1007}}, {"write": {"LINE_WIDTH": 4104}},
+                 {"rows": 1, "words": 512, "base": 0x10},
+                 {"write": {"LINE_WIDTH": 24}},
+                 {"rows": 2, "words": 3, "base": 0x20, "step": 0x20}],
+        "commands": [{"start_px": 2052, "run_start": 1}, {"start_px": 4095, "run_start": 1},
+                     {"start_px": 2056, "run_start": 1}, {"start_px": 4104, "run_start": 1}],
+        "expect": [expand("00-07 07x8") * 9, expand("0b-0f 0fx11") * 9, [0] * STRIP_BYTES,
+                   expand("44-53") * 9],
+        "pending": 0, "overflow": 0})
 
     # short row padded, long row truncated, at width 24 in a four-row frame
     rows = {"0": None, "1": None, "2": None, "3": None}
@@ -815,21 +875,30 @@ def main():
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"),
         help="folder of stored cases checked by --self-test")
     parser.add_argument("--case", help="JSON case to run")
+    parser.add_argument("--max-width", type=int,
+                        help="longest line in pixels for --case, %d unless the case gives its own" % MAX_WIDTH)
     parser.add_argument("--out", default="build/model/cases",
                         help="folder for the fill, command and strip files of --case")
     arguments = parser.parse_args()
 
+    # each case of the self-test carries its own maximum width
     if arguments.self_test:
+        if arguments.max_width is not None:
+            parser.error("--max-width applies to --case only")
         return self_test(arguments.cases)
     if arguments.case:
         with open(arguments.case) as handle:
             case = json.load(handle)
         name = os.path.splitext(os.path.basename(arguments.case))[0]
         print("running %s" % arguments.case, flush=True)
-        result = run_case(case)
+        try:
+            result = run_case(case, arguments.max_width)
+        except CaseError as error:
+            print("%s: %s" % (name, error))
+            return 1
         write_outputs(case, result, arguments.out, name)
-        print("%s: %d strips, %d commands pending, OVERFLOW %d, files in %s" % (
-            name, len(result["strips"]), result["pending"], result["overflow"],
+        print("%s: %d strips, %d commands pending, OVERFLOW %d, lines of up to %d pixels, files in %s" % (
+            name, len(result["strips"]), result["pending"], result["overflow"], result["max_width"],
             arguments.out))
         return 0
     parser.print_help()

@@ -17,6 +17,12 @@ module lbuf_flush_tb;
   localparam bit [7:0] LINE_WIDTH = 8'h00;
   localparam bit [7:0] FILL_STATUS = 8'h10;
   localparam bit [7:0] OVERFLOW = 8'h14;
+  // Longest line: the define that sizes the RTL, else the base's 2,048
+`ifdef LBUF_MAX_PIXELS
+  localparam int MAX_PIXELS = `LBUF_MAX_PIXELS;
+`else
+  localparam int MAX_PIXELS = 2048;
+`endif
 
   logic clk_core = 1'b0;
   logic clk_fill = 1'b0;
@@ -47,7 +53,7 @@ module lbuf_flush_tb;
     .rst_reg_n        (rst_reg_n),
     .ld_cmd_valid     (1'b0),
     .ld_cmd_ready     (ld_cmd_ready),
-    .ld_cmd_start_px  (11'd0),
+    .ld_cmd_start_px  ('0),
     .ld_cmd_run_start (1'b0),
     .win_valid        (win_valid),
     .win_ready        (1'b1),
@@ -298,8 +304,8 @@ module lbuf_flush_tb;
     end
     $display("flush bench: resets released, fill_ready high after %0d fill cycles", waited);
     register_read(LINE_WIDTH, value);
-    if (value != 32'd2048)
-      abort($sformatf("LINE_WIDTH read %0d after reset, not 2048", value));
+    if (value != 32'(MAX_PIXELS))
+      abort($sformatf("LINE_WIDTH read %0d after reset, not %0d", value, MAX_PIXELS));
 
     // Short pulses, then pulses of three fill periods
     widths = '{2.5, 30.0};

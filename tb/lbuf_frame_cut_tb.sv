@@ -21,6 +21,12 @@ module lbuf_frame_cut_tb;
   localparam bit [7:0] FRAME_ROWS = 8'h04;
   localparam bit [7:0] FILL_STATUS = 8'h10;
   localparam bit [7:0] FRAME_CUT = 8'h18;
+  // Longest line: the define that sizes the RTL, else the base's 2,048
+`ifdef LBUF_MAX_PIXELS
+  localparam int MAX_PIXELS = `LBUF_MAX_PIXELS;
+`else
+  localparam int MAX_PIXELS = 2048;
+`endif
 
   logic clk_core = 1'b0;
   logic clk_fill = 1'b0;
@@ -29,7 +35,7 @@ module lbuf_frame_cut_tb;
   logic rst_fill_n = 1'b1;
   logic rst_reg_n = 1'b1;
   logic ld_cmd_valid = 1'b0;
-  logic [10:0] ld_cmd_start_px = 11'd0;
+  logic [$clog2(MAX_PIXELS)-1:0] ld_cmd_start_px = '0;
   logic ld_cmd_run_start = 1'b0;
   logic fill_valid = 1'b0;
   logic [63:0] fill_data = 64'd0;
@@ -131,7 +137,7 @@ module lbuf_frame_cut_tb;
       ready_level = ld_cmd_ready === 1'b1;
       ld_cmd_valid = commands_taken < commands_offered && $realtime >= command_open_time;
       ld_cmd_run_start = 1'b1;
-      ld_cmd_start_px = 11'd0;
+      ld_cmd_start_px = '0;
       if (ld_cmd_valid && ready_level) begin
         @(posedge clk_core);
         commands_taken++;

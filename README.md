@@ -320,6 +320,8 @@ Other targets:
 | `make pin-tables-grade-check` | the grade's pin table against the integration notes' tables of the base |
 | `make timing-classes` | setup and hold of each path class at placement, after the tree and on the final layout |
 | `make check-flush-hold` | the bench beside the testbench that stops the core clock at fill resets, at the configuration's core period |
+| `make 4k-bench`, `check-4k-bench-patch` | the 4,096-pixel derivative's testbench (the metal fix's with a patch in `eco/` that takes every width from `LBUF_MAX_PIXELS`), and the check that the patch changes only the declarations, functions and tasks that it lists; `check-4k-bench-patch-fault` shows that check failing on a patch that does more |
+| `make check-4k-bench`, `check-4k-frame-cut`, `check-4k-flush-hold` | every run of the derivative's testbench, the interlock's bench and the flush hold bench on the derivative's RTL with `LBUF_MAX_PIXELS` at 4096, for the RTL and runs that `design_4k.json` lists |
 
 ## Repository
 
@@ -327,7 +329,7 @@ Other targets:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench, the flush hold bench and the `FRAME_CUT` interlock's bench beside it, and the pending list of the metal fix |
-| `eco/` | the metal fix's RTL patch |
+| `eco/` | the metal fix's RTL and testbench patches, and the testbench patch of the 4,096-pixel derivative |
 | `model/` | Python reference model and the regulator's Murphi models |
 | `constraints/` | clock description of each grade, and SDC by mode |
 | `flow/` | one layout script per stage, and the flow's settings |
