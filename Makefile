@@ -10,6 +10,7 @@ include tools/tools.mk
 -include checks/own.mk
 -include checks/readback.mk
 -include checks/frame_cut.mk
+-include checks/correlation.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build

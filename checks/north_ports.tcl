@@ -3,6 +3,9 @@
 source flow/settings.tcl
 set def_file $build/final/lbuf.def
 set spef_file $build/final/reports/lbuf.spef
+if {$signoff_rc} {
+  set spef_file $build/final/reports/lbuf_slow.spef
+}
 set reports $build/checks/north
 if {[info exists ::env(NORTH_PORTS_REPORTS)]} {
   set reports $::env(NORTH_PORTS_REPORTS)
@@ -16,7 +19,8 @@ foreach file [list $def_file $spef_file] {
 }
 file mkdir $reports
 
-# Read the routed layout at the slow corner with its extracted wires
+# Read the routed layout at the slow corner with its extracted wires, at that corner's
+# capacitance with signoff_rc
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef

@@ -3,6 +3,9 @@
 # Read the technology, cell and SRAM views and the slow corner
 proc read_views {} {
   read_lef $::tech_lef
+  if {$::signoff_rc} {
+    keep_via_resistance
+  }
   read_lef $::cell_lef
   read_lef $::sram_lef
   foreach lib $::slow_libs {
@@ -14,6 +17,9 @@ proc read_views {} {
 proc read_corner_views {} {
   define_corners slow fast
   read_lef $::tech_lef
+  if {$::signoff_rc} {
+    keep_via_resistance
+  }
   read_lef $::cell_lef
   read_lef $::sram_lef
   foreach lib $::slow_libs {
@@ -24,15 +30,116 @@ proc read_corner_views {} {
   }
 }
 
-# Extract a routed layout into a SPEF in the given folder, estimate one that is only placed
+# Keep the technology LEF's resistance of each cut layer. The platform's RC script gives
+# the estimates a tenth of it, and set_layer_rc -via without a corner also writes that
+# into the database, where extraction reads it, so every database built with signoff_rc
+# at 0 carries it.
+proc keep_via_resistance {} {
+  set ::via_resistance {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      dict set ::via_resistance [$layer getName] [$layer getResistance]
+    }
+  }
+}
+
+# Give every cut layer of the database the technology LEF's resistance again, as sign-off
+# extracts with it
+proc restore_via_resistance {} {
+  if {![info exists ::via_resistance] || ![dict size $::via_resistance]} {
+    error "rc: no via resistance was kept from $::tech_lef"
+  }
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::via_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# RC corner of a timing corner. A session's default corner has the slow views alone.
+proc rc_corner {corner} {
+  if {$corner eq "default"} {
+    set corner slow
+  }
+  if {![dict exists $::rc_corner_scale $corner]} {
+    error "rc: no capacitance factor for corner $corner"
+  }
+  return $corner
+}
+
+# Names of the session's timing corners
+proc corner_names {} {
+  lmap scene [get_scenes] { get_name $scene }
+}
+
+# Set one wire value of the RC script at every corner, with its capacitance scaled
+proc corner_rc {command args} {
+  foreach corner [corner_names] {
+    set factor [dict get $::rc_corner_scale [rc_corner $corner]]
+    set values $args
+    set at [lsearch -exact $values -capacitance]
+    if {$at >= 0} {
+      lset values $at+1 [expr {[lindex $values $at+1] * $factor}]
+    }
+    $command {*}$values -corner $corner
+  }
+}
+
+# Set the wire values for estimates from the platform's RC script. With signoff_rc each
+# corner takes its capacitance factor, and set at a corner the script's via values stay
+# out of the database.
+proc read_rc {} {
+  if {!$::signoff_rc} {
+    source $::rc_script
+    return
+  }
+  set reader [interp create -safe]
+  $reader alias set_layer_rc corner_rc set_layer_rc
+  $reader alias set_wire_rc corner_rc set_wire_rc
+  $reader invokehidden source $::rc_script
+  interp delete $reader
+}
+
+# Write a SPEF of each corner beside the nominal one in a folder, and read each at its
+# corner. Only the capacitance unit in the header changes, so the values stay as extracted.
+proc read_corner_spefs {folder} {
+  set channel [open $folder/lbuf.spef]
+  set nominal [read $channel]
+  close $channel
+  set header_end [string first *NAME_MAP $nominal]
+  set header [string range $nominal 0 $header_end-1]
+  if {$header_end < 0 || ![regexp -line {^\*C_UNIT 1 PF$} $header]} {
+    error "rc: $folder/lbuf.spef has no capacitance unit of 1 PF"
+  }
+  foreach corner [corner_names] {
+    set kind [rc_corner $corner]
+    set factor [dict get $::rc_corner_scale $kind]
+    regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $factor PF" scaled
+    set channel [open $folder/lbuf_$kind.spef w]
+    puts -nonewline $channel $scaled
+    puts -nonewline $channel [string range $nominal $header_end end]
+    close $channel
+    read_spef -corner $corner $folder/lbuf_$kind.spef
+    puts "rc: $corner corner reads $folder/lbuf_$kind.spef, capacitance times $factor"
+  }
+}
+
+# Extract a routed layout into a SPEF in the given folder and read it, at each corner's
+# capacitance with signoff_rc, or estimate one that is only placed
 proc stage_parasitics {folder} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
+      if {$::signoff_rc} {
+        restore_via_resistance
+      }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::rcx_rules
       file mkdir $folder
       write_spef $folder/lbuf.spef
-      read_spef $folder/lbuf.spef
+      if {$::signoff_rc} {
+        read_corner_spefs $folder
+      } else {
+        read_spef $folder/lbuf.spef
+      }
       return extracted
     }
   }
@@ -49,7 +156,7 @@ proc read_constraints {{targets 1}} {
   if {$targets && $::flow_targets ne ""} {
     read_sdc $::flow_targets
   }
-  source $::rc_script
+  read_rc
 }
 
 # Stop the run if any supply pin is left off its net

@@ -7,7 +7,7 @@ set_thread_count $threads
 # Read the routed base at both corners
 read_corner_views
 read_db $build/final/lbuf.odb
-source $rc_script
+read_rc
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set folder $build/eco/final

@@ -7,13 +7,18 @@ set corner slow
 if {[info exists ::env(ECO_CORNER)]} {
   set corner $::env(ECO_CORNER)
 }
-foreach file [list $folder/lbuf.def $reports/lbuf.spef] {
+set spef_file $reports/lbuf.spef
+if {$signoff_rc} {
+  set spef_file $reports/lbuf_$corner.spef
+}
+foreach file [list $folder/lbuf.def $spef_file] {
   if {![file exists $file]} {
     error "eco_ports: $file is missing"
   }
 }
 
-# Read the ECO layout with its extracted wires at one corner alone, as sign-off times it
+# Read the ECO layout with its extracted wires at one corner alone, as sign-off times it,
+# at that corner's capacitance with signoff_rc
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -21,7 +26,7 @@ foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_def $folder/lbuf.def
-read_spef $reports/lbuf.spef
+read_spef $spef_file
 
 # Read the ECO constraints after the wires, so that the port delays count from the
 # extracted tree's mean arrival

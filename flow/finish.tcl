@@ -27,7 +27,7 @@ set violations [lindex [regexp -inline {violations (\d+)} [read $channel]] 1]
 close $channel
 puts "finish: $violations router violations, $antennas antenna violations"
 
-# Take a first look at timing without extraction, from the global routes, at each corner
+# Worst slack of one side at one corner
 proc corner_slack {delay corner} {
   set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
   if {![llength $paths]} {
@@ -35,7 +35,18 @@ proc corner_slack {delay corner} {
   }
   return [format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]]
 }
-estimate_parasitics -global_routing
+
+# Time each corner from the global routes, or with signoff_rc on the extracted wires at
+# sign-off's RC corners. On the routed base the estimate missed sign-off's slack by up to
+# 1.5 ns at single endpoints. The constraints are read again after extraction, so that
+# the port delays count from the extracted tree's mean arrival.
+if {$signoff_rc} {
+  puts "finish: parasitics [stage_parasitics $reports]"
+  read_constraints 0
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -global_routing
+}
 report_stage $reports final
 set channel [open $reports/final.corners.rpt w]
 foreach corner {slow fast} {

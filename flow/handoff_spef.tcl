@@ -18,15 +18,17 @@ file mkdir $handoff
 read_views
 read_db $source/lbuf.odb
 
-# Extract the nominal parasitics
+# Extract the nominal parasitics, with signoff_rc at the technology LEF's via resistance
+if {$signoff_rc} {
+  restore_via_resistance
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $handoff/lbuf_typ.spef
 puts "handoff: wrote $handoff/lbuf_typ.spef"
 
-# Derive the slow and fast parasitics from the nominal ones. The kit's rules hold only a
-# nominal model, so max and min RC take 1.12 and 0.88 of its capacitance, which a
-# scaled capacitance unit in the header gives without touching the values.
+# Derive the slow and fast parasitics from the nominal ones at each corner's capacitance
+# factor, which a scaled capacitance unit in the header gives without touching the values
 set channel [open $handoff/lbuf_typ.spef]
 set nominal [read $channel]
 close $channel
@@ -35,7 +37,7 @@ set header [string range $nominal 0 $header_end-1]
 if {![regexp -line {^\*C_UNIT 1 PF$} $header]} {
   error "handoff: the nominal SPEF has no capacitance unit of 1 PF"
 }
-foreach {corner factor} {slow 1.12 fast 0.88} {
+foreach {corner factor} $rc_corner_scale {
   regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $factor PF" scaled
   set channel [open $handoff/lbuf_$corner.spef w]
   puts -nonewline $channel $scaled

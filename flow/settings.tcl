@@ -19,6 +19,23 @@ set rc_script $platform_dir/setRC.tcl
 # Options that only the place-and-route tool in use knows
 set tool_options tools/pnr_options.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Capacitance of each timing corner against the nominal rules. Sign-off times the slow
+# corner at maximum and the fast corner at minimum RC, which the kit's nominal-only rules
+# give as 1.12 and 0.88 of the capacitance at nominal resistance. The hand-off SPEFs
+# always take these factors.
+set rc_corner_scale {slow 1.12 fast 0.88}
+# The flow's own timing at sign-off's RC corners: estimates at each corner's factor,
+# extraction at the technology LEF's via resistance, and a final stage that times the
+# extracted wires. The released revisions keep 0, the nominal timing that built them, so
+# that their layouts and views stay as released. A new layout sets 1 in its own settings.
+# SIGNOFF_RC sets it for scripts that build nothing, since the stamps hash files only.
+set signoff_rc 0
+if {[info exists ::env(SIGNOFF_RC)] && $::env(SIGNOFF_RC) ne ""} {
+  if {$::env(SIGNOFF_RC) ni {0 1}} {
+    error "settings: SIGNOFF_RC is $::env(SIGNOFF_RC), expected 0 or 1"
+  }
+  set signoff_rc $::env(SIGNOFF_RC)
+}
 set threads 8
 
 # Build folder, which a run may move with BUILD_DIR

@@ -273,6 +273,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 689,800 um2; grade 689,810 um2
      - `23-release-1.2.1.rst <23-release-1.2.1.rst>`_
+   * - flow timing against sign-off, base of release 1.2
+     - layout of release 1.2
+     - timing of the final layout only, not laid out again
+     - flow +0.375 ns with ``signoff_rc`` 1, +0.553 ns with 0 as released; sign-off +0.485 ns
+     - 0
+     - flow +0.086 ns with ``signoff_rc`` 1, +0.101 ns with 0; sign-off +0.087 ns
+     - not run
+     - not run
+     - 689,800 um2
+     - `24-timing-correlation.rst <24-timing-correlation.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

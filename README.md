@@ -274,6 +274,21 @@ Known limits that remain, each with its reason:
   1.0 to 1.1 ns later than the base's. It stays inside the fill budget.
 - No stage repairs shift-mode hold at the scan inputs, which set the grade's
   worst hold of +0.061 ns.
+- The flow's timing at sign-off's RC corners (`signoff_rc` in the flow
+  settings) is off for the released revisions, so that they keep building the
+  layouts and views of release 1.2 byte for byte. Their final stage times the
+  global-route estimate, which on the base read the worst shift-mode setup
+  slack 1.465 ns above sign-off's, and their extraction is nominal with every
+  via at a tenth of the technology LEF's resistance, as in release 1.2's
+  hand-off SPEFs. A new layout, such as the lbuf_4k derivative, must set
+  `signoff_rc 1` in its own settings. Stage stamps hash files, not the
+  `SIGNOFF_RC` variable, so a layout must not be built with that variable.
+- With `signoff_rc` on, the flow's extraction reads about 2% more capacitance
+  than sign-off's. On the base of release 1.2 it reads the worst setup slack
+  0.111 ns under sign-off's, and single endpoints up to 0.209 ns under. The
+  output ports' budgets count from another reference register than
+  sign-off's, which moves their slack by up to 0.17 ns
+  ([runs/24-timing-correlation.rst](runs/24-timing-correlation.rst)).
 
 ## Build and test
 
@@ -319,6 +334,7 @@ Other targets:
 | `make dropin-check`, `make dropin-check-mfix` | the grade's and the metal fix's abstract against the base's: size, pin names, layers and rectangles; `make dropin-check-fault` moves one pin in a copy |
 | `make pin-tables-grade-check` | the grade's pin table against the integration notes' tables of the base |
 | `make timing-classes` | setup and hold of each path class at placement, after the tree and on the final layout |
+| `make timing-correlation` | times a final layout in both modes as the final stage does with `signoff_rc` on, or off with `CORRELATION_SIGNOFF_RC=0`, and compares every endpoint with sign-off's reports of the same layout (`CORRELATION_LAYOUT`, `CORRELATION_SIGNOFF`); it fails when a worst setup or hold slack differs from sign-off's by more than 2% of the core period, and `make timing-correlation-fault` shows it failing at nominal capacitance and without a mode's reports |
 | `make check-flush-hold` | the bench beside the testbench that stops the core clock at fill resets, at the configuration's core period |
 | `make 4k-bench`, `check-4k-bench-patch` | the 4,096-pixel derivative's testbench (the metal fix's with a patch in `eco/` that takes every width from `LBUF_MAX_PIXELS`), and the check that the patch changes only the declarations, functions and tasks that it lists; `check-4k-bench-patch-fault` shows that check failing on a patch that does more |
 | `make check-4k-bench`, `check-4k-frame-cut`, `check-4k-flush-hold` | every run of the derivative's testbench, the interlock's bench and the flush hold bench on the derivative's RTL with `LBUF_MAX_PIXELS` at 4096, for the RTL and runs that `design_4k.json` lists |
