@@ -47,7 +47,7 @@ set_dont_touch $clock_gates
 set constraints $out/constraints.sdc
 set channel [open $constraints w]
 puts $channel "source $clock_description"
-puts $channel "source constraints/func.sdc"
+puts $channel "source $func_sdc"
 if {$flow_targets ne ""} {
   puts $channel "source $flow_targets"
 }
