@@ -11,14 +11,20 @@ include tools/tools.mk
 -include checks/readback.mk
 -include checks/frame_cut.mk
 -include checks/correlation.mk
+-include flow/lbuf_4k.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build
 export BUILD_DIR
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Design file, whose files are the RTL in order; a derivative names its own
+DESIGN ?= design.json
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 # Headers that the RTL files include from their own folder, which every copy of the RTL takes along
-RTL_HEADERS := $(wildcard rtl/*.svh)
+RTL_HEADERS := $(wildcard $(addsuffix *.svh,$(sort $(dir $(RTL)))))
+# Macros that the design file sets for its RTL, as words -DNAME=VALUE of the synthesis script
+DEFINES := $(shell python3 -c "import json; print(' '.join(f'-D{name}={value}' for name, value in \
+  json.load(open('$(DESIGN)')).get('defines', {}).items()))")
 SETTINGS := flow/settings.tcl flow/common.tcl
 # Clock description and the flow's own north port targets, which a speed grade replaces
 CLOCK_DESCRIPTION ?= constraints/clocks.tcl
@@ -49,10 +55,10 @@ define run_checks
 endef
 
 # Synthesis
-$(BUILD_DIR)/synth/inputs.sha: design.json $(RTL) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
+$(BUILD_DIR)/synth/inputs.sha: $(DESIGN) $(RTL) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD_DIR)/synth/lbuf.v: $(BUILD_DIR)/synth/inputs.sha
-	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(RTL) 2>&1 | tee $(BUILD_DIR)/synth/synth.log
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD_DIR)/synth $(DEFINES) $(RTL) 2>&1 | tee $(BUILD_DIR)/synth/synth.log
 	@test -s $@
 synth: $(BUILD_DIR)/synth/lbuf.v
 
@@ -198,8 +204,9 @@ eco-signoff: eco eco-gds
 # equal to.
 MFIX_DIR := $(BUILD_DIR)/mfix
 MFIX_PATCH := eco/frame_cut_interlock.patch
-MFIX_RTL := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(RTL))
-MFIX_HEADERS := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(RTL_HEADERS))
+# Only files of rtl/ are copied, so that a derivative's RTL list outside it leaves no rule here
+MFIX_RTL := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(filter rtl/%,$(RTL)))
+MFIX_HEADERS := $(patsubst rtl/%,$(MFIX_DIR)/rtl/%,$(filter rtl/%,$(RTL_HEADERS)))
 .PHONY: mfix-rtl mfix-synth
 $(MFIX_DIR)/rtl/inputs.sha: $(RTL) $(RTL_HEADERS) $(MFIX_PATCH) FORCE
 	$(stamp)
@@ -227,14 +234,12 @@ mfix-synth: $(MFIX_DIR)/synth/lbuf.v
 
 # Derivative for lines of up to 4,096 pixels in ten 512x64 SRAMs. Its RTL is the metal
 # fix's, copied from rtl/ with the same patch, and design_4k.json sets LBUF_MAX_PIXELS to
-# 4096 for it. Synthesis takes the macros and the SRAM of design_4k.json.
+# 4096 for it (flow/lbuf_4k.mk). Only the base's make defines the copy.
+ifeq ($(DESIGN),design.json)
 DERIVATIVE_DIR := $(BUILD_DIR)/4k
 DERIVATIVE_RTL := $(patsubst rtl/%,$(DERIVATIVE_DIR)/rtl/%,$(RTL))
 DERIVATIVE_HEADERS := $(patsubst rtl/%,$(DERIVATIVE_DIR)/rtl/%,$(RTL_HEADERS))
-DERIVATIVE_DEFINES = $(shell python3 -c "import json; print(' '.join(f'-D{name}={value}' for name, value in \
-  json.load(open('design_4k.json'))['defines'].items()))")
-DERIVATIVE_SRAM = $(shell python3 -c "import json; print(json.load(open('design_4k.json'))['macros'][0])")
-.PHONY: 4k-rtl 4k-synth
+.PHONY: 4k-rtl
 $(DERIVATIVE_DIR)/rtl/inputs.sha: $(RTL) $(RTL_HEADERS) $(MFIX_PATCH) FORCE
 	$(stamp)
 $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS) &: $(DERIVATIVE_DIR)/rtl/inputs.sha
@@ -242,15 +247,7 @@ $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS) &: $(DERIVATIVE_DIR)/rtl/inputs.sha
 	patch --no-backup-if-mismatch --fuzz=0 -d $(DERIVATIVE_DIR) -p1 -i $(abspath $(MFIX_PATCH))
 	touch $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS)
 4k-rtl: $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS)
-$(DERIVATIVE_DIR)/synth/inputs.sha: design_4k.json $(DERIVATIVE_RTL) $(DERIVATIVE_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) \
-  $(CONSTRAINTS) FORCE
-	$(stamp)
-$(DERIVATIVE_DIR)/synth/lbuf.v: $(DERIVATIVE_DIR)/synth/inputs.sha
-	@test -n "$(DERIVATIVE_DEFINES)" || { echo "4k-synth: design_4k.json sets no define"; exit 1; }
-	SRAM_MASTER=$(DERIVATIVE_SRAM) $(SYNTH) $(SYNTH_SCRIPT) $(DERIVATIVE_DIR)/synth $(DERIVATIVE_DEFINES) \
-	  $(DERIVATIVE_RTL) 2>&1 | tee $(DERIVATIVE_DIR)/synth/synth.log
-	@test -s $@
-4k-synth: $(DERIVATIVE_DIR)/synth/lbuf.v
+endif
 
 # Cells of the changed and new registers' data cones in the fix's synthesized netlist
 .PHONY: mfix-cone

@@ -152,11 +152,37 @@ proc stage_parasitics {folder} {
 proc read_constraints {{targets 1}} {
   set ::scan_free 1
   source $::clock_description
-  read_sdc constraints/func.sdc
+  read_sdc $::func_sdc
   if {$targets && $::flow_targets ne ""} {
     read_sdc $::flow_targets
   }
   read_rc
+}
+
+# Dissolve the placement regions and density bounds of the floorplan once global
+# placement has used them. A region keeps every other cell out, so tree buffers, port
+# buffers and repairs could otherwise not reach its cells, and the port cells take a
+# bounded area for an obstacle.
+proc release_placement_guides {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr released
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr released
+    }
+  }
+  return $released
 }
 
 # Stop the run if any supply pin is left off its net

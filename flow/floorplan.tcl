@@ -96,6 +96,40 @@ foreach column {{0 1 2 3 4} {5 6 7 8 9}} {
 }
 puts "floorplan: $blocked pin channels kept clear of general logic"
 
+# Fence the cells of each placement region of the settings by their names, for global
+# placement alone. The placer keeps a region's cells inside it and every other cell out,
+# so the flow removes the regions after global placement. The scan swap keeps the
+# membership. Corners are from the core's lower-left corner.
+foreach {name pattern corners} $placement_regions {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  lassign [lmap value $corners origin [list $core_x $core_y $core_x $core_y] {
+    expr {round(($origin + $value) * $dbu)}
+  }] left bottom right top
+  odb::dbBox_create $region $left $bottom $right $top
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "floorplan: no cell matches $pattern of region $name"
+  }
+  puts "floorplan: region $name from ($corners) of the core holds $members cells"
+}
+
+# Bound the share of the north band that global placement may fill, when the settings
+# give one. The flow removes the bound after global placement.
+if {$north_band_density ne ""} {
+  set field_top [tcl::mathfunc::max {*}[lmap inst [sram_instances] { [$inst getBBox] yMax }]]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$core xMin] $field_top [$core xMax] [$core yMax]]
+  $blockage setMaxDensity $north_band_density
+  puts "floorplan: north band filled to at most $north_band_density% by global placement"
+}
+
 # Place each capture flop in the first two rows beside the read data pin that drives it,
 # since that pin drives at most 64 fF, about 350 um of wire. The flop is spaced as its scan
 # twin, which takes its place after the floorplan.
@@ -206,23 +240,33 @@ puts "floorplan: $shared SRAM tie cells merged into their neighbours"
 # Keep the shared tie nets whole, since repair would otherwise split them again
 set_dont_touch [get_nets [dict keys $shared_nets]]
 
-# Order the pins
-proc bus {name width} {
+# Order the pins. A bus takes its width from the netlist's ports.
+proc bus {name} {
   set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
+  while {[[ord::get_db_block] findBTerm "$name\[[llength $bits]\]"] ne "NULL"} {
+    lappend bits "$name\[[llength $bits]\]"
+  }
+  if {![llength $bits]} {
+    error "floorplan: the netlist has no port $name\[0\]"
   }
   return $bits
 }
-set window [bus win_data 1152]
-set north [concat [lrange $window 0 575] \
-  [bus ld_cmd_start_px 11] ld_cmd_run_start ld_cmd_valid ld_cmd_ready rst_core_n \
+set window [bus win_data]
+set half [expr {[llength $window] / 2}]
+set north [concat [lrange $window 0 [expr {$half - 1}]] \
+  [bus ld_cmd_start_px] ld_cmd_run_start ld_cmd_valid ld_cmd_ready rst_core_n \
   clk_core \
-  win_valid win_ready [lrange $window 576 end]]
-set west_fill [concat clk_fill rst_fill_n fill_ready fill_valid fill_eol [bus fill_data 64]]
-set west_register [concat [bus reg_rdata 32] [bus reg_wdata 32] [bus reg_addr 8] \
+  win_valid win_ready [lrange $window $half end]]
+if {$fill_pin_edge eq "west"} {
+  set west_fill [concat clk_fill rst_fill_n fill_ready fill_valid fill_eol [bus fill_data]]
+  set south_fill {}
+} else {
+  set west_fill {clk_fill rst_fill_n}
+  set south_fill [concat [bus fill_data] fill_eol fill_valid fill_ready]
+}
+set west_register [concat [bus reg_rdata] [bus reg_wdata] [bus reg_addr] \
   reg_write reg_req reg_ack rst_reg_n clk_reg]
-set south [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
+set south [concat scan_en test_mode [bus scan_in] [bus scan_out]]
 
 # Place a row of pins on one edge, from a start measured along the edge from the die's
 # corner, snapped to the layer's tracks
@@ -258,6 +302,15 @@ puts "floorplan: [expr {[llength $west_fill] + [llength $west_register]}] west p
 set spine_middle [expr {([lindex $column_x 0] + $sram_width + [lindex $column_x 1]) / 2 - $die_left}]
 set south_start [expr {$spine_middle - ([llength $south] - 1) * $south_pitch / 2}]
 place_row $south $pin_layer_south south $south_start $south_pitch
+
+# South edge: fill data and handshake pins centred below the west strip, in bit order
+# from the west with the handshake at the east end
+if {[llength $south_fill]} {
+  set strip_middle [expr {($core_x + [lindex $column_x 0]) / 2 - $die_left}]
+  set fill_start [expr {$strip_middle - ([llength $south_fill] - 1) * $south_fill_pitch / 2}]
+  place_row $south_fill $pin_layer_south south $fill_start $south_fill_pitch
+  puts "floorplan: [llength $south_fill] fill pins on the south edge at [format %.2f $south_fill_pitch] um"
+}
 
 # Check that every port has a place
 set unplaced 0

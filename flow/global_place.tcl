@@ -13,6 +13,7 @@ set_dont_use $dont_use_place
 # Place for timing and routes from scratch. The placer leaves the netlist alone: its own
 # repair strings the reset and scan enable nets into chains of dozens of buffers.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+puts "global: [release_placement_guides] placement regions and density bounds released"
 
 # Build the trees of test_mode and scan_en from their sinks' places. Both nets hold still
 # in operation and reach across the die, and the port buffering and the repairs pass over

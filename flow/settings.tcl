@@ -4,11 +4,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-# A derivative names its own SRAM in SRAM_MASTER
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-if {[info exists ::env(SRAM_MASTER)]} {
-  set sram_master $::env(SRAM_MASTER)
-}
 set sram_lef $platform_dir/lef/$sram_master.lef
 # The SRAM timing comes from the PDK itself, since the flow's copy gives the read data's
 # capacitance limit in farads under a unit of pF
@@ -55,6 +51,8 @@ set flow_targets constraints/flow_targets.sdc
 if {[info exists ::env(FLOW_TARGETS)]} {
   set flow_targets $::env(FLOW_TARGETS)
 }
+# Functional mode that synthesis and the layout read
+set func_sdc constraints/func.sdc
 
 # Synthesis
 # Scan twins stay barred until the scan swap. Delay cells are for hold repair only, and
@@ -85,6 +83,14 @@ set sram_halo 4.0
 # Rows beside each SRAM that stay open to placement; the rest of a pin channel keeps
 # only the buffers of repairs, since the channel's tracks carry the bank's wires
 set channel_open_rows 3
+# Distance from a read data pin within which its capture flop counts as beside it
+set capture_reach 30.0
+# Placement regions, each a name, a pattern of cell names and its corners from the core's
+# lower-left corner in um. The base places every unit freely.
+set placement_regions {}
+# Largest share of the north band in percent that global placement may fill, or empty for
+# no bound
+set north_band_density {}
 
 # Scan twin of each flip-flop
 set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -103,6 +109,9 @@ set west_pitch 4.2
 set west_fill_start 30.0
 set west_register_end 760.0
 set south_pitch 10.08
+# Edge of the fill data and handshake pins, and their pitch on the south edge
+set fill_pin_edge west
+set south_fill_pitch 3.36
 set signal_layers Metal2-Metal5
 
 # Power grid
@@ -227,3 +236,9 @@ set route_iterations 64
 # Final layout
 # Plain fill cells only: the kit's decap cells break its Metal1 spacing rule
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# A derivative's own settings, read last so that they replace the base's. Without
+# VARIANT_SETTINGS the base is built.
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
+}

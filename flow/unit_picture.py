@@ -57,7 +57,7 @@ HIERARCHY = [
 # cells, the clock tree, fill and antenna diodes
 FLAT = [
     (r"_\d+_", BY_NETS),
-    (r"(load_slew|fanout|rebuffer|max_cap|remap|input|output)\d+", BY_NETS),
+    (r"(load_slew|fanout|rebuffer|max_cap|remap|input|output|wire)\d+", BY_NETS),
     (r"(hold|sram_hold)\d+|write_data_hold_\d+", BY_NETS),
     (r"clkbuf_\w+|sram_clock\d+", TREES),
     (r"(test_mode|scan_en|reset)_tree_(\d+_\d+|repeater_\d+|split_\d+)", TREES),
@@ -101,12 +101,19 @@ def tcl_value(settings, name, depth=0):
     return re.sub(r"\$\{?(\w+)\}?", lambda match: tcl_value(settings, match.group(1), depth + 1), value)
 
 
-def read_macros(settings_path):
+def read_settings(paths):
+    # Put a later file's values first, since a derivative's settings replace the base's
+    texts = []
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+        with open(path) as handle:
+            texts.append(handle.read())
+    return "\n".join(reversed(texts))
+
+
+def read_macros(settings):
     # Give each LEF macro its size and its output pins
-    if not os.path.isfile(settings_path):
-        fail(f"{settings_path} is missing")
-    with open(settings_path) as handle:
-        settings = handle.read()
     sizes = {}
     outputs = defaultdict(set)
     for variable in ("cell_lef", "sram_lef"):
@@ -858,7 +865,7 @@ def mfix_picture(arguments, sizes, sram_master, spares):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings file, repeated for a derivative's own")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--height", type=int, default=750)
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -878,9 +885,8 @@ def main():
     fix.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    sizes, outputs = read_macros(arguments.settings)
-    with open(arguments.settings) as handle:
-        settings = handle.read()
+    settings = read_settings(arguments.settings or ["flow/settings.tcl"])
+    sizes, outputs = read_macros(settings)
     sram_master = tcl_value(settings, "sram_master")
     if arguments.mode == "units":
         unit_picture(arguments, sizes, outputs, sram_master, spare_pattern(settings))

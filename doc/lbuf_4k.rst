@@ -1,0 +1,249 @@
+lbuf_4k layout
+==============
+
+``lbuf_4k`` is the derivative of lbuf for lines of up to 4,096 pixels. It is
+laid out by the base's flow with ten ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+SRAMs of 784.48 by 191.34 um, an outline of its own, the pin edges of the ECO
+revision and the port budgets of the next stepping. Its RTL is the base's with
+the line widths taken from ``LBUF_MAX_PIXELS`` = 4096 and the ``FRAME_CUT``
+interlock of the metal fix, copied to ``build/4k/rtl`` and listed in
+``design_4k.json``. The clocks and modes are the base's.
+
+Building
+--------
+
+Each stage of the flow runs for the derivative as ``make 4k-STAGE`` in
+``build/4k``, for example ``make 4k-synth``, ``make 4k-place`` or ``make
+4k-cts``. The stages after the clock tree have not run on it yet. It takes the
+RTL and its macros from ``design_4k.json``, reads ``flow/settings_4k.tcl`` after
+the base's settings (``VARIANT_SETTINGS``), and reads the functional mode from
+``constraints/func_4k.sdc``. Scan shift uses ``constraints/shift.sdc`` as it is.
+The derivative's runs use 4 threads, set both in ``flow/settings_4k.tcl`` and on
+the make command line, and repeat exactly at that count.
+
+======================  =====================================================
+Target                  Output
+======================  =====================================================
+``4k-synth``            ``build/4k/synth/lbuf.v``
+``4k-place``            ``build/4k/place/lbuf.odb``, with the floorplan and
+                        scan stages before it
+``4k-outline``          the core that the scan-inserted netlist needs at 46%
+                        starting utilization, against the settings' rows
+``4k-place-figures``    capture flop distances, a global route with the
+                        overflow by layer and region, the north band's share
+                        of the tracks, ``congestion.png``, the timing of each
+                        path class and ``units.png`` in ``build/4k/place``
+``4k-cts-figures``      the same figures after the clock tree, in
+                        ``build/4k/cts``
+``4k-pin-table``        the pin table of the floorplan in ``build/4k``, and
+                        the table under Pins below
+======================  =====================================================
+
+``ARRANGEMENT`` names a trial floorplan of ``flow/settings_4k.tcl``
+(``narrow``, ``wide`` or ``spine``), which builds in ``build/4k_NAME``, for
+example ``make 4k-place-figures ARRANGEMENT=wide``. The run record Floorplan of
+the 4,096-pixel derivative compares them with the planned arrangement that this
+document describes, and recommends the 96 um pin channels of ``wide``.
+
+``make 4k-place-figures-fault`` gives the comparison of the overflow totals a
+north band report that is one track off, and passes only when the comparison
+fails it.
+
+Outline
+-------
+
+The outline follows the base's rule, twice as wide as tall at 46% starting
+utilization, from the derivative's own first scan-inserted netlist:
+
+* standard cells: 579,977 um2 in 28,449 cells,
+* SRAMs: 10 x 784.48 x 191.34 um = 1,501,024 um2,
+* core at 46%: (579,977 + 1,501,024) / 0.46 = 4,523,914 um2,
+* height at 2 to 1: sqrt(4,523,914 / 2) = 1,504.0 um, which is 398 rows of
+  3.78 um (1,504.44 um).
+
+The die adds the base's margins and is exactly twice as wide as tall, and the
+core width follows from it in whole sites of 0.48 um.
+
+======  ============  ============  ============
+Box     Width (um)    Height (um)   Area (um2)
+======  ============  ============  ============
+Die     3,049.2       1,524.6       4,648,810
+Core    3,028.8       1,504.44      4,556,648
+======  ============  ============  ============
+
+The margins are 10.08 um at the south and north edges and 10.2 um at the west
+and east edges. ``make 4k-outline`` reads a starting utilization of 45.7%, and
+the detailed placement fills 48% of the core.
+
+Regions
+-------
+
+The table gives x and y from the core's lower-left corner. Each column stacks
+five SRAMs from the south edge in the base's pattern, with two SRAMs facing
+each 80 um pin channel and the top one facing the north band.
+
+================  ====================  ==================  ==========================
+Region            x (um)                y (um)              Contents
+================  ====================  ==================  ==========================
+West strip        0 to 250              0 to 1,116.70       fill FIFO in the
+                                                            south-west corner (y up to
+                                                            360), register block above
+                                                            it
+West SRAM column  250 to 1,034.48       0 to 1,116.70       banks 0 to 4, from the
+                                                            south
+Spine             1,034.48 to 2,224.32  0 to 1,116.70       load unit, fill control's
+                                                            bank tags, rotate-merge at
+                                                            the top
+East SRAM column  2,224.32 to 3,008.80  0 to 1,116.70       banks 5 to 9, from the
+                                                            south
+East corridor     3,008.80 to 3,028.80  0 to 1,116.70       wires that join the east
+                                                            channels
+North band        0 to 3,028.80         1,116.70 to         shifter, output buffer
+                                        1,504.44            along the north edge
+================  ====================  ==================  ==========================
+
+===================  ===========  ===============  ===================
+SRAM from the south  Orientation  Pins face        y (um)
+===================  ===========  ===============  ===================
+1                    MX           up, channel 1    0 to 191.34
+(channel 1)                                        191.34 to 271.34
+2                    R0           down, channel 1  271.34 to 462.68
+3                    MX           up, channel 2    462.68 to 654.02
+(channel 2)                                        654.02 to 734.02
+4                    R0           down, channel 2  734.02 to 925.36
+5                    MX           up, north band   925.36 to 1,116.70
+===================  ===========  ===============  ===================
+
+The field is 5 x 191.34 + 2 x 80 = 1,116.70 um tall, which leaves the north
+band 387.74 um against 523.74 um in the base. The spine is 1,189.84 um wide
+against 736.24 um.
+
+The floorplan places each capture flip-flop in the two rows beside the read
+data pin that drives it, as in the base. In the placed design every one of the
+640 lies within 19.1 um of its pin, 15.7 um on average.
+
+Placement
+---------
+
+Two settings of ``flow/settings_4k.tcl`` differ from the base's besides the
+SRAM, the outline and the pins.
+
+* The fill FIFO's cells are fenced into the south-west corner of the west
+  strip, 250 by 360 um, for the global placement alone. Left free, the placer
+  put the FIFO there with the derivative's netlist, but drew it into the spine
+  beside fill control, some 900 um from its pins, with a trial netlist, as it
+  did for the 150 MHz grade. The fence keeps every other cell out, so the flow
+  removes it after the global placement and the trees, port buffers and
+  repairs can reach the FIFO.
+* The trees of ``test_mode``, ``scan_en`` and the core reset take a repeater
+  where a load lies more than 300 um from its driver, not 600 um. Across the
+  wider die a buffer at the top of a tree otherwise drives loads in several
+  directions, and at 400 to 600 um trial runs missed the 0.5 ns slew target
+  with 0.52 to 0.54 ns.
+
+Pins
+----
+
+The pins stand on the edges of the ECO revision. The north edge carries the
+window bus, the load commands, ``clk_core`` and ``rst_core_n``, spread over
+the whole edge with ``clk_core`` at the middle. The fill data and handshake
+pins stand on the south edge below the west strip at the ECO's places, and
+``clk_fill`` and ``rst_fill_n`` low on the west edge. The register port stands
+high on the west edge as in the base, and the scan pins on the south edge
+below the spine. Positions are the pin centres from the lower-left corner of
+the die.
+
+.. begin generated pin order (flow/pin_tables.py from build/4k/floorplan/lbuf_pins.txt)
+
+The table below is generated by ``flow/pin_tables.py`` from the pin table of the lbuf_4k revision.
+
+.. sha256 of the pin table rows of edges north, east, south, west and area: b140681d792aea82ddd87f4d3a93c0bb221a0e7a2adac1187935df5131eba809
+
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| Edge  | Layer     | Pins | Ports                        | West or south end      | Place (um)             | Pitch (um)     | Notes                    |
++=======+===========+======+==============================+========================+========================+================+==========================+
+| North | Metal4    | 576  | ``win_data[575:0]``          | ``win_data[0]``        | x 1.92 to 1,480.80     | 2.40 or 2.88,  |                          |
+|       |           |      |                              |                        |                        | mean 2.572     |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| North | Metal4    | 12   | ``ld_cmd_start_px[11:0]``    | ``ld_cmd_start_px[0]`` | x 1,483.68 to 1,511.52 | 2.40, 2.40,    |                          |
+|       |           |      |                              |                        |                        | 2.88 repeating |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| North | Metal4    | 3    | ``ld_cmd_run_start``,        | ``ld_cmd_run_start``   | x 1,514.40 to 1,519.68 | 2.40 or 2.88,  |                          |
+|       |           |      | ``ld_cmd_valid``,            |                        |                        | mean 2.64      |                          |
+|       |           |      | ``ld_cmd_ready``             |                        |                        |                |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| North | Metal4    | 2    | ``rst_core_n``, ``clk_core`` | ``rst_core_n``         | x 1,522.08 to 1,524.48 | 2.40           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| North | Metal4    | 2    | ``win_valid``, ``win_ready`` | ``win_valid``          | x 1,527.36 to 1,529.76 | 2.40           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| North | Metal4    | 576  | ``win_data[1151:576]``       | ``win_data[576]``      | x 1,532.16 to 3,011.04 | 2.40 or 2.88,  |                          |
+|       |           |      |                              |                        |                        | mean 2.572     |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| East  |           | 0    | none                         |                        |                        |                |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| South | Metal4    | 64   | ``fill_data[63:0]``          | ``fill_data[0]``       | x 24.48 to 236.16      | 3.36           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| South | Metal4    | 3    | ``fill_eol``,                | ``fill_eol``           | x 239.52 to 246.24     | 3.36           |                          |
+|       |           |      | ``fill_valid``,              |                        |                        |                |                          |
+|       |           |      | ``fill_ready``               |                        |                        |                |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| South | Metal4    | 2    | ``scan_en``, ``test_mode``   | ``scan_en``            | x 1,553.76 to 1,563.84 | 10.08          |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| South | Metal4    | 8    | ``scan_in[7:0]``             | ``scan_in[0]``         | x 1,573.92 to 1,644.48 | 10.08          |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| South | Metal4    | 8    | ``scan_out[7:0]``            | ``scan_out[0]``        | x 1,654.56 to 1,725.12 | 10.08          |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| West  | Metal3    | 2    | ``clk_fill``, ``rst_fill_n`` | ``clk_fill``           | y 29.82 to 34.02       | 4.20           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| West  | Metal3    | 32   | ``reg_rdata[31:0]``          | ``reg_rdata[0]``       | y 441.00 to 571.20     | 4.20           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| West  | Metal3    | 32   | ``reg_wdata[31:0]``          | ``reg_wdata[0]``       | y 575.40 to 705.60     | 4.20           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| West  | Metal3    | 8    | ``reg_addr[7:0]``            | ``reg_addr[0]``        | y 709.80 to 739.20     | 4.20           |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| West  | Metal3    | 5    | ``reg_write``, ``reg_req``,  | ``reg_write``          | y 743.40 to 760.20     | 4.20           |                          |
+|       |           |      | ``reg_ack``, ``rst_reg_n``,  |                        |                        |                |                          |
+|       |           |      | ``clk_reg``                  |                        |                        |                |                          |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| Area  | TopMetal1 | 60   | ``VSS``, ``VDD``             | ``VSS``                | x 35.40 to 3,009.00    | 50.40          | ``VSS`` and ``VDD``      |
+|       |           |      |                              |                        |                        |                | alternate                |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| Area  | TopMetal1 | 3    | ``VDD``                      | ``VDD``                | x 3,027.20             |                | 3 shapes at y 110.455,   |
+|       |           |      |                              |                        |                        |                | 472.925 and 936.18       |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+| Area  | TopMetal1 | 3    | ``VSS``                      | ``VSS``                | x 3,034.04             |                | 3 shapes at y 110.045,   |
+|       |           |      |                              |                        |                        |                | 473.335 and 936.18       |
++-------+-----------+------+------------------------------+------------------------+------------------------+----------------+--------------------------+
+
+.. end generated pin order
+
+The table is written by ``make 4k-pin-table`` from the floorplan, and ``make
+4k-pin-table-check`` compares it. No later stage moves a pin.
+
+Constraints
+-----------
+
+``constraints/func_4k.sdc`` reads the base's functional mode and sets the north
+ports again to the next stepping's budgets, counted from the mean clock arrival
+at the port registers, as the ECO revision's constraints do. The fill and
+register ports keep the base's budgets, and scan shift takes
+``constraints/shift.sdc`` as it is.
+
+=============  ======  =============================================
+Ports          Budget  Left inside the block
+=============  ======  =============================================
+``ld_*``       50%     7.299 x 0.50 - 0.219 = 3.43 ns
+``win_*``      55%     7.299 x 0.45 - 0.219 = 3.07 ns
+``fill_*``     45%     10.0 x 0.55 - 0.3 = 5.20 ns
+``reg_*``      40%     20.0 x 0.60 - 0.6 = 11.40 ns
+all, shift     40%     40.0 x 0.60 - 1.2 = 22.80 ns
+=============  ======  =============================================
+
+``signoff/lbuf_4k.toml`` includes the derivative's locked limits, lists the
+modes, the crossings, the scan ports inserted by the layout and the 512x64
+SRAM, and passes ``signoff validate``. Sign-off's early run on the planned
+placement passes its ``sdc``, ``constrained`` and ``exceptions`` checks. A
+copy of the configuration whose functional mode reads the base's
+``constraints/func.sdc`` fails the ``sdc`` check on every ``ld`` and ``win``
+port. The base's fault patches quote lines that the derivative's RTL changes,
+so the configuration lists no fault until they are restated.

@@ -1,0 +1,71 @@
+# lbuf_4k flow settings
+
+# Read after flow/settings.tcl, whose values hold unless they are set again here
+
+# Ten 512x64 SRAMs, with their timing from the PDK as in the base
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $platform_dir/lef/$sram_master.lef
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
+
+# Four threads, so that the derivative's runs repeat on a machine shared with other builds
+set threads 4
+
+# The flow times at sign-off's RC corners, so that its repairs follow sign-off's figures
+set signoff_rc 1
+
+# The functional mode carries the next stepping's port budgets itself, so the flow needs
+# no targets of its own on the north ports
+set func_sdc constraints/func_4k.sdc
+set flow_targets {}
+
+# Floorplan
+# The first scan-inserted netlist holds about 580,000 um2 of cells beside 1,501,000 um2 of
+# SRAM (10 x 784.48 x 191.34 um). At 46% utilization, twice as wide as tall, that is a
+# core of about (580,000 + 1,501,000) / 0.46 = 4,524,000 um2, 1,504 um high, so 398 rows
+# of 3.78 um. The die adds the base's margins and is exactly twice as wide as tall.
+# make 4k-outline gives the derivation from the scan-inserted netlist.
+set core_rows 398
+
+# Pins: the fill data and handshake pins on the south edge below the west strip, as in
+# the ECO revision
+set fill_pin_edge south
+
+# The fill FIFO in the south-west corner of the west strip, above its pins. Left free, the
+# placer put it there with this netlist, but drew it into the spine beside fill control,
+# some 900 um from the fill pins, with a trial netlist, as it did for the 150 MHz grade.
+set placement_regions {fill_fifo {u_fill_fifo.*} {0 0 250 360}}
+
+# Trees of the static nets and the core reset take a repeater where a load lies more
+# than 300 um from its driver. Across the wider die the top of a tree spans more, and in
+# trial runs at 600, 500 and 400 um a buf_16 still drove three loads in different directions
+# with 0.52 to 0.54 ns of slew, over the 0.5 ns target.
+set static_tree_reach 300.0
+
+# Pin channels of 96 um. At global route after placement the planned 80 um channels
+# carried 825 of the 993 tracks over the reserves and the north band none, and 96 um
+# channels halved the die's overflow to 423 tracks with the north band at 22% of its
+# horizontal tracks (run record Floorplan of the 4,096-pixel derivative).
+set sram_channel 96.0
+
+# Trial arrangements that keep the data flow, named by ARRANGEMENT and built beside the
+# derivative's folder: the planned pin channels of 80 um, narrow ones of 64 um, and a
+# north band that global placement fills to at most 22%, which moves part of the shifter
+# and the output buffer down into the spine (with the planned channels)
+if {[info exists ::env(ARRANGEMENT)] && $::env(ARRANGEMENT) ne ""} {
+  switch -- $::env(ARRANGEMENT) {
+    planned {
+      set sram_channel 80.0
+    }
+    narrow {
+      set sram_channel 64.0
+    }
+    spine {
+      set sram_channel 80.0
+      set north_band_density 22
+    }
+    default {
+      error "settings: ARRANGEMENT $::env(ARRANGEMENT) is none of planned, narrow and spine"
+    }
+  }
+}

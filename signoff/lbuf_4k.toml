@@ -1,0 +1,74 @@
+# lbuf_4k sign-off configuration: the derivative for lines of up to 4,096 pixels
+include = "signoff/lbuf_4k.limits.toml"
+design = "design_4k.json"
+patience = 3
+
+[files]
+synth = "build/4k/synth/lbuf.v"
+def = "build/4k/final/lbuf.def"
+gds = "build/4k/final/lbuf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_4k.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# crossings between the three clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_fifo.write_gray", "u_fill_fifo.read_gray", "u_fill_fifo.held_off_fill", "u_fill_fifo.flush_request", "u_fill_fifo.flush_ack", "u_regs.request", "u_regs.done"]
+reason = "Gray pointers of the fill FIFO, the fill side's hold-off level, the FIFO's flush request and acknowledge, and the register port's request and done levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_fifo.g_entry[*].word"]
+reason = "FIFO words are written before the Gray write pointer that the core side synchronizes, and are read only below it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_select", "u_regs.held_write", "u_regs.held_data", "u_regs.held_width_legal"]
+reason = "the request's address, direction and data are held, without reset, in the register domain while the request level that the core side synchronizes is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "read data is held, without reset, in the core domain while the done level that the register side synchronizes is high"
+
+# resets, asserted at once and released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.release_chain", "u_reset_fifo_fill.release_chain"]
+modes = ["func"]
+reason = "core reset, which also resets the fill side of the fill FIFO; the register port sees it only through its handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fill_n"]
+to = ["u_reset_fifo_fill.release_chain"]
+modes = ["func"]
+reason = "fill reset, which resets the fill side of the fill FIFO and reaches the core side only as a synchronized flush request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_reg.release_chain"]
+modes = ["func"]
+reason = "register reset, which resets the register side of the register port; the core side sees it only as the synchronized fall of the request"
+
+# The base's fault patches quote lines of rtl/ that the derivative's widths and the fix's
+# patch change, so they are restated against the derivative's RTL copy before they are
+# listed here.
