@@ -39,11 +39,14 @@ Target                  Output
                         the table under Pins below
 ======================  =====================================================
 
-``ARRANGEMENT`` names a trial floorplan of ``flow/settings_4k.tcl``
-(``narrow``, ``wide`` or ``spine``), which builds in ``build/4k_NAME``, for
-example ``make 4k-place-figures ARRANGEMENT=wide``. The run record Floorplan of
-the 4,096-pixel derivative compares them with the planned arrangement that this
-document describes, and recommends the 96 um pin channels of ``wide``.
+The floorplan has pin channels of 96 um. ``ARRANGEMENT`` names a trial
+floorplan of ``flow/settings_4k.tcl``, which builds in ``build/4k_NAME``:
+``planned`` with the plan's 80 um channels, ``narrow`` with 64 um channels and
+``spine`` with 80 um channels and a north band filled to at most 22%, for
+example ``make 4k-place-figures ARRANGEMENT=planned``. The run record
+Floorplan of the 4,096-pixel derivative compares the four at global route.
+The 96 um channels halve the overflow of the planned arrangement, and the
+north band, which the plan feared for, carries no overflow in any of them.
 
 ``make 4k-place-figures-fault`` gives the comparison of the overflow totals a
 north band report that is one track off, and passes only when the comparison
@@ -80,25 +83,25 @@ Regions
 
 The table gives x and y from the core's lower-left corner. Each column stacks
 five SRAMs from the south edge in the base's pattern, with two SRAMs facing
-each 80 um pin channel and the top one facing the north band.
+each 96 um pin channel and the top one facing the north band.
 
 ================  ====================  ==================  ==========================
 Region            x (um)                y (um)              Contents
 ================  ====================  ==================  ==========================
-West strip        0 to 250              0 to 1,116.70       fill FIFO in the
+West strip        0 to 250              0 to 1,148.70       fill FIFO in the
                                                             south-west corner (y up to
                                                             360), register block above
                                                             it
-West SRAM column  250 to 1,034.48       0 to 1,116.70       banks 0 to 4, from the
+West SRAM column  250 to 1,034.48       0 to 1,148.70       banks 0 to 4, from the
                                                             south
-Spine             1,034.48 to 2,224.32  0 to 1,116.70       load unit, fill control's
+Spine             1,034.48 to 2,224.32  0 to 1,148.70       load unit, fill control's
                                                             bank tags, rotate-merge at
                                                             the top
-East SRAM column  2,224.32 to 3,008.80  0 to 1,116.70       banks 5 to 9, from the
+East SRAM column  2,224.32 to 3,008.80  0 to 1,148.70       banks 5 to 9, from the
                                                             south
-East corridor     3,008.80 to 3,028.80  0 to 1,116.70       wires that join the east
+East corridor     3,008.80 to 3,028.80  0 to 1,148.70       wires that join the east
                                                             channels
-North band        0 to 3,028.80         1,116.70 to         shifter, output buffer
+North band        0 to 3,028.80         1,148.70 to         shifter, output buffer
                                         1,504.44            along the north edge
 ================  ====================  ==================  ==========================
 
@@ -106,21 +109,22 @@ North band        0 to 3,028.80         1,116.70 to         shifter, output buff
 SRAM from the south  Orientation  Pins face        y (um)
 ===================  ===========  ===============  ===================
 1                    MX           up, channel 1    0 to 191.34
-(channel 1)                                        191.34 to 271.34
-2                    R0           down, channel 1  271.34 to 462.68
-3                    MX           up, channel 2    462.68 to 654.02
-(channel 2)                                        654.02 to 734.02
-4                    R0           down, channel 2  734.02 to 925.36
-5                    MX           up, north band   925.36 to 1,116.70
+(channel 1)                                        191.34 to 287.34
+2                    R0           down, channel 1  287.34 to 478.68
+3                    MX           up, channel 2    478.68 to 670.02
+(channel 2)                                        670.02 to 766.02
+4                    R0           down, channel 2  766.02 to 957.36
+5                    MX           up, north band   957.36 to 1,148.70
 ===================  ===========  ===============  ===================
 
-The field is 5 x 191.34 + 2 x 80 = 1,116.70 um tall, which leaves the north
-band 387.74 um against 523.74 um in the base. The spine is 1,189.84 um wide
+The field is 5 x 191.34 + 2 x 96 = 1,148.70 um tall, which leaves the north
+band 355.74 um against 523.74 um in the base (387.74 um with the planned 80 um
+channels). The spine is 1,189.84 um wide
 against 736.24 um.
 
 The floorplan places each capture flip-flop in the two rows beside the read
-data pin that drives it, as in the base. In the placed design every one of the
-640 lies within 19.1 um of its pin, 15.7 um on average.
+data pin that drives it, as in the base. In the placed trial arrangements
+every one of the 640 lies within 19.7 um of its pin.
 
 Placement
 ---------

@@ -75,16 +75,17 @@ DERIVATIVE_PINS = $(DERIVATIVE_BUILD)/floorplan/lbuf_pins.txt
 	python3 flow/pin_tables.py $(if $(filter %-check,$@),--check) --revision lbuf_4k $(DERIVATIVE_PINS) doc/lbuf_4k.rst
 
 # Pictures of the run record Floorplan of the 4,096-pixel derivative, from the placements
-# of the planned arrangement and of the trial with 96 um pin channels
+# of the planned arrangement with 80 um pin channels and of the derivative's 96 um ones
 RECORD_SETTINGS := --settings flow/settings.tcl --settings flow/settings_4k.tcl
 .PHONY: 4k-record-pictures
 4k-record-pictures:
+	$(MAKE) 4k-place-figures ARRANGEMENT=planned
 	$(MAKE) 4k-place-figures ARRANGEMENT=
-	$(MAKE) 4k-place-figures ARRANGEMENT=wide
-	python3 flow/unit_picture.py $(RECORD_SETTINGS) units --def $(BUILD_DIR)/4k/place/lbuf.def --out runs/4k_placed.png
-	python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k/place/lbuf.def \
-	  --map $(BUILD_DIR)/4k/place/reports/congestion_map.txt --title "Pin channels of 80 um, north band 387.74 um" \
+	ARRANGEMENT=planned python3 flow/unit_picture.py $(RECORD_SETTINGS) units \
+	  --def $(BUILD_DIR)/4k_planned/place/lbuf.def --out runs/4k_placed.png
+	ARRANGEMENT=planned python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k_planned/place/lbuf.def \
+	  --map $(BUILD_DIR)/4k_planned/place/reports/congestion_map.txt --title "Pin channels of 80 um, north band 387.74 um" \
 	  --out runs/4k_congestion_80.png
-	python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k_wide/place/lbuf.def \
-	  --map $(BUILD_DIR)/4k_wide/place/reports/congestion_map.txt --title "Pin channels of 96 um, north band 355.74 um" \
+	python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k/place/lbuf.def \
+	  --map $(BUILD_DIR)/4k/place/reports/congestion_map.txt --title "Pin channels of 96 um, north band 355.74 um" \
 	  --out runs/4k_congestion_96.png

@@ -15,7 +15,7 @@ Arrangement    Floorplan
 =============  ==================================================================
 planned        pin channels of 80 um, north band 387.74 um
 ``narrow``     pin channels of 64 um, north band 419.74 um
-``wide``       pin channels of 96 um, north band 355.74 um
+wide           pin channels of 96 um, north band 355.74 um
 ``spine``      80 um channels, and global placement fills the north band to at
                most 22%, which moves part of the shifter and the output buffer
                into the spine
@@ -140,10 +140,10 @@ SRAM hold checks in all four: ``clk_core`` insertion 2.035 to 2.210 ns and skew
 the ``ld_cmd_start_px`` inputs, where the ECO revision kept +0.338 ns. In the
 ``narrow`` trial one path of fill control misses by 0.089 ns after the tree.
 
-Recommendation
---------------
+Decision
+--------
 
-Pin channels of 96 um (``wide``) halve the overflow above the reserves, from 993
+Pin channels of 96 um halve the overflow above the reserves, from 993
 to 423 tracks at placement and from 1,151 to 585 after the tree, where it sits,
 in the channels. The north band that they leave, 355.74 um, still has no
 overflow and takes 21.9% of its horizontal tracks, 49% at its worst cut. Its
@@ -154,6 +154,12 @@ planned 80 um channels read about the base's overflow at placement (993 against
 873), which the base's route cleared, so they remain a workable fallback.
 Narrower channels move the overflow into the channels fourfold, and bounding the
 band's density scatters the output buffer for a band that did not need room.
+The derivative therefore takes the 96 um channels: ``flow/settings_4k.tcl``
+sets them, and ``ARRANGEMENT=planned`` now builds the plan's 80 um channels
+in ``build/4k_planned``. The figures above were made while the planned
+arrangement was the default in ``build/4k`` and the wide one was a trial, with
+the flow's nominal timing; the derivative's flow now times at sign-off's RC
+corners (run record Flow timing against sign-off's).
 
 What was not checked
 --------------------
