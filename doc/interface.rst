@@ -220,6 +220,12 @@ the value that the rows in the banks use. ``CG_ENABLE``, ``OVERFLOW`` and
 ``FRAME_CUT[31:16]`` is ignored, and a write of 0 to an ``OVERFLOW`` or
 ``FRAME_CUT`` bit has no effect.
 
+The derivative ``lbuf_4k`` takes lines of up to 4,096 pixels. Its
+``ld_cmd_start_px`` is 12 bits wide, ``LINE_WIDTH`` resets to 4096 and reads
+in bits [12:0], and a write with any of bits [31:13] set or above 4096 is
+ignored (a write of 0x1005 stores 4096). It clears ``FRAME_CUT`` by the metal
+fix revision's rule. Every other port and register is the base's.
+
 The metal fix revision adds a read-before-clear interlock to ``FRAME_CUT``. A
 read that the core side answers with bit 0 set marks the report as read, and
 the next report removes the mark. A write of 1 to bit 0 clears the bit only

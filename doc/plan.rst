@@ -1079,6 +1079,115 @@ outline, the ports and the clock tree with the fix's flop as its one
 exception. The ECO revision and the grade keep the base's function and do not
 carry the fix.
 
+Derivative for 4,096-pixel lines
+--------------------------------
+
+``lbuf_4k`` takes lines of 8 to 4,096 pixels for a 4,096-pixel sensor in the
+next stepping's top level. It is a new layout with ten
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs, one image row of up to 512 words in
+each. The units, the pipeline, the registers, the modes and the clocks are the
+base's, and it carries the ``FRAME_CUT`` interlock of the metal fix revision.
+Its port budgets and pin edges are those of the next stepping, which the ECO
+revision already meets.
+
+Every line width of the RTL comes from one define, ``LBUF_MAX_PIXELS``, which
+``rtl/lbuf_widths.svh`` sets to 2,048 unless the design file gives it. It
+derives the pixel, word and SRAM address widths and names the SRAM of that
+line length. ``design_4k.json`` sets it to 4096 for the RTL and for the
+testbench, because sign-off elaborates the top's default parameters and its
+testbench cannot override them. ``make 4k-rtl`` copies ``rtl/`` to
+``build/4k/rtl`` with the metal fix's patch. Without the define, ``rtl/``
+synthesizes to the netlist of release 1.2.1 byte for byte.
+
+======================  ==========================  ==========================
+Item                    Base                        ``lbuf_4k``
+======================  ==========================  ==========================
+Line width              8 to 2,048 pixels           8 to 4,096 pixels
+``ld_cmd_start_px``     11 bits, 0 to width-1       12 bits, 0 to width-1
+``LINE_WIDTH`` reset    2048                        4096
+``LINE_WIDTH`` write    ignored with any of bits    ignored with any of bits
+                        [31:12] set or above 2048   [31:13] set or above 4096
+``LINE_WIDTH`` read     [11:0]                      [12:0]
+Line time, one run      258 cycles for 2,048        514 cycles for 4,096
+                        pixels                      pixels
+First strip             at most 8 cycles            at most 8 cycles
+SRAM                    256x64, 784.48 x 118.78 um  512x64, 784.48 x 191.34 um
+FRAME_CUT clear         any write of 1              only after a read of the
+                                                    report (metal fix)
+======================  ==========================  ==========================
+
+The port budgets are ``ld_*`` 50% and ``win_*`` 55% of the core period,
+``fill_*`` 45% and ``reg_*`` 40% of their own clocks, and 40% of 40 ns for
+every port in scan shift, counted from the mean clock arrival at the port
+registers (``constraints/func_4k.sdc``). The limits are those of the locked
+``signoff/lbuf_4k.limits.toml``.
+
+Budgets of the 512x64 SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow Liberty gives the 512x64 SRAM 6.48 ns from clock to read data at 0.107
+ns of clock slew and 10 fF, against 5.22 ns for the 256x64, and equal address
+setup and hold.
+
+=========================  =====================================================
+Path                       Budget at the slow corner, 5% derate, 3% uncertainty
+=========================  =====================================================
+SRAM clock to read data,   7.299 - 0.219 = 7.080 ns. 6.81 ns of access with the
+capture flip-flop          derate and the scan flip-flop's setup of about
+                           0.34 ns leave about -0.07 ns before any wire or
+                           skew
+Capture flip-flops to      +2.15 ns at placement in the base, for the ten-way
+rotate-merge register      selection and about 2.5 mm of wire
+Command register to the    up to about 3 mm of wire across the wider outline,
+ten SRAM address pins      SRAM setup as in the base
+Output buffer to           7.299 x 0.45 - 0.219 = 3.07 ns
+``win_data``
+``ld_cmd`` pins to the     7.299 x 0.50 - 0.219 = 3.43 ns
+command register
+=========================  =====================================================
+
+No stage can be added inside the read. The clock plan therefore delays each
+bank's capture flip-flops by about 0.3 ns after its SRAM clock pin, on a
+branch of their own below the bank's capture gate, and the path from the
+capture flip-flops to the rotate-merge register gives up that time. The read
+data holds for at least 2.3 ns after the next edge at the fast corner, and
+shift-mode hold into the capture flip-flops is repaired. The offset counts in
+the 0.6 ns skew limit of each domain, so the rest of the core tree must stay
+within about 0.3 ns over the larger die. If the read still misses after three
+different attempts, the derivative's highest closed frequency and the path
+that limits it are recorded, and no other SRAM is taken without a new plan.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule, twice as wide as tall at 46% starting
+utilization, from the derivative's own first scan-inserted netlist: 579,977
+um2 of standard cells in 28,449 cells beside 1,501,024 um2 of SRAM give a core
+of (579,977 + 1,501,024) / 0.46 = 4,523,914 um2, 398 rows of 3.78 um. The die
+is 3,049.2 by 1,524.6 um, 4,648,810 um2, against 3,368,570 um2 for the base.
+Synthesis gives 30,066 cells, against the plan's 32,000 and the ceiling of
+64,000, so ``OUT_DEPTH`` stays the base's.
+
+Each column stacks five SRAMs in the base's pattern, two facing each pin
+channel and the top one facing the north band. The pin channels are 96 um
+rather than the planned 80 um: at a global route of the placement the 80 um
+channels carried 825 of the 993 tracks over the reserves, and 96 um channels
+halved the die's overflow, while the north band, 355.74 um tall against
+523.74 um in the base, carried none (run record Floorplan of the 4,096-pixel
+derivative). The spine is 1,189.84 um wide. The fill FIFO sits in the
+south-west corner of the west strip above the fill pins, and the register
+block above it. The lbuf_4k layout notes give the regions, the SRAM rows and
+the pin table.
+
+The pins stand on the ECO revision's edges: ``ld_*`` and ``win_*`` with
+``clk_core`` and ``rst_core_n`` on the north edge, the fill data and handshake
+pins on the south edge below the west strip (x about 0 to 250 um),
+``clk_fill`` and ``rst_fill_n`` low on the west edge, the register port with
+``clk_reg`` and ``rst_reg_n`` high on the west edge, and the scan pins on the
+south edge below the spine. The spare islands, the planned trees of
+``test_mode``, ``scan_en`` and the core reset, and the port cells beside their
+pins are the base's.
+
 Verification
 ------------
 
