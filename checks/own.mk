@@ -211,11 +211,15 @@ check-sram-hold-fault:
 # other clocks that it does not clear, in the synthesized netlist
 RESET_CROSSING_NETLIST ?= $(BUILD_DIR)/synth/lbuf.v
 RESET_CROSSING_RTL ?= $(RTL)
+# SRAM of the design file, whose Liberty the check reads
+RESET_CROSSING_MACRO ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['macros'][0])")
 check-reset-crossing: $(RESET_CROSSING_NETLIST)
 	@for file in $(RESET_CROSSING_RTL); do \
 	  if [ $$file -nt $(RESET_CROSSING_NETLIST) ]; then echo "check-reset-crossing: note, $$file is newer than $(RESET_CROSSING_NETLIST)"; fi; \
 	done
-	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --out $(OWN_CHECKS_DIR)/reset_crossing
+	@test -n "$(RESET_CROSSING_MACRO)" || { echo "check-reset-crossing: FAIL, $(DESIGN) names no SRAM macro"; exit 1; }
+	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --macro $(RESET_CROSSING_MACRO) \
+	  --out $(OWN_CHECKS_DIR)/reset_crossing
 
 # Run the same check with the first stages of the synchronizers taken as ordinary
 # receivers. It passes only when the check fails on paths into first stages, the write
@@ -224,8 +228,8 @@ check-reset-crossing-fault: $(RESET_CROSSING_NETLIST)
 	@mkdir -p $(OWN_FAULTS_DIR)/reset_crossing
 	@start=$$(date +%s); \
 	log=$(OWN_FAULTS_DIR)/reset_crossing/check.log; \
-	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --out $(OWN_FAULTS_DIR)/reset_crossing \
-	  --no-synchronizer-exemption | tee $$log; \
+	python3 checks/reset_crossing.py --netlist $(RESET_CROSSING_NETLIST) --macro $(RESET_CROSSING_MACRO) \
+	  --out $(OWN_FAULTS_DIR)/reset_crossing --no-synchronizer-exemption | tee $$log; \
 	code=$${PIPESTATUS[0]}; \
 	failed=$$(grep -c '^FAIL' $$log); \
 	if [ $$code -eq 1 ] && grep -q '^FAIL .*u_write_gray_sync\.first_stage.*(synchronizer first stage)' $$log \

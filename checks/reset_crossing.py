@@ -10,10 +10,8 @@ import time
 from collections import deque
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-LIBERTY = [
-    os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
-    os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"),
-]
+STDCELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+SRAM_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 CLOCK_PORTS = ("clk_core", "clk_fill", "clk_reg")
 ROOT_RESETS = (("rst_fill_n", "clk_fill"), ("rst_core_n", "clk_core"), ("rst_reg_n", "clk_reg"))
 CONSTANT_NETS = {"1'b0": 0, "1'b1": 1}
@@ -727,6 +725,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="folder for the path report")
     parser.add_argument("--liberty", action="append", help="Liberty file, once a file (default: the kit's typical corner)")
+    parser.add_argument("--macro", default=SRAM_MACRO, help="SRAM macro of the default Liberty files")
     parser.add_argument("--no-synchronizer-exemption", action="store_true",
                         help="treat the first stages of synchronizers as ordinary receivers")
     arguments = parser.parse_args()
@@ -740,7 +739,8 @@ def main():
 
     # Read the cell libraries
     models = {}
-    for path in arguments.liberty or LIBERTY:
+    sram_liberty = os.path.join(KIT, "sg13g2_sram", "lib", f"{arguments.macro}_typ_1p20V_25C.lib")
+    for path in arguments.liberty or [STDCELL_LIBERTY, sram_liberty]:
         if not os.path.isfile(path):
             return cannot_run(f"{path} is missing")
         try:

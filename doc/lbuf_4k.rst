@@ -249,5 +249,26 @@ SRAM, and passes ``signoff validate``. Sign-off's early run on the planned
 placement passes its ``sdc``, ``constrained`` and ``exceptions`` checks. A
 copy of the configuration whose functional mode reads the base's
 ``constraints/func.sdc`` fails the ``sdc`` check on every ``ld`` and ``win``
-port. The base's fault patches quote lines that the derivative's RTL changes,
-so the configuration lists no fault until they are restated.
+port.
+
+The configuration runs the FRAME_CUT bench beside the derivative's testbench
+for coverage and mutants, and lists the faults of the base and of the metal
+fix. A fault in a line that the fix leaves alone is planted in ``rtl/``, and
+its build makes the derivative's copy again. The two faults in the fix's lines
+are restated on that copy in ``tests/faults/4k/``. The crossing check reads
+the derivative's synthesized netlist with the Liberty of its 512x64 SRAM.
+
+==================================  ===========================================
+Fault                               Caught by
+==================================  ===========================================
+``flush_without_ack``               run reset_fill
+``fifo_core_reset_from_fill_pin``   ``make 4k-check-reset-crossing``
+``cut_without_hold``                run reset_fill
+``second_cut_overwrites_report``    run reset_fill
+``held_request_register_reset``     ``make 4k-check-reset-crossing``
+``read_hold_core_reset``            run reset_core
+``full_during_flush``               run reset_fill
+``stale_strip_past_width``          run phases
+``out_buffer_no_reload``            run stalls
+``clear_without_read``              ``make check-4k-frame-cut``, blind_clear
+==================================  ===========================================

@@ -69,6 +69,78 @@ to = ["u_reset_reg.release_chain"]
 modes = ["func"]
 reason = "register reset, which resets the register side of the register port; the core side sees it only as the synchronized fall of the request"
 
-# The base's fault patches quote lines of rtl/ that the derivative's widths and the fix's
-# patch change, so they are restated against the derivative's RTL copy before they are
-# listed here.
+# The interlock's own bench, on the derivative's RTL. It takes LBUF_MAX_PIXELS from the
+# design file's defines, which every bench of this configuration is compiled with.
+[[extra_bench]]
+top = "lbuf_frame_cut_tb"
+files = ["tb/lbuf_frame_cut_tb.sv"]
+plusargs = [
+  "+case=erratum_different_counts",
+  "+case=erratum_equal_counts",
+  "+case=blind_clear",
+  "+case=read_report_race",
+  "+case=read_cut_by_register_reset",
+  "+case=read_before_clear",
+  "+case=core_reset"
+]
+
+# faults of the derivative, each a patch that the named test must catch. A patch of rtl/ is
+# planted in the base's RTL, and the build remakes the derivative's copy from it with the
+# fix's patch. The faults in the lines that the fix changes are restated on that copy.
+[[fault]]
+patch = "tests/faults/flush_without_ack.patch"
+build = "make 4k-rtl"
+fails = "bench:run/test=reset_fill"
+
+# The crossing check reads the derivative's netlist, which its make target synthesizes again
+# from the patched copy
+[[fault]]
+name = "fifo_core_reset_from_fill_pin"
+patch = "tests/faults/fifo_core_reset_from_fill_pin.patch"
+build = "make 4k-synth"
+command = "make 4k-check-reset-crossing"
+says = "FAIL rst_fill_n: u_fill_fifo.read_"
+
+[[fault]]
+patch = "tests/faults/cut_without_hold.patch"
+build = "make 4k-rtl"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+patch = "tests/faults/4k/second_cut_overwrites_report.patch"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+name = "held_request_register_reset"
+patch = "tests/faults/held_request_register_reset.patch"
+build = "make 4k-synth"
+command = "make 4k-check-reset-crossing"
+says = "FAIL rst_reg_n: u_regs.held_"
+
+[[fault]]
+patch = "tests/faults/read_hold_core_reset.patch"
+build = "make 4k-rtl"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/full_during_flush.patch"
+build = "make 4k-rtl"
+fails = "bench:run/test=reset_fill"
+
+[[fault]]
+patch = "tests/faults/stale_strip_past_width.patch"
+build = "make 4k-rtl"
+fails = "bench:run/test=phases"
+
+[[fault]]
+patch = "tests/faults/out_buffer_no_reload.patch"
+build = "make 4k-rtl"
+fails = "bench:run/test=stalls"
+
+# The fix's own fault: a clear that acts without a read since the report. The bench check runs
+# only the design file's bench, so the interlock's bench runs through its own check.
+[[fault]]
+name = "clear_without_read"
+patch = "tests/faults/4k/clear_without_read.patch"
+command = "make check-4k-frame-cut"
+says = "FAIL blind_clear: line 0 of the next frame, after the clears without a read was taken"
