@@ -12,7 +12,8 @@ design at commit ``8f291db``. R5 to R8 came from a reading of release 1.0, R9
 from a reading of release 1.0.1, G1 to G5 from a reading of the plan of the
 150 MHz grade against its limits, before the grade was built, R10 to R12 from
 a reading of release 1.1, M1 to M5 from a reading of the plan of the spare
-cells and the metal fix, and R13 and R15 from a reading of release 1.2. The status names the test or run that closed a
+cells and the metal fix, R13 to R15 from a reading of release 1.2, and D1 to
+D4 from a reading of the plan of the 4,096-pixel derivative. The status names the test or run that closed a
 finding and its result, or the reason the finding stays open. The testbench
 runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
 for DR-15 to DR-18, of ``full4`` for DR-19 to R4, of the release 1.1 run for
@@ -602,6 +603,74 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
      - the release 1.2.1 run and its memory reports
      - Closed. The four runs peaked at 11.26 to 12.97 GiB, the fourth
        started when the first ended, and none was stopped.
+   * - R14
+     - The flow's timing did not track sign-off's: after the new trees the
+       flow gave +0.41 ns on the strip controls where sign-off gave
+       -0.066 ns, a gap of 6.5% of the period.
+     - medium
+     - The flow times at sign-off's RC corners behind the setting
+       ``signoff_rc``: capacitance at 1.12 and 0.88, the technology LEF's
+       via resistance in extraction, and a final stage that times the
+       extracted wires. The released revisions keep it off so that their
+       layouts stay as released, and the derivative turns it on.
+     - ``make timing-correlation`` on the base as released and on the
+       derivative
+     - Open on the derivative. On the base's released layout the flow's
+       worst setup and hold slacks lie within 0.146 ns (2% of the period) of
+       sign-off's in both modes at both corners, where shift setup was
+       1.465 ns off (run record Flow timing against sign-off's).
+   * - D1
+     - The 512x64 read misses before any fallback: 7.080 ns after
+       uncertainty against 6.81 ns of access with derate and about 0.34 ns
+       of capture setup, and a fanout limit of 8 forbids the capture flops
+       on their SRAM's leaf.
+     - high
+     - Each bank's capture flops on a branch of their own below the bank's
+       capture gate, about 0.3 ns after the SRAM clock pin, counted in the
+       0.6 ns skew limit, with shift-mode hold into them repaired.
+     - the read's slack after the tree and at sign-off, the own clock tree
+       check with the offset
+     - Open. Without the offset the read misses by 0.154 ns after the
+       base's tree (run record Floorplan of the 4,096-pixel derivative).
+   * - D2
+     - A width parameter cannot reach sign-off, which elaborates the top's
+       defaults, and widening the RTL moves the context lines of the fix's
+       and the faults' patches.
+     - high
+     - Every width from the define ``LBUF_MAX_PIXELS``, which
+       ``design_4k.json`` sets for the RTL and the testbench; the fix's and
+       eight fault patches restated against the new text.
+     - the base's netlist against release 1.2.1's, every fault caught in
+       every configuration
+     - Closed for the base's netlist, which is identical byte for byte to
+       release 1.2.1's (sha256 35c8acf2) and proved equivalent. Each restated
+       patch applies without fuzz and its patched RTL synthesizes to the
+       netlist of the earlier patch on the earlier RTL.
+   * - D3
+     - The draft limits of the derivative let 96,000 cells pass and had no
+       outline, and locking them fails the lock check of every released
+       configuration until the project copies them.
+     - medium
+     - ``size_ratio = 1.0`` in the locked limits, the die area as a goal at
+       the derivative's RTL freeze, and the lock copied before the release
+       1.2.1 run.
+     - ``signoff validate`` of the limits, the lock check of the release
+       1.2.1 run
+     - Closed. The lock check passed in all four configurations of the
+       release 1.2.1 run with the derivative's limits copied. The die area
+       joins the goals at the derivative's RTL freeze.
+   * - D4
+     - The plan put the fill clock and reset on the south edge with the fill
+       bus, against the next stepping's pin list, and its west third of the
+       south edge lies under bank 0.
+     - medium
+     - The fill clock and reset low on the west edge as in the ECO revision,
+       and the fill data and handshake pins below the west strip, x about 0
+       to 250 um.
+     - the derivative's pin table against the ECO revision's edges, the own
+       floorplan check on the derivative
+     - Open until the own floorplan check runs on the derivative. Its
+       floorplan puts the pins on those edges (lbuf_4k layout, Pins).
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.
