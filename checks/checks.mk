@@ -15,6 +15,11 @@ ci-function:
 ci-mfix-function: mfix-rtl
 	signoff run signoff/lbuf_mfix.toml --only lock,design,bench --out $(BUILD_DIR)/ci/mfix_function
 
+# The function checks of the 4,096-pixel derivative on its copies
+.PHONY: ci-4k-function
+ci-4k-function: 4k-rtl 4k-bench
+	signoff run signoff/lbuf_4k.toml --only lock,design,bench --out $(BUILD_DIR)/ci/4k_function
+
 # Constraints and floorplan of the placed design, by sign-off's early run
 ci-early: $(BUILD_DIR)/place/lbuf.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/lbuf.def --out $(BUILD_DIR)/ci/early
@@ -61,7 +66,7 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan check-floorplan-fault \
     check-reset-crossing check-reset-crossing-fault check-flush-hold grade-check-flush-hold check-frame-cut \
     check-frame-cut-base ci-mfix-function check-tb-patch check-tb-patch-fault check-restated-runs \
-    check-restated-runs-fault
+    check-restated-runs-fault ci-4k-function check-4k-bench-patch check-4k-bench-patch-fault
 	@echo "ci: every step passed"
 
 # Picture of the routed layout's units for the run records
