@@ -280,7 +280,9 @@ $(MFIX_DIR)/final/lbuf.odb: $(MFIX_DIR)/inputs.sha
 	  --out $(MFIX_DIR)/scan/chains.rpt
 $(MFIX_DIR)/final/checks.log: $(MFIX_DIR)/final/lbuf.odb $(CHECKS) $(SETTINGS)
 	$(call run_checks,mfix/final)
-mfix: $(MFIX_DIR)/final/checks.log mfix-synth
+# The fix's sign-off runs the patched copies of the RTL and the testbench, so make mfix
+# leaves both in place
+mfix: $(MFIX_DIR)/final/checks.log mfix-synth mfix-rtl
 
 # GDS and picture of the fix
 $(MFIX_DIR)/final/lbuf.gds: $(MFIX_DIR)/final/lbuf.odb flow/gds_merge.py
