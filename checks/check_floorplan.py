@@ -17,6 +17,7 @@ GRID_LAYERS = {"Metal5", "TopMetal1"}
 FORBIDDEN_LAYERS = {"TopMetal2"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SITE_HEIGHT = 3.78
+# the base's SRAM and pin edges, unless the settings name others
 SRAM_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SRAM_ORIENTATIONS = ["FS", "N", "FS", "N", "FS"]
 
@@ -25,10 +26,40 @@ WEST = ["clk_fill", "rst_fill_n", "clk_reg", "rst_reg_n", "fill_*", "reg_*"]
 SOUTH = ["scan_*", "test_mode"]
 
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
-LEF_FILES = [
-    f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-    f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{SRAM_MASTER}.lef",
-]
+
+
+def lef_files():
+    return [
+        f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+        f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{SRAM_MASTER}.lef",
+    ]
+
+
+# the base's views, which the scan check reads for the spare cells' pins
+LEF_FILES = lef_files()
+
+
+def last_setting(texts, name):
+    """Return the value of a top-level 'set NAME VALUE' in the last settings file that sets it."""
+    value = None
+    for text in texts:
+        for found in re.finditer(rf"^set\s+{name}\s+(\S+)\s*$", text, re.M):
+            value = found.group(1)
+    return value
+
+
+def take_variant_settings(texts):
+    """Take the SRAM master and the fill pins' edge from the settings, read in order."""
+    global SRAM_MASTER, WEST, SOUTH
+    master = last_setting(texts, "sram_master")
+    if master:
+        SRAM_MASTER = master
+    edge = last_setting(texts, "fill_pin_edge")
+    if edge == "south":
+        WEST = [pattern for pattern in WEST if pattern != "fill_*"]
+        SOUTH = SOUTH + ["fill_*"]
+    elif edge not in (None, "west"):
+        report("fill pin edge", False, f"fill_pin_edge {edge} is neither west nor south")
 
 failures = []
 
@@ -585,19 +616,26 @@ def check_chains(design, spare_flops, used_flops=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings file; a derivative's settings follow the base's")
     parser.add_argument("--start-def", help="scan-inserted DEF before placement repair, for the starting utilization")
     parser.add_argument("--scan", action="store_true", help="also trace the scan chains")
     parser.add_argument("--spares-from", help="earlier DEF whose spare cells must all be present with their masters and places")
     parser.add_argument("--used-spares", help="list of the spares that a metal fix uses as logic, one a line")
     arguments = parser.parse_args()
 
+    texts = []
+    for path in arguments.settings:
+        with open(path) as handle:
+            texts.append(handle.read())
+    settings = "\n".join(texts)
+    take_variant_settings(texts)
+    print(f"SRAM {SRAM_MASTER}, fill pins on the {'south' if 'fill_*' in SOUTH else 'west'} edge", flush=True)
+
     print(f"reading {arguments.def_file}", flush=True)
-    sizes = read_lef_sizes(LEF_FILES)
-    lef_pins, antennas = read_lef_pins(LEF_FILES)
+    sizes = read_lef_sizes(lef_files())
+    lef_pins, antennas = read_lef_pins(lef_files())
     design = read_def(arguments.def_file)
-    with open(arguments.settings) as handle:
-        settings = handle.read()
     found = re.search(r"set\s+sram_halo\s+([\d.]+)", settings)
     halo = float(found.group(1)) if found else None
     report("halo setting", halo is not None and 0 < halo < 40,

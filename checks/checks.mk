@@ -33,7 +33,8 @@ ci-grade-early:
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD_DIR)/place/lbuf.def
 	python3 checks/check_floorplan.py --def $(BUILD_DIR)/place/lbuf.def \
-	  --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl --scan
+	  --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl \
+	  $(if $(VARIANT_SETTINGS),--settings $(VARIANT_SETTINGS)) --scan
 
 # The same check on damaged copies, each of which must fail on the line that the damage
 # concerns. The spare damages put a spare flop's clock on a functional clock net and
@@ -51,7 +52,8 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 	  python3 checks/damage_def.py --in $(BUILD_DIR)/place/lbuf.def \
 	    --out $(BUILD_DIR)/ci/fault/$$damage.def --damage $$damage || exit 1; \
 	  if python3 checks/check_floorplan.py --def $(BUILD_DIR)/ci/fault/$$damage.def \
-	      --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl --scan \
+	      --start-def $(BUILD_DIR)/scan/stitch.def --settings flow/settings.tcl \
+	      $(if $(VARIANT_SETTINGS),--settings $(VARIANT_SETTINGS)) --scan \
 	      > $(BUILD_DIR)/ci/fault/$$damage.log; then \
 	    echo "check-floorplan-fault: the check passed a damaged $$damage"; exit 1; \
 	  elif grep -q "$$reason" $(BUILD_DIR)/ci/fault/$$damage.log; then \

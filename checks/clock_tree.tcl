@@ -9,8 +9,9 @@ set insertion_limits {clk_core 3.0}
 set skew_limit 0.6
 set leaf_limit 6
 set fanout_limit 8
-set north_band_y 754.0
 set west_strip_x 250.0
+# Largest distance of a bank's capture flops from the declared read capture offset
+set capture_offset_tolerance 0.1
 
 # Read the stage named by CHECK_STAGE, the final layout by default
 set stage final
@@ -69,6 +70,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
+
+# Start the north band at the top of the SRAM columns
+set north_band_y 0.0
+foreach inst [sram_instances] {
+  set north_band_y [expr {max($north_band_y, double([[$inst getBBox] yMax]) / $dbu - $core_y)}]
+}
 proc region_of {inst} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu - $::core_x}]
@@ -95,6 +102,7 @@ foreach clock {clk_core clk_fill clk_reg} {
   set latest_pin ""
   set middles {}
   set srams {}
+  set read_arrivals {}
   set unmeasured 0
   foreach sink $sinks {
     lassign $sink pin edge
@@ -112,6 +120,9 @@ foreach clock {clk_core clk_fill clk_reg} {
     }
     if {[get_property [$pin instance] ref_name] eq $::sram_master} {
       lappend srams $middle
+    }
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.(capture|u_sram\.u_macro/A_CLK)} [get_full_name $pin] -> bank kind]} {
+      dict lappend read_arrivals $bank [list $kind $middle]
     }
   }
   if {$unmeasured} {
@@ -140,6 +151,49 @@ foreach clock {clk_core clk_fill clk_reg} {
       verdict "clk_core SRAM clock pins" 1 [format "10 measured, %.3f to %.3f ns, mean %.3f against the registers' %.3f" \
         [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] $sram_mean $mean]
     }
+  }
+
+  # Hold each bank's capture flops to the declared read capture offset after its SRAM
+  # clock pin. The skew above counts the offset; the spread without it is reported.
+  if {$clock eq "clk_core" && [info exists ::read_capture_offset]} {
+    set offsets {}
+    set flat {}
+    foreach entry $middles {
+      lassign $entry middle name
+      if {[regexp {^g_bank\[\d+\]\.u_bank\.capture} $name]} {
+        set middle [expr {$middle - $::read_capture_offset}]
+      }
+      lappend flat $middle
+    }
+    for {set bank 0} {$bank < 10} {incr bank} {
+      set sram ""
+      set captures {}
+      if {[dict exists $read_arrivals $bank]} {
+        foreach entry [dict get $read_arrivals $bank] {
+          lassign $entry kind middle
+          if {$kind eq "capture"} {
+            lappend captures $middle
+          } else {
+            set sram $middle
+          }
+        }
+      }
+      if {$sram eq "" || [llength $captures] != 64} {
+        verdict "clk_core read capture bank $bank" 0 "SRAM clock pin [expr {$sram eq "" ? "missing" : "found"}], [llength $captures] of 64 capture flops measured"
+        continue
+      }
+      lappend offsets [expr {[tcl::mathop::+ {*}$captures] / 64.0 - $sram}]
+    }
+    if {[llength $offsets] == 10} {
+      set low [tcl::mathfunc::min {*}$offsets]
+      set high [tcl::mathfunc::max {*}$offsets]
+      verdict "clk_core read capture offset" \
+        [expr {$low >= $::read_capture_offset - $capture_offset_tolerance && $high <= $::read_capture_offset + $capture_offset_tolerance}] \
+        [format "capture flops %.3f to %.3f ns after their SRAM clock pin by bank, declared %.3f +- %.1f" \
+          $low $high $::read_capture_offset $capture_offset_tolerance]
+    }
+    puts [format "clock_tree: clk_core skew %.3f ns with the read capture offset, %.3f ns without it" \
+      $skew [expr {[tcl::mathfunc::max {*}$flat] - [tcl::mathfunc::min {*}$flat]}]]
   }
 }
 

@@ -16,7 +16,7 @@ def move_pin_south(text, pin):
 
 def turn_sram(text):
     # turn the first SRAM the other way up
-    pattern = re.compile(r"(- \S+ RM_IHPSG13_1P_256x64_c2_bm_bist .*?(?:PLACED|FIXED) \( -?\d+ -?\d+ \) )(N|FS)")
+    pattern = re.compile(r"(- \S+ RM_IHPSG13_1P_\S+_bm_bist .*?(?:PLACED|FIXED) \( -?\d+ -?\d+ \) )(N|FS)")
     found = pattern.search(text)
     if not found:
         sys.exit("damage: no SRAM found")

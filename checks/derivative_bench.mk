@@ -76,3 +76,19 @@ check-4k-flush-hold: $(BENCH_4K_RTL)
 	$(bench_4k_inputs)
 	python3 checks/flush_hold.py --rtl $(BENCH_4K_RTL) --out $(BENCH_4K_RUNS_DIR)/flush_hold $(BENCH_4K_SIM) \
 	  --period $(CORE_PERIOD)
+
+# The interlock's and the flush benches on the derivative's final netlist, with the kit's
+# cell models and zero delays
+BENCH_4K_NETLIST ?= $(BENCH_4K_DIR)/final/lbuf.v
+.PHONY: check-4k-frame-cut-netlist check-4k-flush-hold-netlist
+check-4k-frame-cut-netlist:
+	$(bench_4k_inputs)
+	@test -s $(BENCH_4K_NETLIST) || { echo "$@: FAIL, $(BENCH_4K_NETLIST) is missing"; exit 1; }
+	python3 checks/frame_cut.py --netlist $(BENCH_4K_NETLIST) --out $(BENCH_4K_RUNS_DIR)/frame_cut_netlist \
+	  $(BENCH_4K_SIM) --period $(CORE_PERIOD)
+
+check-4k-flush-hold-netlist:
+	$(bench_4k_inputs)
+	@test -s $(BENCH_4K_NETLIST) || { echo "$@: FAIL, $(BENCH_4K_NETLIST) is missing"; exit 1; }
+	python3 checks/flush_hold.py --rtl $(BENCH_4K_NETLIST) --out $(BENCH_4K_RUNS_DIR)/flush_hold_netlist \
+	  $(BENCH_4K_SIM) --period $(CORE_PERIOD)

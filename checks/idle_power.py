@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--plusarg", action="append", default=[],
                         help="bench argument for both runs, such as +period_ns=6.666")
+    parser.add_argument("--design", help="design description whose SRAM macros and defines to take, the base's unless given")
     arguments = parser.parse_args()
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
@@ -54,9 +55,11 @@ def main():
             return could_not_run(f"{path} is missing", started)
 
     harness = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_dump_tb.sv")
+    macros, defines = simulation.design_views(arguments.design)
     try:
         file_list = simulation.write_file_list(os.path.join(arguments.out, "files.f"),
-                                               simulation.netlist_files(arguments.netlist, [arguments.bench, harness]))
+                                               simulation.netlist_files(arguments.netlist, [arguments.bench, harness], macros),
+                                               defines)
     except FileNotFoundError as error:
         return could_not_run(f"missing simulation sources: {error}", started)
 

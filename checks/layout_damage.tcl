@@ -19,6 +19,15 @@ proc driver_of {net} {
   return ""
 }
 
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 switch $damage {
   clock_leaf {
     # Give the clk_core leaf buffer with the most loads the trunk's hold delay cell
@@ -90,6 +99,41 @@ switch $damage {
       lappend touched $input
     }
     puts "layout damage: hold delay cells $names taken off the write data trunk in front of $pin"
+  }
+  capture_clock {
+    # Take the clock buffers of the read capture offset out below bank 0's capture gate
+    set gate [$block findInst {g_bank\[0\].u_bank.u_capture_gate.u_cell}]
+    if {$gate eq "NULL"} {
+      puts "layout damage: no capture gate in bank 0"
+      exit 1
+    }
+    set net [[driver_of_inst $gate] getNet]
+    set names {}
+    set touched {}
+    while {1} {
+      set cell ""
+      foreach iterm [$net getITerms] {
+        if {[string match capture_clock* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+          set cell [$iterm getInst]
+        }
+      }
+      if {$cell eq ""} break
+      set driven [[$cell findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$driven getITerms] [$cell findITerm X]]
+      lappend names [$cell getName]
+      odb::dbInst_destroy $cell
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbNet_destroy $driven
+    }
+    if {![llength $names]} {
+      puts "layout damage: bank 0's capture gate drives no capture clock buffer"
+      exit 1
+    }
+    lappend touched $net
+    puts "layout damage: capture clock buffers $names taken out below bank 0's capture gate"
   }
   default {
     puts "layout damage: unknown damage $damage"

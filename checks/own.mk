@@ -11,6 +11,11 @@ OWN_FAULTS_DIR = $(BUILD_DIR)/$(OWN_FAULTS_STAGE)
 NETLIST_SIM = tools/netlist_sim.sh
 OPENROAD ?= openroad
 IDLE_POWER_LIMIT = 15
+# A derivative's design file names its SRAM macro, defines and testbench for the netlist
+# runs; the base's commands stay as they were
+DESIGN ?= design.json
+OWN_DESIGN_OPTION = $(if $(filter-out design.json,$(DESIGN)),--design $(DESIGN))
+OWN_BENCH := $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['bench']['files'][0])")
 
 .PHONY: check-scan check-scan-fault check-xprop check-idle-power check-north-ports
 .PHONY: check-xprop-fault check-idle-power-fault check-north-ports-fault check-clock-tree-fault check-sram-hold-fault
@@ -24,7 +29,7 @@ SCAN_USED_SPARES ?=
 check-scan:
 	python3 checks/scan_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --chains $(SCAN_CHAINS) \
 	  --out $(OWN_CHECKS_DIR)/scan --simulator $(NETLIST_SIM) --settings flow/settings.tcl \
-	  $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES))
+	  $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES)) $(OWN_DESIGN_OPTION)
 
 # Run the same check on a copy with the scan inputs of two flops of chain 0 swapped. It
 # passes only when the check reports chain 0 as broken and the other chains as good, not
@@ -34,7 +39,7 @@ check-scan-fault:
 	@mkdir -p $(OWN_CHECKS_DIR)/scan_fault $(OWN_CHECKS_DIR)/scan_spare_fault
 	python3 checks/scan_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_CHECKS_DIR)/scan_fault/lbuf.v --chain 0
 	@python3 checks/scan_check.py --netlist $(OWN_CHECKS_DIR)/scan_fault/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
-	  --out $(OWN_CHECKS_DIR)/scan_fault --simulator $(NETLIST_SIM) --settings flow/settings.tcl \
+	  --out $(OWN_CHECKS_DIR)/scan_fault --simulator $(NETLIST_SIM) --settings flow/settings.tcl $(OWN_DESIGN_OPTION) \
 	  | tee $(OWN_CHECKS_DIR)/scan_fault/check.log; \
 	code=$${PIPESTATUS[0]}; \
 	log=$(OWN_CHECKS_DIR)/scan_fault/check.log; \
@@ -47,7 +52,7 @@ check-scan-fault:
 	python3 checks/scan_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_CHECKS_DIR)/scan_spare_fault/lbuf.v --spare-clock \
 	  --settings flow/settings.tcl
 	@python3 checks/scan_check.py --netlist $(OWN_CHECKS_DIR)/scan_spare_fault/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
-	  --out $(OWN_CHECKS_DIR)/scan_spare_fault --simulator $(NETLIST_SIM) --settings flow/settings.tcl \
+	  --out $(OWN_CHECKS_DIR)/scan_spare_fault --simulator $(NETLIST_SIM) --settings flow/settings.tcl $(OWN_DESIGN_OPTION) \
 	  | tee $(OWN_CHECKS_DIR)/scan_spare_fault/check.log; \
 	code=$${PIPESTATUS[0]}; \
 	log=$(OWN_CHECKS_DIR)/scan_spare_fault/check.log; \
@@ -62,7 +67,7 @@ check-scan-fault:
 # Four-state simulation of the final netlist from reset
 check-xprop:
 	python3 checks/xprop_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --out $(OWN_CHECKS_DIR)/xprop \
-	  --simulator $(NETLIST_SIM)
+	  --simulator $(NETLIST_SIM) $(OWN_DESIGN_OPTION)
 
 # Run the same check on a copy whose reg_ack flop has its reset tied off. It passes only
 # when the check fails reg_ack and no other control output. The flops of win_valid and
@@ -74,7 +79,7 @@ check-xprop-fault:
 	python3 checks/netlist_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_FAULTS_DIR)/xprop/lbuf.v --free-reset reg_ack \
 	  || { echo "check-xprop-fault: FAIL, the netlist could not be damaged"; exit 1; }; \
 	python3 checks/xprop_check.py --netlist $(OWN_FAULTS_DIR)/xprop/lbuf.v --out $(OWN_FAULTS_DIR)/xprop \
-	  --simulator $(NETLIST_SIM) | tee $(OWN_FAULTS_DIR)/xprop/check.log; \
+	  --simulator $(NETLIST_SIM) $(OWN_DESIGN_OPTION) | tee $(OWN_FAULTS_DIR)/xprop/check.log; \
 	code=$${PIPESTATUS[0]}; \
 	log=$(OWN_FAULTS_DIR)/xprop/check.log; \
 	if [ $$code -eq 1 ] && grep -q '^FAIL reg_ack:' $$log && ! grep -q -e '^FAIL ld_cmd_ready' -e '^FAIL win_valid' -e '^FAIL fill_ready' $$log; then \
@@ -93,9 +98,9 @@ check-flush-hold:
 # Standard-cell power of the workload's idle window against its full-load window
 check-idle-power:
 	python3 checks/idle_power.py --netlist $(OWN_FINAL_DIR)/lbuf.v --def $(OWN_FINAL_DIR)/lbuf.def \
-	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench tb/lbuf_tb.sv --out $(OWN_CHECKS_DIR)/power \
+	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench $(OWN_BENCH) --out $(OWN_CHECKS_DIR)/power \
 	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT) \
-	  --plusarg +period_ns=$(CORE_PERIOD)
+	  --plusarg +period_ns=$(CORE_PERIOD) $(OWN_DESIGN_OPTION)
 
 # Run the same check on a copy whose load datapath clock gates are held open: the root
 # gate and the four gates below it. The root gate alone, or all three root gates, leave
@@ -109,9 +114,9 @@ check-idle-power-fault:
 	  $(foreach gate,$(LOAD_GATES),--open-gate '$(gate)') \
 	  || { echo "check-idle-power-fault: FAIL, the netlist could not be damaged"; exit 1; }; \
 	python3 checks/idle_power.py --netlist $(OWN_FAULTS_DIR)/power/lbuf.v --def $(OWN_FINAL_DIR)/lbuf.def \
-	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench tb/lbuf_tb.sv --out $(OWN_FAULTS_DIR)/power \
+	  --spef $(OWN_FINAL_DIR)/reports/lbuf.spef --bench $(OWN_BENCH) --out $(OWN_FAULTS_DIR)/power \
 	  --simulator $(NETLIST_SIM) --openroad $(OPENROAD) --limit $(IDLE_POWER_LIMIT) \
-	  --plusarg +period_ns=$(CORE_PERIOD) | tee $(OWN_FAULTS_DIR)/power/check.log; \
+	  --plusarg +period_ns=$(CORE_PERIOD) $(OWN_DESIGN_OPTION) | tee $(OWN_FAULTS_DIR)/power/check.log; \
 	code=$${PIPESTATUS[0]}; \
 	log=$(OWN_FAULTS_DIR)/power/check.log; \
 	if [ $$code -eq 1 ] && grep -q '^FAIL idle share:' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ]; then \
@@ -179,6 +184,33 @@ check-clock-tree-fault:
 	  echo "check-clock-tree-fault: the check failed clk_core with the delay cell in its tree, as it must, $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "check-clock-tree-fault: FAIL, the check of the damaged database ended with exit $$code"; \
+	  exit 1; \
+	fi
+
+# Take the clock buffers of the read capture offset out of bank 0 and route its capture
+# clock again. It passes only when the check fails the read capture offset and nothing
+# else; a layout without the offset in its settings has nothing to damage.
+.PHONY: check-capture-offset-fault
+check-capture-offset-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/capture_offset
+	@start=$$(date +%s); \
+	log=$(OWN_FAULTS_DIR)/capture_offset/check.log; \
+	LAYOUT_DAMAGE=capture_clock LAYOUT_DAMAGE_DB=$(OWN_FAULTS_DIR)/capture_offset/lbuf.odb \
+	  $(PNR) checks/layout_damage.tcl > $(OWN_FAULTS_DIR)/capture_offset/damage.log 2>&1; \
+	code=$$?; \
+	grep '^layout damage' $(OWN_FAULTS_DIR)/capture_offset/damage.log; \
+	if [ $$code -ne 0 ]; then \
+	  tail -n 5 $(OWN_FAULTS_DIR)/capture_offset/damage.log; \
+	  echo "check-capture-offset-fault: FAIL, the database could not be damaged"; \
+	  exit 1; \
+	fi; \
+	CHECK_STAGE=$(OWN_FAULTS_STAGE)/capture_offset $(PNR) checks/clock_tree.tcl 2>&1 | tee $$log | grep -e '^PASS' -e '^FAIL' -e '^clock_tree'; \
+	code=$${PIPESTATUS[0]}; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	if [ $$code -eq 1 ] && [ $$failed -eq 1 ] && grep -q '^FAIL  clk_core read capture offset:' $$log; then \
+	  echo "check-capture-offset-fault: the check failed the read capture offset without bank 0's buffers, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-capture-offset-fault: FAIL, the check of the damaged database ended with exit $$code"; \
 	  exit 1; \
 	fi
 

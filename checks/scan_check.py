@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--settings", default=SETTINGS, help="flow settings with the spare prefix and mix")
     parser.add_argument("--used-spares", help="list of the spares that a metal fix uses as logic, one a line")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--design", help="design description whose SRAM macros and defines to take, the base's unless given")
     arguments = parser.parse_args()
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
@@ -232,9 +233,10 @@ def main():
     taps = os.path.join(arguments.out, "scan_chain_taps.sv")
     for index, name in write_taps(taps, chains, instances):
         print(f"FAIL chain {index} ends: {name} of the chain report is not in the netlist")
-    files = simulation.netlist_files(arguments.netlist, [taps, harness])
+    macros, defines = simulation.design_views(arguments.design)
+    files = simulation.netlist_files(arguments.netlist, [taps, harness], macros)
     try:
-        file_list = simulation.write_file_list(os.path.join(arguments.out, "files.f"), files)
+        file_list = simulation.write_file_list(os.path.join(arguments.out, "files.f"), files, defines)
     except FileNotFoundError as error:
         print(f"FAIL scan: missing simulation sources: {error}")
         print("check-scan: FAIL, the check could not run")

@@ -35,6 +35,13 @@ def design_defines(design_path):
     return [f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else list(defines)
 
 
+def design_views(design_path):
+    """Return the SRAM macros and defines of a design description, or the base's without one."""
+    if not design_path:
+        return None, []
+    return design_macros(design_path), design_defines(design_path)
+
+
 def netlist_files(netlist_path, harness, macros=None):
     return kit_models(macros) + [netlist_path] + list(harness)
 

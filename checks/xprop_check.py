@@ -19,15 +19,17 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the file list and the log")
     parser.add_argument("--simulator", required=True, help="netlist simulation command")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--design", help="design description whose SRAM macros and defines to take, the base's unless given")
     arguments = parser.parse_args()
     started = time.time()
     os.makedirs(arguments.out, exist_ok=True)
 
     # Run the harness on the netlist
     harness = os.path.join(os.path.dirname(os.path.abspath(__file__)), "xprop_tb.sv")
+    macros, defines = simulation.design_views(arguments.design)
     try:
         file_list = simulation.write_file_list(os.path.join(arguments.out, "files.f"),
-                                               simulation.netlist_files(arguments.netlist, [harness]))
+                                               simulation.netlist_files(arguments.netlist, [harness], macros), defines)
     except FileNotFoundError as error:
         print(f"FAIL xprop: missing simulation sources: {error}")
         print("check-xprop: FAIL, the check could not run")

@@ -14,8 +14,8 @@ Building
 
 Each stage of the flow runs for the derivative as ``make 4k-STAGE`` in
 ``build/4k``, for example ``make 4k-synth``, ``make 4k-place`` or ``make
-4k-cts``. The stages after the clock tree have not run on it yet. It takes the
-RTL and its macros from ``design_4k.json``, reads ``flow/settings_4k.tcl`` after
+4k-cts``, and ``make 4k-layout`` takes it through the route, the final stage
+and the GDS. It takes the RTL and its macros from ``design_4k.json``, reads ``flow/settings_4k.tcl`` after
 the base's settings (``VARIANT_SETTINGS``), and reads the functional mode from
 ``constraints/func_4k.sdc``. Scan shift uses ``constraints/shift.sdc`` as it is.
 The derivative's runs use 4 threads, set both in ``flow/settings_4k.tcl`` and on
@@ -37,6 +37,11 @@ Target                  Output
                         ``build/4k/cts``
 ``4k-pin-table``        the pin table of the floorplan in ``build/4k``, and
                         the table under Pins below
+``4k-layout``           ``build/4k/final/lbuf.odb`` and ``lbuf.gds``, with
+                        the clock tree and SRAM hold checks of the tree and
+                        of the final layout in ``checks.log`` of each stage
+``4k-timing-classes``   the timing of each path class at placement, after the
+                        tree and on the final layout
 ======================  =====================================================
 
 The floorplan has pin channels of 96 um. ``ARRANGEMENT`` names a trial
@@ -144,6 +149,73 @@ SRAM, the outline and the pins.
   wider die a buffer at the top of a tree otherwise drives loads in several
   directions, and at 400 to 600 um trial runs missed the 0.5 ns slew target
   with 0.52 to 0.54 ns.
+
+Read capture clock
+------------------
+
+The SRAM read is the one class that the base's clock plan cannot meet in the
+derivative. The 512x64 gives its read data 6.48 ns after the clock at the slow
+corner, 6.81 ns with the 5% derate, and the capture scan flip-flops need 0.32
+to 0.36 ns of setup. That fits the 7.080 ns left of the 7.299 ns cycle after
+uncertainty only when the capture clock arrives later than the SRAM clock.
+With ideal clocks the read misses by about 0.01 ns, and with the base's tree,
+which clocks the capture flip-flops at about the SRAM's arrival, by about
+0.15 ns.
+
+The clock tree stage therefore delays each bank's capture flip-flops by
+``read_capture_offset`` (0.3 ns) after the bank's SRAM clock pin. It inserts
+``sg13g2_buf_4`` clock buffers between the bank's capture gate and the leaves
+below it until the mean late arrival of the 64 capture clock pins at the slow
+corner lies within half a buffer's delay of the offset, with at most
+``read_capture_limit`` (6) buffers a bank. The SRAM clock pins are padded to the
+registers' mean first, as in the base. The leaves keep the fanout limit of 8,
+which the 65 clock pins of a bank could not share. The capture to rotate-merge
+path gives up the time, and the read data holds at least 2.3 ns after the edge
+at the fast corner, so the read's hold is not at risk. Shift-mode hold into the
+capture flip-flops is repaired with every other hold path, since the flow
+times shift paths in the functional mode.
+
+The settings ``read_capture_offset``, ``read_capture_cell``, ``read_capture_step``
+and ``read_capture_limit`` exist only in ``flow/settings_4k.tcl``. Without them
+the stage builds the base's tree, and the released revisions are built as
+before.
+
+The clock tree check (``checks/clock_tree.tcl``) counts the offset in the
+0.6 ns skew limit of ``clk_core``, prints the skew with and without it, and
+fails when any bank's capture flip-flops lie more than 0.1 ns from the declared
+offset after its SRAM clock pin, on the check's midway arrivals at the slow
+corner. ``make 4k-check-capture-offset-fault`` takes the buffers of bank 0 out
+of a copy of the final layout, and passes only when the check fails the offset
+and nothing else.
+
+Checks
+------
+
+The project's own checks run on the derivative through the same ``4k-``
+prefix, on ``build/4k``. The netlist runs read the 512x64 model, the defines and
+the testbench that ``design_4k.json`` names.
+
+=================================  =============================================
+Target                             Check
+=================================  =============================================
+``4k-check-floorplan``             floorplan and scan targets of the placement,
+                                   with the SRAM and the fill pin edge taken
+                                   from ``flow/settings_4k.tcl``
+``4k-check-scan``                  shift through every chain of the final
+                                   netlist
+``4k-check-xprop``                 control outputs known after reset, final
+                                   netlist
+``4k-check-idle-power``            idle against full-load standard-cell power
+                                   of the derivative's workload
+``4k-check-reset-crossing``        reset crossings of the synthesized netlist
+``check-4k-flush-hold``,           fill resets with the core clock stopped, on
+``check-4k-flush-hold-netlist``    the RTL and on the final netlist
+``check-4k-frame-cut``,            the ``FRAME_CUT`` interlock's bench, on the
+``check-4k-frame-cut-netlist``     RTL and on the final netlist
+=================================  =============================================
+
+The damaged-copy targets of these checks run the same way, for example ``make
+4k-check-scan-fault``.
 
 Pins
 ----

@@ -131,6 +131,71 @@ foreach inst [sram_instances] {
 puts "cts: $sram_clock_cells clock buffers at the SRAM clock pins"
 detailed_placement
 
+# Clock each bank's capture flops later than its SRAM clock pin, on buffers between the
+# bank's capture gate and the leaves below it. The leaves keep Liberty's fanout limit,
+# which the 65 pins of a bank could not share with the SRAM's own leaf.
+if {[info exists read_capture_offset]} {
+  # Take the late arrival at the slow corner, where the read is timed
+  proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
+  }
+  proc capture_clock_pins {bank} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+      if {[string first "$bank.capture" [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+    return $pins
+  }
+  proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}
+  }
+  estimate_parasitics -placement
+  set capture_clock_cells 0
+  foreach inst [sram_instances] {
+    set bank [string range [$inst getName] 0 end-[string length .u_sram.u_macro]]
+    set gate [$block findInst $bank.u_capture_gate.u_cell]
+    if {$gate eq "NULL"} {
+      error "cts: no capture gate $bank.u_capture_gate.u_cell"
+    }
+    set pins [capture_clock_pins $bank]
+    if {[llength $pins] != 64} {
+      error "cts: found [llength $pins] capture flops in $bank, expected 64"
+    }
+    set sram_pin [get_pins [$inst getName]/A_CLK]
+    set before [expr {[mean_arrival $pins] - [late_arrival $sram_pin]}]
+    set step $read_capture_step
+    for {set count 0} {$count < $read_capture_limit} {incr count} {
+      set offset [expr {[mean_arrival $pins] - [late_arrival $sram_pin]}]
+      if {$offset + $step / 2 >= $read_capture_offset} break
+      set output ""
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      lassign [$output getAvgXY] found x y
+      insert_buffer -buffer_cell $read_capture_cell -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name capture_clock -net_name capture_clock
+      estimate_parasitics -placement
+      set step [expr {[mean_arrival $pins] - [late_arrival $sram_pin] - $offset}]
+      incr capture_clock_cells
+    }
+    puts [format "cts: %s capture flops %+.3f to %+.3f ns after the SRAM clock pin with %d buffers, %.3f ns declared" \
+      $bank $before [expr {[mean_arrival $pins] - [late_arrival $sram_pin]}] $count $read_capture_offset]
+  }
+  puts "cts: $capture_clock_cells clock buffers below the capture gates"
+  detailed_placement
+}
+
 # Time with the tree. The port budgets count from the registers' mean clock arrival,
 # which exists only now, so the constraints are read again.
 set ::clock_tree_built 1

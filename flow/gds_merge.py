@@ -1,11 +1,19 @@
 # lbuf GDS merge
 import os
+import re
 import sys
 
 import klayout.db as db
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_master = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# A derivative names its own SRAM in the settings that it reads after the base's
+variant_settings = os.environ.get("VARIANT_SETTINGS", "")
+if variant_settings:
+    with open(variant_settings) as handle:
+        named = re.findall(r"^set\s+sram_master\s+(\S+)\s*$", handle.read(), re.M)
+    if named:
+        sram_master = named[-1]
 lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),

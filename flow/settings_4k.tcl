@@ -48,6 +48,21 @@ set static_tree_reach 300.0
 # horizontal tracks (run record Floorplan of the 4,096-pixel derivative).
 set sram_channel 96.0
 
+# Read capture clock
+# The 512x64 gives its read data 6.48 ns after the clock at the slow corner, 6.81 ns with
+# the 5% derate, and the capture scan flops need 0.32 to 0.36 ns of setup, which the
+# 7.080 ns left of the 7.299 ns cycle after uncertainty cannot hold once the tree is
+# built. Each bank's capture flops are therefore clocked 0.3 ns after its SRAM clock pin,
+# on clock buffers of their own below the bank's capture gate, and the capture to
+# rotate-merge path (+2.15 ns placed in the base) gives up that time. The offset is
+# taken on the late arrivals at the slow corner, and the clock tree check counts it in
+# its 0.6 ns skew limit. The read data holds at least 2.3 ns after the edge at the fast
+# corner, so the read's hold is not at risk.
+set read_capture_offset 0.3
+set read_capture_cell sg13g2_buf_4
+set read_capture_step 0.1
+set read_capture_limit 6
+
 # Trial arrangements that keep the data flow, named by ARRANGEMENT and built beside the
 # derivative's folder: the planned pin channels of 80 um, narrow ones of 64 um, and a
 # north band that global placement fills to at most 22%, which moves part of the shifter

@@ -293,6 +293,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - not run
      - 696,600 um2
      - `25-4k-floorplan.rst <25-4k-floorplan.rst>`_
+   * - ``lbuf_4k`` first layout, read capture clock 0.3 ns after the SRAM
+     - the derivative's commit with the read capture clock
+     - sign-off
+     - +0.154 ns (SRAM read); flow +0.158 ns
+     - 0
+     - +0.076 ns; flow +0.078 ns
+     - 335 with 96 um channels (0 on all tracks)
+     - 0
+     - 715,700 um2
+     - `26-4k-first-layout.rst <26-4k-first-layout.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

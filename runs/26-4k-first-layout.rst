@@ -1,0 +1,203 @@
+First layout of the 4,096-pixel derivative
+==========================================
+
+The derivative ``lbuf_4k`` was taken once through the whole flow, from
+synthesis to the GDS, with the 96 um pin channels that the run record Floorplan
+of the 4,096-pixel derivative recommends and the read capture clock described
+in the lbuf_4k layout notes, section Read capture clock. Every stage ran on 4
+threads with ``make 4k-layout`` and ``make 4k-gds``, and sign-off ran on the
+result in both modes.
+
+Cause
+-----
+
+With ideal clocks the SRAM read missed by 0.010 ns on all 640 capture
+flip-flops, and after the base's clock tree by about 0.15 ns, since the tree
+clocks the capture flip-flops at about the arrival of their SRAM clock pin and
+the 5% derates act on the parts of the two clock paths that differ. The
+512x64 gives its read data 6.48 ns after the clock at the slow corner, and the
+capture scan flip-flops need 0.32 to 0.36 ns of setup, so the 7.080 ns left of
+the cycle after uncertainty hold the read only when the capture clock comes
+later than the SRAM clock.
+
+Fix
+---
+
+The clock tree stage now clocks each bank's capture flip-flops 0.3 ns after
+its SRAM clock pin, on ``sg13g2_buf_4`` clock buffers between the bank's
+capture gate and the leaves below it, after the SRAM clock pins have been
+padded to the registers' mean. The settings that switch it on exist only in
+``flow/settings_4k.tcl``. The capture to rotate-merge path gives up the time
+(+1.454 ns on the final layout, against +2.15 ns placed in the base). The read
+data holds at least 2.3 ns after the edge at the fast corner, and shift-mode
+hold into the capture flip-flops is repaired with the other hold paths (worst
++0.159 ns at their scan inputs on the final layout, fast corner).
+
+The stage placed 2 buffers in banks 0, 1 and 4 and 3 in the others, 27 in all::
+
+    cts: g_bank\[4\].u_bank capture flops +0.021 to +0.241 ns after the SRAM clock pin with 2 buffers, 0.300 ns declared
+    cts: g_bank\[7\].u_bank capture flops +0.001 to +0.346 ns after the SRAM clock pin with 3 buffers, 0.300 ns declared
+    cts: 27 clock buffers below the capture gates
+
+Bank 4 stops at +0.241 ns, because a third buffer would have passed the
+offset by more than half a buffer's delay, and it holds the worst read slack
+after the tree and on the final layout.
+
+With the setting off the stage builds exactly the base's tree. The stage of the
+last commit and the changed one were run on a copy of the released base's
+placement with the same settings at 4 threads, and their DEFs and netlists
+are equal byte for byte (sha256 ``f662fc8e...3833`` of the DEF). The clock tree
+check of the last commit and the changed one gave the same lines on the
+released base's final layout, and the floorplan check the same verdicts on its
+placement.
+
+Results
+-------
+
+Read class, slow corner, worst slack in ns (``make 4k-timing-classes``; ideal
+clocks at placement, extracted wires at sign-off's RC corners on the final
+layout):
+
+============================  ==============  =========
+Stage                         SRAM read       Failing
+============================  ==============  =========
+placement                     -0.010          640
+after the tree                +0.140          0
+final layout                  +0.158          0
+============================  ==============  =========
+
+The flow's figures at each stage:
+
+==================  ========  ==============  =========  ==============  ==========================
+Stage               Cells     Setup (ns)      TNS (ns)   Hold (ns)       Route
+==================  ========  ==============  =========  ==============  ==========================
+placement           40,217    -0.010 (ideal)  -4.41      -0.495 (ideal)
+clock tree          42,506    +0.140          0          +0.100
+global route                  +0.213                     +0.100          0 tracks over on every
+                                                                         track, 335 over the
+                                                                         reserves (router's table:
+                                                                         295)
+detailed route                                                           0 violations after 6
+                                                                         iterations (671 after the
+                                                                         first), 0 antenna
+final layout        43,233    +0.158          0          +0.078
+==================  ========  ==============  =========  ==============  ==========================
+
+The final layout reads +0.158 ns of setup and +0.260 ns of hold at the slow
+corner, and +2.115 and +0.078 ns at the fast corner. The upper pin channel
+of the west column (y 681 to 777 um), at its east end at x 1,035 um, takes 102%
+of its 308 tracks at global route, the fullest of the twelve places measured.
+
+The clock tree check on the final layout (``make 4k-final``):
+
+::
+
+    PASS  clk_core insertion: 2.612 ns at g_bank[2].u_bank.capture[40]$_DFF_PP0_/CLK, limit 3.0
+    PASS  clk_core skew: 0.522 ns, limit 0.6
+    PASS  clk_core read capture offset: capture flops 0.263 to 0.375 ns after their SRAM clock pin by bank, declared 0.300 +- 0.1
+    clock_tree: clk_core skew 0.522 ns with the read capture offset, 0.222 ns without it
+
+The offset takes 0.3 ns of the 0.6 ns skew limit, so ``clk_core`` keeps
+0.078 ns of it on the final layout. ``make 4k-check-capture-offset-fault``
+took bank 0's two buffers out of a copy of the final layout, and the check
+failed the offset (0.131 ns in bank 0) and nothing else.
+
+Sign-off
+--------
+
+``signoff run signoff/lbuf_4k.toml --record --out build/signoff/lbuf_4k`` ran
+both modes on the final layout and passed every check that applies, so
+``tb/pending`` takes no row::
+
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  lvs          10 of 10 items passed, 1822 s
+    PASS  drc          3 of 3 items passed, 5910 s
+    SIGNOFF PASS lbuf_4k: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The run wrote the derivative's 19 figures into ``runs/signoff.csv`` for the
+first time, so nothing was compared with them. LVS and DRC take the 512x64 as
+a black box, and DRC did not check density.
+
+============================================  ======================  =======================
+Sign-off, slack in ns                         Slow corner             Fast corner
+============================================  ======================  =======================
+SRAM read, setup (640 endpoints)              +0.154                  +4.531
+SRAM read, hold                               +5.715                  +2.063
+capture to any register, setup                +1.483 (rotate-merge)
+shift mode, hold at the capture scan inputs                           +0.158
+functional mode, worst setup and hold         +0.154, +0.253          +2.124, +0.076
+shift mode, worst setup and hold              +1.380, +0.253          +4.994, +0.076
+============================================  ======================  =======================
+
+The read is the worst setup path of the layout at sign-off, at
+``g_bank[4].u_bank.capture[5]``, in the bank that took two buffers. Two mutants
+survived sign-off's bench, without failing the check: the flush acknowledge
+synchronizer's second stage without reset, and ``u_load_unit.a_enable[1]``
+stuck at 1.
+
+Own checks
+----------
+
+=================================  ========  ==============================================
+Check                              Result    Figure
+=================================  ========  ==============================================
+clock tree, final layout           PASS      skew 0.522 ns with the offset, insertion
+                                             2.612 ns
+SRAM hold, final layout            PASS      worst 0.193 ns (``A_ADDR``, fast corner)
+``4k-check-floorplan``             FAIL      ``clk_reg`` at y 761.5 um, 2.1 um below the
+                                             die's middle at 763.6 um
+``4k-check-scan``                  PASS      8 chains shift exactly their length
+``4k-check-xprop``                 PASS      no control output X after reset
+``4k-check-idle-power``            PASS      idle 6.307 mW against 71.636 mW, 8.8%
+``4k-check-reset-crossing``        PASS      32 allowed paths into the fill FIFO
+``check-4k-flush-hold``            PASS      RTL, 8 fill resets
+``check-4k-flush-hold-netlist``    PASS      final netlist, 8 fill resets
+``check-4k-frame-cut``             PASS      RTL, 7 checks
+``check-4k-frame-cut-netlist``     PASS      final netlist, 7 checks
+=================================  ========  ==============================================
+
+The damaged-copy runs ``4k-check-scan-fault``, ``4k-check-xprop-fault``,
+``4k-check-reset-crossing-fault`` and ``4k-check-floorplan-fault`` each saw
+their check fail on the damage, as they must, on the derivative's netlists
+and placement. ``4k-check-idle-power-fault``, with the load clock gates held
+open, read an idle share of 48.0% and failed it, as it must.
+
+The floorplan check wants ``clk_reg`` above the die's middle. The derivative
+keeps the base's west pin places, which end at 760 um, on a die 227 um taller
+than the base's, so the register port's clock pin now lies just below the
+middle. The pins were not moved in this run.
+
+Timing correlation
+------------------
+
+``make 4k-timing-correlation CORRELATION_LAYOUT=build/4k/final
+CORRELATION_SIGNOFF=build/signoff/lbuf_4k`` timed the final layout as the final
+stage does and compared it with sign-off. The ``4k-`` prefix makes the flow
+read the derivative's settings, SRAM and functional constraints. Every worst
+slack lies within 0.069 ns of sign-off's, against the limit of 0.146 ns:
+
+=====  ======  =====  =====  ========  ==========  =======
+Mode   Corner  Check  Flow   Sign-off  Difference  Verdict
+=====  ======  =====  =====  ========  ==========  =======
+func   slow    setup  0.158  0.154     +0.004      PASS
+func   slow    hold   0.260  0.253     +0.006      PASS
+func   fast    setup  2.115  2.124     -0.009      PASS
+func   fast    hold   0.078  0.076     +0.002      PASS
+shift  slow    setup  1.312  1.380     -0.069      PASS
+shift  slow    hold   0.260  0.253     +0.006      PASS
+shift  fast    setup  4.973  4.994     -0.022      PASS
+shift  fast    hold   0.078  0.076     +0.002      PASS
+=====  ======  =====  =====  ========  ==========  =======
+
+Both timers name the same worst endpoint in every row.
+
+What was not checked
+--------------------
+
+* The read capture offset was built once, at 0.3 ns. No other offset, capture
+  flip-flop placement or SRAM clock padding was tried, since the read was met.
+* The flow's figures come from one run at 4 threads. The fault run of the
+  capture offset check damaged bank 0 only.
+* The Regions table of the lbuf_4k layout notes still gives the planned 80 um
+  pin channels, while this layout has the 96 um channels of the settings. It
+  was not brought up to date.
