@@ -615,10 +615,12 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        layouts stay as released, and the derivative turns it on.
      - ``make timing-correlation`` on the base as released and on the
        derivative
-     - Open on the derivative. On the base's released layout the flow's
-       worst setup and hold slacks lie within 0.146 ns (2% of the period) of
-       sign-off's in both modes at both corners, where shift setup was
-       1.465 ns off (run record Flow timing against sign-off's).
+     - Closed. On the base's released layout the flow's worst setup and hold
+       slacks lie within 0.146 ns (2% of the period) of sign-off's in both
+       modes at both corners, where shift setup was 1.465 ns off (run record
+       Flow timing against sign-off's). On the derivative's first layout they
+       lie within 0.069 ns (run record First layout of the 4,096-pixel
+       derivative).
    * - D1
      - The 512x64 read misses before any fallback: 7.080 ns after
        uncertainty against 6.81 ns of access with derate and about 0.34 ns
@@ -630,8 +632,11 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        0.6 ns skew limit, with shift-mode hold into them repaired.
      - the read's slack after the tree and at sign-off, the own clock tree
        check with the offset
-     - Open. Without the offset the read misses by 0.154 ns after the
-       base's tree (run record Floorplan of the 4,096-pixel derivative).
+     - Closed. Without the offset the read missed by 0.154 ns after the
+       base's tree. With it the read keeps +0.140 ns after the tree and
+       +0.154 ns at sign-off, the capture offsets lie at 0.263 to 0.375 ns,
+       and the core skew is 0.522 ns with the offset in (run record First
+       layout of the 4,096-pixel derivative).
    * - D2
      - A width parameter cannot reach sign-off, which elaborates the top's
        defaults, and widening the RTL moves the context lines of the fix's
@@ -669,8 +674,10 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        to 250 um.
      - the derivative's pin table against the ECO revision's edges, the own
        floorplan check on the derivative
-     - Open until the own floorplan check runs on the derivative. Its
-       floorplan puts the pins on those edges (lbuf_4k layout, Pins).
+     - Closed for the fill pins, which the own floorplan check passes on the
+       derivative (``clk_fill`` at y 31.1 um, the fill bus at x 24.5 to
+       246.2 um). The same check fails the register port's ``clk_reg``, 2.1 um
+       below the west edge's middle, listed in ``tb/pending``.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -89,3 +89,8 @@ RECORD_SETTINGS := --settings flow/settings.tcl --settings flow/settings_4k.tcl
 	python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k/place/lbuf.def \
 	  --map $(BUILD_DIR)/4k/place/reports/congestion_map.txt --title "Pin channels of 96 um, north band 355.74 um" \
 	  --out runs/4k_congestion_96.png
+
+# Picture of the derivative's routed layout by unit for the README
+.PHONY: 4k-layout-picture
+4k-layout-picture: 4k-final
+	python3 flow/unit_picture.py $(RECORD_SETTINGS) units --def $(BUILD_DIR)/4k/final/lbuf.def --out runs/4k_layout.png

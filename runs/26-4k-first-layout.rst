@@ -107,7 +107,7 @@ Sign-off
 
 ``signoff run signoff/lbuf_4k.toml --record --out build/signoff/lbuf_4k`` ran
 both modes on the final layout and passed every check that applies, so
-``tb/pending`` takes no row::
+``tb/pending`` takes no row of the sign-off command::
 
     PASS  slack        36 of 36 items passed, 406 s
     PASS  lvs          10 of 10 items passed, 1822 s
@@ -115,7 +115,16 @@ both modes on the final layout and passed every check that applies, so
     SIGNOFF PASS lbuf_4k: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The run wrote the derivative's 19 figures into ``runs/signoff.csv`` for the
-first time, so nothing was compared with them. LVS and DRC take the 512x64 as
+first time, so nothing was compared with them. Three checks did not apply in
+this run and were judged elsewhere. The lock check found no locked folder
+beside the checkout that the run was made from; the same limits pass the lock
+check in the project's checkout. The configuration listed no faults when the
+run started; its ten faults were added afterwards and judged with the function
+checks (``signoff run signoff/lbuf_4k.toml --only
+lock,design,bench,coverage,mutants,faults``: faults 10 of 10, lines 552 of 552,
+branches 285 of 286, mutants 28 of 30 and 20 of 20 in control). A whole run of
+the committed configuration on this layout has not been made, so the
+derivative is not yet signed off. LVS and DRC take the 512x64 as
 a black box, and DRC did not check density.
 
 ============================================  ======================  =======================
@@ -165,7 +174,8 @@ open, read an idle share of 48.0% and failed it, as it must.
 The floorplan check wants ``clk_reg`` above the die's middle. The derivative
 keeps the base's west pin places, which end at 760 um, on a die 227 um taller
 than the base's, so the register port's clock pin now lies just below the
-middle. The pins were not moved in this run.
+middle. The pins were not moved in this run, and the miss stands in
+``tb/pending`` under ``4k-check-floorplan`` with its figure.
 
 Timing correlation
 ------------------
@@ -198,6 +208,6 @@ What was not checked
   flip-flop placement or SRAM clock padding was tried, since the read was met.
 * The flow's figures come from one run at 4 threads. The fault run of the
   capture offset check damaged bank 0 only.
-* The Regions table of the lbuf_4k layout notes still gives the planned 80 um
-  pin channels, while this layout has the 96 um channels of the settings. It
-  was not brought up to date.
+* ``4k-place-figures``, ``4k-cts-figures``, the north port check, the clock
+  tree and SRAM hold fault targets and ``4k-pin-table-check`` were not run on
+  this layout.

@@ -7,7 +7,9 @@ pixels in every core cycle, for lines of up to 2,048 pixels. It is one flat bloc
 in IHP SG13G2 at 137 MHz, with an ECO revision for the next stepping's budgets, a
 150 MHz speed grade of the same RTL that fits the same slot, and a metal fix
 revision that changes the `FRAME_CUT` clear in the metal layers of the base's
-spare cells. The specification is
+spare cells. A derivative for 4,096-pixel lines, `lbuf_4k`, with ten 512x64
+SRAMs and its own outline, has had its first full pass (4,096-pixel
+derivative). The specification is
 [doc/plan.rst](doc/plan.rst) and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
@@ -185,6 +187,58 @@ layout.
 | Mutants caught | the base's, at least 27 of 30 and 19 of 20 in control | 27 of 30 and 19 of 20, by the testbench alone | `mfix3`, mutants |
 | DRC and LVS | no marker | 0 markers, LVS clean | `mfix3`, drc and lvs |
 | Faults of the design | each caught | 10 of 10: the design's nine, four of them by run `test=reset_fill` of the fix's testbench, and a clear without the interlock | `mfix3`, faults |
+
+## 4,096-pixel derivative
+
+`lbuf_4k` takes lines of up to 4,096 pixels in ten 512x64 SRAMs, with the
+next stepping's budgets, the ECO revision's pin edges and the metal fix's
+`FRAME_CUT` interlock (specification, Derivative for 4,096-pixel lines; the
+lbuf_4k layout notes). Every line width of `rtl/` comes from the define
+`LBUF_MAX_PIXELS`, which `design_4k.json` sets to 4096. Without it the base's
+synthesized netlist is byte for byte that of release 1.2.1, and the base, the
+ECO revision, the grade and the fix catch every fault with the restated
+patches (9, 9, 9 and 10 of them, `signoff run ... --only faults` on commits
+`b859893` and, for the fix, `68b4288`), and their 40 views rebuild equal to
+release 1.2's (`make release-check` from an empty build folder on commit
+`f177258`).
+
+![Routed layout of lbuf_4k by unit](runs/4k_layout.png)
+
+The first full pass of the derivative, `4k1`, is the layout that `make
+4k-layout` builds from commit `fbaa6c2` and its run of `signoff run
+signoff/lbuf_4k.toml --record` in both modes, which ended in SIGNOFF PASS
+with lock, faults and record not applicable: the run found no locked folder
+beside its checkout, the configuration listed no faults yet, and its figures
+were recorded for the first time. `4kf1` is the function run with the faults
+(`--only lock,design,bench,coverage,mutants,faults`). The derivative is not
+signed off until a whole run of the committed configuration passes, and one
+own check fails (below, and `tb/pending`). The run record is
+[runs/26-4k-first-layout.rst](runs/26-4k-first-layout.rst), and the floorplan's
+comparison of four arrangements is
+[runs/25-4k-floorplan.rst](runs/25-4k-floorplan.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 137 MHz (7.299 ns), 3% uncertainty | +0.154 ns worst setup (SRAM read into `g_bank[4]` capture flops); capture to rotate-merge +1.483 ns | `4k1`, slack |
+| SRAM read through the stages | met after the tree and at sign-off | -0.010 ns placed (ideal clocks), +0.140 ns after the tree, +0.158 ns final (flow), +0.154 ns sign-off | `make 4k-timing-classes`, `4k1` |
+| Hold, every corner | 50 ps uncertainty | +0.076 ns worst (fast corner); read data +2.063 ns | `4k1`, slack |
+| Scan shift | 25 MHz on every clock port | +1.380 ns worst setup | `4k1`, slack |
+| Port budgets | ld 50%, win 55%, fill 45%, reg 40% | met | `4k1`, slack and sdc |
+| Clock skew per domain, offset included | 0.6 ns | 0.522 ns core (0.222 ns without the 0.3 ns read offset), 0.027 ns fill, 0.008 ns register | `make 4k-final` (`checks/clock_tree.tcl`), `fbaa6c2` |
+| Core insertion delay | 3.0 ns | 2.612 ns | `make 4k-final`, `fbaa6c2` |
+| Idle power over full load, standard cells | 15% | 8.8% (6.31 of 71.64 mW) | `make 4k-check-idle-power`, `fbaa6c2` |
+| Static IR drop per rail | 3% | 0.074% (0.888 mV) | `4k1`, ir |
+| Outline | twice as wide as tall at 46%, from its own scan-inserted netlist | 3,049.2 by 1,524.6 um die (4,648,810 um2), 45.7% starting utilization | `4k1`, goals; `make 4k-outline` |
+| Pins | ECO revision's edges, register port high on the west edge | on their edges; `clk_reg` 2.1 um below the west edge's middle (open) | `make 4k-check-floorplan`, `fbaa6c2` |
+| Flow timing against sign-off | within 2% of the period (0.146 ns) | within 0.069 ns on every worst slack | `make 4k-timing-correlation`, `fbaa6c2` |
+| Line time, 4,096 pixels in one run | at most 514 cycles | 514 | `4k1`, bench (workload) |
+| Command to first strip | at most 8 cycles | 7 | `4k1`, bench |
+| DRC and LVS | no marker | 0 markers, LVS clean (the SRAM a black box) | `4k1`, drc and lvs |
+| Coverage | no lower than the base's | 100% of lines (552 of 552), 99.65% of branches (285 of 286) | `4kf1` and `4k1`, coverage |
+| Mutants caught | no lower than the base's | 28 of 30, 20 of 20 in control | `4kf1` and `4k1`, mutants |
+| Faults | each caught | 10 of 10 (the base's nine and the fix's own) | `4kf1`, faults |
+| Cells | about 32,000 planned, 64,000 ceiling with size ratio 1.0 | 30,056 synthesized, 43,223 placed and routed | `4k1`, size |
+| Own checks on the final layout | pass | scan, X after reset, reset crossings, SRAM hold, flush hold and the interlock's bench on the final netlist pass; floorplan fails on `clk_reg` | `make 4k-check-*`, `check-4k-*`, `fbaa6c2` |
 
 ## Releases
 
