@@ -171,11 +171,11 @@ What still differs
   take the 2% out, brought the worst setup slack to -0.033 ns from sign-off's
   but made single endpoints optimistic by up to +0.143 ns, and were not kept.
 - The port delays count from the register nearest the mean clock arrival.
-  Sign-off's helper, in the router's session, counts the ten SRAM clock pins as
+  Sign-off's port delay procedures, in the router's session, count the ten SRAM clock pins as
   sinks of the tree (5,392 against sign-off's 5,382), which moves the mean by
   0.2 ps and picks another register. With sign-off's own SPEFs, output port
-  slacks still differed by up to 0.17 ns, on setup and hold alike. The
-  helper belongs to sign-off and is not changed here.
+  slacks still differed by up to 0.17 ns, on setup and hold alike. Those
+  procedures belong to sign-off and are not changed here.
 - Only the base at 137 MHz was compared. The ECO revision, the grade and the
   metal fix were not, nor the typical corner, which the flow does not time.
 - With ``signoff_rc`` on, the estimates at placement and global routing take

@@ -379,6 +379,9 @@ Other targets:
 | `make mfix-rtl`, `mfix-synth`, `mfix-cone` | the metal fix's RTL (the patch in `eco/` applied to a copy of `rtl/`), its synthesis, and the cells of its changed cone |
 | `make mfix`, `make mfix-gds`, `make mfix-checks` | the metal fix revision from the spare cells of the routed base, its GDS, and the own checks on its layout |
 | `make check-frame-cut`, `check-frame-cut-base`, `check-frame-cut-netlist` | the interlock's bench on the fix's RTL, on the base's RTL (which must fail exactly the interlock's checks), and on a netlist of the fix |
+| `make check-tb-patch`, `check-restated-runs` | the scope of the fix's testbench patch (only the task of the restated check), and the copy on the base's RTL and the locked testbench on the fix's RTL, each of which must fail that check alone; their `-fault` targets show both checks failing on a bad input |
+| `make 4k-check-NAME`, `check-4k-frame-cut-netlist`, `check-4k-flush-hold-netlist` | the own checks on the derivative's final layout (`NAME` is `floorplan`, `scan`, `xprop`, `idle-power` or `reset-crossing`, each with its `-fault` target), and the interlock's and flush benches on its final netlist; `make 4k-check-capture-offset-fault` shows the clock tree check failing a bank without its read offset |
+| `make 4k-layout-picture` | the picture of the derivative's routed layout by unit above |
 | `make handoff`, `make handoff-eco`, `make handoff-mfix` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision |
 | `make release-sums`, `make release-check` | write, or compare the views with, the release's checksums in `runs/` |
 | `make readback`, `make readback-eco`, `make readback-mfix` | read each revision's views back: GDS, abstract and timing models, netlist with parasitics; `make readback-fault` shows each read failing on a damaged view |
