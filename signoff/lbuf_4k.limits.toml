@@ -94,3 +94,10 @@ max = 514
 [[goal]]
 figure = "bench_max_first_strip_cycles"
 max = 8
+
+# outline at 46% starting utilization from the derivative's own scan-inserted netlist, twice as
+# wide as tall: 3,049.2 by 1,524.6 um die
+[[goal]]
+figure = "die_area_um2"
+min = 4648700
+max = 4648900
