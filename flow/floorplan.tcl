@@ -294,7 +294,14 @@ puts "floorplan: [llength $north] north pins at [format %.3f $north_pitch] um"
 
 # West edge: fill port low, register port high, clocks and resets at the outer ends
 place_row $west_fill $pin_layer_west west $west_fill_start $west_pitch
-set register_start [expr {$west_register_end - ([llength $west_register] - 1) * $west_pitch}]
+# The register port's row ends at a fixed height, or, where the settings give a gap above
+# the middle instead, starts that far above the middle of the die's queried west edge, so
+# that the whole port stands in the edge's upper half
+if {[info exists west_register_above_middle]} {
+  set register_start [expr {($die_top - $die_bottom) / 2 + $west_register_above_middle}]
+} else {
+  set register_start [expr {$west_register_end - ([llength $west_register] - 1) * $west_pitch}]
+}
 place_row $west_register $pin_layer_west west $register_start $west_pitch
 puts "floorplan: [expr {[llength $west_fill] + [llength $west_register]}] west pins"
 

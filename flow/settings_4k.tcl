@@ -31,6 +31,12 @@ set core_rows 398
 # the ECO revision
 set fill_pin_edge south
 
+# The register port, ending in rst_reg_n and clk_reg, starts two pitches above the middle
+# of the west edge, which the floorplan reads from the die, so that the whole port stands
+# in the edge's upper half. The base's row, which ends 760 um above the die's bottom edge,
+# would leave clk_reg below the middle of this taller die.
+set west_register_above_middle 8.4
+
 # The fill FIFO in the south-west corner of the west strip, above its pins. Left free, the
 # placer put it there with this netlist, but drew it into the spine beside fill control,
 # some 900 um from the fill pins, with a trial netlist, as it did for the 150 MHz grade.
