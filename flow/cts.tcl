@@ -153,6 +153,7 @@ if {[info exists read_capture_offset]} {
   }
   estimate_parasitics -placement
   set capture_clock_cells 0
+  set chain {}
   foreach inst [sram_instances] {
     set bank [string range [$inst getName] 0 end-[string length .u_sram.u_macro]]
     set gate [$block findInst $bank.u_capture_gate.u_cell]
@@ -188,9 +189,42 @@ if {[info exists read_capture_offset]} {
       estimate_parasitics -placement
       set step [expr {[mean_arrival $pins] - [late_arrival $sram_pin] - $offset}]
       incr capture_clock_cells
+      # The new buffer is now the gate's only load
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+          lappend chain [$iterm getInst]
+        }
+      }
     }
-    puts [format "cts: %s capture flops %+.3f to %+.3f ns after the SRAM clock pin with %d buffers, %.3f ns declared" \
-      $bank $before [expr {[mean_arrival $pins] - [late_arrival $sram_pin]}] $count $read_capture_offset]
+    set whole [expr {[mean_arrival $pins] - [late_arrival $sram_pin]}]
+    set trim ""
+    if {[info exists read_capture_trim_cells] && $count > 0} {
+      # Try each drive strength on each buffer of the chain, one buffer at a time, and keep
+      # the one change that brings the bank closest to the offset
+      set best [list [expr {abs($whole - $read_capture_offset)}] "" ""]
+      foreach buffer $chain {
+        set master [$buffer getMaster]
+        foreach name $read_capture_trim_cells {
+          if {$name eq [$master getName]} continue
+          $buffer swapMaster [[ord::get_db] findMaster $name]
+          estimate_parasitics -placement
+          set error [expr {abs([mean_arrival $pins] - [late_arrival $sram_pin] - $read_capture_offset)}]
+          if {$error < [lindex $best 0]} {
+            set best [list $error $buffer $name]
+          }
+        }
+        $buffer swapMaster $master
+      }
+      if {[lindex $best 1] ne ""} {
+        lassign $best error buffer name
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+        set trim ", [$buffer getName] as $name"
+      }
+      estimate_parasitics -placement
+    }
+    set chain {}
+    puts [format "cts: %s capture flops %+.3f to %+.3f ns after the SRAM clock pin with %d buffers%s (%+.3f ns before), %.3f ns declared" \
+      $bank $before [expr {[mean_arrival $pins] - [late_arrival $sram_pin]}] $count $trim $whole $read_capture_offset]
   }
   puts "cts: $capture_clock_cells clock buffers below the capture gates"
   detailed_placement

@@ -68,6 +68,10 @@ set read_capture_offset 0.3
 set read_capture_cell sg13g2_buf_4
 set read_capture_step 0.1
 set read_capture_limit 6
+# Where the last whole buffer leaves a bank short of the offset or past it, one buffer of
+# the bank's chain takes the drive strength of this list that brings the bank closest
+# to the offset, a finer step than a buffer's delay
+set read_capture_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Trial arrangements that keep the data flow, named by ARRANGEMENT and built beside the
 # derivative's folder: the planned pin channels of 80 um, narrow ones of 64 um, and a
