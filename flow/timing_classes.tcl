@@ -65,6 +65,7 @@ proc report_classes {side corner} {
     dict set failing $class 0
     dict set worst $class ""
   }
+  set banks {}
   set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1]
   foreach end $ends {
     set class [path_class $end]
@@ -76,6 +77,11 @@ proc report_classes {side corner} {
     set held [dict get $worst $class]
     if {$held eq "" || $slack < [lindex $held 0]} {
       dict set worst $class [list $slack [$end pin] [get_property $end startpoint]]
+    }
+    if {$class eq "sram_read" && [regexp {^g_bank\[([0-9]+)\]} [get_full_name [$end pin]] -> bank]} {
+      if {![dict exists $banks $bank] || $slack < [dict get $banks $bank]} {
+        dict set banks $bank $slack
+      }
     }
   }
   set label [expr {$side eq "max" ? "setup" : "hold"}]
@@ -95,6 +101,14 @@ proc report_classes {side corner} {
   puts "timing classes: $label at $corner"
   puts -nonewline [exec cat $reports/classes.$label.$corner.rpt]
   puts ""
+
+  # The SRAM read's worst slack by bank
+  set channel [open $reports/classes.$label.$corner.banks.rpt w]
+  puts $channel [format "%-6s %10s" bank worst_ns]
+  foreach bank [lsort -integer [dict keys $banks]] {
+    puts $channel [format "%-6d %10.3f" $bank [expr {[dict get $banks $bank] * 1e9}]]
+  }
+  close $channel
 
   # Write the worst path of each class
   set paths $reports/classes.$label.$corner.paths.rpt
