@@ -44,12 +44,10 @@ Target                  Output
                         tree and on the final layout
 ======================  =====================================================
 
-The floorplan has pin channels of 96 um. ``ARRANGEMENT`` names a trial
-floorplan of ``flow/settings_4k.tcl``, which builds in ``build/4k_NAME``:
-``planned`` with the plan's 80 um channels, ``narrow`` with 64 um channels and
-``spine`` with 80 um channels and a north band filled to at most 22%, for
-example ``make 4k-place-figures ARRANGEMENT=planned``. The run record
-Floorplan of the 4,096-pixel derivative compares the four at global route.
+The floorplan has pin channels of 96 um. The run record Floorplan of the
+4,096-pixel derivative compares them at global route with the plan's 80 um
+channels, 64 um channels and a north band filled to at most 22%, trial
+arrangements that are no longer built.
 The 96 um channels halve the overflow of the planned arrangement, and the
 north band, which the plan feared for, carries no overflow in any of them.
 

@@ -3,16 +3,14 @@
 BUILD_DIR ?= build
 
 # Run any target of the Makefile for the derivative as 4k-TARGET, such as 4k-synth or
-# 4k-place, in a folder of its own with its design file, settings and constraints.
-# ARRANGEMENT names a trial floorplan of flow/settings_4k.tcl, built beside that folder.
-ARRANGEMENT ?=
+# 4k-place, in a folder of its own with its design file, settings and constraints
 DERIVATIVE_DESIGN ?= design_4k.json
-DERIVATIVE_BUILD = $(BUILD_DIR)/4k$(if $(ARRANGEMENT),_$(ARRANGEMENT))
+DERIVATIVE_BUILD = $(BUILD_DIR)/4k
 DERIVATIVE_SETTINGS := flow/settings.tcl flow/common.tcl flow/settings_4k.tcl
 DERIVATIVE_CONSTRAINTS := constraints/clocks.tcl constraints/shares.tcl constraints/func.sdc constraints/func_4k.sdc
 DERIVATIVE_THREADS := 4
 DERIVATIVE_VARIABLES = BUILD_DIR=$(DERIVATIVE_BUILD) DESIGN=$(DERIVATIVE_DESIGN) \
-  VARIANT_SETTINGS=flow/settings_4k.tcl ARRANGEMENT=$(ARRANGEMENT) \
+  VARIANT_SETTINGS=flow/settings_4k.tcl \
   SETTINGS="$(DERIVATIVE_SETTINGS)" CONSTRAINTS="$(DERIVATIVE_CONSTRAINTS)" FLOW_TARGETS= \
   THREADS=$(DERIVATIVE_THREADS)
 4k-%: 4k-rtl
@@ -74,23 +72,8 @@ DERIVATIVE_PINS = $(DERIVATIVE_BUILD)/floorplan/lbuf_pins.txt
 	python3 flow/pin_order.py $(DERIVATIVE_BUILD)/floorplan/lbuf.def $(DERIVATIVE_PINS)
 	python3 flow/pin_tables.py $(if $(filter %-check,$@),--check) --revision lbuf_4k $(DERIVATIVE_PINS) doc/lbuf_4k.rst
 
-# Pictures of the run record Floorplan of the 4,096-pixel derivative, from the placements
-# of the planned arrangement with 80 um pin channels and of the derivative's 96 um ones
-RECORD_SETTINGS := --settings flow/settings.tcl --settings flow/settings_4k.tcl
-.PHONY: 4k-record-pictures
-4k-record-pictures:
-	$(MAKE) 4k-place-figures ARRANGEMENT=planned
-	$(MAKE) 4k-place-figures ARRANGEMENT=
-	ARRANGEMENT=planned python3 flow/unit_picture.py $(RECORD_SETTINGS) units \
-	  --def $(BUILD_DIR)/4k_planned/place/lbuf.def --out runs/4k_placed.png
-	ARRANGEMENT=planned python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k_planned/place/lbuf.def \
-	  --map $(BUILD_DIR)/4k_planned/place/reports/congestion_map.txt --title "Pin channels of 80 um, north band 387.74 um" \
-	  --out runs/4k_congestion_80.png
-	python3 flow/congestion_map.py $(RECORD_SETTINGS) --def $(BUILD_DIR)/4k/place/lbuf.def \
-	  --map $(BUILD_DIR)/4k/place/reports/congestion_map.txt --title "Pin channels of 96 um, north band 355.74 um" \
-	  --out runs/4k_congestion_96.png
-
 # Picture of the derivative's routed layout by unit for the README
 .PHONY: 4k-layout-picture
 4k-layout-picture: 4k-final
-	python3 flow/unit_picture.py $(RECORD_SETTINGS) units --def $(BUILD_DIR)/4k/final/lbuf.def --out runs/4k_layout.png
+	python3 flow/unit_picture.py --settings flow/settings.tcl --settings flow/settings_4k.tcl units \
+	  --def $(BUILD_DIR)/4k/final/lbuf.def --out runs/4k_layout.png

@@ -72,25 +72,3 @@ set read_capture_limit 6
 # the bank's chain takes the drive strength of this list that brings the bank closest
 # to the offset, a finer step than a buffer's delay
 set read_capture_trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
-# Trial arrangements that keep the data flow, named by ARRANGEMENT and built beside the
-# derivative's folder: the planned pin channels of 80 um, narrow ones of 64 um, and a
-# north band that global placement fills to at most 22%, which moves part of the shifter
-# and the output buffer down into the spine (with the planned channels)
-if {[info exists ::env(ARRANGEMENT)] && $::env(ARRANGEMENT) ne ""} {
-  switch -- $::env(ARRANGEMENT) {
-    planned {
-      set sram_channel 80.0
-    }
-    narrow {
-      set sram_channel 64.0
-    }
-    spine {
-      set sram_channel 80.0
-      set north_band_density 22
-    }
-    default {
-      error "settings: ARRANGEMENT $::env(ARRANGEMENT) is none of planned, narrow and spine"
-    }
-  }
-}

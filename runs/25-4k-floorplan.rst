@@ -95,7 +95,8 @@ tracks above the reserves (1 in the west strip) against 993.
 
 The pictures show the planned placement by unit and the congestion maps of
 the planned and the ``wide`` arrangement, drawn by ``flow/unit_picture.py``
-and ``flow/congestion_map.py`` with ``make 4k-record-pictures``. A gcell is
+and ``flow/congestion_map.py`` with ``make 4k-record-pictures`` at commit
+``5dd5ccf``. A gcell is
 coloured by the share of its tracks that wires and blockages take in its worse
 direction on the route on every track.
 
@@ -154,9 +155,11 @@ planned 80 um channels read about the base's overflow at placement (993 against
 873), which the base's route cleared, so they remain a workable fallback.
 Narrower channels move the overflow into the channels fourfold, and bounding the
 band's density scatters the output buffer for a band that did not need room.
-The derivative therefore takes the 96 um channels: ``flow/settings_4k.tcl``
-sets them, and ``ARRANGEMENT=planned`` now builds the plan's 80 um channels
-in ``build/4k_planned``. The figures above were made while the planned
+The derivative therefore takes the 96 um channels, which ``flow/settings_4k.tcl``
+sets. The trial arrangements were built with ``ARRANGEMENT`` at commit
+``5dd5ccf``, and their settings and targets were removed once the closure
+layout was chosen, so the figures above stand as that commit made them. They
+were made while the planned
 arrangement was the default in ``build/4k`` and the wide one was a trial, with
 the flow's nominal timing; the derivative's flow now times at sign-off's RC
 corners (run record Flow timing against sign-off's).

@@ -395,7 +395,7 @@ Other targets:
 | `make check-flush-hold` | the bench beside the testbench that stops the core clock at fill resets, at the configuration's core period |
 | `make 4k-bench`, `check-4k-bench-patch` | the 4,096-pixel derivative's testbench (the metal fix's with a patch in `eco/` that takes every width from `LBUF_MAX_PIXELS`), and the check that the patch changes only the declarations, functions and tasks that it lists; `check-4k-bench-patch-fault` shows that check failing on a patch that does more |
 | `make check-4k-bench`, `check-4k-frame-cut`, `check-4k-flush-hold` | every run of the derivative's testbench, the interlock's bench and the flush hold bench on the derivative's RTL with `LBUF_MAX_PIXELS` at 4096, for the RTL and runs that `design_4k.json` lists |
-| `make 4k-TARGET` | a stage of the flow for the 4,096-pixel derivative in `build/4k`, with `design_4k.json`, `flow/settings_4k.tcl` and `constraints/func_4k.sdc`, such as `4k-synth`, `4k-place` or `4k-cts`; `ARRANGEMENT=NAME` builds a trial floorplan in `build/4k_NAME` (`planned`, `narrow`, `spine`) |
+| `make 4k-TARGET` | a stage of the flow for the 4,096-pixel derivative in `build/4k`, with `design_4k.json`, `flow/settings_4k.tcl` and `constraints/func_4k.sdc`, such as `4k-synth`, `4k-place` or `4k-cts` |
 | `make 4k-place-figures`, `4k-cts-figures` | the derivative's floorplan figures at placement and after the tree: overflow by layer and region, the north band's tracks, a congestion map, the path classes and the unit picture; `make 4k-place-figures-fault` shows the overflow comparison failing |
 | `make 4k-outline`, `make 4k-pin-table` | the derivative's core from its scan-inserted netlist, and its pin table in the derivative's layout notes (`4k-pin-table-check` compares it) |
 
