@@ -1099,6 +1099,12 @@ testbench cannot override them. ``make 4k-rtl`` copies ``rtl/`` to
 ``build/4k/rtl`` with the metal fix's patch. Without the define, ``rtl/``
 synthesizes to the netlist of release 1.2.1 byte for byte.
 
+The derivative's RTL is frozen. ``rtl/`` is frozen since commit ``fec5ef9``,
+and every change after it gives its reason in its commit, the last being the
+one define of ``c751c94``. The derivative's RTL is that text with
+``LBUF_MAX_PIXELS`` set to 4096 and the metal fix's patch applied. A later
+change needs a reason from a report, a review or a failing test.
+
 ======================  ==========================  ==========================
 Item                    Base                        ``lbuf_4k``
 ======================  ==========================  ==========================
