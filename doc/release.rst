@@ -154,8 +154,8 @@ Limits
 
 The metal fix revision is signed off with one check of the base's testbench
 restated, as above. The locked testbench fails on the fix at that check alone.
-The README, section Releases, lists the limits that remain, each
-with its reason. The specification, section Known limits and weaknesses, gives the
+The limits that remain are listed, each with its reason, in lbuf results,
+section Known limits. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and
 why no port can show them. The block's static IR drop was measured with ideal
 supplies at every TopMetal1 pin, so the drop of your grid adds to it. The
