@@ -201,6 +201,84 @@ shift  fast    hold   0.078  0.076     +0.002      PASS
 
 Both timers name the same worst endpoint in every row.
 
+Load unit placement
+-------------------
+
+The unit picture of the final layout shows the load unit's cells in a band
+from the east end of fill control, beside bank 2, up to the south-west corner
+of the rotate-merge. The band is the load unit's pipeline laid out stage by
+stage between the two units that it works with. At its south end, around
+y 640 um, lies the logic that picks each bank's state out of fill control's
+registers for the look-ahead, with the released banks that go back
+(``release_banks``, y 585 um). The read address and enables (``a_word``,
+``a_enable``) follow at y 677 to 772 um, the row selects (``row_bank``,
+``row_zero``) at y 880 to 892 um beside the rotate-merge, and the strip
+controls (``s_control`` to ``m_control``) go on north along the rotate-merge's
+west side towards the output buffer. The command pins reach the band through
+input buffers and repeaters above the rotate-merge, which the picture counts
+as the load unit's. The 16 ``frame_lines`` flip-flops, which only the register
+port reads, lie apart in the west strip beside the registers.
+
+Each end of the band is made of the cells that are wired to the unit beside
+it, as the table shows. Both of those units have far wider connections
+elsewhere than to the load unit. Fill control writes all ten SRAMs, and the
+rotate-merge takes the 640 read data bits of both columns and gives 576 bits
+to the window shifter, while the spine's load unit cells have 106 nets to the
+one and 56 to the other. The nets inside the load unit are short, and the
+unit lies along the line between its two ends as a chain of stages rather than
+as a block.
+
+The table counts the nets of the 1,864 load unit cells that lie in the spine
+below the SRAM columns' top (y 1,160 um), by the unit at their other end, with
+the mean position of the load unit's cells on those nets and the nets' routed
+length. The setup slack is that of the worst path between the load unit's
+registers and that unit, in either direction, at the slow corner.
+
+==========================  =====  ======  ======  =========  ================
+Other end                   Nets   x (um)  y (um)  Wire (mm)  Worst setup (ns)
+==========================  =====  ======  ======  =========  ================
+fill control                106    1,196   641     9.67       +3.180
+bank capture gates          11     1,397   705     0.74       +3.042
+SRAM address and enables    33     1,389   746     9.70       +1.953
+output buffer               26     1,383   768     2.14       +0.897
+``ld_cmd`` ports            4      1,398   811     0.15       +0.500
+rotate-merge                56     1,406   881     2.95       +0.951
+registers                   11     1,160   631     4.55       +1.754
+load unit only              1,713                  61.36      +1.269
+==========================  =====  ======  ======  =========  ================
+
+The band costs no path its target. Every path between the load unit's
+registers and its neighbours keeps at least +0.500 ns of setup at the slow
+corner, against +0.158 ns for the layout's worst path, the SRAM read. Their
+worst hold, +0.078 ns at the fast corner, is also the layout's worst, but it
+is a scan hop from ``u_load_unit.taken_phase[1]`` to
+``u_rotate_merge.merged[5]`` (``make 4k-timing-classes``). The tightest setup
+path, ``ld_cmd_start_px[2]`` to ``u_load_unit.a_enable[7]``, is the one that
+crosses from the north pins down to the band. In the final stage's path report
+of ``make 4k-timing-classes``, its input buffer and four inverters bring it to
+y 866 um, 0.443 ns after the pin.
+
+The band costs little wire. The nets of all 2,052 load unit cells take
+104.9 mm of the die's 4,101.8 mm of routed wire (2.6%). A net inside the load
+unit is 37.3 um long on average, against 51.5 um inside fill control and
+94.1 um over the die. The longest are the nets towards the SRAM address and
+enable pins (294 um on average) and towards the registers in the west strip
+(414 um).
+
+Every figure in this section is from run ``4k1``, the first layout, read from
+copies of its final DEF and database. ``python3 flow/load_unit_pull.py
+--settings flow/settings.tcl --settings flow/settings_4k.tcl --def
+build/4k/final/lbuf.def`` labels each cell with its unit as the unit picture
+does, and follows a net through the cells that the picture leaves grey to the
+registers, SRAM pins or ports beyond them. It sums each net's routed length
+from the DEF, and its total for the die equals the 4,101,848 um in the run's
+route log. ``flow/load_unit_timing.tcl``, run in the router with
+``BUILD_DIR=build/4k`` and ``VARIANT_SETTINGS=flow/settings_4k.tcl``, times
+the final database as ``make 4k-timing-classes`` does and gives the worst
+slacks between the load unit's registers and each neighbour. The first script
+failed on the placed DEF, which has no wires, and the second on a build folder
+without the final database.
+
 What was not checked
 --------------------
 
@@ -211,3 +289,9 @@ What was not checked
 * ``4k-place-figures``, ``4k-cts-figures``, the north port check, the clock
   tree and SRAM hold fault targets and ``4k-pin-table-check`` were not run on
   this layout.
+* The load unit's placement was measured on the final layout only. No
+  placement with the load unit held together, and no other place of fill
+  control or the rotate-merge, was tried, so what the band costs or saves
+  against a compact load unit is not known.
+* The load unit's paths were timed with the flow's functional constraints
+  only, for setup at the slow corner and hold at the fast corner.
