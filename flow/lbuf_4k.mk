@@ -72,8 +72,14 @@ DERIVATIVE_PINS = $(DERIVATIVE_BUILD)/floorplan/lbuf_pins.txt
 	python3 flow/pin_order.py $(DERIVATIVE_BUILD)/floorplan/lbuf.def $(DERIVATIVE_PINS)
 	python3 flow/pin_tables.py $(if $(filter %-check,$@),--check) --revision lbuf_4k $(DERIVATIVE_PINS) doc/lbuf_4k.rst
 
-# Picture of the derivative's routed layout by unit for the README
+# Picture of the derivative's routed layout by unit for the results
 .PHONY: 4k-layout-picture
 4k-layout-picture: 4k-final
 	python3 flow/unit_picture.py --settings flow/settings.tcl --settings flow/settings_4k.tcl units \
 	  --def $(BUILD_DIR)/4k/final/lbuf.def --out runs/4k_layout.png
+
+# Nets and worst paths between the load unit and each unit beside it, on the final layout
+.PHONY: load-unit-figures
+load-unit-figures: $(BUILD_DIR)/final/lbuf.odb flow/load_unit_pull.py flow/load_unit_timing.tcl
+	python3 flow/load_unit_pull.py $(SETTINGS_FILES) --def $(BUILD_DIR)/final/lbuf.def
+	$(PNR) -log $(BUILD_DIR)/final/load_unit.log flow/load_unit_timing.tcl

@@ -266,14 +266,12 @@ enable pins (294 um on average) and towards the registers in the west strip
 (414 um).
 
 Every figure in this section is from run ``4k1``, the first layout, read from
-copies of its final DEF and database. ``python3 flow/load_unit_pull.py
---settings flow/settings.tcl --settings flow/settings_4k.tcl --def
-build/4k/final/lbuf.def`` labels each cell with its unit as the unit picture
+copies of its final DEF and database with the two scripts that ``make
+4k-load-unit-figures`` runs. ``flow/load_unit_pull.py`` labels each cell with its unit as the unit picture
 does, and follows a net through the cells that the picture leaves grey to the
 registers, SRAM pins or ports beyond them. It sums each net's routed length
 from the DEF, and its total for the die equals the 4,101,848 um in the run's
-route log. ``flow/load_unit_timing.tcl``, run in the router with
-``BUILD_DIR=build/4k`` and ``VARIANT_SETTINGS=flow/settings_4k.tcl``, times
+route log. ``flow/load_unit_timing.tcl`` times
 the final database as ``make 4k-timing-classes`` does and gives the worst
 slacks between the load unit's registers and each neighbour. The first script
 failed on the placed DEF, which has no wires, and the second on a build folder
