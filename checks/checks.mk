@@ -76,37 +76,45 @@ ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan 
 runs-picture: runs/lbuf_layout.png
 
 # Whole sign-off from a clean build folder. The base layout, the ECO revision and the metal
-# fix revision built from it and the 150 MHz grade are built first. The four sign-off runs
-# then go side by side, each logged to build/signoff/logs, while the project's own checks
-# of each layout, the hand-off views of all four, their read-back, the documents' pin
-# tables and the drop-in comparisons run. Every step runs even after one fails, and the
-# target fails if any did. SIGNOFF_OPTIONS=--release applies the release bars to the runs.
+# fix revision built from it, the 150 MHz grade and the 4,096-pixel derivative are built
+# first. The five sign-off runs then go side by side, each logged to build/signoff/logs,
+# while the project's own checks of each layout, the hand-off views of all five, their
+# read-back, the documents' pin tables, the drop-in comparisons and the release's checksums
+# run. Every step runs even after one fails, and the target fails if any did.
+# SIGNOFF_OPTIONS=--release applies the release bars to the runs.
 # Each sign-off run starts SIGNOFF_STAGGER seconds after the one before, once that one has
 # passed its many short parallel checks, so that the benches of two runs do not compete
-# for the cores; the long single-threaded DRC decks then overlap.
+# for the cores; the long single-threaded DRC decks then overlap. The derivative's run goes
+# first because it is the longest, with its DRC verdict 5,910 s after the start in run 4k1.
 # Memory: flow/peak_memory.py records the peak resident memory of each run's process tree
 # in build/signoff/logs/NAME.mem. A run starts only while fewer than SIGNOFF_PARALLEL runs
 # are going and the machine has SIGNOFF_RUN_GIB available, so that no run is killed for
 # memory. One run of the metal fix peaked at 13.55 GiB during DRC, so 14 GiB a run and
-# three at once fit 47 GiB with the own checks and views beside them.
+# three at once fit 47 GiB with the own checks and views beside them. Run 4k1 of the
+# derivative was made without the memory report, so its peak is not known, and lbuf_4k.mem
+# of its first run here must confirm that 14 GiB hold for it.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports \
   check-flush-hold
 # The grade has no ECO, so the north ports are not held to the ECO budgets there
 GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-flush-hold
+# The derivative's checks on its layout in build/4k, each run as 4k-CHECK. Its clock tree
+# check, with the read capture offset, runs within 4k-layout.
+DERIVATIVE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_RUN_GIB ?= 14
-SIGNOFF_RUNS = lbuf lbuf_eco lbuf_150 lbuf_mfix
+SIGNOFF_RUNS = lbuf_4k lbuf lbuf_eco lbuf_150 lbuf_mfix
 .PHONY: signoff
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean 4k-clean
 	$(MAKE) layout
 	status=0; \
 	$(MAKE) eco eco-gds || status=1; \
 	$(MAKE) mfix mfix-gds || status=1; \
 	$(MAKE) grade-layout || status=1; \
+	$(MAKE) 4k-layout 4k-bench || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
 	( first=1; \
 	  for name in $(SIGNOFF_RUNS); do \
@@ -129,9 +137,12 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) mfix-checks check-frame-cut-netlist check-tb-patch check-restated-runs || status=1; \
 	for check in $(GRADE_CHECKS); do $(MAKE) grade-$$check || status=1; done; \
-	$(MAKE) handoff handoff-eco handoff-mfix grade-handoff || status=1; \
-	$(MAKE) -k readback readback-eco readback-mfix grade-readback pin-tables-check pin-tables-grade-check \
+	for check in $(DERIVATIVE_CHECKS); do $(MAKE) 4k-$$check || status=1; done; \
+	$(MAKE) -k check-4k-frame-cut-netlist check-4k-flush-hold-netlist 4k-pin-table-check || status=1; \
+	$(MAKE) -k handoff handoff-eco handoff-mfix grade-handoff handoff-4k || status=1; \
+	$(MAKE) -k readback readback-eco readback-mfix grade-readback readback-4k pin-tables-check pin-tables-grade-check \
 	  dropin-check dropin-check-mfix || status=1; \
+	$(MAKE) release-check || status=1; \
 	wait $$runs; \
 	for name in $(SIGNOFF_RUNS); do \
 	  echo "signoff: $$name"; grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_LOGS)/$$name.log \

@@ -1,11 +1,17 @@
 # Read-back of the hand-off views
 
-# These read the views that 'make handoff', 'make handoff-eco' and 'make handoff-mfix' leave
-# in build/handoff, build/handoff/eco and build/handoff/mfix, and never write them again.
-# Each prints PASS and FAIL lines and a closing verdict, and fails when it cannot run.
+# These read the views that 'make handoff', 'make handoff-eco', 'make handoff-mfix' and
+# 'make handoff-4k' leave in build/handoff, build/handoff/eco, build/handoff/mfix and
+# build/4k/handoff, and never write them again. Each prints PASS and FAIL lines and a
+# closing verdict, and fails when it cannot run.
 
 BUILD_DIR ?= build
 PYTHON_EXE ?= python3
+# The derivative's design file selects its own figures, so that every target of this file
+# runs for it through the 4k- prefix, such as 4k-readback-fault
+ifeq ($(DESIGN),design_4k.json)
+READBACK_REVISION ?= 4k
+endif
 READBACK_REVISION ?= base
 ifeq ($(READBACK_REVISION),eco)
 VIEW_DIR ?= $(BUILD_DIR)/handoff/eco
@@ -19,13 +25,17 @@ READBACK_DIR ?= $(BUILD_DIR)/readback
 endif
 READBACK_CORNERS = slow typ fast
 READBACK_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+# SRAM of the design file, whose layout the GDS must hold as the kit's GDS gives it
+READBACK_MACRO = $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['macros'][0])")
+READBACK_MACRO_OPTIONS = --macro $(READBACK_MACRO) --macro-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(READBACK_MACRO).gds \
+  --macro-count 10
 READBACK_ENV = READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_REVISION=$(READBACK_REVISION)
 READBACK_FAULTS_DIR = $(READBACK_DIR)/faults
 
 # Seconds since the recipe's start, to a tenth
 readback_seconds = $$(awk -v start=$$start -v now=$$(date +%s.%N) 'BEGIN { printf "%.1f", now - start }')
 
-.PHONY: readback readback-eco readback-mfix readback-gds readback-model readback-netlist
+.PHONY: readback readback-eco readback-mfix readback-4k readback-gds readback-model readback-netlist
 .PHONY: readback-fault readback-gds-fault readback-model-fault readback-netlist-fault
 
 # Every read of one revision's views, each run even after one fails
@@ -44,13 +54,15 @@ readback-eco:
 readback-mfix:
 	@$(MAKE) --no-print-directory readback READBACK_REVISION=mfix
 
-# GDS top cell, outline and pin labels against the abstract
+readback-4k: 4k-readback
+
+# GDS top cell, outline and pin labels against the abstract, and the SRAM against the kit
 readback-gds:
 	@mkdir -p $(READBACK_DIR)
 	@start=$$(date +%s.%N); \
 	log=$(READBACK_DIR)/gds.log; \
 	$(PYTHON_EXE) checks/readback_gds.py --gds $(VIEW_DIR)/lbuf.gds --lef $(VIEW_DIR)/lbuf.lef \
-	  --map $(READBACK_LAYER_MAP) --labels $(READBACK_DIR)/gds_labels.txt 2>&1 | tee $$log; \
+	  --map $(READBACK_LAYER_MAP) --labels $(READBACK_DIR)/gds_labels.txt $(READBACK_MACRO_OPTIONS) 2>&1 | tee $$log; \
 	echo "readback-gds: $(READBACK_REVISION) revision, $(readback_seconds) s"; \
 	if ! grep -q '^readback-gds: PASS' $$log; then \
 	  grep -q '^readback-gds: FAIL' $$log || echo "readback-gds: FAIL, the check ended without a verdict"; \
@@ -107,6 +119,18 @@ READBACK_DAMAGE = $(PYTHON_EXE) checks/readback_damage.py
 READBACK_LABELS = $(PYTHON_EXE) checks/readback_gds.py --gds $(READBACK_VIEWS_ABS)/lbuf.gds --labels-only \
   --lef $(READBACK_VIEWS_ABS)/lbuf.lef --map $(READBACK_LAYER_MAP)
 
+# Instance that the netlist case gives an unknown cell, and the load command pin whose setup
+# arc the model case lengthens. The derivative's synthesized names are not the base's, so
+# its netlist case takes a spare gate, and its arc case the pin of least setup margin.
+ifeq ($(READBACK_REVISION),4k)
+READBACK_FAULT_INSTANCE ?= spare_0_nand2_0
+READBACK_FAULT_PIN ?= ld_cmd_start_px[2]
+else
+READBACK_FAULT_INSTANCE ?= _24909_
+READBACK_FAULT_PIN ?= ld_cmd_start_px[1]
+endif
+READBACK_FAULT_PIN_PATTERN = $(subst [,\[,$(subst ],\],$(READBACK_FAULT_PIN)))
+
 # Run the check of one case on its damaged copy. Each case names the command that writes
 # the copies into $$dir, the command that runs the check on $$dir, the FAIL lines that
 # the damage explains and the line that must be among them. The check must close with
@@ -134,7 +158,7 @@ endef
 
 # A label moved 2 um off its pin, and a label renamed
 gds_check = $(PYTHON_EXE) checks/readback_gds.py --gds $$dir/lbuf.gds --lef $(READBACK_VIEWS_ABS)/lbuf.lef \
-  --map $(READBACK_LAYER_MAP)
+  --map $(READBACK_LAYER_MAP) $(READBACK_MACRO_OPTIONS)
 gds_moved_damage = $(READBACK_DAMAGE) gds-label --label 'win_data[190]' --dy -2.0 \
   $(READBACK_VIEWS_ABS)/lbuf.gds $$dir/lbuf.gds
 gds_moved_check = $(gds_check)
@@ -145,9 +169,15 @@ gds_renamed_damage = $(READBACK_DAMAGE) gds-label --label ld_cmd_valid --to ld_c
 gds_renamed_check = $(gds_check)
 gds_renamed_explained = label names|labels on pins
 gds_renamed_expected = ^FAIL label names: 1 pins without a label \(ld_cmd_valid\), 1 labels without a pin \(ld_cmd_vaild\)
+# The SRAM cell emptied, as a merge that found no layout for it would leave it
+gds_macro_damage = $(READBACK_DAMAGE) gds-empty-cell --cell $(READBACK_MACRO) $(READBACK_VIEWS_ABS)/lbuf.gds $$dir/lbuf.gds
+gds_macro_check = $(gds_check)
+gds_macro_explained = macro layout
+gds_macro_expected = ^FAIL macro layout: [0-9]+ of the [0-9]+ cells of $(READBACK_MACRO) differ from the kit.s
 readback-gds-fault:
 	$(call readback_fault,gds_moved)
 	$(call readback_fault,gds_renamed)
+	$(call readback_fault,gds_macro)
 
 # A pin taken out of the abstract, and the setup arc of the worst load command pin made
 # 0.05 ns longer in the slow model
@@ -161,11 +191,11 @@ model_pin_explained = pin count|pins, abstract against (Liberty|netlist|GDS labe
 model_pin_expected = ^FAIL pins, abstract against Liberty: 1 only in the Liberty \(ld_cmd_valid\)
 model_arc_damage = ln -s $(READBACK_VIEWS_ABS)/lbuf.lef $(READBACK_VIEWS_ABS)/lbuf.v $$dir/ \
   && $(READBACK_LABELS) --labels $$dir/gds_labels.txt > $$dir/labels.log \
-  && $(READBACK_DAMAGE) lib-shift-arc --pin 'ld_cmd_start_px[1]' --type setup_rising --shift 0.05 \
+  && $(READBACK_DAMAGE) lib-shift-arc --pin '$(READBACK_FAULT_PIN)' --type setup_rising --shift 0.05 \
     $(READBACK_VIEWS_ABS)/lbuf_slow.lib $$dir/lbuf_slow.lib
 model_arc_check = $(model_check)
 model_arc_explained = ld_cmd inputs setup slow
-model_arc_expected = ^FAIL ld_cmd inputs setup slow: [0-9.]+ ns at ld_cmd_start_px\[1\]
+model_arc_expected = ^FAIL ld_cmd inputs setup slow: [0-9.]+ ns at $(READBACK_FAULT_PIN_PATTERN)
 readback-model-fault:
 	$(call readback_fault,model_pin)
 	$(call readback_fault,model_arc)
@@ -174,11 +204,11 @@ readback-model-fault:
 netlist_check = READBACK_VIEWS=$$dir READBACK_DIR=$$dir READBACK_REVISION=$(READBACK_REVISION) $(PNR) checks/readback_netlist.tcl
 netlist_cell_damage = ln -s $(READBACK_VIEWS_ABS)/lbuf_slow.spef $(READBACK_VIEWS_ABS)/lbuf.sdc \
     $(abspath $(READBACK_DIR))/model_slow.txt $$dir/ \
-  && $(READBACK_DAMAGE) netlist-rename-cell --instance _24909_ --cell sg13g2_nand2_9 \
+  && $(READBACK_DAMAGE) netlist-rename-cell --instance $(READBACK_FAULT_INSTANCE) --cell sg13g2_nand2_9 \
     $(READBACK_VIEWS_ABS)/lbuf.v $$dir/lbuf.v
 netlist_cell_check = $(netlist_check)
 netlist_cell_explained = netlist linked|cells resolved|parasitics read|parasitics annotated
-netlist_cell_expected = ^FAIL netlist linked: .*_24909_.*sg13g2_nand2_9
+netlist_cell_expected = ^FAIL netlist linked: .*$(READBACK_FAULT_INSTANCE).*sg13g2_nand2_9
 netlist_net_damage = ln -s $(READBACK_VIEWS_ABS)/lbuf.v $(READBACK_VIEWS_ABS)/lbuf.sdc \
     $(abspath $(READBACK_DIR))/model_slow.txt $$dir/ \
   && $(READBACK_DAMAGE) spef-rename-net --net _00001_ --to _00001_renamed \

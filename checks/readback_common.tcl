@@ -2,8 +2,9 @@
 
 # Boundary figures of each revision's views for the slow, typical and fast corners: the
 # base's and the 150 MHz grade's are those of the lbuf integration notes (Port budgets and
-# The 150 MHz grade), the metal fix revision's those of its section there, and the ECO
-# revision's those of the lbuf ECO revision notes, section Hand-off views. Setup and hold
+# The 150 MHz grade), the metal fix revision's those of its section there, the ECO
+# revision's those of the lbuf ECO revision notes, section Hand-off views, and the
+# derivative's those of the lbuf_4k layout notes, section Hand-off views. Setup and hold
 # are the worst pin of a group, and clock-to-output the earliest and latest arc, at zero
 # input transition and 15 fF of total output capacitance.
 set figure_tolerance 0.005
@@ -78,6 +79,22 @@ set figures {
    output {{2.548 2.661} {1.543 1.621} {1.004 1.042}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision g150
    output {{1.095 1.273} {0.680 0.782} {0.451 0.512}}}
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision 4k
+   setup {0.769 0.455 0.284} hold {1.385 0.861 0.577}}
+  {name "win_ready" ports {win_ready} clock clk_core revision 4k
+   setup {0.237 0.112 0.027} hold {1.311 0.837 0.570}}
+  {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision 4k
+   setup {1.661 1.000 0.631} hold {0.336 0.222 0.163}}
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision 4k
+   setup {1.620 0.986 0.622} hold {-0.255 -0.147 -0.087}}
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision 4k
+   output {{3.279 3.403} {1.995 2.084} {1.302 1.347}}}
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision 4k
+   output {{2.601 3.573} {1.642 2.194} {1.099 1.412}}}
+  {name "fill_ready" ports {fill_ready} clock clk_fill revision 4k
+   output {{1.454 1.481} {0.903 0.919} {0.598 0.609}}}
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision 4k
+   output {{0.824 1.050} {0.517 0.643} {0.345 0.418}}}
 }
 
 # Print one comparison

@@ -103,6 +103,24 @@ def edit_gds_label(arguments):
     print(f"readback damage: written to {arguments.output}", flush=True)
 
 
+def empty_gds_cell(arguments):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.input)
+    if not layout.has_cell(arguments.cell):
+        fail(f"no cell {arguments.cell} in {arguments.input}")
+    cell = layout.cell(arguments.cell)
+
+    # Drop the cells below it that nothing else uses, so that no new top cell appears
+    below = len(cell.called_cells())
+    layout.prune_subcells(cell.cell_index(), -1)
+    cell.clear_shapes()
+    print(f"readback damage: cell {arguments.cell} emptied, {below} cells below it removed", flush=True)
+    layout.write(arguments.output)
+    print(f"readback damage: written to {arguments.output}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a damaged copy of one hand-off view.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -133,6 +151,10 @@ def main():
     command.add_argument("--dx", type=float, default=0.0, help="um")
     command.add_argument("--dy", type=float, default=0.0, help="um")
     command.set_defaults(run=edit_gds_label)
+
+    command = commands.add_parser("gds-empty-cell", help="take every shape and child cell out of one cell")
+    command.add_argument("--cell", required=True)
+    command.set_defaults(run=empty_gds_cell)
 
     for command in commands.choices.values():
         command.add_argument("input")

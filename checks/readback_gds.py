@@ -108,6 +108,48 @@ def read_lef(path, macro):
     return units, size, origin, foreign, pins
 
 
+def cell_contents(layout, cell):
+    """Shapes per layer and child instances of a cell and of every cell below it, by name."""
+    contents = {}
+    for index in [cell.cell_index()] + list(cell.called_cells()):
+        member = layout.cell(index)
+        shapes = {}
+        for layer in layout.layer_indexes():
+            count = member.shapes(layer).size()
+            if count:
+                info = layout.get_info(layer)
+                shapes[(info.layer, info.datatype)] = count
+        contents[member.name] = (shapes, member.child_instances())
+    return contents
+
+
+def check_macro(layout, top, name, kit_path, count):
+    """The macro's layout against the kit's GDS, and its placements in the top cell."""
+    kit = db.Layout()
+    try:
+        kit.read(kit_path)
+    except RuntimeError as error:
+        cannot_run(f"{kit_path} could not be read: {error}")
+    if not kit.has_cell(name):
+        cannot_run(f"{kit_path} has no cell {name}")
+    if not layout.has_cell(name):
+        verdict(False, "macro layout", f"the GDS has no cell {name}")
+        return
+    cell = layout.cell(name)
+    placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    ours = cell_contents(layout, cell)
+    theirs = cell_contents(kit, kit.cell(name))
+    differing = sorted(member for member in set(ours) | set(theirs) if ours.get(member) != theirs.get(member))
+    problems = []
+    if placed != count:
+        problems.append(f"{placed} placements of {name}, expected {count}")
+    if differing:
+        problems.append(f"{len(differing)} of the {len(theirs)} cells of {name} differ from the kit's"
+                        f" in shapes or instances ({sample(differing)})")
+    verdict(not problems, "macro layout", ", ".join(problems) if problems else
+            f"{count} placements of {name}, whose {len(theirs)} cells equal the kit's in shapes and instances")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off GDS back and compare it with the abstract.")
     parser.add_argument("--gds", required=True)
@@ -116,7 +158,12 @@ def main():
     parser.add_argument("--top", default="lbuf")
     parser.add_argument("--labels", help="write the top cell's pin labels to this file")
     parser.add_argument("--labels-only", action="store_true", help="write the labels and compare nothing")
+    parser.add_argument("--macro", help="a macro whose layout the GDS must hold as the kit gives it")
+    parser.add_argument("--macro-gds", help="the kit's GDS of that macro")
+    parser.add_argument("--macro-count", type=int, default=1, help="placements of the macro in the top cell")
     arguments = parser.parse_args()
+    if arguments.macro and not arguments.macro_gds:
+        parser.error("--macro needs --macro-gds")
 
     # Read the GDS and find its top cell
     print(f"{CHECK}: reading {arguments.gds}", flush=True)
@@ -220,6 +267,10 @@ def main():
         problems.append(f"{len(extra)} GDS pin shapes not in the abstract")
     verdict(not problems, "pin shapes",
             ", ".join(problems) if problems else f"{len(gds_shapes)} pin shapes equal the abstract's rectangles")
+
+    # The SRAM's own layout, merged from the kit
+    if arguments.macro:
+        check_macro(layout, top, arguments.macro, arguments.macro_gds, arguments.macro_count)
 
     return close()
 

@@ -345,3 +345,62 @@ Fault                               Caught by
 ``out_buffer_no_reload``            run stalls
 ``clear_without_read``              ``make check-4k-frame-cut``, blind_clear
 ==================================  ===========================================
+
+Hand-off views
+--------------
+
+``make handoff-4k`` writes the derivative's views to ``build/4k/handoff`` by
+the base's recipe and scripts, with the derivative's settings, in about a
+minute once the final layout and its GDS exist. You get the same files as for
+the other revisions: ``lbuf.gds``, the abstract ``lbuf.lef``, Liberty and SPEF
+at the slow, typical and fast corners, the netlist ``lbuf.v``, ``lbuf.sdc``
+and the pin table ``lbuf_pins.txt``. The GDS holds the kit's layout of the
+512x64 SRAM, which the GDS merge takes from the kit as it does the 256x64 for
+the base. ``lbuf.sdc`` is written from ``constraints/func_4k.sdc``, the
+functional mode that the settings name in ``func_sdc``, and the timing models
+are written under the same constraints without their driving cells. The
+SPEFs are extracted at the technology LEF's via resistance, as sign-off
+extracts, because the derivative's settings set ``signoff_rc``.
+
+``make readback-4k`` reads the views back as ``make readback`` does for the
+base: the GDS against the abstract, the abstract and the three timing models
+against the netlist and the figures below, and the netlist with its slow
+parasitics and ``lbuf.sdc`` against the slow model. The GDS read also
+compares every cell of the SRAM with the kit's GDS and counts its ten
+placements. ``make 4k-readback-fault`` runs each read on damaged copies, and
+passes only when each read fails on its damage alone. Its netlist case gives
+the spare gate ``spare_0_nand2_0`` an unknown cell, since the synthesized
+instance names are not the base's, and its arc case lengthens the setup arc
+of ``ld_cmd_start_px[2]``, the load command pin with the least setup margin.
+
+The figures are those of the views that ``make handoff-4k`` wrote from the
+layout of run ``4k1`` (commit ``fbaa6c2``), taken at the worst pin of each
+group with zero input transition and 15 fF of total output capacitance, in
+ns. The read-back holds the models to them within 0.005 ns and the netlist
+within 0.010 ns, so they must be written again from the views of every new
+layout of the derivative.
+
+===================  ===============  ==============  ==============  ==============
+Ports                Figure           Slow            Typical         Fast
+===================  ===============  ==============  ==============  ==============
+load command inputs  setup            0.769           0.455           0.284
+load command inputs  hold             1.385           0.861           0.577
+``win_ready``        setup            0.237           0.112           0.027
+``win_ready``        hold             1.311           0.837           0.570
+fill inputs          setup            1.661           1.000           0.631
+fill inputs          hold             0.336           0.222           0.163
+register inputs      setup            1.620           0.986           0.622
+register inputs      hold             -0.255          -0.147          -0.087
+``ld_cmd_ready``     clock-to-output  3.279 to 3.403  1.995 to 2.084  1.302 to 1.347
+window outputs       clock-to-output  2.601 to 3.573  1.642 to 2.194  1.099 to 1.412
+``fill_ready``       clock-to-output  1.454 to 1.481  0.903 to 0.919  0.598 to 0.609
+register outputs     clock-to-output  0.824 to 1.050  0.517 to 0.643  0.345 to 0.418
+===================  ===============  ==============  ==============  ==============
+
+Release 1.3 adds these views, all but the GDS, to the checksums of a release.
+``make release-sums`` writes ``runs/release-1.3.sha256`` with the 40 views of
+release 1.2's four revisions and the derivative's 10, and writes nothing while
+one of the 40 differs from release 1.2. ``make release-check`` compares the
+views with both sums files and fails while ``runs/release-1.3.sha256`` is
+missing. That file is written from the derivative's final layout, not from
+run ``4k1``.

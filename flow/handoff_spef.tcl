@@ -47,10 +47,10 @@ foreach {corner factor} $rc_corner_scale {
 }
 unset nominal
 
-# Write the functional constraints with each port delay's reference register resolved,
-# so that the file needs no helper procedures
+# Write the functional constraints that the settings name, with each port delay's
+# reference register resolved, so that the file needs no helper procedures
 read_spef $handoff/lbuf_slow.spef
-set constraints constraints/func.sdc
+set constraints $func_sdc
 if {[info exists ::env(HANDOFF_SDC)]} {
   set constraints $::env(HANDOFF_SDC)
 }
