@@ -121,14 +121,13 @@ READBACK_LABELS = $(PYTHON_EXE) checks/readback_gds.py --gds $(READBACK_VIEWS_AB
 
 # Instance that the netlist case gives an unknown cell, and the load command pin whose setup
 # arc the model case lengthens. The derivative's synthesized names are not the base's, so
-# its netlist case takes a spare gate, and its arc case the pin of least setup margin.
+# its netlist case takes a spare gate.
 ifeq ($(READBACK_REVISION),4k)
 READBACK_FAULT_INSTANCE ?= spare_0_nand2_0
-READBACK_FAULT_PIN ?= ld_cmd_start_px[2]
 else
 READBACK_FAULT_INSTANCE ?= _24909_
-READBACK_FAULT_PIN ?= ld_cmd_start_px[1]
 endif
+READBACK_FAULT_PIN ?= ld_cmd_start_px[1]
 READBACK_FAULT_PIN_PATTERN = $(subst [,\[,$(subst ],\],$(READBACK_FAULT_PIN)))
 
 # Run the check of one case on its damaged copy. Each case names the command that writes

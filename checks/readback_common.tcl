@@ -80,21 +80,21 @@ set figures {
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision g150
    output {{1.095 1.273} {0.680 0.782} {0.451 0.512}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision 4k
-   setup {0.769 0.455 0.284} hold {1.385 0.861 0.577}}
+   setup {0.734 0.413 0.213} hold {1.213 0.786 0.552}}
   {name "win_ready" ports {win_ready} clock clk_core revision 4k
-   setup {0.237 0.112 0.027} hold {1.311 0.837 0.570}}
+   setup {0.178 0.048 -0.009} hold {1.238 0.804 0.555}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision 4k
-   setup {1.661 1.000 0.631} hold {0.336 0.222 0.163}}
+   setup {1.915 1.096 0.680} hold {0.311 0.207 0.153}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision 4k
-   setup {1.620 0.986 0.622} hold {-0.255 -0.147 -0.087}}
+   setup {1.759 1.045 0.650} hold {-0.147 -0.074 -0.039}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision 4k
-   output {{3.279 3.403} {1.995 2.084} {1.302 1.347}}}
+   output {{3.483 3.531} {2.132 2.167} {1.388 1.408}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision 4k
-   output {{2.601 3.573} {1.642 2.194} {1.099 1.412}}}
+   output {{2.689 3.782} {1.698 2.320} {1.135 1.490}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision 4k
-   output {{1.454 1.481} {0.903 0.919} {0.598 0.609}}}
+   output {{1.486 1.527} {0.918 0.941} {0.600 0.614}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision 4k
-   output {{0.824 1.050} {0.517 0.643} {0.345 0.418}}}
+   output {{0.906 1.069} {0.569 0.664} {0.383 0.440}}}
 }
 
 # Print one comparison

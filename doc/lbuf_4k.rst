@@ -371,10 +371,12 @@ placements. ``make 4k-readback-fault`` runs each read on damaged copies, and
 passes only when each read fails on its damage alone. Its netlist case gives
 the spare gate ``spare_0_nand2_0`` an unknown cell, since the synthesized
 instance names are not the base's, and its arc case lengthens the setup arc
-of ``ld_cmd_start_px[2]``, the load command pin with the least setup margin.
+of ``ld_cmd_start_px[1]``, as for the base, the load command pin with the
+least setup margin on this layout too.
 
 The figures are those of the views that ``make handoff-4k`` wrote from the
-layout of run ``4k1`` (commit ``fbaa6c2``), taken at the worst pin of each
+closure layout, which run ``4k2`` signed off (layout scripts and settings of
+commit ``7b6b1cb``), taken at the worst pin of each
 group with zero input transition and 15 fF of total output capacitance, in
 ns. The read-back holds the models to them within 0.005 ns and the netlist
 within 0.010 ns, so they must be written again from the views of every new
@@ -383,18 +385,18 @@ layout of the derivative.
 ===================  ===============  ==============  ==============  ==============
 Ports                Figure           Slow            Typical         Fast
 ===================  ===============  ==============  ==============  ==============
-load command inputs  setup            0.769           0.455           0.284
-load command inputs  hold             1.385           0.861           0.577
-``win_ready``        setup            0.237           0.112           0.027
-``win_ready``        hold             1.311           0.837           0.570
-fill inputs          setup            1.661           1.000           0.631
-fill inputs          hold             0.336           0.222           0.163
-register inputs      setup            1.620           0.986           0.622
-register inputs      hold             -0.255          -0.147          -0.087
-``ld_cmd_ready``     clock-to-output  3.279 to 3.403  1.995 to 2.084  1.302 to 1.347
-window outputs       clock-to-output  2.601 to 3.573  1.642 to 2.194  1.099 to 1.412
-``fill_ready``       clock-to-output  1.454 to 1.481  0.903 to 0.919  0.598 to 0.609
-register outputs     clock-to-output  0.824 to 1.050  0.517 to 0.643  0.345 to 0.418
+load command inputs  setup            0.734           0.413           0.213
+load command inputs  hold             1.213           0.786           0.552
+``win_ready``        setup            0.178           0.048           -0.009
+``win_ready``        hold             1.238           0.804           0.555
+fill inputs          setup            1.915           1.096           0.680
+fill inputs          hold             0.311           0.207           0.153
+register inputs      setup            1.759           1.045           0.650
+register inputs      hold             -0.147          -0.074          -0.039
+``ld_cmd_ready``     clock-to-output  3.483 to 3.531  2.132 to 2.167  1.388 to 1.408
+window outputs       clock-to-output  2.689 to 3.782  1.698 to 2.320  1.135 to 1.490
+``fill_ready``       clock-to-output  1.486 to 1.527  0.918 to 0.941  0.600 to 0.614
+register outputs     clock-to-output  0.906 to 1.069  0.569 to 0.664  0.383 to 0.440
 ===================  ===============  ==============  ==============  ==============
 
 Release 1.3 adds these views, all but the GDS, to the checksums of a release.
