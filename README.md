@@ -90,12 +90,13 @@ Other targets:
 | `make 4k-TARGET` | a stage of the flow for the 4,096-pixel derivative in `build/4k`, with `design_4k.json`, `flow/settings_4k.tcl` and `constraints/func_4k.sdc`, such as `4k-synth`, `4k-place`, `4k-cts` or `4k-layout` |
 | `make 4k-outline`, `make 4k-pin-table` | the derivative's core from its scan-inserted netlist, and its pin table in the derivative's layout notes (`4k-pin-table-check` compares it) |
 | `make 4k-place-figures`, `4k-cts-figures` | the derivative's floorplan figures at placement and after the tree: overflow by layer and region, the north band's tracks, a congestion map, the path classes and the unit picture; `make 4k-place-figures-fault` shows the overflow comparison failing |
-| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision and the grade and writes their views; `SIGNOFF_OPTIONS=--release` applies the release bars |
-| `make handoff`, `make handoff-eco`, `make handoff-mfix` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision |
-| `make readback`, `make readback-eco`, `make readback-mfix` | read each revision's views back: GDS, abstract and timing models, netlist with parasitics; `make readback-fault` shows each read failing on a damaged view |
-| `make release-sums`, `make release-check` | write, or compare the views with, the release's checksums in `runs/` |
+| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision, the grade and the 4,096-pixel derivative, writes their views and compares them with the release's checksums; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc` |
+| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault` and `make 4k-readback-fault` show each read failing on a damaged view |
+| `make release-sums`, `make release-check` | write release 1.3's checksums of the 50 views other than the GDS in `runs/release-1.3.sha256`, only while the 40 views of release 1.2's revisions equal `runs/release-1.2.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
 | `make pictures` | the unit picture above, the ECO's south-west corner and the metal fix's island, from the routed DEFs (needs KLayout's Python module) |
+| `make 4k-load-unit-figures` | the derivative's load unit nets and worst paths to each unit beside it, on its final layout |
 | `make 4k-layout-picture` | the picture of the derivative's routed layout by unit in the results |
 | `make grade-TARGET` | any target of the base for the 150 MHz grade in `build/g150`, such as `grade-layout`, `grade-handoff`, `grade-readback` or `grade-check-idle-power`; `make grade-signoff` lays the grade out and signs it off |
 | `make timing-classes` | setup and hold of each path class at placement, after the tree and on the final layout |
