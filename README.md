@@ -18,6 +18,12 @@ The block comes in five revisions:
 - `lbuf_4k`, a derivative for 4,096-pixel lines with ten 512x64 SRAMs and its
   own outline.
 
+`rtl/` is frozen since commit `fec5ef9`, and `lbuf_4k`'s RTL is that text with
+`LBUF_MAX_PIXELS` set to 4096 and the metal fix's patch from `eco/` applied. A
+later RTL change needs a reason from a report, a review or a failing test,
+written in its commit ([lbuf results](doc/results.rst), section RTL changes
+after the freeze).
+
 ![Routed layout by unit](runs/lbuf_layout.png)
 
 The routed layout of the base from commit `583f5de` (2,595.6 by 1,297.8 um),
