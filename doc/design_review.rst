@@ -12,8 +12,9 @@ design at commit ``8f291db``. R5 to R8 came from a reading of release 1.0, R9
 from a reading of release 1.0.1, G1 to G5 from a reading of the plan of the
 150 MHz grade against its limits, before the grade was built, R10 to R12 from
 a reading of release 1.1, M1 to M5 from a reading of the plan of the spare
-cells and the metal fix, R13 to R15 from a reading of release 1.2, and D1 to
-D4 from a reading of the plan of the 4,096-pixel derivative. The status names the test or run that closed a
+cells and the metal fix, R13 to R15 from a reading of release 1.2, D1 to
+D4 from a reading of the plan of the 4,096-pixel derivative, and R16 to R18
+from a reading of release 1.2.1 and the derivative's first full pass. The status names the test or run that closed a
 finding and its result, or the reason the finding stays open. The testbench
 runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
 for DR-15 to DR-18, of ``full4`` for DR-19 to R4, of the release 1.1 run for
@@ -674,10 +675,42 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        to 250 um.
      - the derivative's pin table against the ECO revision's edges, the own
        floorplan check on the derivative
-     - Closed for the fill pins, which the own floorplan check passes on the
-       derivative (``clk_fill`` at y 31.1 um, the fill bus at x 24.5 to
-       246.2 um). The same check fails the register port's ``clk_reg``, 2.1 um
-       below the west edge's middle, listed in ``tb/pending``.
+     - Closed. The fill pins passed the own floorplan check on the first
+       layout (``clk_fill`` at y 31.1 um, the fill bus at x 24.5 to
+       246.2 um), where ``clk_reg`` stood 2.1 um below the west edge's middle.
+       The floorplan now starts the register port two pitches above the
+       middle of the die's queried west edge, and on the closure layout
+       ``clk_reg`` stands at y 1,091.2 um against a middle of 763.6 um. ``make
+       4k-check-floorplan`` passes and its fault target fails its damaged
+       copy, and the pin table in the lbuf_4k layout notes is generated again
+       and passes ``make 4k-pin-table-check`` (run record Closure of the
+       4,096-pixel derivative).
+   * - R16
+     - The README had grown to 36.7 kB, with two pictures, five tables of
+       targets, a release table and a long list of limits, and an integrator
+       could not find a revision's status in it.
+     - medium
+     - The README keeps the design, one picture, one table of the
+       specification's targets with a column per revision that gives its
+       status and the run behind each figure, the build and test commands and
+       the releases. The per-revision tables and the known limits move to the
+       results document, which the README points to.
+     - the release 1.3 README
+     - Closed. The README is 17 kB with one picture and one table, and lbuf
+       results holds each revision's table, the pending items and every known
+       limit.
+   * - R17
+     - ``ARRANGEMENT`` in the derivative's settings and make include still
+       built the three rejected trial floorplans, a comparison kept as a
+       deliverable after the choice was made.
+     - low
+     - Remove the rejected arrangements' settings and targets once the
+       closure layout is final, and keep their figures in the floorplan
+       record with the commit that built them.
+     - the settings and make include of release 1.3
+     - Closed. ``flow/settings_4k.tcl`` and ``flow/lbuf_4k.mk`` no longer
+       name an arrangement, and the record Floorplan of the 4,096-pixel
+       derivative names ``5dd5ccf`` as the commit that made its figures.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.
