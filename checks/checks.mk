@@ -89,10 +89,9 @@ runs-picture: runs/lbuf_layout.png
 # Memory: flow/peak_memory.py records the peak resident memory of each run's process tree
 # in build/signoff/logs/NAME.mem. A run starts only while fewer than SIGNOFF_PARALLEL runs
 # are going and the machine has SIGNOFF_RUN_GIB available, so that no run is killed for
-# memory. One run of the metal fix peaked at 13.55 GiB during DRC, so 14 GiB a run and
-# three at once fit 47 GiB with the own checks and views beside them. Run 4k1 of the
-# derivative was made without the memory report, so its peak is not known, and lbuf_4k.mem
-# of its first run here must confirm that 14 GiB hold for it.
+# memory. The derivative's run peaked at 14.28 GiB (run 4k2) and one run of the metal fix
+# at 13.55 GiB, so 15 GiB a run and three at once fit 47 GiB with the own checks and views
+# beside them.
 OWN_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-north-ports \
   check-flush-hold
 # The grade has no ECO, so the north ports are not held to the ECO budgets there
@@ -104,7 +103,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_RUN_GIB ?= 14
+SIGNOFF_RUN_GIB ?= 15
 SIGNOFF_RUNS = lbuf_4k lbuf lbuf_eco lbuf_150 lbuf_mfix
 .PHONY: signoff
 signoff:

@@ -43,19 +43,19 @@ lbuf_4k,bench_full_start_ns,27783
 lbuf_4k,bench_idle_end_ns,84161
 lbuf_4k,bench_idle_start_ns,78154
 lbuf_4k,bench_line_cycles,514
-lbuf_4k,cell_area_um2,715685
+lbuf_4k,cell_area_um2,707634
 lbuf_4k,core_area_um2,4.55665e+06
 lbuf_4k,die_area_um2,4.64881e+06
 lbuf_4k,excepted_endpoints,758
 lbuf_4k,exceptions,25
-lbuf_4k,hold_slack_ns,0.076193
+lbuf_4k,hold_slack_ns,0.087168
 lbuf_4k,max_delays_ns,7
 lbuf_4k,period_ns,7.299
-lbuf_4k,power_mw,73.5105
-lbuf_4k,setup_slack_ns,0.153659
+lbuf_4k,power_mw,73.1351
+lbuf_4k,setup_slack_ns,0.176003
 lbuf_4k,synth_cells,30056
 lbuf_4k,timed_endpoints,33407
-lbuf_4k,wire_length_um,4.10185e+06
+lbuf_4k,wire_length_um,4.08323e+06
 lbuf_eco,bench_first_strip_cycles,7
 lbuf_eco,bench_full_end_ns,32104
 lbuf_eco,bench_full_start_ns,14981
