@@ -165,16 +165,23 @@ The clock tree stage therefore delays each bank's capture flip-flops by
 ``sg13g2_buf_4`` clock buffers between the bank's capture gate and the leaves
 below it until the mean late arrival of the 64 capture clock pins at the slow
 corner lies within half a buffer's delay of the offset, with at most
-``read_capture_limit`` (6) buffers a bank. The SRAM clock pins are padded to the
-registers' mean first, as in the base. The leaves keep the fanout limit of 8,
+``read_capture_limit`` (6) buffers a bank. Whole buffers leave a bank up to
+about 0.06 ns from the offset, so the stage then tries each buffer of the
+bank's chain at each drive strength of ``read_capture_trim_cells``
+(``sg13g2_buf_2`` to ``sg13g2_buf_16``) and keeps the one change that brings
+the bank closest to the offset. On the closure layout the banks lie 0.295 to
+0.311 ns after their SRAM clock pins after the tree (run record Closure of the
+4,096-pixel derivative). The SRAM clock pins are padded to the registers' mean
+first, as in the base. The leaves keep the fanout limit of 8,
 which the 65 clock pins of a bank could not share. The capture to rotate-merge
 path gives up the time, and the read data holds at least 2.3 ns after the edge
 at the fast corner, so the read's hold is not at risk. Shift-mode hold into the
 capture flip-flops is repaired with every other hold path, since the flow
 times shift paths in the functional mode.
 
-The settings ``read_capture_offset``, ``read_capture_cell``, ``read_capture_step``
-and ``read_capture_limit`` exist only in ``flow/settings_4k.tcl``. Without them
+The settings ``read_capture_offset``, ``read_capture_cell``, ``read_capture_step``,
+``read_capture_limit`` and ``read_capture_trim_cells`` exist only in
+``flow/settings_4k.tcl``. Without them
 the stage builds the base's tree, and the released revisions are built as
 before.
 
@@ -404,5 +411,4 @@ Release 1.3 adds these views, all but the GDS, to the checksums of a release.
 release 1.2's four revisions and the derivative's 10, and writes nothing while
 one of the 40 differs from release 1.2. ``make release-check`` compares the
 views with both sums files and fails while ``runs/release-1.3.sha256`` is
-missing. That file is written from the derivative's final layout, not from
-run ``4k1``.
+missing. That file was written from the views of the closure layout.
