@@ -18,8 +18,8 @@ fixes that led there. The block is flat, so there is no hierarchy to time
 across.
 
 The metal fix revision is signed off by ``mfix3`` (section Metal fix revision).
-The 4,096-pixel derivative ``lbuf_4k`` has had its first full pass, ``4k1``, and
-is not yet signed off (section 4,096-pixel derivative).
+The 4,096-pixel derivative ``lbuf_4k`` is signed off by ``4k2`` on its closure
+layout (section 4,096-pixel derivative).
 
 Base revision
 -------------
@@ -399,18 +399,17 @@ release 1.2's (``make release-check`` from an empty build folder on commit
 .. image:: ../runs/4k_layout.png
    :alt: Routed layout of lbuf_4k by unit
 
-The first full pass of the derivative, ``4k1``, is the layout that ``make
-4k-layout`` builds from commit ``fbaa6c2`` and its run of ``signoff run
-signoff/lbuf_4k.toml --record`` in both modes, which ended in SIGNOFF PASS
-with lock, faults and record not applicable: the run found no locked folder
-beside its checkout, the configuration listed no faults yet, and its figures
-were recorded for the first time. ``4kf1`` is the function run with the faults
-(``--only lock,design,bench,coverage,mutants,faults``). The derivative is not
-signed off until a whole run of the committed configuration passes, and one
-own check fails (below, and ``tb/pending``). The run record is `First layout of
-the 4,096-pixel derivative <../runs/26-4k-first-layout.rst>`_, and the
-floorplan's comparison of four arrangements is the run record `Floorplan of the
-4,096-pixel derivative <../runs/25-4k-floorplan.rst>`_.
+The derivative is signed off by ``4k2``: ``signoff run signoff/lbuf_4k.toml
+--record`` on the closure layout that ``make 4k-layout`` builds from commit
+``7b6b1cb``, from a checkout with the locked limits beside it. It ran every
+check in both modes and ended in SIGNOFF PASS with 30 checks passed, lock,
+goals and faults among them. The record check wrote the run's figures into
+``runs/signoff.csv`` and compared none. The run record is `Closure of the
+4,096-pixel derivative <../runs/27-4k-closure.rst>`_. The first full pass,
+``4k1`` on commit ``fbaa6c2``, is the run record `First layout of the
+4,096-pixel derivative <../runs/26-4k-first-layout.rst>`_, and the floorplan's
+comparison of four arrangements is the run record `Floorplan of the 4,096-pixel
+derivative <../runs/25-4k-floorplan.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -421,94 +420,98 @@ floorplan's comparison of four arrangements is the run record `Floorplan of the
      - Run
    * - Core clock, slow corner with 5% OCV
      - 137 MHz (7.299 ns), 3% uncertainty
-     - +0.154 ns worst setup (SRAM read into ``g_bank[4]`` capture flops);
-       capture to rotate-merge +1.483 ns
-     - ``4k1``, slack
+     - +0.176 ns worst setup (SRAM read into ``g_bank[4]`` capture flops)
+     - ``4k2``, slack
    * - SRAM read through the stages
      - met after the tree and at sign-off
-     - -0.010 ns placed (ideal clocks), +0.140 ns after the tree, +0.158 ns
-       final (flow), +0.154 ns sign-off
-     - ``make 4k-timing-classes``, ``4k1``
+     - -0.010 ns placed (ideal clocks), +0.159 ns after the tree, +0.181 ns
+       final (flow), +0.176 ns sign-off; by bank +0.176 to +0.232 ns at
+       sign-off
+     - ``make 4k-timing-classes`` on ``7b6b1cb``, ``4k2``
    * - Hold, every corner
      - 50 ps uncertainty
-     - +0.076 ns worst (fast corner); read data +2.063 ns
-     - ``4k1``, slack
+     - +0.087 ns worst (fast corner, ``fill_data[50]``)
+     - ``4k2``, slack
    * - Scan shift
      - 25 MHz on every clock port
-     - +1.380 ns worst setup
-     - ``4k1``, slack
+     - +2.431 ns worst setup, +0.087 ns hold
+     - ``4k2``, slack
    * - Port budgets
      - ld 50%, win 55%, fill 45%, reg 40%
      - met
-     - ``4k1``, slack and sdc
+     - ``4k2``, slack and sdc
    * - Clock skew per domain, offset included
      - 0.6 ns
-     - 0.522 ns core (0.222 ns without the 0.3 ns read offset), 0.027 ns fill,
-       0.008 ns register
-     - ``make 4k-final`` (``checks/clock_tree.tcl``), ``fbaa6c2``
+     - 0.453 ns core with the 0.3 ns read offset, capture flops 0.309 to
+       0.340 ns after their SRAM clock pin by bank, 0.030 ns fill, 0.007 ns
+       register
+     - ``make 4k-final`` (``checks/clock_tree.tcl``), ``7b6b1cb``
    * - Core insertion delay
      - 3.0 ns
      - 2.612 ns
-     - ``make 4k-final``, ``fbaa6c2``
+     - ``make 4k-final``, ``7b6b1cb``
+   * - Power, workload run at the typical corner
+     - none set
+     - 73.14 mW, SRAMs included
+     - ``4k2``, power
    * - Idle power over full load, standard cells
      - 15%
-     - 8.8% (6.31 of 71.64 mW)
-     - ``make 4k-check-idle-power``, ``fbaa6c2``
+     - 8.4% (5.960 of 71.322 mW)
+     - ``make 4k-check-idle-power``, ``7b6b1cb``
    * - Static IR drop per rail
      - 3%
-     - 0.074% (0.888 mV)
-     - ``4k1``, ir
+     - 0.125% on ``VSS`` (1.5 mV), 0.075% on ``VDD``
+     - ``4k2``, ir
    * - Outline
-     - twice as wide as tall at 46%, from its own scan-inserted netlist
+     - twice as wide as tall at 46%, from its own scan-inserted netlist;
+       locked goal 4,648,700 to 4,648,900 um2
      - 3,049.2 by 1,524.6 um die (4,648,810 um2), 45.7% starting utilization
-     - ``4k1``, goals; ``make 4k-outline``
+     - ``4k2``, goals; ``make 4k-outline``
    * - Pins
      - ECO revision's edges, register port high on the west edge
-     - on their edges; ``clk_reg`` 2.1 um below the west edge's middle (open)
-     - ``make 4k-check-floorplan``, ``fbaa6c2``
+     - on their edges; ``clk_reg`` at y 1,091.2 um, above the west edge's
+       middle at 763.6 um
+     - ``make 4k-check-floorplan``, ``7b6b1cb``
    * - Flow timing against sign-off
      - within 2% of the period (0.146 ns)
-     - within 0.069 ns on every worst slack
-     - ``make 4k-timing-correlation``, ``fbaa6c2``
+     - within 0.073 ns on every worst slack
+     - ``make 4k-timing-correlation``, ``4k2``
    * - Line time, 4,096 pixels in one run
      - at most 514 cycles
      - 514
-     - ``4k1``, bench (workload)
+     - ``4k2``, bench and goals
    * - Command to first strip
      - at most 8 cycles
      - 7
-     - ``4k1``, bench
+     - ``4k2``, bench and goals
    * - DRC and LVS
      - no marker
      - 0 markers, LVS clean (the SRAM a black box)
-     - ``4k1``, drc and lvs
+     - ``4k2``, drc and lvs
    * - Coverage
      - no lower than the base's
      - 100% of lines (552 of 552), 99.65% of branches (285 of 286)
-     - ``4kf1`` and ``4k1``, coverage
+     - ``4k2``, coverage
    * - Mutants caught
      - no lower than the base's
      - 28 of 30, 20 of 20 in control
-     - ``4kf1`` and ``4k1``, mutants
+     - ``4k2``, mutants
    * - Faults
      - each caught
      - 10 of 10 (the base's nine and the fix's own)
-     - ``4kf1``, faults
+     - ``4k2``, faults
    * - Cells
      - about 32,000 planned, 64,000 ceiling with size ratio 1.0
-     - 30,056 synthesized, 43,223 placed and routed
-     - ``4k1``, size
+     - 30,056 synthesized, 41,968 placed and routed
+     - ``4k2``, size
    * - Own checks on the final layout
      - pass
-     - scan, X after reset, reset crossings, SRAM hold, flush hold and the
-       interlock's bench on the final netlist pass; floorplan fails on
-       ``clk_reg``
-     - ``make 4k-check-*``, ``check-4k-*``, ``fbaa6c2``
+     - floorplan and pins, clock tree with the offset, SRAM hold, scan, X after
+       reset, idle power, reset crossings, flush hold and the interlock's bench
+       on the final netlist, and the views' read-back pass
+     - ``make 4k-check-*``, ``check-4k-*``, ``readback-4k`` on ``7b6b1cb``
 
-One item is pending, in ``tb/pending``. ``make 4k-check-floorplan`` fails on
-``clk_reg`` at y 761.5 um, 2.1 um below the middle of the west edge (763.6 um).
-The derivative keeps the base's west pin places on a die 226.8 um taller, and
-the register port must stand high on that edge.
+No item is pending.
 
 RTL changes after the freeze
 ----------------------------
@@ -536,6 +539,12 @@ Known limits that remain, each with its reason:
 - Four mutants survive the mutant check (27 of 30 and 19 of 20 are caught). No
   port can show three of them, and the fourth only in ``test_mode``
   (specification, Known limits and weaknesses).
+- In ``lbuf_4k`` two mutants survive (28 of 30 and 20 of 20 are caught in
+  ``4k2``): the read enable of bank 1 always on (``u_load_unit.a_enable[1]``
+  stuck at 1) and the flush acknowledge synchronizer's second stage without
+  reset. They are two of the base's four, and no port shows them with
+  ``test_mode`` low, for the reasons in the specification, Known limits and
+  weaknesses. No better test was found for either.
 - The SRAM's fast-corner view is at -55 C, because the kit has none at -40 C.
   The fast corner's hold figures rest on it.
 - Zero-delay simulation cannot show two reset races: a register reset that
