@@ -544,7 +544,7 @@ Known limits that remain, each with its reason:
   stuck at 1) and the flush acknowledge synchronizer's second stage without
   reset. They are two of the base's four, and no port shows them with
   ``test_mode`` low, for the reasons in the specification, Known limits and
-  weaknesses. No better test was found for either.
+  weaknesses. No test that shows either was written.
 - The SRAM's fast-corner view is at -55 C, because the kit has none at -40 C.
   The fast corner's hold figures rest on it.
 - Zero-delay simulation cannot show two reset races: a register reset that
