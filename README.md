@@ -47,18 +47,18 @@ the sign-off runs, the pending items and the known limits are in
 
 | Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` |
 |---|---|---|---|---|---|---|
-| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 run | signed off by `eco4b`, and again in the release 1.2.1 run | signed off by `grade2`, and again in the release 1.2.1 run | signed off by `mfix3`, and again in the release 1.2.1 run | not signed off: `4k1` ended in SIGNOFF PASS with lock, faults and record not applicable, and no whole run of the committed configuration has been made |
-| Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k1`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `fbaa6c2` |
-| Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.154 ns, `4k1` |
-| Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.076 ns, `4k1` |
-| Port budgets | ld 40%, win 45%, fill 45%, reg 40%, with ld 50% and win 55% in `lbuf_eco` and `lbuf_4k` | met, `full5` | met, `eco4b` | met, `grade2` | met, `mfix3` | met, `4k1` |
-| Core clock skew | 0.6 ns | 0.215 ns, `make layout` on `583f5de` | tree frozen, `eco4b` | 0.212 ns, `make grade-layout` on `583f5de` | 0.215 ns, `make mfix` on `994dc9c` | 0.522 ns with the 0.3 ns read offset, `make 4k-final` on `fbaa6c2` |
-| Idle over full-load power, standard cells | 15% | 8.4%, `make check-idle-power` on `583f5de` | 8.5%, `make eco-checks` on `583f5de` | 9.1%, `make grade-check-idle-power` on `583f5de` | 8.4%, `make mfix-checks` on `994dc9c` | 8.8%, `make 4k-check-idle-power` on `fbaa6c2` |
-| Outline | twice as wide as tall at 46%, the base's slot for `lbuf_eco`, `lbuf_150` and `lbuf_mfix` | 2,595.6 by 1,297.8 um, 45.9%, `full5` | the base's, frozen, `eco4b` | the base's, `grade2` | the base's, kept, `mfix3` | 3,049.2 by 1,524.6 um, 45.7%, `4k1` |
-| Line time, one run of a full line | at most 258 cycles (2,048 pixels), 514 for `lbuf_4k` (4,096 pixels) | 258, `full5` | 258, `eco4b` | 258, `grade2` | 258, `mfix1` | 514, `4k1` |
-| Command to first strip | at most 8 cycles | 7, `full5` | 7, `eco4b` | 7, `grade2` | 7, `mfix1` | 7, `4k1` |
-| DRC and LVS | no marker | clean, `full5` | clean, `eco4b` | clean, `grade2` | clean, `mfix3` | clean with the SRAM a black box, `4k1` |
-| Own checks on the final layout | pass | pass on `583f5de` | pass on `583f5de` | pass on `583f5de` | pass on `994dc9c` and `a7358ae` | floorplan fails on `clk_reg` (pending), the others pass on `fbaa6c2` |
+| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 run | signed off by `eco4b`, and again in the release 1.2.1 run | signed off by `grade2`, and again in the release 1.2.1 run | signed off by `mfix3`, and again in the release 1.2.1 run | signed off by `4k2` |
+| Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k2`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `7b6b1cb` |
+| Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.176 ns (SRAM read), `4k2` |
+| Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.087 ns, `4k2` |
+| Port budgets | ld 40%, win 45%, fill 45%, reg 40%, with ld 50% and win 55% in `lbuf_eco` and `lbuf_4k` | met, `full5` | met, `eco4b` | met, `grade2` | met, `mfix3` | met, `4k2` |
+| Core clock skew | 0.6 ns | 0.215 ns, `make layout` on `583f5de` | tree frozen, `eco4b` | 0.212 ns, `make grade-layout` on `583f5de` | 0.215 ns, `make mfix` on `994dc9c` | 0.453 ns with the 0.3 ns read offset, `make 4k-final` on `7b6b1cb` |
+| Idle over full-load power, standard cells | 15% | 8.4%, `make check-idle-power` on `583f5de` | 8.5%, `make eco-checks` on `583f5de` | 9.1%, `make grade-check-idle-power` on `583f5de` | 8.4%, `make mfix-checks` on `994dc9c` | 8.4%, `make 4k-check-idle-power` on `7b6b1cb` |
+| Outline | twice as wide as tall at 46%, the base's slot for `lbuf_eco`, `lbuf_150` and `lbuf_mfix` | 2,595.6 by 1,297.8 um, 45.9%, `full5` | the base's, frozen, `eco4b` | the base's, `grade2` | the base's, kept, `mfix3` | 3,049.2 by 1,524.6 um, 45.7%, within its locked die-area goal, `4k2` |
+| Line time, one run of a full line | at most 258 cycles (2,048 pixels), 514 for `lbuf_4k` (4,096 pixels) | 258, `full5` | 258, `eco4b` | 258, `grade2` | 258, `mfix1` | 514, `4k2` |
+| Command to first strip | at most 8 cycles | 7, `full5` | 7, `eco4b` | 7, `grade2` | 7, `mfix1` | 7, `4k2` |
+| DRC and LVS | no marker | clean, `full5` | clean, `eco4b` | clean, `grade2` | clean, `mfix3` | clean with the SRAM a black box, `4k2` |
+| Own checks on the final layout | pass | pass on `583f5de` | pass on `583f5de` | pass on `583f5de` | pass on `994dc9c` and `a7358ae` | pass on `7b6b1cb` |
 
 ## Build and test
 
