@@ -1155,7 +1155,11 @@ command register
 No stage can be added inside the read. The clock plan therefore delays each
 bank's capture flip-flops by about 0.3 ns after its SRAM clock pin, on a
 branch of their own below the bank's capture gate, and the path from the
-capture flip-flops to the rotate-merge register gives up that time. The read
+capture flip-flops to the rotate-merge register gives up that time. Whole
+buffers come within about 0.06 ns of the offset, and one buffer of each
+bank's chain then takes the drive strength that brings the bank closest to
+it, so that every bank lies within about 0.01 ns of the offset after the tree.
+The read
 data holds for at least 2.3 ns after the next edge at the fast corner, and
 shift-mode hold into the capture flip-flops is repaired. The offset counts in
 the 0.6 ns skew limit of each domain, so the rest of the core tree must stay
@@ -1182,7 +1186,7 @@ halved the die's overflow, while the north band, 355.74 um tall against
 523.74 um in the base, carried none (run record Floorplan of the 4,096-pixel
 derivative). The spine is 1,189.84 um wide. The fill FIFO sits in the
 south-west corner of the west strip above the fill pins, and the register
-block above it. The lbuf_4k layout notes give the regions, the SRAM rows and
+block in the strip's upper half beside its port. The lbuf_4k layout notes give the regions, the SRAM rows and
 the pin table.
 
 The pins stand on the ECO revision's edges: ``ld_*`` and ``win_*`` with
@@ -1190,7 +1194,10 @@ The pins stand on the ECO revision's edges: ``ld_*`` and ``win_*`` with
 pins on the south edge below the west strip (x about 0 to 250 um),
 ``clk_fill`` and ``rst_fill_n`` low on the west edge, the register port with
 ``clk_reg`` and ``rst_reg_n`` high on the west edge, and the scan pins on the
-south edge below the spine. The spare islands, the planned trees of
+south edge below the spine. The register port starts two pitches above the
+middle of the west edge, which the floorplan reads from the die, so that the
+whole port stands in the edge's upper half with ``clk_reg`` at about
+y 1,091 um of 1,524.6 um. The spare islands, the planned trees of
 ``test_mode``, ``scan_en`` and the core reset, and the port cells beside their
 pins are the base's.
 
