@@ -1,8 +1,8 @@
-lbuf release 1.2.1
-==================
+lbuf release 1.3
+================
 
-Release 1.2.1 hands over ``lbuf``, the sliding-window line buffer of the
-line-scan vision processor, as four layouts:
+Release 1.3 hands over ``lbuf``, the sliding-window line buffer of the
+line-scan vision processor, as five layouts:
 
 * the base revision at 137 MHz, with the load commands at 40% and the window
   bus at 45% of the core period, signed off with ``signoff/lbuf.toml``,
@@ -14,15 +14,27 @@ line-scan vision processor, as four layouts:
   chains, signed off with ``signoff/lbuf_150.toml``,
 * the metal fix revision, the routed base with the read-before-clear interlock
   of ``FRAME_CUT`` built from its spare cells by rewiring alone, signed off
-  with ``signoff/lbuf_mfix.toml``.
+  with ``signoff/lbuf_mfix.toml``,
+* the 4,096-pixel derivative ``lbuf_4k``, a layout of its own with ten 512x64
+  SRAMs on a 3,049.2 by 1,524.6 um die, the ECO revision's pin edges and port
+  budgets and the metal fix's interlock, signed off with
+  ``signoff/lbuf_4k.toml``.
 
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
 its tag names, which records the release run and changes only documents and
-run records after it. Set the tag with ``git tag v1.2.1 COMMIT``. The run
-record Release 1.2.1 sign-off gives the sign-off of that commit from a clean
-checkout, with the release bars of the sign-off command: SIGNOFF PASS for the
-base, the ECO revision, the grade and the metal fix revision.
+run records after it. Set the tag with ``git tag v1.3 COMMIT``. The run
+record Release 1.3 sign-off gives the sign-off of that commit from a clean
+checkout, with the release bars of the sign-off command, for all five.
+
+Release 1.3 changes no layout and no view of the four revisions of release
+1.2.1. It adds the derivative (specification, Derivative for 4,096-pixel
+lines; lbuf_4k layout notes). Every line width of the RTL now comes from one
+define, ``LBUF_MAX_PIXELS``, which is 2,048 unless the design file gives it,
+and without it the base's synthesized netlist is that of release 1.2.1 byte
+for byte. The derivative sets it to 4096 and carries the metal fix's patch.
+Its register port stands in the upper half of the west edge, and each bank's
+capture flip-flops are clocked 0.3 ns after the bank's SRAM clock pin.
 
 Release 1.2.1 changes no layout and no view of release 1.2. It signs off the
 metal fix revision, whose testbench is the base's with one check restated. The
@@ -52,38 +64,41 @@ release 1.1's, byte for byte. It added:
 Views
 -----
 
-You build the views of all four from the release commit with::
+You build the views of all five from the release commit with::
 
     make signoff SIGNOFF_OPTIONS=--release
 
-which rebuilds everything from an empty build folder, signs off the four,
+which rebuilds everything from an empty build folder, signs off the five,
 runs the project's own checks on each layout, writes the views and reads them
-back. ``make handoff``, ``make handoff-eco``, ``make handoff-mfix`` and ``make
-grade-handoff`` write the views on their own, and build the layouts first when
-they are missing.
+back. ``make handoff``, ``make handoff-eco``, ``make handoff-mfix``, ``make
+grade-handoff`` and ``make handoff-4k`` write the views on their own, and build
+the layouts first when they are missing.
 
-``runs/release-1.2.sha256`` holds the checksums of the 40 views other than the
+``runs/release-1.3.sha256`` holds the checksums of the 50 views other than the
 GDS, with paths from the build folder, and ``make release-check`` compares the
-views that you built with them. Release 1.2.1 keeps every view of release 1.2,
-so it is checked against the same file. The GDS carries the time at which it was
-written, so it is tied to the layout database by sign-off's ``drc`` check
-instead.
+views that you built with them. It also compares the 40 views of the four
+earlier revisions with ``runs/release-1.2.sha256``, which release 1.3 keeps
+unchanged. The GDS carries the time at which it was written, so it is tied to
+the layout database by sign-off's ``drc`` check instead.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 14 17 17 17 18 17
 
    * - View
      - Base
      - ECO revision
      - Metal fix revision
      - 150 MHz grade
+     - ``lbuf_4k``
    * - folder
      - ``build/handoff``
      - ``build/handoff/eco``
      - ``build/handoff/mfix``
      - ``build/g150/handoff``
+     - ``build/4k/handoff``
    * - GDS
+     - ``lbuf.gds``
      - ``lbuf.gds``
      - ``lbuf.gds``
      - ``lbuf.gds``
@@ -93,8 +108,10 @@ instead.
      - ``lbuf.lef``
      - ``lbuf.lef``, equal to the base's
      - ``lbuf.lef``, equal to the base's but for antenna figures
+     - ``lbuf.lef``, its own outline
    * - Liberty, 3 corners
      - ``lbuf_{slow,typ,fast}.lib``
+     - the same names
      - the same names
      - the same names
      - the same names
@@ -103,9 +120,11 @@ instead.
      - the same names
      - the same names
      - the same names
+     - the same names
    * - netlist
      - ``lbuf.v``
      - ``lbuf.v``, equal to the base's
+     - ``lbuf.v``
      - ``lbuf.v``
      - ``lbuf.v``
    * - constraints
@@ -113,15 +132,17 @@ instead.
      - ``lbuf.sdc``
      - ``lbuf.sdc``
      - ``lbuf.sdc``
+     - ``lbuf.sdc``, from ``constraints/func_4k.sdc``
    * - pin table
      - ``lbuf_pins.txt``
      - ``lbuf_pins.txt``
      - ``lbuf_pins.txt``, equal to the base's
      - ``lbuf_pins.txt``, equal to the base's
+     - ``lbuf_pins.txt``
 
 The lbuf integration notes describe the views, the pins, the supply, the
 clocks and the boundary timing of the base, the grade and the metal fix
-revision. The lbuf ECO
+revision, and the derivative in its own section. The lbuf ECO
 revision notes, section Hand-off views, list what differs in the ECO
 revision's views. The interface document gives the ports, the registers, the
 resets and the ordering rules, and the specification gives the design and,
@@ -148,12 +169,19 @@ each named in its commit, and not for the grade or the spare cells:
 * A run start at or past the width gives an all-zero strip (R3).
 * The metal fix revision alone adds the ``FRAME_CUT`` interlock, as a patch in
   ``eco/`` that make applies to a copy of the RTL (M1 to M5).
+* Every line width comes from the define ``LBUF_MAX_PIXELS``, so that the
+  derivative is the same RTL with the define set to 4096 and the metal fix's
+  patch applied. Without the define the base synthesizes as before.
 
 Limits
 ------
 
 The metal fix revision is signed off with one check of the base's testbench
-restated, as above. The locked testbench fails on the fix at that check alone.
+restated, as in release 1.2.1, because its interlock ignores the clears
+without a read that the base's check sends. The locked testbench fails on the
+fix at that check alone. The derivative carries the same interlock and runs
+its own copy of the testbench, made by a patch in ``eco/`` for its widths and
+that check.
 The limits that remain are listed, each with its reason, in lbuf results,
 section Known limits. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and
