@@ -711,6 +711,22 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
      - Closed. ``flow/settings_4k.tcl`` and ``flow/lbuf_4k.mk`` no longer
        name an arrangement, and the record Floorplan of the 4,096-pixel
        derivative names ``5dd5ccf`` as the commit that made its figures.
+   * - R18
+     - ``4k1`` ran without the locked folder beside its checkout and before the
+       faults were listed, so lock, faults and record stood not applicable,
+       and the die area was not yet a goal. The derivative's committed
+       configuration had not run whole.
+     - high
+     - One whole run of ``signoff/lbuf_4k.toml --record`` beside the lock
+       with the die-area goal, then the derivative in the release run with
+       the other four.
+     - ``4k2`` and the release 1.3 run
+     - Closed. ``4k2`` passed 30 checks in both modes with lock, goals (the
+       die at 4,648,810 um2) and faults (10 of 10), in 4,593 s and at
+       14.28 GiB, and wrote the record. The release 1.3 run from a fresh clone
+       of ``db214e1`` passed the derivative with 31 checks, its record among
+       them, beside the four earlier revisions (run records Closure of the
+       4,096-pixel derivative and Release 1.3 sign-off).
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

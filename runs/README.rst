@@ -313,6 +313,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - 707,634 um2
      - `27-4k-closure.rst <27-4k-closure.rst>`_
+   * - release 1.3 sign-off, clean checkout, ``--release``
+     - ``db214e1``
+     - five revisions' sign-off, PASS
+     - base +0.485 ns; grade +0.514 ns; derivative +0.176 ns
+     - 0
+     - base +0.087 ns; ECO +0.102 ns; grade +0.061 ns; derivative +0.087 ns
+     - not rerun
+     - 0
+     - base 689,797 um2; derivative 707,634 um2
+     - `28-release-1.3.rst <28-release-1.3.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.
