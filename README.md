@@ -122,6 +122,12 @@ and views of the base and the ECO revision are the same in releases 1.0 to
 [lbuf results](doc/results.rst) give those of the layouts laid out again with
 spare cells for release 1.2.
 
+Release 1.3 was built and judged from a fresh clone of `db214e1` with
+`make signoff SIGNOFF_OPTIONS=--release`. It signs off five revisions, the
+four of release 1.2.1 with their layouts and 40 views unchanged and the
+4,096-pixel derivative `lbuf_4k`, and `make release-check` compares a build
+with `runs/release-1.3.sha256` (50 views) and `runs/release-1.2.sha256`.
+
 Release 1.2.1 was built and judged from a fresh clone of `2456c43` with
 `make signoff SIGNOFF_OPTIONS=--release`. It signs off all four revisions: the
 base, the ECO revision, the 150 MHz grade and, from this release on, the metal
@@ -132,6 +138,7 @@ so `make release-check` compares a build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
+| 1.3 | `db214e1` | base, ECO revision, 150 MHz grade, metal fix revision and `lbuf_4k` SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_4k` 552 of 552 lines, 285 of 286 branches, mutants 28 of 30 and 20 of 20; every own check of the five layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views equal to 1.2's, 50 to 1.3's) passing | fresh clone of `db214e1`, 67 minutes, three sign-off runs at once with peaks of 11.1 to 13.3 GiB ([runs/28-release-1.3.rst](runs/28-release-1.3.rst)) | `git tag v1.3 579183f` |
 | 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 5ff056c` |
 | 1.2 | `be202c8` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9); metal fix revision SIGNOFF FAIL under the release bars with 28 checks passing, faults 10 of 10, and only the four items of `tb/pending` failing, so not signed off; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views) passing | fresh clone of `be202c8`, 58 minutes ([runs/21-release-1.2.rst](runs/21-release-1.2.rst)) | `git tag v1.2 36fab31` |
 | 1.1 | `c911ed2` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9), every own check, the read-back of every view, the pin tables and the drop-in comparison passing | fresh clone of `c911ed2`, 41.5 minutes ([runs/19-release-1.1.rst](runs/19-release-1.1.rst)) | `git tag v1.1 ccfd2e3` |
@@ -154,12 +161,13 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the four layouts, the whole sign-off of each with the release bars, the own checks, the views of all four, their read-back, the pin tables and the drop-in comparisons. At most three sign-off runs go side by side, each started with 14 GiB free, because one run peaks at up to 13.55 GiB (`mfix3`, in DRC; 11.3 to 13.0 GiB in the release 1.2.1 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the five layouts, the whole sign-off of each with the release bars, the own checks, the views of all five, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
 | `make handoff-mfix` | the metal fix revision from the routed base, and its views | about 4 minutes after `make handoff`, with the fix's synthesis |
-| `make release-check` | compares the 40 views other than the GDS with `runs/release-1.2.sha256`, which release 1.2.1 keeps | 16 s once the views exist (1.2.1) |
+| `make handoff-4k` | the derivative's views from its layout in `build/4k` | about a minute once its layout exists |
+| `make release-check` | compares the 40 views of the four earlier revisions with `runs/release-1.2.sha256` and the 50 views other than the GDS with `runs/release-1.3.sha256` | 16 s once the views exist (1.2.1) |
 
 The GDS carries the time at which it was written, so sign-off's `drc` check
 ties it to the layout database instead of a checksum.
