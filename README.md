@@ -47,7 +47,7 @@ the sign-off runs, the pending items and the known limits are in
 
 | Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` |
 |---|---|---|---|---|---|---|
-| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 run | signed off by `eco4b`, and again in the release 1.2.1 run | signed off by `grade2`, and again in the release 1.2.1 run | signed off by `mfix3`, and again in the release 1.2.1 run | signed off by `4k2` |
+| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 and 1.3 runs | signed off by `eco4b`, and again in the release 1.2.1 and 1.3 runs | signed off by `grade2`, and again in the release 1.2.1 and 1.3 runs | signed off by `mfix3`, and again in the release 1.2.1 and 1.3 runs | signed off by `4k2`, and again in the release 1.3 run |
 | Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k2`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `7b6b1cb` |
 | Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.176 ns (SRAM read), `4k2` |
 | Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.087 ns, `4k2` |
