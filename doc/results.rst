@@ -21,8 +21,9 @@ The metal fix revision is signed off by ``mfix3`` (section Metal fix revision).
 The 4,096-pixel derivative ``lbuf_4k`` is signed off by ``4k2`` on its closure
 layout (section 4,096-pixel derivative). The release run of 1.3 from a fresh
 clone of ``db214e1`` gave SIGNOFF PASS for all five revisions with the release
-bars, with the figures of the runs named here (run record `Release 1.3
-sign-off <../runs/28-release-1.3.rst>`_).
+bars, with the figures of the runs named here but for the metal fix's
+control mutants, 20 of 20 there (run record `Release 1.3 sign-off
+<../runs/28-release-1.3.rst>`_).
 
 Base revision
 -------------
