@@ -85,6 +85,9 @@ No run was stopped. The derivative's whole run took 1,649 s here against
 4,593 s in ``4k2``, where DRC alone gave its verdict after 4,391 s against
 1,364 s here; the cause of that difference was not traced.
 
+CI, ``.ci/run`` with an empty ``HOME`` on a fresh clone of ``4a32591``, the
+last commit before this sentence, passed in 560 s.
+
 What was not checked
 --------------------
 
