@@ -47,12 +47,21 @@ set_dont_touch $clock_gates
 set constraints $out/constraints.sdc
 set channel [open $constraints w]
 puts $channel "source $clock_description"
+if {[info exists synth_clock_gate_min_bits]} {
+  puts $channel "set ::synthesis_clock_gating 1"
+}
 puts $channel "source $func_sdc"
 if {$flow_targets ne ""} {
   puts $channel "source $flow_targets"
 }
 close $channel
 read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $constraints
+
+# Infer clock gates on registers with a load enable, where a revision asks for them.
+# The gates' test enable is tied off here and joined to scan_en at the scan swap.
+if {[info exists synth_clock_gate_min_bits]} {
+  set_clock_gating -cells $clock_gate_master -min_bits $synth_clock_gate_min_bits
+}
 
 # Synthesize
 synthesize -effort $synth_effort -stages $out/stages
