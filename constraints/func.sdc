@@ -115,6 +115,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Resets are asserted asynchronously and released through a synchronizer in each domain
 set resets [get_ports {rst_core_n rst_fill_n rst_reg_n}]
-set_max_delay -ignore_clock_latency $::crossing_bound -from $resets
-# Same paths as the bound above: assertion is asynchronous and release is retimed by the synchronizer
-set_false_path -hold -from $resets
+if {[info exists ::synthesis_clock_gating] && $::synthesis_clock_gating} {
+  # Synthesis gates no register whose reset or test bypass it cannot time, so for
+  # inferred clock gates it times these inputs on the core clock instead
+  set_input_delay -clock clk_core 0.0 [get_ports {rst_core_n rst_fill_n rst_reg_n test_mode scan_en}]
+} else {
+  set_max_delay -ignore_clock_latency $::crossing_bound -from $resets
+  # Same paths as the bound above: assertion is asynchronous and release is retimed by the synchronizer
+  set_false_path -hold -from $resets
+}
