@@ -12,6 +12,7 @@ include tools/tools.mk
 -include checks/frame_cut.mk
 -include checks/correlation.mk
 -include flow/lbuf_4k.mk
+-include flow/lbuf_lp.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build

@@ -7,7 +7,8 @@ set_thread_count $threads
 # Budgets at the slow corner
 set insertion_limits {clk_core 3.0}
 set skew_limit 0.6
-set leaf_limit 6
+# Leaves as large as the tree was asked to build
+set leaf_limit $cts_leaf_size
 set fanout_limit 8
 set west_strip_x 250.0
 # Largest distance of a bank's capture flops from the declared read capture offset

@@ -14,16 +14,18 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Find the root clock gates, which clk_core's port drives directly
+# Find the root clock gates by name. Clock gates that synthesis infers for registers on
+# the free-running branch hang on the port's net as well.
 set root_gates {}
-foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $clock_gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
-    lappend root_gates $inst
+foreach name $root_gate_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $clock_gate_master} {
+    error "cts: no root clock gate $name"
   }
-}
-if {[llength $root_gates] != 3} {
-  error "cts: found [llength $root_gates] root clock gates on clk_core, expected 3"
+  if {[[$inst findITerm CLK] getNet] ne [[$block findBTerm clk_core] getNet]} {
+    error "cts: root clock gate $name is not on clk_core's port"
+  }
+  lappend root_gates $inst
 }
 puts "cts: root clock gates [lmap inst $root_gates { $inst getName }]"
 
@@ -90,6 +92,40 @@ foreach net [$block getNets] {
   if {$loads <= $clock_fanout_limit || [llength $gates] < 2} continue
   insert_buffer -buffer_cell $gate_buffer_cell -load_pins $gates -buffer_name clkbuf_gates -net_name clk_gates
   puts "cts: [$net getName] drove $loads pins; its [llength $gates] clock gates now hang on a buffer of their own"
+}
+
+# Give each bank behind a clock gate from synthesis leaves of its own. The kit's only
+# gate drives like a buf_1, so past a few flip-flops its net misses the clock slew limit.
+if {[info exists gated_leaf_size]} {
+  set gated_leaves 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master || [string match $rtl_gate_pattern [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    if {[llength $sinks] <= $gated_direct_limit} continue
+    set count [expr {([llength $sinks] + $gated_leaf_size - 1) / $gated_leaf_size}]
+    set size [expr {([llength $sinks] + $count - 1) / $count}]
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set leaf [lrange $sinks $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $leaf { lindex $sink 0 }]] / [llength $leaf] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $leaf { lindex $sink 1 }]] / [llength $leaf] / double($dbu)}]
+      insert_buffer -buffer_cell $gated_leaf_cell -load_pins [lmap sink $leaf { lindex $sink 2 }] \
+        -location [list $x $y] -buffer_name gated_clock -net_name gated_clock
+      incr gated_leaves
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match gated_clock* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "cts: $gated_leaves leaf buffers below the clock gates from synthesis"
 }
 
 # Hang each SRAM clock pin behind enough clock buffers to meet the registers' mean

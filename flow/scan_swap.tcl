@@ -66,6 +66,43 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flip-flops swapped, $kept scan flops from synthesis joined to scan_en"
 
+# Open the clock gates that synthesis inferred during shift. Synthesis ties their test
+# enable off, and only the RTL's own gates take test_mode.
+set test_mode [[$block findBTerm test_mode] getNet]
+set inferred 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set enable [$inst findITerm SCE]
+  set old [$enable getNet]
+  if {$old eq $test_mode || $old eq $scan_enable} continue
+  $enable disconnect
+  $enable connect $scan_enable
+  incr inferred
+  if {$old ne "NULL" && [lsearch -exact $tie_nets $old] < 0} {
+    lappend tie_nets $old
+  }
+}
+
+# Remove a tie cell that now drives nothing
+foreach net $tie_nets {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+if {$inferred > 0} {
+  puts "scan: $inferred clock gates from synthesis joined to scan_en"
+}
+
 # Stop if any flip-flop is left without scan
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -193,7 +193,8 @@ set cts_ndr root_only
 # Liberty's fanout limit, which sign-off holds clock nets to as well
 set clock_fanout_limit 8
 set gate_buffer_cell sg13g2_buf_8
-# Root clock gates stand this far below the clock pin
+# Root clock gates, left to right below the clock pin, and how far below it they stand
+set root_gate_names {u_gate_write.u_cell u_gate_load.u_cell u_gate_bank.u_cell}
 set root_gate_depth 20.0
 # SRAM clock pins are padded with clock buffers of about 0.1 ns each, four at most
 set sram_clock_cell sg13g2_buf_4

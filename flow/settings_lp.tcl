@@ -1,0 +1,28 @@
+# lbuf_lp flow settings
+
+# Read after flow/settings.tcl, whose values hold unless they are set again here
+
+# Four threads, so that the revision's runs repeat on a machine shared with other builds
+set threads 4
+
+# Synthesis
+# Clock gates on every load enable that at least eight flip-flops share. A gate on a
+# smaller bank, with its latch and its own clock net, costs more than the bank's clock
+# pins save.
+set synth_clock_gate_min_bits 8
+
+# The revision goes into today's chip at today's budgets, so the flow needs no targets
+# of its own on the north ports
+set flow_targets {}
+
+# Clock tree
+# Leaves of seven sinks keep one pin of Liberty's fanout limit free for a later fix
+set cts_leaf_size 7
+
+# Clock gates of the RTL are the wrapper's cell; every other gate came from synthesis.
+# A bank of more than five flip-flops behind such a gate takes leaf buffers of at most
+# seven sinks each.
+set rtl_gate_pattern *.u_cell
+set gated_direct_limit 5
+set gated_leaf_size 7
+set gated_leaf_cell sg13g2_buf_2
