@@ -360,6 +360,11 @@ puts "cts: $pin_delays delay cells at SRAM address and enable pins"
 # repair keeps the buffers that are there: taking one out has left its driver with more
 # pins than Liberty's fanout limit.
 repair_timing -setup -skip_buffer_removal
+
+# Give setup slack beyond a margin back as smaller cells, where a revision asks for it
+if {[info exists power_recovery_margin]} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # Legalize the new cells

@@ -26,3 +26,15 @@ set rtl_gate_pattern *.u_cell
 set gated_direct_limit 5
 set gated_leaf_size 7
 set gated_leaf_cell sg13g2_buf_2
+
+# Placement
+# Slew target of the repair at placement. The base's 0.75 ns kept the strip controls
+# in time against the flow's tighter north port targets, which this revision does not
+# carry; 1.0 ns takes out slew buffers that only add power.
+set place_max_slew 1.0
+
+# Repair after the tree
+# Setup slack beyond 0.4 ns goes back as smaller cells. The margin covers the routing
+# and extraction that follow: in the first layout of this revision the worst path lost
+# 0.33 ns from the tree to the final layout.
+set power_recovery_margin 0.4
