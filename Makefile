@@ -13,6 +13,7 @@ include tools/tools.mk
 -include checks/correlation.mk
 -include flow/lbuf_4k.mk
 -include flow/lbuf_lp.mk
+-include flow/power.mk
 .DEFAULT_GOAL := all
 
 BUILD_DIR ?= build

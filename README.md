@@ -97,6 +97,8 @@ Other targets:
 | `make 4k-outline`, `make 4k-pin-table` | the derivative's core from its scan-inserted netlist, and its pin table in the derivative's layout notes (`4k-pin-table-check` compares it) |
 | `make 4k-place-figures`, `4k-cts-figures` | the derivative's floorplan figures at placement and after the tree: overflow by layer and region, the north band's tracks, a congestion map, the path classes and the unit picture; `make 4k-place-figures-fault` shows the overflow comparison failing |
 | `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision, the grade and the 4,096-pixel derivative, writes their views and compares them with the release's checksums; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make power-groups`, `power-groups-fault` | power of a sign-off run by cell class, unit and register group in `build/power/NAME.groups.rpt`, from the folder in `POWER_SIGNOFF` with the netlist and DEF in `POWER_NETLIST` and `POWER_DEF`, and the same report failing on two damaged copies of sign-off's per-instance table |
+| `make power-estimate`, `power-compare` | the same report estimated on the workload for a netlist that is not signed off (`POWER_STAGE_NETLIST`, with `POWER_STAGE_DEF` once placed, named by `POWER_NAME`), and two reports compared group by group (`POWER_BASE`, `POWER_OTHER`) |
 | `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc` |
 | `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault` and `make 4k-readback-fault` show each read failing on a damaged view |
 | `make release-sums`, `make release-check` | write release 1.3's checksums of the 50 views other than the GDS in `runs/release-1.3.sha256`, only while the 40 views of release 1.2's revisions equal `runs/release-1.2.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
