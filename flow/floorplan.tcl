@@ -296,9 +296,12 @@ puts "floorplan: [llength $north] north pins at [format %.3f $north_pitch] um"
 place_row $west_fill $pin_layer_west west $west_fill_start $west_pitch
 # The register port's row ends at a fixed height, or, where the settings give a gap above
 # the middle instead, starts that far above the middle of the die's queried west edge, so
-# that the whole port stands in the edge's upper half
+# that the whole port stands in the edge's upper half. The middle is taken from both edges
+# and then measured from the lower one, where place_row counts from, because the die's
+# lower edge lies above 0.
 if {[info exists west_register_above_middle]} {
-  set register_start [expr {($die_top - $die_bottom) / 2 + $west_register_above_middle}]
+  set west_middle [expr {($die_bottom + $die_top) / 2}]
+  set register_start [expr {$west_middle - $die_bottom + $west_register_above_middle}]
 } else {
   set register_start [expr {$west_register_end - ([llength $west_register] - 1) * $west_pitch}]
 }
