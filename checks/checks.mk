@@ -30,6 +30,12 @@ ci-grade-early:
 	$(MAKE) grade-place
 	$(MAKE) grade-ci-early SIGNOFF_CONFIG=signoff/lbuf_150.toml
 
+# The same early run on the low-power revision's placement
+.PHONY: ci-lp-early
+ci-lp-early:
+	$(MAKE) lp-place
+	signoff run signoff/lbuf_lp.toml --early $(LP_BUILD)/place/lbuf.def --out $(BUILD_DIR)/ci/lp_early
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD_DIR)/place/lbuf.def
 	python3 checks/check_floorplan.py --def $(BUILD_DIR)/place/lbuf.def \
@@ -68,7 +74,8 @@ check-floorplan-fault: $(BUILD_DIR)/place/lbuf.def
 ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan check-floorplan-fault \
     check-reset-crossing check-reset-crossing-fault check-flush-hold grade-check-flush-hold check-frame-cut \
     check-frame-cut-base ci-mfix-function check-tb-patch check-tb-patch-fault check-restated-runs \
-    check-restated-runs-fault ci-4k-function check-4k-bench-patch check-4k-bench-patch-fault
+    check-restated-runs-fault ci-4k-function check-4k-bench-patch check-4k-bench-patch-fault lp-place ci-lp-early \
+    lp-equiv
 	@echo "ci: every step passed"
 
 # Picture of the routed layout's units for the run records
@@ -76,16 +83,18 @@ ci: ci-function place equiv equiv-fault ci-early ci-grade-early check-floorplan 
 runs-picture: runs/lbuf_layout.png
 
 # Whole sign-off from a clean build folder. The base layout, the ECO revision and the metal
-# fix revision built from it, the 150 MHz grade and the 4,096-pixel derivative are built
-# first. The five sign-off runs then go side by side, each logged to build/signoff/logs,
-# while the project's own checks of each layout, the hand-off views of all five, their
-# read-back, the documents' pin tables, the drop-in comparisons and the release's checksums
-# run. Every step runs even after one fails, and the target fails if any did.
+# fix revision built from it, the 150 MHz grade, the 4,096-pixel derivative and the
+# low-power revision are built first. The six sign-off runs then go side by side, each
+# logged to build/signoff/logs, while the project's own checks of each layout, the hand-off
+# views of all six, their read-back, the documents' pin tables, the drop-in comparisons and
+# the release's checksums run. Every step runs even after one fails, and the target fails
+# if any did.
 # SIGNOFF_OPTIONS=--release applies the release bars to the runs.
 # Each sign-off run starts SIGNOFF_STAGGER seconds after the one before, once that one has
 # passed its many short parallel checks, so that the benches of two runs do not compete
-# for the cores; the long single-threaded DRC decks then overlap. The derivative's run goes
-# first because it is the longest, with its DRC verdict 5,910 s after the start in run 4k1.
+# for the cores; the long single-threaded DRC decks then overlap. The runs start longest
+# first: the derivative's, with its DRC verdict 5,910 s after the start in run 4k1, then the
+# base's and the low-power revision's, which has the base's configuration and outline.
 # Memory: flow/peak_memory.py records the peak resident memory of each run's process tree
 # in build/signoff/logs/NAME.mem. A run starts only while fewer than SIGNOFF_PARALLEL runs
 # are going and the machine has SIGNOFF_RUN_GIB available, so that no run is killed for
@@ -104,16 +113,17 @@ SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_RUN_GIB ?= 15
-SIGNOFF_RUNS = lbuf_4k lbuf lbuf_eco lbuf_150 lbuf_mfix
+SIGNOFF_RUNS = lbuf_4k lbuf lbuf_lp lbuf_eco lbuf_150 lbuf_mfix
 .PHONY: signoff
 signoff:
-	$(MAKE) clean 4k-clean
+	$(MAKE) clean 4k-clean lp-clean
 	$(MAKE) layout
 	status=0; \
 	$(MAKE) eco eco-gds || status=1; \
 	$(MAKE) mfix mfix-gds || status=1; \
 	$(MAKE) grade-layout || status=1; \
 	$(MAKE) 4k-layout 4k-bench || status=1; \
+	$(MAKE) lp-layout lp-gds || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
 	( first=1; \
 	  for name in $(SIGNOFF_RUNS); do \
@@ -138,9 +148,14 @@ signoff:
 	for check in $(GRADE_CHECKS); do $(MAKE) grade-$$check || status=1; done; \
 	for check in $(DERIVATIVE_CHECKS); do $(MAKE) 4k-$$check || status=1; done; \
 	$(MAKE) -k check-4k-frame-cut-netlist check-4k-flush-hold-netlist 4k-pin-table-check || status=1; \
-	$(MAKE) -k handoff handoff-eco handoff-mfix grade-handoff handoff-4k || status=1; \
-	$(MAKE) -k readback readback-eco readback-mfix grade-readback readback-4k pin-tables-check pin-tables-grade-check \
-	  dropin-check dropin-check-mfix || status=1; \
+	if [ -z "$(strip $(LP_CHECKS))" ]; then \
+	  echo "signoff: FAIL, LP_CHECKS names no check of the low-power revision"; status=1; \
+	fi; \
+	for check in $(LP_CHECKS); do $(MAKE) lp-$$check || status=1; done; \
+	$(MAKE) lp-pin-table-check || status=1; \
+	$(MAKE) -k handoff handoff-eco handoff-mfix grade-handoff handoff-4k handoff-lp || status=1; \
+	$(MAKE) -k readback readback-eco readback-mfix grade-readback readback-4k readback-lp pin-tables-check \
+	  pin-tables-grade-check dropin-check dropin-check-mfix dropin-check-lp || status=1; \
 	$(MAKE) release-check || status=1; \
 	wait $$runs; \
 	for name in $(SIGNOFF_RUNS); do \

@@ -81,7 +81,10 @@ proof on a damaged netlist that must fail, sign-off's early run on the placed
 DEF of the base and of the 150 MHz grade, the floorplan and scan target check
 with its own damaged inputs, the reset crossing check with its fault target,
 the flush hold bench at both core periods, and the `FRAME_CUT` interlock's
-bench on the metal fix's RTL and, where it must fail, on the base's.
+bench on the metal fix's RTL and, where it must fail, on the base's. For the
+low-power revision `lbuf_lp` it runs the flow through detailed placement in
+`build/lp`, sign-off's early run on that placement and the equivalence proof
+of its placed netlist against the RTL.
 
 Other targets:
 
@@ -96,12 +99,12 @@ Other targets:
 | `make 4k-TARGET` | a stage of the flow for the 4,096-pixel derivative in `build/4k`, with `design_4k.json`, `flow/settings_4k.tcl` and `constraints/func_4k.sdc`, such as `4k-synth`, `4k-place`, `4k-cts` or `4k-layout` |
 | `make 4k-outline`, `make 4k-pin-table` | the derivative's core from its scan-inserted netlist, and its pin table in the derivative's layout notes (`4k-pin-table-check` compares it) |
 | `make 4k-place-figures`, `4k-cts-figures` | the derivative's floorplan figures at placement and after the tree: overflow by layer and region, the north band's tracks, a congestion map, the path classes and the unit picture; `make 4k-place-figures-fault` shows the overflow comparison failing |
-| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision, the grade and the 4,096-pixel derivative, writes their views and compares them with the release's checksums; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision, the grade, the 4,096-pixel derivative and the low-power revision, writes their views and compares them with the release's checksums; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make power-groups`, `power-groups-fault` | power of a sign-off run by cell class, unit and register group in `build/power/NAME.groups.rpt`, from the folder in `POWER_SIGNOFF` with the netlist and DEF in `POWER_NETLIST` and `POWER_DEF`, and the same report failing on two damaged copies of sign-off's per-instance table |
 | `make power-estimate`, `power-compare` | the same report estimated on the workload for a netlist that is not signed off (`POWER_STAGE_NETLIST`, with `POWER_STAGE_DEF` once placed, named by `POWER_NAME`), and two reports compared group by group (`POWER_BASE`, `POWER_OTHER`) |
 | `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc` |
 | `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault` and `make 4k-readback-fault` show each read failing on a damaged view |
-| `make release-sums`, `make release-check` | write release 1.3's checksums of the 50 views other than the GDS in `runs/release-1.3.sha256`, only while the 40 views of release 1.2's revisions equal `runs/release-1.2.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
+| `make release-sums`, `make release-check` | write release 1.4's checksums of the 60 views other than the GDS in `runs/release-1.4.sha256`, only while the 50 views of release 1.3's revisions equal `runs/release-1.3.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
 | `make pictures` | the unit picture above, the ECO's south-west corner and the metal fix's island, from the routed DEFs (needs KLayout's Python module) |
 | `make 4k-load-unit-figures` | the derivative's load unit nets and worst paths to each unit beside it, on its final layout |
@@ -163,13 +166,13 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the five layouts, the whole sign-off of each with the release bars, the own checks, the views of all five, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
 | `make handoff-mfix` | the metal fix revision from the routed base, and its views | about 4 minutes after `make handoff`, with the fix's synthesis |
 | `make handoff-4k` | the derivative's views from its layout in `build/4k` | about a minute once its layout exists |
-| `make release-check` | compares the 40 views of the four earlier revisions with `runs/release-1.2.sha256` and the 50 views other than the GDS with `runs/release-1.3.sha256` | 16 s once the views exist (1.2.1) |
+| `make release-check` | compares the 50 views of the five earlier revisions with `runs/release-1.3.sha256` and the 60 views other than the GDS with `runs/release-1.4.sha256` | 16 s once the views exist (1.2.1) |
 
 The GDS carries the time at which it was written, so sign-off's `drc` check
 ties it to the layout database instead of a checksum.
