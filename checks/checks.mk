@@ -108,6 +108,12 @@ GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check
 # The derivative's checks on its layout in build/4k, each run as 4k-CHECK. Its clock tree
 # check, with the read capture offset, runs within 4k-layout.
 DERIVATIVE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power
+# The low-power revision's checks on its layout in build/lp, each run as lp-CHECK. It goes
+# into today's chip at today's budgets, so the north ports are not held to the ECO's. Its
+# clock tree and SRAM hold checks run within lp-cts and lp-final, and the timing
+# correlation needs sign-off's run of the revision in LP_SIGNOFF.
+LP_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-flush-hold \
+  timing-correlation
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480

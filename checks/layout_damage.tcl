@@ -54,18 +54,19 @@ switch $damage {
     puts "layout damage: clock leaf [$picked getName] ($old, [expr {$most - 1}] sinks) swapped for $trunk_delay_cell"
   }
   sram_hold {
-    # Find the SRAM input with the most trunk delay cells on its way, through buffers
+    # Find the SRAM data input with the most delay cells on its way, through buffers
     set picked ""
     set chain {}
     foreach inst [sram_instances] {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![string match A_DIN* [[$iterm getMTerm] getName]]} continue
         set cells {}
         set net [$iterm getNet]
         while {[set driver [driver_of $net]] ne ""
                && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
           set cell [$driver getInst]
-          if {[[$cell getMaster] getName] eq $trunk_delay_cell} {
+          if {[string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
             lappend cells $cell
           }
           set net [[$cell findITerm A] getNet]
@@ -77,7 +78,7 @@ switch $damage {
       }
     }
     if {$picked eq ""} {
-      puts "layout damage: no SRAM input has a trunk delay cell"
+      puts "layout damage: no SRAM data input has a delay cell in front of it"
       exit 1
     }
 
@@ -98,7 +99,7 @@ switch $damage {
       odb::dbNet_destroy $driven
       lappend touched $input
     }
-    puts "layout damage: hold delay cells $names taken off the write data trunk in front of $pin"
+    puts "layout damage: hold delay cells $names taken off the way to $pin"
   }
   capture_clock {
     # Take the clock buffers of the read capture offset out below bank 0's capture gate

@@ -39,6 +39,8 @@ def main():
                         help="tie off the reset of the flop that drives this output port")
     parser.add_argument("--open-gate", action="append", default=[], metavar="INSTANCE",
                         help="tie the enable of the clock gates that match this pattern high")
+    parser.add_argument("--test-enable-low", action="append", default=[], metavar="INSTANCE",
+                        help="tie the test enable of the clock gates that match this pattern low")
     arguments = parser.parse_args()
 
     text, instances = netlist.read_netlist(arguments.netlist)
@@ -65,6 +67,17 @@ def main():
             edits.append((pin_connection(text, gate, "GATE"), ties[0]))
             print(f"netlist damage: enable of {gate.name} ({gate.cell}) moved from {gate.pins['GATE']} "
                   f"to the tie-high net {ties[0]}")
+
+    # Take each named clock gate's test enable off scan enable, so that it stays shut in shift
+    for pattern in arguments.test_enable_low:
+        gates = [instance for instance in instances.values()
+                 if "SCE" in instance.pins and fnmatch.fnmatchcase(instance.name, pattern)]
+        if not gates:
+            print(f"netlist damage: no clock gate with a test enable matches {pattern}")
+            return 1
+        for gate in gates:
+            edits.append((pin_connection(text, gate, "SCE"), "1'b0"))
+            print(f"netlist damage: test enable of {gate.name} ({gate.cell}) moved from {gate.pins['SCE']} to 1'b0")
 
     if not edits or None in (match for match, _ in edits):
         print("netlist damage: nothing to damage, or a pin was not found")

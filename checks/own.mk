@@ -64,6 +64,32 @@ check-scan-fault:
 	  exit 1; \
 	fi
 
+# Run the same check on a copy whose clock gate SCAN_FAULT_GATE, one that synthesis
+# inferred, has its test enable tied low, so that only its functional enable opens it in
+# shift. It passes only when the check fails a chain and nothing but chains, not when it
+# cannot run. A netlist without that gate has nothing to damage.
+SCAN_FAULT_GATE ?= clockgate$$_1
+.PHONY: check-scan-gate-fault
+check-scan-gate-fault:
+	@mkdir -p $(OWN_FAULTS_DIR)/scan_gate
+	@start=$$(date +%s); \
+	gate='$(SCAN_FAULT_GATE)'; \
+	log=$(OWN_FAULTS_DIR)/scan_gate/check.log; \
+	python3 checks/netlist_damage.py $(OWN_FINAL_DIR)/lbuf.v $(OWN_FAULTS_DIR)/scan_gate/lbuf.v --test-enable-low "$$gate" \
+	  || { echo "check-scan-gate-fault: FAIL, the netlist could not be damaged"; exit 1; }; \
+	python3 checks/scan_check.py --netlist $(OWN_FAULTS_DIR)/scan_gate/lbuf.v --chains $(SCAN_CHAINS) \
+	  --out $(OWN_FAULTS_DIR)/scan_gate --simulator $(NETLIST_SIM) --settings flow/settings.tcl $(OWN_DESIGN_OPTION) \
+	  | tee $$log; \
+	code=$${PIPESTATUS[0]}; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	chains=$$(grep -o '^FAIL chain [0-7]' $$log | sort -u | wc -l); \
+	if [ $$code -eq 1 ] && [ $$chains -gt 0 ] && [ $$(grep -c '^FAIL chain [0-7]' $$log) -eq $$failed ]; then \
+	  echo "check-scan-gate-fault: the check failed $$chains chains with the test enable of $$gate tied low, as it must, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "check-scan-gate-fault: FAIL, the check of the damaged netlist ended with exit $$code and $$failed FAIL lines"; \
+	  exit 1; \
+	fi
+
 # Four-state simulation of the final netlist from reset
 check-xprop:
 	python3 checks/xprop_check.py --netlist $(OWN_FINAL_DIR)/lbuf.v --out $(OWN_CHECKS_DIR)/xprop \

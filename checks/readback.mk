@@ -1,14 +1,15 @@
 # Read-back of the hand-off views
 
-# These read the views that 'make handoff', 'make handoff-eco', 'make handoff-mfix' and
-# 'make handoff-4k' leave in build/handoff, build/handoff/eco, build/handoff/mfix and
-# build/4k/handoff, and never write them again. Each prints PASS and FAIL lines and a
-# closing verdict, and fails when it cannot run.
+# These read the views that 'make handoff', 'make handoff-eco', 'make handoff-mfix',
+# 'make handoff-4k' and 'make handoff-lp' leave in build/handoff, build/handoff/eco,
+# build/handoff/mfix, build/4k/handoff and build/lp/handoff, and never write them again.
+# Each prints PASS and FAIL lines and a closing verdict, and fails when it cannot run.
 
 BUILD_DIR ?= build
 PYTHON_EXE ?= python3
 # The derivative's design file selects its own figures, so that every target of this file
-# runs for it through the 4k- prefix, such as 4k-readback-fault
+# runs for it through the 4k- prefix, such as 4k-readback-fault. The lp- prefix of the
+# low-power revision sets READBACK_REVISION to lp.
 ifeq ($(DESIGN),design_4k.json)
 READBACK_REVISION ?= 4k
 endif
@@ -35,7 +36,7 @@ READBACK_FAULTS_DIR = $(READBACK_DIR)/faults
 # Seconds since the recipe's start, to a tenth
 readback_seconds = $$(awk -v start=$$start -v now=$$(date +%s.%N) 'BEGIN { printf "%.1f", now - start }')
 
-.PHONY: readback readback-eco readback-mfix readback-4k readback-gds readback-model readback-netlist
+.PHONY: readback readback-eco readback-mfix readback-4k readback-lp readback-gds readback-model readback-netlist
 .PHONY: readback-fault readback-gds-fault readback-model-fault readback-netlist-fault
 
 # Every read of one revision's views, each run even after one fails
@@ -55,6 +56,9 @@ readback-mfix:
 	@$(MAKE) --no-print-directory readback READBACK_REVISION=mfix
 
 readback-4k: 4k-readback
+
+# The low-power revision's views in build/lp/handoff; lp-readback-fault reads its damaged copies
+readback-lp: lp-readback
 
 # GDS top cell, outline and pin labels against the abstract, and the SRAM against the kit
 readback-gds:
@@ -120,9 +124,9 @@ READBACK_LABELS = $(PYTHON_EXE) checks/readback_gds.py --gds $(READBACK_VIEWS_AB
   --lef $(READBACK_VIEWS_ABS)/lbuf.lef --map $(READBACK_LAYER_MAP)
 
 # Instance that the netlist case gives an unknown cell, and the load command pin whose setup
-# arc the model case lengthens. The derivative's synthesized names are not the base's, so
-# its netlist case takes a spare gate.
-ifeq ($(READBACK_REVISION),4k)
+# arc the model case lengthens. The synthesized names of the derivative and the low-power
+# revision are not the base's, so their netlist case takes a spare gate.
+ifneq ($(filter 4k lp,$(READBACK_REVISION)),)
 READBACK_FAULT_INSTANCE ?= spare_0_nand2_0
 else
 READBACK_FAULT_INSTANCE ?= _24909_
