@@ -54,9 +54,9 @@ switch $damage {
     puts "layout damage: clock leaf [$picked getName] ($old, [expr {$most - 1}] sinks) swapped for $trunk_delay_cell"
   }
   sram_hold {
-    # Find the SRAM data input with the most delay cells on its way, through buffers
-    set picked ""
-    set chain {}
+    # Find the delay cells in front of every SRAM data input, through buffers, nearest to
+    # the SRAM first
+    set chains {}
     foreach inst [sram_instances] {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -67,39 +67,44 @@ switch $damage {
                && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
           set cell [$driver getInst]
           if {[string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
-            lappend cells $cell
+            lappend cells [$cell getName]
           }
           set net [[$cell findITerm A] getNet]
         }
-        if {[llength $cells] > [llength $chain]} {
-          set picked $iterm
-          set chain $cells
+        if {[llength $cells] > 0} {
+          lappend chains $cells
         }
       }
     }
-    if {$picked eq ""} {
+    if {[llength $chains] == 0} {
       puts "layout damage: no SRAM data input has a delay cell in front of it"
       exit 1
     }
 
-    # Take the cells out, nearest to the SRAM first, and drive their loads from their inputs
-    set pin "[[$picked getInst] getName]/[[$picked getMTerm] getName]"
-    set names [lmap cell $chain { $cell getName }]
+    # Take the cells out, and drive their loads from their inputs
+    set removed {}
     set touched {}
-    foreach cell $chain {
-      set input [[$cell findITerm A] getNet]
-      set driven [[$cell findITerm X] getNet]
-      set loads [lsearch -all -inline -not -exact [$driven getITerms] [$cell findITerm X]]
-      odb::dbInst_destroy $cell
-      foreach load $loads {
-        $load disconnect
-        $load connect $input
+    foreach chain $chains {
+      foreach name $chain {
+        if {[dict exists $removed $name]} continue
+        set cell [$block findInst $name]
+        set input [[$cell findITerm A] getNet]
+        set driven [[$cell findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact [$driven getITerms] [$cell findITerm X]]
+        odb::dbInst_destroy $cell
+        foreach load $loads {
+          $load disconnect
+          $load connect $input
+        }
+        set touched [lsearch -all -inline -not -exact $touched $driven]
+        odb::dbNet_destroy $driven
+        if {[lsearch -exact $touched $input] < 0} {
+          lappend touched $input
+        }
+        dict set removed $name 1
       }
-      set touched [lsearch -all -inline -not -exact $touched $driven]
-      odb::dbNet_destroy $driven
-      lappend touched $input
     }
-    puts "layout damage: hold delay cells $names taken off the way to $pin"
+    puts "layout damage: [dict size $removed] hold delay cells taken off the way to [llength $chains] SRAM data inputs"
   }
   capture_clock {
     # Take the clock buffers of the read capture offset out below bank 0's capture gate

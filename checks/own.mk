@@ -240,8 +240,10 @@ check-capture-offset-fault:
 	  exit 1; \
 	fi
 
-# Take the hold delay cells off the write data trunk with the most of them and route the
-# net again. It passes only when the check fails the hold of write data and nothing else.
+# Take every hold delay cell off the way to the SRAM data inputs and route the nets again.
+# Hold repair's own cells kept the low-power revision's worst input at +0.029 ns with only
+# one trunk's cells taken off. It passes only when the check fails the hold of write data
+# and nothing else.
 check-sram-hold-fault:
 	@mkdir -p $(OWN_FAULTS_DIR)/sram_hold
 	@start=$$(date +%s); \
@@ -259,7 +261,7 @@ check-sram-hold-fault:
 	code=$${PIPESTATUS[0]}; \
 	failed=$$(grep -c '^FAIL' $$log); \
 	if [ $$code -eq 1 ] && grep -q '^FAIL  A_DIN fast:' $$log && [ $$(grep -c '^FAIL  A_DIN' $$log) -eq $$failed ]; then \
-	  echo "check-sram-hold-fault: the check failed the write data hold without the trunk delay cells, as it must, $$(( $$(date +%s) - start )) s"; \
+	  echo "check-sram-hold-fault: the check failed the write data hold without its delay cells, as it must, $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "check-sram-hold-fault: FAIL, the check of the damaged database ended with exit $$code"; \
 	  exit 1; \
