@@ -34,8 +34,9 @@ dropin-check-lp:
 lp-pin-table-check:
 	python3 flow/pin_tables.py --check --revision base $(LP_BUILD)/handoff/lbuf_pins.txt doc/integration.rst
 
-# Fanout, slew at the typical corner and place of every net behind a clock gate
+# Fanout, slew at the typical corner and place of every net behind a clock gate, after
+# the tree and on the final layout
 .PHONY: gated-nets
-gated-nets: $(BUILD_DIR)/cts/reports/gated_nets.rpt
+gated-nets: $(BUILD_DIR)/cts/reports/gated_nets.rpt $(BUILD_DIR)/final/reports/gated_nets.rpt
 $(BUILD_DIR)/%/reports/gated_nets.rpt: $(BUILD_DIR)/%/lbuf.odb flow/gated_nets.tcl
 	GATED_STAGE=$* $(PNR) -log $(BUILD_DIR)/$*/gated_nets.log flow/gated_nets.tcl

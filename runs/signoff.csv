@@ -76,6 +76,25 @@ lbuf_eco,setup_slack_ns,0.48505
 lbuf_eco,synth_cells,29951
 lbuf_eco,timed_endpoints,33282
 lbuf_eco,wire_length_um,3.86935e+06
+lbuf_lp,bench_first_strip_cycles,7
+lbuf_lp,bench_full_end_ns,32104
+lbuf_lp,bench_full_start_ns,14981
+lbuf_lp,bench_idle_end_ns,46542
+lbuf_lp,bench_idle_start_ns,40534
+lbuf_lp,bench_line_cycles,258
+lbuf_lp,cell_area_um2,674561
+lbuf_lp,core_area_um2,3.29018e+06
+lbuf_lp,die_area_um2,3.36857e+06
+lbuf_lp,excepted_endpoints,750
+lbuf_lp,exceptions,25
+lbuf_lp,hold_slack_ns,0.042094
+lbuf_lp,max_delays_ns,7
+lbuf_lp,period_ns,7.299
+lbuf_lp,power_mw,55.5867
+lbuf_lp,setup_slack_ns,0.254882
+lbuf_lp,synth_cells,28810
+lbuf_lp,timed_endpoints,33424
+lbuf_lp,wire_length_um,3.62058e+06
 lbuf_mfix,bench_first_strip_cycles,7
 lbuf_mfix,bench_full_end_ns,32104
 lbuf_mfix,bench_full_start_ns,14981
