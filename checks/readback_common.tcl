@@ -4,7 +4,8 @@
 # base's and the 150 MHz grade's are those of the lbuf integration notes (Port budgets and
 # The 150 MHz grade), the metal fix revision's those of its section there, the ECO
 # revision's those of the lbuf ECO revision notes, section Hand-off views, and the
-# derivative's those of the lbuf_4k layout notes, section Hand-off views. Setup and hold
+# derivative's those of the lbuf_4k layout notes, section Hand-off views, and the low-power
+# revision's those of its section of the integration notes. Setup and hold
 # are the worst pin of a group, and clock-to-output the earliest and latest arc, at zero
 # input transition and 15 fF of total output capacitance.
 set figure_tolerance 0.005
@@ -95,6 +96,22 @@ set figures {
    output {{1.486 1.527} {0.918 0.941} {0.600 0.614}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision 4k
    output {{0.906 1.069} {0.569 0.664} {0.383 0.440}}}
+  {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision lp
+   setup {1.430 0.872 0.525} hold {1.263 0.775 0.510}}
+  {name "win_ready" ports {win_ready} clock clk_core revision lp
+   setup {0.730 0.395 0.214} hold {1.054 0.653 0.433}}
+  {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision lp
+   setup {1.798 1.094 0.690} hold {0.287 0.191 0.139}}
+  {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision lp
+   setup {2.336 1.375 0.853} hold {-0.267 -0.159 -0.094}}
+  {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision lp
+   output {{3.138 3.259} {1.882 1.969} {1.201 1.243}}}
+  {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision lp
+   output {{2.297 3.740} {1.439 2.245} {0.945 1.404}}}
+  {name "fill_ready" ports {fill_ready} clock clk_fill revision lp
+   output {{1.372 1.409} {0.845 0.870} {0.558 0.571}}}
+  {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision lp
+   output {{0.803 1.117} {0.500 0.680} {0.333 0.437}}}
 }
 
 # Print one comparison
