@@ -13,8 +13,10 @@ from a reading of release 1.0.1, G1 to G5 from a reading of the plan of the
 150 MHz grade against its limits, before the grade was built, R10 to R12 from
 a reading of release 1.1, M1 to M5 from a reading of the plan of the spare
 cells and the metal fix, R13 to R15 from a reading of release 1.2, D1 to
-D4 from a reading of the plan of the 4,096-pixel derivative, and R16 to R18
-from a reading of release 1.2.1 and the derivative's first full pass. The status names the test or run that closed a
+D4 from a reading of the plan of the 4,096-pixel derivative, R16 to R18
+from a reading of release 1.2.1 and the derivative's first full pass, R19 and
+R20 from a reading of release 1.3, and L1 to L4 from a reading of the plan of
+the low-power revision against its limits, before the revision was built. The status names the test or run that closed a
 finding and its result, or the reason the finding stays open. The testbench
 runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
 for DR-15 to DR-18, of ``full4`` for DR-19 to R4, of the release 1.1 run for
@@ -727,6 +729,99 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        of ``db214e1`` passed the derivative with 31 checks, its record among
        them, beside the four earlier revisions (run records Closure of the
        4,096-pixel derivative and Release 1.3 sign-off).
+   * - L1
+     - ``u_regs.line_words`` has 9 flip-flops behind one write enable. On the
+       kit's only clock gate, ``sg13g2_slgcp_1`` of drive 1, nine clock pins and
+       about 100 um of wire give about 175 ps of slew against sign-off's 150 ps
+       at the typical corner, and a fanout of 9 against Liberty's 8. The tree
+       builder may leave a net of ten registers or fewer without a tree.
+     - high
+     - A gated bank of more than five flip-flops takes its clock through a tree
+       buffer, at most seven sinks a leaf, and the repair after the tree covers
+       every net that a gate drives.
+     - sign-off's ``clocks`` and ``electrical`` checks on the revision, and the
+       tree's report of every gated net (``make lp-gated-nets``)
+     - Closed. Synthesis splits each enable over gates of five to eight bits,
+       and the tree builder gave every one of the 73 inferred gates one or two
+       tree buffers, so the tree script's own leaf step found no bank left on
+       its gate. On the final layout the 1,212 gated nets drive at most 7 pins,
+       with at most 107.4 ps of slew at the typical corner, and ``lp1`` passed
+       ``clocks`` and ``electrical`` (run record Closure of the low-power
+       revision).
+   * - L2
+     - With ``scan_en`` at 0, ``test_mode`` at 1 and ``u_load_unit.taken`` at 0,
+       the RTL holds ``frame_lines`` while a gate with its test enable on
+       ``test_mode`` loads ``lines_next``, because synthesis removed the enable
+       multiplexer. Sign-off holds only ``scan_en`` at 0, so ``rtl``, ``equiv``
+       and the flow's proof would fail. A test enable tied to 0 stalls scan
+       shift at every gated flip-flop.
+     - medium
+     - The inferred gates' test enable is ``scan_en``; the RTL's own gates keep
+       ``test_mode``.
+     - the equivalence proof and sign-off's ``rtl`` and ``equiv`` checks on the
+       gated netlist, and the own scan shift through every chain
+     - Closed. The scan swap joins the test enable of all 73 inferred gates to
+       ``scan_en``. ``make lp-equiv`` proves the placed netlist equal to the
+       RTL, ``lp1`` passed ``rtl`` and ``equiv``, and ``make lp-check-scan``
+       shifts all eight chains. ``make lp-check-scan-gate-fault`` ties one
+       inferred gate's test enable low, and the scan check then fails that
+       gate's chains, as it must.
+   * - L3
+     - The plan counted how rarely the load unit's outputs change, but a gate
+       saves only in the cycles in which its enable is low. Gating and leaves of
+       seven sinks together reach about 56.0 mW, the goal itself, where the plan
+       claimed 55.5 mW.
+     - medium
+     - The savings by register group with each enable's duty, the slew and
+       timing repair buffers and sizing on paths with slack as the third
+       source, and each change judged on the workload's activity before
+       detailed routing.
+     - the power record by register group before and after, and sign-off's
+       ``power_mw`` goal
+     - Closed. The base's power is split by class, unit and register group
+       from sign-off's per-instance table (run record Power of the base by
+       class, unit and register group). The first gated layout gave 55.903 mW
+       at sign-off, and the slew target of 1.0 ns with power recovery beyond
+       0.4 ns of setup slack brought it to 55.587 mW, which ``lp1`` passed as
+       its goal.
+   * - L4
+     - ``flow/cts.tcl`` took every ``sg13g2_slgcp_1`` on the core clock port's
+       net as a root gate and stopped unless it found exactly three. About a
+       dozen inferred gates land on that net, and relaxing the count would move
+       all of them beside the north clock pin.
+     - medium
+     - The tree script finds the three root gates by instance name.
+     - the base's tree and layout unchanged byte for byte, and the revision's
+       tree report placing each inferred gate beside its bank
+     - Closed. The root gates are named in ``root_gate_names``. The base
+       rebuilt from synthesis gives the same netlist, tree and final DEF byte
+       for byte, and release 1.4's views of the five earlier revisions equal
+       release 1.3's. The 38 inferred gates on the port's net stand where
+       placement put them, at most 142.7 um from the middle of their
+       registers.
+   * - R19
+     - The floorplan took the west edge's middle as half of the die's height,
+       which reads as if it held only while the die's lower edge is at 0.
+     - low
+     - Take the middle from both die edges.
+     - the base's and the derivative's floorplan DEFs before and after
+     - Closed. The pin rows count from the die's lower edge, which lies at
+       1.26 um, so the half height was already the middle. The floorplan now
+       writes the middle from both edges, and the base's and the derivative's
+       floorplan DEFs are unchanged byte for byte.
+   * - R20
+     - The release 1.3 record left untraced why the metal fix's control
+       mutants went from 19 of 20 to 20 of 20.
+     - low
+     - Read the cause from the two runs' mutant lists.
+     - sign-off's mutant check of the metal fix at ``5ff056c`` and ``579183f``
+     - Closed. Both runs draw 22 control mutants. The width define rewrote two
+       control expressions (``width_start`` in fill control, ``width_legal``
+       in the register block), whose mutants now rank inside the draw, so the
+       last two of release 1.2.1's list fell out of it, among them the
+       survivor ``u_load_unit.a_push`` never reset. The register and the
+       testbench are unchanged, so 20 of 20 comes from another draw, not from
+       a better test (run record Release 1.4 sign-off).
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -418,6 +418,11 @@ An SRAM that is not accessed has ``A_MEN`` low. ``test_mode`` forces all gates
 open, and a ``CG_ENABLE`` bit of 0 forces its root gate open without any
 effect on data.
 
+The low-power revision adds the clock gates that synthesis infers on load
+enables of eight bits or more, each below the root gate of its branch, with its
+test enable on ``scan_en`` (section Low-power revision). The base, the ECO
+revision, the metal fix revision, the grade and the derivative have none.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1200,6 +1205,170 @@ whole port stands in the edge's upper half with ``clk_reg`` at about
 y 1,091 um of 1,524.6 um. The spare islands, the planned trees of
 ``test_mode``, ``scan_en`` and the core reset, and the port cells beside their
 pins are the base's.
+
+Low-power revision
+------------------
+
+``lbuf_lp`` is the base for a respin of today's chip that takes it in the
+base's slot at the same throughput and less power, because the camera housing
+is sealed. Its RTL, testbench, clocks, modes, port budgets, outline, pins, SRAM
+places, power grid, spare cells and eight scan chains are the base's. Only the
+implementation changes: clock gates that synthesis infers, the clock tree, the
+repeaters and the sizing. ``rtl/`` is the base's text with no define, and its
+abstract equals the base's, so you can take either revision without changing
+the chip's floorplan or routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - ``lbuf_lp``
+   * - Sign-off power
+     - 58.286 mW
+     - at most 56.0 mW, locked as a goal
+   * - Clock gates
+     - 25 in the RTL
+     - the RTL's 25 and 73 from synthesis
+   * - Clock tree leaves
+     - at most 6 sinks
+     - at most 7 sinks
+   * - North port targets of the flow
+     - the ECO's 50% and 55% during layout
+     - none, today's budgets only
+   * - Slew target of the placement's repair
+     - 0.75 ns
+     - 1.0 ns
+   * - Power recovery after the tree
+     - none
+     - setup slack beyond 0.4 ns goes back as smaller cells
+
+The design file is ``design_lp.json``, the settings ``flow/settings_lp.tcl``,
+the build folder ``build/lp`` and every make target of the base runs for the
+revision as ``lp-TARGET``. The sign-off configuration
+``signoff/lbuf_lp.toml`` includes the locked ``signoff/lbuf_lp.limits.toml``,
+whose limits are the base's with ``size_ratio = 1.0``, the base's die area as
+a goal and the power goal. Worst setup slack at sign-off must stay at least
++0.1 ns in every mode, recovery included, so that a later metal fix has room.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of the base gives 58.286 mW on the workload at the
+typical corner (run record Power of the base by class, unit and register
+group). The flip-flops take 22.87 mW, the SRAMs 17.69 mW, the clock tree
+6.55 mW, the slew repair buffers 2.83 mW, timing repair 2.09 mW and the logic
+5.30 mW. Most of the flip-flops' power is internal power at the clock pin,
+which a gate removes only in the cycles in which its enable is low, so a
+group's saving follows its enable's duty on the workload, not how often its
+outputs change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 24 12 16
+
+   * - Register group
+     - Flip-flops
+     - Load enable
+     - Duty
+     - Power
+   * - Load unit, line context and frame count
+     - 60
+     - a new line is taken
+     - 0.17%
+     - 0.314 mW
+   * - Load unit, capture, sample and merge stages
+     - 92
+     - pipeline valid
+     - 48.6%
+     - 0.496 mW
+   * - Load unit, read slot, stage flags and the rest
+     - 106
+     - every cycle
+     - 100%
+     - 0.577 mW
+   * - Fill control, bank tags
+     - 140
+     - a row is opened
+     - 0.17%
+     - 0.429 mW
+   * - Fill control, write data and address
+     - 72
+     - ``write``
+     - 43.6%
+     - 0.349 mW
+   * - Register block, cut count
+     - 16
+     - a cut is reported
+     - 0.00%
+     - 0.094 mW
+
+The figures of this table are sign-off's power of the base's flip-flops on
+the workload, split by ``make power-groups``, and the run record gives every
+group. The duties of enables in the registers' data paths come from a
+simulation of the same workload on the RTL.
+
+Clock gates from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns every load enable that at least eight flip-flops share into
+``sg13g2_slgcp_1`` gates. A gate on a smaller bank, with its latch and its own
+clock net, costs more than the bank's clock pins save. The revision's netlist
+has 73 such gates for 488 bits: 38 on the free-running branch of ``clk_core``
+(load unit, register block, fill FIFO read pointer) and 35 under ``gate_write``
+(fill control), each under the root gate of its branch, so the root gates still
+stop the gated banks at idle. Another 95 bits in smaller sets and 32 bits whose
+enable comes across a clock crossing keep their multiplexers. The kit's gate
+drives at most eight pins, so synthesis splits a wide enable over several
+gates of five to eight bits.
+
+Synthesis gates no register whose asynchronous reset or test bypass it cannot
+time. With gating on, the synthesis constraints therefore time the reset ports,
+``test_mode`` and ``scan_en`` on ``clk_core`` instead of bounding the reset
+ports with ``set_max_delay``. Layout and sign-off keep the bound.
+
+The inferred gates have their test enable on ``scan_en``, which the scan swap
+connects, so that scan shift clocks every flip-flop. With ``scan_en`` held at
+0, as sign-off's inserted-logic table holds it, the gated netlist equals the
+RTL in sign-off's ``rtl`` and ``equiv`` checks and in the flow's equivalence
+proof. A test enable on ``test_mode`` would break that proof, because the
+RTL's enable multiplexer holds its register in test mode where an open gate
+loads it. The RTL's own gates keep ``test_mode``.
+
+The tree script finds the three root gates by instance name
+(``u_gate_write``, ``u_gate_load``, ``u_gate_bank``), since the inferred gates
+of the free-running branch hang on the clock port's net as well. The kit's gate
+drives like a ``buf_1``: on nine clock pins and 100 um of wire its slew reaches
+about 175 ps against sign-off's 150 ps at the typical corner. A gated bank of
+more than five flip-flops therefore takes its clock through a tree buffer, at
+most seven sinks a leaf. In the revision's layout the tree builder gave every
+inferred gate one or two tree buffers itself, and the tree script's own step,
+which adds leaf buffers to a bank that the builder left on its gate, found
+none to add. ``make lp-gated-nets`` lists every net behind a clock gate with
+its fanout, its slew at the typical corner and the gate's distance from its
+registers.
+
+Leaves of seven sinks keep one pin of Liberty's fanout limit free for a later
+fix. The extra gate level costs little insertion, because the leaves are
+larger: the revision's ``clk_core`` insertion is 1.934 ns against 2.075 ns in
+the base.
+
+Repeaters and sizing
+~~~~~~~~~~~~~~~~~~~~
+
+The revision goes into today's chip at today's budgets, so the flow carries
+none of the ECO's tighter north port targets. The slew target of the repair
+at placement is 1.0 ns instead of 0.75 ns: the base's value kept the strip
+controls in time against those targets. After the tree's setup repair,
+``repair_timing -recover_power`` gives setup slack beyond 0.4 ns back as
+smaller cells. From the tree to the final layout the first gated layout lost
+0.33 ns of setup, which the margin covers.
+
+Each change was judged on sign-off's power check of the routed layout and by
+the estimate after the tree (run record Closure of the low-power revision).
+The first gated layout gave 55.903 mW; the slew target and the power recovery
+brought it to 55.587 mW.
 
 Verification
 ------------

@@ -517,6 +517,115 @@ derivative <../runs/25-4k-floorplan.rst>`_.
 
 No item is pending.
 
+Low-power revision
+------------------
+
+``lbuf_lp`` is the base's RTL in the base's slot with 73 clock gates that
+synthesis infers, leaves of seven sinks, a slew target of 1.0 ns at placement
+and power recovery after the tree (specification, Low-power revision). It is
+signed off by ``lp1``: ``signoff run signoff/lbuf_lp.toml --record`` on the
+layout that ``make lp-layout`` builds from commit ``97d31c6``, from a checkout
+with the locked limits beside it. It ran every check in both modes and ended in
+SIGNOFF PASS with 30 checks passed, lock, goals and faults among them, in
+4,813 s at a peak of 12.68 GiB. The record check wrote the run's figures into
+``runs/signoff.csv`` and compared none. The run record is `Closure of the
+low-power revision <../runs/30-lp-closure.rst>`_, and the base's power by
+class, unit and register group is the run record `Power of the base by class,
+unit and register group <../runs/29-base-power.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Power, workload run at the typical corner, SRAMs included
+     - at most 56.0 mW (locked goal)
+     - 55.587 mW, against 58.286 mW for the base
+     - ``lp1``, power and goals
+   * - Core clock, slow corner with 5% OCV
+     - 137 MHz (7.299 ns), 3% uncertainty, at least +0.1 ns in every mode
+     - +0.255 ns worst setup (``u_fill_ctrl.write_data[42]`` to bank 9's
+       SRAM), +2.341 ns recovery, +3.320 ns in shift
+     - ``lp1``, slack
+   * - Hold, every corner
+     - 50 ps uncertainty
+     - +0.087 ns functional, +0.042 ns in shift (fast corner, ``scan_in[2]``)
+     - ``lp1``, slack
+   * - Port budgets
+     - ld 40%, win 45%, fill 45%, reg 40%
+     - met
+     - ``lp1``, slack and sdc
+   * - Clock skew per domain
+     - 0.6 ns
+     - 0.239 ns core, 0.032 ns fill, 0.007 ns register
+     - ``make lp-final`` (``checks/clock_tree.tcl``), ``97d31c6``
+   * - Core insertion delay
+     - 3.0 ns
+     - 1.934 ns
+     - ``make lp-final``, ``97d31c6``
+   * - Gated nets
+     - at most 8 pins, clock slew at most 150 ps at the typical corner
+     - 1,212 nets, at most 7 pins and 107.4 ps
+     - ``make lp-gated-nets``, ``97d31c6``; ``lp1``, clocks
+   * - Idle power over full load, standard cells
+     - 15%
+     - 6.6% (4.401 of 66.189 mW), against 8.4% (5.88 of 70.01 mW) for the base
+     - ``make lp-check-idle-power``, ``97d31c6``
+   * - Static IR drop per rail
+     - 3%
+     - 0.084% on ``VDD`` (1.01 mV), 0.063% on ``VSS``
+     - ``lp1``, ir
+   * - Outline and abstract
+     - the base's die, locked goal 3,368,500 to 3,368,600 um2; the base's LEF
+     - 2,595.6 by 1,297.8 um (3,368,570 um2); abstract equal to the base's
+     - ``lp1``, goals; ``make dropin-check-lp``
+   * - Flow timing against sign-off
+     - within 2% of the period (0.146 ns)
+     - within 0.085 ns on every worst slack
+     - ``make lp-timing-correlation``, ``lp1``
+   * - Line time, 2,048 pixels in one run
+     - at most 258 cycles
+     - 258
+     - ``lp1``, bench and goals
+   * - Command to first strip
+     - at most 8 cycles
+     - 7
+     - ``lp1``, bench and goals
+   * - DRC and LVS
+     - no marker
+     - 0 markers, LVS clean (the SRAM a black box)
+     - ``lp1``, drc and lvs
+   * - Coverage
+     - the base's
+     - 100% of lines (547 of 547), 99.65% of branches (283 of 284)
+     - ``lp1``, coverage
+   * - Mutants caught
+     - the base's
+     - 27 of 30, 19 of 20 in control
+     - ``lp1``, mutants
+   * - Faults
+     - each caught
+     - 9 of 9
+     - ``lp1``, faults
+   * - Cells
+     - about 32,000 planned, 64,000 ceiling with size ratio 1.0
+     - 28,810 synthesized, 26,003 placed and routed without buffers and ties
+     - ``lp1``, size
+   * - Own checks on the final layout
+     - pass
+     - floorplan and pins, clock tree, SRAM hold, scan through all eight
+       chains, X after reset, idle power, reset crossings, flush hold, the
+       flow's timing against sign-off's, the drop-in comparison and the pin
+       table pass. The read-back passes the GDS and the models, and fails one
+       comparison of the model with the netlist (section Known limits), which
+       also fails one case of ``make lp-readback-fault``
+     - ``make lp-check-*``, ``lp-final``, ``readback-lp``, ``dropin-check-lp``,
+       ``lp-pin-table-check`` on ``97d31c6``
+
+No item of sign-off is pending.
+
 RTL changes after the freeze
 ----------------------------
 
@@ -550,6 +659,18 @@ Known limits that remain, each with its reason:
   ``test_mode`` low, for the reasons in the specification, Known limits and
   weaknesses. No test that shows either was written.
 - The SRAM's fast-corner view is at -55 C, because the kit has none at -40 C.
+- ``make readback-lp`` fails one comparison. The low-power revision's slow
+  model asks 0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist
+  timed with parasitics, over the 0.010 ns that the read-back allows a model
+  on the safe side. The pin's worst path ends at a load unit register behind
+  an inferred clock gate. The cause inside the two timers was not traced. The
+  same line fails the ``netlist_net`` case of ``make lp-readback-fault``,
+  whose damaged copy fails on its damage as well, so that case cannot show
+  that the damage alone is caught.
+- ``lbuf_lp`` meets its power goal by 0.41 mW. Its gates on fill control's
+  write data and address cost 0.089 mW more than the multiplexers that they
+  replace, and leaving them out was not tried (run record Closure of the
+  low-power revision).
   The fast corner's hold figures rest on it.
 - Zero-delay simulation cannot show two reset races: a register reset that
   clears the held request while the core side takes it (the netlist check

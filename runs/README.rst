@@ -323,6 +323,36 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - base 689,797 um2; derivative 707,634 um2
      - `28-release-1.3.rst <28-release-1.3.rst>`_
+   * - base power, sign-off power check only
+     - ``f8440c4``
+     - power check, PARTIAL
+     - not run
+     - not run
+     - not run
+     - not rerun
+     - not run
+     - 689,797 um2
+     - `29-base-power.rst <29-base-power.rst>`_
+   * - low-power revision, layout 1, power check only
+     - ``e9fb04d``
+     - power check, PARTIAL (55.903 mW)
+     - flow +0.655 ns
+     - 0
+     - flow +0.100 ns
+     - 1,025
+     - not run
+     - not read
+     - `30-lp-closure.rst <30-lp-closure.rst>`_
+   * - ``lp1``, the low-power revision's layout 2, whole sign-off with lock and faults
+     - ``97d31c6`` (run from ``6853e94``)
+     - low-power revision sign-off, PASS (55.587 mW)
+     - +0.255 ns; flow +0.476 ns
+     - 0
+     - +0.042 ns (shift); flow +0.099 ns
+     - 451
+     - 0
+     - 674,561 um2
+     - `30-lp-closure.rst <30-lp-closure.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

@@ -1,0 +1,239 @@
+Closure of the low-power revision
+=================================
+
+``lbuf_lp`` must bring sign-off's ``power_mw`` on the workload from the base's
+58.286 mW to at most 56.0 mW in the base's slot, with the base's RTL, budgets
+and margins (specification, Low-power revision). Two layouts were built. The
+second gives 55.587 mW, and run ``lp1``, a whole run of ``signoff run
+signoff/lbuf_lp.toml --record`` on it from a checkout with the locked limits
+beside it, ended in SIGNOFF PASS.
+
+Synthesis without gates
+-----------------------
+
+The first synthesis with clock gating asked for gated nothing::
+
+    Note: [SEQ-011] module lbuf: 0 clock gates for 0 bits, of which 0 keep a multiplexer; no gate for 37 bits in small sets and 32 with a late or untimed enable
+
+Synthesis gates no register behind an asynchronous reset that it cannot time.
+Every register's reset comes from a reset synchronizer whose output passes a
+``test_mode`` bypass, and the functional constraints bound the reset ports by
+``set_max_delay`` while ``test_mode`` and ``scan_en`` have no input delay. A
+trial with the reset ports timed still gave no gate, and a trial with input
+delays on every port, at relaxed clocks, gave 116 gates, which located the
+cause in these inputs.
+With gating on, the synthesis constraints now time the reset ports,
+``test_mode`` and ``scan_en`` on ``clk_core`` instead of bounding them. Layout
+and sign-off keep the bound, and the base's netlist is unchanged byte for
+byte. The revision's synthesis then gave::
+
+    Note: [SEQ-011] module lbuf: 73 clock gates for 488 bits, of which 0 keep a multiplexer; no gate for 95 bits in small sets and 32 with a late or untimed enable
+
+The 32 bits are ``u_regs.read_hold``, whose enable uses the held request of
+the register clock and so lies on the bounded crossing.
+
+First gated synthesis
+---------------------
+
+Before any layout, ``make power-estimate`` ran the workload on both
+synthesized netlists and reported their power at the typical corner without
+wires or tree (``make power-compare POWER_BASE=base_synth
+POWER_OTHER=lp_synth``). The base's netlist gives 41.617 mW and the gated one
+39.739 mW, 1.878 mW less, of which the flip-flops give 2.035 mW and the new
+gates cost 0.263 mW.
+
+========================================  ==========  ======  ==========  ==========
+Group                                     Flip-flops  Duty    Base        Gated
+========================================  ==========  ======  ==========  ==========
+Load unit, line context and frame count   60          0.17%   0.463 mW    0.018 mW
+Load unit, capture stage                  57          48.6%   0.433 mW    0.253 mW
+Load unit, pending release                10          0.17%   0.075 mW    0.004 mW
+Fill control, bank tags                   140         0.17%   0.682 mW    0.115 mW
+Fill control, row configuration           27          0.03%   0.121 mW    0.005 mW
+Fill control, write data and address      72          43.6%   0.473 mW    0.439 mW
+Register block, cut count                 16          0.00%   0.118 mW    0.004 mW
+========================================  ==========  ======  ==========  ==========
+
+The saving matched the plan's reading of the enables' duty within its
+estimate, so the netlist was laid out unchanged.
+
+Layouts
+-------
+
+Each layout was built whole with ``make lp-layout lp-gds`` at four threads,
+and its power taken by sign-off's power check of the routed layout
+(``signoff run signoff/lbuf_lp.toml --only power``, runs lp-power1 and
+lp-power2). ``make power-estimate`` ran afterwards on each layout after the
+tree, with placement parasitics, and the table gives both. The estimate after
+the tree stays 1.0 to 1.3 mW under sign-off, nearly all in the clock tree's
+wires, but it moved with sign-off from layout to layout within 0.4 mW, so a
+later change can be judged there before routing. These two changes were
+judged on the routed layouts, not after the tree.
+
+=============================  ===========  ===========  ===========
+Figure                         Base         Layout 1     Layout 2
+=============================  ===========  ===========  ===========
+Flow commit                    ``583f5de``  ``e9fb04d``  ``97d31c6``
+Estimate after the tree        56.997 mW    54.952 mW    54.676 mW
+Sign-off power                 58.286 mW    55.903 mW    55.587 mW
+Worst setup, flow, final       +0.553 ns    +0.655 ns    +0.476 ns
+Cells after the tree, flow     39,874       39,349       37,261
+Global route overflow          992          1,025        451
+=============================  ===========  ===========  ===========
+
+Layout 1 is the gated netlist with leaves of seven sinks and no north port
+targets of the flow's own. Against the base its flip-flops took 1.44 mW less
+and the clock tree leaves 0.53 mW less, but the slew repair buffers rose from
+4,341 to 4,765 and 0.26 mW, and its setup slack of +0.655 ns on the final
+layout was left unused.
+
+Layout 2 adds two changes. The slew target of the repair at placement goes
+from 0.75 to 1.0 ns: the base's value kept the strip controls in time against
+the ECO's north port targets, which the revision does not carry. After the
+tree's setup repair, ``repair_timing -recover_power 100 -setup_margin 0.4``
+gives setup slack beyond 0.4 ns back as smaller cells; it removed 1,686
+buffers, inserted 767 and sized 2,862 cells down. The margin covers the
+0.33 ns that layout 1 lost from the tree to the final layout. The slew repair
+buffers fell to 3,586 and 1.94 mW, and the timing repair cells to 2,393 and
+1.40 mW. The flip-flops' power rose by 0.59 mW, as their outputs now drive
+the wires that the removed buffers drove, so the net gain is 0.32 mW.
+
+Sign-off
+--------
+
+``lp1`` ran from commit ``6853e94`` on layout 2 and ended in SIGNOFF PASS with
+30 checks passed in both modes, lock, goals and faults (9 of 9) among them; the
+record check wrote its 19 figures into ``runs/signoff.csv``. It took 4,813 s,
+of which the DRC deck took 4,551 s, at a peak of 12.68 GiB.
+
+::
+
+    figures: ... synth_cells=28810 ... cell_area_um2=6.7456e+05 wire_length_um=3.6206e+06 power_mw=55.587 period_ns=7.299 setup_slack_ns=0.25488 hold_slack_ns=0.042094 ...
+    SIGNOFF PASS lbuf_lp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+=====================================  ==================  ==================
+Figure                                 Base (``full5``)    ``lp1``
+=====================================  ==================  ==================
+Power, workload, SRAMs included        58.286 mW (1)       55.587 mW
+Worst setup, functional, slow          +0.485 ns           +0.255 ns
+Worst recovery, functional, slow       not read            +2.341 ns
+Worst setup, shift, slow               not read            +3.320 ns
+Worst hold, every corner and mode      +0.087 ns           +0.042 ns (shift)
+Cells, buffers and ties aside          not read            26,003
+Cells from synthesis                   29,951              28,810
+Cell area                              689,797 um2         674,561 um2
+Wire length                            3.855 m             3.621 m
+Clock slew, typical corner             not read            57.0 ps
+Static IR drop, VDD and VSS            not read            0.084%, 0.063%
+=====================================  ==================  ==================
+
+(1) sign-off's power check of the base, run base-power (run record Power of
+the base by class, unit and register group).
+
+The worst setup path runs from ``u_fill_ctrl.write_data[42]`` to the data pin
+of bank 9's SRAM. Every mode keeps more than the +0.1 ns that the
+specification asks for a later metal fix.
+
+Power by class and group
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-groups`` on ``lp1``'s folder gives the same 55.587 mW as run
+lp-power2, and ``make power-compare POWER_BASE=lbuf_power
+POWER_OTHER=lp_power2`` sets it against the base:
+
+====================================  ==========  ==========  ==========
+Class                                 Base        ``lp1``     Change
+====================================  ==========  ==========  ==========
+Flip-flops                            22.872 mW   22.026 mW   -0.847 mW
+SRAMs                                 17.685 mW   17.685 mW   0
+Clock gates of the RTL                0.068 mW    0.071 mW    +0.003 mW
+Clock gates from synthesis            0           0.207 mW    +0.207 mW
+Clock tree leaf buffers               4.371 mW    3.875 mW    -0.496 mW
+Clock tree upper buffers              2.174 mW    2.170 mW    -0.004 mW
+Slew repair buffers                   2.834 mW    1.935 mW    -0.898 mW
+Timing repair buffers and inverters   2.091 mW    1.397 mW    -0.694 mW
+Hold buffers and delay cells          0.191 mW    0.382 mW    +0.191 mW
+Port and other buffers                0.704 mW    0.691 mW    -0.012 mW
+Logic from synthesis                  5.296 mW    5.149 mW    -0.147 mW
+Total                                 58.286 mW   55.587 mW   -2.699 mW
+====================================  ==========  ==========  ==========
+
+==================================  ==========  ======  ==========  ==========
+Group                               Flip-flops  Duty    Base        ``lp1``
+==================================  ==========  ======  ==========  ==========
+Load unit, line context and frame   60          0.17%   0.314 mW    0.018 mW
+Load unit, capture stage            57          48.6%   0.304 mW    0.229 mW
+Load unit, read slot (no gate)      30          100%    0.155 mW    0.234 mW
+Fill control, bank tags             140         0.17%   0.429 mW    0.094 mW
+Fill control, write data, address   72          43.6%   0.349 mW    0.437 mW
+Register block, cut count           16          0.00%   0.094 mW    0.004 mW
+Banks, capture (RTL gates)          640         25.6%   2.407 mW    2.593 mW
+Window shifter, history (RTL gate)  1,152       48.6%   7.208 mW    7.079 mW
+==================================  ==========  ======  ==========  ==========
+
+The rare enables give the saving. Fill control's write data and address cost
+0.089 mW more gated than with their multiplexers: the enable is high in 43.6%
+of the cycles under a root gate that is open in 59.9%, and nine gates with
+their tree buffers take more than the clock pins save. The ungated groups that
+grew did so through the wider slews and the wires that their outputs now
+drive. ``build/power/lp_power2.compare.rpt`` lists all 37 groups.
+
+Clock tree and gated nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder gave each of the 73 inferred gates one tree buffer (60
+gates) or two (13 gates) below it, so no gated bank hangs on its gate, and the
+tree script's leaf step found none to add. ``make lp-gated-nets`` on the final
+layout lists 1,212 gated nets: at most 7 pins each and at most 107.4 ps of
+slew at the typical corner, with each inferred gate at most 142.7 um from the
+middle of its registers. The clock tree check on the final layout read
+1.934 ns of ``clk_core`` insertion and 0.239 ns of skew at the slow corner,
+against 2.075 ns and 0.215 ns for the base, and sign-off's ``clocks`` check
+passed with 57.0 ps of clock slew at the typical corner.
+
+Own checks
+----------
+
+The project's own checks ran on the final layout, rebuilt with the flow of
+commit ``7977b9f`` into the same DEF, netlist and database byte for byte as
+layout 2:
+
+==============================  ======  ==============================================
+Target                          Result  Figure
+==============================  ======  ==============================================
+``lp-final`` (clock tree)       pass    skew 0.239 ns, insertion 1.934 ns, leaves of 7
+``lp-final`` (SRAM hold)        pass    worst +0.195 ns (``A_MEN``, fast corner)
+``lp-check-floorplan``          pass    8 chains of 897 x 6, 544 and 63, 52 spare flops
+``lp-check-scan``               pass    all 8 chains shift exactly their length
+``lp-check-scan-gate-fault``    pass    one gate's test enable tied low fails its chains
+``lp-check-xprop``              pass    no control output X or Z after reset
+``lp-check-idle-power``         pass    idle 4.401 of 66.189 mW, 6.6% (base 8.4%)
+``lp-check-reset-crossing``     pass    no reset reaches another clock's register
+``lp-check-flush-hold``         pass    OVERFLOW clear after 8 fill resets
+``lp-timing-correlation``       pass    every worst slack within 0.085 ns of ``lp1``
+``lp-check-sram-hold-fault``    pass    the check fails the damaged write data hold
+``dropin-check-lp``             pass    size, 1,336 pins and 1,391 rectangles equal
+``lp-pin-table-check``          pass    the base's pin tables
+``readback-lp``                 fail    GDS and models pass; model against netlist
+                                        0.0114 ns at ``ld_cmd_start_px[1]``
+``lp-readback-fault``           fail    7 of 8 cases; ``netlist_net`` also shows the
+                                        line above
+==============================  ======  ==============================================
+
+The read-back's one miss: the slow model asks 0.0114 ns more setup at
+``ld_cmd_start_px[1]`` than the netlist timed with its parasitics, over the
+0.010 ns that the check allows a model on the safe side. The pin's worst path
+ends at ``u_load_unit.a_enable[9]``, whose clock passes ``clockgate$_34``. The
+cause inside the two timers was not traced, and the allowance was not changed.
+
+What was not done
+-----------------
+
+- The goal is met by 0.41 mW. No third layout was built for more margin.
+- Gating fill control's write data and address costs 0.089 mW. Leaving those
+  72 flip-flops to their multiplexers was not tried.
+- ``make readback-lp`` fails one comparison, reported above.
+- The changes of layout 2 were judged on the routed layout. The estimate after
+  the tree was run on both layouts only afterwards.
+- The derivative's SRAM hold fault target was not run again after its damage
+  was changed to take every delay cell off the write data inputs.

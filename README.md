@@ -7,7 +7,7 @@ pixels in every core cycle, for lines of up to 2,048 pixels. It is one flat bloc
 in IHP SG13G2 at 137 MHz. The specification is [doc/plan.rst](doc/plan.rst) and
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-The block comes in five revisions:
+The block comes in six revisions:
 
 - `lbuf`, the base revision.
 - `lbuf_eco`, the ECO revision for the next stepping's budgets, built from the
@@ -17,6 +17,9 @@ The block comes in five revisions:
   layers of the base's spare cells.
 - `lbuf_4k`, a derivative for 4,096-pixel lines with ten 512x64 SRAMs and its
   own outline.
+- `lbuf_lp`, a low-power revision of the base's RTL in the base's slot, with
+  clock gates that synthesis infers and a tree, repeaters and sizing laid out
+  for power.
 
 `rtl/` is frozen since commit `fec5ef9`, and `lbuf_4k`'s RTL is that text with
 `LBUF_MAX_PIXELS` set to 4096 and the metal fix's patch from `eco/` applied. A
@@ -45,20 +48,21 @@ make target and the commit that it ran on. The whole table of each revision,
 the sign-off runs, the pending items and the known limits are in
 [lbuf results](doc/results.rst).
 
-| Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` |
-|---|---|---|---|---|---|---|
-| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 and 1.3 runs | signed off by `eco4b`, and again in the release 1.2.1 and 1.3 runs | signed off by `grade2`, and again in the release 1.2.1 and 1.3 runs | signed off by `mfix3`, and again in the release 1.2.1 and 1.3 runs | signed off by `4k2`, and again in the release 1.3 run |
-| Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k2`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `7b6b1cb` |
-| Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.176 ns (SRAM read), `4k2` |
-| Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.087 ns, `4k2` |
-| Port budgets | ld 40%, win 45%, fill 45%, reg 40%, with ld 50% and win 55% in `lbuf_eco` and `lbuf_4k` | met, `full5` | met, `eco4b` | met, `grade2` | met, `mfix3` | met, `4k2` |
-| Core clock skew | 0.6 ns | 0.215 ns, `make layout` on `583f5de` | tree frozen, `eco4b` | 0.212 ns, `make grade-layout` on `583f5de` | 0.215 ns, `make mfix` on `994dc9c` | 0.453 ns with the 0.3 ns read offset, `make 4k-final` on `7b6b1cb` |
-| Idle over full-load power, standard cells | 15% | 8.4%, `make check-idle-power` on `583f5de` | 8.5%, `make eco-checks` on `583f5de` | 9.1%, `make grade-check-idle-power` on `583f5de` | 8.4%, `make mfix-checks` on `994dc9c` | 8.4%, `make 4k-check-idle-power` on `7b6b1cb` |
-| Outline | twice as wide as tall at 46%, the base's slot for `lbuf_eco`, `lbuf_150` and `lbuf_mfix` | 2,595.6 by 1,297.8 um, 45.9%, `full5` | the base's, frozen, `eco4b` | the base's, `grade2` | the base's, kept, `mfix3` | 3,049.2 by 1,524.6 um, 45.7%, within its locked die-area goal, `4k2` |
-| Line time, one run of a full line | at most 258 cycles (2,048 pixels), 514 for `lbuf_4k` (4,096 pixels) | 258, `full5` | 258, `eco4b` | 258, `grade2` | 258, `mfix1` | 514, `4k2` |
-| Command to first strip | at most 8 cycles | 7, `full5` | 7, `eco4b` | 7, `grade2` | 7, `mfix1` | 7, `4k2` |
-| DRC and LVS | no marker | clean, `full5` | clean, `eco4b` | clean, `grade2` | clean, `mfix3` | clean with the SRAM a black box, `4k2` |
-| Own checks on the final layout | pass | pass on `583f5de` | pass on `583f5de` | pass on `583f5de` | pass on `994dc9c` and `a7358ae` | pass on `7b6b1cb` |
+| Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` | `lbuf_lp` |
+|---|---|---|---|---|---|---|---|
+| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 and 1.3 runs | signed off by `eco4b`, and again in the release 1.2.1 and 1.3 runs | signed off by `grade2`, and again in the release 1.2.1 and 1.3 runs | signed off by `mfix3`, and again in the release 1.2.1 and 1.3 runs | signed off by `4k2`, and again in the release 1.3 run | signed off by `lp1` |
+| Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k2`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `7b6b1cb` | `lp1`: `signoff/lbuf_lp.toml --record` in both modes on `make lp-layout` of `97d31c6` |
+| Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.176 ns (SRAM read), `4k2` | +0.255 ns, `lp1` |
+| Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.087 ns, `4k2` | +0.042 ns (shift), `lp1` |
+| Port budgets | ld 40%, win 45%, fill 45%, reg 40%, with ld 50% and win 55% in `lbuf_eco` and `lbuf_4k` | met, `full5` | met, `eco4b` | met, `grade2` | met, `mfix3` | met, `4k2` | met, `lp1` |
+| Core clock skew | 0.6 ns | 0.215 ns, `make layout` on `583f5de` | tree frozen, `eco4b` | 0.212 ns, `make grade-layout` on `583f5de` | 0.215 ns, `make mfix` on `994dc9c` | 0.453 ns with the 0.3 ns read offset, `make 4k-final` on `7b6b1cb` | 0.239 ns, `make lp-final` on `97d31c6` |
+| Idle over full-load power, standard cells | 15% | 8.4%, `make check-idle-power` on `583f5de` | 8.5%, `make eco-checks` on `583f5de` | 9.1%, `make grade-check-idle-power` on `583f5de` | 8.4%, `make mfix-checks` on `994dc9c` | 8.4%, `make 4k-check-idle-power` on `7b6b1cb` | 6.6%, `make lp-check-idle-power` on `97d31c6` |
+| Outline | twice as wide as tall at 46%, the base's slot for `lbuf_eco`, `lbuf_150`, `lbuf_mfix` and `lbuf_lp` | 2,595.6 by 1,297.8 um, 45.9%, `full5` | the base's, frozen, `eco4b` | the base's, `grade2` | the base's, kept, `mfix3` | 3,049.2 by 1,524.6 um, 45.7%, within its locked die-area goal, `4k2` | the base's, `lp1` |
+| Line time, one run of a full line | at most 258 cycles (2,048 pixels), 514 for `lbuf_4k` (4,096 pixels) | 258, `full5` | 258, `eco4b` | 258, `grade2` | 258, `mfix1` | 514, `4k2` | 258, `lp1` |
+| Command to first strip | at most 8 cycles | 7, `full5` | 7, `eco4b` | 7, `grade2` | 7, `mfix1` | 7, `4k2` | 7, `lp1` |
+| DRC and LVS | no marker | clean, `full5` | clean, `eco4b` | clean, `grade2` | clean, `mfix3` | clean with the SRAM a black box, `4k2` | clean, `lp1` |
+| Power, workload at the typical corner | at most 56.0 mW for `lbuf_lp` | 58.29 mW, `full5` | not a goal | not a goal | not a goal | 73.14 mW, `4k2` | 55.59 mW, `lp1` |
+| Own checks on the final layout | pass | pass on `583f5de` | pass on `583f5de` | pass on `583f5de` | pass on `994dc9c` and `a7358ae` | pass on `7b6b1cb` | pass on `97d31c6`, but for one comparison of the read-back ([lbuf results](doc/results.rst), Known limits) |
 
 ## Build and test
 
@@ -97,13 +101,14 @@ Other targets:
 | `make mfix-rtl`, `mfix-synth`, `mfix-cone` | the metal fix's RTL (the patch in `eco/` applied to a copy of `rtl/`), its synthesis, and the cells of its changed cone |
 | `make mfix`, `make mfix-gds`, `make mfix-checks` | the metal fix revision from the spare cells of the routed base, its GDS, and the own checks on its layout |
 | `make 4k-TARGET` | a stage of the flow for the 4,096-pixel derivative in `build/4k`, with `design_4k.json`, `flow/settings_4k.tcl` and `constraints/func_4k.sdc`, such as `4k-synth`, `4k-place`, `4k-cts` or `4k-layout` |
+| `make lp-TARGET` | a stage of the flow for the low-power revision in `build/lp`, with `design_lp.json` and `flow/settings_lp.tcl`, such as `lp-synth`, `lp-cts` or `lp-layout`; `make lp-gated-nets` lists every net behind a clock gate with its fanout, its slew at the typical corner and the gate's distance from its registers, and `make lp-CHECK` runs an own check on the revision's layout |
 | `make 4k-outline`, `make 4k-pin-table` | the derivative's core from its scan-inserted netlist, and its pin table in the derivative's layout notes (`4k-pin-table-check` compares it) |
 | `make 4k-place-figures`, `4k-cts-figures` | the derivative's floorplan figures at placement and after the tree: overflow by layer and region, the north band's tracks, a congestion map, the path classes and the unit picture; `make 4k-place-figures-fault` shows the overflow comparison failing |
 | `make signoff` | rebuilds from a clean build folder, runs the whole sign-off and the project's own checks on the base, the ECO revision, the metal fix revision, the grade, the 4,096-pixel derivative and the low-power revision, writes their views and compares them with the release's checksums; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make power-groups`, `power-groups-fault` | power of a sign-off run by cell class, unit and register group in `build/power/NAME.groups.rpt`, from the folder in `POWER_SIGNOFF` with the netlist and DEF in `POWER_NETLIST` and `POWER_DEF`, and the same report failing on two damaged copies of sign-off's per-instance table |
 | `make power-estimate`, `power-compare` | the same report estimated on the workload for a netlist that is not signed off (`POWER_STAGE_NETLIST`, with `POWER_STAGE_DEF` once placed, named by `POWER_NAME`), and two reports compared group by group (`POWER_BASE`, `POWER_OTHER`) |
-| `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc` |
-| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault` and `make 4k-readback-fault` show each read failing on a damaged view |
+| `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k`, `make handoff-lp` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc`, and the low-power revision's in `build/lp/handoff` |
+| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k`, `make readback-lp` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault`, `make 4k-readback-fault` and `make lp-readback-fault` show each read failing on a damaged view; `make dropin-check-lp` compares the low-power revision's abstract with the base's |
 | `make release-sums`, `make release-check` | write release 1.4's checksums of the 60 views other than the GDS in `runs/release-1.4.sha256`, only while the 50 views of release 1.3's revisions equal `runs/release-1.3.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
 | `make pictures` | the unit picture above, the ECO's south-west corner and the metal fix's island, from the routed DEFs (needs KLayout's Python module) |
