@@ -533,6 +533,9 @@ low-power revision <../runs/30-lp-closure.rst>`_, and the base's power by
 class, unit and register group is the run record `Power of the base by class,
 unit and register group <../runs/29-base-power.rst>`_.
 
+.. image:: ../runs/lp_layout.png
+   :alt: Routed layout of lbuf_lp by unit
+
 .. list-table::
    :header-rows: 1
 

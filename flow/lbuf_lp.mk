@@ -40,3 +40,10 @@ lp-pin-table-check:
 gated-nets: $(BUILD_DIR)/cts/reports/gated_nets.rpt $(BUILD_DIR)/final/reports/gated_nets.rpt
 $(BUILD_DIR)/%/reports/gated_nets.rpt: $(BUILD_DIR)/%/lbuf.odb flow/gated_nets.tcl
 	GATED_STAGE=$* $(PNR) -log $(BUILD_DIR)/$*/gated_nets.log flow/gated_nets.tcl
+
+# Picture of the revision's routed layout by unit for the results
+.PHONY: lp-layout-picture
+lp-layout-picture:
+	@test -s $(BUILD_DIR)/lp/final/lbuf.def || { echo "lp-layout-picture: FAIL, no final DEF of the revision"; exit 1; }
+	python3 flow/unit_picture.py --settings flow/settings.tcl --settings flow/settings_lp.tcl units \
+	  --def $(BUILD_DIR)/lp/final/lbuf.def --out runs/lp_layout.png

@@ -60,6 +60,7 @@ FLAT = [
     (r"(load_slew|fanout|rebuffer|max_cap|remap|input|output|wire)\d+", BY_NETS),
     (r"(hold|sram_hold)\d+|write_data_hold_\d+", BY_NETS),
     (r"clkbuf_\w+|sram_clock\d+|capture_clock\d+", TREES),
+    (r"clockgate\\?\$_\d+|gated_clock\d+", TREES),
     (r"(test_mode|scan_en|reset)_tree_(\d+_\d+|repeater_\d+|split_\d+)", TREES),
     (r"FILLER_\d+_\d+|ANTENNA_\d+", HIDDEN),
 ]
