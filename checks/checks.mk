@@ -110,10 +110,10 @@ GRADE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check
 DERIVATIVE_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power
 # The low-power revision's checks on its layout in build/lp, each run as lp-CHECK. It goes
 # into today's chip at today's budgets, so the north ports are not held to the ECO's. Its
-# clock tree and SRAM hold checks run within lp-cts and lp-final, and the timing
-# correlation needs sign-off's run of the revision in LP_SIGNOFF.
-LP_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-flush-hold \
-  timing-correlation
+# clock tree and SRAM hold checks run within lp-cts and lp-final. The timing correlation
+# reads sign-off's run of the revision in LP_SIGNOFF, so it runs once that run has ended.
+LP_CHECKS = check-floorplan check-reset-crossing check-scan check-xprop check-idle-power check-flush-hold
+LP_CHECKS_AFTER_SIGNOFF = timing-correlation
 SIGNOFF_OPTIONS ?=
 SIGNOFF_LOGS = $(BUILD_DIR)/signoff/logs
 SIGNOFF_STAGGER ?= 480
@@ -164,6 +164,7 @@ signoff:
 	  pin-tables-grade-check dropin-check dropin-check-mfix dropin-check-lp || status=1; \
 	$(MAKE) release-check || status=1; \
 	wait $$runs; \
+	for check in $(LP_CHECKS_AFTER_SIGNOFF); do $(MAKE) lp-$$check || status=1; done; \
 	for name in $(SIGNOFF_RUNS); do \
 	  echo "signoff: $$name"; grep -E '^(PASS|FAIL|N/A|OPEN|SIGNOFF) ' $(SIGNOFF_LOGS)/$$name.log \
 	    || { echo "signoff: $$name gave no verdict"; status=1; }; \
