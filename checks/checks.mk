@@ -158,10 +158,9 @@ signoff:
 	  echo "signoff: FAIL, LP_CHECKS names no check of the low-power revision"; status=1; \
 	fi; \
 	for check in $(LP_CHECKS); do $(MAKE) lp-$$check || status=1; done; \
-	$(MAKE) lp-pin-table-check || status=1; \
 	$(MAKE) -k handoff handoff-eco handoff-mfix grade-handoff handoff-4k handoff-lp || status=1; \
 	$(MAKE) -k readback readback-eco readback-mfix grade-readback readback-4k readback-lp pin-tables-check \
-	  pin-tables-grade-check dropin-check dropin-check-mfix dropin-check-lp || status=1; \
+	  pin-tables-grade-check lp-pin-table-check dropin-check dropin-check-mfix dropin-check-lp || status=1; \
 	$(MAKE) release-check || status=1; \
 	wait $$runs; \
 	for check in $(LP_CHECKS_AFTER_SIGNOFF); do $(MAKE) lp-$$check || status=1; done; \
