@@ -1,8 +1,8 @@
-lbuf release 1.3
+lbuf release 1.4
 ================
 
-Release 1.3 hands over ``lbuf``, the sliding-window line buffer of the
-line-scan vision processor, as five layouts:
+Release 1.4 hands over ``lbuf``, the sliding-window line buffer of the
+line-scan vision processor, as six layouts:
 
 * the base revision at 137 MHz, with the load commands at 40% and the window
   bus at 45% of the core period, signed off with ``signoff/lbuf.toml``,
@@ -18,14 +18,28 @@ line-scan vision processor, as five layouts:
 * the 4,096-pixel derivative ``lbuf_4k``, a layout of its own with ten 512x64
   SRAMs on a 3,049.2 by 1,524.6 um die, the ECO revision's pin edges and port
   budgets and the metal fix's interlock, signed off with
-  ``signoff/lbuf_4k.toml``.
+  ``signoff/lbuf_4k.toml``,
+* the low-power revision ``lbuf_lp``, the base's RTL in the base's slot with
+  clock gates that synthesis infers and a tree, repeaters and sizing laid out
+  for power, signed off with ``signoff/lbuf_lp.toml``.
 
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
 its tag names, which records the release run and changes only documents and
-run records after it. Set the tag with ``git tag v1.3 COMMIT``. The run
-record Release 1.3 sign-off gives the sign-off of that commit from a clean
-checkout, with the release bars of the sign-off command, for all five.
+run records after it. Set the tag with ``git tag v1.4 COMMIT``. The run
+record Release 1.4 sign-off gives the sign-off of that commit from a clean
+checkout, with the release bars of the sign-off command, for all six.
+
+Release 1.4 changes no layout and no view of the five revisions of release
+1.3. It adds the low-power revision (specification, Low-power revision; lbuf
+integration notes, The low-power revision). Its workload power at sign-off is
+55.587 mW against the base's 58.286 mW and the goal of 56.0 mW, its abstract
+and pin table equal the base's, and its timing models are its own. The layout
+flow gained the revision's settings: the tree script finds the root clock
+gates by name, the scan swap joins the test enable of inferred gates to
+``scan_en``, and the synthesis constraints time the reset and test inputs when
+gating is on. None of these changes the five earlier layouts, whose 50 views
+rebuild equal to release 1.3's.
 
 Release 1.3 changes no layout and no view of the four revisions of release
 1.2.1. It adds the derivative (specification, Derivative for 4,096-pixel
@@ -64,26 +78,26 @@ release 1.1's, byte for byte. It added:
 Views
 -----
 
-You build the views of all five from the release commit with::
+You build the views of all six from the release commit with::
 
     make signoff SIGNOFF_OPTIONS=--release
 
-which rebuilds everything from an empty build folder, signs off the five,
+which rebuilds everything from an empty build folder, signs off the six,
 runs the project's own checks on each layout, writes the views and reads them
 back. ``make handoff``, ``make handoff-eco``, ``make handoff-mfix``, ``make
-grade-handoff`` and ``make handoff-4k`` write the views on their own, and build
-the layouts first when they are missing.
+grade-handoff``, ``make handoff-4k`` and ``make handoff-lp`` write the views on
+their own, and build the layouts first when they are missing.
 
-``runs/release-1.3.sha256`` holds the checksums of the 50 views other than the
+``runs/release-1.4.sha256`` holds the checksums of the 60 views other than the
 GDS, with paths from the build folder, and ``make release-check`` compares the
-views that you built with them. It also compares the 40 views of the four
-earlier revisions with ``runs/release-1.2.sha256``, which release 1.3 keeps
+views that you built with them. It also compares the 50 views of the five
+earlier revisions with ``runs/release-1.3.sha256``, which release 1.4 keeps
 unchanged. The GDS carries the time at which it was written, so it is tied to
 the layout database by sign-off's ``drc`` check instead.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 17 17 17 18 17
+   :widths: 12 15 15 15 15 14 14
 
    * - View
      - Base
@@ -91,13 +105,16 @@ the layout database by sign-off's ``drc`` check instead.
      - Metal fix revision
      - 150 MHz grade
      - ``lbuf_4k``
+     - ``lbuf_lp``
    * - folder
      - ``build/handoff``
      - ``build/handoff/eco``
      - ``build/handoff/mfix``
      - ``build/g150/handoff``
      - ``build/4k/handoff``
+     - ``build/lp/handoff``
    * - GDS
+     - ``lbuf.gds``
      - ``lbuf.gds``
      - ``lbuf.gds``
      - ``lbuf.gds``
@@ -109,8 +126,10 @@ the layout database by sign-off's ``drc`` check instead.
      - ``lbuf.lef``, equal to the base's
      - ``lbuf.lef``, equal to the base's but for antenna figures
      - ``lbuf.lef``, its own outline
+     - ``lbuf.lef``, equal to the base's but for antenna figures
    * - Liberty, 3 corners
      - ``lbuf_{slow,typ,fast}.lib``
+     - the same names
      - the same names
      - the same names
      - the same names
@@ -121,9 +140,11 @@ the layout database by sign-off's ``drc`` check instead.
      - the same names
      - the same names
      - the same names
+     - the same names
    * - netlist
      - ``lbuf.v``
      - ``lbuf.v``, equal to the base's
+     - ``lbuf.v``
      - ``lbuf.v``
      - ``lbuf.v``
      - ``lbuf.v``
@@ -133,16 +154,19 @@ the layout database by sign-off's ``drc`` check instead.
      - ``lbuf.sdc``
      - ``lbuf.sdc``
      - ``lbuf.sdc``, from ``constraints/func_4k.sdc``
+     - ``lbuf.sdc``
    * - pin table
      - ``lbuf_pins.txt``
      - ``lbuf_pins.txt``
      - ``lbuf_pins.txt``, equal to the base's
      - ``lbuf_pins.txt``, equal to the base's
      - ``lbuf_pins.txt``
+     - ``lbuf_pins.txt``, equal to the base's
 
 The lbuf integration notes describe the views, the pins, the supply, the
 clocks and the boundary timing of the base, the grade and the metal fix
-revision, and the derivative in its own section. The lbuf ECO
+revision, and the derivative and the low-power revision in sections of their
+own. The lbuf ECO
 revision notes, section Hand-off views, list what differs in the ECO
 revision's views. The interface document gives the ports, the registers, the
 resets and the ordering rules, and the specification gives the design and,
@@ -182,6 +206,14 @@ without a read that the base's check sends. The locked testbench fails on the
 fix at that check alone. The derivative carries the same interlock and runs
 its own copy of the testbench, made by a patch in ``eco/`` for its widths and
 that check.
+The low-power revision's read-back fails one comparison: its slow model asks
+0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist timed with
+parasitics, over the 0.010 ns that the read-back allows a model on the safe
+side. The cause was not traced. In the release run, ``make signoff`` also ran
+the revision's timing correlation before its sign-off run had ended and its pin
+table check before its views were written; both passed when run again, and the
+commits after the release commit run them in order (run record Release 1.4
+sign-off).
 The limits that remain are listed, each with its reason, in lbuf results,
 section Known limits. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and

@@ -1,0 +1,133 @@
+Release 1.4 sign-off
+====================
+
+Release 1.4 was built and judged from a fresh clone of commit ``2fb9d12``,
+placed beside the project's parent folder so that the locked limits were
+compared, with an empty build folder::
+
+    make signoff SIGNOFF_OPTIONS=--release
+
+The target rebuilt the base layout, the ECO revision, the metal fix revision,
+the 150 MHz grade, the 4,096-pixel derivative and the low-power revision in
+19 minutes, then ran the six sign-off configurations with the release bars
+while the own checks of the six layouts, the views of all six, their
+read-back, the pin table checks, the three drop-in comparisons and ``make
+release-check`` ran beside them. The whole target took 5,276 s and ended with
+status 1, because three of the low-power revision's own steps failed. Every
+sign-off run has ``release`` set and nothing left out::
+
+    SIGNOFF PASS lbuf_4k: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf_lp: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS lbuf_150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf_mfix: 32 passed; not applicable: rebuilt, levels
+    release-check: PASS, 50 views equal those of release 1.3
+    release-check: PASS, 60 views equal those of release 1.4
+    signoff: the command, the own checks and the views ended with status 1
+
+All six revisions are signed off. Lock, goals, record and faults passed in
+each. The low-power revision's record check compared its 21 figures with
+those that ``lp1`` wrote to ``runs/signoff.csv`` and passed, and its power
+goal passed at 55.587 mW.
+
+==================  =========  =======  ========  ====================  ========  ========  =========
+Run                 Faults     Record   Goals     Mutants, all and      Setup     Hold      Power
+                                                  control               (ns)      (ns)      (mW)
+==================  =========  =======  ========  ====================  ========  ========  =========
+``lbuf_4k``         10 of 10   21       4 of 4    28 of 30, 20 of 20    +0.176    +0.087    73.135
+``lbuf``            9 of 9     21       3 of 3    27 of 30, 19 of 20    +0.485    +0.087    58.286
+``lbuf_lp``         9 of 9     21       5 of 5    27 of 30, 19 of 20    +0.255    +0.042    55.587
+``lbuf_eco``        9 of 9     22       4 of 4    27 of 30, 19 of 20    +0.485    +0.102    58.350
+``lbuf_150``        9 of 9     21       4 of 4    27 of 30, 19 of 20    +0.514    +0.061    60.572
+``lbuf_mfix``       10 of 10   21       3 of 3    27 of 30, 20 of 20    +0.485    +0.087    58.295
+==================  =========  =======  ========  ====================  ========  ========  =========
+
+The base, the ECO revision, the grade and the low-power revision cover 547 of
+547 lines and 283 of 284 branches, the metal fix and the derivative 552 of 552
+and 285 of 286. The five earlier revisions' figures equal those of release
+1.3, and the low-power revision's those of ``lp1``.
+
+The metal fix's control mutants
+-------------------------------
+
+The metal fix's control mutants were 19 of 20 caught in release 1.2.1 and are
+20 of 20 here, as in release 1.3. Sign-off's mutant check was run alone on the
+fix at ``5ff056c`` (release 1.2.1) and ``579183f`` (release 1.3), with
+``--only lock,design,bench,mutants``, and its two lists of drawn mutants were
+compared. Both runs draw 22 control mutants, two of which are proved to change
+no output. The width define rewrote the text of two control expressions,
+``width_start`` in fill control and ``width_legal`` in the register block,
+whose mutants now rank inside the draw, so the last two of release 1.2.1's list
+fell out of it: the survivor ``u_load_unit.a_push`` never reset, and a caught
+mutant of ``u_out_buffer.valid[0]``. The register and the testbench are
+unchanged, so 20 of 20 comes from another draw and not from a better test, and
+the push flag without reset still survives where it is drawn (the base's
+runs). The specification, section Known limits and weaknesses, gives why no
+port can show it.
+
+Own checks
+----------
+
+The own checks of the five earlier layouts passed as in release 1.3: floorplan,
+scan, four-state, idle power (8.4%, 8.5%, 8.4%, 9.1% and 8.4% for the base,
+the ECO revision, the fix, the grade and the derivative), north ports, reset
+crossings, flush hold, the interlock's bench on the fix's and the derivative's
+final netlists, the restated check's two one-check runs, the read-back of
+their views, their pin table checks and both earlier drop-in comparisons.
+
+On the low-power revision, floorplan, scan through all eight chains, X after
+reset, idle power (6.6%), reset crossings, flush hold, the clock tree and SRAM
+hold checks within the layout, and ``dropin-check-lp`` passed. Three steps
+failed:
+
+- ``lp-timing-correlation`` ran among the own checks while the revision's
+  sign-off run was still going, and found no ``report.json`` in its folder.
+  Run again in the release clone after the run had ended, it passed with
+  every worst slack within 0.085 ns of sign-off's.
+- ``lp-pin-table-check`` ran before ``handoff-lp`` had written the pin table.
+  Run again after, it passed against the integration notes' 19 rows.
+- ``readback-lp`` failed its one known comparison: the slow model asks
+  0.0114 ns more setup at ``ld_cmd_start_px[1]`` than the netlist timed with
+  parasitics (lbuf results, Known limits). Its GDS and model reads passed.
+
+Commits ``bdcc061`` and ``9a35c6f``, after ``2fb9d12``, move the first two
+steps after the sign-off runs and after the views in ``make signoff``. They
+were not part of this run.
+
+The 50 views of the five earlier revisions are those of release 1.3 byte for
+byte, so the tree script's root gates found by name, the scan swap's step for
+inferred gates and the synthesis constraints' branch for gating leave them
+unchanged. The low-power revision's 10 views equal those in
+``runs/release-1.4.sha256``, which ``make release-sums`` wrote from the layout
+built in the project's checkout, so its layout rebuilds exactly from the
+committed files.
+
+Memory and time
+---------------
+
+``make signoff`` started a run only while fewer than three were going and
+15 GiB were free.
+
+==============  ========  ==========  ==========  ==============
+Run             Start     Wall (s)    Peak (GiB)  Peak at (s)
+==============  ========  ==========  ==========  ==============
+``lbuf_4k``     12:19:13  1,835       12.70       1,313
+``lbuf``        12:27:13  1,606       11.60       1,415
+``lbuf_lp``     12:35:13  1,454       11.08       933
+``lbuf_eco``    12:50:13  1,481       12.01       1,314
+``lbuf_150``    12:58:13  1,362       11.05       959
+``lbuf_mfix``   13:06:13  1,322       13.28       1,213
+==============  ========  ==========  ==========  ==============
+
+No run was stopped. The low-power revision's DRC took 1,223 s here against
+4,551 s in ``lp1``, which ran beside the views of five revisions and a CI run;
+the cause of the difference was not traced.
+
+What was not checked
+--------------------
+
+* LVS and DRC take the SRAMs as black boxes, and DRC does not check density.
+* The GDS is not in the checksums, since it carries the time it was written;
+  sign-off's ``drc`` check ties it to the layout database.
+* ``make signoff`` was not run again with the two ordering fixes.

@@ -50,7 +50,7 @@ the sign-off runs, the pending items and the known limits are in
 
 | Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` | `lbuf_lp` |
 |---|---|---|---|---|---|---|---|
-| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1 and 1.3 runs | signed off by `eco4b`, and again in the release 1.2.1 and 1.3 runs | signed off by `grade2`, and again in the release 1.2.1 and 1.3 runs | signed off by `mfix3`, and again in the release 1.2.1 and 1.3 runs | signed off by `4k2`, and again in the release 1.3 run | signed off by `lp1` |
+| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `eco4b`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `grade2`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `mfix3`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `4k2`, and again in the release 1.3 and 1.4 runs | signed off by `lp1`, and again in the release 1.4 run |
 | Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k2`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `7b6b1cb` | `lp1`: `signoff/lbuf_lp.toml --record` in both modes on `make lp-layout` of `97d31c6` |
 | Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.176 ns (SRAM read), `4k2` | +0.255 ns, `lp1` |
 | Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.087 ns, `4k2` | +0.042 ns (shift), `lp1` |
@@ -132,6 +132,15 @@ and views of the base and the ECO revision are the same in releases 1.0 to
 [lbuf results](doc/results.rst) give those of the layouts laid out again with
 spare cells for release 1.2.
 
+Release 1.4 was built and judged from a fresh clone of `2fb9d12` with
+`make signoff SIGNOFF_OPTIONS=--release`. It signs off six revisions, the
+five of release 1.3 with their layouts and 50 views unchanged and the
+low-power revision `lbuf_lp`, and `make release-check` compares a build with
+`runs/release-1.4.sha256` (60 views) and `runs/release-1.3.sha256`. The target
+ended with status 1 on three of the low-power revision's own steps, two of
+them run too early in that commit's `make signoff` and passing when run again
+([runs/31-release-1.4.rst](runs/31-release-1.4.rst)).
+
 Release 1.3 was built and judged from a fresh clone of `db214e1` with
 `make signoff SIGNOFF_OPTIONS=--release`. It signs off five revisions, the
 four of release 1.2.1 with their layouts and 40 views unchanged and the
@@ -148,6 +157,7 @@ so `make release-check` compares a build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
+| 1.4 | `2fb9d12` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.587 mW against its goal of 56.0 mW; the own checks of the five earlier layouts, their read-back, pin tables and drop-in comparisons and `make release-check` (50 views equal to 1.3's, 60 to 1.4's) passing; on `lbuf_lp` every own check and its drop-in comparison passing, its timing correlation and pin table check passing when run again after the step that they read, and its read-back failing one comparison of the model with the netlist (listed in the results) | fresh clone of `2fb9d12`, 88 minutes, three sign-off runs at once with peaks of 11.1 to 13.3 GiB ([runs/31-release-1.4.rst](runs/31-release-1.4.rst)) | `git tag v1.4 COMMIT_TAG` |
 | 1.3 | `db214e1` | base, ECO revision, 150 MHz grade, metal fix revision and `lbuf_4k` SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_4k` 552 of 552 lines, 285 of 286 branches, mutants 28 of 30 and 20 of 20; every own check of the five layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views equal to 1.2's, 50 to 1.3's) passing | fresh clone of `db214e1`, 67 minutes, three sign-off runs at once with peaks of 11.1 to 13.3 GiB ([runs/28-release-1.3.rst](runs/28-release-1.3.rst)) | `git tag v1.3 579183f` |
 | 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 5ff056c` |
 | 1.2 | `be202c8` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9); metal fix revision SIGNOFF FAIL under the release bars with 28 checks passing, faults 10 of 10, and only the four items of `tb/pending` failing, so not signed off; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views) passing | fresh clone of `be202c8`, 58 minutes ([runs/21-release-1.2.rst](runs/21-release-1.2.rst)) | `git tag v1.2 36fab31` |
@@ -171,7 +181,7 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 88 minutes (1.4, six revisions, three runs at once), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
