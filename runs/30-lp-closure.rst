@@ -54,8 +54,9 @@ Fill control, write data and address      72          43.6%   0.473 mW    0.439 
 Register block, cut count                 16          0.00%   0.118 mW    0.004 mW
 ========================================  ==========  ======  ==========  ==========
 
-The saving matched the plan's reading of the enables' duty within its
-estimate, so the netlist was laid out unchanged.
+The plan's estimate for the gates, by each enable's duty, was about 1.8 mW
+(1.89 mW of savings less 0.08 mW for the gates), and the netlist gave 1.878 mW,
+so it was laid out unchanged.
 
 Layouts
 -------
@@ -112,23 +113,24 @@ of which the DRC deck took 4,551 s, at a peak of 12.68 GiB.
     SIGNOFF PASS lbuf_lp: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 =====================================  ==================  ==================
-Figure                                 Base (``full5``)    ``lp1``
+Figure                                 Base (1)            ``lp1``
 =====================================  ==================  ==================
-Power, workload, SRAMs included        58.286 mW (1)       55.587 mW
+Power, workload, SRAMs included        58.286 mW           55.587 mW
 Worst setup, functional, slow          +0.485 ns           +0.255 ns
-Worst recovery, functional, slow       not read            +2.341 ns
-Worst setup, shift, slow               not read            +3.320 ns
+Worst recovery, functional, slow       +2.795 ns           +2.341 ns
+Worst setup, shift, slow               +0.962 ns           +3.320 ns
 Worst hold, every corner and mode      +0.087 ns           +0.042 ns (shift)
-Cells, buffers and ties aside          not read            26,003
+Cells, buffers and ties aside          27,307              26,003
 Cells from synthesis                   29,951              28,810
 Cell area                              689,797 um2         674,561 um2
 Wire length                            3.855 m             3.621 m
-Clock slew, typical corner             not read            57.0 ps
-Static IR drop, VDD and VSS            not read            0.084%, 0.063%
+Clock slew, typical corner             56.8 ps             57.0 ps
+Static IR drop, VDD and VSS            0.055%, 0.064%      0.084%, 0.063%
 =====================================  ==================  ==================
 
-(1) sign-off's power check of the base, run base-power (run record Power of
-the base by class, unit and register group).
+(1) the base's sign-off in the release 1.4 run, on the layout of ``full5``
+(run record Release 1.4 sign-off); its power equals run base-power's (run
+record Power of the base by class, unit and register group).
 
 The worst setup path runs from ``u_fill_ctrl.write_data[42]`` to the data pin
 of bank 9's SRAM. Every mode keeps more than the +0.1 ns that the
@@ -139,7 +141,7 @@ Power by class and group
 
 ``make power-groups`` on ``lp1``'s folder gives the same 55.587 mW as run
 lp-power2, and ``make power-compare POWER_BASE=lbuf_power
-POWER_OTHER=lp_power2`` sets it against the base:
+POWER_OTHER=lbuf_lp`` sets it against the base's run base-power:
 
 ====================================  ==========  ==========  ==========
 Class                                 Base        ``lp1``     Change
@@ -158,25 +160,55 @@ Logic from synthesis                  5.296 mW    5.149 mW    -0.147 mW
 Total                                 58.286 mW   55.587 mW   -2.699 mW
 ====================================  ==========  ==========  ==========
 
-==================================  ==========  ======  ==========  ==========
-Group                               Flip-flops  Duty    Base        ``lp1``
-==================================  ==========  ======  ==========  ==========
-Load unit, line context and frame   60          0.17%   0.314 mW    0.018 mW
-Load unit, capture stage            57          48.6%   0.304 mW    0.229 mW
-Load unit, read slot (no gate)      30          100%    0.155 mW    0.234 mW
-Fill control, bank tags             140         0.17%   0.429 mW    0.094 mW
-Fill control, write data, address   72          43.6%   0.349 mW    0.437 mW
-Register block, cut count           16          0.00%   0.094 mW    0.004 mW
-Banks, capture (RTL gates)          640         25.6%   2.407 mW    2.593 mW
-Window shifter, history (RTL gate)  1,152       48.6%   7.208 mW    7.079 mW
-==================================  ==========  ======  ==========  ==========
+====================  ============================  ======  =======  ========  ========  ========
+Unit                  Group                         Flops   Duty     Base mW   lp1 mW    Change
+====================  ============================  ======  =======  ========  ========  ========
+load unit             look-ahead                    8       0.17%    0.039     0.039     -0.000
+load unit             line context and frame count  60      0.17%    0.314     0.018     -0.296
+load unit             run                           13      2.7%     0.062     0.033     -0.029
+load unit             read slot and its previous    30      100.0%   0.155     0.234     +0.079
+load unit             read address                  10      48.6%    0.063     0.053     -0.010
+load unit             stage valid and push flags    23      100.0%   0.117     0.162     +0.046
+load unit             sample stage                  23      48.6%    0.122     0.095     -0.026
+load unit             pending release               10      0.17%    0.055     0.004     -0.051
+load unit             capture stage                 57      48.6%    0.304     0.229     -0.075
+load unit             merge stage                   12      48.6%    0.070     0.056     -0.014
+load unit             every cycle                   53      100.0%   0.305     0.304     -0.002
+fill control          write strobe                  1       100.0%   0.010     0.007     -0.004
+fill control          padding                       1       0.28%    0.006     0.006     +0.000
+fill control          write data and address        72      43.6%    0.349     0.437     +0.089
+fill control          write select                  10      59.9%    0.038     0.038     +0.001
+fill control          row configuration             27      0.03%    0.094     0.009     -0.085
+fill control          row state                     24      0.45%    0.079     0.027     -0.052
+fill control          bank tags                     140     0.17%    0.429     0.094     -0.335
+fill control          bank states                   20      0.53%    0.061     0.062     +0.000
+fill FIFO             entries                       520     7.5%     1.368     1.385     +0.017
+fill FIFO             fill side                     22      100.0%   0.102     0.104     +0.001
+fill FIFO             read pointer                  8       43.7%    0.051     0.042     -0.008
+fill FIFO             core side                     18      100.0%   0.106     0.106     +0.000
+banks                 capture                       640     25.6%    2.407     2.593     +0.186
+rotate-merge          merged rows                   576     48.6%    3.930     4.006     +0.076
+window shifter        history                       1152    48.6%    7.208     7.079     -0.129
+output buffer         entry 0                       1152    43.1%    6.652     6.782     +0.129
+output buffer         entry 1                       1152    0.00%    1.599     1.589     -0.009
+output buffer         valid and stall               3       100.0%   0.019     0.018     -0.001
+register block        held request                  25      0.55%    0.054     0.054     -0.000
+register block        port handshake                34      1.7%     0.073     0.073     -0.000
+register block        done synchronizer             2       100.0%   0.004     0.004     -0.000
+register block        configuration                 30      0.11%    0.176     0.176     -0.001
+register block        read hold                     32      0.09%    0.188     0.188     -0.000
+register block        cut count                     16      0.00%    0.094     0.004     -0.090
+register block        core every cycle              7       100.0%   0.042     0.041     -0.001
+reset synchronizers   release chains                6       100.0%   0.025     0.026     +0.001
+====================  ============================  ======  =======  ========  ========  ========
 
 The rare enables give the saving. Fill control's write data and address cost
 0.089 mW more gated than with their multiplexers: the enable is high in 43.6%
 of the cycles under a root gate that is open in 59.9%, and nine gates with
 their tree buffers take more than the clock pins save. The ungated groups that
 grew did so through the wider slews and the wires that their outputs now
-drive. ``build/power/lp_power2.compare.rpt`` lists all 37 groups.
+drive. A group's figure holds its flip-flops and the gates, with their buffers,
+that clock it alone. The table is read from ``build/power/lbuf_lp.compare.rpt``.
 
 Clock tree and gated nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
