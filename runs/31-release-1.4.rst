@@ -124,6 +124,11 @@ No run was stopped. The low-power revision's DRC took 1,223 s here against
 4,551 s in ``lp1``, which ran beside the views of five revisions and a CI run;
 the cause of the difference was not traced.
 
+CI, ``.ci/run`` with an empty ``HOME`` on a fresh clone of ``aa68f5e``, now
+with the low-power revision's flow through placement, its early sign-off run
+and the equivalence proof of its placed netlist, passed in 654 s. The commits
+after it change run records only.
+
 What was not checked
 --------------------
 
