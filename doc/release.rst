@@ -209,7 +209,8 @@ that check.
 The low-power revision's read-back fails one comparison: its slow model asks
 0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist timed with
 parasitics, over the 0.010 ns that the read-back allows a model on the safe
-side. The cause was not traced. In the release run, ``make signoff`` also ran
+side. Each ``ld_cmd_start_px`` input's first cell drives a long net into the
+spine, which the model and the netlist derate differently. In the release run, ``make signoff`` also ran
 the revision's timing correlation before its sign-off run had ended and its pin
 table check before its views were written; both passed when run again, and the
 commits after the release commit run them in order (run record Release 1.4

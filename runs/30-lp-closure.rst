@@ -254,9 +254,14 @@ Target                          Result  Figure
 
 The read-back's one miss: the slow model asks 0.0114 ns more setup at
 ``ld_cmd_start_px[1]`` than the netlist timed with its parasitics, over the
-0.010 ns that the check allows a model on the safe side. The pin's worst path
-ends at ``u_load_unit.a_enable[9]``, whose clock passes ``clockgate$_34``. The
-cause inside the two timers was not traced, and the allowance was not changed.
+0.010 ns that the check allows a model on the safe side. All ``ld_cmd_start_px``
+inputs differ by 3 to 11 ps. Their first cells stand at the pins, and in this
+revision each drives 0.106 to 0.136 pF of wire into the spine, against 0.017 to
+0.025 pF in the base, whose flow buffered these nets for the ECO's north port
+targets (``report_net`` on both releases' slow SPEFs). A long net behind a
+port's first cell is the case that the check's allowance names, where the two
+views derate the net differently. How the 11 ps divide between the two timers
+was not traced, and the allowance was not changed.
 
 What was not done
 -----------------
@@ -264,7 +269,9 @@ What was not done
 - The goal is met by 0.41 mW. No third layout was built for more margin.
 - Gating fill control's write data and address costs 0.089 mW. Leaving those
   72 flip-flops to their multiplexers was not tried.
-- ``make readback-lp`` fails one comparison, reported above.
+- ``make readback-lp`` fails one comparison, reported above. A repeater on
+  each long ``ld_cmd_start_px`` net would shorten the net behind the port's
+  first cell; it was not tried, because it changes the signed-off layout.
 - The changes of layout 2 were judged on the routed layout. The estimate after
   the tree was run on both layouts only afterwards.
 - The derivative's SRAM hold fault target was not run again after its damage
