@@ -741,7 +741,7 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        every net that a gate drives.
      - sign-off's ``clocks`` and ``electrical`` checks on the revision, and the
        tree's report of every gated net (``make lp-gated-nets``)
-     - Closed. Synthesis splits each enable over gates of five to eight bits,
+     - Closed. Synthesis splits each enable over gates of four to eight bits,
        and the tree builder gave every one of the 73 inferred gates one or two
        tree buffers, so the tree script's own leaf step found no bank left on
        its gate. On the final layout the 1,212 gated nets drive at most 7 pins,

@@ -1321,7 +1321,7 @@ has 73 such gates for 488 bits: 38 on the free-running branch of ``clk_core``
 stop the gated banks at idle. Another 95 bits in smaller sets and 32 bits whose
 enable comes across a clock crossing keep their multiplexers. The kit's gate
 drives at most eight pins, so synthesis splits a wide enable over several
-gates of five to eight bits.
+gates of four to eight bits.
 
 Synthesis gates no register whose asynchronous reset or test bypass it cannot
 time. With gating on, the synthesis constraints therefore time the reset ports,
