@@ -406,9 +406,8 @@ window outputs       clock-to-output  2.689 to 3.782  1.698 to 2.320  1.135 to 1
 register outputs     clock-to-output  0.906 to 1.069  0.569 to 0.664  0.383 to 0.440
 ===================  ===============  ==============  ==============  ==============
 
-Release 1.3 adds these views, all but the GDS, to the checksums of a release.
-``make release-sums`` writes ``runs/release-1.3.sha256`` with the 40 views of
-release 1.2's four revisions and the derivative's 10, and writes nothing while
-one of the 40 differs from release 1.2. ``make release-check`` compares the
-views with both sums files and fails while ``runs/release-1.3.sha256`` is
-missing. That file was written from the views of the closure layout.
+Release 1.3 added these views, all but the GDS, to the checksums of a release,
+and ``runs/release-1.3.sha256`` was written from the views of the closure
+layout. Release 1.4 keeps them: ``make release-check`` compares the 50 views
+of release 1.3's five revisions with that file and all 60 views, the low-power
+revision's among them, with ``runs/release-1.4.sha256``.
