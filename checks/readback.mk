@@ -60,6 +60,30 @@ readback-4k: 4k-readback
 # The low-power revision's views in build/lp/handoff; lp-readback-fault reads its damaged copies
 readback-lp: lp-readback
 
+# Setup of chosen inputs in the slow model against the netlist, as built, with the other
+# inputs at the tables' largest transition, and under three changes, at four input
+# transitions, for the read-back record (lp-model-offset for the low-power revision). It
+# judges nothing. It needs the views and the read-back's wrapper.
+MODEL_OFFSET_PORTS ?= ld_cmd_start_px[*]
+MODEL_OFFSET_VARIANTS = built others_at_largest no_derates first_cell_x2 first_cell_x4
+MODEL_OFFSET_DIR = $(READBACK_DIR)/model_offset
+MODEL_OFFSET_ENV = READBACK_REVISION=$(READBACK_REVISION) MODEL_OFFSET_DIR=$(MODEL_OFFSET_DIR) \
+  MODEL_OFFSET_PORTS="$(MODEL_OFFSET_PORTS)" MODEL_OFFSET_ODB=$(BUILD_DIR)/final/lbuf.odb \
+  MODEL_OFFSET_SPEF=$(VIEW_DIR)/lbuf_slow.spef MODEL_OFFSET_LEF=$(VIEW_DIR)/lbuf.lef \
+  MODEL_OFFSET_WRAPPER=$(READBACK_DIR)/wrapper_slow.v
+.PHONY: model-offset
+model-offset:
+	@mkdir -p $(MODEL_OFFSET_DIR)
+	@for variant in $(MODEL_OFFSET_VARIANTS); do \
+	  $(MODEL_OFFSET_ENV) MODEL_OFFSET_STEP=write MODEL_OFFSET_VARIANT=$$variant \
+	    $(PNR) -log $(MODEL_OFFSET_DIR)/write_$$variant.log checks/model_offset.tcl >/dev/null \
+	    || { grep 'model-offset' $(MODEL_OFFSET_DIR)/write_$$variant.log; exit 1; }; \
+	  $(MODEL_OFFSET_ENV) MODEL_OFFSET_STEP=read MODEL_OFFSET_VARIANT=$$variant \
+	    $(PNR) -log $(MODEL_OFFSET_DIR)/read_$$variant.log checks/model_offset.tcl >/dev/null \
+	    || { grep 'model-offset' $(MODEL_OFFSET_DIR)/read_$$variant.log; exit 1; }; \
+	done
+	python3 checks/model_offset.py $(MODEL_OFFSET_DIR) $(MODEL_OFFSET_VARIANTS)
+
 # GDS top cell, outline and pin labels against the abstract, and the SRAM against the kit
 readback-gds:
 	@mkdir -p $(READBACK_DIR)

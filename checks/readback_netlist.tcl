@@ -161,8 +161,9 @@ dict for {port figures} $values {
     set tolerance [expr {$figure eq "capacitance" ? 0.0005 : $figure_tolerance}]
 
     # A model that asks up to the netlist tolerance more setup or hold than the netlist
-    # is on the safe side. With a port's first cell at its pin, the long net behind it
-    # takes the derates a little differently in the two views.
+    # is on the safe side. The model is written with the other inputs at the largest
+    # transition of its tables, whose slews merge into gates that inputs share, and the
+    # netlist here is timed with every input at zero transition.
     if {$figure in {setup hold} && $difference < 0} {
       set tolerance $netlist_tolerance
     }

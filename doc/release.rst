@@ -209,8 +209,11 @@ that check.
 The low-power revision's read-back fails one comparison: its slow model asks
 0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist timed with
 parasitics, over the 0.010 ns that the read-back allows a model on the safe
-side. Each ``ld_cmd_start_px`` input's first cell drives a long net into the
-spine, which the model and the netlist derate differently. In the release run, ``make signoff`` also ran
+side. The model is written with every other input at the largest transition of
+its tables, whose slews merge into gates that the ``ld_cmd_start_px`` inputs
+share, and the read-back times the netlist with every input at zero
+transition; with the other inputs at that transition the two agree (run record
+Closure of the low-power revision). In the release run, ``make signoff`` also ran
 the revision's timing correlation before its sign-off run had ended and its pin
 table check before its views were written; both passed when run again, and the
 commits after the release commit run them in order (run record Release 1.4

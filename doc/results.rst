@@ -673,13 +673,14 @@ Known limits that remain, each with its reason:
 - ``make readback-lp`` fails one comparison. The low-power revision's slow
   model asks 0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist
   timed with parasitics, over the 0.010 ns that the read-back allows a model
-  on the safe side. The ``ld_cmd_start_px`` inputs differ by 3 to 11 ps. Each
-  port's first cell stands at its pin and drives 0.106 to 0.136 pF of wire
-  into the spine, against 0.017 to 0.025 pF in the base, whose flow buffered
-  these nets for the ECO's north port targets. A long net behind a port's
-  first cell is the case that the read-back's allowance names, where the two
-  views derate the net differently; how the 11 ps divide between the two
-  timers was not traced. The same line fails the ``netlist_net`` case of ``make lp-readback-fault``,
+  on the safe side. The ``ld_cmd_start_px`` inputs differ by 0 to 11 ps. The
+  model is written with every other input at the largest transition of its
+  tables (2.5068 ns), whose slews merge into gates that the start bits share,
+  while the read-back times the netlist with every input at zero transition:
+  with the other inputs at 2.5068 ns the netlist equals the model to 0.05 ps
+  (``make lp-model-offset``; run record Closure of the low-power revision).
+  The check and the layout were left as they are. The same line fails the
+  ``netlist_net`` case of ``make lp-readback-fault``,
   whose damaged copy fails on its damage as well, so that case cannot show
   that the damage alone is caught.
 - ``lbuf_lp`` meets its power goal by 0.41 mW. Its gates on fill control's

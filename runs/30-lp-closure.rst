@@ -255,13 +255,55 @@ Target                          Result  Figure
 The read-back's one miss: the slow model asks 0.0114 ns more setup at
 ``ld_cmd_start_px[1]`` than the netlist timed with its parasitics, over the
 0.010 ns that the check allows a model on the safe side. All ``ld_cmd_start_px``
-inputs differ by 3 to 11 ps. Their first cells stand at the pins, and in this
-revision each drives 0.106 to 0.136 pF of wire into the spine, against 0.017 to
-0.025 pF in the base, whose flow buffered these nets for the ECO's north port
-targets (``report_net`` on both releases' slow SPEFs). A long net behind a
-port's first cell is the case that the check's allowance names, where the two
-views derate the net differently. How the 11 ps divide between the two timers
-was not traced, and the allowance was not changed.
+inputs differ by 0 to 11 ps.
+
+The cause was traced with ``make lp-model-offset`` on the views of ``lp1``
+(their netlist and slow model equal those of ``runs/release-1.4.sha256``). It
+writes a slow model from the final layout and times the netlist beside it,
+at input transitions of 0, 0.0186, 0.0966 and 0.3294 ns, as built and under
+four changes. The model less the netlist, in ps, at zero transition:
+
+=======================  ========  =====  ===========  ==========  ======  =======
+Input                    Netlist   As     Other        No          First   First
+                         setup     built  inputs at    derates     cell    cell
+                         (ns)             2.5068 ns                buf_8   buf_16
+=======================  ========  =====  ===========  ==========  ======  =======
+``ld_cmd_start_px[0]``   1.4050    +7.0   +0.0         +6.7        +6.0    +1.8
+``ld_cmd_start_px[1]``   1.3792    +11.4  +0.0         +10.8       +14.2   +3.5
+``ld_cmd_start_px[2]``   1.4235    +7.0   +0.0         +6.7        +9.5    +2.3
+``ld_cmd_start_px[3]``   1.3171    +4.2   +0.0         +4.0        +6.5    +2.3
+``ld_cmd_start_px[4]``   1.1505    +7.0   +0.0         +6.6        +9.5    +0.4
+``ld_cmd_start_px[5]``   1.0892    +3.3   +0.0         +3.2        +6.9    +2.2
+``ld_cmd_start_px[6]``   0.9796    +0.0   +0.0         +0.0        +0.0    +0.0
+``ld_cmd_start_px[7]``   0.8536    +0.5   +0.0         +0.4        +1.1    +0.4
+``ld_cmd_start_px[8]``   0.7632    +3.1   +0.0         +3.0        +0.4    +0.0
+``ld_cmd_start_px[9]``   0.7100    +0.0   +0.0         +0.0        +0.0    +0.0
+``ld_cmd_start_px[10]``  0.6801    +0.0   +0.0         +0.0        +0.0    +0.0
+=======================  ========  =====  ===========  ==========  ======  =======
+
+- The difference is the same at every input transition (11.4 ps on bit 1 at
+  all four, 10.9 ps at 0.3294 ns), so it is not the table's interpolation.
+- Without derates it is 10.8 ps: the derates are not its cause. The earlier
+  reading of this record, that the two views derate the long net behind the
+  port's first cell differently, was wrong.
+- Timed with every other input that is not a clock at 2.5068 ns, the
+  largest transition of the model's tables, the netlist equals the model to
+  0.05 ps at every input and transition. The model is written with the other
+  inputs at that transition, and their slews merge into the gates that the
+  eleven start bits share on their way to ``u_load_unit.a_enable``, while
+  the read-back times the netlist with every input at zero transition.
+- The size of the effect depends on the ports' first cells, but not in one
+  direction: buffers of twice the drive give up to 14.2 ps, of four times
+  3.5 ps. In the base, whose flow buffered these nets for the ECO's north port
+  targets, the start bits differ by 0.4 ps at most, and ``reg_addr[0]``
+  differs by 7.5 ps by the same cause (``make model-offset
+  MODEL_OFFSET_PORTS='reg_addr[*]' MODEL_OFFSET_VARIANTS='built
+  others_at_largest'``: 0.0 ps with the other inputs at 2.5068 ns).
+
+The model is the more pessimistic view, so a chip timed with it keeps its
+margin. The check stays as written and the miss stays listed: no cell was
+resized to bring the figure under the allowance, because the effect is the
+model's way of being written and does not fall steadily with drive.
 
 What was not done
 -----------------
@@ -269,9 +311,8 @@ What was not done
 - The goal is met by 0.41 mW. No third layout was built for more margin.
 - Gating fill control's write data and address costs 0.089 mW. Leaving those
   72 flip-flops to their multiplexers was not tried.
-- ``make readback-lp`` fails one comparison, reported above. A repeater on
-  each long ``ld_cmd_start_px`` net would shorten the net behind the port's
-  first cell; it was not tried, because it changes the signed-off layout.
+- ``make readback-lp`` fails one comparison, reported above. Its cause is
+  traced; no change to the layout or the check was made for it.
 - The changes of layout 2 were judged on the routed layout. The estimate after
   the tree was run on both layouts only afterwards.
 - The derivative's SRAM hold fault target was not run again after its damage
