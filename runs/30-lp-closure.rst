@@ -315,5 +315,10 @@ What was not done
   traced; no change to the layout or the check was made for it.
 - The changes of layout 2 were judged on the routed layout. The estimate after
   the tree was run on both layouts only afterwards.
-- The derivative's SRAM hold fault target was not run again after its damage
-  was changed to take every delay cell off the write data inputs.
+- The derivative's SRAM hold fault target was run again on commit
+  ``57a0ae3``, on a rebuilt derivative layout whose views equal those of
+  ``runs/release-1.4.sha256``, after its damage was changed to take every
+  delay cell off the write data inputs. The damage took 101 hold delay cells
+  off the way to 630 SRAM data inputs and routed 63 nets again with no
+  violation; the check then failed ``A_DIN`` alone, at -0.294 ns (fast) and
+  -0.672 ns (slow), as the target requires (``make 4k-check-sram-hold-fault``).

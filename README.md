@@ -108,7 +108,7 @@ Other targets:
 | `make power-groups`, `power-groups-fault` | power of a sign-off run by cell class, unit and register group in `build/power/NAME.groups.rpt`, from the folder in `POWER_SIGNOFF` with the netlist and DEF in `POWER_NETLIST` and `POWER_DEF`, and the same report failing on two damaged copies of sign-off's per-instance table |
 | `make power-estimate`, `power-compare` | the same report estimated on the workload for a netlist that is not signed off (`POWER_STAGE_NETLIST`, with `POWER_STAGE_DEF` once placed, named by `POWER_NAME`), and two reports compared group by group (`POWER_BASE`, `POWER_OTHER`) |
 | `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k`, `make handoff-lp` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc`, and the low-power revision's in `build/lp/handoff` |
-| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k`, `make readback-lp` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault`, `make 4k-readback-fault` and `make lp-readback-fault` show each read failing on a damaged view; `make dropin-check-lp` compares the low-power revision's abstract with the base's |
+| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k`, `make readback-lp` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault`, `make 4k-readback-fault` and `make lp-readback-fault` show each read failing on a damaged view; `make dropin-check-lp` compares the low-power revision's abstract with the base's; `make lp-model-offset` gives the slow model's setup against the netlist's under changes, for the read-back's one miss |
 | `make release-sums`, `make release-check` | write release 1.4's checksums of the 60 views other than the GDS in `runs/release-1.4.sha256`, only while the 50 views of release 1.3's revisions equal `runs/release-1.3.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
 | `make pictures` | the unit picture above, the ECO's south-west corner and the metal fix's island, from the routed DEFs (needs KLayout's Python module) |
