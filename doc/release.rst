@@ -213,11 +213,12 @@ side. The model is written with every other input at the largest transition of
 its tables, whose slews merge into gates that the ``ld_cmd_start_px`` inputs
 share, and the read-back times the netlist with every input at zero
 transition; with the other inputs at that transition the two agree (run record
-Closure of the low-power revision). In the release run, ``make signoff`` also ran
-the revision's timing correlation before its sign-off run had ended and its pin
-table check before its views were written; both passed when run again, and the
-commits after the release commit run them in order (run record Release 1.4
-sign-off).
+Closure of the low-power revision). That comparison is the one step that
+failed in the release run from ``eea844d``. The first build, from
+``2fb9d12``, also ran the revision's timing correlation before its sign-off run
+had ended and its pin table check before its views were written; both passed
+when run again, and in the run from ``eea844d``, which runs them in order
+(run record Release 1.4 sign-off).
 The limits that remain are listed, each with its reason, in lbuf results,
 section Known limits. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and

@@ -26,12 +26,13 @@ control mutants, 20 of 20 there (run record `Release 1.3 sign-off
 <../runs/28-release-1.3.rst>`_).
 
 The low-power revision ``lbuf_lp`` is signed off by ``lp1`` (section
-Low-power revision). The release run of 1.4 from a fresh clone of ``2fb9d12``
+Low-power revision). The release run of 1.4 from a fresh clone of ``eea844d``
 gave SIGNOFF PASS for all six revisions with the release bars and the figures
 of the runs named here, and the 50 views of the five earlier revisions equal
 release 1.3's (run record `Release 1.4 sign-off
 <../runs/31-release-1.4.rst>`_). Its ``make signoff`` ended with status 1 on
-three own steps of the low-power revision, listed there.
+one step, the low-power revision's read-back and its listed comparison; the
+first build, from ``2fb9d12``, also ran two steps too early, as listed there.
 
 Base revision
 -------------

@@ -1,8 +1,10 @@
 Release 1.4 sign-off
 ====================
 
-Release 1.4 was built and judged from a fresh clone of commit ``2fb9d12``,
-placed beside the project's parent folder so that the locked limits were
+Release 1.4 was built and judged twice, the second time from commit
+``eea844d`` with the two ordering fixes (section The release run again, on
+``eea844d``), which is the release's build. The first time was from a fresh
+clone of commit ``2fb9d12``, placed beside the project's parent folder so that the locked limits were
 compared, with an empty build folder::
 
     make signoff SIGNOFF_OPTIONS=--release
@@ -93,7 +95,7 @@ failed:
 
 Commits ``bdcc061`` and ``9a35c6f``, after ``2fb9d12``, move the first two
 steps after the sign-off runs and after the views in ``make signoff``. They
-were not part of this run.
+were not part of this run; the run below has them.
 
 The 50 views of the five earlier revisions are those of release 1.3 byte for
 byte, so the tree script's root gates found by name, the scan swap's step for
@@ -129,10 +131,61 @@ with the low-power revision's flow through placement, its early sign-off run
 and the equivalence proof of its placed netlist, passed in 654 s. The commits
 after it change run records only.
 
+The release run again, on ``eea844d``
+-------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--release`` was run a second time from a fresh
+clone of ``eea844d``, beside the project's parent folder and with an empty
+build folder, so that the two ordering fixes ran. The commits between
+``2fb9d12`` and ``eea844d`` change the order of those two steps, documents
+and run records only. The target took 67 minutes (4,029 s) and ended with
+status 1 for one step alone, ``readback-lp`` and its known comparison::
+
+    SIGNOFF PASS lbuf_4k: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf_lp: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS lbuf_150: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS lbuf_mfix: 32 passed; not applicable: rebuilt, levels
+    release-check: PASS, 50 views equal those of release 1.3
+    release-check: PASS, 60 views equal those of release 1.4
+    FAIL ports against the slow model: 4996 figures of 1310 ports, largest
+      timing difference -0.0114 ns at ld_cmd_start_px[1] setup, ...
+    signoff: the command, the own checks and the views ended with status 1
+
+- Every run had ``release`` set and nothing left out. Lock, goals, record
+  and faults passed in each, with the counts of the table above. Setup,
+  hold and power equal those of the first run to the digits given there, and
+  so do the mutant and coverage figures.
+- ``lp-timing-correlation`` ran after the revision's sign-off run and passed,
+  all eight worst slacks within 0.085 ns of sign-off's (0.146 ns allowed).
+- ``lp-pin-table-check`` ran after ``handoff-lp`` and passed against the
+  integration notes' 19 rows.
+- Every other own check, view, read-back, pin table check and drop-in
+  comparison of the six revisions passed.
+
+==============  ========  ==========  ==========  ==============
+Run             Start     Wall (s)    Peak (GiB)  Peak at (s)
+==============  ========  ==========  ==========  ==============
+``lbuf_4k``     14:17:58  1,044       13.13       929
+``lbuf``        14:25:58  889         11.49       800
+``lbuf_lp``     14:33:58  869         11.88       774
+``lbuf_eco``    14:41:58  951         13.30       828
+``lbuf_150``    14:49:58  927         11.39       804
+``lbuf_mfix``   14:57:58  957         13.15       847
+==============  ========  ==========  ==========  ==============
+
+Each run took 869 to 1,044 s here against 1,322 to 1,835 s in the first
+release run. Beside this run the machine built the base's and the
+derivative's layouts and views once each in the project's checkout and ran a
+few timing sessions of under a minute, all before its last sign-off run
+started; the difference was not traced further.
+
 What was not checked
 --------------------
 
 * LVS and DRC take the SRAMs as black boxes, and DRC does not check density.
 * The GDS is not in the checksums, since it carries the time it was written;
   sign-off's ``drc`` check ties it to the layout database.
-* ``make signoff`` was not run again with the two ordering fixes.
+* The second run's one failing step, ``readback-lp``, is the listed miss
+  whose cause the closure record of the low-power revision traces.
