@@ -25,8 +25,9 @@ line-scan vision processor, as six layouts:
 
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
-its tag names, which records the release run and changes only documents and
-run records after it. Set the tag with ``git tag v1.4 COMMIT``. The run
+its tag names, which records the release run. Between the two, the commits
+change documents and run records, and add ``make model-offset``, a probe of
+the read-back's one miss that judges nothing, and a comment in the read-back. Set the tag with ``git tag v1.4 COMMIT``. The run
 record Release 1.4 sign-off gives the sign-off of that commit from a clean
 checkout, with the release bars of the sign-off command, for all six.
 
