@@ -25,9 +25,8 @@ line-scan vision processor, as six layouts:
 
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
-its tag names, which records the release run. Between the two, the commits
-change documents and run records, and add ``make model-offset``, a probe of
-the read-back's one miss that judges nothing, and a comment in the read-back. Set the tag with ``git tag v1.4 COMMIT``. The run
+its tag names, which records the release run and changes only documents and
+run records after it. Set the tag with ``git tag v1.4 COMMIT``. The run
 record Release 1.4 sign-off gives the sign-off of that commit from a clean
 checkout, with the release bars of the sign-off command, for all six.
 
@@ -215,11 +214,11 @@ its tables, whose slews merge into gates that the ``ld_cmd_start_px`` inputs
 share, and the read-back times the netlist with every input at zero
 transition; with the other inputs at that transition the two agree (run record
 Closure of the low-power revision). That comparison is the one step that
-failed in the release run from ``eea844d``. The first build, from
-``2fb9d12``, also ran the revision's timing correlation before its sign-off run
-had ended and its pin table check before its views were written; both passed
-when run again, and in the run from ``eea844d``, which runs them in order
-(run record Release 1.4 sign-off).
+failed in the release run from ``4b9fcea``, as in a run from ``eea844d``.
+The first build, from ``2fb9d12``, also ran the revision's timing correlation
+before its sign-off run had ended and its pin table check before its views
+were written; both passed when run again, and in the two later builds, which
+run them in order (run record Release 1.4 sign-off).
 The limits that remain are listed, each with its reason, in lbuf results,
 section Known limits. The specification, section Known limits and weaknesses, gives the
 details, among them the mutants that survive the sign-off's mutant check and

@@ -26,7 +26,7 @@ control mutants, 20 of 20 there (run record `Release 1.3 sign-off
 <../runs/28-release-1.3.rst>`_).
 
 The low-power revision ``lbuf_lp`` is signed off by ``lp1`` (section
-Low-power revision). The release run of 1.4 from a fresh clone of ``eea844d``
+Low-power revision). The release run of 1.4 from a fresh clone of ``4b9fcea``
 gave SIGNOFF PASS for all six revisions with the release bars and the figures
 of the runs named here, and the 50 views of the five earlier revisions equal
 release 1.3's (run record `Release 1.4 sign-off

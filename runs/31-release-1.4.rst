@@ -1,10 +1,11 @@
 Release 1.4 sign-off
 ====================
 
-Release 1.4 was built and judged twice, the second time from commit
-``eea844d`` with the two ordering fixes (section The release run again, on
-``eea844d``), which is the release's build. The first time was from a fresh
-clone of commit ``2fb9d12``, placed beside the project's parent folder so that the locked limits were
+Release 1.4 was built and judged three times. The release's build is the
+third, from commit ``4b9fcea`` (section The release's build, on
+``4b9fcea``); the second, from ``eea844d``, was the first with the two
+ordering fixes (section The release run again, on ``eea844d``). The first
+time was from a fresh clone of commit ``2fb9d12``, placed beside the project's parent folder so that the locked limits were
 compared, with an empty build folder::
 
     make signoff SIGNOFF_OPTIONS=--release
@@ -181,11 +182,46 @@ derivative's layouts and views once each in the project's checkout and ran a
 few timing sessions of under a minute, all before its last sign-off run
 started; the difference was not traced further.
 
+The release's build, on ``4b9fcea``
+-----------------------------------
+
+Commit ``4b9fcea`` adds, after ``eea844d``, the probe ``make model-offset``
+that traces the read-back's one miss, a comment in the read-back, and
+documents and run records. So that the release's build is the tag's code,
+``make signoff SIGNOFF_OPTIONS=--release`` was run a third time, from a fresh
+clone of ``4b9fcea`` beside the project's parent folder with an empty build
+folder. It took 66 minutes (3,951 s) and ended as the second build did:
+SIGNOFF PASS for all six, with release set and nothing left out, lock,
+goals, record and faults passing in each with the counts of the table above;
+both release checks passing (50 views equal release 1.3's, 60 equal release
+1.4's); the low-power revision's timing correlation (all eight worst slacks
+within 0.146 ns) and pin table check passing in order; and status 1 from
+``readback-lp``'s one comparison alone, 0.0114 ns at ``ld_cmd_start_px[1]``.
+Setup, hold, power, cells and the mutant figures of every run equal those of
+the first build.
+
+==============  ========  ==========  ==========  ==============
+Run             Start     Wall (s)    Peak (GiB)  Peak at (s)
+==============  ========  ==========  ==========  ==============
+``lbuf_4k``     15:28:02  1,241       12.95       1,061
+``lbuf``        15:36:02  1,111       12.81       960
+``lbuf_lp``     15:44:02  1,042       12.00       923
+``lbuf_eco``    15:52:02  961         13.22       863
+``lbuf_150``    16:00:02  868         11.33       620
+``lbuf_mfix``   16:08:02  873         13.54       769
+==============  ========  ==========  ==========  ==============
+
+CI, ``.ci/run`` with an empty ``HOME`` on a fresh clone of ``311680c``, passed
+in 616 s, with the low-power revision's flow through placement, its early
+sign-off run and the equivalence proof of its placed netlist. The commits
+after it change documents and run records only.
+
 What was not checked
 --------------------
 
 * LVS and DRC take the SRAMs as black boxes, and DRC does not check density.
 * The GDS is not in the checksums, since it carries the time it was written;
   sign-off's ``drc`` check ties it to the layout database.
-* The second run's one failing step, ``readback-lp``, is the listed miss
-  whose cause the closure record of the low-power revision traces.
+* The second and third builds' one failing step, ``readback-lp``, is the
+  listed miss whose cause the closure record of the low-power revision
+  traces.

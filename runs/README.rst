@@ -373,6 +373,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - base 689,797 um2; derivative 707,634 um2; low-power 674,561 um2
      - `31-release-1.4.rst <31-release-1.4.rst>`_
+   * - release 1.4 sign-off, clean checkout, ``--release``, the release's build
+     - ``4b9fcea``
+     - six revisions' sign-off, PASS
+     - base +0.485 ns; grade +0.514 ns; derivative +0.176 ns; low-power +0.255 ns
+     - 0
+     - base +0.087 ns; ECO +0.102 ns; grade +0.061 ns; derivative +0.087 ns; low-power +0.042 ns
+     - not rerun
+     - 0
+     - base 689,797 um2; derivative 707,634 um2; low-power 674,561 um2
+     - `31-release-1.4.rst <31-release-1.4.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

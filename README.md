@@ -132,14 +132,15 @@ and views of the base and the ECO revision are the same in releases 1.0 to
 [lbuf results](doc/results.rst) give those of the layouts laid out again with
 spare cells for release 1.2.
 
-Release 1.4 was built and judged from a fresh clone of `eea844d` with
+Release 1.4 was built and judged from a fresh clone of `4b9fcea` with
 `make signoff SIGNOFF_OPTIONS=--release`. It signs off six revisions, the
 five of release 1.3 with their layouts and 50 views unchanged and the
 low-power revision `lbuf_lp`, and `make release-check` compares a build with
 `runs/release-1.4.sha256` (60 views) and `runs/release-1.3.sha256`. The target
 ended with status 1 on one step, the listed comparison of `lbuf_lp`'s
-read-back. A first build from `2fb9d12` ended with status 1 on two more
-steps, which its `make signoff` ran before the steps that they read
+read-back, as did a build from `eea844d`. A first build from `2fb9d12` ended
+with status 1 on two more steps, which its `make signoff` ran before the steps
+that they read
 ([runs/31-release-1.4.rst](runs/31-release-1.4.rst)).
 
 Release 1.3 was built and judged from a fresh clone of `db214e1` with
@@ -158,7 +159,7 @@ so `make release-check` compares a build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
-| 1.4 | `eea844d` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.587 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (50 views equal to 1.3's, 60 to 1.4's) passing, but for one comparison of `lbuf_lp`'s read-back, its model against its netlist (listed in the results); first built from `2fb9d12`, whose `make signoff` also ran two `lbuf_lp` steps too early | fresh clone of `eea844d`, 67 minutes, three sign-off runs at once with peaks of 11.4 to 13.3 GiB ([runs/31-release-1.4.rst](runs/31-release-1.4.rst)) | `git tag v1.4 24997fe` |
+| 1.4 | `4b9fcea` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.587 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (50 views equal to 1.3's, 60 to 1.4's) passing, but for one comparison of `lbuf_lp`'s read-back, its model against its netlist (listed in the results); built the same from `eea844d`, and first from `2fb9d12`, whose `make signoff` also ran two `lbuf_lp` steps too early | fresh clone of `4b9fcea`, 66 minutes, three sign-off runs at once with peaks of 11.3 to 13.5 GiB ([runs/31-release-1.4.rst](runs/31-release-1.4.rst)) | `git tag v1.4 COMMIT_TAG` |
 | 1.3 | `db214e1` | base, ECO revision, 150 MHz grade, metal fix revision and `lbuf_4k` SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_4k` 552 of 552 lines, 285 of 286 branches, mutants 28 of 30 and 20 of 20; every own check of the five layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views equal to 1.2's, 50 to 1.3's) passing | fresh clone of `db214e1`, 67 minutes, three sign-off runs at once with peaks of 11.1 to 13.3 GiB ([runs/28-release-1.3.rst](runs/28-release-1.3.rst)) | `git tag v1.3 579183f` |
 | 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 5ff056c` |
 | 1.2 | `be202c8` | base, ECO revision and 150 MHz grade SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9); metal fix revision SIGNOFF FAIL under the release bars with 28 checks passing, faults 10 of 10, and only the four items of `tb/pending` failing, so not signed off; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views) passing | fresh clone of `be202c8`, 58 minutes ([runs/21-release-1.2.rst](runs/21-release-1.2.rst)) | `git tag v1.2 36fab31` |
@@ -182,7 +183,7 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 67 minutes (1.4 on `eea844d`, six revisions, three runs at once; 88 minutes on `2fb9d12`), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 66 minutes (1.4 on `4b9fcea`, six revisions, three runs at once; 67 on `eea844d`, 88 on `2fb9d12`), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
