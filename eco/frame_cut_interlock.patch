@@ -10,7 +10,7 @@ Read-before-clear interlock of FRAME_CUT for the metal fix revision; make applie
    logic [`LBUF_ADDRESS_BITS:0] width_value;
    logic        width_legal;
    logic [`LBUF_ADDRESS_BITS:0] held_width;
-@@ -166,7 +168,10 @@
+@@ -168,7 +170,10 @@
    end
  
    // Record frame cuts as the load side reaches them, a new report winning over its clear
@@ -22,7 +22,7 @@ Read-before-clear interlock of FRAME_CUT for the metal fix revision; make applie
  
    always_ff @(posedge clk_core or negedge rst_core_n) begin
      if (!rst_core_n) begin
-@@ -180,6 +185,15 @@
+@@ -182,6 +187,15 @@
      end
    end
  

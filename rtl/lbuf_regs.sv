@@ -114,8 +114,9 @@ module lbuf_regs (
 
   // Answer the request on the core clock
   // The core side's handshake and read data have no reset. A register reset reaches the core
-  // only as the synchronized fall of the request, and a core reset never cuts a handshake
-  // short, so an access is applied once and whole, and an acknowledge carries the value read.
+  // only as the synchronized fall of the request. An access waits until the core has left
+  // reset, and a core reset never cuts a served handshake short, so an access is applied once
+  // and whole out of reset, and an acknowledge carries the value read.
   lbuf_sync u_request_sync (
     .clk  (clk_core),
     .rst_n(1'b1),
@@ -123,11 +124,12 @@ module lbuf_regs (
     .q    (request_sync)
   );
 
-  assign access = request_sync && !done;
+  assign access = request_sync && !done && rst_core_n;
   assign write_access = access && held_write;
 
+  // Done rises with the access that it answers and stays high until the request falls
   always_ff @(posedge clk_core) begin
-    done <= request_sync;
+    done <= request_sync && (done || rst_core_n);
   end
 
   // Write the configuration

@@ -3351,22 +3351,22 @@ module lbuf_tb;
     note("core reset released");
     line_budget = 1 + 6;
 
-    // A write served while the core is in reset is lost. One served after it is applied.
+    // A write raised while the core is in reset waits until the core has left reset, then is applied.
     reg_await_ack(seen, data, 800);
     if (!seen)
       abort("register write held over the core reset was not acknowledged");
     reg_drop(1);
-    reg_read_value(CG_ENABLE, data);
     if (ack_rise_time < release_time) begin
-      if (data !== 32'd7)
-        fail($sformatf("CG_ENABLE read %08h after a write acknowledged during core reset, expected the reset value 7",
-                       data));
-      else
-        note("write held over the core reset was served during it and lost");
-    end else if (data !== 32'd5 && data !== 32'd7) begin
-      fail($sformatf("CG_ENABLE read %08h after a write held over core reset, expected 5 or 7", data));
+      fail($sformatf("register write raised in the core reset acknowledged %0.1f ns before its release",
+                     release_time - ack_rise_time));
     end else begin
-      note($sformatf("write held over the core reset acknowledged after it, CG_ENABLE %0d", data));
+      note("write held over the core reset acknowledged after its release");
+    end
+    reg_read_value(CG_ENABLE, data);
+    if (data !== 32'd5) begin
+      fail($sformatf("CG_ENABLE read %08h after a write of 5 held over the core reset", data));
+    end else begin
+      note("write held over the core reset applied");
     end
     model_cg_enable = int'(data);
     expect_configuration("after core reset");
