@@ -17,6 +17,8 @@ import vcd_saif  # noqa: E402
 WINDOWS = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
 SCOPE = "power_dump_tb.bench.dut"
 MIN_ANNOTATED = 0.95
+# The specification's corner for its targets: 1.08 V, 125 C
+CORNER = "slow"
 
 
 def could_not_run(reason, started):
@@ -122,7 +124,11 @@ def main():
     power = {}
     annotated = {}
     pending = None
+    corner = None
     for line in run.stdout.splitlines():
+        match = re.match(r"^power: corner (\w+), ", line)
+        if match:
+            corner = match.group(1)
         match = re.match(r"^saif\s+(\d+)", line)
         if match:
             pending = [int(match.group(1)), 0]
@@ -136,13 +142,16 @@ def main():
             pending = None
     if run.returncode != 0 or set(power) != {"full", "idle"}:
         return could_not_run(f"OpenROAD gave no power for both windows (exit {run.returncode}, log {log_path})", started)
+    if corner != CORNER:
+        return could_not_run(f"OpenROAD timed the {corner or 'unnamed'} corner, not the {CORNER} one (log {log_path})",
+                             started)
 
     # Judge the idle share of the standard-cell power
     failures = 0
     for name in ("full", "idle"):
         total, macro, pad, cells = power[name]
         share = annotated[name][0] / max(1, sum(annotated[name])) if annotated[name] else 0.0
-        print(f"idle power: {name} window, total {total * 1e3:.3f} mW, SRAMs {macro * 1e3:.3f} mW, "
+        print(f"idle power: {name} window at the {CORNER} corner, total {total * 1e3:.3f} mW, SRAMs {macro * 1e3:.3f} mW, "
               f"standard cells {cells * 1e3:.3f} mW")
         if share >= MIN_ANNOTATED:
             print(f"PASS {name} activity: {share * 100:.1f}% of the pins annotated from the simulation")
@@ -152,16 +161,16 @@ def main():
     ratio = 100.0 * power["idle"][3] / power["full"][3]
     seconds = time.time() - started
     print(f"idle power: idle {power['idle'][3] * 1e3:.3f} mW over full load {power['full'][3] * 1e3:.3f} mW "
-          f"of standard cells is {ratio:.1f}%, limit {arguments.limit:.0f}%")
+          f"of standard cells at the {CORNER} corner is {ratio:.1f}%, limit {arguments.limit:.0f}%")
     if ratio <= arguments.limit:
         print(f"PASS idle share: {ratio:.1f}% is within {arguments.limit:.0f}%")
     else:
         print(f"FAIL idle share: {ratio:.1f}% is over {arguments.limit:.0f}%")
         failures += 1
     if failures:
-        print(f"check-idle-power: FAIL, idle at {ratio:.1f}% of full load, {seconds:.0f} s")
+        print(f"check-idle-power: FAIL, idle at {ratio:.1f}% of full load at the {CORNER} corner, {seconds:.0f} s")
         return 1
-    print(f"check-idle-power: PASS, idle at {ratio:.1f}% of full load, {seconds:.0f} s")
+    print(f"check-idle-power: PASS, idle at {ratio:.1f}% of full load at the {CORNER} corner, {seconds:.0f} s")
     return 0
 
 

@@ -2,19 +2,38 @@
 
 source flow/settings.tcl
 set activity $::env(POWER_ACTIVITY)
-set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Read the routed layout at the typical corner with its extracted wires
+# Read the routed layout at the slow corner (1.08 V, 125 C), where the specification sets
+# its targets, with the extracted wires at the slow corner's capacitance. The scaled copy
+# changes only the capacitance unit in the nominal SPEF's header, as the hand-off's does.
+set factor [dict get $rc_corner_scale slow]
+set channel [open $::env(POWER_SPEF)]
+set nominal [read $channel]
+close $channel
+set header_end [string first *NAME_MAP $nominal]
+if {$header_end < 0 || ![regexp -line {^\*C_UNIT 1 PF$} [string range $nominal 0 $header_end-1]]} {
+  error "power: $::env(POWER_SPEF) has no capacitance unit of 1 PF"
+}
+set slow_spef $activity/lbuf_slow.spef
+set channel [open $slow_spef w]
+regsub -line {^\*C_UNIT 1 PF$} [string range $nominal 0 $header_end-1] "*C_UNIT $factor PF" header
+puts -nonewline $channel $header
+puts -nonewline $channel [string range $nominal $header_end end]
+close $channel
+unset nominal
+
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit_lib/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib
+foreach lib $slow_libs {
+  read_liberty $lib
+}
 read_def $::env(POWER_DEF)
 source $clock_description
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(POWER_SPEF)
+read_spef $slow_spef
+puts "power: corner slow, [llength $slow_libs] libraries, capacitance times $factor"
 
 # Report each window from the activity of every pin
 foreach window {full idle} {
