@@ -292,10 +292,14 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        sample a changing input.
      - high
      - The core side's request synchronizer, ``done`` and ``read_hold`` have
-       no reset, so a core reset never cuts a handshake short, and an
-       acknowledge carries the value read at the edge that served it.
-     - ``make check-reset-crossing`` for ``rst_core_n``; run reset_core, check
-       ``core reset in each cycle of a LINE_WIDTH read``
+       no reset, and ``done`` stays high until the request falls, so a core
+       reset never cuts a served handshake short, and an acknowledge carries
+       the value read at the edge that served it. An access requested while
+       the core is in reset waits, with ``reg_ack`` low, and is served once
+       the core's synchronized reset is released.
+     - ``make check-reset-crossing`` for ``rst_core_n``; run reset_core,
+       checks ``core reset in each cycle of a LINE_WIDTH read`` and the
+       ``CG_ENABLE`` write held over a core reset
      - Closed. The crossing check finds 32 paths from ``read_hold`` into
        ``reg_rdata`` on the netlist of the earlier RTL and none on the new
        one. The read check fails on the earlier RTL (reads of 0) and passes

@@ -3,11 +3,11 @@ lbuf interface
 
 lbuf has three clocks and four interfaces. Load commands and the window bus
 run on ``clk_core`` (137 MHz), the fill port on ``clk_fill`` (100 MHz) and the
-register port on ``clk_reg`` (50 MHz). The three clocks are asynchronous to
-each other. Every input is sampled at the rising edge of its clock, and every
-output changes only after a rising edge of its clock. A valid/ready transfer
-takes place at a rising edge at which valid and ready are both high, and at no
-other time. Apart from ``OVERFLOW[2]``, the block never depends on what a
+register port on ``clk_reg`` (50 MHz). Each clock may also run slower, in any
+ratio to the others. The three clocks are asynchronous to each other. Every
+input is sampled at the rising edge of its clock, and every output changes
+only after a rising edge of its clock. A valid/ready transfer takes place at a
+rising edge at which valid and ready are both high, and at no other time. Apart from ``OVERFLOW[2]``, the block never depends on what a
 sender does with valid in a cycle without a transfer.
 
 Ports
@@ -85,7 +85,9 @@ line is always taken as a run start, with its ``ld_cmd_start_px``, even when
   yet known),
 * after the last line of a frame that a fill reset cut short, while
   ``FRAME_CUT[0]`` is set (see Resets),
-* during a stall of the window bus.
+* while a second strip waits in the output buffer behind the one on
+  ``win_data``, and in the cycle after (a stall of the window bus). A command
+  can be accepted at an edge at which ``win_ready`` is low.
 
 The hold after a run start counts issued reads, not cycles. Without a stall it
 covers the two cycles after the command, so after acceptance at edge t the
@@ -209,6 +211,8 @@ Offset  Name             Access  Reset  Fields
                                         only after a read (see below).
                                         [31:16] read-only, complete rows of
                                         that frame (1 to 65,535, saturating).
+                                        The count stays after the clear until
+                                        the next report.
 ======  ===============  ======  =====  ========================================
 
 The value of a ``LINE_WIDTH`` write is the whole of ``reg_wdata``, so a write
@@ -283,21 +287,25 @@ Port                  During the reset                After it
 ``fill_ready``        low                             high once both FIFO sides are
                                                       out of reset and the FIFO has
                                                       room
-``reg_ack``           the handshake runs on, and a    as in normal operation
-                      request is acknowledged as
-                      usual (see below)
+``reg_ack``           low for an access requested     an access that waited is
+                      in the reset, which waits; an   served and acknowledged
+                      access served before the
+                      reset is acknowledged as usual
+                      (see below)
 ``reg_rdata``         0 while ``reg_ack`` is low      as in normal operation
 ====================  ==============================  ==============================
 
 The first word after a core reset starts row 0 of a frame in bank 0.
 
-The register port's handshake in the core domain and its read data hold have
-no reset, so a core reset never cuts an access short. An access is served at
-one core edge. A write served while the core is in reset is lost, since the
-registers hold their reset values, and a write served before or after it is
-applied whole. A read returns the value that the register had at the edge
-that served it: the value before the reset, the reset value, or the value
-after the reset. It is never a mix of two values.
+An access requested while the core is in reset waits, with ``reg_ack`` low,
+until the core has left reset, and is then served normally: a write is
+applied, and a read returns the register's value after the reset. An access
+that the core side served before the reset is acknowledged as before, since
+the handshake's core side and its read data hold have no reset, so a core
+reset never cuts a served access short. An access is served at one core edge,
+and a write is applied whole. A core reset that falls within the setup and
+hold window of the core edge that serves a read can leave bits of the read
+data between the value before the reset and the reset value.
 
 Fill reset (``rst_fill_n``) flushes the FIFO from both sides and drops the
 partly filled row, a row still being padded included. The last complete row
@@ -460,9 +468,12 @@ resource. Each gives the outcome, or says that the order is free.
        holds. A line that waits for a row that was dropped uses the last
        complete row as the frame's last row.
    * - Core reset during a register access
-     - The access is served once and acknowledged (see Resets). A write
-       served while the core is in reset is lost. A read returns the value
-       before the reset, the reset value, or the value after the reset, whole.
+     - An access requested while the core is in reset waits, with
+       ``reg_ack`` low, until the core has left reset, and is then served
+       (see Resets). An access served before the reset is acknowledged as
+       before. A core reset within the setup and hold window of the edge that
+       serves a read can leave bits of the read data between the value
+       before the reset and the reset value.
    * - Register reset during a register access
      - No acknowledge. A write was applied whole or not at all, and exactly
        once if at all. The host may repeat the access.

@@ -255,15 +255,15 @@ stage.
 
 ``ld_cmd_ready`` is a register. It is low after a run start is accepted until
 the run start's three reads have been issued, while the rows of the next line
-are not complete, and during a stall. The run-start hold counts issued reads,
-not cycles. Without a stall it covers the two cycles after the command, so
-after a run start at edge 0 the next command is accepted at edge 3 at the
-earliest, and its strip at edge 8, right behind the first. A hold counted in
-cycles would end during a stall that freezes the run start's reads, and the
-next command would overwrite the command register before those reads
-(finding DR-12 of the design review).
-A run of N strips takes N + 2 cycles, and a 2,048-pixel line in one run takes
-256 + 2 = 258 cycles. Each further run start in a line adds two cycles.
+are not complete, and during a stall of the window bus (see Stalls). The
+run-start hold counts issued reads, not cycles. Without a stall it covers the
+two cycles after the command, so after a run start at edge 0 the next command
+is accepted at edge 3 at the earliest, and its strip at edge 8, right behind
+the first. A hold counted in cycles would end during a stall that freezes the
+run start's reads, and the next command would overwrite the command register
+before those reads (finding DR-12 of the design review). A run of N strips
+takes N + 2 cycles, and a 2,048-pixel line in one run takes 256 + 2 = 258
+cycles. Each further run start in a line adds two cycles.
 
 Stalls
 ------
@@ -271,12 +271,15 @@ Stalls
 ``win_ready`` reaches only the output buffer's entry count, its registered
 stall, ``ld_cmd_ready`` and the clock-gate enables of the buffer entries. The
 data selects of the entries come from flip-flops, so no wide enable comes
-straight from a port. The registered stall freezes all pipeline stages at
-once, command register included. A strip that is in flight when ``win_ready``
-falls still reaches the buffer, because the stall takes effect only after its
-register stage. The buffer must hold those strips, so ``OUT_DEPTH`` is one
-more than the register stages between ``win_ready`` and the pipeline enables:
-2 with one stage, 3 with two.
+straight from a port. The registered stall freezes all pipeline stages at once,
+command register included. ``ld_cmd_ready`` is low while a second strip waits
+in the output buffer behind the one on ``win_data``, and in the cycle after (a
+stall of the window bus). Since it is a register, a command can be accepted at
+an edge at which ``win_ready`` is low, and its strip then waits in the buffer.
+A strip that is in flight when ``win_ready`` falls still reaches the buffer,
+because the stall takes effect only after its register stage. The buffer must
+hold those strips, so ``OUT_DEPTH`` is one more than the register stages
+between ``win_ready`` and the pipeline enables: 2 with one stage, 3 with two.
 
 The SRAMs sample at each edge the address issued one edge earlier, before the
 registered stall is known. When a stall starts, the read-address stage
@@ -507,11 +510,16 @@ sees the read pointer from before the reset until the acknowledge.
 The register port keeps each reset in its own domain too. The held request
 (address, direction, data) has no reset, and the core side's request
 synchronizer, ``done`` and ``read_hold`` have none either, so a register reset
-reaches the core only as the synchronized fall of the request and a core reset
-never cuts a handshake short. The register side's ``done`` synchronizer
-resets to 1, so after a register reset the port takes a new request only once
-the core side has dropped ``done`` for the interrupted one. An access is
-therefore applied once and whole, or not at all.
+reaches the core only as the synchronized fall of the request. The core side
+serves an access only while the core's synchronized reset is released, so an
+access requested while the core is in reset waits, with ``reg_ack`` low, until
+the core has left reset, and is then served. ``done`` rises with the access
+that it answers and stays high until the request falls, so a core reset that
+comes after an access was served never cuts its acknowledge short. The
+register side's ``done`` synchronizer resets to 1, so after a register reset
+the port takes a new request only once the core side has dropped ``done`` for
+the interrupted one. An access is therefore applied once and whole, out of
+the core reset, or not at all.
 
 ``make check-reset-crossing`` reads the synthesized netlist and, for each of
 the three resets, fails on any path from a flip-flop that the reset clears to

@@ -189,7 +189,9 @@ each named in its commit, and not for the grade or the spare cells:
 * A new width in a frame without end starts a new frame (DR-16).
 * The register port keeps each reset in its own domain, so an access is
   applied once and whole, or not at all, and an acknowledge carries a whole
-  value (DR-20, DR-21).
+  value (DR-20, DR-21). An access requested while the core is in reset waits,
+  with ``reg_ack`` low, until the core has left reset, and is then served
+  (DR-20).
 * A run start at or past the width gives an all-zero strip (R3).
 * The metal fix revision alone adds the ``FRAME_CUT`` interlock, as a patch in
   ``eco/`` that make applies to a copy of the RTL (M1 to M5).

@@ -647,10 +647,14 @@ changes so far answer the design review's findings DR-16 to DR-22 and R3: the
 fill reset's synchronized flush, ``FRAME_CUT`` with its report at a cut frame's
 last line, the restart of a frame without end at a new width, the register
 port's resets kept in their own domains, the short fill reset, and the zero
-strip of a run start past the width (lbuf design review). The grade needed no
-RTL change: no path class failed at its placement or after its tree (findings
-G1 to G4). The metal fix's RTL is a patch in ``eco/`` that make applies to a
-copy of ``rtl/``, so ``rtl/`` stays the base's (findings M1 to M5).
+strip of a run start past the width (lbuf design review). Commit ``3e371f7``
+makes the register port serve an access only once the core has left reset
+(DR-20): an access requested during a core reset was served and acknowledged in
+it, so a write was lost and a read returned the reset value, which the
+testbench's run reset_core shows on the earlier RTL. The grade needed no RTL
+change: no path class failed at its placement or after its tree (findings G1 to
+G4). The metal fix's RTL is a patch in ``eco/`` that make applies to a copy of
+``rtl/``, so ``rtl/`` stays the base's (findings M1 to M5).
 
 Known limits
 ------------
@@ -671,6 +675,7 @@ Known limits that remain, each with its reason:
   ``test_mode`` low, for the reasons in the specification, Known limits and
   weaknesses. No test that shows either was written.
 - The SRAM's fast-corner view is at -55 C, because the kit has none at -40 C.
+  The fast corner's hold figures rest on it.
 - ``make readback-lp`` fails one comparison. The low-power revision's slow
   model asks 0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist
   timed with parasitics, over the 0.010 ns that the read-back allows a model
@@ -688,7 +693,6 @@ Known limits that remain, each with its reason:
   write data and address cost 0.089 mW more than the multiplexers that they
   replace, and leaving them out was not tried (run record Closure of the
   low-power revision).
-  The fast corner's hold figures rest on it.
 - Zero-delay simulation cannot show two reset races: a register reset that
   clears the held request while the core side takes it (the netlist check
   ``make check-reset-crossing`` holds this), and a core reset inside the setup
