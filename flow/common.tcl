@@ -473,8 +473,8 @@ proc build_tree {name net root} {
 }
 
 # Grow each buffer of a tree until its loads meet the slew target. A buffer that misses
-# it as the largest cell hands the farther half of its loads to a new buffer. Returns the
-# number of new buffers.
+# it as the largest cell hands the farther half of its loads, or its one load, to a new
+# buffer. Returns the number of new buffers.
 proc size_tree {name} {
   set cell [lindex $::static_tree_cells 0]
   set splits [llength [lsearch -all -glob [lmap inst [tree_cells $name] { $inst getName }] ${name}_tree_split_*]]
@@ -496,15 +496,26 @@ proc size_tree {name} {
           lappend loads [concat [pin_place $iterm] [list [timing_pin $iterm]]]
         }
       }
-      if {[llength $loads] < 2} continue
+      if {![llength $loads]} continue
       set driver [pin_place [$inst findITerm X]]
-      set halves [lsort -real -index 0 [lmap half [split_by_place $loads 2] {
-        list [manhattan $driver [group_centre $half]] $half
-      }]]
-      set far [lindex $halves end 1]
+      if {[llength $loads] == 1} {
+        set far $loads
+      } else {
+        set halves [lsort -real -index 0 [lmap half [split_by_place $loads 2] {
+          list [manhattan $driver [group_centre $half]] $half
+        }]]
+        set far [lindex $halves end 1]
+      }
+      set place [group_centre $far]
+      # A far half of one pin, or a buffer's only pin, would put the new buffer on that pin
+      # and leave the long wire as it was, so that the next round splits it again. That
+      # buffer goes halfway towards the pin instead, which halves the wire.
+      if {[llength $far] == 1} {
+        set place [towards $driver $place [expr {[manhattan $driver $place] / 2.0}]]
+      }
       set buffer ${name}_tree_split_$splits
       insert_buffer -buffer_cell $cell -load_pins [lmap item $far { lindex $item 2 }] \
-        -location [group_centre $far] -buffer_name $buffer -net_name $buffer
+        -location $place -buffer_name $buffer -net_name $buffer
       name_driver [lindex $far 0 2] $buffer
       incr splits
       incr added
