@@ -49,7 +49,8 @@ set sources [dict create \
   pending $pending]
 
 # The pending bit's next state is an AND-OR of the bit, the clear's NAND and the report.
-# Stop unless the routed base still has that structure.
+# Stop unless the routed base still has that structure. The AND's two inputs are alike,
+# so the bit may be on either.
 set next_driver ""
 foreach iterm [[pin_net $pending D] getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -59,10 +60,16 @@ foreach iterm [[pin_net $pending D] getITerms] {
 if {$next_driver eq "" || ![string match sg13g2_a21o_* [[$next_driver getMaster] getName]]} {
   error "mfix: the next state of cut_pending does not come from an a21o cell"
 }
-if {[pin_net $next_driver A1] ne [pin_net $pending Q]} {
-  error "mfix: [$next_driver getName]/A1 is not the pending bit"
+set clear_pin ""
+foreach {pin other} {A1 A2 A2 A1} {
+  if {[pin_net $next_driver $pin] eq [pin_net $pending Q]} {
+    set clear_pin $other
+  }
 }
-set clear_n [pin_net $next_driver A2]
+if {$clear_pin eq ""} {
+  error "mfix: neither A1 nor A2 of [$next_driver getName] is the pending bit"
+}
+set clear_n [pin_net $next_driver $clear_pin]
 set report [pin_net $next_driver B1]
 puts "mfix: next state by [$next_driver getName], clear [$clear_n getName], report [$report getName]"
 
@@ -178,10 +185,13 @@ proc new_net {name} {
   return $net
 }
 
-# Build the interlock from the island's gates. read is request, not done, not write, the
-# select of FRAME_CUT and the pending bit; the flag's next state is (flag or read) and not
-# report; the clear acts only while the flag is set.
+# Build the interlock from the island's gates. read is request, the core's synchronized
+# reset released, not done, not write, the select of FRAME_CUT and the pending bit, as
+# the register port serves an access only out of the core reset; the flag's next state is
+# (flag or read) and not report; the clear acts only while the flag is set. The
+# multiplexer, with A0 left on its tie-low, gives request and reset.
 set flag [take sg13g2_sdfrbpq_1]
+set request_live [take sg13g2_mux2_1]
 set idle_read [take sg13g2_nor2_1]
 set select_request [take sg13g2_nand2_1]
 set read_pending [take sg13g2_nand2_1]
@@ -192,6 +202,7 @@ set flag_next [take sg13g2_nor2_1]
 set clear [take sg13g2_inv_1]
 set clear_gated_n [take sg13g2_a21oi_1]
 
+set net_request_live [new_net request_live]
 set net_idle_read [new_net idle_read]
 set net_select_request [new_net select_request]
 set net_read_n [new_net read_n]
@@ -206,7 +217,9 @@ set net_clear_gated_n [new_net clear_gated_n]
 join_pin $idle_read A [pin_net [dict get $sources done] Q]
 join_pin $idle_read B [pin_net [dict get $sources write] Q]
 join_pin $idle_read Y $net_idle_read
-join_pin $select_request A [pin_net [dict get $sources request] Q]
+join_pin $request_live A1 [pin_net [dict get $sources request] Q]
+join_pin $request_live X $net_request_live
+join_pin $select_request A $net_request_live
 join_pin $select_request B [pin_net [dict get $sources select] Q]
 join_pin $select_request Y $net_select_request
 join_pin $read_pending A $net_idle_read
@@ -231,7 +244,7 @@ join_pin $clear Y $net_clear
 join_pin $clear_gated_n A1 $net_clear
 join_pin $clear_gated_n A2 $net_flag
 join_pin $clear_gated_n Y $net_clear_gated_n
-join_pin $next_driver A2 $net_clear_gated_n
+join_pin $next_driver $clear_pin $net_clear_gated_n
 
 # Follow a net back through buffers to the net that its tree starts from
 proc tree_root {net} {
@@ -250,13 +263,13 @@ proc tree_root {net} {
   error "mfix: no root above [$net getName]"
 }
 
-# Pick the net of the same tree as the template's with room for one more pin, nearest
-# to a cell, preferring nets without wires above Metal3
-proc tree_net {template near} {
+# Pick the net of the same tree as the template's with fewer than limit pins, nearest to
+# a cell, preferring nets without wires above Metal3
+proc tree_net {template near limit} {
   set root [tree_root $template]
   set best ""
   foreach net [[ord::get_db_block] getNets] {
-    if {[llength [$net getITerms]] - 1 >= $::clock_fanout_limit} continue
+    if {[llength [$net getITerms]] - 1 >= $limit} continue
     if {[tree_root $net] ne $root} continue
     set reach ""
     foreach iterm [$net getITerms] {
@@ -282,12 +295,16 @@ proc tree_net {template near} {
 }
 
 # The flag: data, clock and reset as the pending bit's, on leaf and reset nets of the
-# same trees with room for one more pin
+# same trees with room for one more pin. The clock leaf stays within the tree's leaf size
+# with the flag, so that it keeps the room for one more flop that every leaf keeps.
 set flag_place [centre $flag]
 join_pin $flag D $net_flag_next
 join_pin $flag Q $net_flag
-join_pin $flag CLK [tree_net [pin_net $pending CLK] $flag_place]
-join_pin $flag RESET_B [tree_net [pin_net $pending RESET_B] $flag_place]
+join_pin $flag CLK [tree_net [pin_net $pending CLK] $flag_place $cts_leaf_size]
+join_pin $flag RESET_B [tree_net [pin_net $pending RESET_B] $flag_place $clock_fanout_limit]
+
+# The request's multiplexer selects on a net of the same reset tree, nearest to it
+join_pin $request_live S [tree_net [pin_net $pending RESET_B] [centre $request_live] $clock_fanout_limit]
 
 # Scan: the flag goes into a chain of its clock domain, ahead of a nearby scan flop. The
 # scan input net of that flop loses its pin and is routed again whole, so it should be
@@ -321,7 +338,7 @@ if {$successor eq ""} {
   error "mfix: no scan flop of the pending bit's clock whose scan input stays below Metal4"
 }
 puts "mfix: the flag joins the chain ahead of [$successor getName]"
-join_pin $flag SCE [tree_net [pin_net $successor SCE] $flag_place]
+join_pin $flag SCE [tree_net [pin_net $successor SCE] $flag_place $clock_fanout_limit]
 join_pin $flag SCD [pin_net $successor SCD]
 join_pin $successor SCD $net_flag
 
