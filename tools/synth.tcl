@@ -60,7 +60,11 @@ read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $constrai
 # Infer clock gates on registers with a load enable, where a revision asks for them.
 # The gates' test enable is tied off here and joined to scan_en at the scan swap.
 if {[info exists synth_clock_gate_min_bits]} {
-  set_clock_gating -cells $clock_gate_master -min_bits $synth_clock_gate_min_bits
+  set except {}
+  if {[info exists synth_clock_gate_except] && [llength $synth_clock_gate_except]} {
+    set except [list -except $synth_clock_gate_except]
+  }
+  set_clock_gating -cells $clock_gate_master -min_bits $synth_clock_gate_min_bits {*}$except
 }
 
 # Synthesize
