@@ -22,10 +22,11 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set rc_corner_scale {slow 1.12 fast 0.88}
 # The flow's own timing at sign-off's RC corners: estimates at each corner's factor,
 # extraction at the technology LEF's via resistance, and a final stage that times the
-# extracted wires. The released revisions keep 0, the nominal timing that built them, so
-# that their layouts and views stay as released. A new layout sets 1 in its own settings.
+# extracted wires. Every revision is laid out with it since release 1.5: with the nominal
+# timing, the grade's layout of the register port's repair left a crossing into the read
+# data hold 0.10 ns over its bound at sign-off's slow corner, which its repairs never saw.
 # SIGNOFF_RC sets it for scripts that build nothing, since the stamps hash files only.
-set signoff_rc 0
+set signoff_rc 1
 if {[info exists ::env(SIGNOFF_RC)] && $::env(SIGNOFF_RC) ne ""} {
   if {$::env(SIGNOFF_RC) ni {0 1}} {
     error "settings: SIGNOFF_RC is $::env(SIGNOFF_RC), expected 0 or 1"
