@@ -10,6 +10,20 @@ set threads 4
 # smaller bank, with its latch and its own clock net, costs more than the bank's clock
 # pins save.
 set synth_clock_gate_min_bits 8
+# Registers whose load enable is high in most cycles of their clock keep their
+# multiplexers: a gate and its buffers there cost more than the clock pins save. In the
+# workload the read slot, the stage flags and fill control's write data and address load
+# in 100%, 100% and 73% of the cycles of their clock (43.6% of clk_core under the write
+# root gate, open 59.9%), and with gates they took 0.096, 0.069 and 0.104 mW more than
+# the base's registers on the layout of commit 5a3cf06.
+set synth_clock_gate_except {
+  u_load_unit.a_enable* u_load_unit.p_word* u_load_unit.p_enable*
+  u_load_unit.a_valid* u_load_unit.a_push* u_load_unit.a_end* u_load_unit.line_open*
+  u_load_unit.reads_left* u_load_unit.s_valid* u_load_unit.s_push* u_load_unit.s_end*
+  u_load_unit.s_enable* u_load_unit.c_valid* u_load_unit.c_push* u_load_unit.m_valid*
+  u_load_unit.m_push*
+  u_fill_ctrl.write_data* u_fill_ctrl.write_address*
+}
 
 # The revision goes into today's chip at today's budgets, so the flow needs no targets
 # of its own on the north ports
