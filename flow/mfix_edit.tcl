@@ -73,7 +73,60 @@ set clear_n [pin_net $next_driver $clear_pin]
 set report [pin_net $next_driver B1]
 puts "mfix: next state by [$next_driver getName], clear [$clear_n getName], report [$report getName]"
 
-# Take the island nearest to the cells that the fix connects
+# Count a net's wire shapes on Metal4 and above
+proc upper_wires {net} {
+  set count 0
+  foreach shape [wire_shapes $net] {
+    if {[shape_layer $shape] in {Metal4 Metal5 TopMetal1}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pin boxes of cells, signal pins alone
+proc pin_boxes {insts} {
+  set boxes {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether a net's Metal2 wires or first vias cover one of the boxes
+proc covers {net boxes} {
+  foreach shape [wire_shapes $net] {
+    if {[shape_layer $shape] ni {Metal2}} continue
+    if {[lindex $shape 0] eq "via"} {
+      set box [[lindex $shape 1] getBBox]
+      set xmin [expr {[lindex $shape 2] + [$box xMin]}]
+      set ymin [expr {[lindex $shape 3] + [$box yMin]}]
+      set xmax [expr {[lindex $shape 2] + [$box xMax]}]
+      set ymax [expr {[lindex $shape 3] + [$box yMax]}]
+    } else {
+      lassign [lrange $shape 2 end] xmin ymin xmax ymax
+    }
+    foreach pin $boxes {
+      lassign $pin px1 py1 px2 py2
+      if {$xmin < $px2 && $xmax > $px1 && $ymin < $py2 && $ymax > $py1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The spares that the fix takes, by master and count, in the order in which it takes them
+set needs {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_nor2_1 2 sg13g2_nand2_1 2 sg13g2_inv_1 3
+  sg13g2_o21ai_1 1 sg13g2_a21oi_1 1}
+
+# Take the island nearest to the cells that the fix connects whose cells for the fix lie
+# under no net with wires above Metal3. Such a net would have to be routed again whole
+# to free the pins, which the fix must not do, since it keeps Metal4 and above.
 set anchor_x 0
 set anchor_y 0
 set anchors [concat [dict values $sources] [list $next_driver]]
@@ -89,7 +142,7 @@ foreach inst [$block getInsts] {
     dict lappend islands $island $inst
   }
 }
-set best ""
+set reaches {}
 foreach island [dict keys $islands] {
   set members [dict get $islands $island]
   set x 0
@@ -99,14 +152,48 @@ foreach island [dict keys $islands] {
     incr x $cx
     incr y $cy
   }
-  set reach [distance $anchor [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
-  if {$best eq "" || $reach < $best} {
-    set best $reach
-    set chosen $island
+  lappend reaches [list [distance $anchor [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]] $island]
+}
+if {![llength $reaches]} {
+  error "mfix: the layout holds no spare island"
+}
+set upper_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [upper_wires $net]} {
+    lappend upper_nets $net
   }
 }
-if {$best eq ""} {
-  error "mfix: the layout holds no spare island"
+set chosen ""
+foreach entry [lsort -integer -index 0 $reaches] {
+  lassign $entry reach island
+  set picked {}
+  foreach {master count} $needs {
+    set of [lsearch -all -inline -exact -index 1 [lmap inst [dict get $islands $island] {
+      list $inst [[$inst getMaster] getName] }] $master]
+    if {[llength $of] < $count} {
+      set picked {}
+      break
+    }
+    foreach pair [lrange $of 0 $count-1] {
+      lappend picked [lindex $pair 0]
+    }
+  }
+  if {![llength $picked]} {
+    puts "mfix: island $island passed over: it lacks a cell of the fix"
+    continue
+  }
+  set boxes [pin_boxes $picked]
+  set blocking [lmap net $upper_nets { expr {[covers $net $boxes] ? [$net getName] : [continue]} }]
+  if {[llength $blocking]} {
+    puts "mfix: island $island passed over, [format %.1f [expr {$reach / 1000.0}]] um away: its cells for the fix lie under $blocking, with wires above Metal3"
+    continue
+  }
+  set chosen $island
+  set best $reach
+  break
+}
+if {$chosen eq ""} {
+  error "mfix: no spare island has the fix's cells clear of wires above Metal3"
 }
 puts "mfix: island $chosen, [format %.1f [expr {$best / 1000.0}]] um from the cells it joins"
 
@@ -128,17 +215,6 @@ proc take {master} {
   lappend ::used $inst
   $inst setDoNotTouch 0
   return $inst
-}
-
-# Count a net's wire shapes on Metal4 and above
-proc upper_wires {net} {
-  set count 0
-  foreach shape [wire_shapes $net] {
-    if {[shape_layer $shape] in {Metal4 Metal5 TopMetal1}} {
-      incr count
-    }
-  }
-  return $count
 }
 
 # A net that loses a pin, and a new net, is routed again as a whole, and so is a net that
@@ -354,30 +430,9 @@ foreach inst $used {
 }
 foreach net [$block getNets] {
   if {[$net isSpecial] || ([dict exists $touched [$net getName]] && [dict get $touched [$net getName]] eq "whole")} continue
-  foreach shape [wire_shapes $net] {
-    if {[shape_layer $shape] ni {Metal2}} continue
-    if {[lindex $shape 0] eq "via"} {
-      set box [[lindex $shape 1] getBBox]
-      set xmin [expr {[lindex $shape 2] + [$box xMin]}]
-      set ymin [expr {[lindex $shape 3] + [$box yMin]}]
-      set xmax [expr {[lindex $shape 2] + [$box xMax]}]
-      set ymax [expr {[lindex $shape 3] + [$box yMax]}]
-    } else {
-      lassign [lrange $shape 2 end] xmin ymin xmax ymax
-    }
-    set hit 0
-    foreach pin $covered {
-      lassign $pin px1 py1 px2 py2
-      if {$xmin < $px2 && $xmax > $px1 && $ymin < $py2 && $ymax > $py1} {
-        set hit 1
-        break
-      }
-    }
-    if {$hit} {
-      dict set touched [$net getName] whole
-      puts "mfix: [$net getName] covers a pin of the fix and is routed again, [upper_wires $net] shapes above Metal3"
-      break
-    }
+  if {[covers $net $covered]} {
+    dict set touched [$net getName] whole
+    puts "mfix: [$net getName] covers a pin of the fix and is routed again, [upper_wires $net] shapes above Metal3"
   }
 }
 
