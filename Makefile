@@ -443,15 +443,17 @@ pin-tables-grade-check:
 
 # Checksums of the views for a release, with paths from the build folder. The GDS carries
 # the time it was written, so only the check of sign-off's drc ties it to the database.
-# Release 1.4 adds the low-power revision, and the five revisions of release 1.3 keep its
-# views, so their 50 views are compared with release 1.3's sums as well.
-RELEASE := 1.4
-RELEASE_KEPT := 1.3
+# Release 1.5 lays all six revisions out again with the register port's repair, so it
+# keeps no view of an earlier release. A release that keeps the views of the one before
+# names it in RELEASE_KEPT and those views' folders in RELEASE_KEPT_FOLDERS, and its sums
+# are then written only while those views are unchanged.
+RELEASE := 1.5
+RELEASE_KEPT :=
 RELEASE_VIEWS := lbuf.lef lbuf.v lbuf.sdc lbuf_pins.txt $(notdir $(HANDOFF_LIBS) $(HANDOFF_SPEFS))
-RELEASE_KEPT_FOLDERS := handoff handoff/eco handoff/mfix g150/handoff 4k/handoff
-RELEASE_FOLDERS := $(RELEASE_KEPT_FOLDERS) lp/handoff
+RELEASE_KEPT_FOLDERS :=
+RELEASE_FOLDERS := handoff handoff/eco handoff/mfix g150/handoff 4k/handoff lp/handoff
 RELEASE_SUMS := runs/release-$(RELEASE).sha256
-RELEASE_KEPT_SUMS := runs/release-$(RELEASE_KEPT).sha256
+RELEASE_KEPT_SUMS := $(if $(RELEASE_KEPT),runs/release-$(RELEASE_KEPT).sha256)
 # Targets that write the views first. With RELEASE_BUILDS empty, the views in the build
 # folder are compared as they are.
 RELEASE_BUILDS ?= handoff handoff-eco handoff-mfix grade-handoff handoff-4k handoff-lp
@@ -477,11 +479,12 @@ sums=$(2); \
   fi
 endef
 
-# Write the release's sums, only while the kept views still equal release 1.3's
+# Write the release's sums, only while the kept views, if any, still equal the earlier
+# release's
 .PHONY: release-sums release-check
 release-sums: $(RELEASE_BUILDS)
 	@status=0; \
-	$(call release_compare,$(RELEASE_KEPT),$(RELEASE_KEPT_SUMS),$(RELEASE_KEPT_FOLDERS)); \
+	$(if $(RELEASE_KEPT),$(call release_compare,$(RELEASE_KEPT),$(RELEASE_KEPT_SUMS),$(RELEASE_KEPT_FOLDERS));) \
 	if [ $$status -ne 0 ]; then \
 	  echo "release-sums: FAIL, no sums of release $(RELEASE) are written while a view of release $(RELEASE_KEPT) differs"; \
 	  exit 1; \
@@ -492,11 +495,11 @@ release-sums: $(RELEASE_BUILDS)
 	mv $(RELEASE_SUMS).new $(RELEASE_SUMS)
 	@echo "release-sums: wrote $(RELEASE_SUMS), $$(grep -vc '^#' $(RELEASE_SUMS)) views"
 
-# Compare the views with release 1.3's sums and with the release's own. Both comparisons
-# run, and a missing sums file fails the check.
+# Compare the views with the release's own sums, and with the kept release's where there
+# is one. Each comparison runs, and a missing sums file fails the check.
 release-check: $(RELEASE_BUILDS)
 	@status=0; \
-	$(call release_compare,$(RELEASE_KEPT),$(RELEASE_KEPT_SUMS),$(RELEASE_KEPT_FOLDERS)); \
+	$(if $(RELEASE_KEPT),$(call release_compare,$(RELEASE_KEPT),$(RELEASE_KEPT_SUMS),$(RELEASE_KEPT_FOLDERS));) \
 	$(call release_compare,$(RELEASE),$(RELEASE_SUMS),$(RELEASE_FOLDERS)); \
 	exit $$status
 
