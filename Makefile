@@ -126,10 +126,14 @@ $(BUILD_DIR)/route/global.odb: $(BUILD_DIR)/route/global.sha
 	$(PNR) -log $(BUILD_DIR)/route/global.log flow/global_route.tcl
 	awk '/Final congestion report/ { table = "" } /Final congestion report/, /^Total/ { table = table $$0 "\n" } END { printf "%s", table }' \
 	  $(BUILD_DIR)/route/global.log > $(BUILD_DIR)/route/reports/overflow.rpt
-$(BUILD_DIR)/route/detail.sha: $(BUILD_DIR)/route/global.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS) FORCE
+# The repair of the last slew and load violations on the extracted wires follows, and
+# leaves a layout without one as it is
+$(BUILD_DIR)/route/detail.sha: $(BUILD_DIR)/route/global.odb flow/detail_route.tcl flow/route_eco.tcl $(SETTINGS) \
+  $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD_DIR)/route/lbuf.odb: $(BUILD_DIR)/route/detail.sha
 	$(PNR) -log $(BUILD_DIR)/route/detail.log flow/detail_route.tcl
+	$(PNR) -log $(BUILD_DIR)/route/eco.log flow/route_eco.tcl
 route: $(BUILD_DIR)/route/lbuf.odb
 
 # Fill, final database, DEF and netlist, then the checks again on the routed layout
