@@ -22,14 +22,23 @@ def main():
         text = channel.read()
 
     # Find the first two-input gate of a swappable kind with a pin on the named register of the
-    # unit. A register a few edges from a port keeps the difference within the prover's reach,
+    # unit, or on a net that buffers or inverters drive from it, up to two cells deep. A
+    # register a few edges from a port keeps the difference within the prover's reach,
     # where a deep counter such as the frame's row count left it undecided.
     found = None
     net = "\\" + arguments.unit + "." + arguments.net
+    nets = {name for name in re.findall(r"(\\\S+)", text) if name.startswith(net)}
+    repeater = re.compile(r"^\s*sg13g2_(?:buf|inv)_\d+\s+\S+\s*\(([^;]*)\)\s*;", re.M)
+    for _ in range(2):
+        for cell in repeater.finditer(text):
+            pins = dict(re.findall(r"\.(\w+)\(\s*(\S+)\s*\)", cell.group(1)))
+            if pins.get("A") in nets:
+                nets.add(pins.get("X", pins.get("Y")))
     for kind, other in SWAPS:
         gate = re.compile(r"^(\s*)sg13g2_" + kind + r"_(\d+)(\s+(\S+)\s*\(([^;]*)\)\s*;)", re.M)
         for candidate in gate.finditer(text):
-            if net in candidate.group(5):
+            pins = re.findall(r"\.\w+\(\s*(\S+)\s*\)", candidate.group(5))
+            if any(pin in nets for pin in pins):
                 found = candidate
                 break
         if found:
