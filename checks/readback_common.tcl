@@ -17,101 +17,101 @@ set figure_corners {slow typ fast}
 set netlist_tolerance 0.010
 set figures {
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision base
-   setup {0.695 0.438 0.271} hold {1.384 0.844 0.549}}
+   setup {0.727 0.439 0.262} hold {1.390 0.867 0.588}}
   {name "win_ready" ports {win_ready} clock clk_core revision base
-   setup {0.204 0.122 0.070} hold {1.216 0.738 0.474}}
+   setup {0.183 0.080 0.028} hold {1.276 0.807 0.545}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision base
-   setup {1.529 0.941 0.601} hold {0.281 0.188 0.139}}
+   setup {1.284 0.783 0.495} hold {0.349 0.226 0.163}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision base
-   setup {2.406 1.458 0.936} hold {-0.271 -0.157 -0.093}}
+   setup {2.437 1.474 0.925} hold {-0.218 -0.124 -0.079}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision base
-   output {{3.814 3.826} {2.275 2.286} {1.431 1.441}}}
+   output {{2.933 3.027} {1.793 1.859} {1.180 1.213}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision base
-   output {{2.330 3.607} {1.457 2.181} {0.963 1.374}}}
+   output {{2.392 3.608} {1.506 2.192} {1.003 1.391}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision base
-   output {{1.542 1.587} {0.946 0.975} {0.621 0.636}}}
+   output {{1.548 1.591} {0.956 0.983} {0.626 0.640}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision base
-   output {{0.799 0.942} {0.502 0.582} {0.337 0.381}}}
+   output {{0.756 0.888} {0.477 0.554} {0.323 0.367}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision eco
-   setup {0.695 0.438 0.271} hold {1.384 0.844 0.549}}
+   setup {0.727 0.439 0.262} hold {1.390 0.867 0.588}}
   {name "win_ready" ports {win_ready} clock clk_core revision eco
-   setup {0.204 0.122 0.070} hold {1.216 0.738 0.474}}
+   setup {0.183 0.080 0.028} hold {1.276 0.807 0.545}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision eco
-   setup {1.550 0.954 0.609} hold {0.241 0.163 0.125}}
+   setup {1.299 0.794 0.504} hold {0.351 0.227 0.164}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision eco
-   setup {2.406 1.458 0.936} hold {-0.271 -0.157 -0.093}}
+   setup {2.437 1.474 0.925} hold {-0.218 -0.124 -0.079}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision eco
-   output {{3.814 3.826} {2.275 2.286} {1.431 1.441}}}
+   output {{2.933 3.027} {1.793 1.859} {1.180 1.213}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision eco
-   output {{2.330 3.607} {1.457 2.181} {0.963 1.374}}}
+   output {{2.392 3.608} {1.506 2.192} {1.003 1.391}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision eco
-   output {{1.650 1.711} {1.004 1.044} {0.656 0.676}}}
+   output {{1.676 1.738} {1.025 1.066} {0.668 0.689}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision eco
-   output {{0.799 0.942} {0.502 0.582} {0.337 0.381}}}
+   output {{0.756 0.888} {0.477 0.554} {0.323 0.367}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision mfix
-   setup {0.695 0.438 0.271} hold {1.384 0.844 0.549}}
+   setup {0.727 0.439 0.262} hold {1.390 0.867 0.588}}
   {name "win_ready" ports {win_ready} clock clk_core revision mfix
-   setup {0.204 0.122 0.070} hold {1.216 0.738 0.474}}
+   setup {0.183 0.080 0.028} hold {1.276 0.807 0.545}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision mfix
-   setup {1.529 0.941 0.601} hold {0.281 0.188 0.139}}
+   setup {1.284 0.783 0.495} hold {0.349 0.226 0.163}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision mfix
-   setup {2.412 1.462 0.938} hold {-0.273 -0.158 -0.093}}
+   setup {2.437 1.473 0.925} hold {-0.218 -0.124 -0.079}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision mfix
-   output {{3.814 3.826} {2.275 2.286} {1.431 1.441}}}
+   output {{2.933 3.027} {1.793 1.859} {1.180 1.213}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision mfix
-   output {{2.330 3.607} {1.457 2.181} {0.963 1.374}}}
+   output {{2.392 3.608} {1.506 2.192} {1.003 1.391}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision mfix
-   output {{1.542 1.587} {0.946 0.975} {0.621 0.636}}}
+   output {{1.548 1.591} {0.956 0.983} {0.626 0.640}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision mfix
-   output {{0.799 0.942} {0.502 0.582} {0.337 0.381}}}
+   output {{0.756 0.888} {0.477 0.554} {0.323 0.367}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision g150
-   setup {1.056 0.622 0.374} hold {1.193 0.738 0.493}}
+   setup {1.402 0.847 0.525} hold {1.042 0.666 0.459}}
   {name "win_ready" ports {win_ready} clock clk_core revision g150
-   setup {0.623 0.322 0.165} hold {0.919 0.581 0.394}}
+   setup {0.708 0.393 0.198} hold {0.941 0.615 0.420}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision g150
-   setup {1.306 0.790 0.487} hold {0.431 0.280 0.205}}
+   setup {1.900 1.166 0.725} hold {0.289 0.186 0.137}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision g150
-   setup {3.063 1.727 1.013} hold {-0.021 -0.000 0.011}}
+   setup {1.934 1.187 0.748} hold {-0.149 -0.079 -0.044}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision g150
-   output {{3.368 3.542} {2.011 2.135} {1.283 1.343}}}
+   output {{3.099 3.246} {1.870 1.976} {1.211 1.264}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision g150
-   output {{2.224 3.987} {1.395 2.381} {0.920 1.483}}}
+   output {{2.129 3.114} {1.349 1.917} {0.898 1.229}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision g150
-   output {{2.548 2.661} {1.543 1.621} {1.004 1.042}}}
+   output {{1.349 1.367} {0.841 0.849} {0.557 0.564}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision g150
-   output {{1.095 1.273} {0.680 0.782} {0.451 0.512}}}
+   output {{0.894 1.505} {0.564 0.895} {0.380 0.558}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision 4k
-   setup {0.734 0.413 0.213} hold {1.213 0.786 0.552}}
+   setup {0.718 0.403 0.211} hold {1.410 0.905 0.620}}
   {name "win_ready" ports {win_ready} clock clk_core revision 4k
-   setup {0.178 0.048 -0.009} hold {1.238 0.804 0.555}}
+   setup {0.347 0.142 0.031} hold {1.067 0.693 0.490}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision 4k
-   setup {1.915 1.096 0.680} hold {0.311 0.207 0.153}}
+   setup {1.525 0.933 0.595} hold {0.338 0.227 0.166}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision 4k
-   setup {1.759 1.045 0.650} hold {-0.147 -0.074 -0.039}}
+   setup {1.782 1.093 0.697} hold {-0.250 -0.142 -0.082}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision 4k
-   output {{3.483 3.531} {2.132 2.167} {1.388 1.408}}}
+   output {{3.477 3.629} {2.120 2.231} {1.389 1.444}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision 4k
-   output {{2.689 3.782} {1.698 2.320} {1.135 1.490}}}
+   output {{2.635 3.866} {1.664 2.357} {1.111 1.514}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision 4k
-   output {{1.486 1.527} {0.918 0.941} {0.600 0.614}}}
+   output {{1.838 1.926} {1.113 1.177} {0.717 0.749}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision 4k
-   output {{0.906 1.069} {0.569 0.664} {0.383 0.440}}}
+   output {{0.826 1.117} {0.522 0.682} {0.351 0.441}}}
   {name "ld_cmd inputs" ports {ld_cmd_valid ld_cmd_start_px[*] ld_cmd_run_start} clock clk_core revision lp
-   setup {1.430 0.872 0.525} hold {1.263 0.775 0.510}}
+   setup {1.224 0.729 0.436} hold {1.302 0.821 0.552}}
   {name "win_ready" ports {win_ready} clock clk_core revision lp
-   setup {0.730 0.395 0.214} hold {1.054 0.653 0.433}}
+   setup {0.722 0.395 0.216} hold {1.242 0.780 0.518}}
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision lp
-   setup {1.798 1.094 0.690} hold {0.287 0.191 0.139}}
+   setup {1.252 0.761 0.482} hold {0.311 0.209 0.155}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision lp
-   setup {2.336 1.375 0.853} hold {-0.267 -0.159 -0.094}}
+   setup {2.015 1.187 0.731} hold {-0.079 -0.037 -0.019}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision lp
-   output {{3.138 3.259} {1.882 1.969} {1.201 1.243}}}
+   output {{3.242 3.357} {1.957 2.042} {1.260 1.301}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision lp
-   output {{2.297 3.740} {1.439 2.245} {0.945 1.404}}}
+   output {{2.394 3.776} {1.501 2.281} {0.990 1.441}}}
   {name "fill_ready" ports {fill_ready} clock clk_fill revision lp
-   output {{1.372 1.409} {0.845 0.870} {0.558 0.571}}}
+   output {{1.469 1.518} {0.905 0.939} {0.594 0.612}}}
   {name "reg outputs" ports {reg_ack reg_rdata[*]} clock clk_reg revision lp
-   output {{0.803 1.117} {0.500 0.680} {0.333 0.437}}}
+   output {{0.938 1.151} {0.586 0.708} {0.392 0.463}}}
 }
 
 # Print one comparison

@@ -15,8 +15,10 @@ a reading of release 1.1, M1 to M5 from a reading of the plan of the spare
 cells and the metal fix, R13 to R15 from a reading of release 1.2, D1 to
 D4 from a reading of the plan of the 4,096-pixel derivative, R16 to R18
 from a reading of release 1.2.1 and the derivative's first full pass, R19 and
-R20 from a reading of release 1.3, and L1 to L4 from a reading of the plan of
-the low-power revision against its limits, before the revision was built. The status names the test or run that closed a
+R20 from a reading of release 1.3, L1 to L4 from a reading of the plan of
+the low-power revision against its limits, before the revision was built, and
+R21 to R24 and L5 from the layouts of all six revisions with the register
+port's repair (DR-20), for release 1.5. The status names the test or run that closed a
 finding and its result, or the reason the finding stays open. The testbench
 runs are those of the sign-off run ``full1`` for DR-1 to DR-14, of ``full3``
 for DR-15 to DR-18, of ``full4`` for DR-19 to R4, of the release 1.1 run for
@@ -618,8 +620,9 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
      - The flow times at sign-off's RC corners behind the setting
        ``signoff_rc``: capacitance at 1.12 and 0.88, the technology LEF's
        via resistance in extraction, and a final stage that times the
-       extracted wires. The released revisions keep it off so that their
-       layouts stay as released, and the derivative turns it on.
+       extracted wires. Every revision turns it on since release 1.5; until
+       then the released revisions kept it off so that their layouts stayed
+       as released.
      - ``make timing-correlation`` on the base as released and on the
        derivative
      - Closed. On the base's released layout the flow's worst setup and hold
@@ -826,6 +829,75 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        survivor ``u_load_unit.a_push`` never reset. The register and the
        testbench are unchanged, so 20 of 20 comes from another draw, not from
        a better test (run record Release 1.4 sign-off).
+
+   * - R21
+     - The tree sizing split a buffer that missed the slew target as the
+       largest cell by handing its farther half to a new buffer on that half's
+       place. With one pin in that half, the new buffer stood on the pin and
+       left the long wire as it was: the base's ``scan_en_tree_8_3``, a
+       ``sg13g2_buf_16`` with two loads 410 um away, read 0.591 ns against the
+       0.5 ns target after 16 rounds, and a derivative repeater with one load
+       read 0.558 ns and was never split.
+     - high
+     - A far half of one pin, and a buffer's one load, take the new buffer
+       halfway towards the pin.
+     - the tree check at global placement of every revision
+     - Closed. Every revision's placement passes its tree check; the base's
+       scan enable tree ends at 0.479 ns after 3 splits.
+   * - R22
+     - The metal fix's edit assumed the base's structure: the pending bit on
+       ``A1`` of its next-state ``a21o``, a clock leaf with room under
+       Liberty's limit of 8, and the nearest island's pins free of upper
+       metal. On the new base the bit was on ``A2``, the leaf took a seventh
+       sink in the west strip against the clock tree check's 6, and a net with
+       Metal4 wires covered a pin in island 9. The read term also lacked the
+       core reset that the register port's repair put into the fix's RTL.
+     - high
+     - The edit takes the bit from either input, a leaf that stays within the
+       tree's leaf size, and the nearest island whose cells for the fix lie
+       under no net with wires above Metal3, and builds the read through a
+       spare multiplexer on the core reset tree.
+     - sign-off's ``equiv`` and ``frozen`` checks and the own clock tree and
+       spare checks of the fix
+     - Closed. The fix takes 11 spares of island 14 and passes ``equiv`` and
+       ``frozen`` in ``mfix4``.
+   * - R23
+     - With the flow's nominal timing, the grade's new layout missed sign-off's
+       slow corner by 0.101 ns on the crossing from
+       ``u_regs.held_select[6]`` into ``u_regs.read_hold[16]`` under its
+       6.5 ns bound, through ``sg13g2_inv_1`` cells driving up to 149 fF, which
+       the flow's repairs never saw; the base's worst setup fell to +0.179 ns.
+     - high
+     - Every revision is laid out with ``signoff_rc`` on (R14).
+     - sign-off's ``slack`` check of every revision
+     - Closed. The grade gives +0.557 ns and the base +0.747 ns in sign-off's
+       slack check of the new layouts.
+   * - R24
+     - The base laid out at sign-off's RC corners failed sign-off's electrical
+       check on one pin: ``load_slew62313``, a ``sg13g2_buf_1``, drove
+       304.1 fF of routed wire against its 300 fF limit. The repairs judge
+       loads on the global routes' estimate, and no stage repaired after the
+       detailed route.
+     - high
+     - A last step of the route stage times the extracted wires and gives a
+       buffer or inverter over its slew or load limit the next larger cell,
+       routes the nets that changed again and stops unless the result is
+       clean (``flow/route_eco.tcl``).
+     - sign-off's ``electrical`` check of every revision
+     - Closed. The step sized that buffer to ``sg13g2_buf_2`` with no router
+       violation, and ``full6`` passes ``electrical``.
+   * - L5
+     - The low-power revision's layout with the register port's repair gave
+       56.261 mW against its goal of 56.0 mW. Three sets of inferred gates
+       cost power: the load unit's read slot and stage flags load in every
+       cycle of the workload, and fill control's write data and address in 73%
+       of their branch's cycles, and with gates they took 0.096, 0.069 and
+       0.104 mW more than the base's registers.
+     - high
+     - Synthesis infers no gate for those registers
+       (``synth_clock_gate_except``), which leaves 57 inferred gates.
+     - sign-off's ``power_mw`` goal
+     - Closed. ``lp2`` meets the goal.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

@@ -6,8 +6,11 @@ SRAMs and 39,950 standard cells, among them 416 spare cells and their 156 ties
 in 26 islands. It routes its signals on Metal1 to Metal5 and takes its supply
 on TopMetal1. ``make handoff`` writes the views of the base revision to
 ``build/handoff`` from the routed layout of ``make layout``, in about 13 s. The
-figures below come from the views of commit ``de45e05``, unless a sign-off
-check is named.
+tables of boundary figures come from the views of commit ``2f989db`` (release
+1.5), which ``make readback`` and its kin hold them to. The other figures
+below come from the views of commit ``de45e05`` (release 1.2), unless a
+sign-off check or another commit is named, and were not measured again on the
+layouts of release 1.5.
 
 The ECO revision, the metal fix revision and the 150 MHz grade have views of
 their own. ``make handoff-eco`` writes the same files for the ECO revision to
@@ -276,15 +279,15 @@ pin capacitances of the models therefore hold no long internal wires. At the
 slow corner they are 2.7 to 10.1 fF on the inputs other than ``scan_in``
 (up to 17.9 fF), and 1.1 to 4.6 fF on the outputs.
 
-The models of commit ``de45e05`` give the boundary as below, against the
+The models of commit ``2f989db`` (release 1.5) give the boundary as below, against the
 clock edge at the block's clock pin, at zero input transition and a 15 fF
 load. Setup and hold are the worst of each group's pins, and clock-to-output
 spans the earliest to the latest arc. The clock-to-output figures are the
 model's tables read at 15 fF of total load, the pin's own capacitance
 included. A timer adds the capacitance of each output pin in the model, at
 most 4.6 fF, to your load, so with 15 fF of your own it reports each span up
-to 0.01 ns later at the slow corner (3.833 ns for ``ld_cmd_ready`` and
-3.616 ns for the window outputs, from ``make readback``).
+to 0.01 ns later at the slow corner (3.034 ns for ``ld_cmd_ready`` and
+3.615 ns for the window outputs, from ``make readback``).
 
 .. list-table::
    :header-rows: 1
@@ -298,59 +301,59 @@ to 0.01 ns later at the slow corner (3.833 ns for ``ld_cmd_ready`` and
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - | setup
        | hold
-     - | 0.695
-       | 1.384
-     - | 0.438
-       | 0.844
-     - | 0.271
-       | 0.549
+     - | 0.727
+       | 1.390
+     - | 0.439
+       | 0.867
+     - | 0.262
+       | 0.588
    * - ``win_ready``
      - | setup
        | hold
-     - | 0.204
-       | 1.216
-     - | 0.122
-       | 0.738
-     - | 0.070
-       | 0.474
+     - | 0.183
+       | 1.276
+     - | 0.080
+       | 0.807
+     - | 0.028
+       | 0.545
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup
        | hold
-     - | 1.529
-       | 0.281
-     - | 0.941
-       | 0.188
-     - | 0.601
-       | 0.139
+     - | 1.284
+       | 0.349
+     - | 0.783
+       | 0.226
+     - | 0.495
+       | 0.163
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - | setup
        | hold
-     - | 2.406
-       | -0.271
-     - | 1.458
-       | -0.157
-     - | 0.936
-       | -0.093
+     - | 2.437
+       | -0.218
+     - | 1.474
+       | -0.124
+     - | 0.925
+       | -0.079
    * - ``ld_cmd_ready``
      - clock-to-output
-     - 3.814 to 3.826
-     - 2.275 to 2.286
-     - 1.431 to 1.441
+     - 2.933 to 3.027
+     - 1.793 to 1.859
+     - 1.180 to 1.213
    * - ``win_valid``, ``win_data``
      - clock-to-output
-     - 2.330 to 3.607
-     - 1.457 to 2.181
-     - 0.963 to 1.374
+     - 2.392 to 3.608
+     - 1.506 to 2.192
+     - 1.003 to 1.391
    * - ``fill_ready``
      - clock-to-output
-     - 1.542 to 1.587
-     - 0.946 to 0.975
-     - 0.621 to 0.636
+     - 1.548 to 1.591
+     - 0.956 to 0.983
+     - 0.626 to 0.640
    * - ``reg_ack``, ``reg_rdata``
      - clock-to-output
-     - 0.799 to 0.942
-     - 0.502 to 0.582
-     - 0.337 to 0.381
+     - 0.756 to 0.888
+     - 0.477 to 0.554
+     - 0.323 to 0.367
 
 Not in the views
 ----------------
@@ -464,7 +467,7 @@ byte, and ``make pin-tables-grade-check`` holds it to the pin tables above.
 The grade's models give the boundary below, read as for the base: against the
 clock edge at the block's clock pin, at zero input transition and 15 fF of
 total load. With 15 fF of your own load, a timer reports the latest
-``ld_cmd_ready`` at 3.549 ns and the latest window output at 3.994 ns at the
+``ld_cmd_ready`` at 3.253 ns and the latest window output at 3.120 ns at the
 slow corner.
 
 .. list-table::
@@ -479,70 +482,70 @@ slow corner.
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - | setup
        | hold
-     - | 1.056
-       | 1.193
-     - | 0.622
-       | 0.738
-     - | 0.374
-       | 0.493
+     - | 1.402
+       | 1.042
+     - | 0.847
+       | 0.666
+     - | 0.525
+       | 0.459
    * - ``win_ready``
      - | setup
        | hold
-     - | 0.623
-       | 0.919
-     - | 0.322
-       | 0.581
-     - | 0.165
-       | 0.394
+     - | 0.708
+       | 0.941
+     - | 0.393
+       | 0.615
+     - | 0.198
+       | 0.420
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup
        | hold
-     - | 1.306
-       | 0.431
-     - | 0.790
-       | 0.280
-     - | 0.487
-       | 0.205
+     - | 1.900
+       | 0.289
+     - | 1.166
+       | 0.186
+     - | 0.725
+       | 0.137
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - | setup
        | hold
-     - | 3.063
-       | -0.021
-     - | 1.727
-       | -0.000
-     - | 1.013
-       | 0.011
+     - | 1.934
+       | -0.149
+     - | 1.187
+       | -0.079
+     - | 0.748
+       | -0.044
    * - ``ld_cmd_ready``
      - clock-to-output
-     - 3.368 to 3.542
-     - 2.011 to 2.135
-     - 1.283 to 1.343
+     - 3.099 to 3.246
+     - 1.870 to 1.976
+     - 1.211 to 1.264
    * - ``win_valid``, ``win_data``
      - clock-to-output
-     - 2.224 to 3.987
-     - 1.395 to 2.381
-     - 0.920 to 1.483
+     - 2.129 to 3.114
+     - 1.349 to 1.917
+     - 0.898 to 1.229
    * - ``fill_ready``
      - clock-to-output
-     - 2.548 to 2.661
-     - 1.543 to 1.621
-     - 1.004 to 1.042
+     - 1.349 to 1.367
+     - 0.841 to 0.849
+     - 0.557 to 0.564
    * - ``reg_ack``, ``reg_rdata``
      - clock-to-output
-     - 1.095 to 1.273
-     - 0.680 to 0.782
-     - 0.451 to 0.512
+     - 0.894 to 1.505
+     - 0.564 to 0.895
+     - 0.380 to 0.558
 
 Against the base, the grade differs as follows:
 
 * ``clk_core`` is 6.666 ns in ``lbuf.sdc`` and in the models, and every
   ``clk_core`` budget above is a share of it.
-* At the slow corner the load command inputs need 0.36 ns and ``win_ready``
-  0.42 ns more setup. The window outputs are up to 0.38 ns later, and the
-  latest ``ld_cmd_ready`` is 0.28 ns earlier.
-* ``fill_ready`` is 1.0 to 1.1 ns later, and the fill inputs' hold is 0.15 ns
-  longer and their setup 0.22 ns shorter at the slow corner, because the grade
-  places the fill FIFO beside bank 0 in the spine instead of at the west edge.
+* At the slow corner the load command inputs need 0.68 ns and ``win_ready``
+  0.53 ns more setup. The window outputs are up to 0.49 ns earlier, and the
+  latest ``ld_cmd_ready`` is 0.22 ns later.
+* ``fill_ready`` is up to 0.22 ns earlier, and the fill inputs need 0.62 ns
+  more setup and 0.06 ns less hold at the slow corner. The register inputs
+  need 0.50 ns less setup, and the register outputs are up to 0.62 ns later.
   All stay inside the fill budget.
 * ``reg_ack`` and ``reg_rdata`` are up to 0.33 ns later and the register
   inputs need 0.66 ns more setup, inside the register budget.
@@ -566,11 +569,10 @@ change, and Metal4 and above keep every shape. The ECO revision and the
 ``make handoff-mfix`` writes its views, with the base's file names, to
 ``build/handoff/mfix``. Its abstract equals the base's in size, pins, layers,
 rectangles and antenna figures (``make dropin-check-mfix``), and its pin table
-equals the base's byte for byte. The timing models differ from the base's only
-at the register inputs, because the fix adds loads to two of the held request's
-registers: their setup grows by 0.006, 0.004 and 0.002 ns at the slow, typical
-and fast corners, to 2.412, 1.462 and 0.938 ns, and their hold becomes -0.273,
--0.158 and -0.093 ns. ``make readback-mfix`` reads the views against these
+equals the base's byte for byte. The timing models give the base's boundary
+figures within 0.001 ns: the register inputs' typical setup, which the fix's
+loads on two of the held request's registers move, is 1.473 ns against the
+base's 1.474 ns. ``make readback-mfix`` reads the views against these
 figures.
 
 For the host's driver, the fix changes one rule. A write of 1 to
@@ -787,7 +789,7 @@ The low-power revision
 today's chip in the base's slot. Its RTL, testbench, clocks, modes, port
 budgets, die, pins, SRAM places, power grid, spare cells and the clocks and
 lengths of its scan chains are the base's, so the pin order, port budgets and crossings of the sections above
-hold unchanged. Synthesis infers 73 clock gates on the load enables of the
+hold unchanged. Synthesis infers 57 clock gates on the load enables of the
 load unit, fill control, the fill FIFO's read pointer and the register block's
 cut count, and the tree, repeaters and sizing are laid out for power (lbuf
 specification, Low-power revision).
@@ -864,59 +866,59 @@ total load, read as for the base:
    * - ``ld_cmd_valid``, ``ld_cmd_start_px``, ``ld_cmd_run_start``
      - | setup
        | hold
-     - | 1.430
-       | 1.263
-     - | 0.872
-       | 0.775
-     - | 0.525
-       | 0.510
+     - | 1.224
+       | 1.302
+     - | 0.729
+       | 0.821
+     - | 0.436
+       | 0.552
    * - ``win_ready``
      - | setup
        | hold
-     - | 0.730
-       | 1.054
+     - | 0.722
+       | 1.242
      - | 0.395
-       | 0.653
-     - | 0.214
-       | 0.433
+       | 0.780
+     - | 0.216
+       | 0.518
    * - ``fill_valid``, ``fill_data``, ``fill_eol``
      - | setup
        | hold
-     - | 1.798
-       | 0.287
-     - | 1.094
-       | 0.191
-     - | 0.690
-       | 0.139
+     - | 1.252
+       | 0.311
+     - | 0.761
+       | 0.209
+     - | 0.482
+       | 0.155
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - | setup
        | hold
-     - | 2.336
-       | -0.267
-     - | 1.375
-       | -0.159
-     - | 0.853
-       | -0.094
+     - | 2.015
+       | -0.079
+     - | 1.187
+       | -0.037
+     - | 0.731
+       | -0.019
    * - ``ld_cmd_ready``
      - clock-to-output
-     - 3.138 to 3.259
-     - 1.882 to 1.969
-     - 1.201 to 1.243
+     - 3.242 to 3.357
+     - 1.957 to 2.042
+     - 1.260 to 1.301
    * - ``win_valid``, ``win_data``
      - clock-to-output
-     - 2.297 to 3.740
-     - 1.439 to 2.245
-     - 0.945 to 1.404
+     - 2.394 to 3.776
+     - 1.501 to 2.281
+     - 0.990 to 1.441
    * - ``fill_ready``
      - clock-to-output
-     - 1.372 to 1.409
-     - 0.845 to 0.870
-     - 0.558 to 0.571
+     - 1.469 to 1.518
+     - 0.905 to 0.939
+     - 0.594 to 0.612
    * - ``reg_ack``, ``reg_rdata``
      - clock-to-output
-     - 0.803 to 1.117
-     - 0.500 to 0.680
-     - 0.333 to 0.437
+     - 0.938 to 1.151
+     - 0.586 to 0.708
+     - 0.392 to 0.463
 
 ``make readback-lp`` reads the views against these figures. Its comparison of
 every port between the slow model and the netlist timed with its parasitics

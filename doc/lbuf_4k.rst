@@ -382,28 +382,27 @@ of ``ld_cmd_start_px[1]``, as for the base, the load command pin with the
 least setup margin on this layout too.
 
 The figures are those of the views that ``make handoff-4k`` wrote from the
-closure layout, which run ``4k2`` signed off (layout scripts and settings of
-commit ``7b6b1cb``), taken at the worst pin of each
-group with zero input transition and 15 fF of total output capacitance, in
-ns. The read-back holds the models to them within 0.005 ns and the netlist
-within 0.010 ns, so they must be written again from the views of every new
-layout of the derivative.
+layout of commit ``2f989db`` (release 1.5), which run ``4k3`` signed off, taken
+at the worst pin of each group with zero input transition and 15 fF of total
+output capacitance, in ns. The read-back holds the models to them within 0.005
+ns and the netlist within 0.010 ns, so they must be written again from the
+views of every new layout of the derivative.
 
 ===================  ===============  ==============  ==============  ==============
 Ports                Figure           Slow            Typical         Fast
 ===================  ===============  ==============  ==============  ==============
-load command inputs  setup            0.734           0.413           0.213
-load command inputs  hold             1.213           0.786           0.552
-``win_ready``        setup            0.178           0.048           -0.009
-``win_ready``        hold             1.238           0.804           0.555
-fill inputs          setup            1.915           1.096           0.680
-fill inputs          hold             0.311           0.207           0.153
-register inputs      setup            1.759           1.045           0.650
-register inputs      hold             -0.147          -0.074          -0.039
-``ld_cmd_ready``     clock-to-output  3.483 to 3.531  2.132 to 2.167  1.388 to 1.408
-window outputs       clock-to-output  2.689 to 3.782  1.698 to 2.320  1.135 to 1.490
-``fill_ready``       clock-to-output  1.486 to 1.527  0.918 to 0.941  0.600 to 0.614
-register outputs     clock-to-output  0.906 to 1.069  0.569 to 0.664  0.383 to 0.440
+load command inputs  setup            0.718           0.403           0.211
+load command inputs  hold             1.410           0.905           0.620
+``win_ready``        setup            0.347           0.142           0.031
+``win_ready``        hold             1.067           0.693           0.490
+fill inputs          setup            1.525           0.933           0.595
+fill inputs          hold             0.338           0.227           0.166
+register inputs      setup            1.782           1.093           0.697
+register inputs      hold             -0.250          -0.142          -0.082
+``ld_cmd_ready``     clock-to-output  3.477 to 3.629  2.120 to 2.231  1.389 to 1.444
+window outputs       clock-to-output  2.635 to 3.866  1.664 to 2.357  1.111 to 1.514
+``fill_ready``       clock-to-output  1.838 to 1.926  1.113 to 1.177  0.717 to 0.749
+register outputs     clock-to-output  0.826 to 1.117  0.522 to 0.682  0.351 to 0.441
 ===================  ===============  ==============  ==============  ==============
 
 Release 1.3 added these views, all but the GDS, to the checksums of a release,

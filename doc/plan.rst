@@ -422,8 +422,9 @@ open, and a ``CG_ENABLE`` bit of 0 forces its root gate open without any
 effect on data.
 
 The low-power revision adds the clock gates that synthesis infers on load
-enables of eight bits or more, each below the root gate of its branch, with its
-test enable on ``scan_en`` (section Low-power revision). The base, the ECO
+enables of eight bits or more, but for three sets whose enables are high in
+most cycles, each below the root gate of its branch, with its test enable on
+``scan_en`` (section Low-power revision). The base, the ECO
 revision, the metal fix revision, the grade and the derivative have none.
 
 Clock tree
@@ -1021,16 +1022,21 @@ the die, and the port buffering passes over ``test_mode`` under its case
 analysis, so both get a buffer tree that the flow builds from their sinks'
 places after global placement: groups of at most eight pins within 300 um,
 repeaters past 600 um, and cells grown until every tree pin is below 0.5 ns of
-slew. The core reset gets a tree of the same kind. The placement repair had
+slew. A cell that misses it as the largest size hands its farther pins to a
+new buffer, which goes halfway towards a single far pin. The core reset gets a tree of the same kind. The placement repair had
 strung its 5,345 reset pins into a chain of about 60 buffers, whose length set
 the recovery margin at the far banks. Each port's first cell is fixed on the
 nearest free site within 100 um of its pin, unless a path through it would
 then keep less than 0.5 ns of slack, and no signal port net of the base is
-longer than 100 um. The placement repair works to a slew of 0.75 ns, because
-the flow's nominal extraction underrates the long north band wires against
-sign-off's maximum RC. The repair at global route stays as a guard, and its
+longer than 100 um. The placement repair works to a slew of 0.75 ns against
+the long north band wires. The repair at global route stays as a guard, and its
 report, ``route/reports/repair_design.rpt``, lists what it inserted and why.
-It inserted nothing on the base and the grade.
+It inserted nothing on the base and the grade. After the detailed route, the
+stage's last step times the extracted wires at sign-off's RC corners and gives
+each buffer or inverter over its slew or load limit the next larger cell, then
+routes the nets of the cells that changed or moved again
+(``flow/route_eco.tcl``). On the base of release 1.5 it sized one slew buffer
+that drove 304 fF against its 300 fF limit.
 
 The fix
 ~~~~~~~
@@ -1046,19 +1052,24 @@ per report, so the counts of two reports do not matter.
 
 ``make mfix-cone`` reads the synthesized netlists of the base and of the fix
 and counts the data cones of the changed and the new register, the pending
-bit and the flag. Synthesis builds them from 20 gates, 10 of them buffers and
+bit and the flag. Synthesis builds them from 17 gates, 6 of them buffers and
 inverters, and two flops. The fix reuses the base's nets of the pending bit's
 next state, so the spares need to make only the gates below, which one island
-holds. The island nearest to the register port, island 9 in the west strip,
-stands 72 um from the cells that the fix joins, and island 8, about 350 um
-below it in the same strip, holds the same mix, so the two islands in reach
-hold more than twice what the fix takes.
+holds. The edit takes the nearest island whose cells for the fix lie under no
+net with wires above Metal3, since such a net would have to be routed again
+to free a pin. On the base of release 1.5 the nearest, island 9 in the west
+strip, stands 38.7 um from the cells that the fix joins, but a net with
+Metal4 wires covers one of its pins, so the fix takes island 14, about 320 um
+above it in the same strip and 388.6 um from those cells.
 
 ==================  ======================  ===================================
 Spare               Function                Inputs
 ==================  ======================  ===================================
+``mux2``            request out of the      request synchronizer, core reset
+                    core reset              tree (``A0`` stays tied low)
 ``nor2``            not done, not write     ``done``, ``held_write``
-``nand2``           not (request, select)   request synchronizer, ``held_select[6]``
+``nand2``           not (request, select)   the multiplexer above,
+                                            ``held_select[6]``
 ``nand2``           not read                the NOR above, ``cut_pending``
 ``inv``             not flag                flag
 ``o21ai``           flag or read            the two NANDs, not flag
@@ -1074,8 +1085,9 @@ Spare               Function                Inputs
 and splices their wires into the base's DEF, without adding, removing,
 resizing or moving a cell, and without the antenna repair. The flop joins a
 leaf of the core clock tree and nets of the core reset and scan enable trees,
-each with room for one more pin, and chain 1 ahead of ``u_regs.read_hold[29]``,
-so that chain grows to 898 flops. The stage picks the flop that the flag goes
+each with room for one more pin, the clock leaf within the tree's leaf size of
+six, and chain 0 ahead of ``u_regs.frame_rows[5]``, so that chain grows to
+898 flops. The stage picks the flop that the flag goes
 ahead of so that the scan input net it breaks is short and has no wire above
 Metal3. The stage writes its own chain report from the fix's
 netlist, and the list of the spares that it used for the own checks. Every
@@ -1322,11 +1334,17 @@ Clock gates from synthesis
 
 Synthesis turns every load enable that at least eight flip-flops share into
 ``sg13g2_slgcp_1`` gates. A gate on a smaller bank, with its latch and its own
-clock net, costs more than the bank's clock pins save. The revision's netlist
-has 73 such gates for 488 bits: 38 on the free-running branch of ``clk_core``
-(load unit, register block, fill FIFO read pointer) and 35 under ``gate_write``
-(fill control), each under the root gate of its branch, so the root gates still
-stop the gated banks at idle. Another 95 bits in smaller sets and 32 bits whose
+clock net, costs more than the bank's clock pins save. So does a gate whose
+enable is high in most cycles of its clock: the revision's settings keep the
+multiplexers of the load unit's read slot and stage flags, which load in every
+cycle of the workload, and of fill control's write data and address, which
+load in 73% of the cycles of their root gate's branch
+(``synth_clock_gate_except``). With gates they took 0.096, 0.069 and
+0.104 mW more than the base's registers. The revision's netlist has 57 gates
+for 369 bits: 31 on the free-running branch of ``clk_core`` (load unit,
+register block, fill FIFO read pointer) and 26 under ``gate_write`` (fill
+control), each under the root gate of its branch, so the root gates still stop
+the gated banks at idle. Another 89 bits in smaller sets and 32 bits whose
 enable comes across a clock crossing keep their multiplexers. The kit's gate
 drives at most eight pins, so synthesis splits a wide enable over several
 gates of four to eight bits.

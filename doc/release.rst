@@ -1,7 +1,7 @@
-lbuf release 1.4
+lbuf release 1.5
 ================
 
-Release 1.4 hands over ``lbuf``, the sliding-window line buffer of the
+Release 1.5 hands over ``lbuf``, the sliding-window line buffer of the
 line-scan vision processor, as six layouts:
 
 * the base revision at 137 MHz, with the load commands at 40% and the window
@@ -26,9 +26,30 @@ line-scan vision processor, as six layouts:
 A clone of the repository carries no tags. The README's release table names
 the commit that the release is built and signed off from, and the commit that
 its tag names, which records the release run and changes only documents and
-run records after it. Set the tag with ``git tag v1.4 COMMIT``. The run
-record Release 1.4 sign-off gives the sign-off of that commit from a clean
+run records after it. Set the tag with ``git tag v1.5 COMMIT``. The run
+record Release 1.5 sign-off gives the sign-off of that commit from a clean
 checkout, with the release bars of the sign-off command, for all six.
+
+Release 1.5 lays all six revisions out again, since their RTL changed: the
+register port serves an access only once the core has left reset (DR-20). An
+access requested while the core is in reset waits with ``reg_ack`` low and is
+then served, where release 1.4 served it in the reset, lost a write and
+returned the reset value for a read (lbuf interface, Resets). No port, pin,
+register or budget changes. Every view changes with the new layouts, so
+release 1.5 keeps none of release 1.4's checksums. The layout flow changed
+with it (lbuf design review, R21 to R24 and L5):
+
+* Every revision is laid out at sign-off's RC corners (``signoff_rc``), as
+  the derivative was.
+* The tree sizing splits a long wire halfway instead of on its far pin.
+* A last step of the route stage repairs slew and load violations on the
+  extracted wires; on the base it sized one slew buffer up.
+* The metal fix's edit builds the interlock's read out of the core reset, and
+  takes a clock leaf that keeps the tree's leaf size and an island whose
+  cells lie clear of the upper metals: island 14, with 11 spares.
+* The low-power revision keeps the multiplexers of three sets of registers
+  whose enables are high in most cycles, which leaves 57 inferred clock gates.
+* The own idle power check times the slow corner (1.08 V, 125 C).
 
 Release 1.4 changes no layout and no view of the five revisions of release
 1.3. It adds the low-power revision (specification, Low-power revision; lbuf
@@ -88,12 +109,11 @@ back. ``make handoff``, ``make handoff-eco``, ``make handoff-mfix``, ``make
 grade-handoff``, ``make handoff-4k`` and ``make handoff-lp`` write the views on
 their own, and build the layouts first when they are missing.
 
-``runs/release-1.4.sha256`` holds the checksums of the 60 views other than the
+``runs/release-1.5.sha256`` holds the checksums of the 60 views other than the
 GDS, with paths from the build folder, and ``make release-check`` compares the
-views that you built with them. It also compares the 50 views of the five
-earlier revisions with ``runs/release-1.3.sha256``, which release 1.4 keeps
-unchanged. The GDS carries the time at which it was written, so it is tied to
-the layout database by sign-off's ``drc`` check instead.
+views that you built with them. The GDS carries the time at which it was
+written, so it is tied to the layout database by sign-off's ``drc`` check
+instead.
 
 .. list-table::
    :header-rows: 1

@@ -717,15 +717,10 @@ Known limits that remain, each with its reason:
   1.0 to 1.1 ns later than the base's. It stays inside the fill budget.
 - No stage repairs shift-mode hold at the scan inputs, which set the grade's
   worst hold of +0.061 ns.
-- The flow's timing at sign-off's RC corners (``signoff_rc`` in the flow
-  settings) is off for the released revisions, so that they keep building the
-  layouts and views of release 1.2 byte for byte. Their final stage times the
-  global-route estimate, which on the base read the worst shift-mode setup
-  slack 1.465 ns above sign-off's, and their extraction is nominal with every
-  via at a tenth of the technology LEF's resistance, as in release 1.2's
-  hand-off SPEFs. A new layout, such as the lbuf_4k derivative, must set
-  ``signoff_rc 1`` in its own settings. Stage stamps hash files, not the
-  ``SIGNOFF_RC`` variable, so a layout must not be built with that variable.
+- Every revision is laid out with the flow's timing at sign-off's RC corners
+  (``signoff_rc`` in the flow settings) since release 1.5. Stage stamps hash
+  files, not the ``SIGNOFF_RC`` variable, so a layout must not be built with
+  that variable.
 - With ``signoff_rc`` on, the flow's extraction reads about 2% more capacitance
   than sign-off's. On the base of release 1.2 it reads the worst setup slack
   0.111 ns under sign-off's, and single endpoints up to 0.209 ns under. The
