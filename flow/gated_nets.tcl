@@ -10,6 +10,9 @@ set reports $build/$stage/reports
 file mkdir $reports
 set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $tech_lef
+if {$signoff_rc} {
+  keep_via_resistance
+}
 read_lef $cell_lef
 read_lef $sram_lef
 read_liberty $kit_lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -18,7 +21,27 @@ read_db $build/$stage/lbuf.odb
 set ::clock_tree_built 1
 read_constraints 0
 set_propagated_clock [all_clocks]
-set parasitics [stage_parasitics $build/$stage/gated]
+# Extract a routed stage at the nominal capacitance, which is the typical corner's, or
+# estimate one that is only placed. The flow's stage parasitics take the slow corner's
+# capacitance in a session of one corner when signoff_rc is on.
+proc typical_parasitics {folder} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      if {$::signoff_rc} {
+        restore_via_resistance
+      }
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::rcx_rules
+      file mkdir $folder
+      write_spef $folder/lbuf.spef
+      read_spef $folder/lbuf.spef
+      return extracted
+    }
+  }
+  estimate_parasitics -placement
+  return estimated
+}
+set parasitics [typical_parasitics $build/$stage/gated]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
