@@ -274,13 +274,25 @@ MFIX_SCRIPTS := flow/mfix_edit.tcl flow/mfix_route.tcl flow/mfix_finish.tcl flow
 $(MFIX_DIR)/inputs.sha: $(BUILD_DIR)/final/lbuf.odb $(BUILD_DIR)/scan/chains.rpt $(MFIX_SCRIPTS) $(SETTINGS) \
   $(CONSTRAINTS) FORCE
 	$(stamp)
+# A branch net that breaks the antenna rule in the first pass takes its branch from its
+# driver in a second pass, which must then be clean.
 $(MFIX_DIR)/final/lbuf.odb: $(MFIX_DIR)/inputs.sha
 	cp $(BUILD_DIR)/final/lbuf.def $(MFIX_DIR)/start.def
-	$(PNR) -log $(MFIX_DIR)/edit.log flow/mfix_edit.tcl
-	$(PNR) -log $(MFIX_DIR)/route.log flow/mfix_route.tcl
-	python3 flow/def_splice.py --base $(MFIX_DIR)/edit.def --routed $(MFIX_DIR)/routed.def \
-	  --nets $(MFIX_DIR)/routes.txt --out $(MFIX_DIR)/spliced.def
-	$(PNR) -log $(MFIX_DIR)/final.log flow/mfix_finish.tcl
+	rm -f $(MFIX_DIR)/driver_nets.txt $(MFIX_DIR)/antenna_nets.txt
+	@for pass in 1 2; do \
+	  echo "mfix: pass $$pass"; \
+	  $(PNR) -log $(MFIX_DIR)/edit.log flow/mfix_edit.tcl || exit 1; \
+	  $(PNR) -log $(MFIX_DIR)/route.log flow/mfix_route.tcl || exit 1; \
+	  python3 flow/def_splice.py --base $(MFIX_DIR)/edit.def --routed $(MFIX_DIR)/routed.def \
+	    --nets $(MFIX_DIR)/routes.txt --out $(MFIX_DIR)/spliced.def || exit 1; \
+	  if $(PNR) -log $(MFIX_DIR)/final.log flow/mfix_finish.tcl; then exit 0; fi; \
+	  if [ $$pass -eq 1 ] && [ -s $(MFIX_DIR)/antenna_nets.txt ]; then \
+	    mv $(MFIX_DIR)/antenna_nets.txt $(MFIX_DIR)/driver_nets.txt; \
+	    echo "mfix: a second pass takes the branches of $$(tr '\n' ' ' < $(MFIX_DIR)/driver_nets.txt)from their drivers"; \
+	  else \
+	    echo "mfix: FAIL, the final stage of pass $$pass stopped"; exit 1; \
+	  fi; \
+	done
 	@mkdir -p $(MFIX_DIR)/scan
 	python3 flow/chain_report.py --netlist $(MFIX_DIR)/final/lbuf.v --chains $(BUILD_DIR)/scan/chains.rpt \
 	  --out $(MFIX_DIR)/scan/chains.rpt

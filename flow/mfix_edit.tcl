@@ -219,7 +219,16 @@ proc take {master} {
 
 # A net that loses a pin, and a new net, is routed again as a whole, and so is a net that
 # only gains pins and has no wire above Metal3. A net with wires above Metal3 that only
-# gains pins keeps its wires, and gets a branch from its pin nearest to the new ones.
+# gains pins keeps its wires, and gets a branch from its pin nearest to the new ones. A
+# branch from a load pin has no diffusion on its own layers until the upper metals join
+# it, so a branch net that broke the antenna rule in the stage's first pass, listed in
+# driver_nets.txt, takes its branch from its driver's pin in the second.
+set driver_nets {}
+if {[file exists $mfix/driver_nets.txt]} {
+  set channel [open $mfix/driver_nets.txt]
+  set driver_nets [split [string trim [read $channel]]]
+  close $channel
+}
 set touched [dict create]
 set gained [dict create]
 set branch_pins [dict create]
@@ -242,6 +251,14 @@ proc join_pin {inst pin net} {
       if {$nearest eq "" || $reach < $nearest} {
         set nearest $reach
         dict set branch_pins $name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+    if {$name in $::driver_nets} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set branch_pins $name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+          puts "mfix: $name takes its branch from its driver's pin [dict get $branch_pins $name]"
+        }
       }
     }
     dict set touched $name branch
@@ -340,12 +357,17 @@ proc tree_root {net} {
 }
 
 # Pick the net of the same tree as the template's with fewer than limit pins, nearest to
-# a cell, preferring nets without wires above Metal3
-proc tree_net {template near limit} {
+# a cell, preferring nets without wires above Metal3. With leaf set, only a net that
+# clocks a flip-flop is taken, so that a clock joins a leaf and not a net of the tree
+# above the leaves.
+proc tree_net {template near limit {leaf 0}} {
   set root [tree_root $template]
   set best ""
   foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getITerms]] - 1 >= $limit} continue
+    if {$leaf && ![llength [lmap iterm [$net getITerms] {
+      expr {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]]} continue
     if {[tree_root $net] ne $root} continue
     set reach ""
     foreach iterm [$net getITerms] {
@@ -376,7 +398,7 @@ proc tree_net {template near limit} {
 set flag_place [centre $flag]
 join_pin $flag D $net_flag_next
 join_pin $flag Q $net_flag
-join_pin $flag CLK [tree_net [pin_net $pending CLK] $flag_place $cts_leaf_size]
+join_pin $flag CLK [tree_net [pin_net $pending CLK] $flag_place $cts_leaf_size 1]
 join_pin $flag RESET_B [tree_net [pin_net $pending RESET_B] $flag_place $clock_fanout_limit]
 
 # The request's multiplexer selects on a net of the same reset tree, nearest to it

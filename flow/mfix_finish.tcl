@@ -14,7 +14,25 @@ check_supplies
 # Check the antenna rules on the rerouted nets, which no repair may touch now
 set reports $mfix/final/reports
 file mkdir $reports
-check_antennas -report_file $reports/antenna.rpt
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas} {
+  # List the violating nets for the edit's second pass, which takes their branches from their drivers
+  set channel [open $reports/antenna.rpt]
+  set net ""
+  set violating {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+    } elseif {[string match "*(VIOLATED)*" $line] && $net ne "" && $net ni $violating} {
+      lappend violating $net
+    }
+  }
+  close $channel
+  set channel [open $mfix/antenna_nets.txt w]
+  puts $channel [join $violating "\n"]
+  close $channel
+  error "mfix: $antennas antenna violations on the nets that the fix routed ([join $violating]), see $reports/antenna.rpt"
+}
 
 # Time the extracted layout, with the fix's paths on their own
 stage_parasitics $reports

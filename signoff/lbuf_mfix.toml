@@ -77,7 +77,7 @@ reason = "register reset, which resets the register side of the register port; t
 start = "build/mfix/start.def"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "Metal4", "Metal5", "Via3", "Via4"]
-except = ["spare_9_sdfrbpq_0"]
+except = ["spare_14_sdfrbpq_0"]
 reason = "the interlock's flip-flop is a spare scan flop of the base, which the fix joins to a core clock leaf"
 
 # The interlock's own bench: the erratum's sequence, clears without a read, a read racing a
