@@ -274,11 +274,11 @@ MFIX_SCRIPTS := flow/mfix_edit.tcl flow/mfix_route.tcl flow/mfix_finish.tcl flow
 $(MFIX_DIR)/inputs.sha: $(BUILD_DIR)/final/lbuf.odb $(BUILD_DIR)/scan/chains.rpt $(MFIX_SCRIPTS) $(SETTINGS) \
   $(CONSTRAINTS) FORCE
 	$(stamp)
-# A branch net that breaks the antenna rule in the first pass takes its branch from its
-# driver in a second pass, which must then be clean.
+# A branch net that breaks the antenna rule or a rule of the router's checker in the first
+# pass takes its branch from its driver in a second pass, which must then be clean.
 $(MFIX_DIR)/final/lbuf.odb: $(MFIX_DIR)/inputs.sha
 	cp $(BUILD_DIR)/final/lbuf.def $(MFIX_DIR)/start.def
-	rm -f $(MFIX_DIR)/driver_nets.txt $(MFIX_DIR)/antenna_nets.txt
+	rm -f $(MFIX_DIR)/driver_nets.txt $(MFIX_DIR)/violating_nets.txt
 	@for pass in 1 2; do \
 	  echo "mfix: pass $$pass"; \
 	  $(PNR) -log $(MFIX_DIR)/edit.log flow/mfix_edit.tcl || exit 1; \
@@ -286,8 +286,8 @@ $(MFIX_DIR)/final/lbuf.odb: $(MFIX_DIR)/inputs.sha
 	  python3 flow/def_splice.py --base $(MFIX_DIR)/edit.def --routed $(MFIX_DIR)/routed.def \
 	    --nets $(MFIX_DIR)/routes.txt --out $(MFIX_DIR)/spliced.def || exit 1; \
 	  if $(PNR) -log $(MFIX_DIR)/final.log flow/mfix_finish.tcl; then exit 0; fi; \
-	  if [ $$pass -eq 1 ] && [ -s $(MFIX_DIR)/antenna_nets.txt ]; then \
-	    mv $(MFIX_DIR)/antenna_nets.txt $(MFIX_DIR)/driver_nets.txt; \
+	  if [ $$pass -eq 1 ] && [ -s $(MFIX_DIR)/violating_nets.txt ]; then \
+	    mv $(MFIX_DIR)/violating_nets.txt $(MFIX_DIR)/driver_nets.txt; \
 	    echo "mfix: a second pass takes the branches of $$(tr '\n' ' ' < $(MFIX_DIR)/driver_nets.txt)from their drivers"; \
 	  else \
 	    echo "mfix: FAIL, the final stage of pass $$pass stopped"; exit 1; \

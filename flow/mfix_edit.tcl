@@ -221,8 +221,9 @@ proc take {master} {
 # only gains pins and has no wire above Metal3. A net with wires above Metal3 that only
 # gains pins keeps its wires, and gets a branch from its pin nearest to the new ones. A
 # branch from a load pin has no diffusion on its own layers until the upper metals join
-# it, so a branch net that broke the antenna rule in the stage's first pass, listed in
-# driver_nets.txt, takes its branch from its driver's pin in the second.
+# it, and its splice beside the old via at that pin can leave a notch, so a branch net
+# that broke the antenna rule or a rule of the router's checker in the stage's first
+# pass, listed in driver_nets.txt, takes its branch from its driver's pin in the second.
 set driver_nets {}
 if {[file exists $mfix/driver_nets.txt]} {
   set channel [open $mfix/driver_nets.txt]

@@ -11,27 +11,43 @@ read_constraints 0
 set mfix $build/mfix
 check_supplies
 
-# Check the antenna rules on the rerouted nets, which no repair may touch now
+# Check the antenna rules and the router's rules on the spliced nets, which no repair
+# may touch now
 set reports $mfix/final/reports
 file mkdir $reports
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-if {$antennas} {
-  # List the violating nets for the edit's second pass, which takes their branches from their drivers
-  set channel [open $reports/antenna.rpt]
-  set net ""
-  set violating {}
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      set net $name
-    } elseif {[string match "*(VIOLATED)*" $line] && $net ne "" && $net ni $violating} {
-      lappend violating $net
+drt::check_drc -output_file $reports/drc.rpt
+set violating {}
+set net ""
+set channel [open $reports/antenna.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+    set net $name
+  } elseif {[string match "*(VIOLATED)*" $line] && $net ne "" && $net ni $violating} {
+    lappend violating $net
+  }
+}
+close $channel
+set spacing 0
+set channel [open $reports/drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr spacing
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name ni $violating} {
+      lappend violating $name
     }
   }
-  close $channel
-  set channel [open $mfix/antenna_nets.txt w]
+}
+close $channel
+puts "mfix: $antennas antenna violations and $spacing router rule violations on the spliced layout"
+if {$antennas || $spacing} {
+  # List the nets for the edit's second pass, which takes their branches from their drivers
+  set channel [open $mfix/violating_nets.txt w]
   puts $channel [join $violating "\n"]
   close $channel
-  error "mfix: $antennas antenna violations on the nets that the fix routed ([join $violating]), see $reports/antenna.rpt"
+  error "mfix: $antennas antenna and $spacing router rule violations on the nets that the fix routed ([join $violating]), see $reports/antenna.rpt and $reports/drc.rpt"
 }
 
 # Time the extracted layout, with the fix's paths on their own
