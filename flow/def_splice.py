@@ -63,7 +63,17 @@ def add_branch(kept, branch, name, spacing=500):
     for (x, y), (ox, oy) in snaps:
         moved = []
         for piece in pieces:
-            if re.search(rf"\(\s*{x}\s+{y}\s*\)\s+RECT\b", piece):
+            patch = re.fullmatch(rf"\s*(\w+)\s+\(\s*{x}\s+{y}\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)\s*", piece)
+            if patch:
+                # A patch of the router's at the dropped via fills a notch beside it. Where the
+                # old via lies on the same row or column, the patch stretches from the old via
+                # to its own place, so that it still fills the notch; elsewhere it goes.
+                layer = patch.group(1)
+                left, bottom, right, top = (int(patch.group(i)) for i in range(2, 6))
+                if oy == y or ox == x:
+                    left, right = min(left, left + ox - x), max(right, right + ox - x)
+                    bottom, top = min(bottom, bottom + oy - y), max(top, top + oy - y)
+                    moved.append(f"{layer} ( {x} {y} ) RECT ( {left} {bottom} {right} {top} )")
                 continue
             piece = re.sub(rf"\(\s*{x}\s+", f"( {ox} ", piece)
             piece = re.sub(rf"\(\s*(-?\d+|\*)\s+{y}(\s*\))", rf"( \1 {oy}\2", piece)
