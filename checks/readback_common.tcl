@@ -55,7 +55,7 @@ set figures {
   {name "fill inputs" ports {fill_valid fill_data[*] fill_eol} clock clk_fill revision mfix
    setup {1.284 0.783 0.495} hold {0.349 0.226 0.163}}
   {name "reg inputs" ports {reg_req reg_write reg_addr[*] reg_wdata[*]} clock clk_reg revision mfix
-   setup {2.437 1.473 0.925} hold {-0.218 -0.124 -0.079}}
+   setup {2.437 1.474 0.925} hold {-0.218 -0.124 -0.079}}
   {name "ld_cmd_ready" ports {ld_cmd_ready} clock clk_core revision mfix
    output {{2.933 3.027} {1.793 1.859} {1.180 1.213}}}
   {name "win outputs" ports {win_valid win_data[*]} clock clk_core revision mfix

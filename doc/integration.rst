@@ -570,10 +570,8 @@ change, and Metal4 and above keep every shape. The ECO revision and the
 ``build/handoff/mfix``. Its abstract equals the base's in size, pins, layers,
 rectangles and antenna figures (``make dropin-check-mfix``), and its pin table
 equals the base's byte for byte. The timing models give the base's boundary
-figures within 0.001 ns: the register inputs' typical setup, which the fix's
-loads on two of the held request's registers move, is 1.473 ns against the
-base's 1.474 ns. ``make readback-mfix`` reads the views against these
-figures.
+figures of the tables above, and ``make readback-mfix`` reads the views
+against them.
 
 For the host's driver, the fix changes one rule. A write of 1 to
 ``FRAME_CUT[0]`` clears the bit only after a read has returned it set, and is
@@ -737,22 +735,22 @@ and ``constrained`` checks passed in both modes in ``4k2``.
      - 40% of 40 ns
      - 40% of 40 ns
 
-The 512x64 SRAM gives its read data too late for the base's clock plan, so
-the block clocks each bank's capture flip-flops 0.3 ns after the bank's SRAM
-clock pin (lbuf_4k layout notes, section Read capture clock). The capture
-flip-flops sit between the SRAMs and the rotate-merge register and lie on no
-port's path in functional mode, so the offset does not change how the ports
-are timed. They do hold the latest ``clk_core`` clock pins. On the closure
-layout the clock tree check read 2.612 ns of insertion at a capture
-flip-flop at the slow corner, and 0.453 ns of skew with the offset. Balance your tree on the block's port registers, not on its latest
-clock pin.
+The 512x64 SRAM gives its read data too late for the base's clock plan, so the
+block clocks each bank's capture flip-flops 0.3 ns after the bank's SRAM clock
+pin (lbuf_4k layout notes, section Read capture clock). The capture flip-flops
+sit between the SRAMs and the rotate-merge register and lie on no port's path
+in functional mode, so the offset does not change how the ports are timed. They
+do hold the latest ``clk_core`` clock pins. On the layout of commit ``2f989db``
+the clock tree check read 2.552 ns of insertion at a capture flip-flop at the
+slow corner, and 0.533 ns of skew with the offset. Balance your tree on the
+block's port registers, not on its latest clock pin.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's ``power`` check averages the
 whole workload run at the typical corner with the SRAMs included, against
-58.12 mW for the base. The idle check (``make 4k-check-idle-power``) compares
+57.863 mW for the base (``full6``). The idle check (``make 4k-check-idle-power``) compares
 the standard cells alone in the workload's idle and full-load windows, so its
 full-load figure is not the sign-off total. Idle must stay at most 15% of
 full load. The ``ir`` check took each rail's static drop at sign-off's total
@@ -762,16 +760,17 @@ specification allows 3% on each rail.
 ==========================================  =====================  ======
 Figure                                      Value                  Run
 ==========================================  =====================  ======
-Power, whole workload run, SRAMs included   73.14 mW               ``4k2``
-Standard cells, full-load window            71.322 mW              (1)
-Standard cells, idle window                 5.960 mW, 8.4% of      (1)
+Power, whole workload run, SRAMs included   73.70 mW               ``4k3``
+Standard cells, full-load window            60.938 mW              (1)
+Standard cells, idle window                 5.163 mW, 8.5% of      (1)
                                             full load
-Static IR drop, ``VDD``                     0.075% (0.896 mV)      ``4k2``
-Static IR drop, ``VSS``                     0.125% (1.504 mV)      ``4k2``
+Static IR drop, ``VDD``                     0.067% (0.802 mV)      ``4k3``
+Static IR drop, ``VSS``                     0.072% (0.869 mV)      ``4k3``
 ==========================================  =====================  ======
 
-(1) ``make 4k-check-idle-power`` on the closure layout, with the activity of
-the testbench's workload run.
+(1) ``make 4k-check-idle-power`` on the layout of commit ``2f989db``, at the
+slow corner (1.08 V, 125 C), with the activity of the testbench's workload
+run.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -821,8 +820,9 @@ netlist.
 
 The tree's leaves drive up to seven sinks, against six in the base, and the
 gated banks add one level below their gate. On the final layout the clock tree
-check read 1.934 ns of ``clk_core`` insertion and 0.239 ns of skew at the slow
-corner, against 2.075 ns and 0.215 ns in the base. Balance your tree on the
+check read 2.298 ns of ``clk_core`` insertion and 0.334 ns of skew at the slow
+corner, against 2.136 ns and 0.179 ns in the base (layouts of commit
+``2f989db``). Balance your tree on the
 block's port registers, as for the base.
 
 Power and IR drop
@@ -831,19 +831,18 @@ Power and IR drop
 ==========================================  =====================  ======
 Figure                                      Value                  Run
 ==========================================  =====================  ======
-Power, whole workload run, SRAMs included   55.587 mW              ``lp1``
-Power of the base, same workload            58.286 mW              (1)
-Standard cells, full-load window            66.189 mW              (2)
-Standard cells, idle window                 4.401 mW, 6.6% of      (2)
+Power, whole workload run, SRAMs included   55.623 mW              ``lp2``
+Power of the base, same workload            57.863 mW              (1)
+Standard cells, full-load window            56.267 mW              (2)
+Standard cells, idle window                 3.609 mW, 6.4% of      (2)
                                             full load
-Static IR drop, ``VDD``                     0.084% (1.01 mV)       ``lp1``
-Static IR drop, ``VSS``                     0.063% (0.753 mV)      ``lp1``
+Static IR drop, ``VDD``                     0.067% (0.809 mV)      ``lp2``
+Static IR drop, ``VSS``                     0.055% (0.663 mV)      ``lp2``
 ==========================================  =====================  ======
 
-(1) sign-off's power check of the base, which ``full5`` and the release 1.3
-run gave as well (run record Power of the base by class, unit and register
-group). (2) ``make lp-check-idle-power`` on the final layout, against 70.01
-and 5.88 mW for the base.
+(1) sign-off's power check of the base in ``full6``. (2) ``make
+lp-check-idle-power`` on the final layout at the slow corner (1.08 V, 125 C),
+against 58.621 and 4.763 mW for the base.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -920,13 +919,10 @@ total load, read as for the base:
      - 0.586 to 0.708
      - 0.392 to 0.463
 
-``make readback-lp`` reads the views against these figures. Its comparison of
-every port between the slow model and the netlist timed with its parasitics
-fails at one pin: the model asks 0.011 ns more setup at ``ld_cmd_start_px[1]``
-than the netlist, over the 0.010 ns allowed for a model on the safe side. The
+``make readback-lp`` reads the views against these figures, and compares
+every port of the slow model with the netlist timed with its parasitics. The
 model is written with every other input at the largest transition of its
-tables, 2.5068 ns, and those inputs' slews merge into gates that the
-``ld_cmd_start_px`` inputs share; the netlist was timed with every input at
-zero transition. With the other inputs at 2.5068 ns the netlist gives the
-model's figures. The model is the more pessimistic view, so a top timed with it
-keeps its margin.
+tables, 2.5068 ns, so at inputs whose slews merge into shared gates it can
+ask a few picoseconds more setup than the netlist timed at zero transition;
+on the layout of commit ``2f989db`` every port lies within the 0.010 ns
+that the read-back allows a model on the safe side.

@@ -470,12 +470,13 @@ clock trees under them switching, so the root gates stop whole branches. At
 idle only the tree above the root gates, the free-running flip-flops and the
 FIFO write side switch.
 
-``make check-idle-power`` times the routed netlist with extracted wires on the
-activity of the workload run's idle and full-load windows. At commit
-``b260ee0`` the standard cells take 5.882 mW at idle against 69.675 mW at full
-load, a ratio of 8.4%. With the load root gate and the four gates below it
-held open, ``make check-idle-power-fault`` reads 48.7% of full load, which
-that check requires to fail. The share with only the root gates forced open,
+``make check-idle-power`` times the routed netlist at the slow corner (1.08 V,
+125 C), where the targets are set, with extracted wires at that corner's
+capacitance, on the activity of the workload run's idle and full-load windows.
+On the base's layout of commit ``2f989db`` the standard cells take 4.763 mW at
+idle against 58.621 mW at full load, a ratio of 8.1%. With the load root gate
+and the four gates below it held open, ``make check-idle-power-fault`` reads
+46.9% of full load, which that check requires to fail. The share with only the root gates forced open,
 as ``CG_ENABLE`` = 0 does, has not been measured by a committed check.
 
 Resets
@@ -1060,7 +1061,7 @@ net with wires above Metal3, since such a net would have to be routed again
 to free a pin. On the base of release 1.5 the nearest, island 9 in the west
 strip, stands 38.7 um from the cells that the fix joins, but a net with
 Metal4 wires covers one of its pins, so the fix takes island 14, about 320 um
-above it in the same strip and 388.6 um from those cells.
+above it at the west end of the north band and 388.6 um from those cells.
 
 ==================  ======================  ===================================
 Spare               Function                Inputs
@@ -1246,11 +1247,11 @@ the chip's floorplan or routing.
      - Base
      - ``lbuf_lp``
    * - Sign-off power
-     - 58.286 mW
+     - 57.863 mW (``full6``)
      - at most 56.0 mW, locked as a goal
    * - Clock gates
      - 25 in the RTL
-     - the RTL's 25 and 73 from synthesis
+     - the RTL's 25 and 57 from synthesis
    * - Clock tree leaves
      - at most 6 sinks
      - at most 7 sinks
@@ -1376,9 +1377,9 @@ its fanout, its slew at the typical corner and the gate's distance from its
 registers.
 
 Leaves of seven sinks keep one pin of Liberty's fanout limit free for a later
-fix. The extra gate level costs little insertion, because the leaves are
-larger: the revision's ``clk_core`` insertion is 1.934 ns against 2.075 ns in
-the base.
+fix. The extra gate level costs 0.16 ns of insertion in the layouts of
+release 1.5: the revision's ``clk_core`` insertion is 2.298 ns against
+2.136 ns in the base.
 
 Repeaters and sizing
 ~~~~~~~~~~~~~~~~~~~~
@@ -1394,7 +1395,11 @@ smaller cells. From the tree to the final layout the first gated layout lost
 Each change was judged on sign-off's power check of the routed layout and by
 the estimate after the tree (run record Closure of the low-power revision).
 The first gated layout gave 55.903 mW; the slew target and the power recovery
-brought it to 55.587 mW.
+brought it to 55.587 mW. With the register port's repair the new layout gave
+56.261 mW, and keeping the multiplexers of the three sets of registers whose
+enables are high in most cycles, with the flow at sign-off's RC corners, gives
+55.623 mW (``lp2``; run record Register port at a core reset, and the six
+layouts of release 1.5).
 
 Verification
 ------------

@@ -143,7 +143,8 @@ instead.
    * - LEF abstract
      - ``lbuf.lef``
      - ``lbuf.lef``
-     - ``lbuf.lef``, equal to the base's
+     - ``lbuf.lef``, the base's pins and shapes, with the supply pins written
+       first
      - ``lbuf.lef``, equal to the base's but for antenna figures
      - ``lbuf.lef``, its own outline
      - ``lbuf.lef``, equal to the base's but for antenna figures
@@ -223,28 +224,18 @@ Limits
 ------
 
 The metal fix revision is signed off with one check of the base's testbench
-restated, as in release 1.2.1, because its interlock ignores the clears
-without a read that the base's check sends. The locked testbench fails on the
-fix at that check alone. The derivative carries the same interlock and runs
-its own copy of the testbench, made by a patch in ``eco/`` for its widths and
-that check.
-The low-power revision's read-back fails one comparison: its slow model asks
-0.0114 ns more setup at ``ld_cmd_start_px[1]`` than its netlist timed with
-parasitics, over the 0.010 ns that the read-back allows a model on the safe
-side. The model is written with every other input at the largest transition of
-its tables, whose slews merge into gates that the ``ld_cmd_start_px`` inputs
-share, and the read-back times the netlist with every input at zero
-transition; with the other inputs at that transition the two agree (run record
-Closure of the low-power revision). That comparison is the one step that
-failed in the release run from ``4b9fcea``, as in a run from ``eea844d``.
-The first build, from ``2fb9d12``, also ran the revision's timing correlation
-before its sign-off run had ended and its pin table check before its views
-were written; both passed when run again, and in the two later builds, which
-run them in order (run record Release 1.4 sign-off).
-The limits that remain are listed, each with its reason, in lbuf results,
-section Known limits. The specification, section Known limits and weaknesses, gives the
-details, among them the mutants that survive the sign-off's mutant check and
-why no port can show them. The block's static IR drop was measured with ideal
-supplies at every TopMetal1 pin, so the drop of your grid adds to it. The
-timing models' input arcs carry the sign-off's 5% derates and their output
-arcs do not.
+restated, as in release 1.2.1, because its interlock ignores the clears without
+a read that the base's check sends. The locked testbench fails on the fix at
+that check alone. The derivative carries the same interlock and runs its own
+copy of the testbench, made by a patch in ``eco/`` for its widths and that
+check. Release 1.5 has not been built from a fresh clone with the release bars:
+its six revisions are signed off by record runs (run record Register port at a
+core reset, and the six layouts of release 1.5), and
+``runs/release-1.5.sha256`` comes from the build of those runs. The metal fix's
+wires run about 390 um to its island on Metal2 and Metal3. The limits that
+remain are listed, each with its reason, in lbuf results, section Known limits.
+The specification, section Known limits and weaknesses, gives the details,
+among them the mutants that survive the sign-off's mutant check and why no port
+can show them. The block's static IR drop was measured with ideal supplies at
+every TopMetal1 pin, so the drop of your grid adds to it. The timing models'
+input arcs carry the sign-off's 5% derates and their output arcs do not.
