@@ -305,7 +305,10 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
      - Closed. The crossing check finds 32 paths from ``read_hold`` into
        ``reg_rdata`` on the netlist of the earlier RTL and none on the new
        one. The read check fails on the earlier RTL (reads of 0) and passes
-       in ``full4``.
+       in ``full4``. The check of the ``CG_ENABLE`` write held over a core
+       reset fails on the RTL before ``3e371f7`` (acknowledged 256.7 ns
+       before the release, ``CG_ENABLE`` read 7) and passes in ``full6`` and
+       the other five revisions' runs of release 1.5.
    * - DR-21
      - ``rst_reg_n`` cleared the held request and, through the link reset, the
        core side's request synchronizer, which raced to the configuration
@@ -852,15 +855,21 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
        sink in the west strip against the clock tree check's 6, and a net with
        Metal4 wires covered a pin in island 9. The read term also lacked the
        core reset that the register port's repair put into the fix's RTL.
+       From island 14 a branch from a load pin broke the antenna rule, and
+       the splice beside a pin's old via left a Metal2 notch.
      - high
-     - The edit takes the bit from either input, a leaf that stays within the
-       tree's leaf size, and the nearest island whose cells for the fix lie
-       under no net with wires above Metal3, and builds the read through a
-       spare multiplexer on the core reset tree.
-     - sign-off's ``equiv`` and ``frozen`` checks and the own clock tree and
-       spare checks of the fix
-     - Closed. The fix takes 11 spares of island 14 and passes ``equiv`` and
-       ``frozen`` in ``mfix4``.
+     - The edit takes the bit from either input, a clock leaf that stays
+       within the tree's leaf size, and the nearest island whose cells for
+       the fix lie under no net with wires above Metal3, and builds the read
+       through a spare multiplexer on the core reset tree. The final stage
+       checks antennas and the router's rules, and a second pass takes each
+       listed branch from its driver; the splice stretches the router's
+       notch patch.
+     - sign-off's ``equiv``, ``frozen``, ``antenna`` and ``routing`` checks
+       and the own clock tree and spare checks of the fix
+     - Closed. The fix takes 11 spares of island 14, its second pass is
+       clean, and ``mfix4`` passes ``equiv``, ``frozen``, ``antenna`` and
+       ``routing``.
    * - R23
      - With the flow's nominal timing, the grade's new layout missed sign-off's
        slow corner by 0.101 ns on the crossing from
@@ -897,7 +906,7 @@ pass in each. The metal fix runs its own copy of the testbench (R13).
      - Synthesis infers no gate for those registers
        (``synth_clock_gate_except``), which leaves 57 inferred gates.
      - sign-off's ``power_mw`` goal
-     - Closed. ``lp2`` meets the goal.
+     - Closed. ``lp2`` meets the goal with 55.623 mW.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added to the table with the next free numbers.

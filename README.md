@@ -29,7 +29,7 @@ after the freeze).
 
 ![Routed layout by unit](runs/lbuf_layout.png)
 
-The routed layout of the base from commit `583f5de` (2,595.6 by 1,297.8 um),
+The routed layout of the base from commit `2f989db` (2,595.6 by 1,297.8 um),
 without its wires: the two columns of five SRAMs, the spine with the load unit
 and the rotate-merge between them, the fill logic and the register port in the
 west strip, and the window shifter and output buffer in the north band. The
@@ -43,26 +43,26 @@ with `make pictures`.
 ## Targets and results
 
 The table gives the specification's main targets against the figures of each
-revision. A sign-off figure names its run (`full5`), and an own check names its
+revision. A sign-off figure names its run (`full6`), and an own check names its
 make target and the commit that it ran on. The whole table of each revision,
 the sign-off runs, the pending items and the known limits are in
 [lbuf results](doc/results.rst).
 
 | Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` | `lbuf_lp` |
 |---|---|---|---|---|---|---|---|
-| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full5`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `eco4b`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `grade2`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `mfix3`, and again in the release 1.2.1, 1.3 and 1.4 runs | signed off by `4k2`, and again in the release 1.3 and 1.4 runs | signed off by `lp1`, and again in the release 1.4 run |
-| Sign-off run and layout | | `full5`: `signoff/lbuf.toml --record` on `make layout` of `583f5de` | `eco4b`: `signoff/lbuf_eco.toml --record` on `make eco` of `583f5de` | `grade2`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `583f5de` | `mfix3`: `signoff/lbuf_mfix.toml --record` on `make mfix` (layout `994dc9c`, testbench `a7358ae`) | `4k2`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `7b6b1cb` | `lp1`: `signoff/lbuf_lp.toml --record` in both modes on `make lp-layout` of `97d31c6` |
-| Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.485 ns, `full5` | +0.485 ns, `eco4b` | +0.514 ns, `grade2` | +0.485 ns, `mfix3` | +0.176 ns (SRAM read), `4k2` | +0.255 ns, `lp1` |
-| Worst hold slack, every corner | 50 ps uncertainty | +0.087 ns, `full5` | +0.102 ns, `eco4b` | +0.061 ns (shift), `grade2` | +0.087 ns, `mfix3` | +0.087 ns, `4k2` | +0.042 ns (shift), `lp1` |
-| Port budgets | ld 40%, win 45%, fill 45%, reg 40%, with ld 50% and win 55% in `lbuf_eco` and `lbuf_4k` | met, `full5` | met, `eco4b` | met, `grade2` | met, `mfix3` | met, `4k2` | met, `lp1` |
-| Core clock skew | 0.6 ns | 0.215 ns, `make layout` on `583f5de` | tree frozen, `eco4b` | 0.212 ns, `make grade-layout` on `583f5de` | 0.215 ns, `make mfix` on `994dc9c` | 0.453 ns with the 0.3 ns read offset, `make 4k-final` on `7b6b1cb` | 0.239 ns, `make lp-final` on `97d31c6` |
-| Idle over full-load power, standard cells | 15% | 8.4%, `make check-idle-power` on `583f5de` | 8.5%, `make eco-checks` on `583f5de` | 9.1%, `make grade-check-idle-power` on `583f5de` | 8.4%, `make mfix-checks` on `994dc9c` | 8.4%, `make 4k-check-idle-power` on `7b6b1cb` | 6.6%, `make lp-check-idle-power` on `97d31c6` |
-| Outline | twice as wide as tall at 46%, the base's slot for `lbuf_eco`, `lbuf_150`, `lbuf_mfix` and `lbuf_lp` | 2,595.6 by 1,297.8 um, 45.9%, `full5` | the base's, frozen, `eco4b` | the base's, `grade2` | the base's, kept, `mfix3` | 3,049.2 by 1,524.6 um, 45.7%, within its locked die-area goal, `4k2` | the base's, `lp1` |
-| Line time, one run of a full line | at most 258 cycles (2,048 pixels), 514 for `lbuf_4k` (4,096 pixels) | 258, `full5` | 258, `eco4b` | 258, `grade2` | 258, `mfix1` | 514, `4k2` | 258, `lp1` |
-| Command to first strip | at most 8 cycles | 7, `full5` | 7, `eco4b` | 7, `grade2` | 7, `mfix1` | 7, `4k2` | 7, `lp1` |
-| DRC and LVS | no marker | clean, `full5` | clean, `eco4b` | clean, `grade2` | clean, `mfix3` | clean with the SRAM a black box, `4k2` | clean, `lp1` |
-| Power, workload at the typical corner | at most 56.0 mW for `lbuf_lp` | 58.29 mW, `full5` | not a goal | not a goal | not a goal | 73.14 mW, `4k2` | 55.59 mW, `lp1` |
-| Own checks on the final layout | pass | pass on `583f5de` | pass on `583f5de` | pass on `583f5de` | pass on `994dc9c` and `a7358ae` | pass on `7b6b1cb` | pass on `97d31c6`, but for one comparison of the read-back ([lbuf results](doc/results.rst), Known limits) |
+| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full6` | signed off by `eco5` | signed off by `grade3` | signed off by `mfix4` | signed off by `4k3` | signed off by `lp2` |
+| Sign-off run and layout | | `full6`: `signoff/lbuf.toml --record` on `make layout` of `2f989db` | `eco5`: `signoff/lbuf_eco.toml --record` on `make eco` of `2f989db` | `grade3`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `2f989db` | `mfix4`: `signoff/lbuf_mfix.toml --record` on `make mfix` of `b431dea` | `4k3`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `2f989db` | `lp2`: `signoff/lbuf_lp.toml --record` in both modes on `make lp-layout` of `2f989db` |
+| Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.747 ns, `full6` | +0.747 ns, `eco5` | +0.557 ns, `grade3` | +0.747 ns, `mfix4` | +0.182 ns (SRAM read), `4k3` | +0.516 ns, `lp2` |
+| Worst hold slack, every corner | 50 ps uncertainty | +0.082 ns, `full6` | +0.082 ns, `eco5` | +0.072 ns, `grade3` | +0.082 ns, `mfix4` | +0.080 ns, `4k3` | +0.085 ns, `lp2` |
+| Port budgets | ld 40%, win 45%, fill 45%, reg 40%, with ld 50% and win 55% in `lbuf_eco` and `lbuf_4k` | met, `full6` | met, `eco5` | met, `grade3` | met, `mfix4` | met, `4k3` | met, `lp2` |
+| Core clock skew | 0.6 ns | 0.179 ns, `make layout` on `2f989db` | tree frozen, `eco5` | 0.415 ns, `make grade-layout` on `2f989db` | 0.233 ns, `make mfix` on `b431dea` | 0.533 ns with the 0.3 ns read offset, `make 4k-final` on `2f989db` | 0.334 ns, `make lp-final` on `2f989db` |
+| Idle over full-load power, standard cells, slow corner | 15% | 8.1%, `make check-idle-power` on `2f989db` | 8.2%, `make eco-checks` on `2f989db` | 8.3%, `make grade-check-idle-power` on `2f989db` | 8.1%, `make mfix-checks` on `b431dea` | 8.5%, `make 4k-check-idle-power` on `2f989db` | 6.4%, `make lp-check-idle-power` on `2f989db` |
+| Outline | twice as wide as tall at 46%, the base's slot for `lbuf_eco`, `lbuf_150`, `lbuf_mfix` and `lbuf_lp` | 2,595.6 by 1,297.8 um, 45.9%, `full6` | the base's, frozen, `eco5` | the base's, `grade3` | the base's, kept, `mfix4` | 3,049.2 by 1,524.6 um, 45.7%, within its locked die-area goal, `4k3` | the base's, `lp2` |
+| Line time, one run of a full line | at most 258 cycles (2,048 pixels), 514 for `lbuf_4k` (4,096 pixels) | 258, `full6` | 258, `eco5` | 258, `grade3` | 258, `mfix4` | 514, `4k3` | 258, `lp2` |
+| Command to first strip | at most 8 cycles | 7, `full6` | 7, `eco5` | 7, `grade3` | 7, `mfix4` | 7, `4k3` | 7, `lp2` |
+| DRC and LVS | no marker | clean, `full6` | clean, `eco5` | clean, `grade3` | clean, `mfix4` | clean with the SRAM a black box, `4k3` | clean, `lp2` |
+| Power, workload at the typical corner | at most 56.0 mW for `lbuf_lp` | 57.86 mW, `full6` | not a goal | not a goal | not a goal | 73.70 mW, `4k3` | 55.62 mW, `lp2` |
+| Own checks on the final layout | pass | pass on `2f989db` | pass on `2f989db` | pass on `2f989db` | pass on `b431dea` | pass on `2f989db` | pass on `2f989db` |
 
 ## Build and test
 
@@ -108,8 +108,8 @@ Other targets:
 | `make power-groups`, `power-groups-fault` | power of a sign-off run by cell class, unit and register group in `build/power/NAME.groups.rpt`, from the folder in `POWER_SIGNOFF` with the netlist and DEF in `POWER_NETLIST` and `POWER_DEF`, and the same report failing on two damaged copies of sign-off's per-instance table |
 | `make power-estimate`, `power-compare` | the same report estimated on the workload for a netlist that is not signed off (`POWER_STAGE_NETLIST`, with `POWER_STAGE_DEF` once placed, named by `POWER_NAME`), and two reports compared group by group (`POWER_BASE`, `POWER_OTHER`) |
 | `make handoff`, `make handoff-eco`, `make handoff-mfix`, `make handoff-4k`, `make handoff-lp` | GDS, LEF, Liberty, SPEF, netlist, SDC and pin table of each revision; the derivative's in `build/4k/handoff`, with its SDC and models from `constraints/func_4k.sdc`, and the low-power revision's in `build/lp/handoff` |
-| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k`, `make readback-lp` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault`, `make 4k-readback-fault` and `make lp-readback-fault` show each read failing on a damaged view; `make dropin-check-lp` compares the low-power revision's abstract with the base's; `make lp-model-offset` gives the slow model's setup against the netlist's under changes, for the read-back's one miss |
-| `make release-sums`, `make release-check` | write release 1.4's checksums of the 60 views other than the GDS in `runs/release-1.4.sha256`, only while the 50 views of release 1.3's revisions equal `runs/release-1.3.sha256`, or compare the views with both files; `RELEASE_BUILDS=` compares the views in the build folder without building them |
+| `make readback`, `make readback-eco`, `make readback-mfix`, `make readback-4k`, `make readback-lp` | read each revision's views back: GDS (with the SRAM against the kit's GDS), abstract and timing models, netlist with parasitics; `make readback-fault`, `make 4k-readback-fault` and `make lp-readback-fault` show each read failing on a damaged view; `make dropin-check-lp` compares the low-power revision's abstract with the base's; `make lp-model-offset` gives the slow model's setup against the netlist's under changes (written for a comparison of release 1.4's views that the layouts of release 1.5 pass) |
+| `make release-sums`, `make release-check` | write release 1.5's checksums of the 60 views other than the GDS in `runs/release-1.5.sha256`, or compare the views with that file; `RELEASE_BUILDS=` compares the views in the build folder without building them |
 | `make pin-tables`, `make pin-tables-check` | write, or compare, the pin order tables of the integration and ECO notes from the pin tables |
 | `make pictures` | the unit picture above, the ECO's south-west corner and the metal fix's island, from the routed DEFs (needs KLayout's Python module) |
 | `make 4k-load-unit-figures` | the derivative's load unit nets and worst paths to each unit beside it, on its final layout |
@@ -131,6 +131,16 @@ and views of the base and the ECO revision are the same in releases 1.0 to
 1.1, from `full4` and `eco3` on commit `b260ee0`. The table of targets above and
 [lbuf results](doc/results.rst) give those of the layouts laid out again with
 spare cells for release 1.2.
+
+Release 1.5 is not built yet. Its six layouts carry the register port's
+repair and are signed off by the record runs `full6`, `eco5`, `grade3`,
+`mfix4`, `4k3` and `lp2` of `make signoff SIGNOFF_OPTIONS=--record` on
+commit `2f989db` (the metal fix from `b431dea`), and `runs/release-1.5.sha256`
+holds the checksums of their 60 views other than the GDS, written by `make
+release-sums` from that build. No view of release 1.4 is kept. The release
+build, `make signoff SIGNOFF_OPTIONS=--release` from a fresh clone, which
+would compare its views with those checksums, has not been made
+([runs/32-register-port-repair.rst](runs/32-register-port-repair.rst)).
 
 Release 1.4 was built and judged from a fresh clone of `4b9fcea` with
 `make signoff SIGNOFF_OPTIONS=--release`. It signs off six revisions, the
@@ -183,13 +193,13 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.28 GiB (`4k2`; 11.1 to 13.3 GiB in the release 1.3 run) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 66 minutes (1.4 on `4b9fcea`, six revisions, three runs at once; 67 on `eea844d`, 88 on `2fb9d12`), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.77 GiB (`full6`; 12.66 to 14.06 GiB for the others of that build) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 92 minutes for the record build of `2f989db` with `--record` (six layouts, three runs at once; its metal fix run stopped and made again), 66 minutes (1.4 on `4b9fcea`, six revisions, three runs at once; 67 on `eea844d`, 88 on `2fb9d12`), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
 | `make handoff-mfix` | the metal fix revision from the routed base, and its views | about 4 minutes after `make handoff`, with the fix's synthesis |
 | `make handoff-4k` | the derivative's views from its layout in `build/4k` | about a minute once its layout exists |
-| `make release-check` | compares the 50 views of the five earlier revisions with `runs/release-1.3.sha256` and the 60 views other than the GDS with `runs/release-1.4.sha256` | 16 s once the views exist (1.2.1) |
+| `make release-check` | compares the 60 views other than the GDS with `runs/release-1.5.sha256` | 16 s once the views exist (1.2.1) |
 
 The GDS carries the time at which it was written, so sign-off's `drc` check
 ties it to the layout database instead of a checksum.
