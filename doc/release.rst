@@ -228,14 +228,13 @@ restated, as in release 1.2.1, because its interlock ignores the clears without
 a read that the base's check sends. The locked testbench fails on the fix at
 that check alone. The derivative carries the same interlock and runs its own
 copy of the testbench, made by a patch in ``eco/`` for its widths and that
-check. Release 1.5 has not been built from a fresh clone with the release bars:
-its six revisions are signed off by record runs (run record Register port at a
-core reset, and the six layouts of release 1.5), and
-``runs/release-1.5.sha256`` comes from the build of those runs. The metal fix's
-wires run about 390 um to its island on Metal2 and Metal3. The limits that
-remain are listed, each with its reason, in lbuf results, section Known limits.
-The specification, section Known limits and weaknesses, gives the details,
-among them the mutants that survive the sign-off's mutant check and why no port
-can show them. The block's static IR drop was measured with ideal supplies at
-every TopMetal1 pin, so the drop of your grid adds to it. The timing models'
-input arcs carry the sign-off's 5% derates and their output arcs do not.
+check. Release 1.5 was built from a fresh clone of ``91b34d1`` with the release
+bars, and its 60 views equal ``runs/release-1.5.sha256``, which the build of
+the record runs wrote (run record Release 1.5 sign-off). The metal fix's wires
+run about 390 um to its island on Metal2 and Metal3. The limits that remain are
+listed, each with its reason, in lbuf results, section Known limits. The
+specification, section Known limits and weaknesses, gives the details, among
+them the mutants that survive the sign-off's mutant check and why no port can
+show them. The block's static IR drop was measured with ideal supplies at every
+TopMetal1 pin, so the drop of your grid adds to it. The timing models' input
+arcs carry the sign-off's 5% derates and their output arcs do not.

@@ -8,7 +8,10 @@ each revision's whole sign-off, the project's own checks and the views, and
 read the views back. ``full6`` gave SIGNOFF PASS for the base, ``eco5`` for
 the ECO revision built from that base, ``grade3`` for the 150 MHz grade,
 ``mfix4`` for the metal fix revision, ``4k3`` for the 4,096-pixel derivative
-and ``lp2`` for the low-power revision. Their record is the run record
+and ``lp2`` for the low-power revision. The release run of 1.5 from a fresh
+clone of ``91b34d1`` gave SIGNOFF PASS for all six with the release bars and
+the same figures (run record `Release 1.5 sign-off
+<../runs/33-release-1.5.rst>`_). Their record is the run record
 `Register port at a core reset, and the six layouts of release 1.5
 <../runs/32-register-port-repair.rst>`_; the other run records in the run table
 (`Runs <../runs/README.rst>`_) give the causes and fixes that led there and the

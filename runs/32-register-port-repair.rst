@@ -244,5 +244,6 @@ Listed weaknesses
   signoff`` waits for.
 - The integration notes' figures other than the boundary tables still come
   from the views of ``de45e05``.
-- Release 1.5 is not built: no fresh clone has run ``make signoff
-  SIGNOFF_OPTIONS=--release`` against ``runs/release-1.5.sha256``.
+
+The release build of 1.5 from a fresh clone of ``91b34d1`` is the run record
+`Release 1.5 sign-off <33-release-1.5.rst>`_.

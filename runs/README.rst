@@ -414,6 +414,16 @@ cell area without fill. A record of each run gives its paths, cause and fix.
      - 0
      - the base's
      - `32-register-port-repair.rst <32-register-port-repair.rst>`_
+   * - release 1.5 sign-off, clean checkout, ``--release``, the release's build
+     - ``91b34d1``
+     - six revisions' sign-off, PASS
+     - base +0.747 ns; grade +0.557 ns; derivative +0.182 ns; low-power +0.516 ns
+     - 0
+     - base +0.082 ns; ECO +0.082 ns; grade +0.072 ns; derivative +0.080 ns; low-power +0.085 ns
+     - not rerun
+     - 0
+     - base 707,141 um2; derivative 709,229 um2; low-power 677,081 um2
+     - `33-release-1.5.rst <33-release-1.5.rst>`_
 
 ``g150_placed.png`` is drawn by the same script from the grade's placed DEF
 of commit ``7d8e6ea``.

@@ -50,7 +50,7 @@ the sign-off runs, the pending items and the known limits are in
 
 | Target | Specification | `lbuf` | `lbuf_eco` | `lbuf_150` | `lbuf_mfix` | `lbuf_4k` | `lbuf_lp` |
 |---|---|---|---|---|---|---|---|
-| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full6` | signed off by `eco5` | signed off by `grade3` | signed off by `mfix4` | signed off by `4k3` | signed off by `lp2` |
+| Status | SIGNOFF PASS in a whole run of the revision's configuration | signed off by `full6`, and again in the release 1.5 run | signed off by `eco5`, and again in the release 1.5 run | signed off by `grade3`, and again in the release 1.5 run | signed off by `mfix4`, and again in the release 1.5 run | signed off by `4k3`, and again in the release 1.5 run | signed off by `lp2`, and again in the release 1.5 run |
 | Sign-off run and layout | | `full6`: `signoff/lbuf.toml --record` on `make layout` of `2f989db` | `eco5`: `signoff/lbuf_eco.toml --record` on `make eco` of `2f989db` | `grade3`: `signoff/lbuf_150.toml --record` on `make grade-layout` of `2f989db` | `mfix4`: `signoff/lbuf_mfix.toml --record` on `make mfix` of `b431dea` | `4k3`: `signoff/lbuf_4k.toml --record` in both modes on `make 4k-layout` of `2f989db` | `lp2`: `signoff/lbuf_lp.toml --record` in both modes on `make lp-layout` of `2f989db` |
 | Worst setup slack, slow corner with 5% OCV | 137 MHz (7.299 ns), the grade 150 MHz (6.666 ns) | +0.747 ns, `full6` | +0.747 ns, `eco5` | +0.557 ns, `grade3` | +0.747 ns, `mfix4` | +0.182 ns (SRAM read), `4k3` | +0.516 ns, `lp2` |
 | Worst hold slack, every corner | 50 ps uncertainty | +0.082 ns, `full6` | +0.082 ns, `eco5` | +0.072 ns, `grade3` | +0.082 ns, `mfix4` | +0.080 ns, `4k3` | +0.085 ns, `lp2` |
@@ -132,15 +132,15 @@ and views of the base and the ECO revision are the same in releases 1.0 to
 [lbuf results](doc/results.rst) give those of the layouts laid out again with
 spare cells for release 1.2.
 
-Release 1.5 is not built yet. Its six layouts carry the register port's
-repair and are signed off by the record runs `full6`, `eco5`, `grade3`,
-`mfix4`, `4k3` and `lp2` of `make signoff SIGNOFF_OPTIONS=--record` on
-commit `2f989db` (the metal fix from `b431dea`), and `runs/release-1.5.sha256`
-holds the checksums of their 60 views other than the GDS, written by `make
-release-sums` from that build. No view of release 1.4 is kept. The release
-build, `make signoff SIGNOFF_OPTIONS=--release` from a fresh clone, which
-would compare its views with those checksums, has not been made
-([runs/32-register-port-repair.rst](runs/32-register-port-repair.rst)).
+Release 1.5 was built and judged from a fresh clone of `91b34d1` with
+`make signoff SIGNOFF_OPTIONS=--release`. Its six revisions carry the register
+port's repair and are laid out again; no view of release 1.4 is kept. The
+record runs `full6`, `eco5`, `grade3`, `mfix4`, `4k3` and `lp2`
+([runs/32-register-port-repair.rst](runs/32-register-port-repair.rst)) wrote
+`runs/signoff.csv`, and `runs/release-1.5.sha256` holds the checksums of their
+60 views other than the GDS. The release build gave SIGNOFF PASS for all six
+with the release bars and ended with status 0; its 60 views equal those
+checksums ([runs/33-release-1.5.rst](runs/33-release-1.5.rst)).
 
 Release 1.4 was built and judged from a fresh clone of `4b9fcea` with
 `make signoff SIGNOFF_OPTIONS=--release`. It signs off six revisions, the
@@ -169,6 +169,7 @@ so `make release-check` compares a build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
+| 1.5 | `91b34d1` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.623 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (60 views equal to 1.5's) passing; `make signoff` ended with status 0 | fresh clone of `91b34d1`, 64 minutes, three sign-off runs at once with peaks of 11.4 to 13.1 GiB ([runs/33-release-1.5.rst](runs/33-release-1.5.rst)) | `git tag v1.5 RECORD_COMMIT` |
 | 1.4 | `4b9fcea` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.587 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (50 views equal to 1.3's, 60 to 1.4's) passing, but for one comparison of `lbuf_lp`'s read-back, its model against its netlist (listed in the results); built the same from `eea844d`, and first from `2fb9d12`, whose `make signoff` also ran two `lbuf_lp` steps too early | fresh clone of `4b9fcea`, 66 minutes, three sign-off runs at once with peaks of 11.3 to 13.5 GiB ([runs/31-release-1.4.rst](runs/31-release-1.4.rst)) | `git tag v1.4 62ca39d` |
 | 1.3 | `db214e1` | base, ECO revision, 150 MHz grade, metal fix revision and `lbuf_4k` SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_4k` 552 of 552 lines, 285 of 286 branches, mutants 28 of 30 and 20 of 20; every own check of the five layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views equal to 1.2's, 50 to 1.3's) passing | fresh clone of `db214e1`, 67 minutes, three sign-off runs at once with peaks of 11.1 to 13.3 GiB ([runs/28-release-1.3.rst](runs/28-release-1.3.rst)) | `git tag v1.3 579183f` |
 | 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 5ff056c` |
@@ -193,7 +194,7 @@ To rebuild every database and view from a clean checkout of a release:
 
 | Command | What it does | Time (15 cores) |
 |---|---|---|
-| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.77 GiB (`full6`; 12.66 to 14.06 GiB for the others of that build) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 92 minutes for the record build of `2f989db` with `--record` (six layouts, three runs at once; its metal fix run stopped and made again), 66 minutes (1.4 on `4b9fcea`, six revisions, three runs at once; 67 on `eea844d`, 88 on `2fb9d12`), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
+| `make signoff SIGNOFF_OPTIONS=--release` | the six layouts, the whole sign-off of each with the release bars, the own checks, the views of all six, their read-back, the pin tables, the drop-in comparisons and `make release-check`. At most three sign-off runs go side by side, each started with 15 GiB free, because one run peaks at up to 14.77 GiB (`full6`; 12.66 to 14.06 GiB for the others of that build) and the machine has 47 GiB; `SIGNOFF_PARALLEL` and `SIGNOFF_RUN_GIB` set both, and `build/signoff/logs/NAME.mem` gives each run's peak | 64 minutes (1.5 on `91b34d1`, six revisions, three runs at once), 92 minutes for the record build of `2f989db` with `--record` (six layouts, three runs at once; its metal fix run stopped and made again), 66 minutes (1.4 on `4b9fcea`, six revisions, three runs at once; 67 on `eea844d`, 88 on `2fb9d12`), 67 minutes (1.3, five revisions, three runs at once), 70 minutes (1.2.1, three runs at once), 58 minutes (1.2, four layouts), 41.5 minutes (1.1), 37 minutes (1.0.1, two revisions), 21 minutes (1.0, without faults) |
 | `make handoff` | synthesis, the base layout and its views, when run alone | 161 s |
 | `make handoff-eco` | the ECO revision from the routed base, and its views | 85 s after `make handoff` |
 | `make grade-handoff` | synthesis, the grade's layout and its views, when run alone | 190 s |
