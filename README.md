@@ -169,7 +169,7 @@ so `make release-check` compares a build with `runs/release-1.2.sha256`.
 
 | Release | Built and signed off from | Signed off | Release run | Tag |
 |---|---|---|---|---|
-| 1.5 | `91b34d1` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.623 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (60 views equal to 1.5's) passing; `make signoff` ended with status 0 | fresh clone of `91b34d1`, 64 minutes, three sign-off runs at once with peaks of 11.4 to 13.1 GiB ([runs/33-release-1.5.rst](runs/33-release-1.5.rst)) | `git tag v1.5 RECORD_COMMIT` |
+| 1.5 | `91b34d1` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.623 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (60 views equal to 1.5's) passing; `make signoff` ended with status 0 | fresh clone of `91b34d1`, 64 minutes, three sign-off runs at once with peaks of 11.4 to 13.1 GiB ([runs/33-release-1.5.rst](runs/33-release-1.5.rst)) | `git tag v1.5 312523b` |
 | 1.4 | `4b9fcea` | all six revisions SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_lp` at 55.587 mW against its goal of 56.0 mW; every own check, view, read-back, pin table check and drop-in comparison of the six and `make release-check` (50 views equal to 1.3's, 60 to 1.4's) passing, but for one comparison of `lbuf_lp`'s read-back, its model against its netlist (listed in the results); built the same from `eea844d`, and first from `2fb9d12`, whose `make signoff` also ran two `lbuf_lp` steps too early | fresh clone of `4b9fcea`, 66 minutes, three sign-off runs at once with peaks of 11.3 to 13.5 GiB ([runs/31-release-1.4.rst](runs/31-release-1.4.rst)) | `git tag v1.4 62ca39d` |
 | 1.3 | `db214e1` | base, ECO revision, 150 MHz grade, metal fix revision and `lbuf_4k` SIGNOFF PASS with the release bars, lock, goals, record and faults passing in each (9 of 9; the fix and `lbuf_4k` 10 of 10); `lbuf_4k` 552 of 552 lines, 285 of 286 branches, mutants 28 of 30 and 20 of 20; every own check of the five layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views equal to 1.2's, 50 to 1.3's) passing | fresh clone of `db214e1`, 67 minutes, three sign-off runs at once with peaks of 11.1 to 13.3 GiB ([runs/28-release-1.3.rst](runs/28-release-1.3.rst)) | `git tag v1.3 579183f` |
 | 1.2.1 | `2456c43` | base, ECO revision, 150 MHz grade and metal fix revision SIGNOFF PASS with the release bars, lock, record and faults passing in each (9 of 9; the fix 10 of 10); the fix's coverage 552 of 552 lines and 285 of 286 branches, mutants 27 of 30 and 19 of 20; every own check of the four layouts, the read-back of every view, the pin tables, both drop-in comparisons and `make release-check` (40 views, equal to 1.2's) passing | fresh clone of `2456c43`, 70 minutes, three sign-off runs at once with peaks of 11.3 to 13.0 GiB ([runs/23-release-1.2.1.rst](runs/23-release-1.2.1.rst)) | `git tag v1.2.1 5ff056c` |
